@@ -1,0 +1,125 @@
+Hoodoo-RMD interface
+====================
+
+Hoodoo-RMD (``hoodoo_rmd``) takes the main camera's 4x4 RGBW raw stream and returns a denoised Bayer stream. Both streams carry two 12-bit pixels a cycle on a 32-bit valid/ready port, and the input stream also carries the stripe headers, the configuration registers and the noise tables. There is no other register port. This note gives everything that can be seen at the ports, fully enough to verify from. The arithmetic that turns input pixels into output pixels is in the specification.
+
+Ports
+-----
+
+=============  ===  =====  ========================================================
+port           dir  width  use
+=============  ===  =====  ========================================================
+``clk``        in   1      core clock, 1.125 GHz in ``func``, 200 MHz in ``scan_shift``
+``rst_n``      in   1      asynchronous active-low reset, synchronised inside
+``in_valid``   in   1      input word valid
+``in_ready``   out  1      input word accepted when both are high at a rising edge
+``in_data``    in   32     input word
+``out_valid``  out  1      output word valid
+``out_ready``  in   1      output word taken when both are high at a rising edge
+``out_data``   out  32     output word
+``scan_en``    in   1      scan enable, 0 in functional operation
+``scan_in``    in   12     scan chain inputs
+``scan_out``   out  12     scan chain outputs
+=============  ===  =====  ========================================================
+
+``in_ready``, ``out_valid`` and ``out_data`` are driven straight from flip-flops. ``in_valid`` and ``in_data`` go straight into a two-entry skid buffer. ``out_ready`` reaches the output register and the output FIFO through one gate level, so the neighbor may change it in every cycle. Both streams follow the usual rules: a word offered with valid high must be held, unchanged, until it is taken, and a sender may not wait for ready before raising valid.
+
+Input words
+-----------
+
+The kind of an input word is ``in_data[31:28]``.
+
+====  =============  ==============================================================================
+kind  word           fields
+====  =============  ==============================================================================
+0     pixel pair     ``[11:0]`` even column, ``[23:12]`` odd column, ``[27:24]`` ignored
+1     stripe header  ``[7:0]`` width code *w*, width = 4 (*w* + 1); ``[19:8]`` height *h* in rows; ``[27:20]`` ignored
+2     register       ``[27:24]`` address, ``[15:0]`` value
+3     noise table    ``[25:24]`` channel (0 W, 1 R, 2 G, 3 B), ``[23:16]`` bin, ``[15:0]`` inverse sigma
+4-15  none           unexpected, dropped and counted
+====  =============  ==============================================================================
+
+A stripe is a header followed by exactly *h* rows of width/2 pixel words each, left to right and top to bottom. Widths run from 8 to 1,024 in steps of 4 (*w* from 1 to 255) and heights from 1 to 4,095. A header with *w* = 0 or *h* = 0 is dropped and counted as an unexpected word.
+
+Registers
+---------
+
+A register word writes the pending copy of a register. The pending copies are taken into the active settings of a stripe when its header is accepted, so registers for the next stripe can arrive while the previous one is still being processed. Every stripe keeps the settings it started with until its last output row has left, including the rows that are finished during the next stripe. A word to an unused address is ignored and is not counted.
+
+=======  ================  =====  =====  ==============================================================
+address  register          bits   reset  meaning
+=======  ================  =====  =====  ==============================================================
+0        ``cfa_phase``     2:0    0      position of the stripe's first pixel in the RGBW pattern
+1        ``bayer_phase``   1:0    0      position of the stripe's first pixel in the output Bayer pattern
+2        ``white_shift``   2:0    0      white lane range scale, larger values filter more
+3        ``guide_shift``   2:0    0      white similarity scale of the guided average
+4        ``chroma_shift``  2:0    0      color difference scale of the guided average
+=======  ================  =====  =====  ==============================================================
+
+Value bits above those listed are ignored. The meaning of each field is in the specification.
+
+Noise tables
+------------
+
+The noise table holds an inverse sigma for W, R, G and B in each of 256 intensity bins. Table words for one bin are written as W, R and G words, which are held in staging registers, followed by its B word, which writes all four values of the bin given in the B word. The staging registers keep their values between bins and return to zero at reset. Both copies of the table (NT0 and NT1) are written with the same entry in the same cycle.
+
+A table word is held at the input, with ``in_ready`` low, until no row of an earlier stripe remains in the block, that is, until the status word of the last stripe has entered the output FIFO. A table word therefore applies to every stripe whose header follows it and to none before it. The tables are kept in SRAM and keep their contents through a reset, so they must be loaded once after power-up. Their contents at power-up are undefined.
+
+Output words
+------------
+
+====  ============  =====================================================================================
+kind  word          fields
+====  ============  =====================================================================================
+0     pixel pair    ``[11:0]`` even column, ``[23:12]`` odd column, ``[24]`` row end, ``[25]`` stripe end, ``[27:26]`` zero
+4     status        ``[7:0]`` unexpected words (saturates at 255), ``[15]`` stripe cut short, ``[14:8]`` zero, ``[27:16]`` rows sent
+====  ============  =====================================================================================
+
+Each stripe gives its rows in order, each as width/2 pixel words. Row end is set on the last word of every row and stripe end on the last word of the stripe's last row. One status word follows each stripe's last pixel word. Its unexpected word count covers the input words dropped after the previous stripe closed, up to and including this stripe's close, where a stripe closes when its last pixel word is accepted or when it is cut. The output depends only on the order of the input words and never on their timing or on ``out_ready``.
+
+Protocol errors and collisions
+------------------------------
+
+Where two requests can meet on one resource, the outcome is as follows.
+
+============================================================  ===========================================================================================================
+case                                                          outcome
+============================================================  ===========================================================================================================
+pixel word while no stripe is open                            dropped, counted as unexpected
+word of kind 4 to 15, at any time                             dropped, counted as unexpected; an open stripe goes on
+header with *w* = 0 or *h* = 0                                dropped, counted as unexpected
+header followed by a header, register or table word           the header is dropped and counted as unexpected; the following word is then handled normally
+header, register or table word after a stripe's first pixel   the stripe is cut: a partly received row is filled to full width with zero pixels and counts as received,
+word and before its last                                      the rows that did not arrive are outside the stripe, the status word has the cut flag set, and the word
+                                                              is then handled normally
+register word while an earlier stripe is still processed      written to the pending copy at once; the running stripes keep their active settings
+table word while an earlier stripe is still processed         held with ``in_ready`` low until the last status word has entered the output FIFO, then written
+table write against a table lookup                            cannot happen, because of the hold above
+B word without W, R or G words before it                      writes the staging registers as they stand
+``out_ready`` low in the cycle a word is valid                the word stays on ``out_data`` with ``out_valid`` high until taken; nothing is lost or repeated
+``out_ready`` low for long                                    the block stops taking input once its output FIFO is nearly full; every word is kept
+reset asserted in mid-traffic                                 see below
+============================================================  ===========================================================================================================
+
+Reset
+-----
+
+``rst_n`` is the block's only reset and covers its one clock domain. It is synchronised by two flip-flops and delayed by one more, and the clock must run while it is asserted. While the reset is asserted and for the cycles it takes to pass the synchroniser:
+
+- ``in_ready`` and ``out_valid`` are low, so no transfer takes place on either stream while the logic behind it is in reset.
+- The ports close one cycle before the logic enters reset and open one cycle after it leaves, so no word is taken by logic that is about to reset or still in reset.
+- Every word in the block is discarded: the skid buffer, the pipeline, the stripes in progress and the output FIFO.
+- The pending and active registers, the table staging registers and the error counter return to their reset values.
+- The noise tables keep their contents.
+
+``in_ready`` rises within 8 cycles after ``rst_n`` rises, and the first word offered in that cycle is accepted normally. After a reset the block behaves as after power-up except for the kept tables. A reset in mid-stripe ends that stripe with no further output and no status word.
+
+Throughput and latency
+----------------------
+
+With the source always valid and the output always ready:
+
+- A stripe row of width *W* takes *W*/2 cycles plus at most 4 cycles between rows, also across a stripe change. A 1,024-pixel row therefore takes at most 516 cycles, which is 1,984 pixels per thousand cycles.
+- ``in_ready`` is never low for more than 4 consecutive cycles while rows are arriving.
+- Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid at most 40 cycles after the cycle in which that raw word is accepted.
+- The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.

@@ -1,0 +1,190 @@
+Hoodoo-RMD specification
+========================
+
+Hoodoo-RMD is the RGBW remosaic and denoise engine of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data, two pixels a cycle, filters the white samples, rebuilds a Bayer mosaic guided by the filtered white and sends it on two pixels a cycle. It is one flat ASAP7 block, ``hoodoo_rmd``, with one clock (``clk``, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs. The ports and stream words are in the interface note. This note gives the function bit by bit, then the units, memories, pipeline, clocking and floorplan.
+
+Function
+--------
+
+Coordinates
+~~~~~~~~~~~
+
+Pixels are addressed by their row *y* and column *x* inside the stripe, both from 0. A sample is inside the stripe when 0 <= *x* < *W* and 0 <= *y* < *H'*, where *H'* is the number of rows the stripe actually received (*H*, or fewer when it was cut). Samples outside the stripe take no part in any sum.
+
+RGBW pattern
+~~~~~~~~~~~~
+
+The sensor pattern is
+
+::
+
+    W G W R
+    G W R W
+    W B W G
+    B W G W
+
+and the color at (*y*, *x*) is ``P[(y + a) mod 4][(x + b) mod 4]``, where ``cfa_phase`` = *v* gives *a* = *v*\[1:0] and *b* = 2 *v*\[2] + *v*\[0]. The phases keep white where *y* + *x* is even, so every pixel pair (columns 2*p* and 2*p* + 1) holds exactly one white sample, at column 2*p* + (*y* mod 2).
+
+Bayer pattern
+~~~~~~~~~~~~~
+
+The output color at (*y*, *x*) is ``Q[(y + c) mod 2][(x + d) mod 2]`` with ``Q = [[R, G], [G, B]]``, where ``bayer_phase`` = *u* gives *c* = *u*\[1] and *d* = *u*\[0].
+
+Kernel and reciprocal tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Range weights come from a 32-entry kernel table, K\[*u*] = floor(255 exp(-*u*\ :sup:`2`/128) + 0.5):
+
+::
+
+    u  0..15:  255 253 247 238 225 210 192 174 155 135 117  99  83  68  55  44
+    u 16..31:   35  27  20  15  11   8   6   4   3   2   1   1   1   0   0   0
+
+A kernel index is formed from a 12-bit magnitude *m*, a 16-bit inverse sigma *s* and a 3-bit shift *t* as
+
+    *u* = min(31, (*m* *s*) >> (10 + *t*)),
+
+so one step of *u* is an eighth of a sigma when *s* = 8192/sigma and *t* = 0, and every step of *t* halves the index.
+
+Every normalisation divides by a positive sum *S* of at most 12 bits through a reciprocal with one Newton step, and is defined exactly as follows. Let *k* = floor(log2 *S*) and *S*\ :sub:`n` = *S* << (11 - *k*), so that 2048 <= *S*\ :sub:`n` <= 4095. Then
+
+- *R*\ :sub:`0` = T\[(*S*\ :sub:`n` >> 5) mod 64], with T\[*i*] = floor(2\ :sup:`23` / (2064 + 32 *i*)),
+- *e* = 2\ :sup:`24` - *S*\ :sub:`n` *R*\ :sub:`0` (24 bits, always positive),
+- *R*\ :sub:`1` = (*R*\ :sub:`0` *e*) >> 19 (at most 17 bits),
+
+and the quotient of a signed numerator *N* with *f* fraction bits, rounded half up, is
+
+    div(*N*, *S*, *f*) = (*N* *R*\ :sub:`1` + 2\ :sup:`15 + k - f`) >> (16 + *k* - *f*),
+
+with an arithmetic shift. The result differs from the exact rounded quotient by a few units of its last place at most, and the model and the RTL agree on it bit for bit.
+
+White denoise
+~~~~~~~~~~~~~
+
+Every white sample of a row is filtered with its six nearest white neighbors: (*y* - 1, *x* ± 1), (*y* + 1, *x* ± 1) and (*y*, *x* ± 2). With *x*\ :sub:`0` the raw centre, *s* the W entry of the noise table at bin *x*\ :sub:`0` >> 4 and *t* = ``white_shift``:
+
+- *w*\ :sub:`i` = K\[min(31, (\|*x*\ :sub:`i` - *x*\ :sub:`0`\| *s*) >> (10 + *t*))] for a neighbor inside the stripe, else 0,
+- *S* = 255 + sum *w*\ :sub:`i` and *N* = 255 *x*\ :sub:`0` + sum *w*\ :sub:`i` *x*\ :sub:`i`,
+- the filtered white is min(65535, div(*N*, *S*, 4)), a 16-bit value with four fraction bits.
+
+Combined rows
+~~~~~~~~~~~~~
+
+A combined row holds one 16-bit value a site. A white site holds its filtered white and a color site holds its raw 12-bit value, zero-extended.
+
+Guided reconstruction
+~~~~~~~~~~~~~~~~~~~~~
+
+Let *C*\ (*y*, *x*) be the combined rows. The white estimate at a color site is the mean of its left and right neighbors, *I*\ (*y*, *x*) = (*L* + *R* + 1) >> 1, where *L* = *C*\ (*y*, *x* - 1) and *R* = *C*\ (*y*, *x* + 1), and a neighbor outside the stripe's columns is replaced by the other one. The white at a white site is *C* itself.
+
+Output pixel (*y*, *x*) of Bayer color *X* is formed from its 5x5 window, rows *y* - 2 to *y* + 2 and columns *x* - 2 to *x* + 2:
+
+1. *W*\ :sub:`c` is the white at (*y*, *x*).
+2. The samples are the window's color sites of color *X* that lie inside the stripe. For each, *D*\ :sub:`j` = 16 *C* - *I* at that site (signed, with four fraction bits).
+3. With no sample, the result is min(4095, (*W*\ :sub:`c` + 8) >> 4).
+4. The centre estimate is *E* = (min *D*\ :sub:`j` + max *D*\ :sub:`j` + 1) >> 1 (arithmetic shift).
+5. With *s*\ :sub:`W` and *s*\ :sub:`X` the W and *X* entries of the noise table at the bin *C*\ (*y*, *x*\ :sub:`w`) >> 8, where *x*\ :sub:`w` is the white column of the pixel's pair, each sample gets
+   *g*\ :sub:`W` = K\[min(31, ((\|*I*\ :sub:`j` - *W*\ :sub:`c`\| >> 4) *s*\ :sub:`W`) >> (10 + ``guide_shift``))],
+   *g*\ :sub:`C` = K\[min(31, (min(4095, \|*D*\ :sub:`j` - *E*\| >> 4) *s*\ :sub:`X`) >> (10 + ``chroma_shift``))]
+   and the weight *w*\ :sub:`j` = (*g*\ :sub:`W` *g*\ :sub:`C` + 128) >> 8.
+6. *S* = sum *w*\ :sub:`j` and *N* = sum *w*\ :sub:`j` *D*\ :sub:`j`. The average is 0 when *S* = 0 and div(*N*, *S*, 0) otherwise.
+7. The output is (*W*\ :sub:`c` + average + 8) >> 4 (arithmetic shift), held to 0 to 4095.
+
+The average of color differences carries the chroma denoise. The centre estimate is the mid-range of the window's differences, so the weights fall for samples whose difference stands apart from the rest, and it needs no division or position order, so the window can be held in physical row order.
+
+Stripes and rows
+~~~~~~~~~~~~~~~~
+
+A stripe's rows are filtered and rebuilt with the settings taken at its header and the noise table as it stood then. Rows of other stripes, and columns beyond the stripe's width, are outside the stripe. A cut stripe behaves as a stripe of height *H'*, where a partly received row counts, its missing pixels being zero. Output row *y* is sent when input row *y* + 3 has been received, or when the stripe has closed and its rows are being finished.
+
+Units
+-----
+
+=====  =====================================================  =======================  =================
+unit   function                                               module                   instance
+=====  =====================================================  =======================  =================
+1      input skid, word decoder, stripe and row sequencing,   ``rmd_packet_decoder``   ``u_decoder``
+       registers, pipeline advance
+2      raw line buffers RAW0 and RAW1, the white lane's       ``rmd_raw_lines``        ``u_raw_lines``
+       column stream
+3      white denoise lane                                     ``rmd_white_denoise``    ``u_white``
+4      combined row buffers C0 to C3, row writer, guided      ``rmd_combined_rows``    ``u_combined_rows``
+       column stream
+5      guided reconstruction, two lanes                       ``rmd_guided_recon``     ``u_guided``
+6      output packer, output FIFO and output register         ``rmd_output_packer``    ``u_packer``
+       noise tables NT0 and NT1                               ``rmd_noise_table``      ``u_noise_table``
+=====  =====================================================  =======================  =================
+
+Shared wrappers are ``rmd_sram_256x64`` (every SRAM), ``rmd_clock_gate`` (the ICG cell, test enable on ``scan_en``), ``rmd_reset_sync`` (the two-flop reset synchroniser) and ``rmd_read_capture`` (capture and hold of SRAM read data). Widths and latencies are in ``rmd_pkg``, including ``PIXELS_PER_CYCLE`` = 2.
+
+Row slots
+~~~~~~~~~
+
+The block works in row slots. In the slot that receives input row *r*, the white lane filters row *r* - 1 and the guided lanes rebuild output row *r* - 3 from combined rows *r* - 5 to *r* - 1. Each slot carries a descriptor of the row it receives (stripe tag, row number, width, phases, shifts, last-row flag and status fields), and the descriptors of the five slots before it give the rows that the white lane and the guided window use. Rows are used together only when their stripe tags match. The last three rows of a stripe are rebuilt in the next three slots, which are the next stripe's first three input rows, and those produce no output of their own. When no next stripe arrives in time, or when a table word waits, the slots run empty, with no input row.
+
+A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4 beats, the widths being those of the rows it receives, filters and rebuilds. The first four beats read the row buffers ahead of the input (the lookahead), and the input pairs follow at one a beat. The white lane's and the guided lanes' column streams lag the input by their pipeline depths, so they cross into the next slot and carry the slot they belong to with every pair.
+
+Pipeline and stalls
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline advances as a whole. A beat takes place in a cycle where the advance register is set. It is set when the next beat has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
+
+A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is undefined in any cycle after one without a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
+
+Every multiply of 10 by 10 bits or wider spans two stages. The reciprocal takes a table stage and a two-stage Newton step.
+
+Memories
+~~~~~~~~
+
+=======  ==========================  =======================================  ===========================
+macro    instance                    contents                                 accesses
+=======  ==========================  =======================================  ===========================
+RAW0     ``u_raw_lines.u_ram0``      raw rows, four pixels a word             one read or write a beat
+RAW1     ``u_raw_lines.u_ram1``      raw rows, four pixels a word             one read or write a beat
+NT0      ``u_noise_table.u_ram0``    {B, G, R, W} inverse sigma, 16 bits      one read a beat (white lane)
+NT1      ``u_noise_table.u_ram1``    the same                                 one read a beat (guided)
+C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         one read or write a beat
+         to ``u_ram3``
+=======  ==========================  =======================================  ===========================
+
+A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, so the two buffers swap roles every slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. A reset leaves SRAM contents as they are.
+
+Latency
+~~~~~~~
+
+Budget from the cycle the last needed raw word is accepted to the cycle its output word is valid:
+
+=============================================  ======
+part                                           cycles
+=============================================  ======
+input skid and decode                          2
+raw window                                     2
+white lane                                     11
+live row into the guided window                2
+guided reconstruction                          15
+packer and output register                     2
+total in mid-row                               34
+pad and alignment beats at a row end, at most  4
+total at a row end, against the bound of 40    38
+=============================================  ======
+
+Throughput
+~~~~~~~~~~
+
+A 1,024-pixel row takes 512 beats of input and 4 lookahead beats, which is 1,024 pixels in 516 cycles or 1,984 pixels per thousand cycles against the required 1,939 (1,024 pixels in 528 cycles). The slack of 12 cycles a row covers a header and a few register words at each stripe change.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, with no dividers or generated clocks. In ``scan_shift`` the same port runs at 5 ns with ``scan_en`` held high. Each stage group sits behind an ``rmd_clock_gate``, enabled by the pipeline advance and that stage's valid bit, with its test enable on ``scan_en``.
+
+``rst_n`` passes the two flip-flops of ``rmd_reset_sync`` and one more register. The logic takes the delayed copy. The port flops (``in_ready``, ``out_valid`` and the skid's valid flags) are held by both copies, so the ports close a cycle before the logic enters reset and open a cycle after it leaves. Every clock gate is forced on while the reset is asserted, so that the synchronous reset reaches the registers behind it.
+
+Full scan uses 12 chains of equal length within one flop. Flip-flops are swapped to scan cells after the floorplan and stitched by location after the first global placement. No chain ends on the synchroniser's first stage. The scan cell has only an inverted output, so a chain inverts at each such cell, which the shift simulation accounts for. ``scan_out`` is tied low in the RTL and driven once the chains are stitched.
+
+Floorplan
+---------
+
+The outline is 4:1 with the long edges north and south, sized for 54% utilisation (standard cells after scan plus the macros, over the core). The eight SRAMs stand upright in one row across the middle of the core, west to east RAW0, RAW1, NT0, NT1, C0, C1, C2, C3. Their pins are on one long edge, and each faces the channel where its data is used, so pairs face each other: RAW0 and RAW1 across the white lane, NT0 and NT1 across the lookups and the row writer, C0 and C1, and C2 and C3, across the guided window rows, with the guided lanes between the backs of C1 and C2. The packer sits at the east end over the output pins, the decoder at the west end under the input pins. The window, weight and accumulator registers of both datapaths are placed by script before global placement, in bit-ordered slices pitched to the 0.27 um rows and lined up with the data pins of the SRAM that feeds them.
+
+Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, sparse M7 straps and M8 and M9 meshes, with the supply pins on M9.
