@@ -55,9 +55,74 @@ package rmd_pkg;
     endcase
   endfunction
 
-  // RECIPROCAL SEED
+  // RECIPROCAL SEED, floor(2^23 / (2064 + 32 i))
   function automatic logic [11:0] reciprocal_seed(input logic [5:0] index);
-    reciprocal_seed = 12'((1 << 23) / (2064 + 32 * int'(index)));
+    case (index)
+      6'd0: reciprocal_seed = 12'd4064;
+      6'd1: reciprocal_seed = 12'd4002;
+      6'd2: reciprocal_seed = 12'd3942;
+      6'd3: reciprocal_seed = 12'd3883;
+      6'd4: reciprocal_seed = 12'd3826;
+      6'd5: reciprocal_seed = 12'd3771;
+      6'd6: reciprocal_seed = 12'd3718;
+      6'd7: reciprocal_seed = 12'd3666;
+      6'd8: reciprocal_seed = 12'd3615;
+      6'd9: reciprocal_seed = 12'd3566;
+      6'd10: reciprocal_seed = 12'd3518;
+      6'd11: reciprocal_seed = 12'd3472;
+      6'd12: reciprocal_seed = 12'd3426;
+      6'd13: reciprocal_seed = 12'd3382;
+      6'd14: reciprocal_seed = 12'd3339;
+      6'd15: reciprocal_seed = 12'd3297;
+      6'd16: reciprocal_seed = 12'd3256;
+      6'd17: reciprocal_seed = 12'd3216;
+      6'd18: reciprocal_seed = 12'd3177;
+      6'd19: reciprocal_seed = 12'd3139;
+      6'd20: reciprocal_seed = 12'd3102;
+      6'd21: reciprocal_seed = 12'd3066;
+      6'd22: reciprocal_seed = 12'd3030;
+      6'd23: reciprocal_seed = 12'd2995;
+      6'd24: reciprocal_seed = 12'd2962;
+      6'd25: reciprocal_seed = 12'd2928;
+      6'd26: reciprocal_seed = 12'd2896;
+      6'd27: reciprocal_seed = 12'd2864;
+      6'd28: reciprocal_seed = 12'd2833;
+      6'd29: reciprocal_seed = 12'd2803;
+      6'd30: reciprocal_seed = 12'd2774;
+      6'd31: reciprocal_seed = 12'd2744;
+      6'd32: reciprocal_seed = 12'd2716;
+      6'd33: reciprocal_seed = 12'd2688;
+      6'd34: reciprocal_seed = 12'd2661;
+      6'd35: reciprocal_seed = 12'd2634;
+      6'd36: reciprocal_seed = 12'd2608;
+      6'd37: reciprocal_seed = 12'd2582;
+      6'd38: reciprocal_seed = 12'd2557;
+      6'd39: reciprocal_seed = 12'd2532;
+      6'd40: reciprocal_seed = 12'd2508;
+      6'd41: reciprocal_seed = 12'd2484;
+      6'd42: reciprocal_seed = 12'd2461;
+      6'd43: reciprocal_seed = 12'd2438;
+      6'd44: reciprocal_seed = 12'd2416;
+      6'd45: reciprocal_seed = 12'd2394;
+      6'd46: reciprocal_seed = 12'd2372;
+      6'd47: reciprocal_seed = 12'd2351;
+      6'd48: reciprocal_seed = 12'd2330;
+      6'd49: reciprocal_seed = 12'd2309;
+      6'd50: reciprocal_seed = 12'd2289;
+      6'd51: reciprocal_seed = 12'd2269;
+      6'd52: reciprocal_seed = 12'd2250;
+      6'd53: reciprocal_seed = 12'd2231;
+      6'd54: reciprocal_seed = 12'd2212;
+      6'd55: reciprocal_seed = 12'd2193;
+      6'd56: reciprocal_seed = 12'd2175;
+      6'd57: reciprocal_seed = 12'd2157;
+      6'd58: reciprocal_seed = 12'd2139;
+      6'd59: reciprocal_seed = 12'd2122;
+      6'd60: reciprocal_seed = 12'd2105;
+      6'd61: reciprocal_seed = 12'd2088;
+      6'd62: reciprocal_seed = 12'd2072;
+      6'd63: reciprocal_seed = 12'd2056;
+    endcase
   endfunction
 
 endpackage
