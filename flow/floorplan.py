@@ -1,0 +1,125 @@
+import json
+import math
+import sys
+
+import layout_data as data
+import slices
+
+TARGET_UTILISATION = 0.54
+ASPECT = 4  # width over height, long edges north and south
+MARGIN_Y = 1.08  # die to core, north and south
+MARGIN_X = ASPECT * MARGIN_Y  # keeps the die at the core's aspect
+MACRO_GRID_X = 0.432  # sites, M1 to M5 tracks
+MACRO_GRID_Y = 2.16  # rows, and M4 tracks for the SRAM pins
+
+# CHANNELS, WEST TO EAST
+# Each gap between SRAM slots holds the units named, sized by their share of the registers.
+# The combined row buffers' logic is split between the table channel (writer) and the two row channels.
+CHANNELS = [
+    ("west", {"u_decoder": 1.0, "": 1.0}),
+    ("RAW0|RAW1", {"u_raw_lines": 1.0, "u_white": 1.0}),
+    ("RAW1|NT0", {}),
+    ("NT0|NT1", {"u_noise_table": 1.0, "u_combined_rows": 1 / 3}),
+    ("NT1|C0", {}),
+    ("C0|C1", {"u_combined_rows": 1 / 3}),
+    ("C1|C2", {"u_guided": 1.0}),
+    ("C2|C3", {"u_combined_rows": 1 / 3}),
+    ("east", {"u_packer": 1.0}),
+]
+BACK_TO_BACK = 2 * slices.HALO + 2.16
+
+
+def unit_of(name):
+    head = name.split(".", 1)[0]
+    return head if "." in name and head.startswith("u_") else ""
+
+
+def plan(netlist, out_tcl, out_json):
+    sizes = data.lef_sizes([data.CELL_LEF, data.SRAM_LEF])
+    instances = data.netlist_instances(netlist)
+    missing = sorted({m for m, _ in instances} - set(sizes))
+    if missing:
+        sys.exit("floorplan: no LEF size for %s" % ", ".join(missing))
+
+    # AREA AFTER SCAN
+    cell_area = 0.0
+    scan_area = 0.0
+    macro_area = 0.0
+    registers = {}
+    for master, name in instances:
+        width, height = sizes[master]
+        if master == data.SRAM_MASTER:
+            macro_area += width * height
+            continue
+        cell_area += width * height
+        if master in data.SCAN_TWIN:
+            twin = sizes[data.SCAN_TWIN[master]]
+            scan_area += twin[0] * twin[1] - width * height
+            registers[unit_of(name)] = registers.get(unit_of(name), 0) + 1
+    macros = [name for master, name in instances if master == data.SRAM_MASTER]
+    expected = [macro for _, macro, _ in data.SRAMS]
+    if sorted(macros) != sorted(expected):
+        sys.exit("floorplan: SRAM instances %s, expected %s" % (sorted(macros), sorted(expected)))
+
+    # OUTLINE
+    core_area = (cell_area + scan_area + macro_area) / TARGET_UTILISATION
+    rows = round(math.sqrt(core_area / ASPECT) / data.ROW_HEIGHT)
+    core_height = round(rows * data.ROW_HEIGHT, 4)
+    core_width = round(ASPECT * core_height, 4)
+    core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4))
+    die = (0.0, 0.0, round(core[2] + MARGIN_X, 4), round(core[3] + MARGIN_Y, 4))
+
+    # CHANNEL WIDTHS
+    sram_width, sram_height = sizes[data.SRAM_MASTER]
+    groups = slices.sliced_registers(instances)
+    depths = slices.column_depths(slices.plan_columns(groups))
+    pitch = slices.column_pitch(sizes)
+    orients = {label: orient for label, _, orient in data.SRAMS}
+    least = []
+    weight = []
+    for channel, shares in CHANNELS:
+        floor = BACK_TO_BACK if shares == {} else 2 * slices.HALO + 2.16
+        if "|" in channel:
+            west, east = channel.split("|")
+            floor += depths.get(west, 0) * pitch if orients[west] == "MY" else 0.0
+            floor += depths.get(east, 0) * pitch if orients[east] == "R0" else 0.0
+        least.append(floor)
+        weight.append(sum(registers.get(unit, 0) * share for unit, share in shares.items()))
+    spare = core_width - len(data.SRAMS) * sram_width - sum(least)
+    if spare < 0:
+        sys.exit("floorplan: the core is %.1f um short of the SRAMs and their channels" % -spare)
+    widths = [floor + spare * w / sum(weight) for floor, w in zip(least, weight)]
+
+    # SRAM SLOTS
+    y = data.snap(core[1] + core_height / 2 - sram_height / 2, MACRO_GRID_Y)
+    x = core[0]
+    slots = []
+    for (label, macro, orient), width in zip(data.SRAMS, widths):
+        x += width
+        left = data.snap(x, MACRO_GRID_X)
+        slots.append({"label": label, "instance": macro, "orient": orient, "x": left, "y": y})
+        x += sram_width
+
+    utilisation = (cell_area + scan_area + macro_area) / (core_width * core_height)
+    result = {
+        "die": die, "core": core, "cell_area_um2": round(cell_area, 3), "scan_area_um2": round(scan_area, 3),
+        "macro_area_um2": round(macro_area, 3), "utilisation": round(utilisation, 4),
+        "target_utilisation": TARGET_UTILISATION, "halo_um": slices.HALO, "srams": slots,
+        "channels": [{"name": c, "width_um": round(w, 3)} for (c, _), w in zip(CHANNELS, widths)],
+    }
+    with open(out_json, "w") as stream:
+        json.dump(result, stream, indent=1)
+    with open(out_tcl, "w") as tcl:
+        tcl.write("set die_area {%s}\n" % " ".join("%.3f" % v for v in die))
+        tcl.write("set core_area {%s}\n" % " ".join("%.3f" % v for v in core))
+        tcl.write("set macro_halo %.3f\n" % slices.HALO)
+        tcl.write("set sram_slots {\n")
+        for slot in slots:
+            tcl.write("  {%s %s %.3f %.3f %s}\n" % (slot["label"], slot["instance"], slot["x"], slot["y"], slot["orient"]))
+        tcl.write("}\n")
+    print("floorplan: cells %.1f um2 + scan %.1f um2 + SRAMs %.1f um2, core %.3f x %.3f um, utilisation %.1f%%"
+          % (cell_area, scan_area, macro_area, core_width, core_height, 100 * utilisation))
+
+
+if __name__ == "__main__":
+    plan(*sys.argv[1:4])

@@ -1,0 +1,94 @@
+FLOW_BUILD ?= $(BUILD)/flow
+SYNTH_DIR = $(FLOW_BUILD)/synth
+NETLIST = $(SYNTH_DIR)/hoodoo_rmd.v
+PLACE_DENSITY ?= 0.60
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+    OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x64.lib
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY) NETLIST=$(NETLIST)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is rewritten only when
+# one of them differs, so that a touched but unchanged file redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+.PHONY: FORCE
+
+$(FLOW_BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/pins.py flow/slices.py flow/layout_data.py \
+    flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/scan_swap.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/report_timing.tcl flow/check_placed.tcl \
+    constraints/func.sdc constraints/scan_shift.sdc FORCE
+	$(stamp)
+
+# SYNTHESIS
+$(NETLIST): $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# FLOORPLAN: outline, SRAMs, keep-outs, taps, pins and power grid
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	python3 flow/floorplan.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.tcl $(FLOW_BUILD)/floorplan_plan.json
+	python3 flow/pins.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.json $(FLOW_BUILD)/pins.tcl
+	$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1)
+
+# SCAN FLOPS
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/scan.inputs
+	$(FLOW_ENV) $(PNR) flow/scan_swap.tcl > $(FLOW_BUILD)/2_scan.log 2>&1 || (tail -20 $(FLOW_BUILD)/2_scan.log; exit 1)
+
+# SLICED REGISTERS
+$(FLOW_BUILD)/3_slices.odb: $(FLOW_BUILD)/slices.inputs
+	python3 flow/slices.py $(FLOW_BUILD)/2_scan.def $(FLOW_BUILD)/slices.tcl $(FLOW_BUILD)/slices.json
+	$(FLOW_ENV) $(PNR) flow/slices.tcl > $(FLOW_BUILD)/3_slices.log 2>&1 || (tail -20 $(FLOW_BUILD)/3_slices.log; exit 1)
+
+# GLOBAL PLACEMENT, SCAN CHAINS, REPAIR
+$(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v &: $(FLOW_BUILD)/place.inputs
+	$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_BUILD)/4_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_place.log; exit 1)
+
+# PLACED TIMING AND CHECKS
+# Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply.
+$(FLOW_BUILD)/reports/checked: $(FLOW_BUILD)/report.inputs
+	@mkdir -p $(@D)
+	rm -f $@ $(FLOW_BUILD)/reports/place_*_checks.rpt
+	for mode in func scan_shift; do \
+	    MODE=$$mode $(FLOW_ENV) $(PNR) flow/report_timing.tcl > $(FLOW_BUILD)/5_report_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/5_report_$$mode.log; exit 1; }; \
+	    if grep -E "not found|does nothing|matches nothing" $(FLOW_BUILD)/5_report_$$mode.log; then \
+	        echo "$$mode: a constraint matches nothing"; exit 1; fi; \
+	    if [ -s $(FLOW_BUILD)/reports/place_$${mode}_checks.rpt ]; then \
+	        cat $(FLOW_BUILD)/reports/place_$${mode}_checks.rpt; echo "$$mode: unconstrained or unclocked endpoints"; exit 1; fi; \
+	    head -3 $(FLOW_BUILD)/reports/place_$$mode.rpt; \
+	done
+	$(FLOW_ENV) $(PNR) flow/check_placed.tcl > $(FLOW_BUILD)/check_placed.log 2>&1 \
+	    || { grep FAULT $(FLOW_BUILD)/check_placed.log; tail -3 $(FLOW_BUILD)/check_placed.log; exit 1; }
+	python3 tests/check_floorplan.py --plan $(FLOW_BUILD)/floorplan_plan.json --slices $(FLOW_BUILD)/slices.json \
+	    --def $(FLOW_BUILD)/4_place.def --netlist $(NETLIST)
+	touch $@
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+$(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def signoff/hoodoo_rmd.toml constraints/func.sdc constraints/scan_shift.sdc
+	rm -f $@
+	signoff run signoff/hoodoo_rmd.toml --early $(FLOW_BUILD)/4_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	    status=$$?; tail -15 $(FLOW_BUILD)/early.log; exit $$status
+	touch $@
+
+.PHONY: floorplan place place-report early
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+place: $(FLOW_BUILD)/4_place.odb
+place-report: $(FLOW_BUILD)/reports/checked
+early: $(FLOW_BUILD)/early/passed

@@ -1,0 +1,21 @@
+source flow/setup.tcl
+read_db $build/3_slices.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# REPAIR AND LEGALISATION
+# scan_en is held by case analysis, so its net is named for buffering.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+write_verilog $build/4_place.v

@@ -1,0 +1,117 @@
+# CHAIN PORTS
+set block [ord::get_db_block]
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+if {$chain_count == 0} { error "no scan_in ports" }
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Removes tie cells and buffers that drive nothing once a port is taken off their net.
+proc drop_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+            if {$driver eq "NULL"} { odb::dbNet_destroy $net }
+            return
+        }
+        set upstream NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set upstream [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# SYNCHRONIZER FIRST STAGE
+# The flop whose data comes from rst_n through buffers or inverters alone must never end a chain.
+set first_stage ""
+foreach inst [$block getInsts] {
+    if {![string match u_reset_sync.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] rst_n] >= 0} {
+            set first_stage [$inst getName]
+            break
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+}
+if {$first_stage eq ""} { error "no synchronizer first stage found under u_reset_sync" }
+
+# ORDER BY LOCATION
+# Equal bands from south to north, one a chain. A chain runs east along the lower half of its band and
+# back west along the upper half, so that it starts and ends at its own pins on the west edge.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lassign [centre $inst] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set total [llength $flops]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    set band [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {$length / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
+    if {[[lindex $order end] getName] eq $first_stage} {
+        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    }
+
+    # STITCH
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $block $inst QN]
+    }
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        drop_dead_drivers $old
+    }
+    $bterm connect $previous
+    puts "scan chain $chain: $length flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}

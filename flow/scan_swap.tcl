@@ -1,0 +1,42 @@
+source flow/setup.tcl
+read_db $build/1_floorplan.odb
+
+# SCAN FLOPS
+# Each mapped flop takes the scan flop of its drive. Both store QN, so the data polarity is kept.
+# The twin has more pins than the flop, so the instance is made anew under its own name.
+set twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $twins $master]} continue
+    set twin [$db findMaster [dict get $twins $master]]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+}
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+    }
+}
+puts "scan swap: $swapped flops"
+global_connect
+
+write_db $build/2_scan.odb
+write_def $build/2_scan.def

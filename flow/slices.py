@@ -1,0 +1,143 @@
+import json
+import math
+import re
+import sys
+
+import layout_data as data
+
+# SLICED DATAPATH REGISTERS
+# Each unit's registers are laid out beside the data pins of the SRAMs that feed it, window first.
+SLICE_UNITS = [
+    ("u_white", ["RAW0", "RAW1"]),
+    ("u_guided", ["C0", "C1", "C2", "C3"]),
+]
+SLICE_REGISTERS = ["window_q", "weight_q", "acc_q"]
+COLUMN_BITS = 64
+COLUMN_GAP = 2 * data.SITE_WIDTH
+HALO = 1.08
+
+REGISTER_NAME = re.compile(r"^(u_\w+)\.(\w+?)((?:\[\d+\])*)(?:\$.*)?$")
+
+
+def sliced_registers(instances):
+    """{(unit, register): [(index, instance, master)]} in bit order."""
+    groups = {}
+    for master, name in instances:
+        match = REGISTER_NAME.match(name)
+        if not match or not master.startswith(("DFF", "SDF")):
+            continue
+        unit, register, index = match.groups()
+        if (unit, register) not in [(u, r) for u, _ in SLICE_UNITS for r in SLICE_REGISTERS]:
+            continue
+        key = tuple(int(i) for i in re.findall(r"\d+", index))
+        groups.setdefault((unit, register), []).append((key, name, master))
+    for bits in groups.values():
+        bits.sort()
+    return groups
+
+
+def plan_columns(groups):
+    """Columns as (sram, depth from the pin edge, [instances]), balanced over each unit's SRAMs."""
+    columns = []
+    for unit, srams in SLICE_UNITS:
+        depth = {sram: 0 for sram in srams}
+        for register in SLICE_REGISTERS:
+            bits = groups.get((unit, register), [])
+            for start in range(0, len(bits), COLUMN_BITS):
+                sram = min(srams, key=lambda s: (depth[s], srams.index(s)))
+                columns.append((sram, depth[sram], [name for _, name, _ in bits[start:start + COLUMN_BITS]]))
+                depth[sram] += 1
+    return columns
+
+
+def column_depths(columns):
+    depths = {}
+    for sram, depth, _ in columns:
+        depths[sram] = max(depths.get(sram, 0), depth + 1)
+    return depths
+
+
+def column_pitch(sizes):
+    return max(sizes[m][0] for m in data.SCAN_TWIN.values()) + COLUMN_GAP
+
+
+def place(def_path, tcl_path, json_path):
+    layout = data.Def(def_path)
+    sizes = data.lef_sizes([data.CELL_LEF, data.SRAM_LEF])
+    pins = data.lef_pins(data.SRAM_LEF, data.SRAM_MASTER)
+    sram_width = sizes[data.SRAM_MASTER][0]
+    instances = [(c["master"], name) for name, c in layout.components.items()]
+    groups = sliced_registers(instances)
+    if not groups:
+        sys.exit("slices: no sliced register found in %s" % def_path)
+    masters = {name: c["master"] for name, c in layout.components.items()}
+    pitch = column_pitch(sizes)
+
+    # Blocked sites: taps, end caps and SRAMs with their halo
+    blocked = []
+    for name, c in layout.components.items():
+        if c["status"] in ("FIXED", "FIRM") and c["x"] is not None:
+            width, height = sizes.get(c["master"], (0.0, 0.0))
+            margin = HALO if c["master"] == data.SRAM_MASTER else 0.0
+            blocked.append((c["x"] - margin, c["y"] - margin, c["x"] + width + margin, c["y"] + height + margin))
+
+    rows = sorted(layout.rows, key=lambda r: (r["y"], r["x"]))
+
+    def row_at(x, y, width):
+        for row in rows:
+            if abs(row["y"] - y) < 1e-6 and row["x"] - 1e-6 <= x and x + width <= row["x"] + row["width"] + 1e-6:
+                return row
+        return None
+
+    def free(x, y, width):
+        for x1, y1, x2, y2 in blocked:
+            if x < x2 - 1e-6 and x + width > x1 + 1e-6 and y < y2 - 1e-6 and y + data.ROW_HEIGHT > y1 + 1e-6:
+                return False
+        return True
+
+    lines = []
+    slots = {}
+    row_origin = rows[0]["y"]
+    for sram, depth, names in plan_columns(groups):
+        macro = next(m for s, m, _ in data.SRAMS if s == sram)
+        placed = layout.components[macro]
+        facing_east = placed["orient"] in ("FN", "MY")
+        edge = placed["x"] + (sram_width if facing_east else 0.0)
+        step = 1 if facing_east else -1
+        offset = HALO + depth * pitch
+        while True:
+            column = []
+            for bit, name in enumerate(names):
+                width = sizes[masters[name]][0]
+                pin_y = placed["y"] + pins["rd_out[%d]" % bit][1]
+                y = row_origin + math.floor((pin_y - row_origin) / data.ROW_HEIGHT) * data.ROW_HEIGHT
+                if facing_east:
+                    x = edge + offset
+                    x = math.ceil(round(x / data.SITE_WIDTH, 6)) * data.SITE_WIDTH
+                else:
+                    x = math.floor(round((edge - offset - width) / data.SITE_WIDTH, 6)) * data.SITE_WIDTH
+                column.append((name, round(x, 4), round(y, 4), width))
+            if all(row_at(x, y, w) and free(x, y, w) for _, x, y, w in column):
+                break
+            offset += data.SITE_WIDTH
+            if offset > HALO + (depth + 4) * pitch:
+                sys.exit("slices: no room for column %d of %s" % (depth, sram))
+        for name, x, y, width in column:
+            row = row_at(x, y, width)
+            orient = "MX" if row["orient"] in ("FS", "MX") else "R0"
+            lines.append("place_inst -name {%s} -location {%.3f %.3f} -orientation %s -status FIXED" % (name, x, y, orient))
+            blocked.append((x, y, x + width, y + data.ROW_HEIGHT))
+            slots[name] = {"x": x, "y": y, "sram": sram, "depth": depth}
+
+    with open(tcl_path, "w") as tcl:
+        tcl.write("\n".join(lines) + "\n")
+    with open(json_path, "w") as stream:
+        json.dump(slots, stream, indent=1, sort_keys=True)
+    counts = {}
+    for (unit, register), bits in sorted(groups.items()):
+        counts["%s.%s" % (unit, register)] = len(bits)
+    print("slices: %d registers in %d columns: %s" % (len(slots), len(plan_columns(groups)), counts))
+
+
+if __name__ == "__main__":
+    place(*sys.argv[1:4])

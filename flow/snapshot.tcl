@@ -1,0 +1,7 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(SNAPSHOT_DEF)
+
+save_image -width $::env(SNAPSHOT_WIDTH) $::env(SNAPSHOT_PNG)
