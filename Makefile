@@ -1,0 +1,14 @@
+THREADS ?= 8
+BUILD ?= build
+DESIGN_JSON ?= design.json
+
+.PHONY: all synth ci-flow
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+synth: $(NETLIST)
+
+# The flow through global placement, its checks, and the proof of its netlist against the RTL.
+ci-flow: place-report equiv
