@@ -6,47 +6,59 @@ import sys
 import layout_data as data
 
 # SLICED DATAPATH REGISTERS
-# Each unit's registers are laid out beside the data pins of the SRAMs that feed it, window first.
-SLICE_UNITS = [
-    ("u_white", ["RAW0", "RAW1"]),
-    ("u_guided", ["C0", "C1", "C2", "C3"]),
+# Each register is cut, in bit order, into columns of column_bits. Its columns are shared out in equal runs over the
+# SRAMs listed, so that each window row stands beside the SRAM that holds it. A bit of a column sits in the row of the
+# data pin that carries it: pixels of field_bits lie in 16-bit fields of the SRAM word.
+SLICES = [
+    ("u_white", "window_q", {"column_bits": 24, "field_bits": 12, "srams": ["RAW0", "RAW1", "RAW1"]}),
+    ("u_white", "weight_q", {"column_bits": 24, "srams": ["RAW0", "RAW1"]}),
+    ("u_white", "acc_q", {"column_bits": 24, "srams": ["RAW0"]}),
+    ("u_guided", "window_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
+    ("u_guided", "weight_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
+    ("u_guided", "acc_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
 ]
-SLICE_REGISTERS = ["window_q", "weight_q", "acc_q"]
-COLUMN_BITS = 64
 COLUMN_GAP = 2 * data.SITE_WIDTH
 HALO = 1.08
+SRAM_DATA_PINS = 64
 
 REGISTER_NAME = re.compile(r"^(u_\w+)\.(\w+?)((?:\[\d+\])*)(?:\$.*)?$")
 
 
 def sliced_registers(instances):
     """{(unit, register): [(index, instance, master)]} in bit order."""
+    wanted = {(unit, register) for unit, register, _ in SLICES}
     groups = {}
     for master, name in instances:
         match = REGISTER_NAME.match(name)
         if not match or not master.startswith(("DFF", "SDF")):
             continue
         unit, register, index = match.groups()
-        if (unit, register) not in [(u, r) for u, _ in SLICE_UNITS for r in SLICE_REGISTERS]:
-            continue
-        key = tuple(int(i) for i in re.findall(r"\d+", index))
-        groups.setdefault((unit, register), []).append((key, name, master))
+        if (unit, register) in wanted:
+            key = tuple(int(i) for i in re.findall(r"\d+", index))
+            groups.setdefault((unit, register), []).append((key, name, master))
     for bits in groups.values():
         bits.sort()
     return groups
 
 
 def plan_columns(groups):
-    """Columns as (sram, depth from the pin edge, [instances]), balanced over each unit's SRAMs."""
+    """Columns as (sram, depth from the pin edge, [(instance, data pin)])."""
     columns = []
-    for unit, srams in SLICE_UNITS:
-        depth = {sram: 0 for sram in srams}
-        for register in SLICE_REGISTERS:
-            bits = groups.get((unit, register), [])
-            for start in range(0, len(bits), COLUMN_BITS):
-                sram = min(srams, key=lambda s: (depth[s], srams.index(s)))
-                columns.append((sram, depth[sram], [name for _, name, _ in bits[start:start + COLUMN_BITS]]))
-                depth[sram] += 1
+    depth = {}
+    for unit, register, spec in SLICES:
+        bits = [name for _, name, _ in groups.get((unit, register), [])]
+        width = spec["column_bits"]
+        field = spec.get("field_bits")
+        chunks = [bits[start:start + width] for start in range(0, len(bits), width)]
+        srams = spec["srams"]
+        run = -(-len(chunks) // len(srams)) if chunks else 1
+        for number, chunk in enumerate(chunks):
+            sram = srams[min(number // run, len(srams) - 1)]
+            pins = [(k // field) * 16 + k % field if field else k for k in range(len(chunk))]
+            if max(pins) >= SRAM_DATA_PINS:
+                sys.exit("slices: %s.%s has more bits a column than the SRAM has data pins" % (unit, register))
+            columns.append((sram, depth.get(sram, 0), list(zip(chunk, pins))))
+            depth[sram] = depth.get(sram, 0) + 1
     return columns
 
 
@@ -73,7 +85,7 @@ def place(def_path, tcl_path, json_path):
     masters = {name: c["master"] for name, c in layout.components.items()}
     pitch = column_pitch(sizes)
 
-    # Blocked sites: taps, end caps and SRAMs with their halo
+    # TAPS, END CAPS AND SRAM KEEP-OUTS
     blocked = []
     for name, c in layout.components.items():
         if c["status"] in ("FIXED", "FIRM") and c["x"] is not None:
@@ -95,21 +107,22 @@ def place(def_path, tcl_path, json_path):
                 return False
         return True
 
+    # COLUMNS
+    # A column that meets a tap or end cap moves away from the SRAM, one site at a time.
     lines = []
     slots = {}
     row_origin = rows[0]["y"]
-    for sram, depth, names in plan_columns(groups):
+    for sram, depth, bits in plan_columns(groups):
         macro = next(m for s, m, _ in data.SRAMS if s == sram)
         placed = layout.components[macro]
         facing_east = placed["orient"] in ("FN", "MY")
         edge = placed["x"] + (sram_width if facing_east else 0.0)
-        step = 1 if facing_east else -1
         offset = HALO + depth * pitch
         while True:
             column = []
-            for bit, name in enumerate(names):
+            for name, pin in bits:
                 width = sizes[masters[name]][0]
-                pin_y = placed["y"] + pins["rd_out[%d]" % bit][1]
+                pin_y = placed["y"] + pins["rd_out[%d]" % pin][1]
                 y = row_origin + math.floor((pin_y - row_origin) / data.ROW_HEIGHT) * data.ROW_HEIGHT
                 if facing_east:
                     x = edge + offset
@@ -127,7 +140,7 @@ def place(def_path, tcl_path, json_path):
             orient = "MX" if row["orient"] in ("FS", "MX") else "R0"
             lines.append("place_inst -name {%s} -location {%.3f %.3f} -orientation %s -status FIXED" % (name, x, y, orient))
             blocked.append((x, y, x + width, y + data.ROW_HEIGHT))
-            slots[name] = {"x": x, "y": y, "sram": sram, "depth": depth}
+            slots[name] = {"x": x, "y": y, "sram": sram, "depth": depth, "pin": "rd_out[%d]" % dict(bits)[name]}
 
     with open(tcl_path, "w") as tcl:
         tcl.write("\n".join(lines) + "\n")
