@@ -92,3 +92,14 @@ floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/4_place.odb
 place-report: $(FLOW_BUILD)/reports/checked
 early: $(FLOW_BUILD)/early/passed
+
+# PICTURE OF THE PLACED LAYOUT
+PICTURE ?= doc/placed_layout.png
+$(PICTURE): $(FLOW_BUILD)/4_place.def flow/snapshot.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen SNAPSHOT_DEF=$(FLOW_BUILD)/4_place.def SNAPSHOT_WIDTH=1600 SNAPSHOT_PNG=$(abspath $@) \
+	    openroad -exit flow/snapshot.tcl > $(FLOW_BUILD)/snapshot.log 2>&1
+	@test -s $@
+
+.PHONY: picture
+picture: $(PICTURE)

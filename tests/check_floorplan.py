@@ -13,6 +13,7 @@ UTILISATION = 54.0
 UTILISATION_TOLERANCE = 1.0  # points, from the synthesized netlist
 ASPECT = 4.0
 CHAINS = 12
+SCAN_ENABLE_FANOUT = 32  # loads on the port net, the rest behind its buffer tree
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
@@ -216,6 +217,9 @@ def check(args):
     if scan_flops - seen:
         faults.append("%d scan flops are on no chain, such as %s" % (len(scan_flops - seen), sorted(scan_flops - seen)[0]))
     print("scan: %d chains of %s flops" % (len(lengths), sorted(set(lengths))))
+    enable_loads = len(nets.get(port_net.get("scan_en"), [])) - 1
+    if enable_loads > SCAN_ENABLE_FANOUT:
+        faults.append("scan_en drives %d pins straight from its port, more than %d" % (enable_loads, SCAN_ENABLE_FANOUT))
 
     # SLICED REGISTERS
     if args.slices:
