@@ -1,4 +1,3 @@
-"""Writes the eqcheck job that proves a placed netlist against the RTL reference."""
 import argparse
 import os
 import re

@@ -1,4 +1,4 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES...
+# ARGUMENTS: output folder, constraints, RTL files
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
