@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
 import json
 import os
