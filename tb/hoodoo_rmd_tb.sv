@@ -1,0 +1,546 @@
+module hoodoo_rmd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CASE LIMITS
+  localparam int MAX_INPUT_WORDS   = 1 << 17;
+  localparam int MAX_OUTPUT_WORDS  = 1 << 17;
+  localparam int MAX_PATTERN_WORDS = 1 << 13;   // 32 cycles a word
+  localparam int PARAM_WORDS       = 64;
+  localparam int MAX_SEGMENTS      = 4;
+  localparam logic [31:0] NONE     = 32'hffff_ffff;
+
+  // PARAMETER WORDS
+  localparam int P_INPUT_COUNT  = 0;
+  localparam int P_OUTPUT_COUNT = 1;
+  localparam int P_VALID_LENGTH = 2;    // cycles, 0 for always valid
+  localparam int P_READY_LENGTH = 3;    // cycles, 0 for always ready
+  localparam int P_WATCHDOG     = 4;    // cycles without a transfer
+  localparam int P_CYCLE_LIMIT  = 5;
+  localparam int P_MEASURE      = 6;    // throughput, latency and in_ready gaps
+  localparam int P_PAUSE_AFTER  = 7;    // input word index, or NONE
+  localparam int P_PAUSE_CYCLES = 8;
+  localparam int P_PAUSE_OUTPUT = 9;    // output words due by the end of the pause
+  localparam int P_SEGMENTS     = 10;
+  localparam int P_SEGMENT_BASE = 16;   // six words a segment, as below
+  localparam int S_INPUT_END    = 0;
+  localparam int S_OUTPUT_END   = 1;
+  localparam int S_RESET_KIND   = 2;
+  localparam int S_RESET_POINT  = 3;
+  localparam int S_RESET_WAIT   = 4;
+  localparam int S_RESET_HOLD   = 5;
+
+  localparam int RESET_INPUT_FLOW   = 1;   // after this many input words of the segment
+  localparam int RESET_OUTPUT_STALL = 2;   // out_ready held low after this many output words
+
+  // LIMITS FROM THE INTERFACE NOTE
+  localparam int MIN_PIXELS_PER_KCYCLE = 1939;
+  localparam int MAX_LATENCY_CYCLES    = 40;
+  localparam int MAX_READY_GAP         = 4;
+  localparam int READY_AFTER_RESET     = 8;
+  localparam int SYNCHRONISER_STAGES   = 2;
+
+  localparam int POWER_UP_RESET_CYCLES = 8;
+  localparam int DRAIN_CYCLES          = 600;
+  localparam int STALL_EVIDENCE_CYCLES = 100;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [31:0] in_data = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b0;
+  logic [31:0] out_data;
+  logic        scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  hoodoo_rmd dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // CASE DATA
+  logic [31:0] input_words    [MAX_INPUT_WORDS];
+  logic [31:0] expected_words [MAX_OUTPUT_WORDS];
+  logic [31:0] latency_source [MAX_OUTPUT_WORDS];   // input word that completes each output word
+  logic [31:0] valid_pattern  [MAX_PATTERN_WORDS];
+  logic [31:0] ready_pattern  [MAX_PATTERN_WORDS];
+  logic [31:0] params         [PARAM_WORDS];
+  int          accept_cycle   [MAX_INPUT_WORDS];
+
+  string case_name;
+  string case_dir;
+  int    seed;
+  int    input_count;
+  int    output_count;
+  int    segment_count;
+
+  // CLOCK
+  real period_ns = 0.889;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // RUN STATE
+  int cycle = 0;
+  int segment = 0;
+  int segment_input_start = 0;
+  int segment_output_start = 0;
+  int input_index = 0;        // next input word to offer
+  int output_index = 0;       // next expected output word
+  bit offering = 1'b0;
+  bit done = 1'b0;
+  int last_progress = 0;
+  int drain_start = -1;
+
+  // reset sequencing
+  typedef enum int {IDLE, STALLING, ASSERTED, RELEASED} reset_state_t;
+  reset_state_t reset_state = IDLE;
+  int reset_count = 0;
+  int reset_timer = 0;
+  int reset_assert_cycle = -1;
+  int reset_release_cycle = -1;
+  bit ready_seen_since_release = 1'b0;
+  int ready_low_run = 0;
+  int longest_stall_before_reset = 0;
+
+  // pause after an input word
+  int pause_left = 0;
+  bit pause_done = 1'b0;
+
+  // output hold
+  bit held_last = 1'b0;
+  logic [31:0] held_word;
+
+  // measurement
+  int first_seen_index = -1;
+  int pixel_words = 0;
+  int first_pixel_cycle = -1;
+  int last_pixel_cycle = -1;
+  int max_latency = -1;
+  int latency_samples = 0;
+  int worst_latency_word = -1;
+  int rows_remaining = 0;
+  bit rows_arriving = 1'b0;
+  int ready_gap = 0;
+  int longest_ready_gap = 0;
+
+  // FAILURE
+  task automatic fail(input string reason);
+    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  function automatic int param(input int index);
+    return int'(params[index]);
+  endfunction
+
+  function automatic int segment_param(input int s, input int field);
+    return int'(params[P_SEGMENT_BASE + 6 * s + field]);
+  endfunction
+
+  function automatic bit pattern_bit(input int length, input int at, input bit ready);
+    int position;
+    if (length == 0)
+      return 1'b1;
+    position = at % length;
+    return ready ? ready_pattern[position / 32][position % 32]
+                 : valid_pattern[position / 32][position % 32];
+  endfunction
+
+  // Stripe, row and pair of an expected word, counted from its segment's start
+  function automatic string where(input int index);
+    int stripe = 0;
+    int row = 0;
+    int pair = 0;
+    for (int i = segment_output_start; i < index; i++) begin
+      if (expected_words[i][31:28] == 4'd4) begin
+        stripe++;
+        row = 0;
+        pair = 0;
+      end else if (expected_words[i][24]) begin
+        row++;
+        pair = 0;
+      end else begin
+        pair++;
+      end
+    end
+    if (expected_words[index][31:28] == 4'd4)
+      return $sformatf("segment %0d stripe %0d status word", segment, stripe);
+    return $sformatf("segment %0d stripe %0d row %0d pair %0d", segment, stripe, row, pair);
+  endfunction
+
+  function automatic string describe(input logic [31:0] word);
+    if (word[31:28] == 4'd4)
+      return $sformatf("%08h (status: unexpected %0d, cut %0d, rows %0d)",
+                       word, word[7:0], word[15], word[27:16]);
+    return $sformatf("%08h (kind %0d: even %0d, odd %0d, row end %0d, stripe end %0d)",
+                     word, word[31:28], word[11:0], word[23:12], word[24], word[25]);
+  endfunction
+
+  // CASE LOADING
+  task automatic load_case();
+    if (!$value$plusargs("test=%s", case_name))
+      fail("no +test=NAME given");
+    if ($value$plusargs("seed=%d", seed))
+      case_dir = $sformatf("tests/cases/%s_seed%0d/", case_name, seed);
+    else
+      case_dir = $sformatf("tests/cases/%s/", case_name);
+
+    params[0] = 32'd0;
+    $readmemh({case_dir, "params.hex"}, params);
+    input_count   = param(P_INPUT_COUNT);
+    output_count  = param(P_OUTPUT_COUNT);
+    segment_count = param(P_SEGMENTS);
+    if ($isunknown(params[P_INPUT_COUNT]) || input_count <= 0 || input_count > MAX_INPUT_WORDS
+        || output_count <= 0 || output_count > MAX_OUTPUT_WORDS
+        || segment_count < 1 || segment_count > MAX_SEGMENTS)
+      fail({"missing or unreadable case files in ", case_dir});
+
+    $readmemh({case_dir, "input.hex"}, input_words);
+    $readmemh({case_dir, "expected.hex"}, expected_words);
+    $readmemh({case_dir, "latency.hex"}, latency_source);
+    $readmemh({case_dir, "valid.hex"}, valid_pattern);
+    $readmemh({case_dir, "ready.hex"}, ready_pattern);
+    if ($isunknown(input_words[input_count - 1]) || $isunknown(expected_words[output_count - 1])
+        || $isunknown(latency_source[output_count - 1]))
+      fail({"case files in ", case_dir, " are shorter than their counts"});
+    if (segment_param(segment_count - 1, S_INPUT_END) != input_count
+        || segment_param(segment_count - 1, S_OUTPUT_END) != output_count)
+      fail({"segment table in ", case_dir, " does not cover the case"});
+
+    $display("case %s: %0d input words, %0d output words, %0d segment(s), period %0.3f ns",
+             case_dir, input_count, output_count, segment_count, period_ns);
+  endtask
+
+  // DRIVE, at the falling edge
+  task automatic drive();
+    int next_cycle = cycle + 1;
+    int reset_kind = segment_param(segment, S_RESET_KIND);
+
+    // reset sequencing
+    case (reset_state)
+      IDLE: begin
+        if (reset_kind == RESET_INPUT_FLOW
+            && input_index - segment_input_start >= segment_param(segment, S_RESET_POINT)) begin
+          reset_state = ASSERTED;
+          reset_timer = 0;
+        end else if (reset_kind == RESET_OUTPUT_STALL
+                     && output_index - segment_output_start >= segment_param(segment, S_RESET_POINT)) begin
+          reset_state = STALLING;
+          reset_timer = 0;
+        end
+      end
+      STALLING: begin
+        if (reset_timer >= segment_param(segment, S_RESET_WAIT)) begin
+          longest_stall_before_reset = ready_low_run;
+          if (ready_low_run < STALL_EVIDENCE_CYCLES)
+            fail($sformatf("in_ready was still high %0d cycles into an output stall (low for the last %0d only)",
+                           reset_timer, ready_low_run));
+          reset_state = ASSERTED;
+          reset_timer = 0;
+        end
+      end
+      ASSERTED: begin
+        if (reset_timer >= segment_param(segment, S_RESET_HOLD)) begin
+          // Next segment: drop the pending word and offer the new one at once
+          input_index = segment_param(segment, S_INPUT_END);
+          output_index = segment_param(segment, S_OUTPUT_END);
+          segment++;
+          segment_input_start = input_index;
+          segment_output_start = output_index;
+          offering = 1'b0;
+          held_last = 1'b0;
+          first_seen_index = -1;
+          reset_state = RELEASED;
+          reset_release_cycle = next_cycle;
+          ready_seen_since_release = 1'b0;
+          reset_count++;
+          $display("reset released at cycle %0d, segment %0d starts at input word %0d",
+                   next_cycle, segment, input_index);
+        end
+      end
+      default: ;
+    endcase
+
+    if (reset_state == ASSERTED && rst_n) begin
+      rst_n = 1'b0;
+      reset_assert_cycle = next_cycle;
+      $display("reset asserted at cycle %0d after %0d input and %0d output words of segment %0d",
+               next_cycle, input_index - segment_input_start, output_index - segment_output_start, segment);
+    end else if (reset_state == RELEASED && !rst_n) begin
+      rst_n = 1'b1;
+    end
+
+    // source
+    if (!offering && !done && pause_left == 0 && reset_state != ASSERTED
+        && input_index < segment_param(segment, S_INPUT_END)
+        && (pattern_bit(param(P_VALID_LENGTH), next_cycle, 1'b0) || next_cycle == reset_release_cycle)) begin
+      offering = 1'b1;
+    end
+    in_valid = offering;
+    in_data = offering ? input_words[input_index] : 'x;
+
+    // sink
+    if (reset_state == STALLING)
+      out_ready = 1'b0;
+    else if (reset_state == ASSERTED)
+      out_ready = 1'b1;
+    else
+      out_ready = pattern_bit(param(P_READY_LENGTH), next_cycle, 1'b1);
+  endtask
+
+  // SAMPLE, just before the rising edge
+  task automatic sample();
+    bit in_fire;
+    bit out_fire;
+    bit ports_closed;
+    int latency;
+    int source;
+
+    cycle++;
+    if (reset_state == STALLING || reset_state == ASSERTED)
+      reset_timer++;
+
+    if ($isunknown({in_ready, out_valid}))
+      fail($sformatf("in_ready %b or out_valid %b is unknown after reset", in_ready, out_valid));
+    if (out_valid && $isunknown(out_data))
+      fail($sformatf("out_data %h is unknown while out_valid is high", out_data));
+
+    in_fire = in_valid && in_ready;
+    out_fire = out_valid && out_ready;
+
+    // ports closed through reset and the synchroniser
+    ports_closed = (reset_state == ASSERTED && cycle > reset_assert_cycle)
+                   || (reset_state == RELEASED && cycle - reset_release_cycle <= SYNCHRONISER_STAGES);
+    if (ports_closed && (in_ready || out_valid))
+      fail($sformatf("in_ready %b, out_valid %b during reset (asserted at cycle %0d, released at %0d)",
+                     in_ready, out_valid, reset_assert_cycle,
+                     reset_state == RELEASED ? reset_release_cycle : -1));
+    if (reset_state == RELEASED) begin
+      if (in_ready)
+        ready_seen_since_release = 1'b1;
+      if (!ready_seen_since_release && cycle - reset_release_cycle >= READY_AFTER_RESET)
+        fail($sformatf("in_ready still low %0d cycles after rst_n rose", cycle - reset_release_cycle + 1));
+      if (ready_seen_since_release)
+        reset_state = IDLE;
+    end
+
+    // a word on out_data stays until taken
+    if (held_last && reset_state != ASSERTED) begin
+      if (!out_valid)
+        fail($sformatf("out_valid fell before word %0d was taken (held %s)", output_index, describe(held_word)));
+      if (out_data !== held_word)
+        fail($sformatf("out_data changed from %s to %s before it was taken", describe(held_word), describe(out_data)));
+    end
+    held_last = out_valid && !out_ready && reset_state != ASSERTED;
+    held_word = out_data;
+
+    // latency of the word at the head
+    if (out_valid && first_seen_index != output_index) begin
+      first_seen_index = output_index;
+      source = int'(latency_source[output_index]);
+      if (param(P_MEASURE) != 0 && output_index < output_count && latency_source[output_index] != NONE) begin
+        if (source >= input_index)
+          fail($sformatf("output word %0d (%s) valid before input word %0d was accepted",
+                         output_index, where(output_index), source));
+        latency = cycle - accept_cycle[source];
+        latency_samples++;
+        if (latency > max_latency) begin
+          max_latency = latency;
+          worst_latency_word = output_index;
+        end
+      end
+    end
+
+    // output check
+    if (out_fire) begin
+      if (output_index >= segment_param(segment, S_OUTPUT_END))
+        fail($sformatf("extra output word %s after all %0d expected words of segment %0d",
+                       describe(out_data), output_index - segment_output_start, segment));
+      if (out_data !== expected_words[output_index])
+        fail($sformatf("output word %0d (%s): expected %s, got %s", output_index, where(output_index),
+                       describe(expected_words[output_index]), describe(out_data)));
+      output_index++;
+      last_progress = cycle;
+    end
+
+    // input accounting
+    if (in_fire) begin
+      if (!offering)
+        fail("in_valid high with no word offered");
+      accept_cycle[input_index] = cycle;
+      if (param(P_MEASURE) != 0)
+        measure_input(input_words[input_index]);
+      if (input_index == param(P_PAUSE_AFTER) && !pause_done) begin
+        pause_left = param(P_PAUSE_CYCLES);
+        pause_done = 1'b1;
+      end
+      input_index++;
+      offering = 1'b0;
+      last_progress = cycle;
+    end else if (pause_left > 0 && !in_valid) begin
+      pause_left--;
+      if (pause_left == 0) begin
+        if (output_index < param(P_PAUSE_OUTPUT))
+          fail($sformatf("only %0d of the %0d output words due were sent during a pause of %0d cycles",
+                         output_index, param(P_PAUSE_OUTPUT), param(P_PAUSE_CYCLES)));
+        $display("pause ended at cycle %0d with %0d output words sent (%0d due)",
+                 cycle, output_index, param(P_PAUSE_OUTPUT));
+        last_progress = cycle;
+      end
+    end
+
+    // in_ready low stretch while rows arrive
+    if (param(P_MEASURE) != 0) begin
+      if (rows_arriving && in_valid && !in_ready && out_ready) begin
+        ready_gap++;
+        if (ready_gap > longest_ready_gap)
+          longest_ready_gap = ready_gap;
+      end else begin
+        ready_gap = 0;
+      end
+    end
+
+    ready_low_run = in_ready ? 0 : ready_low_run + 1;
+
+    // end of the case
+    if (!done && segment == segment_count - 1 && reset_state == IDLE
+        && input_index == input_count && output_index == output_count) begin
+      done = 1'b1;
+      drain_start = cycle;
+    end
+
+    // watchdog
+    if (pause_left > 0 || reset_state == STALLING || reset_state == ASSERTED)
+      last_progress = cycle;
+    if (!done && cycle - last_progress > param(P_WATCHDOG))
+      fail($sformatf("watchdog: no transfer for %0d cycles, input word %0d of %0d %s, output word %0d of %0d (%s) not received",
+                     cycle - last_progress, input_index, input_count,
+                     in_valid ? string'("offered with in_ready low") : string'("not offered"),
+                     output_index, output_count,
+                     output_index < output_count ? where(output_index) : string'("none left")));
+    if (cycle > param(P_CYCLE_LIMIT))
+      fail($sformatf("cycle limit %0d reached", param(P_CYCLE_LIMIT)));
+  endtask
+
+  task automatic measure_input(input logic [31:0] word);
+    case (word[31:28])
+      4'd0: begin
+        pixel_words++;
+        if (first_pixel_cycle < 0)
+          first_pixel_cycle = cycle;
+        last_pixel_cycle = cycle;
+        if (rows_remaining > 0)
+          rows_remaining--;
+        rows_arriving = rows_remaining > 0;
+      end
+      4'd1: begin
+        rows_remaining = (word[7:0] != 0 && word[19:8] != 0) ? 2 * (int'(word[7:0]) + 1) * int'(word[19:8]) : 0;
+        rows_arriving = 1'b0;
+      end
+      4'd2, 4'd3: begin
+        rows_remaining = 0;
+        rows_arriving = 1'b0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // RESULTS
+  task automatic conclude();
+    int pixels_per_kcycle;
+    bit failed = 1'b0;
+    string reasons = "";
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("run: %0d input words and %0d output words checked, %0d reset(s)",
+             input_index, output_index, reset_count);
+    if (longest_stall_before_reset > 0)
+      $display("output stall before reset: in_ready low for the last %0d cycles", longest_stall_before_reset);
+
+    if (param(P_MEASURE) != 0) begin
+      if (pixel_words < 2 || latency_samples == 0) begin
+        failed = 1'b1;
+        reasons = {reasons, " no throughput or latency samples;"};
+      end else begin
+        pixels_per_kcycle = (2000 * pixel_words) / (last_pixel_cycle - first_pixel_cycle + 1);
+        $display("FIGURE pixels_per_kcycle %0d", pixels_per_kcycle);
+        $display("FIGURE max_latency_cycles %0d", max_latency);
+        $display("throughput: %0d pixel words in cycles %0d to %0d", pixel_words, first_pixel_cycle, last_pixel_cycle);
+        $display("latency: %0d output words measured, worst at word %0d (%s)",
+                 latency_samples, worst_latency_word, where(worst_latency_word));
+        $display("longest in_ready low stretch while rows arrive: %0d cycles", longest_ready_gap);
+        if (pixels_per_kcycle < MIN_PIXELS_PER_KCYCLE) begin
+          failed = 1'b1;
+          reasons = {reasons, $sformatf(" pixels_per_kcycle %0d below %0d;", pixels_per_kcycle, MIN_PIXELS_PER_KCYCLE)};
+        end
+        if (max_latency > MAX_LATENCY_CYCLES) begin
+          failed = 1'b1;
+          reasons = {reasons, $sformatf(" max_latency_cycles %0d above %0d;", max_latency, MAX_LATENCY_CYCLES)};
+        end
+        if (longest_ready_gap > MAX_READY_GAP) begin
+          failed = 1'b1;
+          reasons = {reasons, $sformatf(" in_ready low for %0d cycles while rows arrive, above %0d;",
+                                        longest_ready_gap, MAX_READY_GAP)};
+        end
+      end
+    end
+
+    if (failed)
+      fail({"end of run:", reasons});
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    load_case();
+
+    // power-up reset with both streams idle
+    repeat (POWER_UP_RESET_CYCLES) begin
+      @(negedge clk);
+      #(low_ns / 2.0);
+      cycle++;
+      if (cycle > POWER_UP_RESET_CYCLES / 2 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+        fail($sformatf("in_ready %b, out_valid %b while rst_n is low at power-up", in_ready, out_valid));
+    end
+    reset_state = RELEASED;
+    reset_release_cycle = cycle + 1;
+    last_progress = cycle;
+
+    forever begin
+      @(negedge clk);
+      drive();
+      #(low_ns / 2.0);
+      sample();
+      if (done && cycle - drain_start >= DRAIN_CYCLES)
+        conclude();
+    end
+  end
+
+endmodule
