@@ -1,0 +1,50 @@
+# Testbench runs in the simulator (Poppy) and in Verilator, one per plusargs entry of design.json.
+BUILD ?= build
+DESIGN_JSON ?= design.json
+BENCH_DIR = $(BUILD)/tb
+
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value))' $(DESIGN_JSON) $(1))
+BENCH_RTL = $(call design_list,files)
+BENCH_FILES = $(call design_list,bench files)
+BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+# Runs are named after their plusargs with commas for spaces, as in test=mix,seed=1.
+BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(entry.replace("+", "").replace(" ", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+
+# VERILATOR
+# Its runtime adds report lines starting with "- " after $finish, which the verdict skips.
+VERILATOR_BENCH = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+$(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	    --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-verilator
+bench-verilator: $(VERILATOR_BENCH)
+	@status=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/verilator/$$run.log; start=$$(date +%s.%N); \
+	    $(VERILATOR_BENCH) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log; fi; \
+	    printf '%-24s %-5s %6.1f s\n' $$run $$verdict $$seconds; \
+	done; exit $$status
+
+# SIMULATOR
+POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache
+
+.PHONY: bench-sim
+bench-sim: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@status=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/poppy/$$run.log; start=$$(date +%s.%N); \
+	    poppy sim $(POPPY_FLAGS) --top $(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) \
+	        $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log || tail -n 3 $$log; fi; \
+	    printf '%-24s %-5s %6.1f s\n' $$run $$verdict $$seconds; \
+	done; exit $$status
