@@ -1,0 +1,89 @@
+Hoodoo-RMD design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - ``out_ready`` registered at the port. Word A is valid in cycle *t* and ``out_ready`` drops in that cycle. A flop must choose at the edge before it sees the drop, so A is lost, sent twice, or every word waits a cycle and the rate halves.
+     - ``out_ready`` drives the output register's load enable and the FIFO pop through one gate level. ``out_valid`` and ``out_data`` stay on flops.
+     - Bench run ``test=backpressure`` (single-cycle and random ``out_ready`` drops, exact order). Setup slack of the ``out_ready`` paths in ``func`` at SS: not yet read from a routed run.
+   * - R2
+     - high
+     - A header or configuration word arrives inside a stripe. Holding it until the stripe's last output word leaves deadlocks, because that word needs the pixels queued behind it.
+     - Such a word cuts the stripe. A partly received row is filled with zeros, the missing rows are outside the stripe, the status word carries the cut flag and the word is then handled.
+     - Bench run ``test=protocol`` (cuts at a row boundary, at the first, a middle and the last pair, register and table words inside a stripe, then the next stripe bit-exact).
+   * - R3
+     - high
+     - A stripe-end flush that holds ``in_ready`` low for three rows takes about 1,620 cycles against 16 allowed between rows, and a 1,024 by 16 stripe reads about 1,630 pixels per thousand cycles.
+     - The last three output rows of a stripe are rebuilt in the next stripe's first three row slots, which produce no output of their own. Each slot carries the settings of every row it serves. Only table words wait for the flush.
+     - Bench run ``test=workload`` (back-to-back stripes of different widths, ``pixels_per_kcycle`` at least 1,939, every row on both sides of each boundary bit-exact).
+   * - R4
+     - medium
+     - Using the whole 16-cycle row gap leaves 0.02% margin on the throughput goal.
+     - At most 4 cycles between rows, which the lookahead reads need.
+     - ``pixels_per_kcycle`` of ``test=workload`` and its assertion that ``in_ready`` is never low for more than 4 cycles while rows arrive.
+   * - R5
+     - medium
+     - At the last pair of a row the pad beats of the white lane and the guided window add three cycles, so a 36-cycle plan becomes 39 against 40.
+     - Pad and alignment beats are counted in the budget. The NT0 lookup is issued from the stored centre row ahead of the live sample. The budget is 34 cycles in mid-row and 38 at a row end.
+     - ``max_latency_cycles`` of ``test=workload`` over every pixel of rows 0 to *H* - 4, including the last pairs of odd and even rows (at most 40).
+   * - R6
+     - medium
+     - ``rst_n`` falls in mid-traffic. A port flop cleared at the same edge as the logic lets a word in during the first cycle of reset, and it is lost. Registers behind a closed clock gate never see a synchronous reset.
+     - One more register after the synchroniser. The logic takes the delayed copy and the port flops are held by both copies, so the ports close a cycle before the logic resets and open a cycle after. Every clock gate is forced on during reset.
+     - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The four-state simulation of the control outputs after reset: not written yet.
+   * - R7
+     - medium
+     - ``PIXELS_PER_CYCLE`` = 1 gives 984 pixels per thousand cycles against a locked 1,939.
+     - The locked goal is restated to 984 if the parameter moves to 1, and the item is pending until then.
+     - Cell count of the first synthesis, in the run table.
+   * - R8
+     - medium
+     - The IR drop was judged at the typical corner (0.70 V) while every target is at SS (0.63 V), where the SRAM share of the drop reads about 1.23 times higher.
+     - ``[power] corner = "SS"`` in the locked limits.
+     - Sign-off ``power`` and ``ir`` checks at SS: not yet run.
+   * - R9
+     - medium
+     - The limits added 3 mW to each SRAM on top of the 1.345 pJ per clock edge that its Liberty already gives, so each SRAM counted about 6.4 mW.
+     - No extra macro power. The workload clocks every SRAM every cycle, so the Liberty alone gives the stated 3 mW.
+     - Sign-off ``power`` figures (``macro_power_mw`` near 24 mW for eight SRAMs): not yet run.
+   * - R10
+     - medium
+     - The locked port driver was an RVT cell while the design loads only LVT and SLVT libraries, so the driving cell would match nothing.
+     - The driver is ``BUFx4_ASAP7_75t_L``.
+     - Sign-off ``sdc`` in the ``--early`` run in both modes, in CI.
+   * - R11
+     - medium
+     - ``cells = 96000`` lets synthesis reach 144,000 cells, far above the 48,000 estimate.
+     - Not changed. The figure is a ceiling on synthesis at twice the estimate, and the planned size is held by ``PIXELS_PER_CYCLE`` and, from RTL freeze, by the outline.
+     - Cell count of the first synthesis against 48,000, in the run table.
+   * - S1
+     - high
+     - NT0 is read in every beat. Sample A's entry sits in the capture register, B's at the macro output, and the pipeline stalls. The capture, which a stall never blocks, replaces A with B, so A is filtered with B's sigma. Neighboring samples often share a bin, so smooth images and flat tables hide it.
+     - A hold register behind each table capture register keeps the unused word in the first stalled cycle, and the consumer takes it first. Row buffers are read at most every other beat, which the capture register alone covers.
+     - Bench run ``test=input_stalls`` (random input gaps and one-cycle stalls, a different sigma in every bin, varied images).
+   * - S2
+     - medium
+     - Stripe A ends, a register word changes a shift and B's header follows at once. A's last rows are finished during B's first slots. If slots carry only tags, widths and phases, those rows take B's shift, and with a pause before B they take A's, so the result depends on timing.
+     - Every slot's descriptor carries all the settings of its stripe, shifts included, and each unit takes the settings of the row it works on.
+     - Bench run ``test=edges`` (back-to-back stripes with different shifts, every row bit-exact).
+   * - S3
+     - medium
+     - Stripe A's last pixel is followed at once by the header of a stripe whose pixels come only after vertical blanking. A's last rows wait for B's pixels, and a controller that waits for A's status word before starting B deadlocks.
+     - When no pixel word arrives within 16 cycles of a slot's end while rows remain, the next slot runs empty, also after a header.
+     - Bench run ``test=early_header`` (a long pause after B's header, during which A's rows and status word must arrive).
+   * - S4
+     - medium
+     - A 1,024 by 100 stripe is cut by a header after 200 pixels of row 50. The plan did not say whether row 50 counts, and its raw buffer still holds row 48 beyond column 200.
+     - The cut row is filled to full width with zero pixels, counts as received, and the stripe then closes, so 51 rows are sent.
+     - Bench run ``test=protocol`` (cuts at the first, a middle and the last pair of a row).
