@@ -365,7 +365,7 @@ def backpressure(rng):
     """out_ready dropped for single cycles and for random stretches."""
     case = Case("backpressure")
     stream = Stream()
-    stream.table(realistic_table(rng))
+    stream.table(distinct_table(rng))
     for width, height, settings in ((1024, 6, Settings(1, 2, 2, 1, 3)),
                                     (256, 10, Settings(6, 1, 0, 0, 0)),
                                     (64, 9, Settings(3, 0, 5, 3, 2))):
