@@ -68,6 +68,14 @@ def table_word(channel, bin, value):
     return (3 << 28) | (channel << 24) | (bin << 16) | value
 
 
+IGNORED_BITS = {0: 0x0F00_0000, 1: 0x0FF0_0000, 2: 0x00FF_0000, 3: 0x0C00_0000}
+
+
+def with_ignored_bits(word, rng):
+    """The same word with random bits in the fields that the block must ignore."""
+    return word | (rng.getrandbits(32) & IGNORED_BITS.get(word >> 28, 0))
+
+
 def check_encoders():
     """Our encoders and the model's must agree on every valid word."""
     assert pixel_word(4095, 1) == rmd_model.pixel_word(4095, 1)
@@ -470,6 +478,15 @@ def protocol(rng):
 
     # the next stripe must be exact, and its status word saturates at 255
     stream.stripe(image(5))
+
+    # ignored fields set in every kind of word, register values above their bits, and a lone B word
+    start = len(stream.words)
+    stream.table(changed, range(20, 24))
+    stream.add(table_word(B_CHANNEL, level >> 4, 4321))
+    stream.add(*[register_word(address, 0xFFF8 | value) for address, value in enumerate((3, 2, 2, 5, 1))])
+    stream.stripe(make_image(rng, 64, 6, 3))
+    stream.words[start:] = [with_ignored_bits(word, rng) for word in stream.words[start:]]
+    stream.stripe(flat_image(rng, width, 5, level, 60))
     stream.add(0x5000_0000, register_word(9, 0xFFFF), register_word(15, 0x1234))
     stream.settings(Settings(7, 2, 3, 6, 0))
     stream.stripe(make_image(rng, 1024, 4, 7))
@@ -549,6 +566,7 @@ def mix(rng, seed):
         if rng.random() < 0.3:
             stream.add((rng.randint(4, 15) << 28) | rng.getrandbits(28))
         stream.stripe(make_image(rng, width, height, settings.cfa, noise=rng.uniform(0.5, 3)))
+    stream.words = [with_ignored_bits(word, rng) if rng.random() < 0.25 else word for word in stream.words]
     case.segment(stream, rmd_model.Model())
     case.valid = random_pattern(rng, 20000, 0.8)
     case.ready = random_pattern(rng, 20000, 0.75)
