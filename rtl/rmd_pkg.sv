@@ -10,7 +10,7 @@ package rmd_pkg;
   localparam int LOOKAHEAD_BEATS = 4;
 
   // DATAPATH LATENCIES IN BEATS
-  localparam int WHITE_LATENCY = 11;
+  localparam int WHITE_LATENCY = 10;
   localparam int GUIDED_LATENCY = 15;
 
   // COLORS

@@ -1,0 +1,31 @@
+// Range weight of a magnitude against an inverse sigma, over two stages.
+module rmd_range_kernel (
+  input  logic        clk,          // gated clock of the product stage
+  input  logic [11:0] magnitude,
+  input  logic [15:0] sigma,
+  input  logic [2:0]  shift,        // aligned with the product registers
+  output logic [7:0]  weight
+);
+
+  import rmd_pkg::kernel;
+
+  // PRODUCT HALVES
+  // The magnitude is split at bit 6. The low product is kept from bit 6 up only, because the high
+  // product has no bits below 6 to carry into.
+  logic [21:0] high_q;
+  logic [15:0] low_q;
+
+  always_ff @(posedge clk) begin
+    high_q <= 22'(magnitude[11:6]) * 22'(sigma);
+    low_q <= 16'((22'(magnitude[5:0]) * 22'(sigma)) >> 6);
+  end
+
+  // INDEX AND TABLE
+  logic [17:0] scaled;
+  logic [17:0] index;
+
+  assign scaled = 18'((high_q + 22'(low_q)) >> 4);
+  assign index = scaled >> shift;
+  assign weight = (index[17:5] != '0) ? 8'd0 : kernel(index[4:0]);
+
+endmodule

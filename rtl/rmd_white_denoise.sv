@@ -1,0 +1,273 @@
+// White denoise lane: range-weighted mean of each white sample and its six white neighbors.
+module rmd_white_denoise #(parameter int TAG_BITS = 16) (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                advance,
+  input  logic                scan_en,
+  input  logic [2:0][23:0]    pair_data,
+  input  logic [2:0]          pair_inside,
+  input  logic                pair_slot,
+  input  logic                centre_valid,
+  input  logic                centre_row1,
+  input  logic                centre_odd,
+  input  logic [15:0]         centre_sigma,
+  input  logic [2:0]          centre_shift,
+  input  logic [TAG_BITS-1:0] centre_tag,
+  output logic                out_valid,
+  output logic [31:0]         out_pair,
+  output logic [TAG_BITS-1:0] out_tag
+);
+
+  localparam int STAGES = 10;
+  localparam int NEIGHBORS = 6;
+
+  // CLOCK GATES
+  logic               beat_clock;
+  logic [STAGES-1:0]  stage_clock;
+  logic [STAGES-1:0]  valid_q;
+  logic [STAGES-1:0]  stage_valid;
+
+  assign stage_valid = {valid_q[STAGES-2:0], centre_valid};
+
+  rmd_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (advance | reset),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clock)
+  );
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
+    rmd_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((advance & stage_valid[s]) | reset),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clock[s])
+    );
+  end
+
+  // VALID
+  always_ff @(posedge beat_clock) begin
+    if (reset)
+      valid_q <= '0;
+    else
+      valid_q <= stage_valid;
+  end
+
+  assign out_valid = valid_q[STAGES-1];
+
+  // WINDOW
+  // Position 0 holds pair p - 1, position 1 the centre pair p and position 2 pair p + 1.
+  logic [2:0][2:0][23:0] window_q;
+  logic [2:0][2:0]       window_inside_q;
+  logic [2:0]            window_slot_q;
+
+  always_ff @(posedge beat_clock) begin
+    for (int row = 0; row < 3; row++) begin
+      window_q[row] <= {pair_data[row], window_q[row][2:1]};
+      window_inside_q[row] <= {pair_inside[row], window_inside_q[row][2:1]};
+    end
+    window_slot_q <= {pair_slot, window_slot_q[2:1]};
+  end
+
+  // CENTRE
+  logic        centre_row1_q;
+  logic        centre_odd_q;
+  logic [15:0] sigma;
+  logic [2:0]  shift;
+
+  always_ff @(posedge stage_clock[0]) begin
+    centre_row1_q <= centre_row1;
+    centre_odd_q <= centre_odd;
+  end
+
+  rmd_delay #(.WIDTH(TAG_BITS), .DEPTH(STAGES)) u_tag (
+    .stage_clock(stage_clock),
+    .data_in    (centre_tag),
+    .data_out   (out_tag)
+  );
+
+  rmd_delay #(.WIDTH(16), .DEPTH(2)) u_sigma (
+    .stage_clock(stage_clock[1:0]),
+    .data_in    (centre_sigma),
+    .data_out   (sigma)
+  );
+
+  rmd_delay #(.WIDTH(3), .DEPTH(3)) u_shift (
+    .stage_clock(stage_clock[2:0]),
+    .data_in    (centre_shift),
+    .data_out   (shift)
+  );
+
+  // NEIGHBOR SELECTION
+  // Neighbors 0 and 1 are two columns away in the centre row, 2 and 3 are in the other raw row
+  // and 4 and 5 in the live row, each one column to the left and right.
+  function automatic logic [11:0] site(input logic [23:0] pair, input logic odd);
+    return odd ? pair[23:12] : pair[11:0];
+  endfunction
+
+  function automatic logic present(input logic [2:0] flags, input logic [2:0] slot, input logic [1:0] position);
+    return flags[position] & (slot[position] == slot[1]);
+  endfunction
+
+  logic [1:0]                  centre_row;
+  logic [1:0]                  other_row;
+  logic                        odd;
+  logic [11:0]                 centre_value;
+  logic [NEIGHBORS-1:0][11:0]  neighbor;
+  logic [NEIGHBORS-1:0]        neighbor_inside;
+  logic [NEIGHBORS-1:0][11:0]  magnitude;
+
+  assign centre_row = {1'b0, centre_row1_q};
+  assign other_row = {1'b0, !centre_row1_q};
+  assign odd = centre_odd_q;
+  assign centre_value = site(window_q[centre_row][1], odd);
+
+  always_comb begin
+    neighbor[0] = site(window_q[centre_row][0], odd);
+    neighbor[1] = site(window_q[centre_row][2], odd);
+    neighbor_inside[0] = present(window_inside_q[centre_row], window_slot_q, 2'd0);
+    neighbor_inside[1] = present(window_inside_q[centre_row], window_slot_q, 2'd2);
+    for (int i = 0; i < 2; i++) begin
+      logic [1:0] row;
+      row = (i == 0) ? other_row : 2'd2;
+      neighbor[2 + 2 * i] = site(window_q[row][odd ? 1 : 0], !odd);
+      neighbor[3 + 2 * i] = site(window_q[row][odd ? 2 : 1], !odd);
+      neighbor_inside[2 + 2 * i] = present(window_inside_q[row], window_slot_q, odd ? 2'd1 : 2'd0);
+      neighbor_inside[3 + 2 * i] = present(window_inside_q[row], window_slot_q, odd ? 2'd2 : 2'd1);
+    end
+    for (int i = 0; i < NEIGHBORS; i++)
+      magnitude[i] = (neighbor[i] >= centre_value) ? neighbor[i] - centre_value : centre_value - neighbor[i];
+  end
+
+  // DIFFERENCE STAGE
+  logic [NEIGHBORS-1:0][11:0] magnitude_q;
+  logic [11:0]                centre_late;
+  logic [NEIGHBORS-1:0][11:0] neighbor_late;
+  logic [NEIGHBORS-1:0]       neighbor_inside_late;
+  logic [11:0]                color;
+  logic                       white_odd;
+
+  always_ff @(posedge stage_clock[1])
+    magnitude_q <= magnitude;
+
+  rmd_delay #(.WIDTH(12 * NEIGHBORS), .DEPTH(3)) u_neighbors (
+    .stage_clock(stage_clock[3:1]),
+    .data_in    (neighbor),
+    .data_out   (neighbor_late)
+  );
+
+  rmd_delay #(.WIDTH(12), .DEPTH(4)) u_centre (
+    .stage_clock(stage_clock[4:1]),
+    .data_in    (centre_value),
+    .data_out   (centre_late)
+  );
+
+  rmd_delay #(.WIDTH(NEIGHBORS), .DEPTH(2)) u_inside (
+    .stage_clock(stage_clock[2:1]),
+    .data_in    (neighbor_inside),
+    .data_out   (neighbor_inside_late)
+  );
+
+  rmd_delay #(.WIDTH(13), .DEPTH(STAGES - 2)) u_color (
+    .stage_clock(stage_clock[STAGES-2:1]),
+    .data_in    ({odd, site(window_q[centre_row][1], !odd)}),
+    .data_out   ({white_odd, color})
+  );
+
+  // RANGE WEIGHTS
+  logic [NEIGHBORS-1:0][7:0] kernel_weight;
+  logic [NEIGHBORS-1:0][7:0] weight_q;
+
+  for (genvar i = 0; i < NEIGHBORS; i++) begin : g_kernel
+    rmd_range_kernel u_kernel (
+      .clk      (stage_clock[2]),
+      .magnitude(magnitude_q[i]),
+      .sigma    (sigma),
+      .shift    (shift),
+      .weight   (kernel_weight[i])
+    );
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    for (int i = 0; i < NEIGHBORS; i++)
+      weight_q[i] <= neighbor_inside_late[i] ? kernel_weight[i] : 8'd0;
+  end
+
+  // SUMS
+  // The centre's own weight of 255 keeps the weight sum within 255 to 1785, so its exponent is 7 to 10.
+  typedef struct packed {
+    logic [10:0]      weight_sum;
+    logic [2:0][20:0] weighted;      // two neighbors each
+  } sums_t;
+
+  sums_t       acc_q;
+  logic [10:0] weight_sum;
+
+  always_comb begin
+    weight_sum = 11'd255;
+    for (int i = 0; i < NEIGHBORS; i++)
+      weight_sum = weight_sum + 11'(weight_q[i]);
+  end
+
+  always_ff @(posedge stage_clock[4]) begin
+    acc_q.weight_sum <= weight_sum;
+    for (int i = 0; i < 3; i++)
+      acc_q.weighted[i] <= 21'(weight_q[2 * i]) * 21'(neighbor_late[2 * i])
+                         + 21'(weight_q[2 * i + 1]) * 21'(neighbor_late[2 * i + 1]);
+  end
+
+  // RECIPROCAL
+  logic [15:0] reciprocal;
+  logic [1:0]  exponent;
+
+  rmd_reciprocal #(
+    .SUM_BITS    (11),
+    .MIN_EXPONENT(7)
+  ) u_reciprocal (
+    .stage_clock(stage_clock[7:5]),
+    .sum        (acc_q.weight_sum),
+    .reciprocal (reciprocal),
+    .exponent   (exponent)
+  );
+
+  // NUMERATOR
+  logic [22:0] numerator_next;
+  logic [22:0] numerator;
+
+  assign numerator_next = 23'(centre_late) * 23'd255 + 23'(acc_q.weighted[0]) + 23'(acc_q.weighted[1])
+                        + 23'(acc_q.weighted[2]);
+
+  rmd_delay #(.WIDTH(23), .DEPTH(3)) u_numerator (
+    .stage_clock(stage_clock[7:5]),
+    .data_in    (numerator_next),
+    .data_out   (numerator)
+  );
+
+  // QUOTIENT PRODUCT
+  // The reciprocal is split at bit 7, and the low product is kept from bit 7 up, which cannot lose a carry.
+  logic [31:0] quotient_high_q;
+  logic [22:0] quotient_low_q;
+  logic [1:0]  exponent_q;
+
+  always_ff @(posedge stage_clock[8]) begin
+    quotient_high_q <= 32'(numerator) * 32'(reciprocal[15:7]);
+    quotient_low_q <= 23'((30'(numerator) * 30'(reciprocal[6:0])) >> 7);
+    exponent_q <= exponent;
+  end
+
+  // QUOTIENT
+  // The reciprocal never exceeds the true one, so the result stays within 65520 and needs no clamp.
+  logic [32:0] quotient_sum;
+  logic [15:0] filtered;
+
+  assign quotient_sum = 33'(quotient_high_q) + 33'(quotient_low_q) + (33'd1 << (11 + int'(exponent_q)));
+  assign filtered = 16'(quotient_sum >> (12 + int'(exponent_q)));
+
+  always_ff @(posedge stage_clock[9]) begin
+    if (white_odd)
+      out_pair <= {filtered, 4'd0, color};
+    else
+      out_pair <= {4'd0, color, filtered};
+  end
+
+endmodule
