@@ -138,7 +138,7 @@ def decode_pixel(word):
 
 
 def decode_status(word):
-    if output_kind(word) != KIND_STATUS or word & 0x0F007F00:
+    if output_kind(word) != KIND_STATUS or word & 0x7F00:
         raise ValueError(f"{word:#010x} is not a status word")
     return StatusOut(word & 0xFF, (word >> 15) & 1, (word >> 16) & 0xFFF)
 
