@@ -2,22 +2,52 @@
 package rmd_pkg;
 
   // SIZING
+  // Some of these sizes are stated for the documents and the testbench and used by no module.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int PIXELS_PER_CYCLE = 2;
   localparam int PIXEL_BITS = 12;
   localparam int SITE_BITS = 16;              // combined row site, four fraction bits on white
   localparam int MAX_WIDTH = 1024;
   localparam int WORD_PAIRS = 2;              // pixel pairs per 64-bit SRAM word
   localparam int LOOKAHEAD_BEATS = 4;
+  /* verilator lint_on UNUSEDPARAM */
 
   // DATAPATH LATENCIES IN BEATS
   localparam int WHITE_LATENCY = 10;
-  localparam int GUIDED_LATENCY = 15;
+  localparam int GUIDED_LATENCY = 13;
+
+  // STREAM TAGS
+  localparam int WHITE_TAG_BITS = 11;         // {combined row buffer, pair}
+  localparam int GUIDED_TAG_BITS = 11;        // {unexpected words, cut, stripe end, row end}
+
+  // GUIDED SLOT
+  // What the guided stream needs of a row slot, in physical row order (C0 to C3, then the live row).
+  typedef struct packed {
+    logic            slot_odd;
+    logic            valid;                   // the slot rebuilds an output row
+    logic [7:0]      width_code;
+    logic [4:0]      match;                   // row of the same stripe as the output row
+    logic [1:0]      centre_row;
+    logic            row_odd;
+    logic [4:0][1:0] row_phase;
+    logic [1:0]      column_phase;
+    logic [1:0]      color_even;
+    logic [1:0]      color_odd;
+    logic [2:0]      guide_shift;
+    logic [2:0]      chroma_shift;
+    logic            stripe_end;
+    logic            cut;
+    logic [7:0]      unexpected;
+  } guided_slot_t;
 
   // COLORS
   localparam logic [1:0] COLOR_R = 2'd0;
   localparam logic [1:0] COLOR_G = 2'd1;
   localparam logic [1:0] COLOR_B = 2'd2;
+  // No module codes a white output, so COLOR_W only completes the set.
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic [1:0] COLOR_W = 2'd3;
+  /* verilator lint_on UNUSEDPARAM */
 
   // RANGE KERNEL
   function automatic logic [7:0] kernel(input logic [4:0] index);
