@@ -1,0 +1,115 @@
+// Noise tables NT0 and NT1: table writes and the per-beat inverse sigma lookups.
+module rmd_noise_table (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        advance,
+  input  logic        scan_en,
+
+  // TABLE WRITE
+  input  logic        table_write,
+  input  logic [7:0]  table_address,
+  input  logic [63:0] table_data,           // {B, G, R, W}
+
+  // LOOKUPS, each taken two beats after its read
+  input  logic        white_lookup,
+  input  logic [7:0]  white_bin,
+  input  logic        guided_lookup,
+  input  logic [7:0]  guided_bin,
+  output logic [15:0] white_sigma,
+  output logic [63:0] guided_sigma
+);
+
+  // WRITE COMMAND
+  // The write is registered here, beside the macros. The decoder holds table words until no
+  // lookup remains, so a write never meets a read.
+  logic        write_q;
+  logic [7:0]  write_address_q;
+  logic [63:0] write_data_q;
+  logic        write_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_q <= 1'b0;
+    else
+      write_q <= table_write;
+  end
+
+  rmd_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (table_write),
+    .test_enable(scan_en),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address_q <= table_address;
+    write_data_q <= table_data;
+  end
+
+  // LOOKUP TIMING
+  logic       white_read;
+  logic       guided_read;
+  logic [1:0] white_pending_q;
+  logic [1:0] guided_pending_q;
+
+  assign white_read = advance & white_lookup;
+  assign guided_read = advance & guided_lookup;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      white_pending_q <= '0;
+      guided_pending_q <= '0;
+    end else if (advance) begin
+      white_pending_q <= {white_pending_q[0], white_lookup};
+      guided_pending_q <= {guided_pending_q[0], guided_lookup};
+    end
+  end
+
+  // NT0, WHITE LANE
+  // The white lane uses the W entry only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] white_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  rmd_sram_256x64 u_ram0 (
+    .clk       (clk),
+    .read      (white_read),
+    .write     (write_q),
+    .address   (write_q ? write_address_q : white_bin),
+    .write_data(write_data_q),
+    .read_data (white_word)
+  );
+
+  rmd_read_capture #(.WIDTH(16), .HOLD(1'b1)) u_white_capture (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .read     (white_read),
+    .take     (advance & white_pending_q[1]),
+    .read_data(white_word[15:0]),
+    .data     (white_sigma)
+  );
+
+  // NT1, GUIDED LANES
+  logic [63:0] guided_word;
+
+  rmd_sram_256x64 u_ram1 (
+    .clk       (clk),
+    .read      (guided_read),
+    .write     (write_q),
+    .address   (write_q ? write_address_q : guided_bin),
+    .write_data(write_data_q),
+    .read_data (guided_word)
+  );
+
+  rmd_read_capture #(.WIDTH(64), .HOLD(1'b1)) u_guided_capture (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .read     (guided_read),
+    .take     (advance & guided_pending_q[1]),
+    .read_data(guided_word),
+    .data     (guided_sigma)
+  );
+
+endmodule
