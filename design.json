@@ -1,6 +1,23 @@
 {
   "top": "hoodoo_rmd",
-  "files": [],
+  "files": [
+    "rtl/rmd_pkg.sv",
+    "rtl/rmd_clock_gate.sv",
+    "rtl/rmd_reset_sync.sv",
+    "rtl/rmd_sram_256x64.sv",
+    "rtl/rmd_read_capture.sv",
+    "rtl/rmd_delay.sv",
+    "rtl/rmd_range_kernel.sv",
+    "rtl/rmd_reciprocal.sv",
+    "rtl/rmd_white_denoise.sv",
+    "rtl/rmd_guided_recon.sv",
+    "rtl/rmd_packet_decoder.sv",
+    "rtl/rmd_raw_lines.sv",
+    "rtl/rmd_noise_table.sv",
+    "rtl/rmd_combined_rows.sv",
+    "rtl/rmd_output_packer.sv",
+    "rtl/hoodoo_rmd.sv"
+  ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
