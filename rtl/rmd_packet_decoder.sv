@@ -134,6 +134,8 @@ module rmd_packet_decoder
   logic                           slot_active_q;
   logic [9:0]                     beat_q;
   logic [9:0]                     end_q;
+  logic [8:0]                     in_last_q;       // last half beat that takes an input pair, 0 for none
+  logic [8:0]                     white_last_q;    // last half beat of the white-lane row, 0 for none
   logic [1:0]                     slot_q;
   logic [3:0]                     idle_q;
   logic [ROWS-1:0]                d_valid_q;
@@ -171,7 +173,7 @@ module rmd_packet_decoder
 
   assign half = beat_q[9:1];
   assign last_beat = beat_q == end_q;
-  assign needs_pair = slot_active_q & d_valid_q[0] & (half >= 9'd2) & (half <= 9'(d_width_q[0]) + 9'd2);
+  assign needs_pair = slot_active_q & (half >= 9'd2) & (half <= in_last_q);
   assign consume = advance_q & needs_pair;
 
   // WORD HANDLING
@@ -228,26 +230,31 @@ module rmd_packet_decoder
   assign start_empty = slot_done & ~start_input & (|d_valid_q[2:0]) & ~stripe_open_q & (&idle_q | table_wait);
   assign start = start_input | start_empty;
 
-  // Slot length: the widest row that the slot receives, filters or rebuilds, plus the lookahead
-  logic [7:0] in_width;
+  // Slot length: the widest row that the slot receives, filters or rebuilds, plus the lookahead.
+  // Both lengths are formed ahead of the start decision, which only picks one.
   logic [7:0] white_width;
   logic [7:0] out_width;
-  logic [7:0] wide_width;
-  logic [7:0] widest;
-  logic [9:0] slot_end;
+  logic [7:0] stored_widest;
+  logic [7:0] input_widest;
+  logic [9:0] input_end;
+  logic [9:0] empty_end;
+  logic [8:0] white_last;
 
-  assign in_width = start_input ? width_q : 8'd0;
   assign white_width = d_valid_q[0] ? d_width_q[0] : 8'd0;
   assign out_width = d_valid_q[2] ? d_width_q[2] : 8'd0;
-  assign wide_width = (in_width > white_width) ? in_width : white_width;
-  assign widest = (wide_width > out_width) ? wide_width : out_width;
-  assign slot_end = (start_input | d_valid_q[0] | d_valid_q[2]) ? {1'b0, widest, 1'b0} + 10'd5 : 10'd3;
+  assign stored_widest = (white_width > out_width) ? white_width : out_width;
+  assign input_widest = (width_q > stored_widest) ? width_q : stored_widest;
+  assign input_end = {1'b0, input_widest, 1'b0} + 10'd5;
+  assign empty_end = (d_valid_q[0] | d_valid_q[2]) ? {1'b0, stored_widest, 1'b0} + 10'd5 : 10'd3;
+  assign white_last = d_valid_q[0] ? 9'(d_width_q[0]) + 9'd2 : 9'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_active_q <= 1'b0;
       beat_q <= '0;
       end_q <= '0;
+      in_last_q <= '0;
+      white_last_q <= '0;
       slot_q <= '0;
       idle_q <= '0;
       d_valid_q <= '0;
@@ -256,7 +263,9 @@ module rmd_packet_decoder
       if (start) begin
         slot_active_q <= 1'b1;
         beat_q <= '0;
-        end_q <= slot_end;
+        end_q <= start_input ? input_end : empty_end;
+        in_last_q <= start_input ? 9'(width_q) + 9'd2 : 9'd0;
+        white_last_q <= white_last;
         slot_q <= slot_q + 2'd1;
         d_valid_q <= {d_valid_q[ROWS-2:0], start_input};
         d_tag_q <= {d_tag_q[ROWS-2:0], header_pending_q ? tag_q + 3'd1 : tag_q};
@@ -456,13 +465,13 @@ module rmd_packet_decoder
   // Set for the next cycle when the next beat has its input pair, or needs none, and the
   // output FIFO has room for what is in flight.
   logic       pair_valid_next;
-  logic [9:0] beat_next;
+  logic [8:0] half_next;
   logic       needs_pair_next;
 
   assign pair_valid_next = (pair_valid_q & ~consume) | load;
-  assign beat_next = beat_q + 10'(advance_q);
-  assign needs_pair_next = ~start & slot_active_q & ~(advance_q & last_beat) & d_valid_q[0]
-                         & (beat_next >= 10'd4) & (beat_next <= {1'b0, d_width_q[0], 1'b0} + 10'd5);
+  assign half_next = 9'((beat_q + 10'(advance_q)) >> 1);
+  assign needs_pair_next = ~start & slot_active_q & ~(advance_q & last_beat)
+                         & (half_next >= 9'd2) & (half_next <= in_last_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -482,8 +491,8 @@ module rmd_packet_decoder
   logic       match_above;
   logic       match_live;
 
-  assign raw_read = slot_active_q & d_valid_q[1] & ~beat_q[0] & (half >= 9'd1) & (half <= 9'(d_width_q[1]) + 9'd1);
-  assign raw_write = slot_active_q & d_valid_q[0] & beat_q[0] & (half >= 9'd2) & (half <= 9'(d_width_q[0]) + 9'd2);
+  assign raw_read = slot_active_q & ~beat_q[0] & (half >= 9'd1) & (half < white_last_q);
+  assign raw_write = needs_pair & beat_q[0];
   assign raw_write_ram = slot_q[0];
   assign raw_address = 8'(beat_q[0] ? half - 9'd2 : half - 9'd1);
 
@@ -496,7 +505,7 @@ module rmd_packet_decoder
   assign match_above = d_valid_q[2] & (d_tag_q[2] == d_tag_q[1]);
   assign match_live = d_valid_q[0] & (d_tag_q[0] == d_tag_q[1]);
 
-  assign white_valid = slot_active_q & d_valid_q[1] & (half >= 9'd2) & (half <= 9'(d_width_q[1]) + 9'd2);
+  assign white_valid = slot_active_q & (half >= 9'd2) & (half <= white_last_q);
   assign white_row1 = ~slot_q[0];
   assign white_match = {match_live, white_row1 | match_above, ~white_row1 | match_above};
   assign white_odd = d_row_q[1][0];
