@@ -129,6 +129,10 @@ def test_cfa_colors():
     # phase 5: a = 1, b = 3
     assert m.cfa_color(0, 0, 5) == m.RGBW_PATTERN[1][3] == m.W
     assert m.cfa_color(0, 1, 5) == m.RGBW_PATTERN[1][0] == m.G
+    # phase 2: a = 2, b = 0; phase 6: a = 2, b = 2; phase 7: a = 3, b = 3
+    assert [m.cfa_color(0, x, 2) for x in range(4)] == [m.W, m.B, m.W, m.G]
+    assert [m.cfa_color(0, x, 6) for x in range(4)] == [m.W, m.G, m.W, m.B]
+    assert [m.cfa_color(1, x, 7) for x in range(4)] == [m.R, m.W, m.G, m.W]
     for phase in range(8):
         for y in range(4):
             for x in range(4):
@@ -138,7 +142,8 @@ def test_cfa_colors():
 def test_bayer_colors():
     assert [[m.bayer_color(y, x, 0) for x in range(2)] for y in range(2)] == [[m.R, m.G], [m.G, m.B]]
     assert [[m.bayer_color(y, x, 3) for x in range(2)] for y in range(2)] == [[m.B, m.G], [m.G, m.R]]
-    assert m.bayer_color(0, 0, 1) == m.G and m.bayer_color(0, 0, 2) == m.G
+    assert [[m.bayer_color(y, x, 1) for x in range(2)] for y in range(2)] == [[m.G, m.R], [m.B, m.G]]
+    assert [[m.bayer_color(y, x, 2) for x in range(2)] for y in range(2)] == [[m.G, m.B], [m.R, m.G]]
 
 
 # ARITHMETIC BY HAND
@@ -202,6 +207,23 @@ def test_guided_pixel_by_hand():
     assert m.guided_pixel(window, inside, colors, m.R, 1024, 256, 0, 0) == 100
 
 
+def test_guided_centre_estimate_rounding():
+    # as above, but D = 0, 1 and 33, so the estimate's rounding moves one chroma weight
+    # (1, 1) = 1598 and (4, 2) = 1598: I = (1598 + 1600 + 1) >> 1 = 1599 at (1, 2) and (4, 3)
+    # (2, 2) = 1594: W_c = (1594 + 1600 + 1) >> 1 = 1597, and every |I - W_c| >> 4 = 0, so g_W = 255
+    # D = 1600 - 1600 = 0, 1600 - 1599 = 1, 1632 - 1599 = 33
+    # E = (0 + 33 + 1) >> 1 = 17, |D - E| >> 4 = 1, 1, 1, u = 1 * 10240 >> 10 = 10, K 117
+    # w = (255 * 117 + 128) >> 8 = 117 each, S = 351, N = 117 * 34 = 3978
+    # k 8, S_n 2808, R0 = T[23] = 2995, e = 2^24 - 2808 * 2995 = 8367256, R1 = 2995 * 8367256 >> 19 = 47798
+    # average = (3978 * 47798 + 2^23) >> 24 = 11, output = (1597 + 11 + 8) >> 4 = 101
+    # With E = 16 the middle weight would be 254 and the output 100.
+    colors = [[m.cfa_color(y, x, 0) for x in range(7)] for y in range(5)]
+    samples = {(0, 3): 100, (1, 2): 100, (4, 3): 102, (1, 1): 1598, (4, 2): 1598, (2, 2): 1594}
+    window = guided_window(1600, colors, samples)
+    inside = [[True] * 7 for _ in range(5)]
+    assert m.guided_pixel(window, inside, colors, m.R, 1024, 10240, 0, 0) == 101
+
+
 def test_white_estimate_at_the_edge():
     assert m.white_estimate(100, 201, True, True) == 151
     assert m.white_estimate(100, 201, False, True) == 201
@@ -219,6 +241,20 @@ def test_flat_image_at_every_phase(rng):
                 settings = Settings(cfa_phase, bayer_phase, rng.randrange(8), rng.randrange(8), rng.randrange(8))
                 _, output = m.stripe_rows(raw, settings, table)
                 assert output == [[level] * 16] * 7, (level, cfa_phase, bayer_phase)
+
+
+def test_flat_colors_at_every_phase(rng):
+    # Each CFA color at its own level comes back at the Bayer sites of that color. Only the
+    # interior is checked, because a window at the stripe's corner can hold no sample of a color.
+    table = random_table(rng)
+    levels = {m.W: 1500, m.R: 900, m.G: 2100, m.B: 400}
+    for cfa_phase in range(8):
+        raw = [[levels[m.cfa_color(y, x, cfa_phase)] for x in range(16)] for y in range(8)]
+        for bayer_phase in range(4):
+            _, output = m.stripe_rows(raw, Settings(cfa_phase, bayer_phase, 2, 3, 1), table)
+            for y in range(2, 6):
+                for x in range(2, 14):
+                    assert output[y][x] == levels[m.bayer_color(y, x, bayer_phase)], (cfa_phase, bayer_phase, y, x)
 
 
 def test_array_rows_match_per_pixel_rows(rng):
