@@ -151,7 +151,7 @@ module rmd_white_denoise_tb;
       @(negedge clk);
       if (n == reset_beat && drop_below == 0) begin
         reset = 1'b1;
-        drop_below = n + 2;
+        drop_below = n + 2;             // the window refills over two beats
         repeat (int'($urandom_range(1, 4))) begin
           advance = 1'($urandom_range(0, 1));
           apply(noise());
