@@ -101,15 +101,20 @@ module rmd_combined_rows
   logic         read;
   logic [7:0]   read_address;
 
+  // Only the valid bit is reset, so that no pair is in range before the first slot.
   rmd_clock_gate u_stream_gate (
     .clk        (clk),
-    .enable     (stream_load),
+    .enable     (stream_load | reset),
     .test_enable(scan_en),
     .gated_clk  (stream_clock)
   );
 
-  always_ff @(posedge stream_clock)
-    stream_slot_q <= queue[queue_read_q];
+  always_ff @(posedge stream_clock) begin
+    if (reset)
+      stream_slot_q.valid <= 1'b0;
+    else
+      stream_slot_q <= queue[queue_read_q];
+  end
 
   always_ff @(posedge beat_clock) begin
     if (reset)
