@@ -1,10 +1,3 @@
-"""Bit-exact reference model of Hoodoo-RMD, from input words to output words.
-
-The model follows the word order only. Output row y of a stripe is produced
-once input row y + 3 is complete, and the rest of the stripe when it closes,
-which is the order the block sends them in.
-"""
-
 from collections import namedtuple
 from dataclasses import dataclass, replace
 
@@ -19,7 +12,6 @@ KIND_STATUS = 4
 
 # COLORS, coded as in rmd_pkg
 R, G, B, W = 0, 1, 2, 3
-COLOR_NAMES = "RGBW"
 
 # Noise table channels as the table words number them
 CHANNEL_W, CHANNEL_R, CHANNEL_G, CHANNEL_B = 0, 1, 2, 3
@@ -372,10 +364,10 @@ def div_array(numerator, total, fraction_bits):
     return np.where(total > 0, quotient, 0)
 
 
-def _shifted(row, offset, fill=0):
-    """row[x + offset] for every x, with fill beyond the ends."""
+def _shifted(row, offset):
+    """row[x + offset] for every x, with zero beyond the ends."""
     width = len(row)
-    shifted = np.full(width, fill, dtype=row.dtype)
+    shifted = np.zeros(width, dtype=row.dtype)
     if offset >= 0:
         shifted[:width - offset] = row[offset:]
     else:
@@ -517,7 +509,13 @@ class Stripe:
 
 
 class Model:
-    """The block seen at its ports, word order only."""
+    """The block seen at its ports, word order only.
+
+    Output row y of a stripe is produced once input row y + 3 is complete and
+    the remaining rows when the stripe closes, which is the order the block
+    sends them in. The noise table starts at zero, where the block's is
+    undefined, so tests load it first.
+    """
 
     def __init__(self, use_arrays=True):
         self.use_arrays = use_arrays
@@ -542,6 +540,7 @@ class Model:
         return tuple(int(value) for value in self.table[bin])
 
     def load_table(self, table):
+        """Set the whole table at once, without table words or staging."""
         self.table = np.array(table, dtype=np.int64).reshape(TABLE_BINS, 4)
 
     # INPUT

@@ -290,6 +290,8 @@ def test_plain_stripe_and_status_word(rng, table):
     assert status == m.StatusOut(unexpected=0, cut=0, rows=5)
     flags = [(m.decode_pixel(word).row_end, m.decode_pixel(word).stripe_end) for word in output[:-1]]
     assert flags == ([(0, 0)] * 3 + [(1, 0)]) * 4 + [(0, 0)] * 3 + [(1, 1)]
+    _, rows = m.stripe_rows(raw, settings, table)
+    assert m.split_stripes(output + output) == [(rows, status)] * 2
 
 
 def test_status_word_fields():
@@ -311,6 +313,8 @@ def test_word_encoders():
     assert m.register_word(4, 0xFFFF) == 0x2400FFFF
     assert m.table_word(3, 255, 0x1234) == 0x33FF1234
     assert m.decode_pixel(0x03FFFFFF) == m.PixelOut(4095, 4095, 1, 1)
+    assert m.decode_output(0x01123ABC) == m.PixelOut(0xABC, 0x123, 1, 0)
+    assert m.decode_output(0x40038005) == m.StatusOut(5, 1, 3)
     for bad in (lambda: m.header_word(10, 1), lambda: m.header_word(4, 1), lambda: m.pixel_word(4096, 0)):
         with pytest.raises(ValueError):
             bad()
