@@ -329,7 +329,8 @@ module hoodoo_rmd_tb;
     if ($isunknown({in_ready, out_valid}))
       fail($sformatf("in_ready %b or out_valid %b is unknown after reset", in_ready, out_valid));
     if (out_valid && $isunknown(out_data))
-      fail($sformatf("out_data %h is unknown while out_valid is high", out_data));
+      fail($sformatf("out_data %h is unknown while out_valid is high, at output word %0d (%s)",
+                     out_data, output_index, where(output_index)));
 
     in_fire = in_valid && in_ready;
     out_fire = out_valid && out_ready;
