@@ -34,7 +34,10 @@ bench-verilator: $(VERILATOR_BENCH)
 	done; exit $$status
 
 # SIMULATOR
-POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache
+# Registers and memories start unknown. The datapath registers have no reset, and from an unknown
+# start the first output words are unknown too. POPPY_START="--x-initial 0" starts them at zero.
+POPPY_START ?=
+POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache $(POPPY_START)
 
 .PHONY: bench-sim
 bench-sim: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
