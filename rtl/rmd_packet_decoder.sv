@@ -231,10 +231,13 @@ module rmd_packet_decoder
   assign start = start_input | start_empty;
 
   // Slot length: the widest row that the slot receives, filters or rebuilds, plus the lookahead.
-  // Both lengths are formed ahead of the start decision, which only picks one.
+  // Both lengths are formed ahead of the start decision, which only picks one. The stored rows'
+  // widest is registered, because the descriptors change only at a slot start and a slot lasts
+  // four cycles at least.
   logic [7:0] white_width;
   logic [7:0] out_width;
   logic [7:0] stored_widest;
+  logic [7:0] stored_widest_q;
   logic [7:0] input_widest;
   logic [9:0] input_end;
   logic [9:0] empty_end;
@@ -243,9 +246,12 @@ module rmd_packet_decoder
   assign white_width = d_valid_q[0] ? d_width_q[0] : 8'd0;
   assign out_width = d_valid_q[2] ? d_width_q[2] : 8'd0;
   assign stored_widest = (white_width > out_width) ? white_width : out_width;
-  assign input_widest = (width_q > stored_widest) ? width_q : stored_widest;
+  assign input_widest = (width_q > stored_widest_q) ? width_q : stored_widest_q;
   assign input_end = {1'b0, input_widest, 1'b0} + 10'd5;
-  assign empty_end = (d_valid_q[0] | d_valid_q[2]) ? {1'b0, stored_widest, 1'b0} + 10'd5 : 10'd3;
+  assign empty_end = (d_valid_q[0] | d_valid_q[2]) ? {1'b0, stored_widest_q, 1'b0} + 10'd5 : 10'd3;
+
+  always_ff @(posedge clk)
+    stored_widest_q <= stored_widest;
   assign white_last = d_valid_q[0] ? 9'(d_width_q[0]) + 9'd2 : 9'd0;
 
   always_ff @(posedge clk) begin
