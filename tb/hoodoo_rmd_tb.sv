@@ -18,7 +18,7 @@ module hoodoo_rmd_tb;
   localparam int P_READY_LENGTH = 3;    // cycles, 0 for always ready
   localparam int P_WATCHDOG     = 4;    // cycles without a transfer
   localparam int P_CYCLE_LIMIT  = 5;
-  localparam int P_MEASURE      = 6;    // throughput, latency and in_ready gaps
+  localparam int P_MEASURE      = 6;    // bits as below
   localparam int P_PAUSE_AFTER  = 7;    // input word index, or NONE
   localparam int P_PAUSE_CYCLES = 8;
   localparam int P_PAUSE_OUTPUT = 9;    // output words due by the end of the pause
@@ -30,6 +30,9 @@ module hoodoo_rmd_tb;
   localparam int S_RESET_POINT  = 3;
   localparam int S_RESET_WAIT   = 4;
   localparam int S_RESET_HOLD   = 5;
+
+  localparam int MEASURE_FIGURES   = 1;   // throughput and latency
+  localparam int MEASURE_READY_GAP = 2;   // in_ready low stretches while rows arrive
 
   localparam int RESET_INPUT_FLOW   = 1;   // after this many input words of the segment
   localparam int RESET_OUTPUT_STALL = 2;   // out_ready held low after this many output words
@@ -147,6 +150,7 @@ module hoodoo_rmd_tb;
   bit rows_arriving = 1'b0;
   int ready_gap = 0;
   int longest_ready_gap = 0;
+  int longest_ready_gap_cycle = -1;
 
   // FAILURE
   task automatic fail(input string reason);
@@ -365,7 +369,8 @@ module hoodoo_rmd_tb;
     if (out_valid && first_seen_index != output_index) begin
       first_seen_index = output_index;
       source = int'(latency_source[output_index]);
-      if (param(P_MEASURE) != 0 && output_index < output_count && latency_source[output_index] != NONE) begin
+      if ((param(P_MEASURE) & MEASURE_FIGURES) != 0 && output_index < output_count
+          && latency_source[output_index] != NONE) begin
         if (source >= input_index)
           fail($sformatf("output word %0d (%s) valid before input word %0d was accepted",
                          output_index, where(output_index), source));
@@ -417,11 +422,13 @@ module hoodoo_rmd_tb;
     end
 
     // in_ready low stretch while rows arrive
-    if (param(P_MEASURE) != 0) begin
+    if ((param(P_MEASURE) & MEASURE_READY_GAP) != 0) begin
       if (rows_arriving && in_valid && !in_ready && out_ready) begin
         ready_gap++;
-        if (ready_gap > longest_ready_gap)
+        if (ready_gap > longest_ready_gap) begin
           longest_ready_gap = ready_gap;
+          longest_ready_gap_cycle = cycle;
+        end
       end else begin
         ready_gap = 0;
       end
@@ -484,7 +491,7 @@ module hoodoo_rmd_tb;
     if (longest_stall_before_reset > 0)
       $display("output stall before reset: in_ready low for the last %0d cycles", longest_stall_before_reset);
 
-    if (param(P_MEASURE) != 0) begin
+    if ((param(P_MEASURE) & MEASURE_FIGURES) != 0) begin
       if (pixel_words < 2 || latency_samples == 0) begin
         failed = 1'b1;
         reasons = {reasons, " no throughput or latency samples;"};
@@ -495,7 +502,6 @@ module hoodoo_rmd_tb;
         $display("throughput: %0d pixel words in cycles %0d to %0d", pixel_words, first_pixel_cycle, last_pixel_cycle);
         $display("latency: %0d output words measured, worst at word %0d (%s)",
                  latency_samples, worst_latency_word, where(worst_latency_word));
-        $display("longest in_ready low stretch while rows arrive: %0d cycles", longest_ready_gap);
         if (pixels_per_kcycle < MIN_PIXELS_PER_KCYCLE) begin
           failed = 1'b1;
           reasons = {reasons, $sformatf(" pixels_per_kcycle %0d below %0d;", pixels_per_kcycle, MIN_PIXELS_PER_KCYCLE)};
@@ -504,11 +510,16 @@ module hoodoo_rmd_tb;
           failed = 1'b1;
           reasons = {reasons, $sformatf(" max_latency_cycles %0d above %0d;", max_latency, MAX_LATENCY_CYCLES)};
         end
-        if (longest_ready_gap > MAX_READY_GAP) begin
-          failed = 1'b1;
-          reasons = {reasons, $sformatf(" in_ready low for %0d cycles while rows arrive, above %0d;",
-                                        longest_ready_gap, MAX_READY_GAP)};
-        end
+      end
+    end
+
+    if ((param(P_MEASURE) & MEASURE_READY_GAP) != 0) begin
+      $display("longest in_ready low stretch while rows arrive: %0d cycles, ending at cycle %0d",
+               longest_ready_gap, longest_ready_gap_cycle);
+      if (longest_ready_gap > MAX_READY_GAP) begin
+        failed = 1'b1;
+        reasons = {reasons, $sformatf(" in_ready low for %0d cycles while rows arrive (ending at cycle %0d), above %0d;",
+                                      longest_ready_gap, longest_ready_gap_cycle, MAX_READY_GAP)};
       end
     end
 
