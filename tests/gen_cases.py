@@ -45,6 +45,9 @@ PARAM_NAMES = {
 }
 SEGMENT_FIELDS = ("input end", "output end", "reset kind", "reset point", "reset wait", "reset hold")
 
+MEASURE_FIGURES = 1
+MEASURE_READY_GAP = 2
+
 RESET_NONE = 0
 RESET_INPUT_FLOW = 1
 RESET_OUTPUT_STALL = 2
@@ -355,17 +358,32 @@ def latency_map(stream, expected, offset):
 def workload(rng):
     """Back-to-back stripes at full rate, for throughput, latency and power."""
     case = Case("workload")
-    case.measure = 1
+    case.measure = MEASURE_FIGURES | MEASURE_READY_GAP
     stream = Stream()
     stream.table(realistic_table(rng))
-    # A change to a narrower stripe is bound by the output port, which carries the wider
-    # stripe's last three rows during the narrower stripe's first three, so widths only grow.
+    # Widths only grow here. After a wider stripe the output port must carry its last three
+    # rows during the narrower stripe's first three, which the narrowing run covers.
     for width, height, settings in ((512, 8, Settings(5, 3, 3, 0, 4)),
                                      (1024, 12, Settings(0, 0, 1, 2, 2)),
                                      (1024, 8, Settings(2, 1, 0, 4, 1))):
         stream.settings(settings)
         stream.stripe(make_image(rng, width, height, settings.cfa))
     case.segment(stream, rmd_model.Model(), latency=True)
+    return case
+
+
+def narrowing(rng):
+    """Stripes narrower than the one before, at full rate, against the in_ready rule."""
+    case = Case("narrowing")
+    case.measure = MEASURE_READY_GAP
+    stream = Stream()
+    stream.table(realistic_table(rng))
+    for width, height, settings in ((1024, 5, Settings(4, 1, 2, 3, 4)),
+                                    (256, 6, Settings(1, 0, 1, 1, 1)),
+                                    (64, 4, Settings(7, 3, 0, 2, 5))):
+        stream.settings(settings)
+        stream.stripe(make_image(rng, width, height, settings.cfa))
+    case.segment(stream, rmd_model.Model())
     return case
 
 
@@ -582,8 +600,10 @@ RUNS = {
     "early_header": early_header,
     "reset_input": reset_input,
     "reset_output": reset_output,
+    "mix_seed1": lambda rng: mix(rng, 1),
+    "mix_seed2": lambda rng: mix(rng, 2),
+    "narrowing": narrowing,
 }
-MIX_SEEDS = (1, 2)
 
 
 def main():
@@ -591,16 +611,11 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
     check_encoders()
-    names = arguments.runs or list(RUNS) + [f"mix_seed{seed}" for seed in MIX_SEEDS]
-    for index, name in enumerate(list(RUNS) + [f"mix_seed{seed}" for seed in MIX_SEEDS]):
-        if name not in names:
+    for index, (name, make_case) in enumerate(RUNS.items()):
+        if arguments.runs and name not in arguments.runs:
             continue
-        rng = random.Random(1000 + index)
-        if name.startswith("mix_seed"):
-            case = mix(rng, int(name[len("mix_seed"):]))
-        else:
-            case = RUNS[name](rng)
-        case.write()
+        # Each run has its own seed, so that one run can change without moving the others.
+        make_case(random.Random(1000 + index)).write()
 
 
 if __name__ == "__main__":
