@@ -38,7 +38,8 @@
       "+test=reset_input",
       "+test=reset_output",
       "+test=mix +seed=1",
-      "+test=mix +seed=2"
+      "+test=mix +seed=2",
+      "+test=narrowing"
     ]
   }
 }
