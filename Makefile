@@ -5,8 +5,8 @@ DESIGN_JSON ?= design.json
 .PHONY: all synth ci-flow
 all: place
 
-include tools/tools.mk
 include flow/flow.mk
+include tools/tools.mk
 
 synth: $(NETLIST)
 
