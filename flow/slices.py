@@ -6,16 +6,17 @@ import sys
 import layout_data as data
 
 # SLICED DATAPATH REGISTERS
-# Each register is cut, in bit order, into columns of column_bits. Its columns are shared out in equal runs over the
-# SRAMs listed, so that each window row stands beside the SRAM that holds it. A bit of a column sits in the row of the
-# data pin that carries it: pixels of field_bits lie in 16-bit fields of the SRAM word.
+# A register is read by bit index as rows of row_bits, one for each SRAM listed, so that each window row stands beside
+# the SRAM that holds it (the live row beside the one nearest its source). A row is cut into columns of column_bits
+# that step away from the SRAM's pin edge. Bits that synthesis removed leave their slots empty. Each bit sits in the placement row of the data pin that carries it: a pixel
+# of field_bits lies in a 16-bit field of the SRAM word, other bits take the pins in order.
 SLICES = [
-    ("u_white", "window_q", {"column_bits": 24, "field_bits": 12, "srams": ["RAW0", "RAW1", "RAW1"]}),
-    ("u_white", "weight_q", {"column_bits": 24, "srams": ["RAW0", "RAW1"]}),
-    ("u_white", "acc_q", {"column_bits": 24, "srams": ["RAW0"]}),
-    ("u_guided", "window_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
-    ("u_guided", "weight_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
-    ("u_guided", "acc_q", {"column_bits": 64, "srams": ["C0", "C1", "C2", "C3"]}),
+    ("u_white", "window_q", {"row_bits": 72, "column_bits": 24, "field_bits": 12, "srams": ["RAW0", "RAW1", "RAW1"]}),
+    ("u_white", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["RAW0", "RAW1"]}),
+    ("u_white", "acc_q", {"row_bits": 74, "column_bits": 21, "srams": ["RAW0"]}),
+    ("u_guided", "window_q", {"row_bits": 144, "column_bits": 64, "srams": ["C0", "C1", "C2", "C3", "C0"]}),
+    ("u_guided", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["C0", "C1", "C2", "C3", "C1"]}),
+    ("u_guided", "acc_q", {"row_bits": 29, "column_bits": 29, "srams": ["C1", "C2"]}),
 ]
 COLUMN_GAP = 2 * data.SITE_WIDTH
 HALO = 1.08
@@ -46,19 +47,29 @@ def plan_columns(groups):
     columns = []
     depth = {}
     for unit, register, spec in SLICES:
-        bits = [name for _, name, _ in groups.get((unit, register), [])]
+        bits = groups.get((unit, register), [])
+        if not bits:
+            sys.exit("slices: no register %s.%s in the netlist" % (unit, register))
+        row_bits = spec["row_bits"]
         width = spec["column_bits"]
         field = spec.get("field_bits")
-        chunks = [bits[start:start + width] for start in range(0, len(bits), width)]
-        srams = spec["srams"]
-        run = -(-len(chunks) // len(srams)) if chunks else 1
-        for number, chunk in enumerate(chunks):
-            sram = srams[min(number // run, len(srams) - 1)]
-            pins = [(k // field) * 16 + k % field if field else k for k in range(len(chunk))]
-            if max(pins) >= SRAM_DATA_PINS:
-                sys.exit("slices: %s.%s has more bits a column than the SRAM has data pins" % (unit, register))
-            columns.append((sram, depth.get(sram, 0), list(zip(chunk, pins))))
-            depth[sram] = depth.get(sram, 0) + 1
+        planned = row_bits * len(spec["srams"])
+        if any(len(index) != 1 or index[0] >= planned for index, _, _ in bits):
+            sys.exit("slices: %s.%s does not fit %d rows of %d bits" % (unit, register, len(spec["srams"]), row_bits))
+        by_index = {index[0]: name for index, name, _ in bits}
+        for row, sram in enumerate(spec["srams"]):
+            for start in range(0, row_bits, width):
+                column = []
+                for k in range(min(width, row_bits - start)):
+                    name = by_index.get(row * row_bits + start + k)
+                    pin = (k // field) * 16 + k % field if field else k
+                    if pin >= SRAM_DATA_PINS:
+                        sys.exit("slices: a column of %s.%s needs more data pins than the SRAM has" % (unit, register))
+                    if name:
+                        column.append((name, pin))
+                if column:
+                    columns.append((sram, depth.get(sram, 0), column))
+                    depth[sram] = depth.get(sram, 0) + 1
     return columns
 
 
