@@ -18,7 +18,7 @@ VERILATOR_BENCH = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 $(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique -j 2 \
 	    --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
