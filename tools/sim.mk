@@ -22,11 +22,13 @@ $(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
 	    --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
+VERILATOR_START ?= +verilator+rand+reset+2 +verilator+seed+1
+
 .PHONY: bench-verilator
 bench-verilator: $(VERILATOR_BENCH)
 	@status=0; for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_DIR)/verilator/$$run.log; start=$$(date +%s.%N); \
-	    $(VERILATOR_BENCH) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(VERILATOR_BENCH) $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
 	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log; fi; \
