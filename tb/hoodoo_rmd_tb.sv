@@ -393,6 +393,9 @@ module hoodoo_rmd_tb;
                        describe(expected_words[output_index]), describe(out_data)));
       output_index++;
       last_progress = cycle;
+      if (pause_left > 0 && output_index == param(P_PAUSE_OUTPUT))
+        $display("the %0d output words due arrived %0d cycles into the pause",
+                 output_index, param(P_PAUSE_CYCLES) - pause_left);
     end
 
     // input accounting
