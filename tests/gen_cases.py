@@ -570,12 +570,12 @@ def reset_output(rng):
     return case
 
 
-def mix(rng, seed):
-    """Random stripes with random in_valid and out_ready together."""
+def mix(rng, seed, events=False):
+    """Random stripes with random in_valid and out_ready together, with protocol events if asked."""
     case = Case(f"mix_seed{seed}")
     stream = Stream()
     stream.table(distinct_table(rng) if seed % 2 else realistic_table(rng))
-    for _ in range(5):
+    for _ in range(8 if events else 5):
         width = 4 * rng.randint(2, 256) if rng.random() < 0.7 else rng.choice((8, 1024))
         height = rng.randint(1, 9)
         settings = Settings(rng.randint(0, 7), rng.randint(0, 3), rng.randint(0, 7), rng.randint(0, 7),
@@ -583,7 +583,18 @@ def mix(rng, seed):
         stream.settings(settings)
         if rng.random() < 0.3:
             stream.add((rng.randint(4, 15) << 28) | rng.getrandbits(28))
-        stream.stripe(make_image(rng, width, height, settings.cfa, noise=rng.uniform(0.5, 3)))
+        image = make_image(rng, width, height, settings.cfa, noise=rng.uniform(0.5, 3))
+        event = rng.choice(("none", "cut", "table", "header", "stray")) if events else "none"
+        if event == "cut":
+            stream.stripe(image, pixel_words=rng.randint(1, height * width // 2 - 1))
+        else:
+            stream.stripe(image)
+        if event == "table":
+            stream.table(distinct_table(rng), rng.sample(range(256), 4))
+        elif event == "header":
+            stream.add(header_word(rng.randint(0, 255), rng.choice((0, rng.randint(1, 4095)))))
+        elif event == "stray":
+            stream.add(*[pixel_word(rng.getrandbits(12), rng.getrandbits(12)) for _ in range(rng.randint(1, 5))])
     stream.words = [with_ignored_bits(word, rng) if rng.random() < 0.25 else word for word in stream.words]
     case.segment(stream, rmd_model.Model())
     case.valid = random_pattern(rng, 20000, 0.8)
@@ -603,6 +614,7 @@ RUNS = {
     "mix_seed1": lambda rng: mix(rng, 1),
     "mix_seed2": lambda rng: mix(rng, 2),
     "narrowing": narrowing,
+    "mix_seed3": lambda rng: mix(rng, 3, events=True),
 }
 
 
