@@ -19,13 +19,29 @@
     "rtl/hoodoo_rmd.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "hoodoo_rmd_tb",
-    "files": ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv", "tb/hoodoo_rmd_tb.sv"],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/hoodoo_rmd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
@@ -39,7 +55,28 @@
       "+test=reset_output",
       "+test=mix +seed=1",
       "+test=mix +seed=2",
-      "+test=narrowing"
+      "+test=narrowing",
+      "+test=mix +seed=3"
     ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rmd_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
   }
 }
