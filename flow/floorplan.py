@@ -81,8 +81,8 @@ def plan(netlist, out_tcl, out_json):
         floor = BACK_TO_BACK if shares == {} else 2 * slices.HALO + 2.16
         if "|" in channel:
             west, east = channel.split("|")
-            floor += depths.get(west, 0) * pitch if orients[west] == "MY" else 0.0
-            floor += depths.get(east, 0) * pitch if orients[east] == "R0" else 0.0
+            floor += depths.get((west, "pins" if orients[west] == "MY" else "back"), 0) * pitch
+            floor += depths.get((east, "pins" if orients[east] == "R0" else "back"), 0) * pitch
         least.append(floor)
         weight.append(sum(registers.get(unit, 0) * share for unit, share in shares.items()))
     spare = core_width - len(data.SRAMS) * sram_width - sum(least)

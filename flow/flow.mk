@@ -25,13 +25,13 @@ $(FLOW_BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constrai
 $(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/pins.py flow/slices.py flow/layout_data.py \
     flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc FORCE
 	$(stamp)
-$(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/scan_swap.tcl FORCE
+$(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
-$(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
+$(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
 	$(stamp)
-$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
 	$(stamp)
-$(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/report_timing.tcl flow/check_placed.tcl \
+$(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/report_timing.tcl flow/check_placed.tcl \
     constraints/func.sdc constraints/scan_shift.sdc FORCE
 	$(stamp)
 

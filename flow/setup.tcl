@@ -8,3 +8,7 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# CELLS KEPT OUT OF REPAIR
+# The same as in synthesis: the weakest drives, and the flop that has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L}

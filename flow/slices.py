@@ -9,14 +9,15 @@ import layout_data as data
 # A register is read by bit index as rows of row_bits, one for each SRAM listed, so that each window row stands beside
 # the SRAM that holds it (the live row beside the one nearest its source). A row is cut into columns of column_bits
 # that step away from the SRAM's pin edge. Bits that synthesis removed leave their slots empty. Each bit sits in the placement row of the data pin that carries it: a pixel
-# of field_bits lies in a 16-bit field of the SRAM word, other bits take the pins in order.
+# of field_bits lies in a 16-bit field of the SRAM word, other bits take the pins in order. Registers that only the
+# datapath feeds stand on the back of the SRAM (side "back"), in the same rows, towards the logic that reads them.
 SLICES = [
     ("u_white", "window_q", {"row_bits": 72, "column_bits": 24, "field_bits": 12, "srams": ["RAW0", "RAW1", "RAW1"]}),
     ("u_white", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["RAW0", "RAW1"]}),
     ("u_white", "acc_q", {"row_bits": 74, "column_bits": 21, "srams": ["RAW0"]}),
     ("u_guided", "window_q", {"row_bits": 144, "column_bits": 64, "srams": ["C0", "C1", "C2", "C3", "C0"]}),
-    ("u_guided", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["C0", "C1", "C2", "C3", "C1"]}),
-    ("u_guided", "acc_q", {"row_bits": 29, "column_bits": 29, "srams": ["C1", "C2"]}),
+    ("u_guided", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["C1", "C2", "C1", "C2", "C1"], "side": "back"}),
+    ("u_guided", "acc_q", {"row_bits": 29, "column_bits": 29, "srams": ["C1", "C2"], "side": "back"}),
 ]
 COLUMN_GAP = 2 * data.SITE_WIDTH
 HALO = 1.08
@@ -43,7 +44,7 @@ def sliced_registers(instances):
 
 
 def plan_columns(groups):
-    """Columns as (sram, depth from the pin edge, [(instance, data pin)])."""
+    """Columns as (sram, side, depth from the SRAM's edge, [(instance, data pin)])."""
     columns = []
     depth = {}
     for unit, register, spec in SLICES:
@@ -53,6 +54,7 @@ def plan_columns(groups):
         row_bits = spec["row_bits"]
         width = spec["column_bits"]
         field = spec.get("field_bits")
+        side = spec.get("side", "pins")
         planned = row_bits * len(spec["srams"])
         if any(len(index) != 1 or index[0] >= planned for index, _, _ in bits):
             sys.exit("slices: %s.%s does not fit %d rows of %d bits" % (unit, register, len(spec["srams"]), row_bits))
@@ -68,15 +70,16 @@ def plan_columns(groups):
                     if name:
                         column.append((name, pin))
                 if column:
-                    columns.append((sram, depth.get(sram, 0), column))
-                    depth[sram] = depth.get(sram, 0) + 1
+                    columns.append((sram, side, depth.get((sram, side), 0), column))
+                    depth[(sram, side)] = depth.get((sram, side), 0) + 1
     return columns
 
 
 def column_depths(columns):
+    """{(sram, side): columns}"""
     depths = {}
-    for sram, depth, _ in columns:
-        depths[sram] = max(depths.get(sram, 0), depth + 1)
+    for sram, side, depth, _ in columns:
+        depths[(sram, side)] = max(depths.get((sram, side), 0), depth + 1)
     return depths
 
 
@@ -123,11 +126,11 @@ def place(def_path, tcl_path, json_path):
     lines = []
     slots = {}
     row_origin = rows[0]["y"]
-    for sram, depth, bits in plan_columns(groups):
+    for sram, side, depth, bits in plan_columns(groups):
         macro = next(m for s, m, _ in data.SRAMS if s == sram)
         placed = layout.components[macro]
-        facing_east = placed["orient"] in ("FN", "MY")
-        edge = placed["x"] + (sram_width if facing_east else 0.0)
+        eastward = (placed["orient"] in ("FN", "MY")) == (side == "pins")
+        edge = placed["x"] + (sram_width if eastward else 0.0)
         offset = HALO + depth * pitch
         while True:
             column = []
@@ -135,7 +138,7 @@ def place(def_path, tcl_path, json_path):
                 width = sizes[masters[name]][0]
                 pin_y = placed["y"] + pins["rd_out[%d]" % pin][1]
                 y = row_origin + math.floor((pin_y - row_origin) / data.ROW_HEIGHT) * data.ROW_HEIGHT
-                if facing_east:
+                if eastward:
                     x = edge + offset
                     x = math.ceil(round(x / data.SITE_WIDTH, 6)) * data.SITE_WIDTH
                 else:
@@ -151,7 +154,7 @@ def place(def_path, tcl_path, json_path):
             orient = "MX" if row["orient"] in ("FS", "MX") else "R0"
             lines.append("place_inst -name {%s} -location {%.3f %.3f} -orientation %s -status FIXED" % (name, x, y, orient))
             blocked.append((x, y, x + width, y + data.ROW_HEIGHT))
-            slots[name] = {"x": x, "y": y, "sram": sram, "depth": depth, "pin": "rd_out[%d]" % dict(bits)[name]}
+            slots[name] = {"x": x, "y": y, "sram": sram, "side": side, "depth": depth, "pin": "rd_out[%d]" % dict(bits)[name]}
 
     with open(tcl_path, "w") as tcl:
         tcl.write("\n".join(lines) + "\n")
