@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - NT0 is read in every beat. Sample A's entry sits in the capture register, B's at the macro output, and the pipeline stalls. The capture, which a stall never blocks, replaces A with B, so A is filtered with B's sigma. Neighboring samples often share a bin, so smooth images and flat tables hide it.
      - A hold register behind each table capture register keeps the unused word in the first stalled cycle, and the consumer takes it first. Row buffers are read at most every other beat, which the capture register alone covers.
-     - Bench run ``test=input_stalls`` (random input gaps and one-cycle stalls, a different sigma in every bin, varied images).
+     - Bench run ``test=input_gaps`` (random input gaps and one-cycle stalls, a different sigma in every bin, varied images).
    * - S2
      - medium
      - Stripe A ends, a register word changes a shift and B's header follows at once. A's last rows are finished during B's first slots. If slots carry only tags, widths and phases, those rows take B's shift, and with a pause before B they take A's, so the result depends on timing.
@@ -87,3 +87,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 1,024 by 100 stripe is cut by a header after 200 pixels of row 50. The plan did not say whether row 50 counts, and its raw buffer still holds row 48 beyond column 200.
      - The cut row is filled to full width with zero pixels, counts as received, and the stripe then closes, so 51 rows are sent.
      - Bench run ``test=protocol`` (cuts at the first, a middle and the last pair of a row).
+   * - F1
+     - low
+     - A 1,024-wide stripe is followed by a 64-wide one. A row slot runs over the widest row it serves, so the narrow stripe's first three slots still last 516 beats, and ``in_ready`` is low for about 480 cycles in each. The interface note had promised at most 4 cycles between rows across every stripe change.
+     - No change to the design, because the requirements bind the row time of 1,024-pixel rows and the plan fixes the slot rule. The interface note now states the longer slots after a change to a narrower stripe.
+     - Bench run ``test=narrowing``, held to the rule as now stated.

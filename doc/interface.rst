@@ -104,22 +104,23 @@ reset asserted in mid-traffic                                 see below
 Reset
 -----
 
-``rst_n`` is the block's only reset and covers its one clock domain. It is synchronised by two flip-flops and delayed by one more, and the clock must run while it is asserted. While the reset is asserted and for the cycles it takes to pass the synchroniser:
+``rst_n`` is the block's only reset and covers its one clock domain. It is synchronised by two flip-flops and delayed by one more, and the clock must run while it is asserted. It must stay low for at least four rising edges of ``clk``. Counting rising edges of ``clk`` from the one at which ``rst_n`` is first seen low:
 
-- ``in_ready`` and ``out_valid`` are low, so no transfer takes place on either stream while the logic behind it is in reset.
-- The ports close one cycle before the logic enters reset and open one cycle after it leaves, so no word is taken by logic that is about to reset or still in reset.
+- ``in_ready`` and ``out_valid`` are low from the third edge on, and stay low while ``rst_n`` is low. No transfer takes place on either stream from then on.
+- The logic enters reset at the fourth edge, one cycle after the ports close, so no word is taken by logic that is in reset. A word taken in the two cycles before the ports close is discarded with everything else in the block.
 - Every word in the block is discarded: the skid buffer, the pipeline, the stripes in progress and the output FIFO.
 - The pending and active registers, the table staging registers and the error counter return to their reset values.
 - The noise tables keep their contents.
 
-``in_ready`` rises within 8 cycles after ``rst_n`` rises, and the first word offered in that cycle is accepted normally. After a reset the block behaves as after power-up except for the kept tables. A reset in mid-stripe ends that stripe with no further output and no status word.
+After ``rst_n`` rises, the logic leaves reset one cycle before the ports open. ``in_ready`` rises within 8 cycles after ``rst_n`` is first seen high, and a word offered in that cycle, or already offered before it, is accepted normally. After a reset the block behaves as after power-up except for the kept tables. A reset in mid-stripe ends that stripe with no further output and no status word.
 
 Throughput and latency
 ----------------------
 
 With the source always valid and the output always ready:
 
-- A stripe row of width *W* takes *W*/2 cycles plus at most 4 cycles between rows, also across a stripe change. A 1,024-pixel row therefore takes at most 516 cycles, which is 1,984 pixels per thousand cycles.
-- ``in_ready`` is never low for more than 4 consecutive cycles while rows are arriving.
+- A stripe row of width *W* takes *W*/2 cycles plus at most 4 cycles between rows, also across a change to a stripe of the same or a larger width. A 1,024-pixel row therefore takes at most 516 cycles, which is 1,984 pixels per thousand cycles.
+- ``in_ready`` is never low for more than 4 consecutive cycles while the rows of such stripes arrive.
+- A row slot lasts as long as the widest row it serves, so the first three rows of a stripe that follows a wider one each take as long as a row of the wider stripe, and ``in_ready`` is low for the difference.
 - Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid at most 40 cycles after the cycle in which that raw word is accepted.
 - The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.
