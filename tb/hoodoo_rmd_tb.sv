@@ -342,10 +342,13 @@ module hoodoo_rmd_tb;
     // ports closed through reset and the synchroniser
     ports_closed = (reset_state == ASSERTED && cycle > reset_assert_cycle)
                    || (reset_state == RELEASED && cycle - reset_release_cycle <= SYNCHRONISER_STAGES);
-    if (ports_closed && (in_ready || out_valid))
-      fail($sformatf("in_ready %b, out_valid %b during reset (asserted at cycle %0d, released at %0d)",
-                     in_ready, out_valid, reset_assert_cycle,
-                     reset_state == RELEASED ? reset_release_cycle : -1));
+    if (ports_closed && (in_ready || out_valid)) begin
+      if (reset_state == ASSERTED)
+        fail($sformatf("in_ready %b, out_valid %b while rst_n has been low since cycle %0d",
+                       in_ready, out_valid, reset_assert_cycle));
+      fail($sformatf("in_ready %b, out_valid %b %0d cycle(s) after rst_n rose at cycle %0d",
+                     in_ready, out_valid, cycle - reset_release_cycle, reset_release_cycle));
+    end
     if (reset_state == RELEASED) begin
       if (in_ready)
         ready_seen_since_release = 1'b1;
