@@ -41,7 +41,8 @@ def check(args):
     rows = layout.rows
     core = (min(r["x"] for r in rows), min(r["y"] for r in rows),
             max(r["x"] + r["width"] for r in rows), max(r["y"] for r in rows) + data.ROW_HEIGHT)
-    core = plan["core"] if plan.get("core") else core
+    if any(abs(a - b) > data.SITE_WIDTH for a, b in zip(core, plan["core"])):
+        faults.append("the rows span %s, not the planned core %s" % (tuple(round(v, 3) for v in core), tuple(plan["core"])))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # OUTLINE AND UTILISATION
@@ -232,6 +233,19 @@ def check(args):
                  or abs(layout.components[name]["y"] - slot["y"]) > 1e-6]
         if moved:
             faults.append("%d sliced registers are not fixed at their slots, such as %s" % (len(moved), moved[0]))
+        pins = data.lef_pins(data.SRAM_LEF, data.SRAM_MASTER)
+        srams = {label: instance for label, instance, _ in data.SRAMS}
+        astray = []
+        for name, slot in slots.items():
+            sram = layout.components.get(srams[slot["sram"]])
+            register = layout.components.get(name)
+            if not sram or not register or sram["y"] is None or register["y"] is None:
+                continue
+            pin_y = sram["y"] + pins[slot["pin"]][1]
+            if not register["y"] <= pin_y < register["y"] + data.ROW_HEIGHT:
+                astray.append(name)
+        if astray:
+            faults.append("%d sliced registers are not in the row of their SRAM data pin, such as %s" % (len(astray), astray[0]))
         print("slices: %d registers checked against their slots" % len(slots))
 
     for fault in faults:

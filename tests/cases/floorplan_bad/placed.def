@@ -5,7 +5,7 @@ DESIGN hoodoo_rmd ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 240000 69390 ) ;
 ROW ROW_0 asap7sc7p5t 4320 1080 N DO 4300 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 4320 1350 FS DO 4300 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 4320 68040 FS DO 4300 BY 1 STEP 54 0 ;
 COMPONENTS 10 ;
     - u_raw_lines.u_ram0.u_macro fakeram_256x64 + FIRM ( 10000 12960 ) FN ;
     - u_raw_lines.u_ram1.u_macro fakeram_256x64 + FIRM ( 35000 12960 ) N ;
