@@ -9,7 +9,7 @@ estimate_parasitics -placement
 set report $build/reports/place_$mode.rpt
 file mkdir [file dirname $report]
 set stream [open $report w]
-puts $stream "mode $mode, corner SS (0.63 V, 100 C), placed, ideal clocks, wires estimated from placement"
+puts $stream "mode $mode, corner SS (0.63 V, 100 C), derates of the SDC, placed, ideal clocks, wires estimated from placement"
 puts $stream "setup worst slack [format %.1f [sta::worst_slack -max]] ps, total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
 puts $stream "hold worst slack [format %.1f [sta::worst_slack -min]] ps, total negative slack [format %.1f [sta::total_negative_slack -min]] ps"
 close $stream
