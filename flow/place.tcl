@@ -10,11 +10,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALISATION
-# scan_en is held by case analysis, so its net is named for buffering.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 check_placement
+global_connect
 
 write_db $build/4_place.odb
 write_def $build/4_place.def

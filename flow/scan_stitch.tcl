@@ -83,8 +83,10 @@ foreach inst [$block getInsts] {
         lappend flops [list $inst $x $y]
     }
 }
+set enable_net [port_net $block scan_en]
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set total [llength $flops]
+set chain_order {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
@@ -97,10 +99,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[[lindex $order end] getName] eq $first_stage} {
         set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
     }
+    lappend chain_order {*}$order
 
     # STITCH
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
+        [$inst findITerm SE] connect $enable_net
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
@@ -115,3 +119,49 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $bterm connect $previous
     puts "scan chain $chain: $length flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# SCAN ENABLE TREE
+# scan_en is held by case analysis, so repair leaves its net alone. Its loads are grouped in chain order, which keeps
+# each group close, and every group gets a buffer at its centre, level by level up to the port.
+set enable_fanout 24
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set rank {}
+set position 0
+foreach inst $chain_order {
+    dict set rank [$inst getName] [incr position]
+}
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set key [expr {[dict exists $rank [$inst getName]] ? [dict get $rank [$inst getName]] : $position + [lindex [centre $inst] 0]}]
+    lappend loads [list $key $iterm]
+}
+set loads [lmap entry [lsort -integer -index 0 $loads] {lindex $entry 1}]
+set level 0
+while {[llength $loads] > $enable_fanout} {
+    set drivers {}
+    for {set start 0} {$start < [llength $loads]} {incr start $enable_fanout} {
+        set group [lrange $loads $start [expr {$start + $enable_fanout - 1}]]
+        set name "scan_en_buffer_${level}_[expr {$start / $enable_fanout}]"
+        set buffer [odb::dbInst_create $block $enable_buffer $name]
+        set net [odb::dbNet_create $block "${name}_out"]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [centre [$iterm getInst]] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $enable_net
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend drivers [$buffer findITerm A]
+    }
+    set loads $drivers
+    incr level
+}
+puts "scan enable: $level buffer levels, [llength $loads] loads on the port"

@@ -3,7 +3,8 @@ read_db $build/1_floorplan.odb
 
 # SCAN FLOPS
 # Each mapped flop takes the scan flop of its drive. Both store QN, so the data polarity is kept.
-# The twin has more pins than the flop, so the instance is made anew under its own name.
+# The twin has more pins than the flop, so the instance is made anew under its own name. SE and SI are joined when
+# the chains are stitched, so that placement is not drawn by the scan enable.
 set twins {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -11,7 +12,6 @@ set twins {
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
     }
-    [$scan findITerm SE] connect $scan_enable
     incr swapped
 }
 foreach inst [$block getInsts] {
