@@ -32,7 +32,7 @@ $(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/slices
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/report_timing.tcl flow/check_placed.tcl \
-    constraints/func.sdc constraints/scan_shift.sdc FORCE
+    constraints/func.sdc constraints/scan_shift.sdc tests/check_floorplan.py flow/layout_data.py FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -81,7 +81,8 @@ $(FLOW_BUILD)/reports/checked: $(FLOW_BUILD)/report.inputs
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DEF
-$(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def signoff/hoodoo_rmd.toml constraints/func.sdc constraints/scan_shift.sdc
+$(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def signoff/hoodoo_rmd.toml signoff/hoodoo_rmd.limits.toml \
+    constraints/func.sdc constraints/scan_shift.sdc
 	rm -f $@
 	signoff run signoff/hoodoo_rmd.toml --early $(FLOW_BUILD)/4_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
 	    status=$$?; tail -15 $(FLOW_BUILD)/early.log; exit $$status
