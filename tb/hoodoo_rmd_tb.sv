@@ -41,7 +41,11 @@ module hoodoo_rmd_tb;
   localparam int MIN_PIXELS_PER_KCYCLE = 1939;
   localparam int MAX_LATENCY_CYCLES    = 40;
   localparam int MAX_READY_GAP         = 4;
-  localparam int READY_AFTER_RESET     = 8;
+  localparam int NARROWER_SLOT_ROWS    = 3;   // rows that keep the wider stripe's row time
+  localparam int SKID_WORDS            = 2;
+  localparam int MIN_RESET_EDGES       = 4;
+  localparam int PORTS_CLOSED_EDGE     = 3;   // edges from the first that sees rst_n low
+  localparam int READY_AFTER_RESET     = 8;   // cycles from the first edge that sees rst_n high
   localparam int SYNCHRONISER_STAGES   = 2;
 
   localparam int POWER_UP_RESET_CYCLES = 8;
@@ -148,9 +152,15 @@ module hoodoo_rmd_tb;
   int worst_latency_word = -1;
   int rows_remaining = 0;
   bit rows_arriving = 1'b0;
+  int stripe_width = 0;
+  int previous_width = 0;
+  int stripe_pixel_words = 0;
   int ready_gap = 0;
+  int ready_gap_limit = MAX_READY_GAP;
   int longest_ready_gap = 0;
   int longest_ready_gap_cycle = -1;
+  int worst_gap_excess = 0;
+  string worst_gap = "";
 
   // FAILURE
   task automatic fail(input string reason);
@@ -208,6 +218,7 @@ module hoodoo_rmd_tb;
 
   // CASE LOADING
   task automatic load_case();
+    int hold;
     if (!$value$plusargs("test=%s", case_name))
       fail("no +test=NAME given");
     if ($value$plusargs("seed=%d", seed))
@@ -236,6 +247,12 @@ module hoodoo_rmd_tb;
     if (segment_param(segment_count - 1, S_INPUT_END) != input_count
         || segment_param(segment_count - 1, S_OUTPUT_END) != output_count)
       fail({"segment table in ", case_dir, " does not cover the case"});
+
+    for (int s = 0; s < segment_count - 1; s++) begin
+      hold = segment_param(s, S_RESET_HOLD);
+      if (segment_param(s, S_RESET_KIND) != 0 && hold < MIN_RESET_EDGES)
+        fail($sformatf("segment %0d holds rst_n low for %0d edges, fewer than %0d", s, hold, MIN_RESET_EDGES));
+    end
 
     $display("case %s: %0d input words, %0d output words, %0d segment(s), period %0.3f ns",
              case_dir, input_count, output_count, segment_count, period_ns);
@@ -340,7 +357,8 @@ module hoodoo_rmd_tb;
     out_fire = out_valid && out_ready;
 
     // ports closed through reset and the synchroniser
-    ports_closed = (reset_state == ASSERTED && cycle > reset_assert_cycle)
+    // The port flops clear at the third edge that sees rst_n low, so they read low from the fourth on.
+    ports_closed = (reset_state == ASSERTED && cycle - reset_assert_cycle >= PORTS_CLOSED_EDGE)
                    || (reset_state == RELEASED && cycle - reset_release_cycle <= SYNCHRONISER_STAGES);
     if (ports_closed && (in_ready || out_valid)) begin
       if (reset_state == ASSERTED)
@@ -352,8 +370,9 @@ module hoodoo_rmd_tb;
     if (reset_state == RELEASED) begin
       if (in_ready)
         ready_seen_since_release = 1'b1;
-      if (!ready_seen_since_release && cycle - reset_release_cycle >= READY_AFTER_RESET)
-        fail($sformatf("in_ready still low %0d cycles after rst_n rose", cycle - reset_release_cycle + 1));
+      if (!ready_seen_since_release && cycle - reset_release_cycle > READY_AFTER_RESET)
+        fail($sformatf("in_ready still low %0d cycles after rst_n was first seen high at cycle %0d",
+                       cycle - reset_release_cycle, reset_release_cycle));
       if (ready_seen_since_release)
         reset_state = IDLE;
     end
@@ -435,6 +454,11 @@ module hoodoo_rmd_tb;
           longest_ready_gap = ready_gap;
           longest_ready_gap_cycle = cycle;
         end
+        if (ready_gap - ready_gap_limit > worst_gap_excess) begin
+          worst_gap_excess = ready_gap - ready_gap_limit;
+          worst_gap = $sformatf("in_ready low for %0d cycles ending at cycle %0d, after pixel word %0d of a %0d pixel stripe (limit %0d)",
+                                ready_gap, cycle, stripe_pixel_words, stripe_width, ready_gap_limit);
+        end
       end else begin
         ready_gap = 0;
       end
@@ -472,10 +496,23 @@ module hoodoo_rmd_tb;
         if (rows_remaining > 0)
           rows_remaining--;
         rows_arriving = rows_remaining > 0;
+        stripe_pixel_words++;
+        // The first rows after a wider stripe keep its row time, and in_ready is low for the
+        // difference. The skid buffer takes two more words before in_ready falls, so the stall
+        // at the end of the last such row comes after the first two words of the next.
+        ready_gap_limit = MAX_READY_GAP;
+        if (previous_width > stripe_width
+            && stripe_pixel_words <= NARROWER_SLOT_ROWS * stripe_width / 2 + SKID_WORDS)
+          ready_gap_limit += (previous_width - stripe_width) / 2;
       end
       4'd1: begin
         rows_remaining = (word[7:0] != 0 && word[19:8] != 0) ? 2 * (int'(word[7:0]) + 1) * int'(word[19:8]) : 0;
         rows_arriving = 1'b0;
+        if (rows_remaining > 0) begin
+          previous_width = stripe_width;
+          stripe_width = 4 * (int'(word[7:0]) + 1);
+          stripe_pixel_words = 0;
+        end
       end
       4'd2, 4'd3: begin
         rows_remaining = 0;
@@ -522,10 +559,9 @@ module hoodoo_rmd_tb;
     if ((param(P_MEASURE) & MEASURE_READY_GAP) != 0) begin
       $display("longest in_ready low stretch while rows arrive: %0d cycles, ending at cycle %0d",
                longest_ready_gap, longest_ready_gap_cycle);
-      if (longest_ready_gap > MAX_READY_GAP) begin
+      if (worst_gap_excess > 0) begin
         failed = 1'b1;
-        reasons = {reasons, $sformatf(" in_ready low for %0d cycles while rows arrive (ending at cycle %0d), above %0d;",
-                                      longest_ready_gap, longest_ready_gap_cycle, MAX_READY_GAP)};
+        reasons = {reasons, " ", worst_gap, ";"};
       end
     end
 
@@ -544,7 +580,7 @@ module hoodoo_rmd_tb;
       @(negedge clk);
       #(low_ns / 2.0);
       cycle++;
-      if (cycle > POWER_UP_RESET_CYCLES / 2 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      if (cycle - 1 >= PORTS_CLOSED_EDGE && (in_ready !== 1'b0 || out_valid !== 1'b0))
         fail($sformatf("in_ready %b, out_valid %b while rst_n is low at power-up", in_ready, out_valid));
     end
     reset_state = RELEASED;
