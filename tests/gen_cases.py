@@ -558,7 +558,7 @@ def reset_output(rng):
     first.table(realistic_table(rng))
     first.settings(Settings(1, 1, 1, 1, 1))
     first.stripe(make_image(rng, 1024, 10, 1))
-    expected = case.segment(first, model, RESET_OUTPUT_STALL, 700, 600, 3)
+    expected = case.segment(first, model, RESET_OUTPUT_STALL, 700, 600, 4)
     assert len(expected) > 2000
 
     model.reset()
