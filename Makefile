@@ -12,3 +12,29 @@ synth: $(NETLIST)
 
 # The flow through global placement, its checks, and the proof of its netlist against the RTL.
 ci-flow: place-report equiv
+
+include tools/sim.mk
+
+# FUNCTION
+# The bench on the RTL with its mutants, through the sign-off command, and the model's own tests.
+SIGNOFF_CONFIG = signoff/hoodoo_rmd.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function model-test ci
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+model-test:
+	python3 -m pytest -q tests
+
+# CI
+# Every step runs, and the last line counts them.
+CI_STEPS = model-test function ci-flow early
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
