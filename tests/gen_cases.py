@@ -422,7 +422,7 @@ def edges(rng):
     case = Case("edges")
     stream = Stream()
     stream.table(extreme_table(rng))
-    stripes = [(8, 1), (8, 2), (8, 3), (8, 4), (12, 5), (16, 2), (20, 3), (8, 64)]
+    stripes = [(8, 1), (8, 2), (8, 3), (8, 4), (12, 5), (16, 2), (20, 3), (8, 4095)]
     for cfa, (width, height) in enumerate(stripes):
         settings = Settings(cfa, cfa % 4, rng.randint(0, 7), rng.randint(0, 7), rng.randint(0, 7))
         stream.settings(settings)
