@@ -1,0 +1,32 @@
+import os
+import subprocess
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+CASES = os.path.join(HERE, "cases")
+
+
+def run_check(target, tmp_path, **variables):
+    pending = tmp_path / "pending"
+    command = ["make", "-s", "-f", "flow/checks.mk", target, "CHECKS_DIR=%s" % (tmp_path / "checks"), "PENDING=%s" % pending]
+    command += ["%s=%s" % item for item in variables.items()]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    rows = pending.read_text() if pending.exists() else ""
+    return result.returncode, result.stdout + result.stderr, rows
+
+
+def test_cut_scan_chain_fails(tmp_path):
+    netlist = os.path.join(CASES, "scan_chain_cut", "netlist.v")
+    status, output, rows = run_check("scan-shift-sim", tmp_path, FINAL_NETLIST=netlist)
+    assert status != 0
+    assert "chain 7 is broken in the netlist" in output
+    assert "scan_shift_sim: FAIL 11 of 12 chains" in output
+    assert rows.startswith("scan_shift_sim ")
+
+    joined = tmp_path / "joined.v"
+    with open(netlist) as stream:
+        joined.write_text(stream.read().replace(".SI(tie)", ".SI(c7_q0)"))
+    status, output, rows = run_check("scan-shift-sim", tmp_path, FINAL_NETLIST=joined)
+    assert status == 0, output
+    assert "scan_shift_sim: PASS 12 of 12 chains" in output
+    assert rows == ""
