@@ -14,10 +14,11 @@ SLICE_PLAN ?= $(FLOW_BUILD)/slices.json
 CHECK_RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
+RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL)
 
-OWN_CHECKS = scan-shift-sim
+OWN_CHECKS = scan-shift-sim reset-x-sim
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) reset-x-rtl reset-x-netlist
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
@@ -34,6 +35,25 @@ scan-shift-sim: $(CELL_MODELS)
 	    --run $(SCAN_SHIFT_DIR)/run.f tests/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 	$(call check_sim,scan_shift_tb,$(SCAN_SHIFT_DIR))
 	python3 tests/check_scan_shift.py judge --plan $(SCAN_SHIFT_DIR)/plan.json --log $(SCAN_SHIFT_DIR)/sim.log \
+	    --pending $(PENDING)
+
+# CONTROL OUTPUTS AFTER RESET, FOUR STATES
+# The RTL and the final netlist start from unknown registers and memories.
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+
+reset-x-sim: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@mkdir -p $(RESET_X_DIR)/rtl
+	printf '%s\n' $(abspath tests/reset_x_tb.sv $(RESET_X_RTL_FILES)) > $(RESET_X_DIR)/rtl/run.f
+	$(call check_sim,reset_x_tb,$(RESET_X_DIR)/rtl)
+	python3 tests/check_reset_x.py --log $(RESET_X_DIR)/rtl/sim.log --key reset_x_rtl --design RTL --pending $(PENDING)
+
+reset-x-netlist: $(CELL_MODELS)
+	@mkdir -p $(RESET_X_DIR)/netlist
+	printf '%s\n' $(abspath tests/reset_x_tb.sv $(CELL_MODELS) $(SRAM_MODEL) $(FINAL_NETLIST)) > $(RESET_X_DIR)/netlist/run.f
+	$(call check_sim,reset_x_tb,$(RESET_X_DIR)/netlist)
+	python3 tests/check_reset_x.py --log $(RESET_X_DIR)/netlist/sim.log --key reset_x_netlist --design "final netlist" \
 	    --pending $(PENDING)
 
 include tools/checks.mk

@@ -1,4 +1,6 @@
+import json
 import os
+import shutil
 import subprocess
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -30,3 +32,21 @@ def test_cut_scan_chain_fails(tmp_path):
     assert status == 0, output
     assert "scan_shift_sim: PASS 12 of 12 chains" in output
     assert rows == ""
+
+
+def test_control_flop_without_reset_fails(tmp_path):
+    with open(os.path.join(ROOT, "design.json")) as stream:
+        files = json.load(stream)["files"]
+    copy = tmp_path / "design"
+    for path in files:
+        (copy / path).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(os.path.join(ROOT, path), copy / path)
+    patch = os.path.join(CASES, "reset_x_bad", "out_valid_without_reset.patch")
+    subprocess.run(["patch", "-p1", "-d", str(copy), "-i", patch], check=True, capture_output=True)
+    rtl = " ".join(str(copy / path) for path in files)
+    models = "tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv"
+    status, output, rows = run_check("reset-x-rtl", tmp_path, RESET_X_RTL_FILES="%s %s" % (rtl, models))
+    assert status != 0
+    assert "FAIL out_valid is unknown at edge 3" in output
+    assert "in_ready is unknown" not in output
+    assert rows.startswith("reset_x_rtl ")
