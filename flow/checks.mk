@@ -16,7 +16,7 @@ SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL)
 
-OWN_CHECKS = scan-shift-sim reset-x-sim
+OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share
 
 .PHONY: own-checks $(OWN_CHECKS) reset-x-rtl reset-x-netlist
 own-checks:
@@ -55,5 +55,9 @@ reset-x-netlist: $(CELL_MODELS)
 	$(call check_sim,reset_x_tb,$(RESET_X_DIR)/netlist)
 	python3 tests/check_reset_x.py --log $(RESET_X_DIR)/netlist/sim.log --key reset_x_netlist --design "final netlist" \
 	    --pending $(PENDING)
+
+# SLVT SHARE
+slvt-share:
+	python3 tests/check_slvt.py --def $(FINAL_DEF) --pending $(PENDING)
 
 include tools/checks.mk

@@ -50,3 +50,10 @@ def test_control_flop_without_reset_fails(tmp_path):
     assert "FAIL out_valid is unknown at edge 3" in output
     assert "in_ready is unknown" not in output
     assert rows.startswith("reset_x_rtl ")
+
+
+def test_slvt_over_limit_fails(tmp_path):
+    status, output, rows = run_check("slvt-share", tmp_path, FINAL_DEF=os.path.join(CASES, "slvt_over", "final.def"))
+    assert status != 0
+    assert "slvt_share: FAIL 4 of 9 cells are SLVT (44.4%" in output
+    assert rows.startswith("slvt_share ")
