@@ -16,7 +16,7 @@ SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL)
 
-OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share
+OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share final-floorplan sliced-registers
 
 .PHONY: own-checks $(OWN_CHECKS) reset-x-rtl reset-x-netlist
 own-checks:
@@ -59,5 +59,16 @@ reset-x-netlist: $(CELL_MODELS)
 # SLVT SHARE
 slvt-share:
 	python3 tests/check_slvt.py --def $(FINAL_DEF) --pending $(PENDING)
+
+# OUTLINE, UTILISATION AND PIN SIDES
+# The floorplan check's own faults, on the final DEF, with the synthesized netlist for the starting utilisation.
+final-floorplan:
+	python3 tests/check_final_layout.py floorplan --def $(FINAL_DEF) --plan $(FLOORPLAN_PLAN) --netlist $(SYNTH_NETLIST) \
+	    --pending $(PENDING)
+
+# SLICED REGISTERS AT THEIR SLOTS
+sliced-registers:
+	python3 tests/check_final_layout.py slices --def $(FINAL_DEF) --plan $(FLOORPLAN_PLAN) --netlist $(SYNTH_NETLIST) \
+	    --slices $(SLICE_PLAN) --pending $(PENDING)
 
 include tools/checks.mk

@@ -57,3 +57,20 @@ def test_slvt_over_limit_fails(tmp_path):
     assert status != 0
     assert "slvt_share: FAIL 4 of 9 cells are SLVT (44.4%" in output
     assert rows.startswith("slvt_share ")
+
+
+def test_bad_floorplan_fails_each_target(tmp_path):
+    case = os.path.join(CASES, "floorplan_bad")
+    files = dict(FINAL_DEF=os.path.join(case, "placed.def"), FLOORPLAN_PLAN=os.path.join(case, "plan.json"),
+                 SYNTH_NETLIST=os.path.join(case, "netlist.v"), SLICE_PLAN=os.path.join(case, "slices.json"))
+    status, output, rows = run_check("final-floorplan", tmp_path, **files)
+    assert status != 0
+    for line in ("outline: FAIL die 240.000 x 69.390 um, 3.459:1", "utilisation: FAIL 36.0% planned",
+                 "pin_sides: FAIL 1 of 2 signal pins", "placed_floorplan: FAIL 15 other faults"):
+        assert line in output, line
+    assert [row.split()[0] for row in rows.splitlines()] == ["outline", "utilisation", "pin_sides", "placed_floorplan"]
+
+    status, output, rows = run_check("sliced-registers", tmp_path, **files)
+    assert status != 0
+    assert "sliced_registers: FAIL 1 of 1 sliced registers off their slot" in output
+    assert "sliced_registers " in rows
