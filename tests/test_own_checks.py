@@ -74,3 +74,12 @@ def test_bad_floorplan_fails_each_target(tmp_path):
     assert status != 0
     assert "sliced_registers: FAIL 1 of 1 sliced registers off their slot" in output
     assert "sliced_registers " in rows
+
+
+def test_lost_clock_gate_fails(tmp_path):
+    netlist = os.path.join(CASES, "clock_gate_lost", "netlist.v")
+    status, output, rows = run_check("clock-gating", tmp_path, FINAL_NETLIST=netlist)
+    assert status != 0
+    assert "FAIL 70.00% of the flops are gated, below the RTL's" in output
+    assert "clock_gating: FAIL 7 of 10 flops behind 1 clock gates" in output
+    assert rows.startswith("clock_gating ")
