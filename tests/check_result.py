@@ -10,6 +10,8 @@ def report(key, passed, result, reason, pending=None):
 
 
 def update_pending(path, key, text):
+    if not os.path.exists(path) and not text:
+        return
     lines = []
     if os.path.exists(path):
         with open(path) as stream:
