@@ -32,7 +32,7 @@ SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan_shift
 scan-shift-sim: $(CELL_MODELS)
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	python3 tests/check_scan_shift.py prepare --netlist $(FINAL_NETLIST) --plan $(SCAN_SHIFT_DIR)/plan.json \
-	    --run $(SCAN_SHIFT_DIR)/run.f tests/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
+	    --run $(SCAN_SHIFT_DIR)/run.f --pending $(PENDING) tests/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODEL)
 	$(call check_sim,scan_shift_tb,$(SCAN_SHIFT_DIR))
 	python3 tests/check_scan_shift.py judge --plan $(SCAN_SHIFT_DIR)/plan.json --log $(SCAN_SHIFT_DIR)/sim.log \
 	    --pending $(PENDING)

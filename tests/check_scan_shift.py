@@ -164,6 +164,7 @@ def main():
     plan.add_argument("--netlist", required=True)
     plan.add_argument("--plan", required=True)
     plan.add_argument("--run", required=True, help="argument file for the simulator")
+    plan.add_argument("--pending")
     plan.add_argument("files", nargs="+", help="testbench and models")
     verdict = commands.add_parser("judge")
     verdict.add_argument("--plan", required=True)
