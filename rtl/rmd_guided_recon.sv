@@ -26,9 +26,10 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   import rmd_pkg::COLOR_G;
   import rmd_pkg::COLOR_B;
 
-  localparam int STAGES = 13;
+  localparam int STAGES = 15;
   localparam int ROWS = 5;
   localparam int SITES = 3 * ROWS;     // color sites of columns 2p - 2 to 2p + 3, three a row
+  localparam int SLOTS = 11;           // samples of both pixels, at most
 
   // CLOCK GATES
   logic              beat_clock;
@@ -97,6 +98,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   logic [1:0]          column_phase_q;
   logic [1:0]          color_even_q;
   logic [1:0]          color_odd_q;
+  logic [ROWS-1:0]     even_colors_q;
   logic [63:0]         sigma;
   logic [2:0]          guide_shift_late;
   logic [2:0]          chroma_shift_late;
@@ -107,6 +109,8 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     column_phase_q <= column_phase;
     color_even_q <= color_even;
     color_odd_q <= color_odd;
+    for (int row = 0; row < ROWS; row++)
+      even_colors_q[row] <= row_phase[row][0] ^ column_phase[0];
   end
 
   rmd_delay #(.WIDTH(TAG_BITS), .DEPTH(STAGES)) u_tag (
@@ -121,14 +125,14 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     .data_out   (sigma)
   );
 
-  rmd_delay #(.WIDTH(3), .DEPTH(4)) u_guide_shift (
-    .stage_clock(stage_clock[3:0]),
+  rmd_delay #(.WIDTH(3), .DEPTH(5)) u_guide_shift (
+    .stage_clock(stage_clock[4:0]),
     .data_in    (guide_shift),
     .data_out   (guide_shift_late)
   );
 
-  rmd_delay #(.WIDTH(3), .DEPTH(5)) u_chroma_shift (
-    .stage_clock(stage_clock[4:0]),
+  rmd_delay #(.WIDTH(3), .DEPTH(6)) u_chroma_shift (
+    .stage_clock(stage_clock[5:0]),
     .data_in    (chroma_shift),
     .data_out   (chroma_shift_late)
   );
@@ -159,7 +163,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   always_comb begin
     for (int k = 0; k < ROWS; k++) begin
       logic even_colors;
-      even_colors = row_phase_q[k][0] ^ column_phase_q[0];
+      even_colors = even_colors_q[k];
       for (int m = 0; m < 3; m++) begin
         int          j;
         logic [31:0] pair;
@@ -192,7 +196,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   logic [15:0] pair_estimate;
   logic [1:0][15:0] centre_white;
 
-  assign white_odd = row_phase_q[centre_row_q][0] ^ column_phase_q[0];
+  assign white_odd = even_colors_q[3'(centre_row_q)];
   assign pair_white = white_odd ? window[centre_row_q][2][31:16] : window[centre_row_q][2][15:0];
   assign pair_estimate = site_white[3 * centre_row_q + 1];
   assign centre_white[0] = white_odd ? pair_estimate : pair_white;
@@ -207,188 +211,260 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     endcase
   endfunction
 
-  // SITE STAGE
-  logic [SITES-1:0][15:0] site_white_q;
+  // SLOT ROUTING
+  // Rows 0 and 2, and rows 1 and 3, always hold rows of equal parity and opposite color pairs, and
+  // between them carry at most four samples, with at most one column m where both rows have one.
+  // Slot 4g + m takes row 2g + 2 where row g has no sample at m, slot 4g + 3 the doubled one. Row 4
+  // takes slots 8 to 10 as it is. This holds for any rotation of the rows and any phases of one stripe.
+  logic [SITES-1:0]       site_sample;
+  logic [SLOTS-1:0][15:0] slot_white;
+  logic [SLOTS-1:0][16:0] slot_difference;
+  logic [SLOTS-1:0]       slot_sample;
+  logic [SLOTS-1:0]       slot_odd;
+
+  assign site_sample = sample_even | sample_odd;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      int upper;
+      int lower;
+      int spare;
+      spare = 4 * g + 3;
+      slot_white[spare] = '0;
+      slot_difference[spare] = '0;
+      slot_sample[spare] = 1'b0;
+      slot_odd[spare] = 1'b0;
+      for (int m = 0; m < 3; m++) begin
+        int slot;
+        upper = 3 * g + m;
+        lower = 3 * (g + 2) + m;
+        slot = 4 * g + m;
+        if (site_sample[upper]) begin
+          slot_white[slot] = site_white[upper];
+          slot_difference[slot] = difference[upper];
+          slot_sample[slot] = 1'b1;
+          slot_odd[slot] = sample_odd[upper];
+        end else begin
+          slot_white[slot] = site_white[lower];
+          slot_difference[slot] = difference[lower];
+          slot_sample[slot] = site_sample[lower];
+          slot_odd[slot] = sample_odd[lower];
+        end
+        if (site_sample[upper] && site_sample[lower]) begin
+          slot_white[spare] = site_white[lower];
+          slot_difference[spare] = difference[lower];
+          slot_sample[spare] = 1'b1;
+          slot_odd[spare] = sample_odd[lower];
+        end
+      end
+    end
+    for (int m = 0; m < 3; m++) begin
+      slot_white[8 + m] = site_white[12 + m];
+      slot_difference[8 + m] = difference[12 + m];
+      slot_sample[8 + m] = site_sample[12 + m];
+      slot_odd[8 + m] = sample_odd[12 + m];
+    end
+  end
+
+  // SLOT STAGE
+  logic [SLOTS-1:0][15:0] slot_white_q;
   logic [1:0][15:0]       centre_white_q;
-  logic [SITES-1:0][16:0] difference_q;
-  logic [SITES-1:0]       sample_q;
-  logic [SITES-1:0]       lane_q;               // the site is a sample of the odd pixel
+  logic [SLOTS-1:0][16:0] difference_q;
+  logic [SLOTS-1:0]       sample_q;
+  logic [SLOTS-1:0]       lane_q;               // the slot holds a sample of the odd pixel
   logic [15:0]            white_sigma_q;
   logic [1:0][15:0]       lane_sigma_q;
 
   always_ff @(posedge stage_clock[1]) begin
-    site_white_q <= site_white;
+    slot_white_q <= slot_white;
     centre_white_q <= centre_white;
-    difference_q <= difference;
-    sample_q <= sample_even | sample_odd;
-    lane_q <= sample_odd;
+    difference_q <= slot_difference;
+    sample_q <= slot_sample;
+    lane_q <= slot_odd;
     white_sigma_q <= sigma[15:0];
     lane_sigma_q <= {color_sigma(sigma[63:16], color_odd_q), color_sigma(sigma[63:16], color_even_q)};
   end
 
   // EXTREMES
-  // Every pair of sites is compared once. The winner of a tie is the lower site for the maximum and
-  // the higher site for the minimum, so exactly one sample of a lane is chosen. Sites of one row at
-  // m = 1 and m = 0 or 2 always differ in color and are not compared.
-  function automatic logic comparable(input int j, input int l);
-    return (j / 3 != l / 3) || ((j % 3 != 1) && (l % 3 != 1));
+  // Each lane takes the minimum and maximum of its samples by trees over two stages. Slots of the
+  // other lane enter as the largest and smallest 17-bit values, which no difference reaches.
+  localparam logic [16:0] HIGHEST = 17'h0FFFF;
+  localparam logic [16:0] LOWEST = 17'h10000;
+
+  function automatic logic [16:0] lower_of(input logic [16:0] a, input logic [16:0] b);
+    return ($signed(a) <= $signed(b)) ? a : b;
   endfunction
 
-  logic [SITES-1:0][SITES-1:0] at_least;       // [j][l], j < l: difference j >= difference l
-  logic [1:0][SITES-1:0]       lane_sample;
-  logic [1:0][16:0]            lane_low;
-  logic [1:0][16:0]            lane_high;
+  function automatic logic [16:0] higher_of(input logic [16:0] a, input logic [16:0] b);
+    return ($signed(a) >= $signed(b)) ? a : b;
+  endfunction
+
+  logic [1:0][2:0][16:0] low_part;
+  logic [1:0][2:0][16:0] high_part;
+  logic [1:0][2:0][16:0] low_part_q;
+  logic [1:0][2:0][16:0] high_part_q;
+  logic [1:0][16:0]      lane_low;
+  logic [1:0][16:0]      lane_high;
 
   always_comb begin
-    at_least = '0;
-    for (int j = 0; j < SITES; j++)
-      for (int l = j + 1; l < SITES; l++)
-        if (comparable(j, l))
-          at_least[j][l] = $signed(difference_q[j]) >= $signed(difference_q[l]);
-    lane_sample[0] = sample_q & ~lane_q;
-    lane_sample[1] = sample_q & lane_q;
     for (int lane = 0; lane < 2; lane++) begin
-      lane_low[lane] = '0;
-      lane_high[lane] = '0;
-      for (int j = 0; j < SITES; j++) begin
-        logic is_low;
-        logic is_high;
-        is_low = lane_sample[lane][j];
-        is_high = lane_sample[lane][j];
-        for (int l = 0; l < SITES; l++) begin
-          if (l != j && comparable(j, l)) begin
-            if (l > j) begin
-              is_low &= !lane_sample[lane][l] || !at_least[j][l];
-              is_high &= !lane_sample[lane][l] || at_least[j][l];
-            end else begin
-              is_low &= !lane_sample[lane][l] || at_least[l][j];
-              is_high &= !lane_sample[lane][l] || !at_least[l][j];
-            end
-          end
-        end
-        lane_low[lane] |= is_low ? difference_q[j] : '0;
-        lane_high[lane] |= is_high ? difference_q[j] : '0;
+      logic [SLOTS-1:0][16:0] low_in;
+      logic [SLOTS-1:0][16:0] high_in;
+      logic [5:0][16:0]       low_pair;
+      logic [5:0][16:0]       high_pair;
+      for (int j = 0; j < SLOTS; j++) begin
+        logic taken;
+        taken = sample_q[j] && lane_q[j] == lane[0];
+        low_in[j] = taken ? difference_q[j] : HIGHEST;
+        high_in[j] = taken ? difference_q[j] : LOWEST;
+      end
+      for (int i = 0; i < 5; i++) begin
+        low_pair[i] = lower_of(low_in[2 * i], low_in[2 * i + 1]);
+        high_pair[i] = higher_of(high_in[2 * i], high_in[2 * i + 1]);
+      end
+      low_pair[5] = low_in[10];
+      high_pair[5] = high_in[10];
+      for (int i = 0; i < 3; i++) begin
+        low_part[lane][i] = lower_of(low_pair[2 * i], low_pair[2 * i + 1]);
+        high_part[lane][i] = higher_of(high_pair[2 * i], high_pair[2 * i + 1]);
       end
     end
   end
 
-  // WHITE DISTANCE
-  logic [SITES-1:0][11:0] white_magnitude;
+  always_ff @(posedge stage_clock[2]) begin
+    low_part_q <= low_part;
+    high_part_q <= high_part;
+  end
 
   always_comb begin
-    for (int j = 0; j < SITES; j++) begin
-      logic [15:0] centre;
-      centre = centre_white_q[lane_q[j]];
-      white_magnitude[j] = (site_white_q[j] >= centre) ? 12'((site_white_q[j] - centre) >> 4)
-                                                       : 12'((centre - site_white_q[j]) >> 4);
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_low[lane] = lower_of(lower_of(low_part_q[lane][0], low_part_q[lane][1]), low_part_q[lane][2]);
+      lane_high[lane] = higher_of(higher_of(high_part_q[lane][0], high_part_q[lane][1]), high_part_q[lane][2]);
     end
   end
 
-  logic [SITES-1:0][11:0] white_magnitude_q;
+  // WHITE DISTANCE
+  // The signed distance is taken first and its magnitude a stage later.
+  logic [SLOTS-1:0][16:0] white_delta_q;
+  logic [SLOTS-1:0][11:0] white_magnitude_q;
+
+  always_ff @(posedge stage_clock[2]) begin
+    for (int j = 0; j < SLOTS; j++)
+      white_delta_q[j] <= 17'(slot_white_q[j]) - 17'(centre_white_q[lane_q[j]]);
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    for (int j = 0; j < SLOTS; j++)
+      white_magnitude_q[j] <= white_delta_q[j][16] ? 12'((-white_delta_q[j]) >> 4) : 12'(white_delta_q[j] >> 4);
+  end
+
+  // DELAYED OPERANDS
   logic [1:0][16:0]       lane_low_q;
   logic [1:0][16:0]       lane_high_q;
   logic [1:0][15:0]       centre_white_late;
-  logic [SITES-1:0][16:0] difference_late;
-  logic [SITES-1:0]       sample_late;
-  logic [SITES-1:0]       lane_late;
+  logic [SLOTS-1:0][16:0] difference_mid;
+  logic [SLOTS-1:0][16:0] difference_late;
+  logic [SLOTS-1:0]       lane_mid;
+  logic [SLOTS-1:0]       lane_select;
+  logic [SLOTS-1:0]       lane_late;
+  logic [SLOTS-1:0]       sample_late;
   logic [15:0]            white_sigma_late;
   logic [1:0][15:0]       lane_sigma_late;
 
-  always_ff @(posedge stage_clock[2]) begin
-    white_magnitude_q <= white_magnitude;
+  always_ff @(posedge stage_clock[3]) begin
     lane_low_q <= lane_low;
     lane_high_q <= lane_high;
   end
 
-  rmd_delay #(.WIDTH(32), .DEPTH(9)) u_centre_white (
-    .stage_clock(stage_clock[10:2]),
+  rmd_delay #(.WIDTH(32), .DEPTH(11)) u_centre_white (
+    .stage_clock(stage_clock[12:2]),
     .data_in    (centre_white_q),
     .data_out   (centre_white_late)
   );
 
-
-  rmd_delay #(.WIDTH(SITES), .DEPTH(2)) u_sample (
+  rmd_delay #(.WIDTH(17 * SLOTS), .DEPTH(2)) u_difference_mid (
     .stage_clock(stage_clock[3:2]),
+    .data_in    (difference_q),
+    .data_out   (difference_mid)
+  );
+
+  rmd_delay #(.WIDTH(17 * SLOTS), .DEPTH(6)) u_difference (
+    .stage_clock(stage_clock[9:4]),
+    .data_in    (difference_mid),
+    .data_out   (difference_late)
+  );
+
+  rmd_delay #(.WIDTH(SLOTS), .DEPTH(2)) u_lane_mid (
+    .stage_clock(stage_clock[3:2]),
+    .data_in    (lane_q),
+    .data_out   (lane_mid)
+  );
+
+  rmd_delay #(.WIDTH(SLOTS), .DEPTH(1)) u_lane_select (
+    .stage_clock(stage_clock[4]),
+    .data_in    (lane_mid),
+    .data_out   (lane_select)
+  );
+
+  rmd_delay #(.WIDTH(SLOTS), .DEPTH(4)) u_lane (
+    .stage_clock(stage_clock[8:5]),
+    .data_in    (lane_select),
+    .data_out   (lane_late)
+  );
+
+  rmd_delay #(.WIDTH(SLOTS), .DEPTH(3)) u_sample (
+    .stage_clock(stage_clock[4:2]),
     .data_in    (sample_q),
     .data_out   (sample_late)
   );
 
-
-  rmd_delay #(.WIDTH(16), .DEPTH(1)) u_white_sigma (
-    .stage_clock(stage_clock[2]),
+  rmd_delay #(.WIDTH(16), .DEPTH(2)) u_white_sigma (
+    .stage_clock(stage_clock[3:2]),
     .data_in    (white_sigma_q),
     .data_out   (white_sigma_late)
   );
 
-  rmd_delay #(.WIDTH(32), .DEPTH(2)) u_lane_sigma (
-    .stage_clock(stage_clock[3:2]),
+  rmd_delay #(.WIDTH(32), .DEPTH(3)) u_lane_sigma (
+    .stage_clock(stage_clock[4:2]),
     .data_in    (lane_sigma_q),
     .data_out   (lane_sigma_late)
   );
 
   // COLOR DISTANCE
-  // With E = (low + high + 1) >> 1, the difference D - E equals (2D - low - high) >> 1.
-  logic [SITES-1:0][16:0] difference_mid;
-  logic [SITES-1:0][11:0] color_magnitude;
-  logic [SITES-1:0]       lane_mid;
-
-  rmd_delay #(.WIDTH(17 * SITES), .DEPTH(1)) u_difference_mid (
-    .stage_clock(stage_clock[2]),
-    .data_in    (difference_q),
-    .data_out   (difference_mid)
-  );
-
-  rmd_delay #(.WIDTH(SITES), .DEPTH(1)) u_lane_mid (
-    .stage_clock(stage_clock[2]),
-    .data_in    (lane_q),
-    .data_out   (lane_mid)
-  );
+  // With E = (low + high + 1) >> 1, the difference D - E equals (2D - low - high) >> 1, and its
+  // magnitude is (low + high + 1 - 2D) >> 1 when negative. Both sums are formed side by side.
+  logic [SLOTS-1:0][11:0] color_magnitude;
+  logic [SLOTS-1:0][11:0] color_magnitude_q;
 
   always_comb begin
-    for (int j = 0; j < SITES; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic signed [19:0] low;
+      logic signed [19:0] high;
       logic signed [19:0] twice;
+      logic signed [19:0] twice_negated;
       logic        [18:0] magnitude;
-      twice = 20'(signed'(difference_mid[j])) * 2 - 20'(signed'(lane_low_q[lane_mid[j]]))
-            - 20'(signed'(lane_high_q[lane_mid[j]]));
-      magnitude = (twice < 0) ? 19'((-(twice >>> 1)) >> 4) : 19'((twice >>> 1) >> 4);
+      low = 20'(signed'(lane_low_q[lane_mid[j]]));
+      high = 20'(signed'(lane_high_q[lane_mid[j]]));
+      twice = 20'(signed'(difference_mid[j])) * 2 - low - high;
+      twice_negated = low + high + 20'sd1 - 20'(signed'(difference_mid[j])) * 2;
+      magnitude = twice[19] ? 19'(twice_negated >> 5) : 19'(twice >> 5);
       color_magnitude[j] = (magnitude > 19'd4095) ? 12'd4095 : magnitude[11:0];
     end
   end
 
-  logic [SITES-1:0][11:0] color_magnitude_q;
-
-  always_ff @(posedge stage_clock[3])
+  always_ff @(posedge stage_clock[4])
     color_magnitude_q <= color_magnitude;
 
   // RANGE WEIGHTS
-  logic [SITES-1:0][7:0] similarity;
-  logic [SITES-1:0][7:0] chroma;
-  logic [SITES-1:0][7:0] similarity_q;
-  logic [SITES-1:0][7:0] similarity_late;
-  logic [SITES-1:0][7:0] chroma_q;
-  logic [SITES-1:0]      lane_sigma_select;
+  logic [SLOTS-1:0][7:0] similarity;
+  logic [SLOTS-1:0][7:0] chroma;
+  logic [SLOTS-1:0][7:0] similarity_q;
+  logic [SLOTS-1:0][7:0] similarity_late;
+  logic [SLOTS-1:0][7:0] chroma_q;
 
-  rmd_delay #(.WIDTH(SITES), .DEPTH(1)) u_lane_select (
-    .stage_clock(stage_clock[3]),
-    .data_in    (lane_mid),
-    .data_out   (lane_sigma_select)
-  );
-
-  rmd_delay #(.WIDTH(SITES), .DEPTH(3)) u_lane (
-    .stage_clock(stage_clock[6:4]),
-    .data_in    (lane_sigma_select),
-    .data_out   (lane_late)
-  );
-
-  rmd_delay #(.WIDTH(17 * SITES), .DEPTH(4)) u_difference (
-    .stage_clock(stage_clock[6:3]),
-    .data_in    (difference_mid),
-    .data_out   (difference_late)
-  );
-
-  for (genvar j = 0; j < SITES; j++) begin : g_kernel
+  for (genvar j = 0; j < SLOTS; j++) begin : g_kernel
     rmd_range_kernel u_similarity (
-      .clk      (stage_clock[3]),
+      .clk      (stage_clock[4]),
       .magnitude(white_magnitude_q[j]),
       .sigma    (white_sigma_late),
       .shift    (guide_shift_late),
@@ -396,83 +472,119 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     );
 
     rmd_range_kernel u_chroma (
-      .clk      (stage_clock[4]),
+      .clk      (stage_clock[5]),
       .magnitude(color_magnitude_q[j]),
-      .sigma    (lane_sigma_late[lane_sigma_select[j]]),
+      .sigma    (lane_sigma_late[lane_select[j]]),
       .shift    (chroma_shift_late),
       .weight   (chroma[j])
     );
   end
 
-  always_ff @(posedge stage_clock[4]) begin
-    for (int j = 0; j < SITES; j++)
+  always_ff @(posedge stage_clock[5]) begin
+    for (int j = 0; j < SLOTS; j++)
       similarity_q[j] <= sample_late[j] ? similarity[j] : 8'd0;
   end
 
-  always_ff @(posedge stage_clock[5]) begin
+  always_ff @(posedge stage_clock[6]) begin
     similarity_late <= similarity_q;
     chroma_q <= chroma;
   end
 
   // SAMPLE WEIGHTS
-  logic [SITES-1:0][7:0] weight_q;
-
-  always_ff @(posedge stage_clock[6]) begin
-    for (int j = 0; j < SITES; j++)
-      weight_q[j] <= 8'((16'(similarity_late[j]) * 16'(chroma_q[j]) + 16'd128) >> 8);
-  end
-
-  // SUMS
-  logic [SITES-1:0][24:0] product_q;
-  logic [1:0][11:0]       weight_sum_q;
-  logic [1:0][28:0]       acc_q;
+  // The product of the two kernel weights is split at bit 4 of the chroma weight over two stages.
+  logic [SLOTS-1:0][11:0] weight_high_q;
+  logic [SLOTS-1:0][11:0] weight_low_q;
+  logic [SLOTS-1:0][7:0]  weight_q;
 
   always_ff @(posedge stage_clock[7]) begin
-    for (int j = 0; j < SITES; j++)
-      product_q[j] <= 25'(signed'(difference_late[j])) * 25'(signed'({1'b0, weight_q[j]}));
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [11:0] total;
-      total = '0;
-      for (int j = 0; j < SITES; j++)
-        total += (lane_late[j] == lane[0]) ? 12'(weight_q[j]) : 12'd0;
-      weight_sum_q[lane] <= total;
+    for (int j = 0; j < SLOTS; j++) begin
+      weight_high_q[j] <= 12'(similarity_late[j]) * 12'(chroma_q[j][7:4]);
+      weight_low_q[j] <= 12'(similarity_late[j]) * 12'(chroma_q[j][3:0]);
     end
   end
 
-  logic [SITES-1:0] lane_last;
+  always_ff @(posedge stage_clock[8]) begin
+    for (int j = 0; j < SLOTS; j++)
+      weight_q[j] <= 8'(({weight_high_q[j], 4'd0} + 16'(weight_low_q[j]) + 16'd128) >> 8);
+  end
 
-  rmd_delay #(.WIDTH(SITES), .DEPTH(1)) u_lane_last (
-    .stage_clock(stage_clock[7]),
+  // WEIGHT SUMS
+  // The sums are trees of adds.
+  function automatic logic [11:0] weight_total(input logic [SLOTS-1:0][7:0] weights, input logic [SLOTS-1:0] taken);
+    logic [5:0][9:0] pair;
+    logic [2:0][10:0] quad;
+    for (int i = 0; i < 5; i++)
+      pair[i] = (taken[2 * i] ? 10'(weights[2 * i]) : 10'd0) + (taken[2 * i + 1] ? 10'(weights[2 * i + 1]) : 10'd0);
+    pair[5] = taken[10] ? 10'(weights[10]) : 10'd0;
+    for (int i = 0; i < 3; i++)
+      quad[i] = 11'(pair[2 * i]) + 11'(pair[2 * i + 1]);
+    return 12'(quad[0]) + 12'(quad[1]) + 12'(quad[2]);
+  endfunction
+
+  logic [1:0][11:0]      weight_sum_q;
+  logic [SLOTS-1:0][7:0] weight_late;
+
+  always_ff @(posedge stage_clock[9]) begin
+    weight_sum_q[0] <= weight_total(weight_q, ~lane_late);
+    weight_sum_q[1] <= weight_total(weight_q, lane_late);
+  end
+
+  // The products take their own copy of the weights, because weight_q is placed at the SRAMs.
+  rmd_delay #(.WIDTH(8 * SLOTS), .DEPTH(1)) u_weight_late (
+    .stage_clock(stage_clock[9]),
+    .data_in    (weight_q),
+    .data_out   (weight_late)
+  );
+
+  // PRODUCTS
+  // Each product is kept as two halves, split at bit 4 of the weight.
+  logic [SLOTS-1:0][20:0] product_high_q;
+  logic [SLOTS-1:0][20:0] product_low_q;
+  logic [SLOTS-1:0]       lane_last;
+
+  always_ff @(posedge stage_clock[10]) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      product_high_q[j] <= 21'(signed'(difference_late[j])) * 21'(signed'({1'b0, weight_late[j][7:4]}));
+      product_low_q[j] <= 21'(signed'(difference_late[j])) * 21'(signed'({1'b0, weight_late[j][3:0]}));
+    end
+  end
+
+  rmd_delay #(.WIDTH(SLOTS), .DEPTH(2)) u_lane_last (
+    .stage_clock(stage_clock[10:9]),
     .data_in    (lane_late),
     .data_out   (lane_last)
   );
 
-  always_ff @(posedge stage_clock[8]) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [28:0] total;
-      total = '0;
-      for (int j = 0; j < SITES; j++)
-        total += (lane_last[j] == lane[0]) ? 29'(signed'(product_q[j])) : 29'd0;
-      acc_q[lane] <= total;
-    end
+  // NUMERATOR SUMS
+  // Each lane sums its products in three groups of slots, then the groups a stage later.
+  logic [1:0][2:0][28:0] acc_part_q;
+  logic [1:0][28:0]      acc_q;
+
+  always_ff @(posedge stage_clock[11]) begin
+    for (int lane = 0; lane < 2; lane++)
+      for (int group = 0; group < 3; group++) begin
+        logic [28:0] total;
+        total = '0;
+        for (int j = 4 * group; j < 4 * group + 4 && j < SLOTS; j++)
+          if (lane_last[j] == lane[0])
+            total += 29'(signed'({product_high_q[j], 4'd0})) + 29'(signed'(product_low_q[j]));
+        acc_part_q[lane][group] <= total;
+      end
+  end
+
+  always_ff @(posedge stage_clock[12]) begin
+    for (int lane = 0; lane < 2; lane++)
+      acc_q[lane] <= acc_part_q[lane][0] + acc_part_q[lane][1] + acc_part_q[lane][2];
   end
 
   // NORMALISE AND OUTPUT
   // With no sample the sums are zero, and the same path gives the centre white alone.
-  logic [1:0][28:0] numerator;
-
-  rmd_delay #(.WIDTH(58), .DEPTH(2)) u_numerator (
-    .stage_clock(stage_clock[10:9]),
-    .data_in    (acc_q),
-    .data_out   (numerator)
-  );
-
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [15:0] reciprocal;
     logic [3:0]  exponent;
 
     rmd_reciprocal u_reciprocal (
-      .stage_clock(stage_clock[10:8]),
+      .stage_clock(stage_clock[12:10]),
       .sum        (weight_sum_q[lane]),
       .reciprocal (reciprocal),
       .exponent   (exponent)
@@ -487,9 +599,9 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     logic [28:0] offset_q;
     logic [3:0]  exponent_q;
 
-    always_ff @(posedge stage_clock[11]) begin
-      high_q <= 37'(signed'(numerator[lane])) * 37'(reciprocal[15:8]);
-      low_q <= 29'((37'(signed'(numerator[lane])) * 37'(reciprocal[7:0])) >>> 8);
+    always_ff @(posedge stage_clock[13]) begin
+      high_q <= 37'(signed'(acc_q[lane])) * 37'(reciprocal[15:8]);
+      low_q <= 29'((37'(signed'(acc_q[lane])) * 37'(reciprocal[7:0])) >>> 8);
       offset_q <= (29'(centre_white_late[lane]) * 2 + 29'd17) << exponent;
       exponent_q <= exponent;
     end
@@ -501,7 +613,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     assign total = 38'(signed'(high_q)) + 38'(signed'(low_q)) + {2'd0, offset_q, 7'd0};
     assign scaled = 15'($signed(total) >>> (12 + int'(exponent_q)));
 
-    always_ff @(posedge stage_clock[12]) begin
+    always_ff @(posedge stage_clock[14]) begin
       if (scaled[14])
         out_pixels[12 * lane +: 12] <= 12'd0;
       else if (scaled[13:12] != 2'd0)

@@ -13,8 +13,8 @@ package rmd_pkg;
   /* verilator lint_on UNUSEDPARAM */
 
   // DATAPATH LATENCIES IN BEATS
-  localparam int WHITE_LATENCY = 10;
-  localparam int GUIDED_LATENCY = 13;
+  localparam int WHITE_LATENCY = 11;
+  localparam int GUIDED_LATENCY = 15;
 
   // STREAM TAGS
   localparam int WHITE_TAG_BITS = 11;         // {combined row buffer, pair}

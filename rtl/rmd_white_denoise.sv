@@ -18,7 +18,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   output logic [TAG_BITS-1:0] out_tag
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 11;
   localparam int NEIGHBORS = 6;
 
   // CLOCK GATES
@@ -156,8 +156,8 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
     .data_out   (neighbor_late)
   );
 
-  rmd_delay #(.WIDTH(12), .DEPTH(4)) u_centre (
-    .stage_clock(stage_clock[4:1]),
+  rmd_delay #(.WIDTH(12), .DEPTH(5)) u_centre (
+    .stage_clock(stage_clock[5:1]),
     .data_in    (centre_value),
     .data_out   (centre_late)
   );
@@ -193,27 +193,30 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
       weight_q[i] <= neighbor_inside_late[i] ? kernel_weight[i] : 8'd0;
   end
 
-  // SUMS
+  // PRODUCTS
   // The centre's own weight of 255 keeps the weight sum within 255 to 1785, so its exponent is 7 to 10.
+  logic [NEIGHBORS-1:0][19:0] product_q;
+  logic [10:0]                weight_total_q;
+
+  always_ff @(posedge stage_clock[4]) begin
+    weight_total_q <= 11'd255 + 11'(weight_q[0]) + 11'(weight_q[1]) + 11'(weight_q[2]) + 11'(weight_q[3])
+                    + 11'(weight_q[4]) + 11'(weight_q[5]);
+    for (int i = 0; i < NEIGHBORS; i++)
+      product_q[i] <= 20'(weight_q[i]) * 20'(neighbor_late[i]);
+  end
+
+  // SUMS
   typedef struct packed {
     logic [10:0]      weight_sum;
     logic [2:0][20:0] weighted;      // two neighbors each
   } sums_t;
 
-  sums_t       acc_q;
-  logic [10:0] weight_sum;
+  sums_t acc_q;
 
-  always_comb begin
-    weight_sum = 11'd255;
-    for (int i = 0; i < NEIGHBORS; i++)
-      weight_sum = weight_sum + 11'(weight_q[i]);
-  end
-
-  always_ff @(posedge stage_clock[4]) begin
-    acc_q.weight_sum <= weight_sum;
+  always_ff @(posedge stage_clock[5]) begin
+    acc_q.weight_sum <= weight_total_q;
     for (int i = 0; i < 3; i++)
-      acc_q.weighted[i] <= 21'(weight_q[2 * i]) * 21'(neighbor_late[2 * i])
-                         + 21'(weight_q[2 * i + 1]) * 21'(neighbor_late[2 * i + 1]);
+      acc_q.weighted[i] <= 21'(product_q[2 * i]) + 21'(product_q[2 * i + 1]);
   end
 
   // RECIPROCAL
@@ -224,7 +227,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
     .SUM_BITS    (11),
     .MIN_EXPONENT(7)
   ) u_reciprocal (
-    .stage_clock(stage_clock[7:5]),
+    .stage_clock(stage_clock[8:6]),
     .sum        (acc_q.weight_sum),
     .reciprocal (reciprocal),
     .exponent   (exponent)
@@ -238,7 +241,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
                         + 23'(acc_q.weighted[2]);
 
   rmd_delay #(.WIDTH(23), .DEPTH(3)) u_numerator (
-    .stage_clock(stage_clock[7:5]),
+    .stage_clock(stage_clock[8:6]),
     .data_in    (numerator_next),
     .data_out   (numerator)
   );
@@ -249,7 +252,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   logic [22:0] quotient_low_q;
   logic [1:0]  exponent_q;
 
-  always_ff @(posedge stage_clock[8]) begin
+  always_ff @(posedge stage_clock[9]) begin
     quotient_high_q <= 32'(numerator) * 32'(reciprocal[15:7]);
     quotient_low_q <= 23'((30'(numerator) * 30'(reciprocal[6:0])) >> 7);
     exponent_q <= exponent;
@@ -263,7 +266,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   assign quotient_sum = 33'(quotient_high_q) + 33'(quotient_low_q) + (33'd1 << (11 + int'(exponent_q)));
   assign filtered = 16'(quotient_sum >> (12 + int'(exponent_q)));
 
-  always_ff @(posedge stage_clock[9]) begin
+  always_ff @(posedge stage_clock[10]) begin
     if (white_odd)
       out_pair <= {filtered, 4'd0, color};
     else
