@@ -14,6 +14,7 @@ synth: $(NETLIST)
 ci-flow: place-report equiv
 
 include tools/sim.mk
+include flow/checks.mk
 
 # FUNCTION
 # The bench on the RTL with its mutants, through the sign-off command, and the model's own tests.
