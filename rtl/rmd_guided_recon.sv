@@ -94,7 +94,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
 
   // CENTRE
   logic [1:0]          centre_row_q;
-  logic [ROWS-1:0][1:0] row_phase_q;
+  logic [ROWS-1:0]     row_phase_high_q;
   logic [1:0]          column_phase_q;
   logic [1:0]          color_even_q;
   logic [1:0]          color_odd_q;
@@ -105,12 +105,13 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
 
   always_ff @(posedge stage_clock[0]) begin
     centre_row_q <= centre_row;
-    row_phase_q <= row_phase;
     column_phase_q <= column_phase;
     color_even_q <= color_even;
     color_odd_q <= color_odd;
-    for (int row = 0; row < ROWS; row++)
+    for (int row = 0; row < ROWS; row++) begin
+      row_phase_high_q[row] <= row_phase[row][1];
       even_colors_q[row] <= row_phase[row][0] ^ column_phase[0];
+    end
   end
 
   rmd_delay #(.WIDTH(TAG_BITS), .DEPTH(STAGES)) u_tag (
@@ -179,7 +180,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
           far_white[j] = near_white[j];
         site_white[j] = 16'((17'(near_white[j]) + 17'(far_white[j]) + 17'd1) >> 1);
         difference[j] = 17'(({1'b0, color_value[j], 5'd0} - 18'(near_white[j]) - 18'(far_white[j])) >> 1);
-        color = site_color(row_phase_q[k][1],
+        color = site_color(row_phase_high_q[k],
                            column_phase_q[1] ^ (column_phase_q[0] & !even_colors) ^ (m != 1));
         sample_even[j] = present(window_inside_q[k], window_slot_q, 3'(m + 1)) && color == color_even_q
                          && !(!even_colors && m == 2);
