@@ -104,3 +104,24 @@ $(PICTURE): $(FLOW_BUILD)/4_place.def flow/snapshot.tcl
 
 .PHONY: picture
 picture: $(PICTURE)
+
+# CLOCK TREE AND REPAIR
+STAGE_SETUP = flow/setup_scenes.tcl constraints/func.sdc constraints/scan_shift.sdc
+
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_place.odb $(STAGE_SETUP) flow/cts.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/repair.inputs: $(FLOW_BUILD)/5_1_cts.odb $(STAGE_SETUP) flow/repair.tcl FORCE
+	$(stamp)
+
+define stage
+	$(FLOW_ENV) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -20 $(FLOW_BUILD)/$(2).log; exit 1)
+	@grep -h -E "^(func|scan_shift)_|^cells " $(FLOW_BUILD)/$(2).log | tail -5
+endef
+
+$(FLOW_BUILD)/5_1_cts.odb $(FLOW_BUILD)/5_1_cts.def &: $(FLOW_BUILD)/cts.inputs
+	$(call stage,cts,5_1_cts)
+$(FLOW_BUILD)/5_2_repair.odb $(FLOW_BUILD)/5_2_repair.def &: $(FLOW_BUILD)/repair.inputs
+	$(call stage,repair,5_2_repair)
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/5_2_repair.odb

@@ -1,0 +1,115 @@
+source flow/setup_scenes.tcl
+open_design 4_place
+estimate_parasitics -placement
+read_constraints
+set block [ord::get_db_block]
+
+# SRAMS OFF THE ROOT
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. They are taken
+# off the clock here and hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+}
+
+# TREE
+# Clock nets are routed on M4 to M7, so their wires are estimated at M5's values. The platform's clock estimate has
+# over twice M5's resistance and would deepen the tree for nothing.
+set_wire_rc -clock -layer M5
+set_dont_use *_ASAP7_75t_SL
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L -max_skew 20 -max_sink_slew 75 -sink_clustering_size 32
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# REGISTER ARRIVAL AT SS
+# The mean of every twentieth register, against which the SRAMs are reported below.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+proc arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_ss -digits 3 $pin }
+    if {![regexp { r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { error "no rising clock arrival at $pin" }
+    expr {($early + $late) / 2}
+}
+set sum 0.0
+set count 0
+set seen 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[incr seen] % 20} continue
+    set sum [expr {$sum + [arrival $pin]}]
+    incr count
+}
+set mean [expr {$sum / $count}]
+
+# LEAVES OF THE UNGATED TREE
+# Walks from the clock port through the tree's buffers only, so that clock gates end the walk. A leaf drives
+# registers. Buffers that drive clock gates alone stand far higher in the tree.
+set leaves {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        foreach load [$out getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+        lappend pending $out
+    }
+}
+puts "ungated tree: [llength $leaves] leaf buffers"
+
+# SRAMS ON THE TREE
+# Each SRAM gets a leaf buffer of its own at its clock pin, driven from the input net of the nearest leaf. It then
+# stands at the registers' depth, and its 25 fF pin stays off their leaf nets.
+set unit [$block getDbUnitsPerMicron]
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect [[$best findITerm A] getNet]
+    set name [string map {. _} [$inst getName]]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$inst getName]/clk] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name clock_${name} -net_name clock_${name}
+    puts [format "%s: clock beside %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $unit}]]
+}
+
+# LEGALISATION
+detailed_placement
+check_placement
+global_connect
+
+# TIMING AFTER THE TREE
+# Sourcing the constraints again moves the port budgets to the tree's mean arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+report_clock_skew
+foreach inst $srams {
+    set pin [$inst getName]/clk
+    puts [format "%s: clock at %.1f ps, registers' mean %.1f ps at SS" $pin [arrival $pin] $mean]
+}
+report_stage 5_1_cts
+
+write_db $build/5_1_cts.odb
+write_def $build/5_1_cts.def

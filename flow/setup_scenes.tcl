@@ -1,0 +1,85 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+set modes {func scan_shift}
+
+# Loads a saved stage with both modes at SS and FF. Repair may take SLVT, so its cells and their views are read too.
+proc open_design {stage} {
+    global platform build modes
+    read_db $build/$stage.odb
+    if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+        read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    }
+
+    # LIBRARIES
+    foreach {corner tag} {ss SS ff FF} {
+        set files {}
+        foreach vt {LVT SLVT} {
+            foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                               OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                               SEQ_${vt}_${tag}_nldm_220123.lib] {
+                read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+                lappend files $platform/lib/NLDM/asap7sc7p5t_$group
+            }
+        }
+        # The SRAM has a typical view only, which serves both corners under its own derates.
+        lappend files $platform/lib/NLDM/fakeram_256x64.lib
+        set ::corner_libraries($corner) $files
+    }
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+    # MODES AND SCENES
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner {ss ff} {
+            define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+        }
+    }
+
+    # CELLS KEPT OUT OF REPAIR
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+    source $platform/setRC.tcl
+}
+
+# Reads both modes' constraints. Once the tree is built, the port budgets count from its mean arrival, which the
+# SDC measures on the parasitics of the session, so estimate or extract them first.
+proc read_constraints {} {
+    global modes
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Worst setup and hold slack of each scene, and the SLVT share of the cells, into a report and the log.
+proc report_stage {stage} {
+    global build
+    file mkdir $build/reports
+    set stream [open $build/reports/$stage.rpt w]
+    foreach scene {func_ss func_ff scan_shift_ss scan_shift_ff} {
+        set line [format "%-14s setup %8.1f ps  TNS %9.1f ps  hold %7.1f ps  TNS %8.1f ps" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+        puts $line
+        puts $stream $line
+    }
+    set cells 0
+    set fast 0
+    set area 0.0
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast }
+    }
+    set line [format "cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $fast [expr {100.0 * $fast / $cells}]]
+    puts $line
+    puts $stream $line
+    close $stream
+    if {$fast > 0.35 * $cells} { error "SLVT takes [expr {100 * $fast / $cells}]% of the cells, over 35%" }
+}
