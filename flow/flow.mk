@@ -105,12 +105,18 @@ $(PICTURE): $(FLOW_BUILD)/4_place.def flow/snapshot.tcl
 .PHONY: picture
 picture: $(PICTURE)
 
-# CLOCK TREE AND REPAIR
+# CLOCK TREE, REPAIR, ROUTING AND FILL
 STAGE_SETUP = flow/setup_scenes.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_place.odb $(STAGE_SETUP) flow/cts.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/repair.inputs: $(FLOW_BUILD)/5_1_cts.odb $(STAGE_SETUP) flow/repair.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/5_2_repair.odb $(STAGE_SETUP) flow/groute.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/6_1_groute.odb $(STAGE_SETUP) flow/route.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/6_2_route.odb $(STAGE_SETUP) flow/final.tcl FORCE
 	$(stamp)
 
 define stage
@@ -122,6 +128,15 @@ $(FLOW_BUILD)/5_1_cts.odb $(FLOW_BUILD)/5_1_cts.def &: $(FLOW_BUILD)/cts.inputs
 	$(call stage,cts,5_1_cts)
 $(FLOW_BUILD)/5_2_repair.odb $(FLOW_BUILD)/5_2_repair.def &: $(FLOW_BUILD)/repair.inputs
 	$(call stage,repair,5_2_repair)
+$(FLOW_BUILD)/6_1_groute.odb $(FLOW_BUILD)/6_1_groute.def $(FLOW_BUILD)/6_1_groute.guide &: $(FLOW_BUILD)/groute.inputs
+	$(call stage,groute,6_1_groute)
+$(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/6_2_route.def &: $(FLOW_BUILD)/route.inputs
+	$(call stage,route,6_2_route)
+	@grep -h "Number of violations" $(FLOW_BUILD)/6_2_route.log | tail -1
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/final.inputs
+	$(call stage,final,6_final)
 
-.PHONY: cts
+.PHONY: cts route final
 cts: $(FLOW_BUILD)/5_2_repair.odb
+route: $(FLOW_BUILD)/6_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
