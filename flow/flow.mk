@@ -136,7 +136,20 @@ $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/6_2_route.def &: $(FLOW_BUILD)/route.i
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/final.inputs
 	$(call stage,final,6_final)
 
-.PHONY: cts route final
+# GDS
+# The kit's cell layouts merged into the final DEF. The SRAM has no layout in the kit and stays an empty black box.
+GDS_LEFS = asap7_tech_1x_201209.lef,asap7sc7p5t_28_L_1x_220121a.lef,asap7sc7p5t_28_SL_1x_220121a.lef,fakeram_256x64.lef
+GDS_CELLS = asap7sc7p5t_28_L_220121a.gds,asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/gds.inputs: $(FLOW_BUILD)/6_final.def flow/merge_gds.py FORCE
+	$(stamp)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.inputs
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd output=$@ -rd lefs=$(GDS_LEFS) \
+	    -rd cells=$(GDS_CELLS) -rd black_box=fakeram_256x64 > $(FLOW_BUILD)/6_gds.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1)
+
+.PHONY: cts route final gds
 cts: $(FLOW_BUILD)/5_2_repair.odb
 route: $(FLOW_BUILD)/6_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
