@@ -13,6 +13,11 @@ synth: $(NETLIST)
 # The flow through global placement, its checks, and the proof of its netlist against the RTL.
 ci-flow: place-report equiv
 
+# SIGN-OFF
+# The whole flow from a clean checkout to GDS, then the sign-off command on it.
+.PHONY: signoff
+signoff: signoff-command
+
 include tools/sim.mk
 include flow/checks.mk
 

@@ -153,3 +153,11 @@ cts: $(FLOW_BUILD)/5_2_repair.odb
 route: $(FLOW_BUILD)/6_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
+
+# FULL SIGN-OFF
+# Every check of the sign-off command on the final layout. It takes many minutes and most of the memory.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+
+.PHONY: signoff-command
+signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
+	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS)

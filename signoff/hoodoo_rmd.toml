@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/hoodoo_rmd.v"
-def = "build/flow/4_place.def"
+def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
