@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 
 import argparse
+import filecmp
 import math
 import random
 import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -289,8 +291,8 @@ class Case:
                               reset_hold))
         return expected
 
-    def write(self):
-        folder = CASES / self.name
+    def write(self, root=CASES):
+        folder = root / self.name
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
@@ -621,13 +623,26 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and fail if tests/cases differs")
     arguments = parser.parse_args()
     check_encoders()
+    scratch = Path(tempfile.mkdtemp()) if arguments.check else CASES
+    stale = []
     for index, (name, make_case) in enumerate(RUNS.items()):
         if arguments.runs and name not in arguments.runs:
             continue
         # Each run has its own seed, so that one run can change without moving the others.
-        make_case(random.Random(1000 + index)).write()
+        make_case(random.Random(1000 + index)).write(scratch)
+        if arguments.check:
+            files = sorted(path.name for path in (scratch / name).iterdir())
+            match, mismatch, errors = filecmp.cmpfiles(scratch / name, CASES / name, files, shallow=False)
+            stale += [f"{name}/{file}" for file in mismatch + errors]
+    if arguments.check:
+        shutil.rmtree(scratch)
+        if stale:
+            sys.exit("cases differ from the generator and the model: " + ", ".join(stale))
+        print("every case matches the generator and the model")
 
 
 if __name__ == "__main__":
