@@ -19,10 +19,9 @@ module hoodoo_rmd_tb;
   localparam int P_WATCHDOG     = 4;    // cycles without a transfer
   localparam int P_CYCLE_LIMIT  = 5;
   localparam int P_MEASURE      = 6;    // bits as below
-  localparam int P_PAUSE_AFTER  = 7;    // input word index, or NONE
-  localparam int P_PAUSE_CYCLES = 8;
-  localparam int P_PAUSE_OUTPUT = 9;    // output words due by the end of the pause
+  localparam int P_PAUSE_FIRST  = 7;    // three words a pause, as below
   localparam int P_SEGMENTS     = 10;
+  localparam int P_PAUSE_SECOND = 11;
   localparam int P_SEGMENT_BASE = 16;   // six words a segment, as below
   localparam int S_INPUT_END    = 0;
   localparam int S_OUTPUT_END   = 1;
@@ -30,6 +29,9 @@ module hoodoo_rmd_tb;
   localparam int S_RESET_POINT  = 3;
   localparam int S_RESET_WAIT   = 4;
   localparam int S_RESET_HOLD   = 5;
+  localparam int PAUSE_AFTER    = 0;    // input word index, or NONE
+  localparam int PAUSE_CYCLES   = 1;
+  localparam int PAUSE_OUTPUT   = 2;    // output words due by the end of the pause
 
   localparam int MEASURE_FIGURES   = 1;   // throughput and latency
   localparam int MEASURE_READY_GAP = 2;   // in_ready low stretches while rows arrive
@@ -134,9 +136,10 @@ module hoodoo_rmd_tb;
   int ready_low_run = 0;
   int longest_stall_before_reset = 0;
 
-  // pause after an input word
+  // pauses after input words
   int pause_left = 0;
-  bit pause_done = 1'b0;
+  int next_pause = 0;
+  int active_pause = 0;
 
   // output hold
   bit held_last = 1'b0;
@@ -171,6 +174,10 @@ module hoodoo_rmd_tb;
 
   function automatic int param(input int index);
     return int'(params[index]);
+  endfunction
+
+  function automatic int pause_param(input int pause, input int field);
+    return int'(params[(pause == 0 ? P_PAUSE_FIRST : P_PAUSE_SECOND) + field]);
   endfunction
 
   function automatic int segment_param(input int s, input int field);
@@ -415,9 +422,9 @@ module hoodoo_rmd_tb;
                        describe(expected_words[output_index]), describe(out_data)));
       output_index++;
       last_progress = cycle;
-      if (pause_left > 0 && output_index == param(P_PAUSE_OUTPUT))
-        $display("the %0d output words due arrived %0d cycles into the pause",
-                 output_index, param(P_PAUSE_CYCLES) - pause_left);
+      if (pause_left > 0 && output_index == pause_param(active_pause, PAUSE_OUTPUT))
+        $display("the %0d output words due arrived %0d cycles into pause %0d",
+                 output_index, pause_param(active_pause, PAUSE_CYCLES) - pause_left, active_pause);
     end
 
     // input accounting
@@ -427,9 +434,10 @@ module hoodoo_rmd_tb;
       accept_cycle[input_index] = cycle;
       if (param(P_MEASURE) != 0)
         measure_input(input_words[input_index]);
-      if (input_index == param(P_PAUSE_AFTER) && !pause_done) begin
-        pause_left = param(P_PAUSE_CYCLES);
-        pause_done = 1'b1;
+      if (next_pause < 2 && input_index == pause_param(next_pause, PAUSE_AFTER)) begin
+        active_pause = next_pause;
+        pause_left = pause_param(active_pause, PAUSE_CYCLES);
+        next_pause++;
       end
       input_index++;
       offering = 1'b0;
@@ -437,11 +445,12 @@ module hoodoo_rmd_tb;
     end else if (pause_left > 0 && !in_valid) begin
       pause_left--;
       if (pause_left == 0) begin
-        if (output_index < param(P_PAUSE_OUTPUT))
-          fail($sformatf("only %0d of the %0d output words due were sent during a pause of %0d cycles",
-                         output_index, param(P_PAUSE_OUTPUT), param(P_PAUSE_CYCLES)));
-        $display("pause ended at cycle %0d with %0d output words sent (%0d due)",
-                 cycle, output_index, param(P_PAUSE_OUTPUT));
+        if (output_index < pause_param(active_pause, PAUSE_OUTPUT))
+          fail($sformatf("only %0d of the %0d output words due were sent during pause %0d of %0d cycles",
+                         output_index, pause_param(active_pause, PAUSE_OUTPUT), active_pause,
+                         pause_param(active_pause, PAUSE_CYCLES)));
+        $display("pause %0d ended at cycle %0d with %0d output words sent (%0d due)",
+                 active_pause, cycle, output_index, pause_param(active_pause, PAUSE_OUTPUT));
         last_progress = cycle;
       end
     end
