@@ -26,9 +26,7 @@ P_READY_LENGTH = 3
 P_WATCHDOG = 4
 P_CYCLE_LIMIT = 5
 P_MEASURE = 6
-P_PAUSE_AFTER = 7
-P_PAUSE_CYCLES = 8
-P_PAUSE_OUTPUT = 9
+P_PAUSES = (7, 11)
 P_SEGMENTS = 10
 P_SEGMENT_BASE = 16
 PARAM_WORDS = 64
@@ -40,9 +38,6 @@ PARAM_NAMES = {
     P_WATCHDOG: "watchdog cycles",
     P_CYCLE_LIMIT: "cycle limit",
     P_MEASURE: "measure",
-    P_PAUSE_AFTER: "pause after input word",
-    P_PAUSE_CYCLES: "pause cycles",
-    P_PAUSE_OUTPUT: "output words due by the end of the pause",
     P_SEGMENTS: "segments",
 }
 SEGMENT_FIELDS = ("input end", "output end", "reset kind", "reset point", "reset wait", "reset hold")
@@ -278,7 +273,7 @@ class Case:
         self.ready = None
         self.watchdog = 3000
         self.measure = 0
-        self.pause = (NONE, 0, 0)
+        self.pauses = []             # (after input word, cycles, output words due), two at most
 
     def segment(self, stream, model, reset_kind=RESET_NONE, reset_point=0, reset_wait=0, reset_hold=0,
                 latency=False):
@@ -303,11 +298,16 @@ class Case:
         params[P_VALID_LENGTH] = len(self.valid) if self.valid else 0
         params[P_READY_LENGTH] = len(self.ready) if self.ready else 0
         params[P_WATCHDOG] = self.watchdog
-        params[P_CYCLE_LIMIT] = 6 * estimate + self.pause[1] + 50000
+        params[P_CYCLE_LIMIT] = 6 * estimate + sum(pause[1] for pause in self.pauses) + 50000
         params[P_MEASURE] = self.measure
-        params[P_PAUSE_AFTER], params[P_PAUSE_CYCLES], params[P_PAUSE_OUTPUT] = self.pause
-        params[P_SEGMENTS] = len(self.segments)
         names = dict(PARAM_NAMES)
+        for number, base in enumerate(P_PAUSES):
+            after, cycles, due = self.pauses[number] if number < len(self.pauses) else (NONE, 0, 0)
+            params[base:base + 3] = [after, cycles, due]
+            names[base] = f"pause {number} after input word"
+            names[base + 1] = f"pause {number} cycles"
+            names[base + 2] = f"pause {number} output words due by its end"
+        params[P_SEGMENTS] = len(self.segments)
         for number, segment in enumerate(self.segments):
             for field, value in enumerate(segment):
                 index = P_SEGMENT_BASE + 6 * number + field
@@ -515,17 +515,22 @@ def protocol(rng):
 
 
 def early_header(rng):
-    """Stripe A, then the next header and a long pause: A must finish on its own."""
+    """An early header and a long pause, then new registers and a long pause, each stripe finishing on its own."""
     case = Case("early_header")
     stream = Stream()
     stream.table(realistic_table(rng))
     stream.settings(Settings(3, 1, 2, 2, 2))
     stream.stripe(make_image(rng, 1024, 6, 3))
-    expected_a = rmd_model.Model().run(stream.words)
-    header_b = len(stream.words)
+    due = len(rmd_model.Model().run(stream.words))
+    case.pauses.append((len(stream.words), 6000, due))
     stream.stripe(make_image(rng, 512, 5, 3))
+
+    # The registers for the next stripe arrive while the last rows of this one wait.
+    stream.settings(Settings(6, 2, 5, 7, 0))
+    due = len(rmd_model.Model().run(stream.words))
+    case.pauses.append((len(stream.words) - 1, 3000, due))
+    stream.stripe(make_image(rng, 256, 5, 6))
     case.segment(stream, rmd_model.Model())
-    case.pause = (header_b, 6000, len(expected_a))
     case.watchdog = 3000
     return case
 
