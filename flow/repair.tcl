@@ -8,6 +8,22 @@ read_constraints
 # The buffers that scan stitching gave scan_en stay as they are.
 set_dont_touch [get_cells scan_en_buffer_*]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which repair must not take out again. scan_en, held constant in
+# both modes, keeps its own tree, and clk its root buffer.
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {clk scan_en} || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+
 # REPAIR
 # Setup first at SS in both modes, then hold at FF and SS. The margins cover the step from estimated to routed wires.
 repair_design
