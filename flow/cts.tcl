@@ -70,7 +70,9 @@ puts "ungated tree: [llength $leaves] leaf buffers"
 
 # SRAMS ON THE TREE
 # Each SRAM gets a leaf buffer of its own at its clock pin, driven from the input net of the nearest leaf. It then
-# stands at the registers' depth, and its 25 fF pin stays off their leaf nets.
+# stands at the registers' depth, and its 25 fF pin stays off their leaf nets. The buffer is a BUFx16f, because a
+# copy of the neighbouring leaf clocked the SRAMs 26 to 47 ps after the registers' mean, which their 50 ps of hold
+# time paid for at FF.
 set unit [$block getDbUnitsPerMicron]
 foreach inst $srams {
     set pin [$inst findITerm clk]
@@ -88,7 +90,7 @@ foreach inst $srams {
     }
     $pin connect [[$best findITerm A] getNet]
     set name [string map {. _} [$inst getName]]
-    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins [$inst getName]/clk] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
         -buffer_name clock_${name} -net_name clock_${name}
     puts [format "%s: clock beside %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $unit}]]

@@ -15,9 +15,10 @@ read_constraints
 report_stage 6_1_groute_before_repair
 
 # REPAIR ON ROUTED WIRES
+# Hold at the SRAM inputs read up to 10 ps worse on extracted wires than on global routes, hence its margin.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 global_connect
