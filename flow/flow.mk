@@ -156,8 +156,10 @@ gds: $(FLOW_BUILD)/6_final.gds
 
 # FULL SIGN-OFF
 # Every check of the sign-off command on the final layout. It takes many minutes and most of the memory.
+# SIGNOFF_ARGS=--record renews the committed figures in runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff-command
 signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
-	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
