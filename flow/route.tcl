@@ -1,6 +1,5 @@
 source flow/setup_scenes.tcl
 open_design 6_1_groute
-set ::clock_tree_built 1
 
 # GUIDES
 set_routing_layers -signal M2-M7 -clock M4-M7
