@@ -26,11 +26,10 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken through the two-flop synchronizer u_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["scan_shift"]
-reason = "in shift every flop loads its scan input, so rst_n reaches no register"
+[[allow]]
+what = "constant_output"
+names = ["out_data[28]", "out_data[29]", "out_data[31]"]
+reason = "the kind field of an output word is 0 for a pixel pair or 4 for a status word, so its bits 31, 29 and 28 are always low"
 
 [[macro]]
 name = "fakeram_256x64"
