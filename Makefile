@@ -22,9 +22,9 @@ include tools/sim.mk
 include flow/checks.mk
 
 # FUNCTION
-# The bench on the RTL with its mutants, through the sign-off command, and the model's own tests.
+# The bench on the RTL with its coverage and mutants, through the sign-off command, and the model's own tests.
 SIGNOFF_CONFIG = signoff/hoodoo_rmd.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function model-test ci
 function:

@@ -1,5 +1,4 @@
 import json
-import math
 import sys
 
 import layout_data as data
@@ -11,6 +10,7 @@ MARGIN_Y = 1.08  # die to core, north and south
 MARGIN_X = ASPECT * MARGIN_Y  # keeps the die at the core's aspect
 MACRO_GRID_X = 0.432  # sites, M1 to M5 tracks
 MACRO_GRID_Y = 2.16  # rows, and M4 tracks for the SRAM pins
+FROZEN_ROWS = 310  # core height in rows, fixed at RTL freeze
 
 # CHANNELS, WEST TO EAST
 # Each gap between SRAM slots holds the units named, sized by their share of the registers.
@@ -62,8 +62,9 @@ def plan(netlist, out_tcl, out_json):
         sys.exit("floorplan: SRAM instances %s, expected %s" % (sorted(macros), sorted(expected)))
 
     # OUTLINE
-    core_area = (cell_area + scan_area + macro_area) / TARGET_UTILISATION
-    rows = round(math.sqrt(core_area / ASPECT) / data.ROW_HEIGHT)
+    # Fixed at RTL freeze, when the area after scan at 54% gave 310 rows. The floorplan check holds the
+    # utilisation to 54% within a point, so a netlist that no longer fits the outline fails there.
+    rows = FROZEN_ROWS
     core_height = round(rows * data.ROW_HEIGHT, 4)
     core_width = round(ASPECT * core_height, 4)
     core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4))
