@@ -14,9 +14,17 @@ synth: $(NETLIST)
 ci-flow: place-report equiv
 
 # SIGN-OFF
-# The whole flow from a clean checkout to GDS, then the sign-off command on it.
+# The whole flow from a clean checkout to GDS, the sign-off command on it, then the project's own checks
+# on the routed netlist and DEF. Both parts run, and either one failing fails the target.
+FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
+FINAL_DEF = $(FLOW_BUILD)/6_final.def
+
 .PHONY: signoff
-signoff: signoff-command
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 include tools/sim.mk
 include flow/checks.mk

@@ -27,7 +27,9 @@ def nets_of(path):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if match:
             name, rest = match.groups()
-            nets[data.unescape(name)] = [(data.unescape(i), p) for i, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
+            # Routed wiring follows the first "+" and holds coordinate pairs in parentheses too.
+            pins = re.split(r"\s\+\s", rest, 1)[0]
+            nets[data.unescape(name)] = [(data.unescape(i), p) for i, p in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins)]
     return nets
 
 
@@ -63,8 +65,8 @@ def check(args):
     if abs(planned - UTILISATION) > UTILISATION_TOLERANCE:
         faults.append("utilisation of the synthesized cells after scan and the SRAMs is %.1f%%, not %g%%" % (planned, UTILISATION))
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout.components.values()
-                 if c["master"] in sizes and not c["master"].startswith("TAPCELL"))
-    print("utilisation: %.1f%% planned from the netlist, %.1f%% placed (repair buffers included, taps excluded)"
+                 if c["master"] in sizes and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP")))
+    print("utilisation: %.1f%% planned from the netlist, %.1f%% placed (repair buffers included, taps and fill excluded)"
           % (planned, 100 * placed / core_area))
 
     # SRAMS: ORDER, ORIENTATION, ROW ACROSS THE MIDDLE
@@ -147,11 +149,11 @@ def check(args):
     buffer_output = {}
     for net, pins in nets.items():
         for inst, pin in pins:
-            if pin == "Y" and masters.get(inst, "").startswith(("BUF", "HB")):
+            if pin == "Y" and masters.get(inst, "").startswith(("BUF", "HB", "INV")):
                 buffer_output[inst] = net
 
     def reach(net, depth=0):
-        """Scan inputs and ports behind a net, through the buffers that repair put in."""
+        """Scan inputs and ports behind a net, through the buffers and inverters that repair put in."""
         found = []
         for inst, pin in nets.get(net, []):
             if pin == "SI" or inst == "PIN":
