@@ -5,8 +5,12 @@ set ::clock_tree_built 1
 read_constraints
 
 # SCAN ENABLE TREE
-# The buffers that scan stitching gave scan_en stay as they are.
-set_dont_touch [get_cells scan_en_buffer_*]
+# The buffers that scan stitching gave scan_en stay as they are, and so do its nets, or repair puts a buffer of
+# its own between the port and the tree.
+set scan_enable_buffers [get_cells scan_en_buffer_*]
+set_dont_touch $scan_enable_buffers
+set_dont_touch [get_nets scan_en]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_buffers -filter "direction == output"]]
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, which repair must not take out again. scan_en, held constant in
