@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - ``out_ready`` registered at the port. Word A is valid in cycle *t* and ``out_ready`` drops in that cycle. A flop must choose at the edge before it sees the drop, so A is lost, sent twice, or every word waits a cycle and the rate halves.
      - ``out_ready`` drives the output register's load enable and the FIFO pop through one gate level. ``out_valid`` and ``out_data`` stay on flops.
-     - Bench run ``test=backpressure`` (single-cycle and random ``out_ready`` drops, exact order). Setup slack of the ``out_ready`` paths in ``func`` at SS: not yet read from a routed run.
+     - Bench run ``test=backpressure`` (single-cycle and random ``out_ready`` drops, exact order). The ``out_ready`` paths in ``func`` have 241.6 ps of setup slack at SS and 20.4 ps of hold slack at FF in sign-off run 003.
    * - R2
      - high
      - A header or configuration word arrives inside a stripe. Holding it until the stripe's last output word leaves deadlocks, because that word needs the pixels queued behind it.
@@ -41,32 +41,32 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - ``rst_n`` falls in mid-traffic. A port flop cleared at the same edge as the logic lets a word in during the first cycle of reset, and it is lost. Registers behind a closed clock gate never see a synchronous reset.
      - One more register after the synchroniser. The logic takes the delayed copy and the port flops are held by both copies, so the ports close a cycle before the logic resets and open a cycle after. Every clock gate is forced on during reset.
-     - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The four-state simulation of the control outputs after reset: not written yet.
+     - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The own four-state simulation of ``in_ready`` and ``out_valid`` after reset, on the RTL and the routed netlist.
    * - R7
      - medium
      - ``PIXELS_PER_CYCLE`` = 1 gives 984 pixels per thousand cycles against a locked 1,939.
      - The locked goal is restated to 984 if the parameter moves to 1, and the item is pending until then.
-     - Cell count of the first synthesis, in the run table.
+     - The first synthesis gave 66,578 cells (run 001). ``PIXELS_PER_CYCLE`` stays at 2, because 1 would miss the locked throughput.
    * - R8
      - medium
      - The IR drop was judged at the typical corner (0.70 V) while every target is at SS (0.63 V), where the SRAM share of the drop reads about 1.23 times higher.
      - ``[power] corner = "SS"`` in the locked limits.
-     - Sign-off ``power`` and ``ir`` checks at SS: not yet run.
+     - Sign-off ``power`` and ``ir`` checks at SS: 2.00% (12.6 mV) in run 003.
    * - R9
      - medium
      - The limits added 3 mW to each SRAM on top of the 1.345 pJ per clock edge that its Liberty already gives, so each SRAM counted about 6.4 mW.
      - No extra macro power. The workload clocks every SRAM every cycle, so the Liberty alone gives the stated 3 mW.
-     - Sign-off ``power`` figures (``macro_power_mw`` near 24 mW for eight SRAMs): not yet run.
+     - Sign-off ``power`` figures: ``macro_power_mw`` 25.4 mW for the eight SRAMs in run 003.
    * - R10
      - medium
      - The locked port driver was an RVT cell while the design loads only LVT and SLVT libraries, so the driving cell would match nothing.
      - The driver is ``BUFx4_ASAP7_75t_L``.
-     - Sign-off ``sdc`` in the ``--early`` run in both modes, in CI.
+     - Sign-off ``sdc`` in both modes, in the ``--early`` run in CI and in run 003.
    * - R11
      - medium
      - ``cells = 96000`` lets synthesis reach 144,000 cells, far above the 48,000 estimate.
      - Not changed. The figure is a ceiling on synthesis at twice the estimate, and the planned size is held by ``PIXELS_PER_CYCLE`` and, from RTL freeze, by the outline.
-     - Cell count of the first synthesis against 48,000, in the run table.
+     - 66,578 cells at the first synthesis (run 001) and 62,417 after the datapath was reworked, against 48,000.
    * - S1
      - high
      - NT0 is read in every beat. Sample A's entry sits in the capture register, B's at the macro output, and the pipeline stalls. The capture, which a stall never blocks, replaces A with B, so A is filtered with B's sigma. Neighboring samples often share a bin, so smooth images and flat tables hide it.
