@@ -5,11 +5,11 @@ set ::clock_tree_built 1
 read_constraints
 
 # SCAN ENABLE TREE
-# The buffers that scan stitching gave scan_en stay as they are, and so do its nets, or repair puts a buffer of
-# its own between the port and the tree.
+# The buffers that scan stitching gave scan_en stay as they are, and so do the nets between them. The port's own
+# net is left to repair, because its 19 loads span the die and need a buffer at the root for slew (0.75 ns against
+# 0.32 ns without one).
 set scan_enable_buffers [get_cells scan_en_buffer_*]
 set_dont_touch $scan_enable_buffers
-set_dont_touch [get_nets scan_en]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_buffers -filter "direction == output"]]
 
 # PORT BUFFERS
