@@ -112,9 +112,14 @@ class Stream:
             for channel in (W_CHANNEL, R_CHANNEL, G_CHANNEL, B_CHANNEL):
                 self.add(table_word(channel, bin, table[bin][channel]))
 
-    def settings(self, settings):
-        for address, value in enumerate(settings.values):
-            self.add(register_word(address, value))
+    def settings(self, settings, last=None):
+        """Register words in address order, or with the register at address last written last."""
+        order = list(range(len(settings.values)))
+        if last is not None:
+            order.remove(last)
+            order.append(last)
+        for address in order:
+            self.add(register_word(address, settings.values[address]))
 
     def stripe(self, image, pixel_words=None, height_code=None):
         """Header and pixel words, or only the first pixel_words of them for a cut stripe."""
@@ -441,6 +446,11 @@ def edges(rng):
     for shift in range(0, 8, 3):
         stream.settings(Settings(5, 2, shift, 7 - shift, (shift + 3) % 8))
         stream.stripe(image)
+    # each register written just before the header that takes it, with a value it did not hold
+    for last, settings in enumerate((Settings(2, 1, 3, 4, 5), Settings(7, 3, 1, 6, 2), Settings(4, 0, 6, 1, 7),
+                                     Settings(1, 2, 2, 3, 0), Settings(6, 1, 5, 0, 4))):
+        stream.settings(settings, last)
+        stream.stripe(make_image(rng, 16, 4, settings.cfa))
     case.segment(stream, rmd_model.Model())
     return case
 
