@@ -5,12 +5,10 @@ set ::clock_tree_built 1
 read_constraints
 
 # SCAN ENABLE TREE
-# The buffers that scan stitching gave scan_en stay as they are, and so do the nets between them. The port's own
-# net is left to repair, because its 19 loads span the die and need a buffer at the root for slew (0.75 ns against
-# 0.32 ns without one).
-set scan_enable_buffers [get_cells scan_en_buffer_*]
-set_dont_touch $scan_enable_buffers
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_buffers -filter "direction == output"]]
+# The buffers that scan stitching gave scan_en stay as they are. Its nets are left to repair, because the stitched
+# tree misses the slew limit of 0.32 ns: held whole, the port's net reached 0.75 ns at the first level, and the
+# nets inside the tree 0.33 ns at SS.
+set_dont_touch [get_cells scan_en_buffer_*]
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, which repair must not take out again. scan_en, held constant in
