@@ -175,3 +175,25 @@ $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 
 .PHONY: routed-picture
 routed-picture: $(ROUTED_PICTURE)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, SS and FF timing models, netlist, parasitics and constraints of the routed block.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib &: \
+    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef constraints/func.sdc flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
+	for corner in SS FF; do \
+	    VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views
+views: $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib $(FLOW_BUILD)/6_final.gds
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/hoodoo_rmd.gds
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/hoodoo_rmd.v
+	cp $(FLOW_BUILD)/6_final.spef $(VIEWS_DIR)/hoodoo_rmd.spef
+	cp constraints/func.sdc constraints/scan_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
