@@ -26,3 +26,21 @@ The first placement missed setup by 157 ps. The paths ran from the guided window
 The remaining misses are logic depth in the guided unit (about twelve full-adder levels into the weight sums, and the weighted products) and a few in the white lane. They are being fixed in the RTL before the freeze. Hold at this stage is -2.1 ps on a few scan paths, which the clock tree stage repairs. The scan shift mode has 797 ps of setup slack.
 
 Not checked in this run: the clock tree, routing, parasitics, the fast corner and power.
+
+The RTL was then re-pipelined before the freeze (commit 4efc1f2). The guided lanes route the at most 11 samples of a pair into 11 slots instead of computing 15 sites, take the min and max as trees over two stages, and split the white distance, the weight products, the difference products and the sums over more stages. The white lane registers its six products before the pair sums. Latencies went from 10 and 13 beats to 11 and 15, and the bench's worst latency from 34 to 37 cycles against 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - placed worst setup (ps)
+     - placed total setup (ps)
+   * - first synthesis
+     - 66,578
+     - -47.9
+     - -565.6
+   * - re-pipelined (4efc1f2)
+     - 62,592
+     - -16.2
+     - -60.6

@@ -1,6 +1,8 @@
 run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,note
 001-trial-placement,2026-12-20,71fa8c8,global placement,-47.9,-565.6,-2.1,,,9957,"first full-size synthesis 66,578 cells; placed func timing at SS, ideal clocks, no repair"
+001-trial-placement,2026-12-20,4efc1f2,global placement,-16.2,-60.6,-1.0,,,,"re-pipelined guided and white lanes, 62,592 cells"
 002-first-route,2026-12-20,0719ffa,full sign-off,28.0,0,4.3,0,0,10420,"clock tree, repair, routing and GDS; fails structure, crossings, electrical port_buffers, record"
 003-port-buffers,2026-12-20,bc4c795,full sign-off,31.2,0,6.8,0,0,10520,"port buffers and BUFx16f SRAM clock buffers; fails structure and crossings, not the layout's"
 004-scan-enable-root,2026-12-20,81ab8c7,"full sign-off, stopped",,0,,0,,10501,scan_en port net held: electrical slew 0.75 ns at the tree's first level; stopped after 7.5 min
 005-scan-enable-nets,2026-12-20,35bd090,"full sign-off, stopped",29.4,0,3.8,0,0,10487,nets inside the scan_en tree held: electrical slew 0.329 ns at SS; fix 35f9df6 rebuilds run 003's DEF
+006-signoff-pass,2026-12-20,03113aa,full sign-off,31.2,0,6.8,0,0,10520,"SIGNOFF PASS; own checks pass"
