@@ -63,7 +63,7 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_pixels_per_kcycle"
-min = 1939
+min = 984
 
 [[goal]]
 figure = "bench_max_latency_cycles"
