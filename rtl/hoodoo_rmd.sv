@@ -39,6 +39,7 @@ module hoodoo_rmd
 
   // DECODER
   logic                      advance;
+  logic                      phase;
   logic                      almost_full;
   logic                      status_pushed;
   logic                      table_write;
@@ -72,6 +73,7 @@ module hoodoo_rmd
     .almost_full  (almost_full),
     .status_pushed(status_pushed),
     .advance      (advance),
+    .phase        (phase),
     .table_write  (table_write),
     .table_address(table_address),
     .table_data   (table_data),
@@ -108,6 +110,7 @@ module hoodoo_rmd
     .clk          (clk),
     .reset        (reset_q),
     .advance      (advance),
+    .phase        (phase),
     .scan_en      (scan_en),
     .raw_read     (raw_read),
     .raw_write    (raw_write),
@@ -165,6 +168,7 @@ module hoodoo_rmd
     .clk         (clk),
     .reset       (reset_q),
     .advance     (advance),
+    .phase       (phase),
     .scan_en     (scan_en),
     .pair_data   (white_pair_data),
     .pair_inside (white_pair_inside),
@@ -198,6 +202,7 @@ module hoodoo_rmd
     .clk          (clk),
     .reset        (reset_q),
     .advance      (advance),
+    .phase        (phase),
     .scan_en      (scan_en),
     .slot_start   (slot_start),
     .guided_slot  (guided_slot),
@@ -222,6 +227,7 @@ module hoodoo_rmd
 
   // GUIDED LANES
   logic                       guided_out_valid;
+  logic                       guided_out_odd;
   logic [23:0]                guided_out_pixels;
   logic [GUIDED_TAG_BITS-1:0] guided_out_tag;
 
@@ -229,6 +235,7 @@ module hoodoo_rmd
     .clk         (clk),
     .reset       (reset_q),
     .advance     (advance),
+    .phase       (phase),
     .scan_en     (scan_en),
     .pair_data   (guided_pair_data),
     .pair_inside (guided_pair_inside),
@@ -244,6 +251,7 @@ module hoodoo_rmd
     .chroma_shift(guided_chroma_shift),
     .centre_tag  (guided_centre_tag),
     .out_valid   (guided_out_valid),
+    .out_odd     (guided_out_odd),
     .out_pixels  (guided_out_pixels),
     .out_tag     (guided_out_tag)
   );
@@ -256,6 +264,7 @@ module hoodoo_rmd
     .scan_en      (scan_en),
     .advance      (advance),
     .guided_valid (guided_out_valid),
+    .guided_odd   (guided_out_odd),
     .guided_pixels(guided_out_pixels),
     .guided_tag   (guided_out_tag),
     .almost_full  (almost_full),

@@ -5,6 +5,7 @@ module rmd_combined_rows
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       advance,
+  input  logic                       phase,
   input  logic                       scan_en,
 
   // SLOT START, in the beat of the input pair
@@ -35,41 +36,58 @@ module rmd_combined_rows
   output logic [GUIDED_TAG_BITS-1:0] centre_tag
 );
 
-  // The guided stream runs WHITE_LATENCY + 2 beats behind the input beat, so that the white
-  // lane's output pair of a beat is the live pair that the stream reaches in the same beat.
-  localparam int LAG = WHITE_LATENCY + 2;
+  // The guided stream is timed so that the white lane's output pair reaches the window together
+  // with the stored pairs of its column. At two pixels a cycle it starts WHITE_LATENCY + 2 beats
+  // after the input slot. At one pixel a cycle the stream steps in the phase in which the live
+  // pair reaches the window, and starts WHITE_LATENCY + 1 cycles after the input slot, because
+  // the live row passes a register a cycle while the stored rows take two.
+  localparam int START_STAGES = HALF_RATE ? WHITE_LATENCY - 1 : WHITE_LATENCY + 1;
+  localparam bit STREAM_PHASE = 1'((WHITE_LATENCY + 1) % 2);
   localparam int SLOTS = 4;
 
-  // BEAT CLOCK
+  // CLOCKS
+  logic stream_step;
+  logic cycle_clock;
   logic beat_clock;
+
+  assign stream_step = ~HALF_RATE | (phase == STREAM_PHASE);
+
+  rmd_clock_gate u_cycle_gate (
+    .clk        (clk),
+    .enable     (advance | reset),
+    .test_enable(scan_en),
+    .gated_clk  (cycle_clock)
+  );
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (advance | reset),
+    .enable     ((advance & stream_step) | reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clock)
   );
 
   // SLOT QUEUE
-  // Slots start in the input beat and reach the stream LAG beats later, with at most three
-  // slot starts between the two.
-  logic [LAG-2:0]                start_delay_q;
+  // Slots start in the input beat and reach the stream START_STAGES cycles later, with at most
+  // three slot starts between the two.
+  logic [START_STAGES-1:0]       start_delay_q;
   logic [1:0]                    queue_write_q;
   logic [1:0]                    queue_read_q;
   guided_slot_t [SLOTS-1:0]      queue;
+  logic                          stream_start;
   logic                          stream_load;
 
-  assign stream_load = advance & start_delay_q[LAG-2];
+  assign stream_start = start_delay_q[START_STAGES-1];
+  assign stream_load = advance & stream_start;
 
-  always_ff @(posedge beat_clock) begin
+  always_ff @(posedge cycle_clock) begin
     if (reset) begin
       start_delay_q <= '0;
       queue_write_q <= '0;
       queue_read_q <= '0;
     end else begin
-      start_delay_q <= {start_delay_q[LAG-3:0], slot_start};
+      start_delay_q <= {start_delay_q[START_STAGES-2:0], slot_start};
       queue_write_q <= queue_write_q + 2'(slot_start);
-      queue_read_q <= queue_read_q + 2'(start_delay_q[LAG-2]);
+      queue_read_q <= queue_read_q + 2'(stream_start);
     end
   end
 
@@ -119,7 +137,7 @@ module rmd_combined_rows
   always_ff @(posedge beat_clock) begin
     if (reset)
       stream_beat_q <= '1;
-    else if (start_delay_q[LAG-2])
+    else if (stream_start)
       stream_beat_q <= '0;
     else if (~&stream_beat_q)
       stream_beat_q <= stream_beat_q + 10'd1;
@@ -128,7 +146,7 @@ module rmd_combined_rows
   assign half = stream_beat_q[9:1];
   assign in_range = stream_slot_q.valid & (half >= 9'd2) & (half <= 9'(stream_slot_q.width_code) + 9'd2);
   assign row_end = stream_beat_q[0] & (half == 9'(stream_slot_q.width_code) + 9'd2);
-  assign read = advance & in_range & ~stream_beat_q[0];
+  assign read = advance & stream_step & in_range & ~stream_beat_q[0];
   assign read_address = 8'(half - 9'd2);
 
   // STREAM STAGES
@@ -175,7 +193,7 @@ module rmd_combined_rows
 
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     (advance & (s == 0 ? in_range : valid_q[s > 0 ? s - 1 : 0])),
+      .enable     (advance & stream_step & (s == 0 ? in_range : valid_q[s > 0 ? s - 1 : 0])),
       .test_enable(scan_en),
       .gated_clk  (stage_clock)
     );
@@ -205,7 +223,7 @@ module rmd_combined_rows
   logic [1:0]                     write_ram;
   logic [7:0]                     write_address;
 
-  always_ff @(posedge beat_clock) begin
+  always_ff @(posedge cycle_clock) begin
     if (reset)
       live_valid_q <= '0;
     else
@@ -319,7 +337,7 @@ module rmd_combined_rows
 
   rmd_clock_gate u_odd_pair_gate (
     .clk        (clk),
-    .enable     (advance & read_pending_q[1]),
+    .enable     (advance & stream_step & read_pending_q[1]),
     .test_enable(scan_en),
     .gated_clk  (odd_pair_clock)
   );
@@ -346,7 +364,7 @@ module rmd_combined_rows
   logic [1:0] entry_centre_row;
 
   assign entry_centre_row = centre_field[ENTRY][FIELD_BITS-1 -: 2];
-  assign guided_lookup = valid_q[ENTRY];
+  assign guided_lookup = stream_step & valid_q[ENTRY];
   assign guided_bin = entry_field[ENTRY][0] ? entry_pair[entry_centre_row][31:24] : entry_pair[entry_centre_row][15:8];
 
   // CENTRE

@@ -1,5 +1,7 @@
 // Noise tables NT0 and NT1: table writes and the per-beat inverse sigma lookups.
-module rmd_noise_table (
+module rmd_noise_table
+  import rmd_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        advance,
@@ -47,10 +49,15 @@ module rmd_noise_table (
   end
 
   // LOOKUP TIMING
-  logic       white_read;
-  logic       guided_read;
-  logic [1:0] white_pending_q;
-  logic [1:0] guided_pending_q;
+  // At one pixel a cycle the white lane takes its lookup three cycles after the read, and the
+  // guided lane four.
+  localparam int WHITE_TAKE = HALF_RATE ? 3 : 2;
+  localparam int GUIDED_TAKE = HALF_RATE ? 4 : 2;
+
+  logic                   white_read;
+  logic                   guided_read;
+  logic [WHITE_TAKE-1:0]  white_pending_q;
+  logic [GUIDED_TAKE-1:0] guided_pending_q;
 
   assign white_read = advance & white_lookup;
   assign guided_read = advance & guided_lookup;
@@ -60,8 +67,8 @@ module rmd_noise_table (
       white_pending_q <= '0;
       guided_pending_q <= '0;
     end else if (advance) begin
-      white_pending_q <= {white_pending_q[0], white_lookup};
-      guided_pending_q <= {guided_pending_q[0], guided_lookup};
+      white_pending_q <= {white_pending_q[WHITE_TAKE-2:0], white_lookup};
+      guided_pending_q <= {guided_pending_q[GUIDED_TAKE-2:0], guided_lookup};
     end
   end
 
@@ -85,7 +92,7 @@ module rmd_noise_table (
     .reset    (reset),
     .scan_en  (scan_en),
     .read     (white_read),
-    .take     (advance & white_pending_q[1]),
+    .take     (advance & white_pending_q[WHITE_TAKE-1]),
     .read_data(white_word[15:0]),
     .data     (white_sigma)
   );
@@ -107,7 +114,7 @@ module rmd_noise_table (
     .reset    (reset),
     .scan_en  (scan_en),
     .read     (guided_read),
-    .take     (advance & guided_pending_q[1]),
+    .take     (advance & guided_pending_q[GUIDED_TAKE-1]),
     .read_data(guided_word),
     .data     (guided_sigma)
   );

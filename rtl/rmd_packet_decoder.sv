@@ -16,6 +16,7 @@ module rmd_packet_decoder
   input  logic                      almost_full,
   input  logic                      status_pushed,
   output logic                      advance,
+  output logic                      phase,           // second cycle of a beat, at one pixel a cycle
 
   // NOISE TABLE WRITE
   output logic                      table_write,
@@ -47,6 +48,9 @@ module rmd_packet_decoder
   localparam int FULL_ROWS = 4;                      // slots s to s - 3 keep every field
 
   // INPUT SKID
+  // At one pixel a cycle the skid takes a word only when it is empty, and never in two cycles
+  // running. One word then waits behind the pair register, which is all the input rate needs, and
+  // a word is not taken long before its beat.
   logic [1:0]       skid_valid_q;
   logic [1:0][31:0] skid_data;
   logic             skid_write_q;
@@ -78,7 +82,7 @@ module rmd_packet_decoder
       skid_valid_q <= skid_valid;
       skid_write_q <= skid_write_q ^ push;
       skid_read_q <= skid_read_q ^ pop;
-      in_ready_q <= ~&skid_valid;
+      in_ready_q <= HALF_RATE ? ~|skid_valid & ~push : ~&skid_valid;
     end
   end
 
@@ -166,15 +170,19 @@ module rmd_packet_decoder
   logic [15:0] stage_green_q;
 
   // BEAT
+  // The beat's inputs are taken, and its state moves on, in the first phase.
+  logic       phase_q;
+  logic       step;
   logic [8:0] half;
   logic       last_beat;
   logic       needs_pair;
   logic       consume;
 
+  assign step = ~HALF_RATE | ~phase_q;
   assign half = beat_q[9:1];
   assign last_beat = beat_q == end_q;
   assign needs_pair = slot_active_q & (half >= 9'd2) & (half <= in_last_q);
-  assign consume = advance_q & needs_pair;
+  assign consume = advance_q & step & needs_pair;
 
   // WORD HANDLING
   // One action a cycle. A header, register or table word first closes an open stripe (with a
@@ -224,7 +232,7 @@ module rmd_packet_decoder
   logic start;
   logic table_wait;
 
-  assign slot_done = ~slot_active_q | (advance_q & last_beat);
+  assign slot_done = ~slot_active_q | (advance_q & step & last_beat);
   assign start_input = slot_done & is_pixel & (header_pending_q | (stripe_open_q & ~row_open_q));
   assign table_wait = is_table & ~stripe_open_q & ~header_pending_q;
   assign start_empty = slot_done & ~start_input & (|d_valid_q[2:0]) & ~stripe_open_q & (&idle_q | table_wait);
@@ -275,7 +283,7 @@ module rmd_packet_decoder
         slot_q <= slot_q + 2'd1;
         d_valid_q <= {d_valid_q[ROWS-2:0], start_input};
         d_tag_q <= {d_tag_q[ROWS-2:0], header_pending_q ? tag_q + 3'd1 : tag_q};
-      end else if (slot_active_q & advance_q) begin
+      end else if (slot_active_q & advance_q & step) begin
         slot_active_q <= ~last_beat;
         beat_q <= beat_q + 10'd1;
       end
@@ -468,28 +476,33 @@ module rmd_packet_decoder
     pair_q <= fill_q ? 24'd0 : head[23:0];
 
   // ADVANCE
-  // Set for the next cycle when the next beat has its input pair, or needs none, and the
+  // Set for the next cycle when the next cycle takes no input pair, or has it, and the
   // output FIFO has room for what is in flight.
   logic       pair_valid_next;
+  logic       phase_next;
   logic [8:0] half_next;
   logic       needs_pair_next;
 
   assign pair_valid_next = (pair_valid_q & ~consume) | load;
-  assign half_next = 9'((beat_q + 10'(advance_q)) >> 1);
-  assign needs_pair_next = ~start & slot_active_q & ~(advance_q & last_beat)
+  assign phase_next = HALF_RATE & (phase_q ^ advance_q);
+  assign half_next = 9'((beat_q + 10'(advance_q & step)) >> 1);
+  assign needs_pair_next = ~phase_next & ~start & slot_active_q & ~(advance_q & step & last_beat)
                          & (half_next >= 9'd2) & (half_next <= in_last_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid_q <= 1'b0;
       advance_q <= 1'b0;
+      phase_q <= 1'b0;
     end else begin
       pair_valid_q <= pair_valid_next;
       advance_q <= ~almost_full & (~needs_pair_next | pair_valid_next);
+      phase_q <= phase_next;
     end
   end
 
   assign advance = advance_q;
+  assign phase = phase_q;
 
   // BEAT OUTPUTS
   // Reads of the stored rows fall on even beats and writes of the input row on odd beats.
@@ -497,12 +510,12 @@ module rmd_packet_decoder
   logic       match_above;
   logic       match_live;
 
-  assign raw_read = slot_active_q & ~beat_q[0] & (half >= 9'd1) & (half < white_last_q);
-  assign raw_write = needs_pair & beat_q[0];
+  assign raw_read = step & slot_active_q & ~beat_q[0] & (half >= 9'd1) & (half < white_last_q);
+  assign raw_write = step & needs_pair & beat_q[0];
   assign raw_write_ram = slot_q[0];
   assign raw_address = 8'(beat_q[0] ? half - 9'd2 : half - 9'd1);
 
-  assign pair_valid = needs_pair;
+  assign pair_valid = step & needs_pair;
   assign pair = pair_q;
   assign pair_odd = beat_q[0];
   assign slot_odd = slot_q[0];
@@ -511,7 +524,7 @@ module rmd_packet_decoder
   assign match_above = d_valid_q[2] & (d_tag_q[2] == d_tag_q[1]);
   assign match_live = d_valid_q[0] & (d_tag_q[0] == d_tag_q[1]);
 
-  assign white_valid = slot_active_q & (half >= 9'd2) & (half <= white_last_q);
+  assign white_valid = step & slot_active_q & (half >= 9'd2) & (half <= white_last_q);
   assign white_row1 = ~slot_q[0];
   assign white_match = {match_live, white_row1 | match_above, ~white_row1 | match_above};
   assign white_odd = d_row_q[1][0];
@@ -563,6 +576,6 @@ module rmd_packet_decoder
     guided_slot.unexpected = d_unexpected_q[3];
   end
 
-  assign slot_start = slot_active_q & (beat_q == 10'd0);
+  assign slot_start = step & slot_active_q & (beat_q == 10'd0);
 
 endmodule

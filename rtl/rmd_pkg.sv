@@ -4,7 +4,11 @@ package rmd_pkg;
   // SIZING
   // Some of these sizes are stated for the documents and the testbench and used by no module.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int PIXELS_PER_CYCLE = 2;
+`ifdef RMD_PIXELS_PER_CYCLE
+  localparam int PIXELS_PER_CYCLE = `RMD_PIXELS_PER_CYCLE;
+`else
+  localparam int PIXELS_PER_CYCLE = 1;
+`endif
   localparam int PIXEL_BITS = 12;
   localparam int SITE_BITS = 16;              // combined row site, four fraction bits on white
   localparam int MAX_WIDTH = 1024;
@@ -12,9 +16,14 @@ package rmd_pkg;
   localparam int LOOKAHEAD_BEATS = 4;
   /* verilator lint_on UNUSEDPARAM */
 
-  // DATAPATH LATENCIES IN BEATS
-  localparam int WHITE_LATENCY = 11;
-  localparam int GUIDED_LATENCY = 15;
+  // BEAT PHASES
+  // At one pixel a cycle a beat lasts two cycles. Registers that step once a beat load in one of
+  // the two phases, chosen so that the live row passes a register a cycle, as at two pixels a cycle.
+  localparam bit HALF_RATE = PIXELS_PER_CYCLE == 1;
+
+  // DATAPATH LATENCIES IN CYCLES
+  localparam int WHITE_LATENCY = 10;
+  localparam int GUIDED_LATENCY = HALF_RATE ? 14 : 15;
 
   // STREAM TAGS
   localparam int WHITE_TAG_BITS = 11;         // {combined row buffer, pair}

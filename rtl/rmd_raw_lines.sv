@@ -5,6 +5,7 @@ module rmd_raw_lines
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      advance,
+  input  logic                      phase,
   input  logic                      scan_en,
 
   // BEAT OF THE INPUT PAIR
@@ -38,11 +39,15 @@ module rmd_raw_lines
 );
 
   // BEAT CLOCK
+  // The registers here step with the decoder, in the first phase of a beat.
+  logic first;
   logic beat_clock;
+
+  assign first = ~HALF_RATE | ~phase;
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (advance | reset),
+    .enable     ((advance & first) | reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clock)
   );
@@ -119,7 +124,7 @@ module rmd_raw_lines
 
   rmd_clock_gate u_word_gate (
     .clk        (clk),
-    .enable     (advance & read_pending_q[1]),
+    .enable     (advance & first & read_pending_q[1]),
     .test_enable(scan_en),
     .gated_clk  (word_clock)
   );
@@ -201,7 +206,7 @@ module rmd_raw_lines
 
   rmd_clock_gate u_centre_gate (
     .clk        (clk),
-    .enable     (advance & entry_valid_q),
+    .enable     (advance & first & entry_valid_q),
     .test_enable(scan_en),
     .gated_clk  (centre_clock)
   );

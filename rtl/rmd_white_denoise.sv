@@ -1,8 +1,12 @@
 // White denoise lane: range-weighted mean of each white sample and its six white neighbors.
-module rmd_white_denoise #(parameter int TAG_BITS = 16) (
+module rmd_white_denoise
+  import rmd_pkg::HALF_RATE;
+  import rmd_pkg::WHITE_LATENCY;
+#(parameter int TAG_BITS = 16) (
   input  logic                clk,
   input  logic                reset,
   input  logic                advance,
+  input  logic                phase,
   input  logic                scan_en,
   input  logic [2:0][23:0]    pair_data,
   input  logic [2:0]          pair_inside,
@@ -18,7 +22,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   output logic [TAG_BITS-1:0] out_tag
 );
 
-  localparam int STAGES = 11;
+  localparam int STAGES = WHITE_LATENCY;
   localparam int NEIGHBORS = 6;
 
   // CLOCK GATES
@@ -26,8 +30,10 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   logic [STAGES-1:0]  stage_clock;
   logic [STAGES-1:0]  valid_q;
   logic [STAGES-1:0]  stage_valid;
+  logic               window_clock;
 
-  assign stage_valid = {valid_q[STAGES-2:0], centre_valid};
+  // The centre and the window are taken together, in the second phase of the beat.
+  assign stage_valid = {valid_q[STAGES-2:0], centre_valid & (~HALF_RATE | phase)};
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
@@ -55,13 +61,20 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
 
   assign out_valid = valid_q[STAGES-1];
 
+  rmd_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (advance & (~HALF_RATE | phase)),
+    .test_enable(scan_en),
+    .gated_clk  (window_clock)
+  );
+
   // WINDOW
   // Position 0 holds pair p - 1, position 1 the centre pair p and position 2 pair p + 1.
   logic [2:0][2:0][23:0] window_q;
   logic [2:0][2:0]       window_inside_q;
   logic [2:0]            window_slot_q;
 
-  always_ff @(posedge beat_clock) begin
+  always_ff @(posedge window_clock) begin
     for (int row = 0; row < 3; row++) begin
       window_q[row] <= {pair_data[row], window_q[row][2:1]};
       window_inside_q[row] <= {pair_inside[row], window_inside_q[row][2:1]};
@@ -207,14 +220,12 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
 
   // SUMS
   typedef struct packed {
-    logic [10:0]      weight_sum;
     logic [2:0][20:0] weighted;      // two neighbors each
   } sums_t;
 
   sums_t acc_q;
 
   always_ff @(posedge stage_clock[5]) begin
-    acc_q.weight_sum <= weight_total_q;
     for (int i = 0; i < 3; i++)
       acc_q.weighted[i] <= 21'(product_q[2 * i]) + 21'(product_q[2 * i + 1]);
   end
@@ -227,8 +238,8 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
     .SUM_BITS    (11),
     .MIN_EXPONENT(7)
   ) u_reciprocal (
-    .stage_clock(stage_clock[8:6]),
-    .sum        (acc_q.weight_sum),
+    .stage_clock(stage_clock[7:5]),
+    .sum        (weight_total_q),
     .reciprocal (reciprocal),
     .exponent   (exponent)
   );
@@ -240,8 +251,8 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   assign numerator_next = 23'(centre_late) * 23'd255 + 23'(acc_q.weighted[0]) + 23'(acc_q.weighted[1])
                         + 23'(acc_q.weighted[2]);
 
-  rmd_delay #(.WIDTH(23), .DEPTH(3)) u_numerator (
-    .stage_clock(stage_clock[8:6]),
+  rmd_delay #(.WIDTH(23), .DEPTH(2)) u_numerator (
+    .stage_clock(stage_clock[7:6]),
     .data_in    (numerator_next),
     .data_out   (numerator)
   );
@@ -252,7 +263,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   logic [22:0] quotient_low_q;
   logic [1:0]  exponent_q;
 
-  always_ff @(posedge stage_clock[9]) begin
+  always_ff @(posedge stage_clock[8]) begin
     quotient_high_q <= 32'(numerator) * 32'(reciprocal[15:7]);
     quotient_low_q <= 23'((30'(numerator) * 30'(reciprocal[6:0])) >> 7);
     exponent_q <= exponent;
@@ -266,7 +277,7 @@ module rmd_white_denoise #(parameter int TAG_BITS = 16) (
   assign quotient_sum = 33'(quotient_high_q) + 33'(quotient_low_q) + (33'd1 << (11 + int'(exponent_q)));
   assign filtered = 16'(quotient_sum >> (12 + int'(exponent_q)));
 
-  always_ff @(posedge stage_clock[10]) begin
+  always_ff @(posedge stage_clock[9]) begin
     if (white_odd)
       out_pair <= {filtered, 4'd0, color};
     else
