@@ -27,6 +27,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# PIXELS_PER_CYCLE in the environment builds the other value of the sizing parameter.
+if {[info exists ::env(PIXELS_PER_CYCLE)]} {
+    read_rtl -define RMD_PIXELS_PER_CYCLE=$::env(PIXELS_PER_CYCLE)
+}
 read_rtl -top hoodoo_rmd $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 

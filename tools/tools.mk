@@ -3,6 +3,17 @@ SYNTH ?= gatesyn tools/synth.tcl
 PNR ?= laypnr -exit
 EQUIV ?= eqcheck
 
+# OTHER SIZE
+# Synthesis of the design at the other value of PIXELS_PER_CYCLE, for the size comparison only.
+OTHER_PIXELS_PER_CYCLE ?= 2
+
+.PHONY: synth-other
+synth-other: $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(FLOW_BUILD)/synth_other
+	PIXELS_PER_CYCLE=$(OTHER_PIXELS_PER_CYCLE) THREADS=$(THREADS) $(SYNTH) $(FLOW_BUILD)/synth_other constraints/func.sdc \
+	    $(RTL_FILES) > $(FLOW_BUILD)/synth_other/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth_other/synth.log; exit 1)
+	head -4 $(FLOW_BUILD)/synth_other/results.rpt
+
 # EQUIVALENCE
 # The last netlist of the placed flow against the RTL, with scan held off and the chain outputs taken away.
 EQUIV_DIR = $(FLOW_BUILD)/equiv
