@@ -14,26 +14,46 @@ BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(entry.replace
 
 # VERILATOR
 # Its runtime adds report lines starting with "- " after $finish, which the verdict skips.
+# bench-verilator builds the RTL as it stands (one pixel a cycle unless told otherwise) and
+# bench-other the other value of the pixel rate, each in its own folder.
+OTHER_DEFINES = +define+RMD_PIXELS_PER_CYCLE=2
 VERILATOR_BENCH = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+VERILATOR_OTHER_BENCH = $(BENCH_DIR)/verilator_other/V$(BENCH_TOP)
 
-$(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+# $(1) extra options
+define verilator_build
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique -j 2 \
-	    --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    $(1) --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
+endef
 
-VERILATOR_START ?= +verilator+rand+reset+2 +verilator+seed+1
-
-.PHONY: bench-verilator
-bench-verilator: $(VERILATOR_BENCH)
+# $(1) bench binary, whose folder takes the logs
+define verilator_runs
 	@status=0; for run in $(BENCH_RUNS); do \
-	    log=$(BENCH_DIR)/verilator/$$run.log; start=$$(date +%s.%N); \
-	    $(VERILATOR_BENCH) $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    log=$(dir $(1))$$run.log; start=$$(date +%s.%N); \
+	    $(1) $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
 	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log; fi; \
 	    printf '%-24s %-5s %6.1f s\n' $$run $$verdict $$seconds; \
 	done; exit $$status
+endef
+
+$(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	$(call verilator_build,)
+
+$(VERILATOR_OTHER_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	$(call verilator_build,$(OTHER_DEFINES))
+
+VERILATOR_START ?= +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: bench-verilator bench-other
+bench-verilator: $(VERILATOR_BENCH)
+	$(call verilator_runs,$(VERILATOR_BENCH))
+
+bench-other: $(VERILATOR_OTHER_BENCH)
+	$(call verilator_runs,$(VERILATOR_OTHER_BENCH))
 
 # SIMULATOR
 # Registers and memories start unknown. The datapath registers have no reset, and from an unknown
