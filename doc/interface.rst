@@ -1,7 +1,7 @@
 Hoodoo-RMD interface
 ====================
 
-Hoodoo-RMD (``hoodoo_rmd``) takes the main camera's 4x4 RGBW raw stream and returns a denoised Bayer stream. Both streams carry two 12-bit pixels a cycle on a 32-bit valid/ready port, and the input stream also carries the stripe headers, the configuration registers and the noise tables. There is no other register port. This note gives everything that can be seen at the ports, fully enough to verify from. The arithmetic that turns input pixels into output pixels is in the specification.
+Hoodoo-RMD (``hoodoo_rmd``) takes the main camera's 4x4 RGBW raw stream and returns a denoised Bayer stream. Both streams carry two 12-bit pixels a word on a 32-bit valid/ready port, and the input stream also carries the stripe headers, the configuration registers and the noise tables. There is no other register port. This note gives everything that can be seen at the ports, fully enough to verify from. The arithmetic that turns input pixels into output pixels is in the specification.
 
 Ports
 -----
@@ -117,10 +117,19 @@ After ``rst_n`` rises, the logic leaves reset one cycle before the ports open. `
 Throughput and latency
 ----------------------
 
-With the source always valid and the output always ready:
+The block is built for one pixel a cycle, which is the default (``PIXELS_PER_CYCLE`` = 1 in ``rmd_pkg``), or for two, when the define ``RMD_PIXELS_PER_CYCLE`` is set to 2. The output words and their order are the same at both values, and only the timing at the ports differs. With the source always valid and the output always ready, the limits are:
 
-- A stripe row of width *W* takes *W*/2 cycles plus at most 4 cycles between rows, also across a change to a stripe of the same or a larger width. A 1,024-pixel row therefore takes at most 516 cycles, which is 1,984 pixels per thousand cycles.
-- ``in_ready`` is never low for more than 4 consecutive cycles while the rows of such stripes arrive.
-- A row slot lasts as long as the widest row it serves, so the first three rows of a stripe that follows a wider one each take as long as a row of the wider stripe, and ``in_ready`` is low for the difference.
+=====================================================================  ==================  ==================
+limit                                                                  one pixel a cycle   two pixels a cycle
+=====================================================================  ==================  ==================
+words taken on either stream, at most                                  one in two cycles   one a cycle
+cycles for a stripe row of width *W*, at most                          *W* + 8             *W*/2 + 4
+consecutive cycles with ``in_ready`` low while rows arrive, at most    9                   4
+throughput goal, pixels per thousand cycles                            984                 1,939
+=====================================================================  ==================  ==================
+
+- At one pixel a cycle ``in_ready`` is low in the cycle after every accepted word, whatever its kind, and ``out_valid`` is low in the cycle after every transfer. At two pixels a cycle a word can be taken on each stream in every cycle.
+- The row time holds also across a change to a stripe of the same or a larger width. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).
+- A row slot lasts as long as the widest row it serves. The three rows received after a wider row, whether of the same stripe or of the next, can each take as long as that row (*W* cycles for width *W* at one pixel a cycle, *W*/2 at two), and ``in_ready`` is low for the difference. After a stripe of one or two rows this reaches into the stripe after it.
 - Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid at most 40 cycles after the cycle in which that raw word is accepted.
 - The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.

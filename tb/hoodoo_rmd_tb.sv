@@ -1,5 +1,7 @@
 module hoodoo_rmd_tb;
 
+  import rmd_pkg::PIXELS_PER_CYCLE;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -8,8 +10,9 @@ module hoodoo_rmd_tb;
   localparam int MAX_OUTPUT_WORDS  = 1 << 17;
   localparam int MAX_PATTERN_WORDS = 1 << 13;   // 32 cycles a word
   localparam int PARAM_WORDS       = 64;
-  localparam int MAX_SEGMENTS      = 4;
+  localparam int MAX_SEGMENTS      = 8;
   localparam logic [31:0] NONE     = 32'hffff_ffff;
+  localparam logic [31:0] ROW_END_SOURCE = 32'h4000_0000;   // latency word flag: the source ends its row
 
   // PARAMETER WORDS
   localparam int P_INPUT_COUNT  = 0;
@@ -27,7 +30,7 @@ module hoodoo_rmd_tb;
   localparam int S_OUTPUT_END   = 1;
   localparam int S_RESET_KIND   = 2;
   localparam int S_RESET_POINT  = 3;
-  localparam int S_RESET_WAIT   = 4;
+  localparam int S_RESET_WAIT   = 4;    // stall cycles, or delay cycles after the reset point
   localparam int S_RESET_HOLD   = 5;
   localparam int PAUSE_AFTER    = 0;    // input word index, or NONE
   localparam int PAUSE_CYCLES   = 1;
@@ -40,9 +43,10 @@ module hoodoo_rmd_tb;
   localparam int RESET_OUTPUT_STALL = 2;   // out_ready held low after this many output words
 
   // LIMITS FROM THE INTERFACE NOTE
-  localparam int MIN_PIXELS_PER_KCYCLE = 1939;
+  localparam bit ONE_WORD_IN_TWO       = PIXELS_PER_CYCLE == 1;
+  localparam int MIN_PIXELS_PER_KCYCLE = ONE_WORD_IN_TWO ? 984 : 1939;
   localparam int MAX_LATENCY_CYCLES    = 40;
-  localparam int MAX_READY_GAP         = 4;
+  localparam int MAX_READY_GAP         = ONE_WORD_IN_TWO ? 9 : 4;
   localparam int NARROWER_SLOT_ROWS    = 3;   // rows that keep the wider stripe's row time
   localparam int SKID_WORDS            = 2;
   localparam int MIN_RESET_EDGES       = 4;
@@ -126,7 +130,7 @@ module hoodoo_rmd_tb;
   int drain_start = -1;
 
   // reset sequencing
-  typedef enum int {IDLE, STALLING, ASSERTED, RELEASED} reset_state_t;
+  typedef enum int {IDLE, STALLING, DELAYING, ASSERTED, RELEASED} reset_state_t;
   reset_state_t reset_state = IDLE;
   int reset_count = 0;
   int reset_timer = 0;
@@ -145,19 +149,27 @@ module hoodoo_rmd_tb;
   bit held_last = 1'b0;
   logic [31:0] held_word;
 
+  // transfers in the cycle before
+  bit in_fire_last = 1'b0;
+  bit out_fire_last = 1'b0;
+
   // measurement
   int first_seen_index = -1;
   int pixel_words = 0;
   int first_pixel_cycle = -1;
   int last_pixel_cycle = -1;
   int max_latency = -1;
+  int max_row_end_latency = -1;
+  int max_mid_row_latency = -1;
   int latency_samples = 0;
+  int row_end_samples = 0;
   int worst_latency_word = -1;
   int rows_remaining = 0;
   bit rows_arriving = 1'b0;
   int stripe_width = 0;
   int previous_width = 0;
   int stripe_pixel_words = 0;
+  int recent_widths [NARROWER_SLOT_ROWS];   // the last rows received, of any stripe
   int ready_gap = 0;
   int ready_gap_limit = MAX_READY_GAP;
   int longest_ready_gap = 0;
@@ -275,11 +287,17 @@ module hoodoo_rmd_tb;
       IDLE: begin
         if (reset_kind == RESET_INPUT_FLOW
             && input_index - segment_input_start >= segment_param(segment, S_RESET_POINT)) begin
-          reset_state = ASSERTED;
+          reset_state = segment_param(segment, S_RESET_WAIT) > 0 ? DELAYING : ASSERTED;
           reset_timer = 0;
         end else if (reset_kind == RESET_OUTPUT_STALL
                      && output_index - segment_output_start >= segment_param(segment, S_RESET_POINT)) begin
           reset_state = STALLING;
+          reset_timer = 0;
+        end
+      end
+      DELAYING: begin
+        if (reset_timer >= segment_param(segment, S_RESET_WAIT)) begin
+          reset_state = ASSERTED;
           reset_timer = 0;
         end
       end
@@ -351,7 +369,7 @@ module hoodoo_rmd_tb;
     int source;
 
     cycle++;
-    if (reset_state == STALLING || reset_state == ASSERTED)
+    if (reset_state == STALLING || reset_state == DELAYING || reset_state == ASSERTED)
       reset_timer++;
 
     if ($isunknown({in_ready, out_valid}))
@@ -362,6 +380,16 @@ module hoodoo_rmd_tb;
 
     in_fire = in_valid && in_ready;
     out_fire = out_valid && out_ready;
+
+    // one word in two cycles on each stream
+    if (ONE_WORD_IN_TWO) begin
+      if (in_fire_last && in_ready)
+        fail($sformatf("in_ready high in the cycle after input word %0d was accepted", input_index - 1));
+      if (out_fire_last && out_valid)
+        fail($sformatf("out_valid high in the cycle after output word %0d was taken", output_index - 1));
+    end
+    in_fire_last = in_fire;
+    out_fire_last = out_fire;
 
     // ports closed through reset and the synchroniser
     // The port flops clear at the third edge that sees rst_n low, so they read low from the fourth on.
@@ -397,9 +425,9 @@ module hoodoo_rmd_tb;
     // latency of the word at the head
     if (out_valid && first_seen_index != output_index) begin
       first_seen_index = output_index;
-      source = int'(latency_source[output_index]);
       if ((param(P_MEASURE) & MEASURE_FIGURES) != 0 && output_index < output_count
           && latency_source[output_index] != NONE) begin
+        source = int'(latency_source[output_index] & ~ROW_END_SOURCE);
         if (source >= input_index)
           fail($sformatf("output word %0d (%s) valid before input word %0d was accepted",
                          output_index, where(output_index), source));
@@ -408,6 +436,13 @@ module hoodoo_rmd_tb;
         if (latency > max_latency) begin
           max_latency = latency;
           worst_latency_word = output_index;
+        end
+        if ((latency_source[output_index] & ROW_END_SOURCE) != 0) begin
+          row_end_samples++;
+          if (latency > max_row_end_latency)
+            max_row_end_latency = latency;
+        end else if (latency > max_mid_row_latency) begin
+          max_mid_row_latency = latency;
         end
       end
     end
@@ -483,7 +518,7 @@ module hoodoo_rmd_tb;
     end
 
     // watchdog
-    if (pause_left > 0 || reset_state == STALLING || reset_state == ASSERTED)
+    if (pause_left > 0 || reset_state == STALLING || reset_state == DELAYING || reset_state == ASSERTED)
       last_progress = cycle;
     if (!done && cycle - last_progress > param(P_WATCHDOG))
       fail($sformatf("watchdog: no transfer for %0d cycles, input word %0d of %0d %s, output word %0d of %0d (%s) not received",
@@ -506,19 +541,29 @@ module hoodoo_rmd_tb;
           rows_remaining--;
         rows_arriving = rows_remaining > 0;
         stripe_pixel_words++;
-        // The first rows after a wider stripe keep its row time, and in_ready is low for the
+        if (stripe_width > 0 && stripe_pixel_words % (stripe_width / 2) == 0) begin
+          for (int i = NARROWER_SLOT_ROWS - 1; i > 0; i--)
+            recent_widths[i] = recent_widths[i - 1];
+          recent_widths[0] = stripe_width;
+        end
+        // The first rows after wider rows keep their row time, and in_ready is low for the
         // difference. The skid buffer takes two more words before in_ready falls, so the stall
         // at the end of the last such row comes after the first two words of the next.
         ready_gap_limit = MAX_READY_GAP;
         if (previous_width > stripe_width
             && stripe_pixel_words <= NARROWER_SLOT_ROWS * stripe_width / 2 + SKID_WORDS)
-          ready_gap_limit += (previous_width - stripe_width) / 2;
+          ready_gap_limit += (previous_width - stripe_width) / PIXELS_PER_CYCLE;
       end
       4'd1: begin
         rows_remaining = (word[7:0] != 0 && word[19:8] != 0) ? 2 * (int'(word[7:0]) + 1) * int'(word[19:8]) : 0;
         rows_arriving = 1'b0;
         if (rows_remaining > 0) begin
-          previous_width = stripe_width;
+          // A stripe of one or two rows hands the wider row time on to the stripe after it, so
+          // the widest of the last three rows counts and not only the stripe before.
+          previous_width = 0;
+          foreach (recent_widths[i])
+            if (recent_widths[i] > previous_width)
+              previous_width = recent_widths[i];
           stripe_width = 4 * (int'(word[7:0]) + 1);
           stripe_pixel_words = 0;
         end
@@ -544,16 +589,19 @@ module hoodoo_rmd_tb;
       $display("output stall before reset: in_ready low for the last %0d cycles", longest_stall_before_reset);
 
     if ((param(P_MEASURE) & MEASURE_FIGURES) != 0) begin
-      if (pixel_words < 2 || latency_samples == 0) begin
+      if (pixel_words < 2 || row_end_samples == 0 || row_end_samples == latency_samples) begin
         failed = 1'b1;
-        reasons = {reasons, " no throughput or latency samples;"};
+        reasons = {reasons, " no throughput samples, or no latency samples at a row end or in mid-row;"};
       end else begin
         pixels_per_kcycle = (2000 * pixel_words) / (last_pixel_cycle - first_pixel_cycle + 1);
         $display("FIGURE pixels_per_kcycle %0d", pixels_per_kcycle);
         $display("FIGURE max_latency_cycles %0d", max_latency);
-        $display("throughput: %0d pixel words in cycles %0d to %0d", pixel_words, first_pixel_cycle, last_pixel_cycle);
-        $display("latency: %0d output words measured, worst at word %0d (%s)",
-                 latency_samples, worst_latency_word, where(worst_latency_word));
+        $display("FIGURE max_row_end_latency_cycles %0d", max_row_end_latency);
+        $display("FIGURE max_mid_row_latency_cycles %0d", max_mid_row_latency);
+        $display("throughput: %0d pixel words in cycles %0d to %0d at %0d pixel(s) a cycle, goal %0d",
+                 pixel_words, first_pixel_cycle, last_pixel_cycle, PIXELS_PER_CYCLE, MIN_PIXELS_PER_KCYCLE);
+        $display("latency: %0d output words measured, %0d at a row end, worst at word %0d (%s)",
+                 latency_samples, row_end_samples, worst_latency_word, where(worst_latency_word));
         if (pixels_per_kcycle < MIN_PIXELS_PER_KCYCLE) begin
           failed = 1'b1;
           reasons = {reasons, $sformatf(" pixels_per_kcycle %0d below %0d;", pixels_per_kcycle, MIN_PIXELS_PER_KCYCLE)};
@@ -566,8 +614,8 @@ module hoodoo_rmd_tb;
     end
 
     if ((param(P_MEASURE) & MEASURE_READY_GAP) != 0) begin
-      $display("longest in_ready low stretch while rows arrive: %0d cycles, ending at cycle %0d",
-               longest_ready_gap, longest_ready_gap_cycle);
+      $display("longest in_ready low stretch while rows arrive: %0d cycles, ending at cycle %0d (limit %0d, more after wider rows)",
+               longest_ready_gap, longest_ready_gap_cycle, MAX_READY_GAP);
       if (worst_gap_excess > 0) begin
         failed = 1'b1;
         reasons = {reasons, " ", worst_gap, ";"};

@@ -11,6 +11,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import rmd_model as m  # noqa: E402
 from rmd_model import Settings  # noqa: E402
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases  # noqa: E402
+
 WIDTH = 8
 PAIRS = WIDTH // 2
 
@@ -528,6 +532,33 @@ def test_pending_header_is_cleared_by_reset(rng, table):
     raw = random_image(rng, WIDTH, 1)
     assert model.run(pixel_words(raw)) == []
     assert model.unexpected == PAIRS
+
+
+# TESTBENCH CASES
+
+def test_latency_sources_flag_the_row_end(rng, table):
+    stream = gen_cases.Stream()
+    stream.stripe(random_image(rng, WIDTH, 5))
+    expected = loaded_model(table).run(stream.words)
+    sources = gen_cases.latency_map(stream, expected, 100)
+    row_end = gen_cases.ROW_END_SOURCE
+    first = 100 + stream.stripes[0]["start"]
+    for y in range(2):
+        row = sources[y * PAIRS:(y + 1) * PAIRS]
+        assert row[0] == first + (y + 3) * PAIRS + 2
+        assert row[1:] == [(first + (y + 3) * PAIRS + PAIRS - 1) | row_end] * (PAIRS - 1)
+    assert sources[2 * PAIRS:] == [gen_cases.NONE] * (3 * PAIRS + 1)
+
+
+def test_phase_sweep_drops_at_every_offset():
+    bits = gen_cases.phase_sweep()
+    assert bits[:16] == [0] * 16 and bits[16] == 1
+    drops = [index for index, bit in enumerate(bits) if index >= 16 and bit == 0]
+    assert len(drops) == 32
+    for spacing, cadence in ((3, 2), (5, 4), (7, 8), (9, 8)):
+        group = [drops.pop(0) for _ in range(8)]
+        assert {b - a for a, b in zip(group, group[1:])} == {spacing}
+        assert len({drop % cadence for drop in group}) == cadence
 
 
 # SPEED
