@@ -1,7 +1,7 @@
 Hoodoo-RMD specification
 ========================
 
-Hoodoo-RMD is the RGBW remosaic and denoise engine of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data, two pixels a cycle, filters the white samples, rebuilds a Bayer mosaic guided by the filtered white and sends it on two pixels a cycle. It is one flat ASAP7 block, ``hoodoo_rmd``, with one clock (``clk``, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs. The ports and stream words are in the interface note. This note gives the function bit by bit, then the units, memories, pipeline, clocking and floorplan.
+Hoodoo-RMD is the RGBW remosaic and denoise engine of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data as pixel pairs, filters the white samples, rebuilds a Bayer mosaic guided by the filtered white and sends it on as pixel pairs, at one pixel a cycle. It is one flat ASAP7 block, ``hoodoo_rmd``, with one clock (``clk``, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs. The ports and stream words are in the interface note. This note gives the function bit by bit, then the units, memories, pipeline, clocking and floorplan.
 
 Function
 --------
@@ -110,24 +110,48 @@ unit   function                                               module            
 3      white denoise lane                                     ``rmd_white_denoise``    ``u_white``
 4      combined row buffers C0 to C3, row writer, guided      ``rmd_combined_rows``    ``u_combined_rows``
        column stream
-5      guided reconstruction, two lanes                       ``rmd_guided_recon``     ``u_guided``
+5      guided reconstruction, one lane                        ``rmd_guided_recon``     ``u_guided``
 6      output packer, output FIFO and output register         ``rmd_output_packer``    ``u_packer``
        noise tables NT0 and NT1                               ``rmd_noise_table``      ``u_noise_table``
 =====  =====================================================  =======================  =================
 
-Shared wrappers are ``rmd_sram_256x64`` (every SRAM), ``rmd_clock_gate`` (the ICG cell, test enable on ``scan_en``), ``rmd_reset_sync`` (the two-flop reset synchroniser) and ``rmd_read_capture`` (capture and hold of SRAM read data). Widths and latencies are in ``rmd_pkg``, including ``PIXELS_PER_CYCLE`` = 2.
+Shared wrappers are ``rmd_sram_256x64`` (every SRAM), ``rmd_clock_gate`` (the ICG cell, test enable on ``scan_en``), ``rmd_reset_sync`` (the two-flop reset synchroniser) and ``rmd_read_capture`` (capture and hold of SRAM read data). Widths and latencies are in ``rmd_pkg``.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``PIXELS_PER_CYCLE`` in ``rmd_pkg`` sets the size and takes 1 or 2. The design is built at 1, and the define ``RMD_PIXELS_PER_CYCLE`` selects the other value for the bench and for the size comparison. The function is the same at both values, and only the timing at the ports differs.
+
+=====================================  ==============================  ==============================
+item                                   1 (built)                       2
+=====================================  ==============================  ==============================
+cycles a beat                          2                               1
+raw and Bayer stream                   at most one word every          one word a cycle
+                                       two cycles
+guided lanes                           one, even pixel then odd pixel  two, both pixels in one cycle
+guided sample slots                    8                               11
+white lane depth (cycles)              10                              10
+guided lane depth (cycles)             14                              15
+=====================================  ==============================  ==============================
+
+At 1 the skid takes a word only when it is empty and never in two cycles running, and the output register loads only when it is empty, so no word is taken or sent in the cycle after a transfer.
 
 Row slots
 ~~~~~~~~~
 
-The block works in row slots. In the slot that receives input row *r*, the white lane filters row *r* - 1 and the guided lanes rebuild output row *r* - 3 from combined rows *r* - 5 to *r* - 1. Each slot carries a descriptor of the row it receives (stripe tag, row number, width, phases, shifts, last-row flag and status fields), and the descriptors of the five slots before it give the rows that the white lane and the guided window use. Rows are used together only when their stripe tags match. The last three rows of a stripe are rebuilt in the next three slots, which are the next stripe's first three input rows, and those produce no output of their own. When no next stripe arrives in time, or when a table word waits, the slots run empty, with no input row.
+The block works in row slots. In the slot that receives input row *r*, the white lane filters row *r* - 1 and the guided lane rebuilds output row *r* - 3 from combined rows *r* - 5 to *r* - 1. Each slot carries a descriptor of the row it receives (stripe tag, row number, width, phases, shifts, last-row flag and status fields), and the descriptors of the five slots before it give the rows that the white lane and the guided window use. Rows are used together only when their stripe tags match. The last three rows of a stripe are rebuilt in the next three slots, which are the next stripe's first three input rows, and those produce no output of their own. When no next stripe arrives in time, or when a table word waits, the slots run empty, with no input row.
 
-A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4 beats, the widths being those of the rows it receives, filters and rebuilds. The first four beats read the row buffers ahead of the input (the lookahead), and the input pairs follow at one a beat. The white lane's and the guided lanes' column streams lag the input by their pipeline depths, so they cross into the next slot and carry the slot they belong to with every pair.
+A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4 beats, the widths being those of every row it receives, filters and rebuilds. The first four beats read the row buffers ahead of the input (the lookahead), and the input pairs follow at one a beat. The white lane's and the guided lane's column streams lag the input by their pipeline depths, so they cross into the next slot and carry the slot they belong to with every pair. The last beats of a slot carry no input pair and push the row's last pairs through the windows. At one pixel a cycle they come every two cycles, which is the rate at which the one guided lane takes pairs, so the drain has room for every pair that the row's last word completes.
+
+Beat phases
+~~~~~~~~~~~
+
+At one pixel a cycle a beat lasts two cycles, and every register that steps once a beat loads in one of them. The decoder, the raw line buffers and the white lane's entry and centre registers step in the first cycle of a beat, and the white lane's window and its first stage in the second. The white and guided arithmetic, the live row and the output packer work in cycles, with a valid bit a cycle. The guided column stream, its window and the guided lane's first stage step in the phase in which the live row's pair reaches the window, which is the second phase when ``WHITE_LATENCY`` is even, and start ``WHITE_LATENCY`` + 1 cycles after the input slot. The live row thus passes one register a cycle, as at two pixels a cycle, while the stored rows, read well ahead, take two cycles a register. The guided lane takes the even pixel of a pair in the cycle after its window steps and the odd pixel in the next, and the packer joins the two into one word.
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
 
-The pipeline advances as a whole. A beat takes place in a cycle where the advance register is set. It is set when the next beat has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
+The pipeline advances as a whole. A cycle counts only where the advance register is set, and a stall freezes the beat phase with everything else. The register is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
 
 A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is undefined in any cycle after one without a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
 
@@ -139,39 +163,43 @@ Memories
 =======  ==========================  =======================================  ===========================
 macro    instance                    contents                                 accesses
 =======  ==========================  =======================================  ===========================
-RAW0     ``u_raw_lines.u_ram0``      raw rows, four pixels a word             one read or write a beat
-RAW1     ``u_raw_lines.u_ram1``      raw rows, four pixels a word             one read or write a beat
+RAW0     ``u_raw_lines.u_ram0``      raw rows, four pixels a word             at most one read or write a beat
+RAW1     ``u_raw_lines.u_ram1``      raw rows, four pixels a word             at most one read or write a beat
 NT0      ``u_noise_table.u_ram0``    {B, G, R, W} inverse sigma, 16 bits      one read a beat (white lane)
 NT1      ``u_noise_table.u_ram1``    the same                                 one read a beat (guided)
-C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         one read or write a beat
+C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         at most one read or write a beat
          to ``u_ram3``
 =======  ==========================  =======================================  ===========================
 
-A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, so the two buffers swap roles every slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. A reset leaves SRAM contents as they are.
+A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, so the two buffers swap roles every slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only, and the workload still clocks every SRAM in every cycle. A reset leaves SRAM contents as they are.
 
 Latency
 ~~~~~~~
 
-Budget from the cycle the last needed raw word is accepted to the cycle its output word is valid:
+Budget at one pixel a cycle, from the cycle the last needed raw word is accepted to the cycle its output word is valid. The white window waits for one pair beyond the last needed word, because its windows step by whole pairs.
 
 =============================================  ======
 part                                           cycles
 =============================================  ======
-input skid and decode                          2
-raw window                                     2
-white lane                                     11
-live row into the guided window                2
-guided reconstruction                          15
-packer and output register                     2
+next pair word, one beat                       2
+input skid, pair register and decode           3
+white window                                   1
+white lane                                     10
+live row into the guided window                3
+guided lane, even pixel                        13
+odd pixel                                      1
+output register                                1
 total in mid-row                               34
-pad and alignment beats at a row end, at most  4
+last *K* = 3 pairs of a row, 2 (*K* - 1)       4
 total at a row end, against the bound of 40    38
 =============================================  ======
+
+At a row end the last word completes the windows of the last three pairs at once, and the one lane takes them a pair a beat, so the last of them leaves four cycles after the first. The bench's workload measured 34 cycles in mid-row and 38 at a row end at commit 94e0102. At two pixels a cycle the same path takes one cycle a beat and both pixels together.
 
 Throughput
 ~~~~~~~~~~
 
-A 1,024-pixel row takes 512 beats of input and 4 lookahead beats, which is 1,024 pixels in 516 cycles or 1,984 pixels per thousand cycles against the required 1,939 (1,024 pixels in 528 cycles). The slack of 12 cycles a row covers a header and a few register words at each stripe change.
+At one pixel a cycle a 1,024-pixel row takes 512 beats of input and 4 lookahead beats, two cycles each, which is 1,024 pixels in 1,032 cycles or 992 pixels per thousand cycles against the required 984 (1,024 pixels in 1,040 cycles). The slack of 8 cycles a row covers a header and a few register words at each stripe change. The workload measured 987 at commit 94e0102. At two pixels a cycle a row takes 516 cycles.
 
 Clocking, reset and test
 ------------------------
@@ -185,6 +213,6 @@ Full scan uses 12 chains of equal length within one flop. Flip-flops are swapped
 Floorplan
 ---------
 
-The outline is 4:1 with the long edges north and south, sized for 54% utilisation (standard cells after scan plus the macros, over the core). The eight SRAMs stand upright in one row across the middle of the core, west to east RAW0, RAW1, NT0, NT1, C0, C1, C2, C3. Their pins are on one long edge, and each faces the channel where its data is used, so pairs face each other: RAW0 and RAW1 across the white lane, NT0 and NT1 across the lookups and the row writer, C0 and C1, and C2 and C3, across the guided window rows, with the guided lanes between the backs of C1 and C2. The packer sits at the east end over the output pins, the decoder at the west end under the input pins. The window, weight and accumulator registers of both datapaths are placed by script before global placement, in bit-ordered slices pitched to the 0.27 um rows and lined up with the data pins of the SRAM that feeds them.
+The outline is 4:1 with the long edges north and south, sized for 54% utilisation (standard cells after scan plus the macros, over the core). The eight SRAMs stand upright in one row across the middle of the core, west to east RAW0, RAW1, NT0, NT1, C0, C1, C2, C3. Their pins are on one long edge, and each faces the channel where its data is used, so pairs face each other: RAW0 and RAW1 across the white lane, NT0 and NT1 across the lookups and the row writer, C0 and C1, and C2 and C3, across the guided window rows, with the guided lane between the backs of C1 and C2. The packer sits at the east end over the output pins, the decoder at the west end under the input pins. The window, weight and accumulator registers of both datapaths are placed by script before global placement, in bit-ordered slices pitched to the 0.27 um rows and lined up with the data pins of the SRAM that feeds them.
 
 Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, sparse M7 straps and M8 and M9 meshes, with the supply pins on M9.
