@@ -10,7 +10,7 @@ MARGIN_Y = 1.08  # die to core, north and south
 MARGIN_X = ASPECT * MARGIN_Y  # keeps the die at the core's aspect
 MACRO_GRID_X = 0.432  # sites, M1 to M5 tracks
 MACRO_GRID_Y = 2.16  # rows, and M4 tracks for the SRAM pins
-FROZEN_ROWS = 310  # core height in rows, fixed at RTL freeze
+FROZEN_ROWS = 281  # core height in rows, fixed at RTL freeze
 
 # CHANNELS, WEST TO EAST
 # Each gap between SRAM slots holds the units named, sized by their share of the registers.
@@ -62,7 +62,7 @@ def plan(netlist, out_tcl, out_json):
         sys.exit("floorplan: SRAM instances %s, expected %s" % (sorted(macros), sorted(expected)))
 
     # OUTLINE
-    # Fixed at RTL freeze, when the area after scan at 54% gave 310 rows. The floorplan check holds the
+    # Fixed at RTL freeze, when the area after scan at 54% gave 281 rows. The floorplan check holds the
     # utilisation to 54% within a point, so a netlist that no longer fits the outline fails there.
     rows = FROZEN_ROWS
     core_height = round(rows * data.ROW_HEIGHT, 4)
