@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - A stripe-end flush that holds ``in_ready`` low for three rows takes about 1,620 cycles against 16 allowed between rows, and a 1,024 by 16 stripe reads about 1,630 pixels per thousand cycles.
      - The last three output rows of a stripe are rebuilt in the next stripe's first three row slots, which produce no output of their own. Each slot carries the settings of every row it serves. Only table words wait for the flush.
-     - Bench run ``test=workload`` (back-to-back stripes of different widths, ``pixels_per_kcycle`` at least 1,939, every row on both sides of each boundary bit-exact).
+     - Bench run ``test=workload`` (back-to-back stripes of different widths, ``pixels_per_kcycle`` at least 984 at one pixel a cycle and 1,939 at two, every row on both sides of each boundary bit-exact).
    * - R4
      - medium
      - Using the whole 16-cycle row gap leaves 0.02% margin on the throughput goal.
-     - At most 4 cycles between rows, which the lookahead reads need.
-     - ``pixels_per_kcycle`` of ``test=workload`` and its assertion that ``in_ready`` is never low for more than 4 cycles while rows arrive.
+     - At most 4 beats between rows, which the lookahead reads need (8 cycles at one pixel a cycle).
+     - ``pixels_per_kcycle`` of ``test=workload`` (987 against 984 at commit 94e0102) and its assertion that ``in_ready`` is never low for more than 9 cycles while rows arrive (4 at two pixels a cycle).
    * - R5
      - medium
      - At the last pair of a row the pad beats of the white lane and the guided window add three cycles, so a 36-cycle plan becomes 39 against 40.
@@ -45,8 +45,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R7
      - medium
      - ``PIXELS_PER_CYCLE`` = 1 gives 984 pixels per thousand cycles against a locked 1,939.
-     - The locked goal is restated to 984 if the parameter moves to 1, and the item is pending until then.
-     - The first synthesis gave 66,578 cells (run 001). ``PIXELS_PER_CYCLE`` stays at 2, because 1 would miss the locked throughput.
+     - The locked goal follows the parameter. With ``PIXELS_PER_CYCLE`` at 1 it is 984.
+     - Trial synthesis in run 007: 43,270 cells at 1 and 61,253 at 2 from the same RTL, against 66,578 at the first synthesis and 62,417 at the first freeze. The value is 1. ``pixels_per_kcycle`` of ``test=workload``.
    * - R8
      - medium
      - The IR drop was judged at the typical corner (0.70 V) while every target is at SS (0.63 V), where the SRAM share of the drop reads about 1.23 times higher.
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - ``cells = 96000`` lets synthesis reach 144,000 cells, far above the 48,000 estimate.
      - Not changed. The figure is a ceiling on synthesis at twice the estimate, and the planned size is held by ``PIXELS_PER_CYCLE`` and, from RTL freeze, by the outline.
-     - 66,578 cells at the first synthesis (run 001) and 62,417 after the datapath was reworked, against 48,000.
+     - 66,578 cells at the first synthesis (run 001) and 62,417 after the datapath was reworked, both at two pixels a cycle. 43,270 at one pixel a cycle (run 007), against 48,000.
    * - S1
      - high
      - NT0 is read in every beat. Sample A's entry sits in the capture register, B's at the macro output, and the pipeline stalls. The capture, which a stall never blocks, replaces A with B, so A is filtered with B's sigma. Neighboring samples often share a bin, so smooth images and flat tables hide it.
@@ -92,3 +92,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 1,024-wide stripe is followed by a 64-wide one. A row slot runs over the widest row it serves, so the narrow stripe's first three slots still last 516 beats, and ``in_ready`` is low for about 480 cycles in each. The interface note had promised at most 4 cycles between rows across every stripe change.
      - No change to the design, because the requirements bind the row time of 1,024-pixel rows and the plan fixes the slot rule. The interface note now states the longer slots after a change to a narrower stripe.
      - Bench run ``test=narrowing``, held to the rule as now stated.
+   * - R12
+     - high
+     - Row end at one pixel a cycle. The last word of a 1,024-wide row completes the windows of the last three pairs at once, and the one guided lane takes them a pixel a cycle, so the last word leaves 41 to 43 cycles after that input word, against 40. A drain of four cycles also has room for only two of those pairs before the next row's pairs.
+     - The row end is budgeted as the mid-row depth plus 2 (*K* - 1) cycles for the *K* = 3 pairs, and the depth is cut until that is at most 38: the white lane to 10 cycles, the guided lane to 14, the output FIFO passed when empty, and the skid holding no word across a row gap. The drain beats last two cycles each, the rate of the one lane.
+     - ``max_latency_cycles`` of ``test=workload``, with the row-end and mid-row maxima printed beside it, over widths of 8, 512 and 1,024 and the last pairs of odd and even rows: 38 at a row end and 34 in mid-row at commit 94e0102, against 40.
+   * - R13
+     - medium
+     - A stripe's last three rows are rebuilt during the next stripe's first slots, so a strength set before the next header reaches them if a slot carries only tag, width and phases.
+     - Already handled (S2). Every slot's descriptor carries all of its stripe's settings, and the rework to one pixel a cycle keeps the descriptors as they were.
+     - Bench run ``test=edges`` (back-to-back stripes with different settings), passing at both values of the parameter.
+   * - R14
+     - low
+     - Stripes of height 1 or 2 between stripes of other widths (512 wide, then 1,024 by 2, then 512). One slot serves rows of three stripes, and a slot that ran over the widths of its input and output rows alone would filter the short stripe's white row over 512 columns and leave the rest of its combined row stale.
+     - The slot runs over the widest of every row it receives, filters or rebuilds, as the specification's slot length states.
+     - Bench run ``test=narrowing``: 512, then 1,024 by 2, then 512, and 512, then 1,024 by 1, then 512, every row bit-exact, at both values.
+   * - Z1
+     - medium
+     - The sizing change itself. ``PIXELS_PER_CYCLE`` was declared and used by no module, so the sizing rule set nothing. At one pixel a cycle the even and odd pixels of a pair leave the lane a cycle apart, and a stall, an ``out_ready`` drop or a reset can fall between them, while the packer holds half a word.
+     - The parameter selects the lane count, the slot count, the stream cadence and the beat phases. The packer joins the two pixels and pushes a word only with the odd one, a stall freezes the phase with the rest of the pipeline, and a reset clears the half word with the pipeline.
+     - All twelve bench runs at both values (``make bench-other`` for 2). ``test=backpressure`` sweeps single-cycle ``out_ready`` drops over every offset of a pair, and ``test=reset_input`` asserts the reset at four consecutive offsets. The bench fails a run that accepts or sends words in consecutive cycles at one pixel a cycle.

@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 004-scan-enable-root,2026-12-20,81ab8c7,"full sign-off, stopped",,0,,0,,10501,scan_en port net held: electrical slew 0.75 ns at the tree's first level; stopped after 7.5 min
 005-scan-enable-nets,2026-12-20,35bd090,"full sign-off, stopped",29.4,0,3.8,0,0,10487,nets inside the scan_en tree held: electrical slew 0.329 ns at SS; fix 35f9df6 rebuilds run 003's DEF
 006-signoff-pass,2026-12-20,03113aa,full sign-off,31.2,0,6.8,0,0,10520,"SIGNOFF PASS; own checks pass"
+007-one-pixel-a-cycle,2026-12-20,94e0102,global placement,8.1,0,-2.9,,,,"trial synthesis 43,270 cells at PIXELS_PER_CYCLE 1 against 61,253 at 2; 1 chosen; outline 281 rows"
