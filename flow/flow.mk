@@ -177,23 +177,44 @@ $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 routed-picture: $(ROUTED_PICTURE)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, SS and FF timing models, netlist, parasitics and constraints of the routed block.
+# GDS, abstract LEF, SS and FF timing models, netlist, parasitics and constraints of the routed block. The LEF, the
+# timing models and the pin table of the integration notes are also committed, and the sign-off command compares
+# them with these (make update-views copies them over).
 VIEWS_DIR ?= $(FLOW_BUILD)/views
-VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_WORK=$(VIEWS_WORK)
+VIEW_FILES = $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib $(VIEWS_DIR)/pins.rst
 
-$(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib &: \
-    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef constraints/func.sdc flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
+# The final stage writes the SPEF after its database.
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+
+$(VIEW_FILES) &: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef constraints/func.sdc flow/views.tcl \
+    flow/finish_views.py
+	@mkdir -p $(VIEWS_WORK)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/func.sdc
 	for corner in SS FF; do \
-	    VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
+	python3 flow/finish_views.py lef $(VIEWS_WORK)/hoodoo_rmd.lef $(VIEWS_WORK)/m8_straps.txt $(VIEWS_DIR)/hoodoo_rmd.lef
+	for corner in ss ff; do \
+	    python3 flow/finish_views.py lib $(VIEWS_WORK)/hoodoo_rmd_$$corner.lib $(VIEWS_WORK)/hoodoo_rmd_$${corner}_sram_ports.txt \
+	        $(VIEWS_DIR)/hoodoo_rmd_$$corner.lib || exit 1; \
+	done
+	python3 flow/finish_views.py pins $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/pins.rst
 
-.PHONY: views
-views: $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib $(FLOW_BUILD)/6_final.gds
+.PHONY: views update-views
+views: $(VIEW_FILES) $(FLOW_BUILD)/6_final.gds
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/hoodoo_rmd.gds
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/hoodoo_rmd.v
 	cp $(FLOW_BUILD)/6_final.spef $(VIEWS_DIR)/hoodoo_rmd.spef
 	cp constraints/func.sdc constraints/scan_shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
+
+update-views: $(VIEW_FILES)
+	@mkdir -p views
+	cp $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib views/
+	cp $(VIEWS_DIR)/pins.rst doc/integration_pins.rst
+
+# The rebuilt check of a whole run reads the views, so they are built ahead of it.
+signoff-command: $(VIEW_FILES)
