@@ -72,7 +72,8 @@ puts "ungated tree: [llength $leaves] leaf buffers"
 # Each SRAM gets a leaf buffer of its own at its clock pin, driven from the input net of the nearest leaf. It then
 # stands at the registers' depth, and its 25 fF pin stays off their leaf nets. The buffer is a BUFx16f, because a
 # copy of the neighbouring leaf clocked the SRAMs 26 to 47 ps after the registers' mean, which their 50 ps of hold
-# time paid for at FF.
+# time paid for at FF. Repair later hangs most of them higher up the tree through a tap, once the data paths are
+# buffered.
 set unit [$block getDbUnitsPerMicron]
 foreach inst $srams {
     set pin [$inst findITerm clk]

@@ -218,3 +218,17 @@ update-views: $(VIEW_FILES)
 
 # The rebuilt check of a whole run reads the views, so they are built ahead of it.
 signoff-command: $(VIEW_FILES)
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+# Hold endpoints under the margin after the tree, after placed repair and after routing, and the hold buffers that
+# repair has added by then, each counted by the class of the endpoints it drives: scan data inputs, SRAM inputs and
+# the rest. The worst paths of each class are written out in full beside the summaries.
+HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final
+
+.PHONY: hold-report
+hold-report: $(FLOW_BUILD)/6_final.odb flow/hold_report.tcl
+	@for stage in $(HOLD_STAGES); do \
+	    HOLD_STAGE=$$stage $(FLOW_ENV) $(PNR) flow/hold_report.tcl > $(FLOW_BUILD)/hold_$$stage.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/hold_$$stage.log; exit 1; }; \
+	    cat $(FLOW_BUILD)/reports/hold_$${stage}_summary.rpt; echo; \
+	done

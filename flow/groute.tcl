@@ -15,10 +15,13 @@ read_constraints
 report_stage 6_1_groute_before_repair
 
 # REPAIR ON ROUTED WIRES
-# Hold at the SRAM inputs read up to 10 ps worse on extracted wires than on global routes, hence its margin.
+# From global routes to extracted wires hold moved by up to 12 ps at registers and 24 ps at SRAM inputs, hence its
+# margin. Hold repair takes delay cells and pads only the ends that miss, as after placement.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+unset_dont_use HB*xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 10 -hold_missed_only
+set_dont_use HB*xp67_ASAP7_75t_L
 detailed_placement
 check_placement
 global_connect

@@ -26,11 +26,151 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"
 
+# SLEW, CAPACITANCE AND FANOUT
+repair_design
+
+# SRAM CLOCK DEPTH
+# Hung at the registers' depth, the SRAMs missed hold at their write data inputs by up to 39 ps at FF. The check asks
+# for 50 ps and the launching registers give about 35 ps of clock-to-output, while most of these paths have hundreds
+# of ps of setup to spare at SS. Each SRAM's clock is therefore moved up the ungated tree a level at a time until its
+# inputs keep the hold slack below at FF. A move is taken back when a path into or out of the SRAM would drop under
+# the setup margin of repair at SS, which holds back the SRAMs whose enable or address comes through deep logic, or
+# when its outputs would drop under that hold slack at FF.
+# Input hold is judged without the wires of the data paths. The write data nets run to several SRAMs, and on them the
+# placement estimate read up to 98 ps of wire where the routed net had 44 ps. Judged so, the slack moved by at most
+# 5 ps from here to the routed design. The 10 ps are the hold margin of repair on global routes.
+set sram_hold_slack 10
+set sram_setup_floor 10
+
+# Worst slack of the paths into the SRAM's inputs, out through its outputs, or both.
+proc sram_slack {inst scene delay sides} {
+    set worst 1e9
+    foreach side $sides {
+        set direction [dict get {inputs input outputs output} $side]
+        set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"]
+        set selection [expr {$side eq "inputs" ? [list -to $pins] : [list -through $pins]}]
+        foreach path_end [find_timing_paths -path_delay $delay -scene $scene {*}$selection -group_path_count 1 \
+            -endpoint_path_count 1] {
+            set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+# Worst hold slack at FF over the SRAM's inputs, each less the wire delay along its path.
+proc input_hold_slack {inst} {
+    set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -scene func_ff -to $pins -group_path_count [llength $pins] \
+        -endpoint_path_count 1] {
+        set wire 0.0
+        set previous ""
+        foreach point [$path_end points] {
+            if {$previous ne "" && [get_property [$point pin] direction] eq "input"} {
+                set wire [expr {$wire + [$point arrival] - $previous}]
+            }
+            set previous [$point arrival]
+        }
+        set worst [expr {min($worst, ([$path_end slack] - $wire) * 1e12)}]
+    }
+    return $worst
+}
+
+# The net one level up the tree from a clock net, through plain buffers only, or NULL at the root or a clock gate.
+proc parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+# The first move puts a BUFx4 tap in front of the SRAM's buffer, beside the driver of the higher net, and later
+# moves take the tap up. The long wire to the SRAM then hangs on the tap, and the tree sees one small input: with the
+# BUFx16f itself hung there, up to 3,000 registers came out over 3 ps later at SS. The tap costs about one level, so
+# the first move goes two levels up, and a move that does not raise the input hold slack is taken back.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend srams $inst }
+}
+estimate_parasitics -placement
+set moving {}
+foreach inst $srams {
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    dict set levels [$inst getName] 0
+    lappend moving [list $inst $buffer NULL]
+}
+while {[llength $moving]} {
+    set moved {}
+    foreach entry $moving {
+        lassign $entry inst buffer tap
+        set before [input_hold_slack $inst]
+        if {$before >= $sram_hold_slack} continue
+        set mover [expr {$tap eq "NULL" ? $buffer : $tap}]
+        set net [[$mover findITerm A] getNet]
+        set parent [parent_net $net]
+        if {$tap eq "NULL" && $parent ne "NULL"} { set parent [parent_net $parent] }
+        if {$parent eq "NULL" || [parent_net $parent] eq "NULL"} continue
+        if {$tap eq "NULL"} {
+            set name clock_tap_[string map {. _} [$inst getName]]
+            set tap [odb::dbInst_create $block $tap_master $name]
+            set tap_net [odb::dbNet_create $block $name]
+            $tap_net setSigType CLOCK
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap_net
+            [$tap findITerm Y] connect $tap_net
+            $tap setPlacementStatus PLACED
+            set location ""
+        } else {
+            set location [$tap getLocation]
+            [$tap findITerm A] disconnect
+        }
+        [$tap findITerm A] connect $parent
+        $tap setLocation {*}[[[$parent getFirstOutput] getInst] getLocation]
+        lappend moved [list $inst $buffer $tap $net $location $before]
+    }
+    estimate_parasitics -placement
+    set moving {}
+    foreach entry $moved {
+        lassign $entry inst buffer tap net location before
+        set gain [expr {[input_hold_slack $inst] - $before}]
+        set setup [sram_slack $inst func_ss max {inputs outputs}]
+        set hold [sram_slack $inst func_ff min outputs]
+        if {$gain > 0 && $setup >= $sram_setup_floor && $hold >= $sram_hold_slack} {
+            dict incr levels [$inst getName] [expr {$location eq "" ? 2 : 1}]
+            lappend moving [list $inst $buffer $tap]
+            continue
+        }
+        puts [format "%s: clock kept off %s, input hold %+.1f ps, setup %.1f ps at SS, output hold %.1f ps at FF" \
+            [$inst getName] [[[$tap findITerm A] getNet] getName] $gain $setup $hold]
+        [$tap findITerm A] disconnect
+        if {$location eq ""} {
+            set tap_net [[$tap findITerm Y] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            odb::dbInst_destroy $tap
+            odb::dbNet_destroy $tap_net
+        } else {
+            [$tap findITerm A] connect $net
+            $tap setLocation {*}$location
+        }
+    }
+}
+estimate_parasitics -placement
+foreach inst $srams {
+    puts [format "%s: clock %d levels above its leaf, input hold %.1f ps at FF, %.1f ps without wires" \
+        [$inst getName] [dict get $levels [$inst getName]] [sram_slack $inst func_ff min inputs] [input_hold_slack $inst]]
+}
+
 # REPAIR
 # Setup first at SS in both modes, then hold at FF and SS. The margins cover the step from estimated to routed wires.
-repair_design
+# Hold repair pads only the ends that miss its margin. By default it also padded ends that met it narrowly: on global
+# routes 351 ends missed by 891 ps in all, and it added 1,980 cells at 1,897 pins, where 358 cells gave the same
+# slack. Hold repair alone may take the kit's HB delay cells, which the *xp* pattern bars everywhere else: they took
+# 9% fewer cells and 63 um2 less than BUFx2 and BUFx4.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+unset_dont_use HB*xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 5 -hold_missed_only
+set_dont_use HB*xp67_ASAP7_75t_L
 report_stage 5_2_repair_placed
 
 # LEGALISATION

@@ -73,14 +73,56 @@ foreach inst [$block getInsts] {
 }
 if {$first_stage eq ""} { error "no synchronizer first stage found under u_reset_sync" }
 
-# ORDER BY LOCATION
-# Equal bands from south to north, one a chain. A chain runs east along the lower half of its band and
-# back west along the upper half, so that it starts and ends at its own pins on the west edge.
+# CLOCK GATE OF EACH FLOP
+# The instance that drives a flop's clock pin, or nothing for flops on the clock port.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}
+}
+
+# Orders half a band along x, east for a direction of 1 and west for -1. The flops are taken in windows of the given
+# width, and inside a window the flops of one clock gate follow each other, the gate that ended the last window
+# first. A hop between two gates shares only the tree above them, where the 5% derates are not taken back, and such
+# hops made 2,724 of the 2,807 scan inputs under 10 ps of hold slack at FF.
+proc sweep {entries direction width} {
+    if {$direction > 0} {
+        set entries [lsort -integer -index 1 $entries]
+    } else {
+        set entries [lsort -integer -decreasing -index 1 $entries]
+    }
+    set order {}
+    set last ""
+    set start 0
+    while {$start < [llength $entries]} {
+        set edge [lindex $entries $start 1]
+        set end $start
+        while {$end < [llength $entries] && abs([lindex $entries $end 1] - $edge) < $width} { incr end }
+        set groups [dict create]
+        foreach entry [lrange $entries $start [expr {$end - 1}]] {
+            dict lappend groups [lindex $entry 3] $entry
+        }
+        set gates [dict keys $groups]
+        set position [lsearch -exact $gates $last]
+        if {$position > 0} { set gates [linsert [lreplace $gates $position $position] 0 $last] }
+        foreach gate $gates { lappend order {*}[dict get $groups $gate] }
+        set last [lindex $gates end]
+        set start $end
+    }
+    return $order
+}
+
+# ORDER BY LOCATION AND CLOCK GATE
+# Equal bands from south to north, one a chain. A chain runs east along the lower half of its band and back west
+# along the upper half, so that it starts and ends at its own pins on the west edge. Windows of 20 um cut the hops
+# between clock gates from 3,576 to 1,217, for 7.6 mm more wire and no longer hop.
+set window [expr {20 * [$block getDbUnitsPerMicron]}]
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         lassign [centre $inst] x y
-        lappend flops [list $inst $x $y]
+        lappend flops [list $inst $x $y [clock_gate $inst]]
     }
 }
 set enable_net [port_net $block scan_en]
@@ -93,8 +135,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {$length / 2}]
-    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set outward [sweep [lrange $band 0 [expr {$half - 1}]] 1 $window]
+    set inward [sweep [lrange $band $half end] -1 $window]
     set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
     if {[[lindex $order end] getName] eq $first_stage} {
         set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]

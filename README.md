@@ -60,6 +60,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make synth`, `make floorplan`, `make place` | the flow stages to global placement, each saving a database under `build/flow/` |
 | `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run, and the project's own checks |
 | `make views` | the hand-off views of the routed block under `build/flow/views/`: GDS, abstract LEF, SS and FF timing models, netlist, SPEF and the SDC of both modes |
+| `make hold-report` | hold endpoints after the tree, after placed repair and after routing, and the hold buffers by the class of endpoint they drive (scan input, SRAM input, other), under `build/flow/reports/` |
 | `make own-checks` | the project's own sign-off scripts: scan shift simulation, four-state simulation after reset, SLVT share, outline, utilisation and pin sides, sliced registers, clock gating |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
