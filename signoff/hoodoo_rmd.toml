@@ -33,3 +33,19 @@ reason = "the kind field of an output word is 0 for a pixel pair or 4 for a stat
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd.lef"
+built = "build/flow/views/hoodoo_rmd.lef"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_ss.lib"
+built = "build/flow/views/hoodoo_rmd_ss.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_ff.lib"
+built = "build/flow/views/hoodoo_rmd_ff.lib"
+
+[[rebuilt]]
+committed = "doc/integration_pins.rst"
+built = "build/flow/views/pins.rst"
