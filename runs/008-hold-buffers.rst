@@ -145,4 +145,43 @@ What got worse
 
 Setup at SS is not a gain of these changes. Over all the builds of this work, the trial variants included, it ranged from +10.1 to +29.0 ps in the flow's report, always on datapath registers of ``u_guided`` and ``u_white``, which none of the changes touch directly. A rebuild on the new RTL can land anywhere in that range.
 
-Not checked: the whole sign-off (drc, lvs, electrical, clocks, power and ir among its checks), the early sign-off on the placed DEF, the GDS and the views.
+Not checked on this layout: the whole sign-off (drc, lvs, electrical, clocks, power and ir among its checks), the early sign-off on the placed DEF, the GDS and the views.
+
+At one pixel a cycle
+--------------------
+
+The changes were then built on the RTL at one pixel a cycle (commit 94e0102, floorplan of 281 rows) at commit c827662, and compared with the first route of that RTL without them (run 009). ``make hold-report`` on the routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - scan
+     - SRAM
+     - other
+     - mixed
+     - hold cells
+     - placed cells
+     - setup SS (ps)
+     - hold FF (ps)
+   * - first route (run 009)
+     - 2,431
+     - 973
+     - 1,791
+     - 961
+     - 6,156
+     - 51,497
+     - +22.9
+     - +7.8
+   * - A to D (c827662)
+     - 792
+     - 62
+     - 1,266
+     - 35
+     - 2,155
+     - 47,589
+     - +16.5
+     - +4.5
+
+Setup and hold are the flow's figures after extraction. After the tree, before any repair, the SRAM inputs were the worst class at FF (405 endpoints under 10 ps, worst -43.7 ps at ``u_combined_rows.u_ram0.u_macro/wd_in[1]``), and the SRAM clocks then moved three to five levels up the tree. ``u_noise_table.u_ram1`` stopped at three levels, where the next level would have left a path at -11.9 ps of setup at SS. C2 and C3 stopped at four levels, where one more gave no input hold, with -21.3 and -29.3 ps of input hold judged without wires (38.5 and 32.9 ps with them). The remaining hold buffers at the SRAMs (62) are on their write data. The worst hold paths left at FF are scan hops and delay-line hops between clock gates at 4.5 ps, with a capture clock about 25 ps later than the launch as timed.
+

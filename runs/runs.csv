@@ -7,3 +7,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 005-scan-enable-nets,2026-12-20,35bd090,"full sign-off, stopped",29.4,0,3.8,0,0,10487,nets inside the scan_en tree held: electrical slew 0.329 ns at SS; fix 35f9df6 rebuilds run 003's DEF
 006-signoff-pass,2026-12-20,03113aa,full sign-off,31.2,0,6.8,0,0,10520,"SIGNOFF PASS; own checks pass"
 007-one-pixel-a-cycle,2026-12-20,94e0102,global placement,8.1,0,-2.9,,,,"trial synthesis 43,270 cells at PIXELS_PER_CYCLE 1 against 61,253 at 2; 1 chosen; outline 281 rows"
+008-hold-buffers,2026-12-20,c827662,routed (flow report),16.5,0,4.5,0,0,7272,"hold buffers by class at one pixel a cycle: 6,156 to 2,155 (scan 2,431 to 792, SRAM 973 to 62, other 1,791 to 1,266); at two pixels a cycle on the run-006 layout 8,209 to 2,750"
+009-one-pixel-route,2026-12-20,02c6efc,"sign-off by parts, no record",30.7,0,7.1,0,0,7606,"first route at one pixel a cycle; every check that ran passed; 43,262 synthesised and 51,531 placed cells; IR 1.07%; 46.2 mW"
