@@ -111,9 +111,10 @@ while {[llength $moving]} {
         if {$tap eq "NULL" && $parent ne "NULL"} { set parent [parent_net $parent] }
         if {$parent eq "NULL" || [parent_net $parent] eq "NULL"} continue
         if {$tap eq "NULL"} {
-            set name clock_tap_[string map {. _} [$inst getName]]
-            set tap [odb::dbInst_create $block $tap_master $name]
-            set tap_net [odb::dbNet_create $block $name]
+            # The net takes its own name, because a netlist may not give a net and an instance the same one.
+            set name [string map {. _} [$inst getName]]
+            set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
+            set tap_net [odb::dbNet_create $block clock_tap_net_$name]
             $tap_net setSigType CLOCK
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $tap_net
