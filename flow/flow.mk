@@ -165,11 +165,11 @@ signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # PICTURE OF THE ROUTED LAYOUT
-# Supply wiring and fillers are hidden. At 800 pixels wide the PNG stays under 300 KB.
+# The SRAMs, the cells and the supply straps of M7 to M9. At 1,200 pixels wide the cells show, and the PNG stays under 500 KB.
 ROUTED_PICTURE ?= doc/routed_layout.png
 $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen SNAPSHOT_DEF=$(FLOW_BUILD)/6_final.def SNAPSHOT_WIDTH=800 SNAPSHOT_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen SNAPSHOT_DEF=$(FLOW_BUILD)/6_final.def SNAPSHOT_WIDTH=1200 SNAPSHOT_PNG=$(abspath $@) \
 	    openroad -threads $(THREADS) -exit flow/snapshot_routed.tcl > $(FLOW_BUILD)/snapshot_routed.log 2>&1
 	@test -s $@
 

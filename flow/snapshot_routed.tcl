@@ -5,9 +5,12 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(SNAPSHOT_DEF)
 
-# Signal and clock wiring shown, supply wiring and fillers hidden
+# Cells, SRAMs and the supply straps from M7 up shown, signal and clock wiring, rails and fillers hidden
 set options {}
-foreach group {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
+foreach group {Nets/Signal Nets/Clock {Instances/Physical/Fill cell}} {
     lappend options -display_option [list $group false]
+}
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+    lappend options -display_option [list Layers/$layer false]
 }
 save_image {*}$options -width $::env(SNAPSHOT_WIDTH) $::env(SNAPSHOT_PNG)
