@@ -1,14 +1,14 @@
-# Simulator and elaboration commands of the own sign-off checks. The rules are in flow/checks.mk.
+# PROJECT CHECK COMMANDS
 CHECK_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 2 --cache $(CHECKS_DIR)/cache
 
-# One run: $(1) is the testbench top, $(2) the folder with the argument file run.f.
-# The exit code is appended to the log, where the judging script reads it.
+# $(1) testbench top, $(2) folder of run.f
+# The exit code goes into the log, because the judging script reads it there.
 define check_sim
 	$(CHECK_SIM) --top $(1) -f $(2)/run.f > $(2)/sim.log 2>&1; echo "EXIT $$?" >> $(2)/sim.log
 endef
 
-# Register bits of the RTL with their clocks, as JSON. The kit cells are empty boxes. A failed
-# elaboration leaves no JSON, which the judging script reports as a miss.
+# RTL registers and their clocks as JSON
+# The old JSON is removed first, so that a failed elaboration is reported by the judging script.
 define check_elaborate
 	printf '%s\n' '(* blackbox *) module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); endmodule' \
 	    '(* blackbox *) module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in); endmodule' \

@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # eqcheck reads no input from its own folder and no path through a link
+    # Inputs are copied below the real path, because eqcheck rejects inputs in its working folder and links
     out = os.path.realpath(args.out)
     inputs = os.path.join(out, "in")
     shutil.rmtree(inputs, ignore_errors=True)

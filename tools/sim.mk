@@ -1,4 +1,4 @@
-# Testbench runs in the simulator (Poppy) and in Verilator, one per plusargs entry of design.json.
+# TESTBENCH RUNS
 BUILD ?= build
 DESIGN_JSON ?= design.json
 BENCH_DIR = $(BUILD)/tb
@@ -9,13 +9,11 @@ BENCH_FILES = $(call design_list,bench files)
 BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 
-# Runs are named after their plusargs with commas for spaces, as in test=mix,seed=1.
+# Run names join the plusargs with commas (test=mix,seed=1)
 BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(entry.replace("+", "").replace(" ", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
 
 # VERILATOR
-# Its runtime adds report lines starting with "- " after $finish, which the verdict skips.
-# bench-verilator builds the RTL as it stands (one pixel a cycle unless told otherwise) and
-# bench-other the other value of the pixel rate, each in its own folder.
+# The verdict skips lines starting with "- ", which the runtime prints after $finish.
 OTHER_DEFINES = +define+RMD_PIXELS_PER_CYCLE=2
 VERILATOR_BENCH = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 VERILATOR_OTHER_BENCH = $(BENCH_DIR)/verilator_other/V$(BENCH_TOP)
@@ -56,8 +54,8 @@ bench-other: $(VERILATOR_OTHER_BENCH)
 	$(call verilator_runs,$(VERILATOR_OTHER_BENCH))
 
 # SIMULATOR
-# Registers and memories start unknown. The datapath registers have no reset, and from an unknown
-# start the first output words are unknown too. POPPY_START="--x-initial 0" starts them at zero.
+# Registers and memories start unknown, and because the datapath registers have no reset, the first output
+# words are unknown too. Set POPPY_START="--x-initial 0" to start them at zero.
 POPPY_START ?=
 POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache $(POPPY_START)
 

@@ -1,4 +1,4 @@
-# ARGUMENTS: output folder, constraints, RTL files
+# ARGUMENTS
 lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -7,7 +7,7 @@ file mkdir $out_dir
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES
-# LVT at the slow corner for mapping; the SRAM's view comes last, because the first library sets the time unit.
+# The SRAM's view is read last, because the first library sets the time unit.
 foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz
                SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
@@ -16,24 +16,25 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/fakeram_256x64.lef
 
-# Flops must map to DFFHQN, whose scan twin SDFH has the same QN polarity. DFFHQx4 has no twin.
+# Flops must map to DFFHQN, whose scan twin SDFH has the same QN polarity. DFFHQx4 has no scan twin.
 set_dont_use {DFFHQx4_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
 # REGISTERS
-# Keep every register of the RTL, constant and duplicate ones too, so that the register-level
-# comparison against the RTL pairs them by name.
+# All RTL registers are kept, constant and duplicate ones too, so that the register-level comparison
+# against the RTL can pair them by name.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-# PIXELS_PER_CYCLE in the environment builds the other value of the sizing parameter.
+# PIXELS_PER_CYCLE in the environment selects the other value of the sizing parameter.
 if {[info exists ::env(PIXELS_PER_CYCLE)]} {
     read_rtl -define RMD_PIXELS_PER_CYCLE=$::env(PIXELS_PER_CYCLE)
 }
 read_rtl -top hoodoo_rmd $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
+# SYNTHESIS AND REPORTS
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt

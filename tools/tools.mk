@@ -1,10 +1,9 @@
-# Tool commands of the flow. Other makefiles name only these variables.
+# TOOL COMMANDS
 SYNTH ?= gatesyn tools/synth.tcl
-PNR ?= laypnr -exit
+PNR ?= PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit
 EQUIV ?= eqcheck
 
-# OTHER SIZE
-# Synthesis of the design at the other value of PIXELS_PER_CYCLE, for the size comparison only.
+# SIZE COMPARISON
 OTHER_PIXELS_PER_CYCLE ?= 2
 
 .PHONY: synth-other
@@ -15,7 +14,7 @@ synth-other: $(FLOW_BUILD)/synth.inputs
 	head -4 $(FLOW_BUILD)/synth_other/results.rpt
 
 # EQUIVALENCE
-# The last netlist of the placed flow against the RTL, with scan held off and the chain outputs taken away.
+# The placed netlist is compared with scan_en held at 0 and scan_out removed, because the RTL has no chains.
 EQUIV_DIR = $(FLOW_BUILD)/equiv
 
 $(EQUIV_DIR)/ref.v: $(FLOW_BUILD)/synth.inputs
