@@ -11,7 +11,7 @@ set_case_analysis 1 [get_ports scan_en]
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAM has only a typical view, so it takes 10% either way in place of the 5% on other cells.
+# 10% either way on the SRAM, whose only view is typical, in place of 5%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
@@ -36,9 +36,9 @@ set_output_delay {*}$outside -max $stream_budget [get_ports {in_ready out_valid 
 set_output_delay {*}$outside -min 0 [get_ports {in_ready out_valid out_data[*]}]
 
 # RESET (west)
-# rst_n is asynchronous to clk and enters through the two-flop synchronizer, so it has no hold check. The bound of
+# rst_n is asynchronous to clk and enters through the two-flop synchronizer, which needs no hold check. A bound of
 # one functional period, as in func, keeps its wire to the first stage short. The zero input delay only gives the
-# path a start, which the bound then replaces.
+# path a start point for the bound.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - ``rst_n`` falls in mid-traffic. A port flop cleared at the same edge as the logic lets a word in during the first cycle of reset, and it is lost. Registers behind a closed clock gate never see a synchronous reset.
      - One more register after the synchroniser. The logic takes the delayed copy and the port flops are held by both copies, so the ports close a cycle before the logic resets and open a cycle after. Every clock gate is forced on during reset.
-     - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The own four-state simulation of ``in_ready`` and ``out_valid`` after reset, on the RTL and the routed netlist.
+     - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The project's four-state simulation of ``in_ready`` and ``out_valid`` after reset, on the RTL and the routed netlist.
    * - R7
      - medium
      - ``PIXELS_PER_CYCLE`` = 1 gives 984 pixels per thousand cycles against a locked 1,939.
@@ -49,13 +49,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Trial synthesis in run 007: 43,270 cells at 1 and 61,253 at 2 from the same RTL, against 66,578 at the first synthesis and 62,417 at the first freeze. The value is 1. ``pixels_per_kcycle`` of ``test=workload``.
    * - R8
      - medium
-     - The IR drop was judged at the typical corner (0.70 V) while every target is at SS (0.63 V), where the SRAM share of the drop reads about 1.23 times higher.
+     - The IR drop was judged at the typical corner (0.70 V) while all targets are at SS (0.63 V), where the SRAM share of the drop reads about 1.23 times higher.
      - ``[power] corner = "SS"`` in the locked limits.
      - Sign-off ``power`` and ``ir`` checks at SS: 2.00% (12.6 mV) in run 003.
    * - R9
      - medium
      - The limits added 3 mW to each SRAM on top of the 1.345 pJ per clock edge that its Liberty already gives, so each SRAM counted about 6.4 mW.
-     - No extra macro power. The workload clocks every SRAM every cycle, so the Liberty alone gives the stated 3 mW.
+     - No extra macro power. The workload clocks each SRAM in every cycle, and the Liberty alone gives the stated 3 mW.
      - Sign-off ``power`` figures: ``macro_power_mw`` 25.4 mW for the eight SRAMs in run 003.
    * - R10
      - medium
@@ -71,11 +71,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - NT0 is read in every beat. Sample A's entry sits in the capture register, B's at the macro output, and the pipeline stalls. The capture, which a stall never blocks, replaces A with B, so A is filtered with B's sigma. Neighboring samples often share a bin, so smooth images and flat tables hide it.
      - A hold register behind each table capture register keeps the unused word in the first stalled cycle, and the consumer takes it first. Row buffers are read at most every other beat, which the capture register alone covers.
-     - Bench run ``test=input_gaps`` (random input gaps and one-cycle stalls, a different sigma in every bin, varied images).
+     - Bench run ``test=input_gaps`` (random input gaps and one-cycle stalls, a different sigma in each bin, varied images).
    * - S2
      - medium
      - Stripe A ends, a register word changes a shift and B's header follows at once. A's last rows are finished during B's first slots. If slots carry only tags, widths and phases, those rows take B's shift, and with a pause before B they take A's, so the result depends on timing.
-     - Every slot's descriptor carries all the settings of its stripe, shifts included, and each unit takes the settings of the row it works on.
+     - The descriptor of each slot carries all the settings of its stripe, shifts included, and each unit takes the settings of the row it works on.
      - Bench run ``test=edges`` (back-to-back stripes with different shifts, every row bit-exact).
    * - S3
      - medium
@@ -89,7 +89,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Bench run ``test=protocol`` (cuts at the first, a middle and the last pair of a row).
    * - F1
      - low
-     - A 1,024-wide stripe is followed by a 64-wide one. A row slot runs over the widest row it serves, so the narrow stripe's first three slots still last 516 beats, and ``in_ready`` is low for about 480 cycles in each. The interface note had promised at most 4 cycles between rows across every stripe change.
+     - A 1,024-wide stripe is followed by a 64-wide one. A row slot runs over the widest row it serves, so the narrow stripe's first three slots still last 516 beats, and ``in_ready`` is low for about 480 cycles in each. The interface note had promised at most 4 cycles between rows across any stripe change.
      - No change to the design, because the requirements bind the row time of 1,024-pixel rows and the plan fixes the slot rule. The interface note now states the longer slots after a change to a narrower stripe.
      - Bench run ``test=narrowing``, held to the rule as now stated.
    * - R12
@@ -100,12 +100,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R13
      - medium
      - A stripe's last three rows are rebuilt during the next stripe's first slots, so a strength set before the next header reaches them if a slot carries only tag, width and phases.
-     - Already handled (S2). Every slot's descriptor carries all of its stripe's settings, and the rework to one pixel a cycle keeps the descriptors as they were.
+     - Already handled (S2). The descriptor of each slot carries all the settings of its stripe, and the rework to one pixel a cycle keeps the descriptors as they were.
      - Bench run ``test=edges`` (back-to-back stripes with different settings), passing at both values of the parameter.
    * - R14
      - low
      - Stripes of height 1 or 2 between stripes of other widths (512 wide, then 1,024 by 2, then 512). One slot serves rows of three stripes, and a slot that ran over the widths of its input and output rows alone would filter the short stripe's white row over 512 columns and leave the rest of its combined row stale.
-     - The slot runs over the widest of every row it receives, filters or rebuilds, as the specification's slot length states.
+     - The slot runs over the widest of all rows it receives, filters or rebuilds, as the specification states (Row slots).
      - Bench run ``test=narrowing``: 512, then 1,024 by 2, then 512, and 512, then 1,024 by 1, then 512, every row bit-exact, at both values.
    * - Z1
      - medium

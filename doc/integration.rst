@@ -21,14 +21,14 @@ The tables below are generated from the abstract LEF by ``flow/finish_views.py``
 
 .. include:: integration_pins.rst
 
-Every input was timed with a ``BUFx4_ASAP7_75t_L`` driving it, and every output with a load of 4 fF. The models give each pin's capacitance. At SS it is 9.56 fF on ``clk``, 9.07 fF on ``scan_en``, 0.62 to 1.43 fF on the other inputs and 0.10 to 2.17 fF on the outputs, whose limit is 184.3 fF (92.2 fF on some ``out_data`` bits). At FF ``clk`` takes 10.02 fF and ``scan_en`` 9.22 fF (both from the models).
+The inputs were timed with a ``BUFx4_ASAP7_75t_L`` driving each, and the outputs with a load of 4 fF. The models give each pin's capacitance. At SS it is 9.56 fF on ``clk``, 9.07 fF on ``scan_en``, 0.62 to 1.43 fF on the other inputs and 0.10 to 2.17 fF on the outputs, whose limit is 184.3 fF (92.2 fF on some ``out_data`` bits). At FF ``clk`` takes 10.02 fF and ``scan_en`` 9.22 fF (both from the models).
 
 Supply and grid
 ---------------
 
 ``VDD`` and ``VSS`` are the block's only supplies, at 0.63 V at SS. The pins of each are vertical M9 straps (the supply rows above), with the ``VSS`` strap 3.2 um west of its ``VDD`` strap in each pair. They stop short of the north and south edges.
 
-Below M9 the block has its own grid: M1 and M2 rails on the rows, M5 and M6 straps at a pitch of 5.4 um (M5 at 2.16 um over the SRAMs), M7 straps at 21.6 um, and four M8 straps a rail, which join the M9 pins across the whole width. The M8 straps are listed among the obstructions.
+Below M9 the block has a separate grid: M1 and M2 rails on the rows, M5 and M6 straps at a pitch of 5.4 um (M5 at 2.16 um over the SRAMs), M7 straps at 21.6 um, and four M8 straps a rail, which join the M9 pins across the whole width. The M8 straps are listed among the obstructions.
 
 The parent joins the pins on M9. Its M9 straps of the same width, pitch and order can run across the block on top of the pins, which needs the block's origin placed so that the parent's straps land on the centres in the supply rows. Vias from the Pad layer down onto the pins serve as well. Nothing of the parent may join the block's supplies below M9.
 
@@ -39,14 +39,14 @@ Routing over the block and keep-outs
 - M8 is blocked only over the block's eight straps. The parent may route M8 in the gaps between them.
 - M9 is free but for the supply pins. The parent may route M9 between them and run its own M9 straps over them.
 
-The block's SPEF and models were extracted with nothing above M7 but its own straps. A parent wire on M8 over the block couples to the block's M7 wires, which neither view then covers, so we keep critical and fast-switching parent nets off the block where we can.
+The block's SPEF and models were extracted with nothing above M7 but the block's straps. A parent wire on M8 over the block couples to the block's M7 wires, which neither view then covers, so we keep critical and fast-switching parent nets off the block where we can.
 
-The block needs no keep-out outside its outline for its own sake. Its pins are on M4 and M5, above the layers of the parent's cells, and it holds its own taps and end caps. We suggest a placement halo of 1.08 um (four rows) around it, the halo that the block gives its own SRAMs, so that the parent's rows end with their end caps clear of the edge and its port buffers find room near the pins. The halo has not been tried at the parent.
+The block itself needs no keep-out outside its outline. Its pins are on M4 and M5, above the layers of the parent's cells, and it holds its taps and end caps. We suggest a placement halo of 1.08 um (four rows) around it, the halo that the block gives its SRAMs, so that the parent's rows end with their end caps clear of the edge and its port buffers find room near the pins. The halo has not been tried at the parent.
 
 Clock
 -----
 
-``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAMs taken off it. Each SRAM is then hung on the register tree three to five buffer levels above the registers' leaves, so that it is clocked earlier than the registers and its write data inputs keep their 50 ps of hold (run 008). 97.6% of the flops (7,941 of 8,138) sit behind 73 clock gates (own clock gating check on the layout of run 010).
+``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAMs taken off it. Each SRAM is then hung on the register tree three to five buffer levels above the registers' leaves, so that it is clocked earlier than the registers and its write data inputs keep their 50 ps of hold (run 008). 97.6% of the flops (7,941 of 8,138) sit behind 73 clock gates (project clock gating check on the layout of run 010).
 
 ============================================  ==========  ==========  ===================
 figure                                        SS          FF          source
@@ -76,7 +76,7 @@ stream ports                                   scan_shift  1,000 ps             
                                                            (``set_max_delay``)
 =============================================  ==========  ======================  =====
 
-The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their arcs carry the block's derates (5% on cells and nets, 10% on the SRAMs), so a parent that derates every cell counts them twice unless it leaves the block's instance out. Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model, and its paths are timed only in the block's ``scan_shift`` mode. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with its own.
+The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their arcs carry the block's derates (5% on cells and nets, 10% either way on the SRAMs), so a parent that derates every cell counts them twice unless it leaves the block's instance out. Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model, and its paths are timed only in the block's ``scan_shift`` mode. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with those of the parent.
 
 Reset
 -----
@@ -96,19 +96,19 @@ chains     flops   ``scan_out`` against
 2 to 11    678     the same
 =========  ======  ======================
 
-A bit taken in at one rising edge appears on ``scan_out`` after the chain's length less one further edges. The chains hold 8,138 scan flops. The lengths and inversions were traced on the routed netlist by the own scan shift check, which then shifted a random pattern through every chain at 200 MHz with ``rst_n`` high and passed.
+A bit taken in at one rising edge appears on ``scan_out`` after the chain's length less one further edges. Together the chains hold all flops of the block. The lengths and inversions were traced on the routed netlist by the project scan shift check, which then shifted a random pattern through each chain at 200 MHz with ``rst_n`` high and passed.
 
 Power and IR drop
 -----------------
 
 At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 46.1 mW, of which 25.4 mW is in the SRAMs and 1.7 mW is leakage, about 73 mA a rail (sign-off run 010). The SRAMs' power is that of their Liberty alone, with every SRAM clocked in every cycle.
 
-The static drop at that power is 1.09% (6.9 mV) on the worse rail, ``VDD`` (sign-off run 010), against the specification's limit of 3%. That limit covers only the block's own grid. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the block's own drop is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
+The static drop at that power is 1.09% (6.9 mV) on the worse rail, ``VDD`` (sign-off run 010), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
 
 SRAM view
 ---------
 
-``fakeram_256x64`` has a typical Liberty view only. The block uses it at SS and at FF, with derates of 10% either way in place of 5%, so every path through an SRAM is an estimate. No port arc of either model passes an SRAM. The SRAM paths inside the block are covered only by ``minimum_period``. Each model says so in its ``comment`` attribute, and a port whose arcs passed an SRAM would carry a comment saying so. The kit has no layout for the SRAM, so the GDS holds the eight SRAMs as empty black boxes, and the parent's sign-off needs its own ``fakeram_256x64`` macro entry as well as the block's.
+``fakeram_256x64`` has a typical Liberty view only. The block uses it at SS and at FF under the wider SRAM derates given under Clock, and each path through an SRAM is an estimate. No port arc of either model passes an SRAM. The SRAM paths inside the block are covered only by ``minimum_period``. Each model says so in its ``comment`` attribute, and a port whose arcs passed an SRAM would carry a comment saying so. The kit has no layout for the SRAM, so the GDS holds the eight SRAMs as empty black boxes, and the parent's sign-off needs a ``fakeram_256x64`` macro entry of its own as well as the block's.
 
 Sliced registers
 ----------------
@@ -128,12 +128,12 @@ register               bits   rows beside           bits    side   placed
 ``u_guided.acc_q``     29     C1                    29      back   29
 =====================  =====  ====================  ======  =====  ======
 
-The script finds each register's flops by name in the DEF after the scan swap and reads the bits by index. Each run of ``bits a row`` bits stands beside the SRAM listed for it and is cut into columns. The first column stands 1.08 um off the SRAM's pin edge (or its back), and each further column one pitch farther out, the pitch being the widest scan flop and two sites. A bit sits in the placement row of the SRAM data pin that carries it, so that its wire from ``rd_out`` runs along the row. In ``u_white.window_q`` the 12-bit pixels lie in 16-bit fields of the SRAM word. A column that meets a tap, an end cap or an SRAM keep-out moves away from the SRAM a site at a time, and the script stops if it has to move by more than four pitches. The flops are placed FIXED, and their slots are written to ``build/flow/slices.json``, against which the own check holds every one within a site of its slot after routing. Bits that synthesis removed leave their slots empty. The build of run 010 placed 1,128 flops in 33 columns (the slices step of ``make final``), and the own check found none off its slot. The floorplan sizes the channels between the SRAMs from the column counts, and a register whose width no longer fits its rows stops the script.
+The script finds each register's flops by name in the DEF after the scan swap and reads the bits by index. Each run of ``bits a row`` bits stands beside the SRAM listed for it and is cut into columns. The first column stands 1.08 um off the SRAM's pin edge (or its back), and each further column one pitch farther out, the pitch being the widest scan flop and two sites. A bit sits in the placement row of the SRAM data pin that carries it, so that its wire from ``rd_out`` runs along the row. In ``u_white.window_q`` the 12-bit pixels lie in 16-bit fields of the SRAM word. A column that meets a tap, an end cap or an SRAM keep-out moves away from the SRAM a site at a time, and the script stops if it has to move by more than four pitches. The flops are placed FIXED, and their slots are written to ``build/flow/slices.json``, against which the sliced-register check holds each one within a site of its slot after routing. Bits that synthesis removed leave their slots empty. The build of run 010 placed 1,128 flops in 33 columns (the slices step of ``make final``), and the check found none off its slot. The floorplan sizes the channels between the SRAMs from the column counts, and a register whose width no longer fits its rows stops the script.
 
 Views and how to rebuild them
 -----------------------------
 
-``make final`` builds the routed database, and ``make views`` then writes every view under ``build/flow/views/`` (the second column below). The LEF, the two models and the pin table are also committed. ``make update-views`` copies them into the repository, and the sign-off command's ``rebuilt`` check compares the committed copies with those just built (``signoff run signoff/hoodoo_rmd.toml --only rebuilt``). It compares the LEF and the pin table word by word, comments included, and the models entry by entry within 1% or 0.5 ps, with comments and the date left out. The make rule therefore replaces the tool's header line, which names its version, with its own, and writes no date. ``make signoff`` builds the views ahead of the check.
+``make final`` builds the routed database, and ``make views`` then writes all views under ``build/flow/views/`` (the second column below). The LEF, the two models and the pin table are also committed. ``make update-views`` copies them into the repository, and the sign-off command's ``rebuilt`` check compares the committed copies with those just built (``signoff run signoff/hoodoo_rmd.toml --only rebuilt``). It compares the LEF and the pin table word by word, comments included, and the models entry by entry within 1% or 0.5 ps, with comments and the date left out. The make rule therefore replaces the tool's header line, which names its version, with its own, and writes no date. ``make signoff`` builds the views ahead of the check.
 
 ==================  ===========================  =============================  ===============================================
 view                built as                     committed as                   written by
@@ -153,4 +153,4 @@ constraints         ``func.sdc``,                ``constraints/``               
                     ``scan_shift.sdc``
 ==================  ===========================  =============================  ===============================================
 
-There is no typical timing model. A session at TT would add one the same way. The constraints are the block's own and name its ports. They source the sign-off command's SDC helper for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it in its own, and reads the SPEF with ``read_spef -path`` for the block's instance.
+There is no typical timing model. A session at TT would add one the same way. The constraints are those of the block and name its ports. They source the SDC procedures of the sign-off command for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it into its own netlist, and reads the SPEF with ``read_spef -path`` for the block's instance.

@@ -1,7 +1,7 @@
 Hoodoo-RMD specification
 ========================
 
-Hoodoo-RMD is the RGBW remosaic and denoise engine of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data as pixel pairs, filters the white samples, rebuilds a Bayer mosaic guided by the filtered white and sends it on as pixel pairs, at one pixel a cycle. It is one flat ASAP7 block, ``hoodoo_rmd``, with one clock (``clk``, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs. The ports and stream words are in the interface note. This note gives the function bit by bit, then the units, memories, pipeline, clocking and floorplan.
+Hoodoo-RMD is the RGBW remosaic and denoise engine of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data as pixel pairs, filters the white samples, rebuilds a Bayer mosaic guided by the filtered white and sends it on as pixel pairs, at one pixel a cycle. It is one flat ASAP7 block, ``hoodoo_rmd``, with one clock (``clk``, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs. The ports and stream words are in the interface note.
 
 Function
 --------
@@ -23,7 +23,7 @@ The sensor pattern is
     W B W G
     B W G W
 
-and the color at (*y*, *x*) is ``P[(y + a) mod 4][(x + b) mod 4]``, where ``cfa_phase`` = *v* gives *a* = *v*\[1:0] and *b* = 2 *v*\[2] + *v*\[0]. The phases keep white where *y* + *x* is even, so every pixel pair (columns 2*p* and 2*p* + 1) holds exactly one white sample, at column 2*p* + (*y* mod 2).
+and the color at (*y*, *x*) is ``P[(y + a) mod 4][(x + b) mod 4]``, where ``cfa_phase`` = *v* gives *a* = *v*\[1:0] and *b* = 2 *v*\[2] + *v*\[0]. The phases keep white where *y* + *x* is even. Each pixel pair (columns 2*p* and 2*p* + 1) therefore holds one white sample, at column 2*p* + (*y* mod 2).
 
 Bayer pattern
 ~~~~~~~~~~~~~
@@ -44,9 +44,9 @@ A kernel index is formed from a 12-bit magnitude *m*, a 16-bit inverse sigma *s*
 
     *u* = min(31, (*m* *s*) >> (10 + *t*)),
 
-so one step of *u* is an eighth of a sigma when *s* = 8192/sigma and *t* = 0, and every step of *t* halves the index.
+so one step of *u* is an eighth of a sigma when *s* = 8192/sigma and *t* = 0, and each step of *t* halves the index.
 
-Every normalisation divides by a positive sum *S* of at most 12 bits through a reciprocal with one Newton step, and is defined exactly as follows. Let *k* = floor(log2 *S*) and *S*\ :sub:`n` = *S* << (11 - *k*), so that 2048 <= *S*\ :sub:`n` <= 4095. Then
+Each normalisation divides by a positive sum *S* of at most 12 bits through a reciprocal with one Newton step, and is defined as follows. Let *k* = floor(log2 *S*) and *S*\ :sub:`n` = *S* << (11 - *k*), so that 2048 <= *S*\ :sub:`n` <= 4095. Then
 
 - *R*\ :sub:`0` = T\[(*S*\ :sub:`n` >> 5) mod 64], with T\[*i*] = floor(2\ :sup:`23` / (2064 + 32 *i*)),
 - *e* = 2\ :sup:`24` - *S*\ :sub:`n` *R*\ :sub:`0` (24 bits, always positive),
@@ -61,7 +61,7 @@ with an arithmetic shift. The result differs from the exact rounded quotient by 
 White denoise
 ~~~~~~~~~~~~~
 
-Every white sample of a row is filtered with its six nearest white neighbors: (*y* - 1, *x* ± 1), (*y* + 1, *x* ± 1) and (*y*, *x* ± 2). With *x*\ :sub:`0` the raw centre, *s* the W entry of the noise table at bin *x*\ :sub:`0` >> 4 and *t* = ``white_shift``:
+Each white sample of a row is filtered with its six nearest white neighbors: (*y* - 1, *x* ± 1), (*y* + 1, *x* ± 1) and (*y*, *x* ± 2). With *x*\ :sub:`0` the raw centre, *s* the W entry of the noise table at bin *x*\ :sub:`0` >> 4 and *t* = ``white_shift``:
 
 - *w*\ :sub:`i` = K\[min(31, (\|*x*\ :sub:`i` - *x*\ :sub:`0`\| *s*) >> (10 + *t*))] for a neighbor inside the stripe, else 0,
 - *S* = 255 + sum *w*\ :sub:`i` and *N* = 255 *x*\ :sub:`0` + sum *w*\ :sub:`i` *x*\ :sub:`i`,
@@ -115,7 +115,7 @@ unit   function                                               module            
        noise tables NT0 and NT1                               ``rmd_noise_table``      ``u_noise_table``
 =====  =====================================================  =======================  =================
 
-Shared wrappers are ``rmd_sram_256x64`` (every SRAM), ``rmd_clock_gate`` (the ICG cell, test enable on ``scan_en``), ``rmd_reset_sync`` (the two-flop reset synchroniser) and ``rmd_read_capture`` (capture and hold of SRAM read data). Widths and latencies are in ``rmd_pkg``.
+Shared wrappers are ``rmd_sram_256x64`` (all SRAMs), ``rmd_clock_gate`` (the ICG cell, test enable on ``scan_en``), ``rmd_reset_sync`` (the two-flop reset synchroniser) and ``rmd_read_capture`` (capture and hold of SRAM read data). Widths and latencies are in ``rmd_pkg``.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -141,12 +141,12 @@ Row slots
 
 The block works in row slots. In the slot that receives input row *r*, the white lane filters row *r* - 1 and the guided lane rebuilds output row *r* - 3 from combined rows *r* - 5 to *r* - 1. Each slot carries a descriptor of the row it receives (stripe tag, row number, width, phases, shifts, last-row flag and status fields), and the descriptors of the five slots before it give the rows that the white lane and the guided window use. Rows are used together only when their stripe tags match. The last three rows of a stripe are rebuilt in the next three slots, which are the next stripe's first three input rows, and those produce no output of their own. When no next stripe arrives in time, or when a table word waits, the slots run empty, with no input row.
 
-A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4 beats, the widths being those of every row it receives, filters and rebuilds. The first four beats read the row buffers ahead of the input (the lookahead), and the input pairs follow at one a beat. The white lane's and the guided lane's column streams lag the input by their pipeline depths, so they cross into the next slot and carry the slot they belong to with every pair. The last beats of a slot carry no input pair and push the row's last pairs through the windows. At one pixel a cycle they come every two cycles, which is the rate at which the one guided lane takes pairs, so the drain has room for every pair that the row's last word completes.
+A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4 beats, the widths being those of all rows it receives, filters and rebuilds. The first four beats read the row buffers ahead of the input (the lookahead), and the input pairs follow at one a beat. The column streams of the white and guided lanes lag the input by their pipeline depths. They cross into the next slot and carry the slot they belong to with each pair. The last beats of a slot carry no input pair and push the row's last pairs through the windows. At one pixel a cycle they come every two cycles, which is the rate at which the one guided lane takes pairs, so the drain has room for every pair that the row's last word completes.
 
 Beat phases
 ~~~~~~~~~~~
 
-At one pixel a cycle a beat lasts two cycles, and every register that steps once a beat loads in one of them. The decoder, the raw line buffers and the white lane's entry and centre registers step in the first cycle of a beat, and the white lane's window and its first stage in the second. The white and guided arithmetic, the live row and the output packer work in cycles, with a valid bit a cycle. The guided column stream, its window and the guided lane's first stage step in the phase in which the live row's pair reaches the window, which is the second phase when ``WHITE_LATENCY`` is even, and start ``WHITE_LATENCY`` + 1 cycles after the input slot. The live row thus passes one register a cycle, as at two pixels a cycle, while the stored rows, read well ahead, take two cycles a register. The guided lane takes the even pixel of a pair in the cycle after its window steps and the odd pixel in the next, and the packer joins the two into one word.
+At one pixel a cycle a beat lasts two cycles, and each register that steps once a beat loads in one of them. The decoder, the raw line buffers and the white lane's entry and centre registers step in the first cycle of a beat, and the white lane's window and its first stage in the second. The white and guided arithmetic, the live row and the output packer work in cycles, with a valid bit a cycle. The guided column stream, its window and the guided lane's first stage step in the phase in which the live row's pair reaches the window, which is the second phase when ``WHITE_LATENCY`` is even, and start ``WHITE_LATENCY`` + 1 cycles after the input slot. The live row thus passes one register a cycle, as at two pixels a cycle, while the stored rows, read well ahead, take two cycles a register. The guided lane takes the even pixel of a pair in the cycle after its window steps and the odd pixel in the next, and the packer joins the two into one word.
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -155,7 +155,7 @@ The pipeline advances as a whole. A cycle counts only where the advance register
 
 A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is undefined in any cycle after one without a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
 
-Every multiply of 10 by 10 bits or wider spans two stages. The reciprocal takes a table stage and a two-stage Newton step.
+Multiplies of 10 by 10 bits or wider span two stages. The reciprocal takes a table stage and a two-stage Newton step.
 
 Memories
 ~~~~~~~~
@@ -171,7 +171,7 @@ C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         at
          to ``u_ram3``
 =======  ==========================  =======================================  ===========================
 
-A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, so the two buffers swap roles every slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only, and the workload still clocks every SRAM in every cycle. A reset leaves SRAM contents as they are.
+A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, and the two buffers swap roles each slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only, and the workload still clocks every SRAM in every cycle. A reset leaves SRAM contents as they are.
 
 Latency
 ~~~~~~~
@@ -208,7 +208,7 @@ There is one clock, ``clk``, with no dividers or generated clocks. In ``scan_shi
 
 ``rst_n`` passes the two flip-flops of ``rmd_reset_sync`` and one more register. The logic takes the delayed copy. The port flops (``in_ready``, ``out_valid`` and the skid's valid flags) are held by both copies, so the ports close a cycle before the logic enters reset and open a cycle after it leaves. Every clock gate is forced on while the reset is asserted, so that the synchronous reset reaches the registers behind it.
 
-Full scan uses 12 chains of equal length within one flop. Flip-flops are swapped to scan cells after the floorplan and stitched by location after the first global placement. No chain ends on the synchroniser's first stage. The scan cell has only an inverted output, so a chain inverts at each such cell, which the shift simulation accounts for. ``scan_out`` is tied low in the RTL and driven once the chains are stitched.
+Full scan uses 12 chains of equal length within one flop. Flip-flops are swapped to scan cells after the floorplan and stitched by location after the first global placement. No chain ends on the synchroniser's first stage. The scan cell has only an inverted output. A chain inverts at each such cell, and the shift simulation accounts for it. ``scan_out`` is tied low in the RTL and driven once the chains are stitched.
 
 Floorplan
 ---------

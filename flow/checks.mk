@@ -26,7 +26,7 @@ own-checks:
 $(CELL_MODELS): tests/sim_cells.py
 	python3 tests/sim_cells.py --out $@
 
-# SCAN SHIFT THROUGH EVERY CHAIN
+# SCAN SHIFT
 SCAN_SHIFT_DIR = $(CHECKS_DIR)/scan_shift
 
 scan-shift-sim: $(CELL_MODELS)
@@ -37,7 +37,7 @@ scan-shift-sim: $(CELL_MODELS)
 	python3 tests/check_scan_shift.py judge --plan $(SCAN_SHIFT_DIR)/plan.json --log $(SCAN_SHIFT_DIR)/sim.log \
 	    --pending $(PENDING)
 
-# CONTROL OUTPUTS AFTER RESET, FOUR STATES
+# CONTROL OUTPUTS AFTER RESET
 # The RTL and the final netlist start from unknown registers and memories.
 RESET_X_DIR = $(CHECKS_DIR)/reset_x
 
@@ -61,12 +61,12 @@ slvt-share:
 	python3 tests/check_slvt.py --def $(FINAL_DEF) --pending $(PENDING)
 
 # OUTLINE, UTILISATION AND PIN SIDES
-# The floorplan check's own faults, on the final DEF, with the synthesized netlist for the starting utilisation.
+# The synthesized netlist gives the starting utilisation.
 final-floorplan:
 	python3 tests/check_final_layout.py floorplan --def $(FINAL_DEF) --plan $(FLOORPLAN_PLAN) --netlist $(SYNTH_NETLIST) \
 	    --pending $(PENDING)
 
-# SLICED REGISTERS AT THEIR SLOTS
+# SLICED REGISTERS
 sliced-registers:
 	python3 tests/check_final_layout.py slices --def $(FINAL_DEF) --plan $(FLOORPLAN_PLAN) --netlist $(SYNTH_NETLIST) \
 	    --slices $(SLICE_PLAN) --pending $(PENDING)

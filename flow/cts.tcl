@@ -5,8 +5,8 @@ read_constraints
 set block [ord::get_db_block]
 
 # SRAMS OFF THE ROOT
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. They are taken
-# off the clock here and hung on the register tree once it stands.
+# The SRAM clock pins are disconnected here and hung on the register tree once it stands, because the tree
+# builder would give them a separate macro tree clocked well ahead of the registers.
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Clock nets are routed on M4 to M7, so their wires are estimated at M5's values. The platform's clock estimate has
-# over twice M5's resistance and would deepen the tree for nothing.
+# Clock wires are estimated at M5's values, because clocks route on M4 to M7. The platform's clock estimate has
+# over twice the resistance of M5 and would deepen the tree for nothing.
 set_wire_rc -clock -layer M5
 set_dont_use *_ASAP7_75t_SL
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -25,7 +25,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
 # REGISTER ARRIVAL AT SS
-# The mean of every twentieth register, against which the SRAMs are reported below.
+# Mean over every twentieth register, for the SRAM report below
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 proc arrival {pin} {
@@ -44,8 +44,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set mean [expr {$sum / $count}]
 
 # LEAVES OF THE UNGATED TREE
-# Walks from the clock port through the tree's buffers only, so that clock gates end the walk. A leaf drives
-# registers. Buffers that drive clock gates alone stand far higher in the tree.
+# The walk passes buffers only and ends at clock gates. A leaf drives registers, while buffers that drive only
+# clock gates stand far higher in the tree.
 set leaves {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -69,11 +69,10 @@ while {[llength $pending]} {
 puts "ungated tree: [llength $leaves] leaf buffers"
 
 # SRAMS ON THE TREE
-# Each SRAM gets a leaf buffer of its own at its clock pin, driven from the input net of the nearest leaf. It then
-# stands at the registers' depth, and its 25 fF pin stays off their leaf nets. The buffer is a BUFx16f, because a
-# copy of the neighbouring leaf clocked the SRAMs 26 to 47 ps after the registers' mean, which their 50 ps of hold
-# time paid for at FF. Repair later hangs most of them higher up the tree through a tap, once the data paths are
-# buffered.
+# Each SRAM gets a BUFx16f at its clock pin, driven from the input net of the nearest leaf. This puts it at the
+# registers' depth and keeps its 25 fF pin off their leaf nets. A copy of the neighbouring leaf buffer clocked the
+# SRAMs 26 to 47 ps after the registers' mean, which cost hold at FF against their 50 ps hold time. Repair later
+# hangs most of them higher up the tree through a tap, once the data paths are buffered.
 set unit [$block getDbUnitsPerMicron]
 foreach inst $srams {
     set pin [$inst findITerm clk]

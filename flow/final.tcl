@@ -3,8 +3,8 @@ open_design 6_2_route
 set ::clock_tree_built 1
 
 # FILL
-# Plain fillers only, and no decaps, whose M1 could break spacing to the wires that are now in place. Each
-# threshold voltage gets its own, so that the implant is continuous beside SLVT cells.
+# No decaps, because their M1 could break spacing to the routed wires. Each threshold voltage has its own
+# fillers to keep the implant continuous beside SLVT cells.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
@@ -14,7 +14,7 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # ROUTED TIMING
-# Extraction drops the router's patches from the database, so it follows the writes above.
+# Extraction comes after the writes above, because it drops the router's patches from the database.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef

@@ -11,8 +11,8 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY) NETLIST=$(NETLIST)
 
 # CONTENT STAMPS
-# A stage reruns when the content of its inputs changes. Each stamp holds their hashes and is rewritten only when
-# one of them differs, so that a touched but unchanged file redoes nothing.
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one differs, so that a touched but
+# unchanged file does not rerun the stage.
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -41,7 +41,7 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
-# FLOORPLAN: outline, SRAMs, keep-outs, taps, pins and power grid
+# FLOORPLAN
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
 	python3 flow/floorplan.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.tcl $(FLOW_BUILD)/floorplan_plan.json
 	python3 flow/pins.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.json $(FLOW_BUILD)/pins.tcl
@@ -61,7 +61,6 @@ $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v &: $
 	$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_BUILD)/4_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_place.log; exit 1)
 
 # PLACED TIMING AND CHECKS
-# Fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply.
 $(FLOW_BUILD)/reports/checked: $(FLOW_BUILD)/report.inputs
 	@mkdir -p $(@D)
 	rm -f $@ $(FLOW_BUILD)/reports/place_*_checks.rpt
@@ -106,7 +105,7 @@ $(PICTURE): $(FLOW_BUILD)/4_place.def flow/snapshot.tcl
 picture: $(PICTURE)
 
 # CLOCK TREE, REPAIR, ROUTING AND FILL
-STAGE_SETUP = flow/setup_scenes.tcl constraints/func.sdc constraints/scan_shift.sdc
+STAGE_SETUP = flow/setup_scenes.tcl tools/pnr_hooks.tcl constraints/func.sdc constraints/scan_shift.sdc
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_place.odb $(STAGE_SETUP) flow/cts.tcl FORCE
 	$(stamp)
@@ -137,7 +136,7 @@ $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $
 	$(call stage,final,6_final)
 
 # GDS
-# The kit's cell layouts merged into the final DEF. The SRAM has no layout in the kit and stays an empty black box.
+# The kit has no layout for the SRAM, which stays an empty black box.
 GDS_LEFS = asap7_tech_1x_201209.lef,asap7sc7p5t_28_L_1x_220121a.lef,asap7sc7p5t_28_SL_1x_220121a.lef,fakeram_256x64.lef
 GDS_CELLS = asap7sc7p5t_28_L_220121a.gds,asap7sc7p5t_28_SL_220121a.gds
 
@@ -155,8 +154,8 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 # FULL SIGN-OFF
-# Every check of the sign-off command on the final layout. It takes many minutes and most of the memory.
-# SIGNOFF_ARGS=--record renews the committed figures in runs/signoff.csv.
+# It takes many minutes and most of the memory. SIGNOFF_ARGS=--record renews the committed figures in
+# runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
 
@@ -165,7 +164,7 @@ signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # PICTURE OF THE ROUTED LAYOUT
-# The SRAMs, the cells and the supply straps of M7 to M9. At 1,200 pixels wide the cells show, and the PNG stays under 500 KB.
+# At 1,200 pixels wide the cells show and the PNG stays under 500 KB.
 ROUTED_PICTURE ?= doc/routed_layout.png
 $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 	@mkdir -p $(@D)
@@ -177,9 +176,8 @@ $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 routed-picture: $(ROUTED_PICTURE)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, SS and FF timing models, netlist, parasitics and constraints of the routed block. The LEF, the
-# timing models and the pin table of the integration notes are also committed, and the sign-off command compares
-# them with these (make update-views copies them over).
+# The LEF, the timing models and the pin table are also committed, and the sign-off command compares them with
+# these. make update-views copies them over.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_WORK=$(VIEWS_WORK)
@@ -216,13 +214,10 @@ update-views: $(VIEW_FILES)
 	cp $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib views/
 	cp $(VIEWS_DIR)/pins.rst doc/integration_pins.rst
 
-# The rebuilt check of a whole run reads the views, so they are built ahead of it.
+# VIEWS BEFORE THE REBUILT CHECK
 signoff-command: $(VIEW_FILES)
 
 # HOLD BUFFERS BY ENDPOINT CLASS
-# Hold endpoints under the margin after the tree, after placed repair and after routing, and the hold buffers that
-# repair has added by then, each counted by the class of the endpoints it drives: scan data inputs, SRAM inputs and
-# the rest. The worst paths of each class are written out in full beside the summaries.
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final
 
 .PHONY: hold-report

@@ -15,13 +15,11 @@ read_constraints
 report_stage 6_1_groute_before_repair
 
 # REPAIR ON ROUTED WIRES
-# From global routes to extracted wires hold moved by up to 12 ps at registers and 24 ps at SRAM inputs, hence its
-# margin. Hold repair takes delay cells and pads only the ends that miss, as after placement.
+# The hold margin covers the change from global routes to extracted wires, up to 12 ps at registers and 24 ps at
+# SRAM inputs.
 repair_design
 repair_timing -setup -setup_margin 5
-unset_dont_use HB*xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10 -hold_missed_only
-set_dont_use HB*xp67_ASAP7_75t_L
+repair_hold 10
 detailed_placement
 check_placement
 global_connect
@@ -29,7 +27,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ANTENNAS
-# The kit's LEF gives no antenna rules, so this finds nothing today. It stays, so that a LEF with rules is obeyed.
+# The kit's LEF has no antenna rules yet. The check stays for a LEF that has them.
 check_antennas
 repair_antennas -jumper_only
 

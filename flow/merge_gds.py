@@ -10,8 +10,8 @@ cell_files = [os.path.join(platform, "gds", name) for name in cells.split(",")] 
 black_boxes = black_box.split(",")  # noqa: F821
 
 # DEF WITH THE PLATFORM'S LAYER MAP
-# The technology file gives the layer map. Its LEF paths count from the DEF's folder, so they are replaced by
-# absolute ones, or the vias of the DEF would be lost with only a warning.
+# The LEF paths of the technology file are replaced by absolute ones, because they count from the DEF's folder and
+# the vias of the DEF would otherwise be lost with only a warning.
 technology = pya.Technology.technology_from_xml(open(os.path.join(platform, "KLayout", "asap7.lyt")).read())
 options = technology.load_layout_options
 lefdef = options.lefdef_config

@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The SRAM supply pins are M4 stripes across the macro, so M5 straps cross them and reach the core grid's M6.
-# The grid takes no halo, so that the core straps run up to the macro and reach the rails beside it.
+# M5 straps cross the SRAM's M4 supply stripes and reach the core grid's M6. The grid takes no halo, so that the
+# core straps run up to the macro and reach the rails beside it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}

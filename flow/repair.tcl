@@ -5,14 +5,13 @@ set ::clock_tree_built 1
 read_constraints
 
 # SCAN ENABLE TREE
-# The buffers that scan stitching gave scan_en stay as they are. Its nets are left to repair, because the stitched
-# tree misses the slew limit of 0.32 ns: held whole, the port's net reached 0.75 ns at the first level, and the
-# nets inside the tree 0.33 ns at SS.
+# The stitched scan_en buffers are kept, and their nets are left to repair, because the stitched tree misses the
+# 0.32 ns slew limit. Holding the port's net as well gave 0.75 ns at the first level, and holding the nets inside
+# the tree 0.33 ns at SS.
 set_dont_touch [get_cells scan_en_buffer_*]
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own, which repair must not take out again. scan_en, held constant in
-# both modes, keeps its own tree, and clk its root buffer.
+# Repair must not remove these. scan_en, constant in both modes, keeps its stitched tree, and clk its root buffer.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set port_buffers {}
@@ -30,15 +29,15 @@ puts "port buffers: [llength $port_buffers]"
 repair_design
 
 # SRAM CLOCK DEPTH
-# Hung at the registers' depth, the SRAMs missed hold at their write data inputs by up to 39 ps at FF. The check asks
-# for 50 ps and the launching registers give about 35 ps of clock-to-output, while most of these paths have hundreds
-# of ps of setup to spare at SS. Each SRAM's clock is therefore moved up the ungated tree a level at a time until its
-# inputs keep the hold slack below at FF. A move is taken back when a path into or out of the SRAM would drop under
-# the setup margin of repair at SS, which holds back the SRAMs whose enable or address comes through deep logic, or
-# when its outputs would drop under that hold slack at FF.
-# Input hold is judged without the wires of the data paths. The write data nets run to several SRAMs, and on them the
-# placement estimate read up to 98 ps of wire where the routed net had 44 ps. Judged so, the slack moved by at most
-# 5 ps from here to the routed design. The 10 ps are the hold margin of repair on global routes.
+# At the registers' depth the SRAMs missed hold at their write data inputs by up to 39 ps at FF (50 ps hold time
+# against about 35 ps of clock-to-output), while most of these paths have hundreds of ps of setup to spare at SS.
+# Each SRAM clock is moved up the ungated tree a level at a time until its inputs keep sram_hold_slack at FF. A
+# move is taken back when a path into or out of the SRAM would drop under the setup margin of repair at SS, which
+# holds back SRAMs whose enable or address comes through deep logic, or when its outputs would drop under
+# sram_hold_slack at FF.
+# Input hold is judged without the data wires. On the write data nets, which run to several SRAMs, the placement
+# estimate read up to 98 ps of wire where the routed net had 44 ps. Judged without wires, the slack moved by at
+# most 5 ps up to the routed design. The 10 ps match the hold margin of repair on global routes.
 set sram_hold_slack 10
 set sram_setup_floor 10
 
@@ -84,9 +83,10 @@ proc parent_net {net} {
 }
 
 # The first move puts a BUFx4 tap in front of the SRAM's buffer, beside the driver of the higher net, and later
-# moves take the tap up. The long wire to the SRAM then hangs on the tap, and the tree sees one small input: with the
-# BUFx16f itself hung there, up to 3,000 registers came out over 3 ps later at SS. The tap costs about one level, so
-# the first move goes two levels up, and a move that does not raise the input hold slack is taken back.
+# moves take the tap up. The long wire to the SRAM then hangs on the tap, and the tree sees one small input. With
+# the BUFx16f itself hung there, up to 3,000 registers came out over 3 ps later at SS. The tap costs about one
+# level, and the first move therefore goes two levels up. A move that does not raise the input hold slack is
+# taken back.
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set srams {}
 foreach inst [$block getInsts] {
@@ -111,7 +111,7 @@ while {[llength $moving]} {
         if {$tap eq "NULL" && $parent ne "NULL"} { set parent [parent_net $parent] }
         if {$parent eq "NULL" || [parent_net $parent] eq "NULL"} continue
         if {$tap eq "NULL"} {
-            # The net takes its own name, because a netlist may not give a net and an instance the same one.
+            # The net is named apart from the tap, because a Verilog netlist cannot give a net and an instance one name.
             set name [string map {. _} [$inst getName]]
             set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
             set tap_net [odb::dbNet_create $block clock_tap_net_$name]
@@ -164,14 +164,12 @@ foreach inst $srams {
 
 # REPAIR
 # Setup first at SS in both modes, then hold at FF and SS. The margins cover the step from estimated to routed wires.
-# Hold repair pads only the ends that miss its margin. By default it also padded ends that met it narrowly: on global
-# routes 351 ends missed by 891 ps in all, and it added 1,980 cells at 1,897 pins, where 358 cells gave the same
-# slack. Hold repair alone may take the kit's HB delay cells, which the *xp* pattern bars everywhere else: they took
-# 9% fewer cells and 63 um2 less than BUFx2 and BUFx4.
+# Hold repair pads only the ends that miss its margin. By default it also padded ends that met the margin narrowly.
+# On global routes 351 ends missed by 891 ps in all, and it added 1,980 cells at 1,897 pins, where 358 cells gave
+# the same slack. The HB delay cells, barred elsewhere by the *xp* pattern, are allowed in hold repair alone,
+# because they took 9% fewer cells and 63 um2 less than BUFx2 and BUFx4.
 repair_timing -setup -setup_margin 10
-unset_dont_use HB*xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 5 -hold_missed_only
-set_dont_use HB*xp67_ASAP7_75t_L
+repair_hold 5
 report_stage 5_2_repair_placed
 
 # LEGALISATION

@@ -52,7 +52,7 @@ proc drop_dead_drivers {net} {
 }
 
 # SYNCHRONIZER FIRST STAGE
-# The flop whose data comes from rst_n through buffers or inverters alone must never end a chain.
+# The flop whose data comes from rst_n through buffers or inverters alone must not end a chain.
 set first_stage ""
 foreach inst [$block getInsts] {
     if {![string match u_reset_sync.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
@@ -115,7 +115,7 @@ proc sweep {entries direction width} {
 
 # ORDER BY LOCATION AND CLOCK GATE
 # Equal bands from south to north, one a chain. A chain runs east along the lower half of its band and back west
-# along the upper half, so that it starts and ends at its own pins on the west edge. Windows of 20 um cut the hops
+# along the upper half, so that it starts and ends at its pins on the west edge. Windows of 20 um cut the hops
 # between clock gates from 3,576 to 1,217, for 7.6 mm more wire and no longer hop.
 set window [expr {20 * [$block getDbUnitsPerMicron]}]
 set flops {}
@@ -163,8 +163,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # SCAN ENABLE TREE
-# scan_en is held by case analysis, so repair leaves its net alone. Its loads are grouped in chain order, which keeps
-# each group close, and every group gets a buffer at its centre, level by level up to the port.
+# Built here, because repair leaves scan_en alone under case analysis. The loads are grouped in chain order to keep
+# each group close, with a buffer at the centre of each group, level by level up to the port.
 set enable_fanout 24
 set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set rank {}

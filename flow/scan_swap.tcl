@@ -2,9 +2,9 @@ source flow/setup.tcl
 read_db $build/1_floorplan.odb
 
 # SCAN FLOPS
-# Each mapped flop takes the scan flop of its drive. Both store QN, so the data polarity is kept.
-# The twin has more pins than the flop, so the instance is made anew under its own name. SE and SI are joined when
-# the chains are stitched, so that placement is not drawn by the scan enable.
+# Each flop becomes the scan flop of its drive. Both store QN and keep the data polarity. Because the scan twin
+# has more pins, the instance is created again under the same name. SE and SI are connected at stitching, to keep
+# the scan enable from pulling placement.
 set twins {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L

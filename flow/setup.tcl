@@ -10,5 +10,5 @@ foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # CELLS KEPT OUT OF REPAIR
-# The same as in synthesis: the weakest drives, and the flop that has no scan twin.
+# As in synthesis, the weakest drives and the flop without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L}

@@ -3,7 +3,20 @@ set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 set modes {func scan_shift}
 
-# Loads a saved stage with both modes at SS and FF. Repair may take SLVT, so its cells and their views are read too.
+# HOLD REPAIR
+# Hold repair may take the kit's HB delay cells, which the dont-use list bars everywhere else. A tool hook may
+# replace this procedure.
+proc repair_hold {margin} {
+    unset_dont_use HB*xp67_ASAP7_75t_L
+    repair_timing -hold -hold_margin $margin
+    set_dont_use HB*xp67_ASAP7_75t_L
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
+# SAVED STAGE, BOTH MODES AT SS AND FF
+# The SLVT cells and their views are read as well, because repair may use them.
 proc open_design {stage} {
     global platform build modes
     read_db $build/$stage.odb
@@ -22,7 +35,7 @@ proc open_design {stage} {
                 lappend files $platform/lib/NLDM/asap7sc7p5t_$group
             }
         }
-        # The SRAM has a typical view only, which serves both corners under its own derates.
+        # The SRAM's typical view serves both corners under larger derates.
         lappend files $platform/lib/NLDM/fakeram_256x64.lib
         set ::corner_libraries($corner) $files
     }
@@ -42,8 +55,9 @@ proc open_design {stage} {
     source $platform/setRC.tcl
 }
 
-# Reads both modes' constraints. Once the tree is built, the port budgets count from its mean arrival, which the
-# SDC measures on the parasitics of the session, so estimate or extract them first.
+# CONSTRAINTS OF BOTH MODES
+# Once the tree is built, the port budgets count from its mean arrival, which the SDC measures on the
+# parasitics of the session. Estimate or extract them before calling this.
 proc read_constraints {} {
     global modes
     foreach mode $modes {
@@ -54,7 +68,7 @@ proc read_constraints {} {
     }
 }
 
-# Worst setup and hold slack of each scene, and the SLVT share of the cells, into a report and the log.
+# STAGE REPORT
 proc report_stage {stage} {
     global build
     file mkdir $build/reports

@@ -6,11 +6,12 @@ import sys
 import layout_data as data
 
 # SLICED DATAPATH REGISTERS
-# A register is read by bit index as rows of row_bits, one for each SRAM listed, so that each window row stands beside
-# the SRAM that holds it (the live row beside the one nearest its source). A row is cut into columns of column_bits
-# that step away from the SRAM's pin edge. Bits that synthesis removed leave their slots empty. Each bit sits in the placement row of the data pin that carries it: a pixel
-# of field_bits lies in a 16-bit field of the SRAM word, other bits take the pins in order. Registers that only the
-# datapath feeds stand on the back of the SRAM (side "back"), in the same rows, towards the logic that reads them.
+# A register is read by bit index as rows of row_bits, one for each SRAM listed, so that each window row stands
+# beside the SRAM that holds it (the live row beside the one nearest its source). A row is cut into columns of
+# column_bits that step away from the SRAM's pin edge. Bits that synthesis removed leave their slots empty. Each bit
+# sits in the placement row of the data pin that carries it. A pixel of field_bits lies in a 16-bit field of the
+# SRAM word, and other bits take the pins in order. Registers that only the datapath feeds stand on the back of the
+# SRAM (side "back"), in the same rows, towards the logic that reads them.
 SLICES = [
     ("u_white", "window_q", {"row_bits": 72, "column_bits": 24, "field_bits": 12, "srams": ["RAW0", "RAW1", "RAW1"]}),
     ("u_white", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["RAW0", "RAW1"]}),

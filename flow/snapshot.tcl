@@ -4,7 +4,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(SNAPSHOT_DEF)
 
-# Supply wiring hidden, so that the cells show
+# Wiring hidden to show the cells
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]

@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(SNAPSHOT_DEF)
 
-# Cells, SRAMs and the supply straps from M7 up shown, signal and clock wiring, rails and fillers hidden
+# Signal and clock wiring, fill and layers up to M6 hidden
 set options {}
 foreach group {Nets/Signal Nets/Clock {Instances/Physical/Fill cell}} {
     lappend options -display_option [list $group false]

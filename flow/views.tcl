@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
 # ABSTRACT
-# The LEF does not depend on the corner, so only the slow session writes it. Every layer in use comes out blocked
-# over the whole outline, M8 and M9 included, so the M8 straps are listed here and finish_views.py rewrites the
-# obstructions from them.
+# Written by the SS session only, because the LEF does not depend on the corner. All layers in use come out
+# blocked over the whole outline, M8 and M9 included.
+# The M8 straps are listed here, and finish_views.py rewrites the obstructions from them.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $work/hoodoo_rmd.lef
     set stream [open $work/m8_straps.txt w]
@@ -41,7 +41,7 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # TIMING MODEL
-# The constraints lose their driving cells, which write_timing_model would otherwise count into every arc.
+# The constraints come without driving cells, which write_timing_model would otherwise count into each arc.
 read_spef $build/6_final.spef
 # As in sign-off, the port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -68,7 +68,7 @@ foreach port [get_ports *] {
 close $stream
 
 # CLOCK FIGURES
-# Arrival of the rising edge at every register, midway between early and late, for the integration notes.
+# Rising edge at each register, midway between early and late, for the integration notes
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]

@@ -52,8 +52,8 @@ The sign-off run took 26.5 minutes and ended ``SIGNOFF FAIL hoodoo_rmd (not sign
     ERROR record       0 of 1 items passed
             error run: runs/signoff.csv has no row for hoodoo_rmd: run once with --record, and commit it
 
-The port buffers are a fault of the flow, which never buffered its ports: repair had put buffers on most of them for hold or fanout, and left these 11 bare. The repair stage now buffers every switching port and keeps the buffers. The SRAMs were clocked 26 to 47 ps after the registers' mean, because a leaf-sized buffer is slow into the SRAM's 25 fF clock pin, and hold at their write data was the worst hold in the design. A BUFx16f now drives each of them. The record check wants a committed row of figures, which the next run writes with ``--record``.
+The port buffers are a fault of the flow, which did not buffer its ports. Repair had put buffers on most of them for hold or fanout and left these 11 bare. The repair stage now buffers each switching port and keeps the buffers. The SRAMs were clocked 26 to 47 ps after the registers' mean, because a leaf-sized buffer is slow into the SRAM's 25 fF clock pin, and hold at their write data was the worst hold in the design. A BUFx16f now drives each of them. The record check wants a committed row of figures, which the next run writes with ``--record``.
 
-The constant outputs and the scan shift crossing entry are not the layout's. Bits 28, 29 and 31 of ``out_data`` are tied in the netlist and need either an allowance with its reason or a change in the RTL. The configuration lists a crossing for ``rst_n`` in ``scan_shift``, a mode that the crossings check does not search, so that entry can never match.
+The constant outputs and the scan shift crossing entry are not the layout's. Bits 28, 29 and 31 of ``out_data`` are tied in the netlist and need either an allowance with its reason or a change in the RTL. The configuration lists a crossing for ``rst_n`` in ``scan_shift``, a mode that the crossings check does not search, and that entry cannot match.
 
 Not checked here: the project's own sign-off scripts, which were not part of this target yet.

@@ -1,7 +1,7 @@
 004: scan_en held whole, stopped for slew
 ==========================================
 
-The floorplan check of the routed DEF reported that scan_en drove its loads straight from the port. In run 003, repair had put a slew buffer (``load_slew4074``) between the port and the 19 first-level buffers of the tree that scan stitching builds. To keep the tree exactly as built, commit 81ab8c7 held the port's net as well as the tree's buffers, and the whole sign-off was started on that layout, at the outline frozen in 49793b1.
+The floorplan check of the routed DEF reported that scan_en drove its loads straight from the port. In run 003, repair had put a slew buffer (``load_slew4074``) between the port and the 19 first-level buffers of the tree that scan stitching builds. To keep the tree as built, commit 81ab8c7 held the port's net as well as the tree's buffers, and the whole sign-off was started on that layout, at the outline frozen in 49793b1.
 
 The run was stopped after 7.5 minutes, once electrical had failed at every corner of both modes:
 

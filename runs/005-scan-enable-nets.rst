@@ -16,7 +16,7 @@ The whole sign-off ran at commit 35bd090, in which repair may buffer the scan_en
 
 Structure and crossings pass since the configuration allows the three constant output bits and no longer lists a reset crossing for scan_shift. The root buffer cured the port's net, but the stitched tree itself misses the slew limit at SS by 9 ps on the inputs of seven second-level buffers, which repair can only mend on nets that it may change.
 
-Commit 35f9df6 holds only the stitched buffers, as in run 003, and leaves every scan_en net to repair. The final DEF that it builds is byte for byte the DEF of run 003 (MD5 54010ba4c673de389a592ee5b4d25a24), whose whole sign-off passed electrical, slack, clocks, sdc, power, ir, routing, drc and lvs. The checks that the configuration changed since then (structure, crossings) and electrical were run again on it with ``--only``; all three passed (``SIGNOFF PARTIAL hoodoo_rmd: 3 passed``), so no check of the sign-off fails on this layout as far as it was run.
+Commit 35f9df6 holds only the stitched buffers, as in run 003, and leaves every scan_en net to repair. The final DEF that it builds is byte for byte the DEF of run 003 (MD5 54010ba4c673de389a592ee5b4d25a24), whose whole sign-off passed electrical, slack, clocks, sdc, power, ir, routing, drc and lvs. The checks that the configuration changed since then (structure, crossings) and electrical were run again on it with ``--only``, and all three passed (``SIGNOFF PARTIAL hoodoo_rmd: 3 passed``). No check of the sign-off fails on this layout as far as it was run.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 007: trial synthesis at one pixel a cycle
 =========================================
 
-The sizing rule sets ``PIXELS_PER_CYCLE``, within 1 and 2, to the value whose count comes nearest the estimate of 48,000 placed cells. Until this run the parameter was declared and used by no module. Commit 94e0102 makes it real: at 1 a beat lasts two cycles, one guided lane rebuilds the even pixel and then the odd pixel of a pair over eight sample slots, and the packer joins them. The same commit cuts one cycle from the white lane, one from the guided lane at 1, and one from the packer, for the row-end latency of review R12.
+The sizing rule sets ``PIXELS_PER_CYCLE``, within 1 and 2, to the value whose count comes nearest the estimate of 48,000 placed cells. Until this run the parameter was declared and used by no module. Commit 94e0102 makes it real. At 1 a beat lasts two cycles, one guided lane rebuilds the even pixel and then the odd pixel of a pair over eight sample slots, and the packer joins them. The same commit cuts one cycle from the white lane, one from the guided lane at 1, and one from the packer, for the row-end latency of review R12.
 
 Both values were synthesised from the same RTL at commit 94e0102 with the same script (``make synth`` at 1, ``make synth-other`` at 2), at 889 ps on the SS libraries.
 

@@ -24,7 +24,7 @@ SRAM inputs. The SRAMs were clocked from the registers' leaves, 7 to 22 ps after
 
       -39.4    159.3   201.5   50.0     57.3     5.2    11.8 um  u_combined_rows.g_live[2].pair_q[0]$_DFF_P_/QN -> u_combined_rows.u_ram0.u_macro/wd_in[0]
 
-Repair settings. On global routes of a trial layout with changes A, B and D below, 351 endpoints missed the 10 ps margin by 891 ps in all, most by under 2.5 ps, yet repair added 1,980 cells at 1,897 pins, only 332 of them endpoints that missed. By default it pads ends that meet the margin narrowly. With ``-hold_missed_only`` it added 358 cells, and no endpoint was left under 10 ps. Hold repair also used BUFx2 and BUFx4 alone, because the ``*xp*`` pattern that bars the weakest drives bars the kit's HB delay cells too.
+Repair settings. On global routes of a trial layout with changes A, B and D below, 351 endpoints missed the 10 ps margin by 891 ps in all, most by under 2.5 ps, yet repair added 1,980 cells at 1,897 pins, only 332 of them endpoints that missed. By default it pads ends that meet the margin narrowly. Told to pad only the endpoints that miss (the hold repair hook in ``tools/``), it added 358 cells, and no endpoint was left under 10 ps. Hold repair also used BUFx2 and BUFx4 alone, because the ``*xp*`` pattern that bars the weakest drives bars the kit's HB delay cells too.
 
 Other endpoints. These are mostly QN to inverter to D paths of delay lines and capture registers, whose launch and capture sit behind different clock gates (0% behind one gate), plus the stream inputs, whose minimum input delay of 0 counts from the registers' mean arrival.
 
@@ -40,7 +40,7 @@ Changes
 
 - A. ``flow/scan_stitch.tcl`` orders each half band in windows of 20 um along x, and within a window keeps the flops of one clock gate together. Hops between gates fell from 3,576 to 1,217, for 7.6 mm more Q-to-SI wire and no longer hop.
 - B. ``flow/repair.tcl`` moves each SRAM's clock up the ungated tree after ``repair_design``, through a BUFx4 tap beside the driver of the higher net, until its inputs keep 10 ps of hold at FF without their data wires. A move is taken back when it gains nothing, or when a path into or out of the SRAM would drop under 10 ps of setup at SS. Six SRAMs reached the target, three or four levels up. Two of the combined row SRAMs stopped three levels up, held back by their enable logic (setup 8.4 and -1.3 ps at the next level).
-- C. Both hold repairs take ``-hold_missed_only``.
+- C. Both hold repairs pad only the endpoints that miss their margin, through the hold repair hook in ``tools/``.
 - D. Both hold repairs may take the HB delay cells, which are barred again afterwards.
 
 Each step was built on top of the one before. Buffers are those of the routed design, and one that drives endpoints of two classes counts as mixed. Slack and cells come from the flow's report after extraction.

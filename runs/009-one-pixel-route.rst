@@ -3,7 +3,7 @@
 
 The RTL at one pixel a cycle (commit 94e0102) with the floorplan of 281 rows (commit 02c6efc), taken from synthesis to GDS by ``make gds`` at ``THREADS=8`` with the flow as it stood after run 006. It decided that the smaller design closes with the run-006 flow and that the remaining work is the hold buffers (run 008) and the records.
 
-The flow's own report after extraction gave setup +22.9 ps at SS and hold +7.8 ps at FF, with 0 router violations and 51,497 cells after routing repair. Synthesis to GDS took 3 min 7 s.
+The flow's report after extraction gave setup +22.9 ps at SS and hold +7.8 ps at FF, with 0 router violations and 51,497 cells after routing repair. Synthesis to GDS took 3 min 7 s.
 
 The sign-off command ran on this layout in three parts: ``--only logic,layout,timing,decks -j 6`` (23 min 33 s), ``--only gatesim,goals,faults,levels -j 4`` and the function checks (``make function``). Every check that ran passed, except ``goals``, which had no figures in a run of its own and failed for that reason only. ``record`` and ``rebuilt`` did not run.
 
@@ -49,4 +49,4 @@ The worst setup path is the white lane's weight slice into its product register 
 
 The project's own checks passed on the routed netlist and DEF: the scan shift simulation (12 chains of 678 or 679 flops), the four-state check after reset on the RTL and the netlist, the SLVT share, the outline (312.120 by 78.030 um, 4.000:1), the utilisation (54.0% planned), the pin sides, the sliced registers (1,128 of 1,128 within a site) and the clock gating (97.58% of flops behind 73 gates).
 
-The function checks listed eight surviving mutants, which are followed up in ``doc/verification.rst``.
+The function checks listed eight surviving mutants, which are followed up in the verification notes (Mutants and coverage).

@@ -1,7 +1,7 @@
 010: sign-off pass at one pixel a cycle
 =======================================
 
-``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit ccff86a: the flow from synthesis to GDS with the hold fixes of run 008, the views, the whole sign-off run and the project's own checks. The run renewed ``runs/signoff.csv`` (commit d97ccf6), so the next run without ``--record`` compares its figures with these.
+We ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on commit ccff86a. It takes the flow from synthesis to GDS with the hold fixes of run 008, builds the views, and runs the whole sign-off and the project checks. The run renewed ``runs/signoff.csv`` (commit d97ccf6), so the next run without ``--record`` compares its figures with these.
 
 A first attempt on commit c827662 stopped early in ``rtl``, ``structure``, ``crossings``, ``equiv``, ``power`` and ``ir``, and failed ``parasitics``. The SRAM clock taps that run 008 adds were given the same name for their instance and their net, which a Verilog netlist cannot hold:
 
@@ -21,7 +21,7 @@ The nets were renamed (commit ccff86a). The layout and the flow's slack came out
    power total 46.1 mW on the run test=workload, mode func, corner SS
    rebuilt      4 of 4 items passed
 
-The own checks passed on the routed netlist and DEF: 12 chains of 678 or 679 flops shifted every bit, no control output unknown after reset on the RTL and the netlist, 5.2% SLVT, the outline 312.120 by 78.030 um at 4.000:1, 54.0% planned utilisation, 0 of 95 pins off their edge, 0 of 1,128 sliced registers off their slot, and 97.58% of flops behind 73 clock gates.
+The project checks passed on the routed netlist and DEF: 12 chains of 678 or 679 flops shifted every bit, no control output unknown after reset on the RTL and the netlist, 5.2% SLVT, the outline 312.120 by 78.030 um at 4.000:1, 54.0% planned utilisation, 0 of 95 pins off their edge, 0 of 1,128 sliced registers off their slot, and 97.58% of flops behind 73 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,6 @@ The own checks passed on the routed netlist and DEF: 12 chains of 678 or 679 flo
      - 1,980, 37
      - 987, 38 (34 mid-row)
 
-The worst setup path at SS is in the white lane's pair sums (``product_q`` into ``acc_q``, 21 ps). The worst hold path at FF, 4.6 ps, runs between two stages of the guided lane's difference delay line, whose registers sit behind different clock gates, as do the other endpoints under 10 ps. The margins are thin on both sides and are listed as open in the README.
+The worst setup path at SS is in the white lane's pair sums (``product_q`` into ``acc_q``, 21 ps). The worst hold path at FF, 4.6 ps, runs between two stages of the guided lane's difference delay line, whose registers sit behind different clock gates, as do the other endpoints under 10 ps. The margins are thin on both sides and are listed as open in the README (Open items).
 
 The run took 24 min 14 s at ``-j 8``. Not covered: the outline goal, which the locked limits do not yet carry, and a second run from a clean checkout without ``--record``.

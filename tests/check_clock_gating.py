@@ -101,9 +101,8 @@ def main():
     for name in other[:5]:
         faults.append("flop %s is clocked by neither clk nor a clock gate" % name)
 
-    # The RTL places every datapath stage group behind its own gate, and only a few control
-    # registers on the free clock, so its share of gated bits is the target. It is rounded
-    # down to a tenth of a point.
+    # The target is the RTL's share of gated bits, rounded down to a tenth of a point. The RTL gates
+    # each datapath stage group and leaves only a few control registers on the free clock.
     target = math.floor(1000.0 * rtl_gated / rtl_bits) / 10
     share = 100.0 * gated / flops
     if share < target:

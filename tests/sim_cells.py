@@ -14,9 +14,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # The kit ships its models for RVT alone. The other flavours share their function, so each
-    # model is copied under the LVT and SLVT names. Every file repeats the primitives, which are
-    # written once.
+    # The kit ships models for RVT alone. Each model is copied under the LVT and SLVT names, which
+    # share its function. The primitives, repeated in each file, are written once.
     sources = sorted(glob.glob(os.path.join(args.kit, "asap7sc7p5t_*_RVT_TT_*.v"))) + [os.path.join(args.kit, "empty.v")]
     missing = [path for path in sources if not os.path.exists(path)]
     if missing or len(sources) < 6:

@@ -1,51 +1,51 @@
 # Hoodoo-RMD
 
-Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data as 12-bit pixel pairs, filters the white samples with a bilateral filter, rebuilds a Bayer mosaic from the filtered white and a weighted average of color differences, and sends it on as pixel pairs, at one pixel a cycle. It is one flat ASAP7 block with one clock (`clk`, 889 ps at SS, 0.63 V, 100 C) and eight 256x64 SRAMs in a 4:1 strip.
+Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-camera ISP. It takes stripes of up to 1,024 pixels of 4x4 RGBW raw data as 12-bit pixel pairs, filters the white samples with a bilateral filter, rebuilds a Bayer mosaic from the filtered white and a weighted average of color differences, and sends it on as pixel pairs, at one pixel a cycle. It is one flat ASAP7 block with one clock (`clk`) and eight 256x64 SRAMs in a 4:1 strip.
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: signed off, release 1.0 not made.** The whole sign-off run on the routed layout (run 010, commit `ccff86a`) ended `SIGNOFF PASS hoodoo_rmd: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the routed netlist and DEF. The run recorded its figures in `runs/signoff.csv`. The release run waits for the outline goal to join the locked limits (see "Open items").
+**Status: signed off, release 1.0 not made.** The whole sign-off run on the routed layout (run 010, commit `ccff86a`) ended `SIGNOFF PASS hoodoo_rmd: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project checks (`make own-checks`) passed on the routed netlist and DEF. The run recorded its figures in `runs/signoff.csv`. The release run waits for the outline goal to join the locked limits (see "Open items").
 
 ## Targets and results
 
-Figures come from sign-off run 010 at commit `ccff86a` unless the last column names another source.
+Figures come from run 010 unless the last column names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, `func` setup at SS / TT / FF | 889 ps, slack >= 0 | +20.9 / +275.4 / +341.5 ps | run 010 |
+| core clock, `func` setup at SS (0.63 V, 100 C) / TT / FF | 889 ps, slack >= 0 | +20.9 / +275.4 / +341.5 ps | run 010 |
 | hold at SS / TT / FF, both modes | slack >= 0 | +18.1 / +10.5 / +4.6 ps | run 010 |
 | scan shift at 200 MHz, setup at SS | slack >= 0 | +504.2 ps | run 010 |
 | uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV | as required (`sdc` passes in both modes) | run 010 |
 | port budgets | 330 ps in, 350 ps out, BUFx4 driver, 4 fF | as required, port skew 6.6 ps | run 010 |
 | throughput | >= 984 pixels per 1,000 cycles | 987 | bench `test=workload`, run 010 |
 | latency | <= 40 cycles | 38 (38 at a row end, 34 in mid-row) | bench `test=workload`, run 010 |
-| outline | 4:1, long edges north and south, 54% starting utilisation | die 312.12 x 78.03 um (24,355 um2), 54.0% planned | own checks, run 010 |
-| pins | stream in north, out south, scan and reset west | 0 of 95 pins off their edge | own checks, run 010 |
+| outline | 4:1, long edges north and south, 54% starting utilisation | die 312.12 x 78.03 um (24,355 um2), 54.0% planned | project checks, run 010 |
+| pins | stream in north, out south, scan and reset west | 0 of 95 pins off their edge | project checks, run 010 |
 | static IR drop at SS | <= 3% per rail | 1.09% (6.9 mV) | run 010 |
-| SLVT share | <= 35% of cells | 5.2% | run 010, own check |
+| SLVT share | <= 35% of cells | 5.2% | run 010, project check |
 | routing | M1 to M7 signals, M8 and M9 power | 0 router and 0 DRC violations, LVS clean | run 010 |
-| full scan | 12 chains, equal within one flop | 12 chains of 678 or 679 flops, every bit shifted | own scan shift simulation |
-| clock gating | throughout | 97.6% of flops behind 73 gates | own check |
-| sliced registers | within one site of their slot | 1,128 of 1,128 | own check |
+| full scan | 12 chains, equal within one flop | 12 chains of 678 or 679 flops, every bit shifted | project scan shift simulation |
+| clock gating | throughout | 97.6% of flops behind 73 gates | project check |
+| sliced registers | within one site of their slot | 1,128 of 1,128 | project check |
 | size | 48,000 placed cells estimated | 43,262 synthesised, 47,623 placed | run 010 |
 | power | none set | 46.1 mW, of it 25.4 mW in the SRAMs | run 010 |
 
 ## RTL freeze
 
-`PIXELS_PER_CYCLE` is 1, chosen by the sizing rule from a trial synthesis of both values (43,270 cells at 1 and 61,253 at 2, run 007). The RTL is frozen at commit `94e0102`. At that point the standard cells after scan took 6,822 um2 (6,229 plus 593 for scan) and the SRAMs 5,618 um2, which at 54% utilisation and 4:1 gave a core of 303.48 x 75.87 um (281 rows) and a die of 312.12 x 78.03 um, 24,355 um2. The floorplan keeps that outline (`flow/floorplan.py`). Later RTL changes need a reason from a report, a review or a failing test.
+`PIXELS_PER_CYCLE` is 1, chosen by the sizing rule from a trial synthesis of both values (43,270 cells at 1 and 61,253 at 2, run 007). The RTL is frozen at commit `94e0102`. At that point the standard cells after scan took 6,822 um2 (6,229 plus 593 for scan) and the SRAMs 5,618 um2, which at 54% utilisation and 4:1 gave a core of 303.48 x 75.87 um (281 rows) and the die in the table above. The floorplan keeps that outline (`flow/floorplan.py`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Closed in this layout
 
 - Hold buffers by endpoint class, each fixed at its cause (run 008): scan chains kept within clock gates, SRAM clocks raised up the tree, hold repair only where missed and with delay cells. At one pixel a cycle 6,156 hold buffers became 2,155.
-- Review rows R12 to R14 and the sizing change, each with its bench run (`doc/design_review.rst`).
-- Hand-off views: the abstract LEF and the SS and FF timing models are committed in `views/` and compared with each build by the sign-off run (`doc/integration.rst`).
+- Review rows R12 to R14 and the sizing change, each with its bench run (see the design review).
+- The abstract LEF and the SS and FF timing models are committed in `views/` as hand-off views, and the sign-off run compares them with each build (integration notes, "Views and how to rebuild them").
 
 ## Open items
 
 - Release 1.0 is not made. The locked limits carry no `die_area_um2` goal yet, and the release run waits for it.
-- Margins are thin: setup at SS 20.9 ps, hold at FF 4.6 ps, the latency bound 2 cycles and the throughput goal 0.3%. The SRAM paths rest on a typical-only view, so their figures are estimates.
+- Margins are thin on setup at SS, hold at FF, latency (2 cycles under the bound) and throughput (0.3% over the goal). The SRAM paths rest on a typical-only view, and their figures are estimates.
 - A change to a narrower stripe keeps the wider row time for three row slots (review row F1).
-- Mutants and four-state simulation: see `doc/verification.rst` for the survivors and the known weaknesses of the tests.
+- The surviving mutants, the four-state simulation and the known weaknesses of the tests are described in the verification notes ("Mutants and coverage", "Known weaknesses").
 - There is no typical-corner timing model.
 
 ## Documents
@@ -58,7 +58,7 @@ Figures come from sign-off run 010 at commit `ccff86a` unless the last column na
 - `runs/`: the run table (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: the tools that run each step, with their versions.
 
-## Use
+## Usage
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with Verilator, OpenROAD, KLayout, Yosys, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
@@ -69,7 +69,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off run, and the project's own checks |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC of both modes), and the copy of the committed ones |
 | `make hold-report` | the hold endpoints and hold buffers by endpoint class after the tree, after repair and after routing |
-| `make own-checks` | the project's own sign-off scripts: scan shift simulation, four-state simulation after reset, SLVT share, outline, utilisation and pin sides, sliced registers, clock gating |
+| `make own-checks` | the project's sign-off scripts: scan shift simulation, four-state simulation after reset, SLVT share, outline, utilisation and pin sides, sliced registers, clock gating |
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from committed files.
+`build/` may be a link to a cache folder. All results are rebuilt from committed files.
