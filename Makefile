@@ -27,6 +27,7 @@ signoff:
 	exit $$status
 
 include tools/sim.mk
+include tests/mutants/mutants.mk
 include flow/checks.mk
 
 # FUNCTION

@@ -126,10 +126,12 @@ words taken on either stream, at most                                  one in tw
 cycles for a stripe row of width *W*, at most                          *W* + 8             *W*/2 + 4
 consecutive cycles with ``in_ready`` low while rows arrive, at most    9                   4
 throughput goal, pixels per thousand cycles                            984                 1,939
+cycles from a raw word to the output word it completes, at most        34                  36
+the same where that raw word is the last of its row, at most           38                  35
 =====================================================================  ==================  ==================
 
 - At one pixel a cycle ``in_ready`` is low in the cycle after every accepted word, whatever its kind, and ``out_valid`` is low in the cycle after every transfer. At two pixels a cycle a word can be taken on each stream in every cycle.
-- The row time holds also across a change to a stripe of the same or a larger width. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).
+- The row time holds for the rows of one stripe. A change to a stripe of the same or a larger width adds only the time to take the header and register words between the stripes, two cycles a word at one pixel a cycle and one at two. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).
 - A row slot lasts as long as the widest row it serves. The three rows received after a wider row, whether of the same stripe or of the next, can each take as long as that row (*W* cycles for width *W* at one pixel a cycle, *W*/2 at two), and ``in_ready`` is low for the difference. After a stripe of one or two rows this reaches into the stripe after it.
-- Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid at most 40 cycles after the cycle in which that raw word is accepted.
+- Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid within the cycles of the table after the cycle in which that raw word is accepted, which is within the bound of 40 at both values.
 - The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.

@@ -11,6 +11,7 @@ module hoodoo_rmd_tb;
   localparam int MAX_PATTERN_WORDS = 1 << 13;   // 32 cycles a word
   localparam int PARAM_WORDS       = 64;
   localparam int MAX_SEGMENTS      = 8;
+  localparam int MAX_STALLS        = 64;
   localparam logic [31:0] NONE     = 32'hffff_ffff;
   localparam logic [31:0] ROW_END_SOURCE = 32'h4000_0000;   // latency word flag: the source ends its row
 
@@ -25,6 +26,7 @@ module hoodoo_rmd_tb;
   localparam int P_PAUSE_FIRST  = 7;    // three words a pause, as below
   localparam int P_SEGMENTS     = 10;
   localparam int P_PAUSE_SECOND = 11;
+  localparam int P_STALLS       = 14;   // output stalls in stalls.hex, two words each
   localparam int P_SEGMENT_BASE = 16;   // six words a segment, as below
   localparam int S_INPUT_END    = 0;
   localparam int S_OUTPUT_END   = 1;
@@ -38,6 +40,7 @@ module hoodoo_rmd_tb;
 
   localparam int MEASURE_FIGURES   = 1;   // throughput and latency
   localparam int MEASURE_READY_GAP = 2;   // in_ready low stretches while rows arrive
+  localparam int MEASURE_ROW_TIME  = 4;   // cycles from the first word of a row to the first of the next
 
   localparam int RESET_INPUT_FLOW   = 1;   // after this many input words of the segment
   localparam int RESET_OUTPUT_STALL = 2;   // out_ready held low after this many output words
@@ -46,8 +49,12 @@ module hoodoo_rmd_tb;
   localparam bit ONE_WORD_IN_TWO       = PIXELS_PER_CYCLE == 1;
   localparam int MIN_PIXELS_PER_KCYCLE = ONE_WORD_IN_TWO ? 984 : 1939;
   localparam int MAX_LATENCY_CYCLES    = 40;
+  localparam int MAX_MID_ROW_LATENCY   = ONE_WORD_IN_TWO ? 34 : 36;
+  localparam int MAX_ROW_END_LATENCY   = ONE_WORD_IN_TWO ? 38 : 35;
+  localparam int ROW_EXTRA_PIXELS      = 8;   // a row of width W takes (W + 8) / PIXELS_PER_CYCLE cycles at most
   localparam int MAX_READY_GAP         = ONE_WORD_IN_TWO ? 9 : 4;
   localparam int NARROWER_SLOT_ROWS    = 3;   // rows that keep the wider stripe's row time
+  localparam int ROW_TIME_ROWS         = 5;   // rows whose slots a row time can span
   localparam int SKID_WORDS            = 2;
   localparam int MIN_RESET_EDGES       = 4;
   localparam int PORTS_CLOSED_EDGE     = 3;   // edges from the first that sees rst_n low
@@ -92,6 +99,7 @@ module hoodoo_rmd_tb;
   logic [31:0] valid_pattern  [MAX_PATTERN_WORDS];
   logic [31:0] ready_pattern  [MAX_PATTERN_WORDS];
   logic [31:0] params         [PARAM_WORDS];
+  logic [31:0] stall_words    [2 * MAX_STALLS];   // output word, then cycles of out_ready low after it is taken
   int          accept_cycle   [MAX_INPUT_WORDS];
 
   string case_name;
@@ -145,6 +153,10 @@ module hoodoo_rmd_tb;
   int next_pause = 0;
   int active_pause = 0;
 
+  // output stalls after given words
+  int stall_left = 0;
+  int next_stall = 0;
+
   // output hold
   bit held_last = 1'b0;
   logic [31:0] held_word;
@@ -169,7 +181,10 @@ module hoodoo_rmd_tb;
   int stripe_width = 0;
   int previous_width = 0;
   int stripe_pixel_words = 0;
-  int recent_widths [NARROWER_SLOT_ROWS];   // the last rows received, of any stripe
+  int recent_widths [ROW_TIME_ROWS];   // the last rows received, of any stripe
+  int row_start_cycle = -1;
+  int longest_row_excess = -1;
+  string longest_row = "";
   int ready_gap = 0;
   int ready_gap_limit = MAX_READY_GAP;
   int longest_ready_gap = 0;
@@ -260,12 +275,16 @@ module hoodoo_rmd_tb;
     $readmemh({case_dir, "latency.hex"}, latency_source);
     $readmemh({case_dir, "valid.hex"}, valid_pattern);
     $readmemh({case_dir, "ready.hex"}, ready_pattern);
+    $readmemh({case_dir, "stalls.hex"}, stall_words);
     if ($isunknown(input_words[input_count - 1]) || $isunknown(expected_words[output_count - 1])
         || $isunknown(latency_source[output_count - 1]))
       fail({"case files in ", case_dir, " are shorter than their counts"});
     if (segment_param(segment_count - 1, S_INPUT_END) != input_count
         || segment_param(segment_count - 1, S_OUTPUT_END) != output_count)
       fail({"segment table in ", case_dir, " does not cover the case"});
+    if (param(P_STALLS) < 0 || param(P_STALLS) > MAX_STALLS
+        || (param(P_STALLS) > 0 && $isunknown(stall_words[2 * param(P_STALLS) - 1])))
+      fail({"stall list in ", case_dir, " is shorter than its count"});
 
     for (int s = 0; s < segment_count - 1; s++) begin
       hold = segment_param(s, S_RESET_HOLD);
@@ -357,7 +376,7 @@ module hoodoo_rmd_tb;
     else if (reset_state == ASSERTED)
       out_ready = 1'b1;
     else
-      out_ready = pattern_bit(param(P_READY_LENGTH), next_cycle, 1'b1);
+      out_ready = pattern_bit(param(P_READY_LENGTH), next_cycle, 1'b1) && stall_left == 0;
   endtask
 
   // SAMPLE, just before the rising edge
@@ -371,6 +390,8 @@ module hoodoo_rmd_tb;
     cycle++;
     if (reset_state == STALLING || reset_state == DELAYING || reset_state == ASSERTED)
       reset_timer++;
+    if (stall_left > 0)
+      stall_left--;
 
     if ($isunknown({in_ready, out_valid}))
       fail($sformatf("in_ready %b or out_valid %b is unknown after reset", in_ready, out_valid));
@@ -455,6 +476,10 @@ module hoodoo_rmd_tb;
       if (out_data !== expected_words[output_index])
         fail($sformatf("output word %0d (%s): expected %s, got %s", output_index, where(output_index),
                        describe(expected_words[output_index]), describe(out_data)));
+      if (next_stall < param(P_STALLS) && output_index == int'(stall_words[2 * next_stall])) begin
+        stall_left = int'(stall_words[2 * next_stall + 1]);
+        next_stall++;
+      end
       output_index++;
       last_progress = cycle;
       if (pause_left > 0 && output_index == pause_param(active_pause, PAUSE_OUTPUT))
@@ -541,8 +566,10 @@ module hoodoo_rmd_tb;
           rows_remaining--;
         rows_arriving = rows_remaining > 0;
         stripe_pixel_words++;
+        if (stripe_width > 0 && (stripe_pixel_words - 1) % (stripe_width / 2) == 0)
+          check_row_time();
         if (stripe_width > 0 && stripe_pixel_words % (stripe_width / 2) == 0) begin
-          for (int i = NARROWER_SLOT_ROWS - 1; i > 0; i--)
+          for (int i = ROW_TIME_ROWS - 1; i > 0; i--)
             recent_widths[i] = recent_widths[i - 1];
           recent_widths[0] = stripe_width;
         end
@@ -561,7 +588,7 @@ module hoodoo_rmd_tb;
           // A stripe of one or two rows hands the wider row time on to the stripe after it, so
           // the widest of the last three rows counts and not only the stripe before.
           previous_width = 0;
-          foreach (recent_widths[i])
+          for (int i = 0; i < NARROWER_SLOT_ROWS; i++)
             if (recent_widths[i] > previous_width)
               previous_width = recent_widths[i];
           stripe_width = 4 * (int'(word[7:0]) + 1);
@@ -574,6 +601,29 @@ module hoodoo_rmd_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // The first word of a row is taken in the slot before its own, so the time from one row's first
+  // word to the next row's spans two slots, which serve the row and the four received before it.
+  task automatic check_row_time();
+    int widest = 0;
+    int limit;
+    int excess;
+    if ((param(P_MEASURE) & MEASURE_ROW_TIME) == 0)
+      return;
+    if (stripe_pixel_words > 1) begin
+      foreach (recent_widths[i])
+        if (recent_widths[i] > widest)
+          widest = recent_widths[i];
+      limit = (widest + ROW_EXTRA_PIXELS) / PIXELS_PER_CYCLE;
+      excess = cycle - row_start_cycle - limit;
+      if (excess > longest_row_excess) begin
+        longest_row_excess = excess;
+        longest_row = $sformatf("%0d cycles for a row of a %0d pixel stripe ending at cycle %0d (limit %0d, widest of the last %0d rows %0d)",
+                                cycle - row_start_cycle, stripe_width, cycle, limit, ROW_TIME_ROWS, widest);
+      end
+    end
+    row_start_cycle = cycle;
   endtask
 
   // RESULTS
@@ -610,6 +660,14 @@ module hoodoo_rmd_tb;
           failed = 1'b1;
           reasons = {reasons, $sformatf(" max_latency_cycles %0d above %0d;", max_latency, MAX_LATENCY_CYCLES)};
         end
+        if (max_mid_row_latency > MAX_MID_ROW_LATENCY) begin
+          failed = 1'b1;
+          reasons = {reasons, $sformatf(" max_mid_row_latency_cycles %0d above %0d;", max_mid_row_latency, MAX_MID_ROW_LATENCY)};
+        end
+        if (max_row_end_latency > MAX_ROW_END_LATENCY) begin
+          failed = 1'b1;
+          reasons = {reasons, $sformatf(" max_row_end_latency_cycles %0d above %0d;", max_row_end_latency, MAX_ROW_END_LATENCY)};
+        end
       end
     end
 
@@ -619,6 +677,17 @@ module hoodoo_rmd_tb;
       if (worst_gap_excess > 0) begin
         failed = 1'b1;
         reasons = {reasons, " ", worst_gap, ";"};
+      end
+    end
+
+    if ((param(P_MEASURE) & MEASURE_ROW_TIME) != 0) begin
+      $display("longest row against its limit: %s", longest_row);
+      if (longest_row_excess < 0) begin
+        failed = 1'b1;
+        reasons = {reasons, " no row timed;"};
+      end else if (longest_row_excess > 0) begin
+        failed = 1'b1;
+        reasons = {reasons, " ", longest_row, ";"};
       end
     end
 

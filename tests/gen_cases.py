@@ -29,9 +29,11 @@ P_CYCLE_LIMIT = 5
 P_MEASURE = 6
 P_PAUSES = (7, 11)
 P_SEGMENTS = 10
+P_STALLS = 14
 P_SEGMENT_BASE = 16
 PARAM_WORDS = 64
 MAX_SEGMENTS = 8
+MAX_STALLS = 64
 PARAM_NAMES = {
     P_INPUT_COUNT: "input words",
     P_OUTPUT_COUNT: "output words",
@@ -41,11 +43,13 @@ PARAM_NAMES = {
     P_CYCLE_LIMIT: "cycle limit",
     P_MEASURE: "measure",
     P_SEGMENTS: "segments",
+    P_STALLS: "output stalls",
 }
 SEGMENT_FIELDS = ("input end", "output end", "reset kind", "reset point", "reset wait", "reset hold")
 
 MEASURE_FIGURES = 1
 MEASURE_READY_GAP = 2
+MEASURE_ROW_TIME = 4
 
 RESET_NONE = 0
 RESET_INPUT_FLOW = 1
@@ -302,6 +306,7 @@ class Case:
         self.watchdog = 3000
         self.measure = 0
         self.pauses = []             # (after input word, cycles, output words due), two at most
+        self.stalls = []             # (output word, cycles of out_ready low after it is taken)
 
     def segment(self, stream, model, reset_kind=RESET_NONE, reset_point=0, reset_wait=0, reset_hold=0,
                 latency=False):
@@ -329,6 +334,8 @@ class Case:
         params[P_WATCHDOG] = self.watchdog
         params[P_CYCLE_LIMIT] = 6 * estimate + sum(pause[1] for pause in self.pauses) + 50000
         params[P_MEASURE] = self.measure
+        assert len(self.stalls) <= MAX_STALLS, "the testbench takes 64 output stalls at most"
+        params[P_STALLS] = len(self.stalls)
         names = dict(PARAM_NAMES)
         for number, base in enumerate(P_PAUSES):
             after, cycles, due = self.pauses[number] if number < len(self.pauses) else (NONE, 0, 0)
@@ -348,6 +355,7 @@ class Case:
         write_words(folder / "latency.hex", self.latency)
         write_words(folder / "valid.hex", pack_bits(list(self.valid)) if self.valid else [NONE])
         write_words(folder / "ready.hex", pack_bits(list(self.ready)) if self.ready else [NONE])
+        write_words(folder / "stalls.hex", [value for stall in self.stalls for value in stall] or [NONE])
         print(f"{self.name}: {len(self.words)} input words, {len(self.expected)} output words, "
               f"{len(self.segments)} segment(s)")
 
@@ -394,7 +402,7 @@ def latency_map(stream, expected, offset):
 def workload(rng):
     """Back-to-back stripes at full rate, for throughput, latency and power."""
     case = Case("workload")
-    case.measure = MEASURE_FIGURES | MEASURE_READY_GAP
+    case.measure = MEASURE_FIGURES | MEASURE_READY_GAP | MEASURE_ROW_TIME
     stream = Stream()
     stream.table(realistic_table(rng))
     # Widths only grow here. After a wider stripe the output port must carry its last three
@@ -416,7 +424,7 @@ def workload(rng):
 def narrowing(rng):
     """Stripes narrower than the one before, at full rate, against the in_ready rule."""
     case = Case("narrowing")
-    case.measure = MEASURE_READY_GAP
+    case.measure = MEASURE_READY_GAP | MEASURE_ROW_TIME
     stream = Stream()
     stream.table(realistic_table(rng))
     for width, height, settings in ((1024, 5, Settings(4, 1, 2, 3, 4)),
@@ -439,7 +447,7 @@ def narrowing(rng):
 
 
 def backpressure(rng):
-    """out_ready dropped for single cycles and for random stretches."""
+    """out_ready dropped for single cycles, for random stretches and around status words."""
     case = Case("backpressure")
     stream = Stream()
     stream.table(distinct_table(rng))
@@ -448,8 +456,23 @@ def backpressure(rng):
                                     (64, 9, Settings(3, 0, 5, 3, 2))):
         stream.settings(settings)
         stream.stripe(make_image(rng, width, height, settings.cfa))
-    case.segment(stream, rmd_model.Model())
     case.ready = with_sweeps(ready_pattern(rng, 30000), 1500)
+
+    # Narrow stripes, each followed by a wider one whose white lane is inside a row when the
+    # narrow stripe's status word is pushed. The status word follows the last pixel word by one
+    # cycle, so a stall that it brings starts in the other phase of a beat. out_ready falls for
+    # a few cycles after each of the last eight words before the status word in turn.
+    narrow = []
+    for number in range(24):
+        settings = Settings(rng.randint(0, 7), rng.randint(0, 3), rng.randint(0, 7), rng.randint(0, 7),
+                            rng.randint(0, 7))
+        stream.settings(settings)
+        narrow.append(len(stream.stripes))
+        stream.stripe(make_image(rng, 16, 3, settings.cfa, noise=3))
+        stream.stripe(make_image(rng, 96, 3, settings.cfa, noise=3))
+    expected = case.segment(stream, rmd_model.Model())
+    status = [index for index, word in enumerate(expected) if word >> 28 == 4]
+    case.stalls = [(status[stripe] - 1 - number % 8, 10) for number, stripe in enumerate(narrow)]
     return case
 
 
@@ -535,6 +558,8 @@ def protocol(rng):
     # dropped headers: zero codes, a header followed by a header, a register or a table word
     stream.add(header_word(0, 4), header_word(3, 0))
     stream.add(header_word(3, 2), header_word(3, 3))
+    # a header dropped by a header that is dropped in turn, which counts both
+    stream.add(header_word(5, 3), header_word(0, 3), header_word(5, 3), header_word(5, 0))
     stream.stripe(image(3))
     stream.add(header_word(7, 2), register_word(0, 5), header_word(7, 2), table_word(0, 9, 777))
     stream.stripe(image(2))
