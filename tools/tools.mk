@@ -3,16 +3,6 @@ SYNTH ?= gatesyn tools/synth.tcl
 PNR ?= PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit
 EQUIV ?= eqcheck
 
-# SIZE COMPARISON
-OTHER_PIXELS_PER_CYCLE ?= 2
-
-.PHONY: synth-other
-synth-other: $(FLOW_BUILD)/synth.inputs
-	@mkdir -p $(FLOW_BUILD)/synth_other
-	PIXELS_PER_CYCLE=$(OTHER_PIXELS_PER_CYCLE) THREADS=$(THREADS) $(SYNTH) $(FLOW_BUILD)/synth_other constraints/func.sdc \
-	    $(RTL_FILES) > $(FLOW_BUILD)/synth_other/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth_other/synth.log; exit 1)
-	head -4 $(FLOW_BUILD)/synth_other/results.rpt
-
 # EQUIVALENCE
 # The placed netlist is compared with scan_en held at 0 and scan_out removed, because the RTL has no chains.
 EQUIV_DIR = $(FLOW_BUILD)/equiv
