@@ -26,6 +26,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+include tb/bench.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
 include flow/checks.mk

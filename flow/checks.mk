@@ -82,3 +82,14 @@ clock-gating:
 	python3 tests/check_clock_gating.py --rtl-json $(CLOCK_GATING_DIR)/rtl.json --netlist $(FINAL_NETLIST) --pending $(PENDING)
 
 include tools/checks.mk
+
+# RTL REGISTERS AND THEIR CLOCKS
+# The old JSON is removed first, so that a failed elaboration is reported by the judging script.
+define check_elaborate
+	printf '%s\n' '(* blackbox *) module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK); endmodule' \
+	    '(* blackbox *) module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in); endmodule' \
+	    > $(2)/boxes.v
+	rm -f $(2)/rtl.json
+	yosys -q -p "read_verilog -lib $(2)/boxes.v; read_slang --top $(1) $(3); proc; flatten; opt_clean; write_json $(2)/rtl.json" \
+	    > $(2)/elaborate.log 2>&1 || tail -20 $(2)/elaborate.log
+endef

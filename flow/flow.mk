@@ -41,6 +41,16 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
+# SIZE COMPARISON
+OTHER_PIXELS_PER_CYCLE ?= 2
+
+.PHONY: synth-other
+synth-other: $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(FLOW_BUILD)/synth_other
+	PIXELS_PER_CYCLE=$(OTHER_PIXELS_PER_CYCLE) THREADS=$(THREADS) $(SYNTH) $(FLOW_BUILD)/synth_other constraints/func.sdc \
+	    $(RTL_FILES) > $(FLOW_BUILD)/synth_other/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth_other/synth.log; exit 1)
+	head -4 $(FLOW_BUILD)/synth_other/results.rpt
+
 # FLOORPLAN
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
 	python3 flow/floorplan.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.tcl $(FLOW_BUILD)/floorplan_plan.json

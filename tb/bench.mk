@@ -1,0 +1,54 @@
+# TESTBENCH RUNS
+BUILD ?= build
+DESIGN_JSON ?= design.json
+BENCH_DIR = $(BUILD)/tb
+
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value))' $(DESIGN_JSON) $(1))
+BENCH_RTL = $(call design_list,files)
+BENCH_FILES = $(call design_list,bench files)
+BENCH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+# Run names join the plusargs with commas (test=mix,seed=1)
+BENCH_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(entry.replace("+", "").replace(" ", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+
+# VERILATOR
+# The verdict skips lines starting with "- ", which the runtime prints after $finish.
+OTHER_DEFINES = +define+RMD_PIXELS_PER_CYCLE=2
+VERILATOR_BENCH = $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+VERILATOR_OTHER_BENCH = $(BENCH_DIR)/verilator_other/V$(BENCH_TOP)
+
+# $(1) extra options
+define verilator_build
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique -j 2 \
+	    $(1) --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+endef
+
+# $(1) bench binary, whose folder takes the logs
+define verilator_runs
+	@status=0; for run in $(BENCH_RUNS); do \
+	    log=$(dir $(1))$$run.log; start=$$(date +%s.%N); \
+	    $(1) $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log; fi; \
+	    printf '%-24s %-5s %6.1f s\n' $$run $$verdict $$seconds; \
+	done; exit $$status
+endef
+
+$(VERILATOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	$(call verilator_build,)
+
+$(VERILATOR_OTHER_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)
+	$(call verilator_build,$(OTHER_DEFINES))
+
+VERILATOR_START ?= +verilator+rand+reset+2 +verilator+seed+1
+
+.PHONY: bench-verilator bench-other
+bench-verilator: $(VERILATOR_BENCH)
+	$(call verilator_runs,$(VERILATOR_BENCH))
+
+bench-other: $(VERILATOR_OTHER_BENCH)
+	$(call verilator_runs,$(VERILATOR_OTHER_BENCH))
