@@ -10,3 +10,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 008-hold-buffers,2026-12-20,c827662,routed (flow report),16.5,0,4.5,0,0,7272,"hold buffers by class at one pixel a cycle: 6,156 to 2,155 (scan 2,431 to 792, SRAM 973 to 62, other 1,791 to 1,266); at two pixels a cycle on the run-006 layout 8,209 to 2,750"
 009-one-pixel-route,2026-12-20,02c6efc,"sign-off by parts, no record",30.7,0,7.1,0,0,7606,"first route at one pixel a cycle; every check that ran passed; 43,262 synthesised and 51,531 placed cells; IR 1.07%; 46.2 mW"
 010-signoff-pass,2026-12-20,ccff86a,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS at one pixel a cycle, recorded; own checks pass; 47,623 placed cells, 2,155 hold buffers, IR 1.09%, 46.1 mW"
+011-clean-checkout,2026-12-21,26c0e54,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS from a clean clone without --record; record 20 of 20; own checks pass"
