@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 009-one-pixel-route,2026-12-20,02c6efc,"sign-off by parts, no record",30.7,0,7.1,0,0,7606,"first route at one pixel a cycle; every check that ran passed; 43,262 synthesised and 51,531 placed cells; IR 1.07%; 46.2 mW"
 010-signoff-pass,2026-12-20,ccff86a,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS at one pixel a cycle, recorded; own checks pass; 47,623 placed cells, 2,155 hold buffers, IR 1.09%, 46.1 mW"
 011-clean-checkout,2026-12-21,26c0e54,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS from a clean clone without --record; record 20 of 20; own checks pass"
+012-release-candidate,2026-12-21,ea04817,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS 30 passed with lock, from a clean clone without --record; own checks pass; CI 4 passed in 6 min 52 s"

@@ -4,7 +4,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: signed off, release 1.0 not made.** The whole sign-off run on the routed layout (run 010, commit `ccff86a`) ended `SIGNOFF PASS hoodoo_rmd: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project checks (`make own-checks`) passed on the routed netlist and DEF. The run recorded its figures in `runs/signoff.csv`, and `make signoff` from a clean clone of commit `26c0e54` passed again against them (run 011). The release run waits for the outline goal to join the locked limits (see "Open items").
+**Status: signed off, release 1.0 not made.** The whole sign-off run on the routed layout (run 010, commit `ccff86a`) ended `SIGNOFF PASS hoodoo_rmd: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project checks (`make own-checks`) passed on the routed netlist and DEF. The run recorded its figures in `runs/signoff.csv`, and `make signoff` from clean clones passed again against them at commits `26c0e54` (run 011) and `ea04817` (run 012, 30 passed with the lock compared). The release run waits for the outline goal to join the locked limits (see "Open items").
 
 ## Targets and results
 
