@@ -72,3 +72,10 @@ max = 40
 [[goal]]
 figure = "macro_area_um2"
 min = 5617
+
+# Outline fixed at RTL freeze: 4:1 at 54% starting utilization, die 312.12 x 78.03 um.
+# Both neighbors abut the block, so the outline may neither grow nor shrink.
+[[goal]]
+figure = "die_area_um2"
+min = 24350
+max = 24360
