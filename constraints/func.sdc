@@ -5,7 +5,8 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Scan enable is held low in functional mode. The shift paths and the clock gates' test enables are timed in scan_shift.
+# Scan enable is held low in functional mode. Its own paths, the shift paths and the clock gates' test enables are
+# timed in scan_shift.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES

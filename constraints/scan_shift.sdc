@@ -4,10 +4,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# MODE
-# Scan enable is held high for the whole shift. Capture cycles run at the functional clock and are timed in func.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
@@ -23,6 +19,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # SCAN PORTS (west)
+# scan_en has no case analysis here. Its tree to the scan enables and the clock gates' test enables is timed from
+# the port at the shift clock, so both legs of every scan flop's mux are timed at 5 ns, the functional leg included.
 set_input_delay {*}$outside -max 1000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]

@@ -9,6 +9,9 @@ SUPPLIES = ("VDD", "VSS")
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 SRAM_NOTE = ("fakeram_256x64 has a typical view only, which this corner uses under 10% derates, so every path "
              "through an SRAM is an estimate. The minimum period of clk covers such paths.")
+MODE_NOTE = ("Written from the func constraints, which hold scan_en at 0, so scan_en has no arc. The block's "
+             "scan_shift mode times it at 5 ns from its port, within 1,000 ps, to every scan flop's and clock "
+             "gate's test enable.")
 
 
 def number(value):
@@ -109,8 +112,13 @@ def finish_lib(raw_path, ports_path, out_path):
         note = SRAM_NOTE + " The arcs of %s pass an SRAM." % ", ".join(ports)
     else:
         note = SRAM_NOTE + " No port arc passes an SRAM."
+    note += " " + MODE_NOTE
     text = re.sub(r'^  comment : "[^"]*";\n', "", text, flags=re.M)
     text = re.sub(r"^(library\s*\([^)]*\)\s*\{\n)", lambda m: m.group(1) + '  comment : "%s";\n' % note, text, count=1)
+    mark = lambda m: m.group(0) + "%s  /* held at 0 here; timed in the block's scan_shift mode */\n" % m.group(1)
+    text, count = re.subn(r'^(\s*)pin\("scan_en"\) \{\n', mark, text, count=1, flags=re.M)
+    if not count:
+        sys.exit("finish_views: no pin scan_en in %s" % raw_path)
 
     for port in ports:
         mark = lambda m: m.group(0) + "%s  /* estimate: an arc of this pin passes an SRAM */\n" % m.group(1)

@@ -227,6 +227,18 @@ update-views: $(VIEW_FILES)
 # VIEWS BEFORE THE REBUILT CHECK
 signoff-command: $(VIEW_FILES)
 
+# SCAN ENABLE PATHS
+# The worst scan_en paths of the sign-off layout in scan_shift, setup at SS and hold at FF, one corner a session,
+# from the database and parasitics of the last whole sign-off run.
+.PHONY: scan-enable-report
+scan-enable-report: flow/scan_enable_report.tcl constraints/scan_shift.sdc
+	@for corner in SS FF; do \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) REPORTS=$(FLOW_BUILD)/reports REPORT_CORNER=$$corner \
+	        openroad -no_splash -threads $(THREADS) -exit flow/scan_enable_report.tcl > $(FLOW_BUILD)/scan_enable_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/scan_enable_$$corner.log; exit 1; }; \
+	    cat $(FLOW_BUILD)/reports/scan_enable_$$corner.rpt; \
+	done
+
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final
 

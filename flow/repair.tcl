@@ -11,7 +11,7 @@ read_constraints
 set_dont_touch [get_cells scan_en_buffer_*]
 
 # PORT BUFFERS
-# Repair must not remove these. scan_en, constant in both modes, keeps its stitched tree, and clk its root buffer.
+# Repair must not remove these. scan_en keeps its stitched tree, and clk its root buffer.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set port_buffers {}

@@ -163,8 +163,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # SCAN ENABLE TREE
-# Built here, because repair leaves scan_en alone under case analysis. The loads are grouped in chain order to keep
-# each group close, with a buffer at the centre of each group, level by level up to the port.
+# Built here, because repair at placement reads only the func constraints and leaves scan_en alone under their case
+# analysis. The loads are grouped in chain order to keep each group close, with a buffer at the centre of each
+# group, level by level up to the port.
 set enable_fanout 24
 set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set rank {}

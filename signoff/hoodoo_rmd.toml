@@ -23,8 +23,8 @@ reason = "scan flops replace the mapped flops after the floorplan and are stitch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, taken through the two-flop synchronizer u_reset_sync"
+modes = ["func", "scan_shift"]
+reason = "asynchronous reset pin, taken through the two-flop synchronizer u_reset_sync; scan_shift times scan_en, so its functional paths are searched too"
 
 [[allow]]
 what = "constant_output"
