@@ -165,13 +165,37 @@ macro    instance                    contents                                 ac
 =======  ==========================  =======================================  ===========================
 RAW0     ``u_raw_lines.u_ram0``      raw rows, four pixels a word             at most one read or write a beat
 RAW1     ``u_raw_lines.u_ram1``      raw rows, four pixels a word             at most one read or write a beat
-NT0      ``u_noise_table.u_ram0``    {B, G, R, W} inverse sigma, 16 bits      one read a beat (white lane)
-NT1      ``u_noise_table.u_ram1``    the same                                 one read a beat (guided)
+NT0      ``u_noise_table.u_ram0``    {B, G, R, W} inverse sigma, 16 bits      at most one read a beat (white lane)
+NT1      ``u_noise_table.u_ram1``    the same                                 at most one read a beat (guided)
 C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         at most one read or write a beat
          to ``u_ram3``
 =======  ==========================  =======================================  ===========================
 
 A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, and the two buffers swap roles each slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only, and the workload still clocks every SRAM in every cycle. A reset leaves SRAM contents as they are.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+Every SRAM access serves a row of a row slot or a noise table word. Slots are numbered from 1 after each reset, empty slots included. In slot *n*, *W*\ :sub:`in` is the width of the input row, *W*\ :sub:`white` that of the row the white lane filters and *W*\ :sub:`out` that of the output row, each 0 where the slot has no such row. The slot makes exactly these accesses:
+
+======  =========================  ===============================================
+macro   reads in slot *n*          writes in slot *n*
+======  =========================  ===============================================
+RAW0    *W*\ :sub:`white`/4        *W*\ :sub:`in`/4 when *n* is even
+RAW1    *W*\ :sub:`white`/4        *W*\ :sub:`in`/4 when *n* is odd
+NT0     *W*\ :sub:`white`/2        none
+NT1     *W*\ :sub:`out`/2          none
+C\ *k*  *W*\ :sub:`out`/4          *W*\ :sub:`white`/4 when *n* mod 4 = *k*
+======  =========================  ===============================================
+
+- A row buffer access moves one word of four pixels or sites, and a table read serves one pair. The input row is written a word for every two pairs, and the combined row likewise as it leaves the white lane.
+- RAW0 and RAW1 are read together, in the same cycles, and so are C0 to C3. Each is read whatever row it holds. At the first row of a stripe the raw line buffer of the row above is read, and near a stripe's ends so are the combined row buffers that hold rows of another stripe or no row, although their words enter the windows with clear inside bits.
+- A row's accesses follow its own width. Where a wider row makes the slot longer, the extra beats make no access for the narrower rows. The lookahead and drain beats make no access of their own, but the reads of the white row start in the lookahead, two beats before its first pair.
+- An empty slot writes no raw line buffer. The three slots that finish a stripe, whether empty or the next stripe's first three, follow the same table: the first filters the stripe's last row and rebuilds its third-last, and the next two rebuild its last two rows.
+- Each noise table B word that is taken writes its bin into NT0 and NT1 in the same cycle, with the same address and data, one write each. W, R and G words load only the staging registers. A table word is taken only when no row of an earlier stripe remains, so a table write never meets a lookup.
+- There are no other accesses. The row buffers and tables are read and the row buffers written only in beats, so a stall adds none, and there is none between slots or while the block is idle. The logic's reset stops every access within a cycle.
+
+The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the input row of its own slot, the white row of the next and the output row of the third after its own, so a finished row of width *W* costs *W*/4 reads of each of RAW0, RAW1 and C0 to C3, *W*/2 reads of each of NT0 and NT1, and *W*/4 writes into one raw line buffer and *W*/4 into one combined row buffer. A stripe's rows take consecutive slots. The empty slots between stripes take numbers too, so which buffers take a stripe's rows depends on the timing of the input.
 
 Latency
 ~~~~~~~

@@ -1,6 +1,13 @@
 module hoodoo_rmd_tb;
 
   import rmd_pkg::PIXELS_PER_CYCLE;
+  import sram_access_pkg::MACROS;
+  import sram_access_pkg::NAMES;
+  import sram_access_pkg::RAW0;
+  import sram_access_pkg::RAW1;
+  import sram_access_pkg::NT0;
+  import sram_access_pkg::NT1;
+  import sram_access_pkg::C0;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -191,6 +198,22 @@ module hoodoo_rmd_tb;
   int longest_ready_gap_cycle = -1;
   int worst_gap_excess = 0;
   string worst_gap = "";
+
+  // SRAM access counts
+  bit access_counting = 1'b0;
+  int access_segments = 0;
+  bit traffic_pending = 1'b0;
+  bit traffic_open = 1'b0;
+  int traffic_words = 0;      // SRAM words a row, width / 4
+  int traffic_height = 0;
+  int traffic_rows = 0;
+  int traffic_pairs = 0;
+  int traffic_stripe = 0;
+  int traffic_tables = 0;     // B words accepted
+  int rows_output = 0;
+  int row_words [$];          // rows whose first word was accepted, in order
+  int row_stripe [$];
+  int row_tables [$];         // B words accepted before the row
 
   // FAILURE
   task automatic fail(input string reason);
@@ -402,6 +425,9 @@ module hoodoo_rmd_tb;
     in_fire = in_valid && in_ready;
     out_fire = out_valid && out_ready;
 
+    if (access_counting)
+      check_access_pairs();
+
     // one word in two cycles on each stream
     if (ONE_WORD_IN_TWO) begin
       if (in_fire_last && in_ready)
@@ -429,8 +455,10 @@ module hoodoo_rmd_tb;
       if (!ready_seen_since_release && cycle - reset_release_cycle > READY_AFTER_RESET)
         fail($sformatf("in_ready still low %0d cycles after rst_n was first seen high at cycle %0d",
                        cycle - reset_release_cycle, reset_release_cycle));
-      if (ready_seen_since_release)
+      if (ready_seen_since_release) begin
+        restart_access_counts();
         reset_state = IDLE;
+      end
     end
 
     // a word on out_data stays until taken
@@ -476,6 +504,8 @@ module hoodoo_rmd_tb;
       if (out_data !== expected_words[output_index])
         fail($sformatf("output word %0d (%s): expected %s, got %s", output_index, where(output_index),
                        describe(expected_words[output_index]), describe(out_data)));
+      if (out_data[31:28] == 4'd0 && out_data[24])
+        rows_output++;
       if (next_stall < param(P_STALLS) && output_index == int'(stall_words[2 * next_stall])) begin
         stall_left = int'(stall_words[2 * next_stall + 1]);
         next_stall++;
@@ -492,6 +522,7 @@ module hoodoo_rmd_tb;
       if (!offering)
         fail("in_valid high with no word offered");
       accept_cycle[input_index] = cycle;
+      track_traffic(input_words[input_index]);
       if (param(P_MEASURE) != 0)
         measure_input(input_words[input_index]);
       if (next_pause < 2 && input_index == pause_param(next_pause, PAUSE_AFTER)) begin
@@ -626,11 +657,189 @@ module hoodoo_rmd_tb;
     row_start_cycle = cycle;
   endtask
 
+  // SRAM ACCESSES
+  // The stripes, rows and table words of the accepted input, by the rules of the interface note
+  task automatic track_traffic(input logic [31:0] word);
+    case (word[31:28])
+      4'd0: begin
+        if (traffic_pending) begin
+          traffic_pending = 1'b0;
+          traffic_open = 1'b1;
+          traffic_rows = 0;
+          traffic_pairs = 0;
+          traffic_stripe++;
+        end
+        if (traffic_open) begin
+          if (traffic_pairs == 0) begin
+            row_words.push_back(traffic_words);
+            row_stripe.push_back(traffic_stripe);
+            row_tables.push_back(traffic_tables);
+          end
+          traffic_pairs++;
+          if (traffic_pairs == 2 * traffic_words) begin
+            traffic_pairs = 0;
+            traffic_rows++;
+            traffic_open = traffic_rows < traffic_height;
+          end
+        end
+      end
+      4'd1, 4'd2, 4'd3: begin
+        // A cut fills the open row, which is already listed.
+        traffic_open = 1'b0;
+        traffic_pending = 1'b0;
+        if (word[31:28] == 4'd1 && word[7:0] != 0 && word[19:8] != 0) begin
+          traffic_pending = 1'b1;
+          traffic_words = int'(word[7:0]) + 1;
+          traffic_height = int'(word[19:8]);
+        end
+        if (word[31:28] == 4'd3 && word[25:24] == 2'd3)
+          traffic_tables++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Accesses that the specification gives for the first rows of the segment, every row
+  // finished. A stripe's rows take consecutive row slots, so each raw line buffer is written
+  // with every other row of it and each combined row buffer with every fourth. Which buffer
+  // takes the odd rows depends on the empty slots before the stripe, which the ports do not show.
+  function automatic void access_rules(input int rows, output longint reads [MACROS], output longint fewest [MACROS],
+                                       output longint most [MACROS], output longint row_writes);
+    int first = 0;
+    int last;
+    longint stripe_rows;
+    longint words;
+    reads = '{default: 0};
+    fewest = '{default: 0};
+    most = '{default: 0};
+    row_writes = 0;
+    while (first < rows) begin
+      last = first;
+      while (last + 1 < rows && row_stripe[last + 1] == row_stripe[first])
+        last++;
+      stripe_rows = longint'(last - first + 1);
+      words = longint'(row_words[first]);
+      row_writes += stripe_rows * words;
+      for (int k = 0; k < MACROS; k++)
+        reads[k] += (k == NT0 || k == NT1 ? 2 : 1) * stripe_rows * words;
+      for (int k = RAW0; k <= RAW1; k++) begin
+        fewest[k] += (stripe_rows / 2) * words;
+        most[k] += ((stripe_rows + 1) / 2) * words;
+      end
+      for (int k = C0; k < MACROS; k++) begin
+        fewest[k] += (stripe_rows / 4) * words;
+        most[k] += ((stripe_rows + 3) / 4) * words;
+      end
+      first = last + 1;
+    end
+  endfunction
+
+  // Counts against the rules for the rows finished at the ports (low) and the rows started (high)
+  function automatic string access_faults(input int low_rows, input int high_rows,
+                                          input int low_tables, input int high_tables);
+    longint low_reads [MACROS];
+    longint low_fewest [MACROS];
+    longint low_most [MACROS];
+    longint low_row_writes;
+    longint high_reads [MACROS];
+    longint high_fewest [MACROS];
+    longint high_most [MACROS];
+    longint high_row_writes;
+    longint read_count;
+    longint write_count;
+    longint raw_writes = 0;
+    longint combined_writes = 0;
+    string faults = "";
+    access_rules(low_rows, low_reads, low_fewest, low_most, low_row_writes);
+    access_rules(high_rows, high_reads, high_fewest, high_most, high_row_writes);
+    low_fewest[NT0] = low_tables;
+    low_fewest[NT1] = low_tables;
+    high_most[NT0] = high_tables;
+    high_most[NT1] = high_tables;
+
+    for (int k = 0; k < MACROS; k++) begin
+      read_count = longint'(sram_access_pkg::reads[k]);
+      write_count = longint'(sram_access_pkg::writes[k]);
+      if (read_count < low_reads[k] || read_count > high_reads[k])
+        faults = {faults, $sformatf(" %s read %0d times, rules %0d to %0d;", NAMES[k], read_count,
+                                    low_reads[k], high_reads[k])};
+      if (write_count < low_fewest[k] || write_count > high_most[k])
+        faults = {faults, $sformatf(" %s written %0d times, rules %0d to %0d;", NAMES[k], write_count,
+                                    low_fewest[k], high_most[k])};
+      if (k == RAW0 || k == RAW1)
+        raw_writes += write_count;
+      else if (k >= C0)
+        combined_writes += write_count;
+    end
+
+    if (raw_writes < low_row_writes || raw_writes > high_row_writes)
+      faults = {faults, $sformatf(" RAW0 and RAW1 written %0d times together, rules %0d to %0d;",
+                                  raw_writes, low_row_writes, high_row_writes)};
+    if (combined_writes < low_row_writes || combined_writes > high_row_writes)
+      faults = {faults, $sformatf(" C0 to C3 written %0d times together, rules %0d to %0d;",
+                                  combined_writes, low_row_writes, high_row_writes)};
+    return faults;
+  endfunction
+
+  function automatic string access_counts();
+    string text = "";
+    for (int k = 0; k < MACROS; k++)
+      text = {text, $sformatf(" %s %0d/%0d", NAMES[k], sram_access_pkg::reads[k], sram_access_pkg::writes[k])};
+    return text;
+  endfunction
+
+  // Macros read or written together, in the same cycles
+  task automatic check_access_pairs();
+    if (sram_access_pkg::reads[RAW0] != sram_access_pkg::reads[RAW1])
+      fail($sformatf("RAW0 and RAW1 read apart, %0d and %0d times since the ports opened",
+                     sram_access_pkg::reads[RAW0], sram_access_pkg::reads[RAW1]));
+    for (int k = C0 + 1; k < MACROS; k++)
+      if (sram_access_pkg::reads[k] != sram_access_pkg::reads[C0])
+        fail($sformatf("C0 and %s read apart, %0d and %0d times since the ports opened", NAMES[k],
+                       sram_access_pkg::reads[C0], sram_access_pkg::reads[k]));
+    if (sram_access_pkg::writes[NT0] != sram_access_pkg::writes[NT1])
+      fail($sformatf("NT0 and NT1 written apart, %0d and %0d times since the ports opened",
+                     sram_access_pkg::writes[NT0], sram_access_pkg::writes[NT1]));
+  endtask
+
+  // Counting starts when the ports open after each reset, power-up included. The logic's reset stops
+  // every access within a cycle, and the block then stays idle until its first word.
+  task automatic restart_access_counts();
+    string faults;
+    if (!access_counting) begin
+      for (int k = 0; k < MACROS; k++)
+        if (sram_access_pkg::instances[k] != 1)
+          fail($sformatf("%0d SRAM models found for %s, expected one", sram_access_pkg::instances[k], NAMES[k]));
+      if (sram_access_pkg::unmatched > 0)
+        fail($sformatf("%0d SRAM model(s) outside the eight macros, such as %s", sram_access_pkg::unmatched,
+                       sram_access_pkg::unmatched_path));
+      access_counting = 1'b1;
+    end else begin
+      // A reset in mid-traffic leaves rows unfinished, so the counts lie between the rules for the
+      // rows finished at the output and those for every row started.
+      faults = access_faults(rows_output, row_words.size(),
+                             rows_output > 0 ? row_tables[rows_output - 1] : 0, traffic_tables);
+      $display("SRAM reads/writes of segment %0d up to its reset:%s", access_segments - 1, access_counts());
+      if (faults != "")
+        fail({"SRAM accesses before the reset out of the rules' range:", faults});
+    end
+    access_segments++;
+    sram_access_pkg::clear();
+    traffic_pending = 1'b0;
+    traffic_open = 1'b0;
+    traffic_tables = 0;
+    rows_output = 0;
+    row_words.delete();
+    row_stripe.delete();
+    row_tables.delete();
+  endtask
+
   // RESULTS
   task automatic conclude();
     int pixels_per_kcycle;
     bit failed = 1'b0;
     string reasons = "";
+    string access_reasons;
 
     $display("FIGURE cycles %0d", cycle);
     $display("run: %0d input words and %0d output words checked, %0d reset(s)",
@@ -688,6 +897,21 @@ module hoodoo_rmd_tb;
       end else if (longest_row_excess > 0) begin
         failed = 1'b1;
         reasons = {reasons, " ", longest_row, ";"};
+      end
+    end
+
+    $display("SRAM reads/writes of segment %0d:%s", access_segments - 1, access_counts());
+    if (traffic_open) begin
+      failed = 1'b1;
+      reasons = {reasons, " the case ends in an open stripe, whose last rows are never finished;"};
+    end else if (rows_output != row_words.size()) begin
+      failed = 1'b1;
+      reasons = {reasons, $sformatf(" %0d rows started and %0d sent in the last segment;", row_words.size(), rows_output)};
+    end else begin
+      access_reasons = access_faults(rows_output, rows_output, traffic_tables, traffic_tables);
+      if (access_reasons != "") begin
+        failed = 1'b1;
+        reasons = {reasons, " SRAM accesses:", access_reasons};
       end
     end
 

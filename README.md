@@ -45,7 +45,7 @@ Figures come from run 010 unless the last column names another source.
 - Release 1.0 is not made. The locked limits carry no `die_area_um2` goal yet, and the release run waits for it.
 - Margins are thin on setup at SS, hold at FF, latency (2 cycles under the bound) and throughput (0.3% over the goal). The SRAM paths rest on a typical-only view, and their figures are estimates.
 - A change to a narrower stripe keeps the wider row time for three row slots (review row F1).
-- Two mutants have neither a port test nor a proof: survivor 2 (extra row-buffer reads outside a row, whose proof ran 30 minutes without an answer) and survivor 99 at one pixel a cycle (the second word of a row taken a cycle later, which changes nothing that the interface note promises). Three more are proved equivalent at the ports (`make mutant-proofs`). The verification notes ("Mutants and coverage", "Known weaknesses") give the rest, the four-state simulation among it.
+- One mutant has neither a port test nor a proof: survivor 99 at one pixel a cycle (the second word of a row taken a cycle later, which changes nothing that the interface note promises). Survivor 2 (extra row-buffer reads outside a row) is now caught by the bench's SRAM access counts. Three more are proved equivalent at the ports (`make mutant-proofs`). The verification notes ("Mutants and coverage", "Known weaknesses") give the rest, the four-state simulation among it.
 - There is no typical-corner timing model.
 
 ## Documents
