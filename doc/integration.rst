@@ -76,7 +76,7 @@ stream ports                                   scan_shift  1,000 ps             
                                                            (``set_max_delay``)
 =============================================  ==========  ======================  =====
 
-The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their arcs carry the block's derates (5% on cells and nets, 10% either way on the SRAMs), so a parent that derates every cell counts them twice unless it leaves the block's instance out. Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model, and its paths are timed only in the block's ``scan_shift`` mode. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with those of the parent.
+The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their arcs carry the block's derates (5% on cells and nets, 10% either way on the SRAMs), so a parent that derates every cell counts them twice unless it leaves the block's instance out. Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model. Its paths are timed in the block's ``scan_shift`` mode, as the section on scan below gives. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with those of the parent.
 
 Reset
 -----
@@ -86,7 +86,9 @@ Reset
 Scan
 ----
 
-The block has full scan in 12 chains, ``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` active high. ``scan_en`` is held high for the whole shift, at up to 200 MHz, and low for capture, which runs at the functional clock. It also opens every clock gate (their test enable). The SRAMs are not on the chains. The scan cell has only an inverted output, so a chain of odd length returns its input inverted.
+The block has full scan in 12 chains, ``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` active high. ``scan_en`` is high for the whole shift, at up to 200 MHz, and low for capture, which runs at the functional clock. It also opens every clock gate (their test enable).
+
+The two modes time ``scan_en`` differently. In ``func`` it is held at 0 by case analysis. In ``scan_shift`` it has no case analysis and is timed from its port, with its 1,000 ps budget, through its buffer tree to the scan enable of every scan flop and the test enable of every clock gate, at the 5 ns shift clock. Both legs of every scan flop's multiplexer are timed there. The tester must therefore change ``scan_en`` at least one shift period (5 ns, the 1,000 ps budget included) before the next clock edge, the capture edge included. ``make scan-enable-report`` gives the worst of these paths from the sign-off layout. The SRAMs are not on the chains. The scan cell has only an inverted output, so a chain of odd length returns its input inverted.
 
 =========  ======  ======================
 chains     flops   ``scan_out`` against
@@ -96,7 +98,7 @@ chains     flops   ``scan_out`` against
 2 to 11    678     the same
 =========  ======  ======================
 
-A bit taken in at one rising edge appears on ``scan_out`` after the chain's length less one further edges. Together the chains hold all flops of the block. The lengths and inversions were traced on the routed netlist by the project scan shift check, which then shifted a random pattern through each chain at 200 MHz with ``rst_n`` high and passed.
+A bit taken in at one rising edge appears on ``scan_out`` after the chain's length less one further edges. Together the chains hold all flops of the block but the 15 spare flops (see Spare cells). The lengths and inversions were traced on the routed netlist by the project scan shift check, which then shifted a random pattern through each chain at 200 MHz with ``rst_n`` high and passed.
 
 Power and IR drop
 -----------------
@@ -129,6 +131,55 @@ register               bits   rows beside           bits    side   placed
 =====================  =====  ====================  ======  =====  ======
 
 The script finds each register's flops by name in the DEF after the scan swap and reads the bits by index. Each run of ``bits a row`` bits stands beside the SRAM listed for it and is cut into columns. The first column stands 1.08 um off the SRAM's pin edge (or its back), and each further column one pitch farther out, the pitch being the widest scan flop and two sites. A bit sits in the placement row of the SRAM data pin that carries it, so that its wire from ``rd_out`` runs along the row. In ``u_white.window_q`` the 12-bit pixels lie in 16-bit fields of the SRAM word. A column that meets a tap, an end cap or an SRAM keep-out moves away from the SRAM a site at a time, and the script stops if it has to move by more than four pitches. The flops are placed FIXED, and their slots are written to ``build/flow/slices.json``, against which the sliced-register check holds each one within a site of its slot after routing. Bits that synthesis removed leave their slots empty. The build of run 010 placed 1,128 flops in 33 columns (the slices step of ``make final``), and the check found none off its slot. The floorplan sizes the channels between the SRAMs from the column counts, and a register whose width no longer fits its rows stops the script.
+
+Spare cells
+-----------
+
+The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the first layout built with them, as the spare report gave them.
+
+==============  ======  =============================
+unit            groups  x of the groups (um)
+==============  ======  =============================
+``u_decoder``   2       68, 89
+``u_white``     3       39, 55, 70
+``u_guided``    8       117, 162, 175, 201, 226, 236,
+                        248, 275
+``u_packer``    2       125, 132
+==============  ======  =============================
+
+Every group holds the same mix of LVT cells, 21 spares in all:
+
+=========================  =====
+cell                       count
+=========================  =====
+``INVx2_ASAP7_75t_L``      4
+``BUFx2_ASAP7_75t_L``      2
+``NAND2x1_ASAP7_75t_L``    4
+``NOR2x1_ASAP7_75t_L``     4
+``AOI21x1_ASAP7_75t_L``    2
+``OAI21x1_ASAP7_75t_L``    2
+``AOI22x1_ASAP7_75t_L``    1
+``OAI22x1_ASAP7_75t_L``    1
+``DFFHQNx1_ASAP7_75t_L``   1
+=========================  =====
+
+That makes 315 spares, 15 of them flops, and 105 ``TIELOx1_ASAP7_75t_L`` tie cells, about 37 um2 together. Every spare input is tied low to a tie cell of its own group, and no tie cell takes more than eight input pins. The outputs are left open. The spare flop takes ``clk`` from the ungated tree and has only D tied, so a fix can use it without a new clock wire. It is a plain flop and on no scan chain, so the chains hold every flop of the block but these 15.
+
+The spares are named ``spare_<unit>_<group>_<kind>_<n>`` (``spare_guided_3_nand2_1``, say), their tie cells ``spare_<unit>_<group>_tie_<n>`` and the tie nets ``spare_<unit>_<group>_low_<n>``, so ``spare_*`` finds all of them. The spares, their tie cells and the tie nets carry dont_touch through repair, hold repair, the clock tree and routing. The flops get it once the tree is built, because OpenROAD's tree builder stops on a register under dont_touch. ``make spare-report`` prints each group's count by kind and its place from the final DEF, and fails if a group is missing or a spare input is off its tie cell.
+
+A metal-only change uses them as follows:
+
+- The fix is made in the RTL and synthesised again, and its new gates are mapped onto spares near the logic they join.
+- For each spare taken, the wires from the tie net to its inputs are removed, and its inputs and output are wired to the logic on the routing layers. The tie cell stays. No cell is added, removed or moved, fill included, so the base layers are unchanged.
+- The patched layout is signed off with the new netlist as ``files.synth``, so that ``equiv`` and ``rtl`` compare it with the changed RTL, and with a ``[frozen]`` section against the database of the tape-out that keeps the base layers and names the spares under ``except``:
+
+::
+
+   [frozen]
+   start = "build/tapeout/6_final.def"
+   keep = ["base_layers"]
+   except = ["spare_*"]
+   reason = "spares taken by the fix are wired anew on the routing layers"
 
 Views and how to rebuild them
 -----------------------------

@@ -24,6 +24,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
+# SPARE FLOPS
+# Kept from here on, as the other spares are from placement
+set_dont_touch [get_cells spare_*_flop_*]
+
 # REGISTER ARRIVAL AT SS
 # Mean over every twentieth register, for the SRAM report below
 estimate_parasitics -placement

@@ -29,7 +29,8 @@ $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/sca
 	$(stamp)
 $(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
 	$(stamp)
-$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+    constraints/func.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/report_timing.tcl flow/check_placed.tcl \
     constraints/func.sdc constraints/scan_shift.sdc tests/check_floorplan.py flow/layout_data.py FORCE
@@ -67,7 +68,8 @@ $(FLOW_BUILD)/3_slices.odb: $(FLOW_BUILD)/slices.inputs
 	$(FLOW_ENV) $(PNR) flow/slices.tcl > $(FLOW_BUILD)/3_slices.log 2>&1 || (tail -20 $(FLOW_BUILD)/3_slices.log; exit 1)
 
 # GLOBAL PLACEMENT, SCAN CHAINS, REPAIR
-$(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v &: $(FLOW_BUILD)/place.inputs
+$(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v $(FLOW_BUILD)/spares.json &: \
+    $(FLOW_BUILD)/place.inputs
 	$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_BUILD)/4_place.log 2>&1 || (tail -20 $(FLOW_BUILD)/4_place.log; exit 1)
 
 # PLACED TIMING AND CHECKS
@@ -162,6 +164,14 @@ cts: $(FLOW_BUILD)/5_2_repair.odb
 route: $(FLOW_BUILD)/6_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
+
+# SPARE CELLS
+# Count and map of the spare groups in the final DEF. It fails on a missing group or a spare input off its tie cell.
+SPARE_DEF ?= $(FLOW_BUILD)/6_final.def
+
+.PHONY: spare-report
+spare-report: $(SPARE_DEF) $(FLOW_BUILD)/spares.json
+	python3 flow/spare_report.py --def $(SPARE_DEF) --plan $(FLOW_BUILD)/spares.json
 
 # FULL SIGN-OFF
 # It takes many minutes and most of the memory. SIGNOFF_ARGS=--record renews the committed figures in

@@ -9,6 +9,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+# Added after stitching, so that the spare flops stay off the chains
+source flow/spares.tcl
+
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design

@@ -12,6 +12,9 @@ from check_result import report  # noqa: E402
 KEY = "clock_gating"
 GATE = "ICG"
 FLOPS = ("DFF", "SDF", "ASYNC_DFF")
+# Spare flops are left out, because they stand for no RTL register. They wait on the ungated tree for a metal-only
+# fix, and counted they would take the gated share under the RTL's.
+SPARE = "spare_"
 RTL_FLOPS = ("$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$dffsr")
 
 
@@ -46,11 +49,14 @@ def rtl_share(path, top):
 def netlist_share(path):
     """Flops of the netlist behind a clock gate, through the clock tree's buffers and inverters."""
     design = nl.Netlist(path)
-    gated = free = 0
+    gated = free = spares = 0
     other = []
     gates = sum(1 for master, _ in design.instances.values() if master.startswith(GATE))
     for name, (master, pins) in design.instances.items():
         if not master.startswith(FLOPS):
+            continue
+        if name.startswith(SPARE):
+            spares += 1
             continue
         net = design.resolve(pins.get("CLK", ""))
         source = None
@@ -74,7 +80,7 @@ def netlist_share(path):
             free += 1
         else:
             other.append(name)
-    return gated, free, other, gates
+    return gated, free, other, gates, spares
 
 
 def main():
@@ -86,7 +92,7 @@ def main():
     args = parser.parse_args()
     try:
         rtl_gated, rtl_free, rtl_other, rtl_gates = rtl_share(args.rtl_json, args.top)
-        gated, free, other, gates = netlist_share(args.netlist)
+        gated, free, other, gates, spares = netlist_share(args.netlist)
     except (OSError, ValueError, KeyError) as error:
         return report(KEY, False, "could not run", "%s: %s" % (type(error).__name__, error), args.pending)
 
@@ -113,6 +119,8 @@ def main():
         print("FAIL " + fault)
     result = "%d of %d flops behind %d clock gates (%.2f%%), target %.1f%% from the RTL's %d of %d register bits behind %d gates" % (
         gated, flops, gates, share, target, rtl_gated, rtl_bits, rtl_gates)
+    if spares:
+        result += ", %d spare flops left out" % spares
     return report(KEY, not faults, result, "flops have lost their clock gates", args.pending)
 
 
