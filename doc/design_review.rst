@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The sizing change itself. ``PIXELS_PER_CYCLE`` was declared and used by no module, so the sizing rule set nothing. At one pixel a cycle the even and odd pixels of a pair leave the lane a cycle apart, and a stall, an ``out_ready`` drop or a reset can fall between them, while the packer holds half a word.
      - The parameter selects the lane count, the slot count, the stream cadence and the beat phases. The packer joins the two pixels and pushes a word only with the odd one, a stall freezes the phase with the rest of the pipeline, and a reset clears the half word with the pipeline.
      - All twelve bench runs at both values (``make bench-other`` for 2). ``test=backpressure`` sweeps single-cycle ``out_ready`` drops over every offset of a pair, and ``test=reset_input`` asserts the reset at four consecutive offsets. The bench fails a run that accepts or sends words in consecutive cycles at one pixel a cycle.
+   * - V1
+     - high
+     - ``scan_en`` was held by case analysis in both modes, 0 in ``func`` and 1 in ``scan_shift``, so its buffer tree to about 8,100 scan enables and 73 clock-gate test enables was timed in neither. A tree that repair left slow would go unseen, and in the last shift cycle before a capture the flops whose scan enable had not yet fallen would capture their scan input.
+     - ``scan_shift`` has no case analysis on ``scan_en``. It is timed from its port, with its 1,000 ps budget, to every scan enable and test enable at the 5 ns shift clock, so both legs of every scan multiplexer are timed. ``func`` keeps it at 0. The reset crossing is listed in both modes, since ``scan_shift`` now searches the functional paths too.
+     - Sign-off ``slack`` in ``scan_shift`` at every corner, and ``make scan-enable-report`` on the same layout for the worst ``scan_en`` paths (runs 013 and 014).
+   * - V2
+     - medium
+     - Survivor 2 of the mutant check (``in_range`` stuck at 1 in the combined row read) reads every combined row SRAM on every even beat outside the row, and no test saw it. The block's power rests on a read schedule that nothing checked.
+     - The specification gives the reads and writes of each SRAM per row slot and per table word (Memory accesses). The bench's model of the macro counts the enables at its pins, and every run compares the counts with the rules for what it sent.
+     - All twelve bench runs with the counts, at both values of the sizing parameter, and the mutant check, which catches survivor 2 (runs 013 and 014).
+   * - V3
+     - medium
+     - The layout had no spare cells, so a functional fix after tape-out could only be made by a new base-layer layout.
+     - 315 spare cells in 15 groups along the data flow (decoder, white lane, guided lane, packer), each group with inverters, buffers, NAND, NOR, AOI, OAI and a flop, inputs tied low, kept through repair, and placed by a script after global placement. The integration notes list them and how a metal-only change uses them.
+     - The sign-off run of the release layout and ``make spare-report`` on its final DEF, with the count and map in the record of run 013.

@@ -3,7 +3,7 @@ Hoodoo-RMD integration
 
 Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk`` (889 ps in ``func``, 5 ns in ``scan_shift``), and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS and FF timing models, a GDS, the routed netlist, its SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
 
-Unless a figure names another source, it comes from the layout of sign-off run 010 through ``make views``, that is, from the views under ``build/flow/views/`` and the logs of the sessions that wrote them (``build/flow/views/work/views_SS.log`` and ``views_FF.log``).
+Unless a figure names another source, it comes from the layout of sign-off run 013 through ``make views``, that is, from the views under ``build/flow/views/`` and the logs of the sessions that wrote them (``build/flow/views/work/views_SS.log`` and ``views_FF.log``).
 
 Outline and placement
 ---------------------
@@ -21,7 +21,7 @@ The tables below are generated from the abstract LEF by ``flow/finish_views.py``
 
 .. include:: integration_pins.rst
 
-The inputs were timed with a ``BUFx4_ASAP7_75t_L`` driving each, and the outputs with a load of 4 fF. The models give each pin's capacitance. At SS it is 9.56 fF on ``clk``, 9.07 fF on ``scan_en``, 0.62 to 1.43 fF on the other inputs and 0.10 to 2.17 fF on the outputs, whose limit is 184.3 fF (92.2 fF on some ``out_data`` bits). At FF ``clk`` takes 10.02 fF and ``scan_en`` 9.22 fF (both from the models).
+The inputs were timed with a ``BUFx4_ASAP7_75t_L`` driving each, and the outputs with a load of 4 fF. The models give each pin's capacitance. At SS it is 5.15 fF on ``clk``, 8.19 fF on ``scan_en``, 0.63 to 0.91 fF on the other inputs and 0.10 to 0.37 fF on the outputs, whose limit is 184.3 fF (92.2 fF on some ``out_data`` bits). At FF ``clk`` takes 5.61 fF and ``scan_en`` 8.51 fF (both from the models).
 
 Supply and grid
 ---------------
@@ -46,20 +46,20 @@ The block itself needs no keep-out outside its outline. Its pins are on M4 and M
 Clock
 -----
 
-``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAMs taken off it. Each SRAM is then hung on the register tree three to five buffer levels above the registers' leaves, so that it is clocked earlier than the registers and its write data inputs keep their 50 ps of hold (run 008). 97.6% of the flops (7,941 of 8,138) sit behind 73 clock gates (project clock gating check on the layout of run 010).
+``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAMs taken off it. Each SRAM is then hung on the register tree three to five buffer levels above the registers' leaves, so that it is clocked earlier than the registers and its write data inputs keep their 50 ps of hold (run 008). 97.6% of the flops (7,941 of 8,138) sit behind 73 clock gates (project clock gating check on the layout of run 013, the 15 spare flops left out).
 
 ============================================  ==========  ==========  ===================
 figure                                        SS          FF          source
 ============================================  ==========  ==========  ===================
-rising edge at the registers, least           230.2 ps    140.4 ps    views logs
-rising edge at the registers, mean            241.2 ps    150.1 ps    views logs
-rising edge at the registers, most            253.8 ps    163.0 ps    views logs
-``min_clock_tree_path``, rise, 0 ps slew      170.9 ps    105.4 ps    models
-``max_clock_tree_path``, rise, 0 ps slew      259.4 ps    166.3 ps    models
-``minimum_period``                            872.5 ps    494.4 ps    models
+rising edge at the registers, least           210.1 ps    130.3 ps    views logs
+rising edge at the registers, mean            221.0 ps    137.5 ps    views logs
+rising edge at the registers, most            234.6 ps    149.2 ps    views logs
+``min_clock_tree_path``, rise, 0 ps slew      136.5 ps     83.4 ps    models
+``max_clock_tree_path``, rise, 0 ps slew      240.8 ps    152.6 ps    models
+``minimum_period``                            873.2 ps    501.2 ps    models
 ============================================  ==========  ==========  ===================
 
-The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread, 23.6 ps at SS and 22.6 ps at FF, is the skew between registers before the derates split early from late. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against.
+The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread, 24.5 ps at SS and 18.9 ps at FF, is the skew between registers before the derates split early from late. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against.
 
 The port budgets count from the mean arrival at the block's registers, not from the ``clk`` pin (the constraints take it with ``at_mean_arrival``). The parent must therefore clock its registers on the port paths at the block's mean arrival. An input must arrive within its budget after that edge and not before it, and an output gives the parent its budget up to the next edge.
 
@@ -103,9 +103,9 @@ A bit taken in at one rising edge appears on ``scan_out`` after the chain's leng
 Power and IR drop
 -----------------
 
-At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 46.1 mW, of which 25.4 mW is in the SRAMs and 1.7 mW is leakage, about 73 mA a rail (sign-off run 010). The SRAMs' power is that of their Liberty alone, with every SRAM clocked in every cycle.
+At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 45.6 mW, of which 25.4 mW is in the SRAMs and 1.7 mW is leakage, about 72 mA a rail (sign-off run 013). The SRAMs' power is that of their Liberty alone, with every SRAM clocked in every cycle.
 
-The static drop at that power is 1.09% (6.9 mV) on the worse rail, ``VDD`` (sign-off run 010), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
+The static drop at that power is 1.04% (6.6 mV) on the worse rail, ``VDD`` (sign-off run 013), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
 
 SRAM view
 ---------
@@ -135,7 +135,7 @@ The script finds each register's flops by name in the DEF after the scan swap an
 Spare cells
 -----------
 
-The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the first layout built with them, as the spare report gave them.
+The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the layout of sign-off run 013, as the spare report gave them.
 
 ==============  ======  =============================
 unit            groups  x of the groups (um)
