@@ -1,7 +1,7 @@
 Hoodoo-RMD release 1.0
 ======================
 
-Release 1.0 is the first hand-off of ``hoodoo_rmd`` to chip integration: the RGBW remosaic and denoise block at one pixel a cycle, as a flat ASAP7 macro of 312.12 by 78.03 um with eight ``fakeram_256x64`` SRAMs, signed off at 889 ps at SS. It is built from the release commit by ``make signoff`` and ``make views``, and the release run of the sign-off command passed on it (see Sign-off below).
+Release 1.0 is the first hand-off of ``hoodoo_rmd`` to chip integration: the RGBW remosaic and denoise block at one pixel a cycle, as a flat ASAP7 macro of 312.12 by 78.03 um with eight ``fakeram_256x64`` SRAMs, signed off at 889 ps at SS. It is built from the release commit by ``make signoff`` and ``make views``, and the release run of the sign-off command passed on it (see Sign-off).
 
 Contents
 --------
@@ -35,7 +35,7 @@ The figures are those of run 013, which recorded them in ``runs/signoff.csv``.
 Sign-off
 --------
 
-The release run is made from a clean checkout beside the project, so that the locked limits are compared, with ``make signoff SIGNOFF_ARGS=--release``.
+Release 1.0 is commit ``7e3472b``. The release run (run 014) was made from a clean checkout beside the project, so that the locked limits were compared, with ``make signoff SIGNOFF_ARGS=--release``. It ended ``SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, faults``, the outline goal and the record check among the passes, and the project checks passed. Its final DEF equals that of run 013, so the figures above hold for it.
 
 Known limitations
 -----------------

@@ -13,3 +13,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 011-clean-checkout,2026-12-21,26c0e54,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS from a clean clone without --record; record 20 of 20; own checks pass"
 012-release-candidate,2026-12-21,ea04817,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS 30 passed with lock, from a clean clone without --record; own checks pass; CI 4 passed in 6 min 52 s"
 013-spares-and-scan-enable,2026-12-21,c80dcc5,full sign-off,23.2,0,3.7,0,0,7275,"SIGNOFF PASS recorded; 315 spare cells in 15 groups, scan_en timed in scan_shift, SRAM access counts in the bench; mutants 29 of 30 and 17 of 20; 47,838 placed cells, 2,058 hold buffers, IR 1.04%, 45.6 mW"
+014-release-1.0,2026-12-21,7e3472b,full sign-off (release),23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed with --release and the lock compared, from a clean clone; record 20 of 20; own checks pass; DEF equal to run 013; CI 4 passed in 7 min 13 s"

@@ -4,11 +4,11 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: signed off, release 1.0 being made.** The whole sign-off run on the routed layout with spare cells and the `scan_en` timing (run 013, commit `c80dcc5`) ended `SIGNOFF PASS hoodoo_rmd: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with the outline goal met, and the project checks (`make own-checks`) passed on the routed netlist and DEF. The run recorded its figures in `runs/signoff.csv`. The release notes are in `doc/release.rst`.
+**Status: release 1.0, signed off.** Release 1.0 is commit `7e3472b`. Its release run from a clean checkout beside the project, with the locked limits compared (run 014, `make signoff SIGNOFF_ARGS=--release`), ended `SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, faults`, with the outline goal met, and the project checks (`make own-checks`) passed on the routed netlist and DEF. Its final DEF equals that of run 013 (commit `c80dcc5`), which recorded the figures in `runs/signoff.csv`. The release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from run 013 unless the last column names another source.
+Figures come from run 013, whose layout the release run 014 rebuilt byte for byte and passed, unless the last column names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
