@@ -171,7 +171,9 @@ C0-C3    ``u_combined_rows.u_ram0``  combined rows, four sites a word         at
          to ``u_ram3``
 =======  ==========================  =======================================  ===========================
 
-A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, and the two buffers swap roles each slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only, and the workload still clocks every SRAM in every cycle. A reset leaves SRAM contents as they are.
+A row of 1,024 pixels fills the 256 words of one macro. RAW0 and RAW1 hold rows *r* - 2 and *r* - 1. Input row *r* is written over row *r* - 2 just behind its read, and the two buffers swap roles each slot. C0 to C3 hold combined rows *r* - 5 to *r* - 2, and the white lane's output row *r* - 1 is written over row *r* - 5 just behind its read. Reads and writes of one macro fall on beats of opposite parity. At one pixel a cycle a macro is accessed in one phase of a beat only. A reset leaves SRAM contents as they are.
+
+Each macro is clocked through its own clock gate in ``rmd_sram_256x64``, enabled by the read or write of the cycle, the same term that drives ``ce_in``. The macro therefore sees a rising edge exactly in its access cycles and keeps its output word in every other cycle. A read's word is taken by the capture register in the next cycle, whether or not the pipeline advances, and an assertion in ``rmd_read_capture`` fails any capture in another cycle, because a late capture would read the held word and nothing at the ports would show it. In ``scan_shift`` the gates pass the clock like every other gate.
 
 Memory accesses
 ~~~~~~~~~~~~~~~
@@ -194,6 +196,7 @@ C\ *k*  *W*\ :sub:`out`/4          *W*\ :sub:`white`/4 when *n* mod 4 = *k*
 - An empty slot writes no raw line buffer. The three slots that finish a stripe, whether empty or the next stripe's first three, follow the same table: the first filters the stripe's last row and rebuilds its third-last, and the next two rebuild its last two rows.
 - Each noise table B word that is taken writes its bin into NT0 and NT1 in the same cycle, with the same address and data, one write each. W, R and G words load only the staging registers. A table word is taken only when no row of an earlier stripe remains, so a table write never meets a lookup.
 - There are no other accesses. The row buffers and tables are read and the row buffers written only in beats, so a stall adds none, and there is none between slots or while the block is idle. The logic's reset stops every access within a cycle.
+- Each access is one rising edge at the macro's clock pin, and the macro gets no edge in any other cycle, so these counts also set the SRAM clock power.
 
 The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the input row of its own slot, the white row of the next and the output row of the third after its own, so a finished row of width *W* costs *W*/4 reads of each of RAW0, RAW1 and C0 to C3, *W*/2 reads of each of NT0 and NT1, and *W*/4 writes into one raw line buffer and *W*/4 into one combined row buffer. A stripe's rows take consecutive slots. The empty slots between stripes take numbers too, so which buffers take a stripe's rows depends on the timing of the input.
 
@@ -228,7 +231,7 @@ At one pixel a cycle a 1,024-pixel row takes 512 beats of input and 4 lookahead 
 Clocking, reset and test
 ------------------------
 
-There is one clock, ``clk``, with no dividers or generated clocks. In ``scan_shift`` the same port runs at 5 ns with ``scan_en`` held high. Each stage group sits behind an ``rmd_clock_gate``, enabled by the pipeline advance and that stage's valid bit, with its test enable on ``scan_en``.
+There is one clock, ``clk``, with no dividers or generated clocks. In ``scan_shift`` the same port runs at 5 ns with ``scan_en`` held high. Each stage group sits behind an ``rmd_clock_gate``, enabled by the pipeline advance and that stage's valid bit, with its test enable on ``scan_en``. Each SRAM has a gate of its own, enabled by its access (see Memories).
 
 ``rst_n`` passes the two flip-flops of ``rmd_reset_sync`` and one more register. The logic takes the delayed copy. The port flops (``in_ready``, ``out_valid`` and the skid's valid flags) are held by both copies, so the ports close a cycle before the logic enters reset and open a cycle after it leaves. Every clock gate is forced on while the reset is asserted, so that the synchronous reset reaches the registers behind it.
 

@@ -275,6 +275,7 @@ module rmd_combined_rows
 
   rmd_sram_256x64 u_ram0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
@@ -284,6 +285,7 @@ module rmd_combined_rows
 
   rmd_sram_256x64 u_ram1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (ram_write[1]),
     .address   (ram_address[1]),
@@ -293,6 +295,7 @@ module rmd_combined_rows
 
   rmd_sram_256x64 u_ram2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (ram_write[2]),
     .address   (ram_address[2]),
@@ -302,6 +305,7 @@ module rmd_combined_rows
 
   rmd_sram_256x64 u_ram3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (ram_write[3]),
     .address   (ram_address[3]),

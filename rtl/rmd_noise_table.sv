@@ -80,6 +80,7 @@ module rmd_noise_table
 
   rmd_sram_256x64 u_ram0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (white_read),
     .write     (write_q),
     .address   (write_q ? write_address_q : white_bin),
@@ -102,6 +103,7 @@ module rmd_noise_table
 
   rmd_sram_256x64 u_ram1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (guided_read),
     .write     (write_q),
     .address   (write_q ? write_address_q : guided_bin),

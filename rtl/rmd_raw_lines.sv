@@ -81,6 +81,7 @@ module rmd_raw_lines
 
   rmd_sram_256x64 u_ram0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (advance & raw_write & ~raw_write_ram),
     .address   (raw_address),
@@ -90,6 +91,7 @@ module rmd_raw_lines
 
   rmd_sram_256x64 u_ram1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (read),
     .write     (advance & raw_write & raw_write_ram),
     .address   (raw_address),

@@ -18,6 +18,7 @@ module rmd_read_capture #(
   // The macro output is only defined in the cycle after a read, so the capture register
   // loads in that cycle whether or not the pipeline advances.
   logic             read_q;
+  logic             capture_load;
   logic             capture_clock;
   logic [WIDTH-1:0] capture_q;
 
@@ -28,9 +29,18 @@ module rmd_read_capture #(
       read_q <= read;
   end
 
+  assign capture_load = read_q;
+
+  // The macro is clocked only when accessed and keeps its last word, so a capture a cycle late
+  // would take a valid but stale word that the ports may not show.
+  always_ff @(posedge clk)
+    if (!reset && !$past(reset))
+      assert (capture_load == $past(read))
+      else $error("SRAM capture not in the cycle after its read");
+
   rmd_clock_gate u_capture_gate (
     .clk        (clk),
-    .enable     (read_q),
+    .enable     (capture_load),
     .test_enable(scan_en),
     .gated_clk  (capture_clock)
   );
@@ -50,14 +60,14 @@ module rmd_read_capture #(
     logic             hold_clock;
 
     assign capture_left = capture_valid_q & ~(take & ~hold_valid_q);
-    assign hold_load = read_q & capture_left;
+    assign hold_load = capture_load & capture_left;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         capture_valid_q <= 1'b0;
         hold_valid_q <= 1'b0;
       end else begin
-        capture_valid_q <= read_q | capture_left;
+        capture_valid_q <= capture_load | capture_left;
         hold_valid_q <= hold_load | (hold_valid_q & ~take);
       end
     end
