@@ -4,15 +4,27 @@ estimate_parasitics -placement
 read_constraints
 set block [ord::get_db_block]
 
-# SRAMS OFF THE ROOT
-# The SRAM clock pins are disconnected here and hung on the register tree once it stands, because the tree
-# builder would give them a separate macro tree clocked well ahead of the registers.
+# SRAM GATES OFF THE ROOT
+# Each SRAM is clocked through its own clock gate. The gates are taken off the clock net here and hung on the
+# register tree once it stands, because the tree builder would give the SRAM branches a separate macro tree clocked
+# well ahead of the registers. Each gate is sized to drive the 25 fF SRAM clock pin within the 60 ps clock slew
+# limit at TT. The wrapper's ICGx1 gives about 270 ps at SS there, ICGx8DC about 40 ps.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    [$inst findITerm clk] disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]: clk is driven by [$gate getName], not by its clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $gate_master
+    set box [[$inst findITerm clk] getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set gates [$inst getName] $gate
     lappend srams $inst
 }
+detailed_placement
 
 # TREE
 # Clock wires are estimated at M5's values, because clocks route on M4 to M7. The platform's clock estimate has
@@ -72,14 +84,16 @@ while {[llength $pending]} {
 }
 puts "ungated tree: [llength $leaves] leaf buffers"
 
-# SRAMS ON THE TREE
-# Each SRAM gets a BUFx16f at its clock pin, driven from the input net of the nearest leaf. This puts it at the
-# registers' depth and keeps its 25 fF pin off their leaf nets. A copy of the neighbouring leaf buffer clocked the
-# SRAMs 26 to 47 ps after the registers' mean, which cost hold at FF against their 50 ps hold time. Repair later
-# hangs most of them higher up the tree through a tap, once the data paths are buffered.
+# SRAM GATES ON THE TREE
+# Each SRAM gate gets a BUFx16f at its clock pin, driven from the input net of the nearest leaf. The gate's clock pin
+# thus takes the place that the SRAM clock pin had before the gates, at the registers' depth, and the SRAM clock
+# comes later by the gate's delay. A copy of the neighbouring leaf buffer clocked the SRAMs 26 to 47 ps after the
+# registers' mean, which cost hold at FF against their 50 ps hold time. Repair later hangs most of them higher up the
+# tree through a tap, once the data paths are buffered.
 set unit [$block getDbUnitsPerMicron]
 foreach inst $srams {
-    set pin [$inst findITerm clk]
+    set gate [dict get $gates [$inst getName]]
+    set pin [$gate findITerm CLK]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -94,10 +108,11 @@ foreach inst $srams {
     }
     $pin connect [[$best findITerm A] getNet]
     set name [string map {. _} [$inst getName]]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
         -buffer_name clock_${name} -net_name clock_${name}
-    puts [format "%s: clock beside %s, %.1f um away" [$inst getName] [$best getName] [expr {double($best_distance) / $unit}]]
+    puts [format "%s: gate %s beside %s, %.1f um away" [$inst getName] [$gate getName] [$best getName] \
+        [expr {double($best_distance) / $unit}]]
 }
 
 # LEGALISATION
@@ -113,7 +128,9 @@ read_constraints
 report_clock_skew
 foreach inst $srams {
     set pin [$inst getName]/clk
-    puts [format "%s: clock at %.1f ps, registers' mean %.1f ps at SS" $pin [arrival $pin] $mean]
+    set gate_pin [[dict get $gates [$inst getName]] getName]/CLK
+    puts [format "%s: clock at %.1f ps, its gate at %.1f ps, registers' mean %.1f ps at SS" $pin [arrival $pin] \
+        [arrival $gate_pin] $mean]
 }
 report_stage 5_1_cts
 

@@ -249,6 +249,18 @@ scan-enable-report: flow/scan_enable_report.tcl constraints/scan_shift.sdc
 	    cat $(FLOW_BUILD)/reports/scan_enable_$$corner.rpt; \
 	done
 
+# SRAM PATHS
+# The worst read, input and clock gate enable paths of each SRAM in func, setup at SS and hold at FF, with its clock
+# pin's arrival and slew, one corner a session, from the database and parasitics of the last whole sign-off run.
+.PHONY: sram-report
+sram-report: flow/sram_report.tcl constraints/func.sdc
+	@for corner in SS FF; do \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) REPORTS=$(FLOW_BUILD)/reports REPORT_CORNER=$$corner \
+	        openroad -no_splash -threads $(THREADS) -exit flow/sram_report.tcl > $(FLOW_BUILD)/sram_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/sram_$$corner.log; exit 1; }; \
+	    cat $(FLOW_BUILD)/reports/sram_$$corner.rpt; \
+	done
+
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final
 

@@ -31,22 +31,33 @@ repair_design
 # SRAM CLOCK DEPTH
 # At the registers' depth the SRAMs missed hold at their write data inputs by up to 39 ps at FF (50 ps hold time
 # against about 35 ps of clock-to-output), while most of these paths have hundreds of ps of setup to spare at SS.
-# Each SRAM clock is moved up the ungated tree a level at a time until its inputs keep sram_hold_slack at FF. A
-# move is taken back when a path into or out of the SRAM would drop under the setup margin of repair at SS, which
-# holds back SRAMs whose enable or address comes through deep logic, or when its outputs would drop under
-# sram_hold_slack at FF.
+# Each SRAM's clock gate is moved up the ungated tree a level at a time until the SRAM inputs keep sram_hold_slack at
+# FF. A move is taken back when a path into the SRAM or its gate's enable, or out through the SRAM's outputs, would
+# drop under the setup margin of repair at SS, which holds back SRAMs whose enable or address comes through deep
+# logic, or when its outputs would drop under sram_hold_slack at FF. The gate moves with its SRAM, so its enable
+# loses setup with every level that the SRAM inputs gain hold.
 # Input hold is judged without the data wires. On the write data nets, which run to several SRAMs, the placement
 # estimate read up to 98 ps of wire where the routed net had 44 ps. Judged without wires, the slack moved by at
 # most 5 ps up to the routed design. The 10 ps match the hold margin of repair on global routes.
 set sram_hold_slack 10
 set sram_setup_floor 10
 
-# Worst slack of the paths into the SRAM's inputs, out through its outputs, or both.
+# The clock gate that drives an SRAM's clock pin.
+proc sram_gate {inst} {
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]: clk is driven by [$gate getName], not by its clock gate"
+    }
+    return $gate
+}
+
+# Worst slack of the paths into the SRAM's inputs and its gate's enable, out through its outputs, or both.
 proc sram_slack {inst scene delay sides} {
     set worst 1e9
     foreach side $sides {
         set direction [dict get {inputs input outputs output} $side]
         set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"]
+        if {$side eq "inputs"} { lappend pins [get_pins [[sram_gate $inst] getName]/ENA] }
         set selection [expr {$side eq "inputs" ? [list -to $pins] : [list -through $pins]}]
         foreach path_end [find_timing_paths -path_delay $delay -scene $scene {*}$selection -group_path_count 1 \
             -endpoint_path_count 1] {
@@ -82,8 +93,8 @@ proc parent_net {net} {
     return [[[$driver getInst] findITerm A] getNet]
 }
 
-# The first move puts a BUFx4 tap in front of the SRAM's buffer, beside the driver of the higher net, and later
-# moves take the tap up. The long wire to the SRAM then hangs on the tap, and the tree sees one small input. With
+# The first move puts a BUFx4 tap in front of the buffer at the SRAM gate, beside the driver of the higher net, and
+# later moves take the tap up. The long wire to the gate then hangs on the tap, and the tree sees one small input. With
 # the BUFx16f itself hung there, up to 3,000 registers came out over 3 ps later at SS. The tap costs about one
 # level, and the first move therefore goes two levels up. A move that does not raise the input hold slack is
 # taken back.
@@ -95,7 +106,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set moving {}
 foreach inst $srams {
-    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set buffer [[[[[sram_gate $inst] findITerm CLK] getNet] getFirstOutput] getInst]
     dict set levels [$inst getName] 0
     lappend moving [list $inst $buffer NULL]
 }
