@@ -16,7 +16,7 @@ SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL)
 
-OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share final-floorplan sliced-registers clock-gating
+OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share final-floorplan sliced-registers clock-gating sram-gates
 
 .PHONY: own-checks $(OWN_CHECKS) reset-x-rtl reset-x-netlist
 own-checks:
@@ -80,6 +80,10 @@ clock-gating:
 	@mkdir -p $(CLOCK_GATING_DIR)
 	$(call check_elaborate,hoodoo_rmd,$(CLOCK_GATING_DIR),$(CLOCK_GATING_RTL))
 	python3 tests/check_clock_gating.py --rtl-json $(CLOCK_GATING_DIR)/rtl.json --netlist $(FINAL_NETLIST) --pending $(PENDING)
+
+# SRAM CLOCK GATES
+sram-gates:
+	python3 tests/check_sram_gates.py --netlist $(FINAL_NETLIST) --pending $(PENDING)
 
 include tools/checks.mk
 

@@ -6,6 +6,32 @@ synth = "build/flow/synth/hoodoo_rmd.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# IR is judged at the requirement's condition of 3 mW a SRAM at full rate or above, since the gated SRAMs draw about
+# 1.1 mW each on the workload. The same 24 mW then stand in power_mw, and the goal below takes them out again.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 24"
+max = 33
+
+# A capture a cycle late reads the word that the gated SRAM holds, which no bench output shows. The assertion in the
+# read capture must fail the bench.
+[[fault]]
+name = "late_capture"
+patch = "tests/cases/late_capture/late_capture.patch"
+command = "make bench-verilator BENCH_RUNS=test=workload"
+says = "SRAM capture not in the cycle after its read"
+
+# One SRAM clocked from its gate's input in the routed netlist
+[[fault]]
+name = "sram_gate_bypassed"
+build = "python3 tests/cases/sram_gate_bypass/bypass_gate.py build/flow/6_final.v"
+command = "make sram-gates"
+says = "u_combined_rows.u_ram2.u_macro clk is not driven through a clock gate"
+needs = ["build/flow/6_final.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

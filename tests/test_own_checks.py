@@ -83,3 +83,41 @@ def test_lost_clock_gate_fails(tmp_path):
     assert "FAIL 70.00% of the flops are gated, below the RTL's" in output
     assert "clock_gating: FAIL 7 of 10 flops behind 1 clock gates" in output
     assert rows.startswith("clock_gating ")
+
+
+def sram_netlist(bypassed=None, shared=None):
+    """Eight SRAMs, each clocked through a tap buffer after its own gate, as the routed netlist has them."""
+    lines = ["module hoodoo_rmd (clk, scan_en);", "input clk;", "input scan_en;"]
+    units = [("u_raw_lines", 2), ("u_noise_table", 2), ("u_combined_rows", 4)]
+    for unit, count in units:
+        for number in range(count):
+            wrapper = "%s.u_ram%d" % (unit, number)
+            name = wrapper.replace(".", "_")
+            lines.append("ICGx8DC_ASAP7_75t_L \\%s.u_clock_gate.u_icg  (.CLK(clk), .ENA(access_%s), .SE(scan_en), "
+                         ".GCLK(gated_%s));" % (wrapper, name, name))
+            lines.append("BUFx4_ASAP7_75t_L tap_%s (.A(gated_%s), .Y(macro_clock_%s));" % (name, name, name))
+            clock = "macro_clock_%s" % name
+            if wrapper == bypassed:
+                clock = "clk"
+            if wrapper == shared:
+                lines.append("DFFHQNx1_ASAP7_75t_L extra_%s (.CLK(macro_clock_%s), .D(scan_en));" % (name, name))
+            lines.append("fakeram_256x64 \\%s.u_macro  (.clk(%s), .ce_in(access_%s));" % (wrapper, clock, name))
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def test_bypassed_sram_gate_fails(tmp_path):
+    netlist = tmp_path / "gated.v"
+    netlist.write_text(sram_netlist())
+    status, output, rows = run_check("sram-gates", tmp_path, FINAL_NETLIST=netlist)
+    assert status == 0, output
+    assert "sram_clock_gates: PASS 8 of 8 SRAM clock pins driven through their own clock gate" in output
+    assert rows == ""
+
+    netlist.write_text(sram_netlist(bypassed="u_combined_rows.u_ram2", shared="u_raw_lines.u_ram1"))
+    status, output, rows = run_check("sram-gates", tmp_path, FINAL_NETLIST=netlist)
+    assert status != 0
+    assert "FAIL u_combined_rows.u_ram2.u_macro clk is not driven through a clock gate" in output
+    assert "FAIL u_raw_lines.u_ram1.u_macro gate u_raw_lines.u_ram1.u_clock_gate.u_icg also clocks" in output
+    assert "sram_clock_gates: FAIL 6 of 8 SRAM clock pins driven through their own clock gate" in output
+    assert rows.startswith("sram_clock_gates ")
