@@ -1,5 +1,5 @@
 source flow/setup_scenes.tcl
-open_design 6_2_route
+open_design 6_3_eco
 set ::clock_tree_built 1
 
 # FILL

@@ -127,7 +127,9 @@ $(FLOW_BUILD)/groute.inputs: $(FLOW_BUILD)/5_2_repair.odb $(STAGE_SETUP) flow/gr
 	$(stamp)
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/6_1_groute.odb $(STAGE_SETUP) flow/route.tcl FORCE
 	$(stamp)
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/6_2_route.odb $(STAGE_SETUP) flow/final.tcl FORCE
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/6_2_route.odb $(STAGE_SETUP) flow/eco.tcl FORCE
+	$(stamp)
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/6_3_eco.odb $(STAGE_SETUP) flow/final.tcl FORCE
 	$(stamp)
 
 define stage
@@ -144,6 +146,8 @@ $(FLOW_BUILD)/6_1_groute.odb $(FLOW_BUILD)/6_1_groute.def $(FLOW_BUILD)/6_1_grou
 $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/6_2_route.def &: $(FLOW_BUILD)/route.inputs
 	$(call stage,route,6_2_route)
 	@grep -h "Number of violations" $(FLOW_BUILD)/6_2_route.log | tail -1
+$(FLOW_BUILD)/6_3_eco.odb $(FLOW_BUILD)/6_3_eco.def &: $(FLOW_BUILD)/eco.inputs
+	$(call stage,eco,6_3_eco)
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/final.inputs
 	$(call stage,final,6_final)
 
@@ -159,9 +163,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.inputs
 	    -rd cells=$(GDS_CELLS) -rd black_box=fakeram_256x64 > $(FLOW_BUILD)/6_gds.log 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1)
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(FLOW_BUILD)/5_2_repair.odb
 route: $(FLOW_BUILD)/6_2_route.odb
+eco: $(FLOW_BUILD)/6_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

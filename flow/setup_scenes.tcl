@@ -11,6 +11,21 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_use HB*xp67_ASAP7_75t_L
 }
+# HOLD REPAIR ON THE ROUTED DESIGN
+# On extracted wires, within one session of incremental routing. A tool hook may replace this procedure.
+proc repair_routed_hold {hold_margin setup_margin} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_constraints
+    global_route -start_incremental
+    unset_dont_use HB*xp67_ASAP7_75t_L
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set_dont_use HB*xp67_ASAP7_75t_L
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
+
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
