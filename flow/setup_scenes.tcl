@@ -16,7 +16,6 @@ proc repair_hold {margin} {
 proc repair_routed_hold {hold_margin setup_margin} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    read_constraints
     global_route -start_incremental
     unset_dont_use HB*xp67_ASAP7_75t_L
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
