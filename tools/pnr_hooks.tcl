@@ -9,10 +9,9 @@ proc repair_hold {margin} {
 
 # HOLD REPAIR ON THE ROUTED DESIGN
 # The router's own repair routes and extracts each round again and takes back a round that loses.
+# It extracts the wires itself before its first round.
 proc repair_routed_hold {hold_margin setup_margin} {
     global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    read_constraints
     unset_dont_use HB*xp67_ASAP7_75t_L
     repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -skip_design \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_args {-hold_missed_only} \
