@@ -33,7 +33,7 @@ define verilator_runs
 	    $(1) $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
-	    else verdict=FAIL; status=1; grep -m 1 "BENCH FAIL" $$log; fi; \
+	    else verdict=FAIL; status=1; grep -m 1 -E "BENCH FAIL|%Error" $$log; fi; \
 	    printf '%-24s %-5s %6.1f s\n' $$run $$verdict $$seconds; \
 	done; exit $$status
 endef
