@@ -14,3 +14,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 012-release-candidate,2026-12-21,ea04817,full sign-off,20.9,0,4.6,0,0,7274,"SIGNOFF PASS 30 passed with lock, from a clean clone without --record; own checks pass; CI 4 passed in 6 min 52 s"
 013-spares-and-scan-enable,2026-12-21,c80dcc5,full sign-off,23.2,0,3.7,0,0,7275,"SIGNOFF PASS recorded; 315 spare cells in 15 groups, scan_en timed in scan_shift, SRAM access counts in the bench; mutants 29 of 30 and 17 of 20; 47,838 placed cells, 2,058 hold buffers, IR 1.04%, 45.6 mW"
 014-release-1.0,2026-12-21,7e3472b,full sign-off (release),23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed with --release and the lock compared, from a clean clone; record 20 of 20; own checks pass; DEF equal to run 013; CI 4 passed in 7 min 13 s"
+015-power-baseline,2026-12-21,f3c4daa,full sign-off,23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed, clean clone of the release layout before the SRAM clock gates; 45.6 mW with 25.4 mW in the SRAMs; SRAM access duty 25.0% to 40.8% on the workload; SRAM paths by make sram-report"
+016-sram-clock-gates,2026-12-21,4c6a238,full sign-off,30.4,0,5.6,0,0,7286,"SIGNOFF PASS recorded, after a first run failed the late_capture fault on an unprinted message; SRAM clocks gated, hold ECO of 11 cells; workload 28.8 mW (52.8 mW with 3 mW added a SRAM), IR 1.33%; mutants 29 of 30 and 17 of 20; own checks and SRAM gate check pass"
