@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The layout had no spare cells, so a functional fix after tape-out could only be made by a new base-layer layout.
      - 315 spare cells in 15 groups along the data flow (decoder, white lane, guided lane, packer), each group with inverters, buffers, NAND, NOR, AOI, OAI and a flop, inputs tied low, kept through repair, and placed by a script after global placement. The integration notes list them and how a metal-only change uses them.
      - The sign-off run of the release layout and ``make spare-report`` on its final DEF, with the count and map in the record of run 013.
+   * - P1
+     - high
+     - The clock gate wrapper's ICGx1 drives the 25 fF SRAM clock pin alone, with about 270 ps of rising slew and 130 ps of delay at SS, over the 60 ps clock slew limit and the SRAM Liberty's 227 ps maximum transition, on all eight macros.
+     - The RTL keeps ICGx1, which the testbench models. The tree stage swaps each SRAM gate to ICGx8DC and places it at the SRAM clock pin.
+     - Sign-off ``clocks`` and ``electrical`` on the 1.1 layout, and ``make sram-report``: 33 ps of slew at every SRAM clock pin at SS (run 016).
+   * - P2
+     - high
+     - Raising the gate up the tree to keep the SRAM inputs' hold moves the enable's setup check to the gate's enable pin, which loses the gate's delay at SS. The 1.0 tap moves had already found these paths tight on NT1 and C0 to C3, and the repair stage judged a move only on the SRAM's own pins.
+     - The gate's clock pin takes the SRAM clock pin's place in the 1.0 tree, behind the same BUFx16f, so the SRAM clock comes later by the gate's delay, which the read paths (over 590 ps of setup) can spare. The repair stage moves the gate with its SRAM and takes back a move that drops the gate's enable setup, the SRAM inputs' setup or the outputs' hold under its margins.
+     - The worst SRAM read, input and enable paths at SS and FF before (run 015) and after (run 016), and sign-off ``slack``.
+   * - P3
+     - high
+     - The sign-off computes IR at the workload's power, and ``power.macro_mw`` adds to each SRAM's own power and to ``power_mw`` alike. With gated clocks the workload gives each SRAM about 1.1 mW, below the IR target's condition of 3 mW at full rate, and no one figure then gives both.
+     - The sign-off configuration adds 3 mW to each SRAM, so that IR is judged above the condition, and a goal of the project's own, on ``power_mw - 24``, holds the workload's power to 33 mW.
+     - Sign-off ``ir`` and ``goals`` on the 1.1 layout (runs 016 and 017).
+   * - P4
+     - medium
+     - The 1.0 tree stage disconnected every macro clock pin and reconnected it through a new buffer to a register leaf net, which would bypass the new gates and leave the SRAMs clocked in every cycle. The repair stage asked the clock net's driver for pin ``A``, which a clock gate lacks.
+     - The tree stage takes each SRAM's gate, not the SRAM, off the root and hangs the gate's clock pin on the tree. The repair stage finds the gate first and moves the buffer in front of it. A project check on the routed netlist (``make sram-gates``) follows every SRAM clock pin back to its own wrapper's gate.
+     - ``make sram-gates`` on the 1.1 layout, its test with a netlist that bypasses one gate and shares another, the sign-off fault ``sram_gate_bypassed`` on the routed netlist, and ``macro_power_mw`` (runs 016 and 017).
+   * - P5
+     - medium
+     - The bench's macro model drives unknown read data after a clock edge without ``ce_in``. Behind the gate no such edge comes and the macro holds its last word, so a capture that waits a cycle too long reads a valid stale word and passes. The testbench is locked for this change.
+     - ``rmd_read_capture`` asserts that every capture loads in the cycle after its read. A copy whose captures load a cycle late passes all twelve bench runs without the assertion and fails the workload run with it.
+     - The sign-off fault ``late_capture``, and the mutant check on the 1.1 RTL against 1.0's scores (run 016).

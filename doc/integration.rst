@@ -3,7 +3,7 @@ Hoodoo-RMD integration
 
 Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk`` (889 ps in ``func``, 5 ns in ``scan_shift``), and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS and FF timing models, a GDS, the routed netlist, its SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
 
-Unless a figure names another source, it comes from the layout of sign-off run 013 through ``make views``, that is, from the views under ``build/flow/views/`` and the logs of the sessions that wrote them (``build/flow/views/work/views_SS.log`` and ``views_FF.log``).
+Unless a figure names another source, it comes from the layout of sign-off run 016 through ``make views``, that is, from the views under ``build/flow/views/`` and the logs of the sessions that wrote them (``build/flow/views/work/views_SS.log`` and ``views_FF.log``).
 
 Outline and placement
 ---------------------
@@ -46,20 +46,20 @@ The block itself needs no keep-out outside its outline. Its pins are on M4 and M
 Clock
 -----
 
-``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAMs taken off it. Each SRAM is then hung on the register tree three to five buffer levels above the registers' leaves, so that it is clocked earlier than the registers and its write data inputs keep their 50 ps of hold (run 008). 97.6% of the flops (7,941 of 8,138) sit behind 73 clock gates (project clock gating check on the layout of run 013, the 15 spare flops left out).
+``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAM clock gates taken off it. Each SRAM is clocked through its own gate (ICGx8DC, beside its clock pin), which passes an edge only in the SRAM's access cycles. Each gate is then hung on the register tree four to six buffer levels above the registers' leaves, so that the SRAM's write data inputs keep their 50 ps of hold (runs 008 and 016). 97.6% of the flops (7,941 of 8,138) sit behind 73 of the 81 clock gates, and each of the other eight clocks one SRAM (project checks on the layout of run 016, the 15 spare flops left out).
 
 ============================================  ==========  ==========  ===================
 figure                                        SS          FF          source
 ============================================  ==========  ==========  ===================
-rising edge at the registers, least           210.1 ps    130.3 ps    views logs
-rising edge at the registers, mean            221.0 ps    137.5 ps    views logs
-rising edge at the registers, most            234.6 ps    149.2 ps    views logs
-``min_clock_tree_path``, rise, 0 ps slew      136.5 ps     83.4 ps    models
-``max_clock_tree_path``, rise, 0 ps slew      240.8 ps    152.6 ps    models
-``minimum_period``                            873.2 ps    501.2 ps    models
+rising edge at the registers, least           238.2 ps    150.0 ps    views logs
+rising edge at the registers, mean            253.6 ps    162.1 ps    views logs
+rising edge at the registers, most            272.7 ps    176.8 ps    views logs
+``min_clock_tree_path``, rise, 0 ps slew      137.8 ps     83.5 ps    models
+``max_clock_tree_path``, rise, 0 ps slew      278.1 ps    181.6 ps    models
+``minimum_period``                            870.3 ps    499.3 ps    models
 ============================================  ==========  ==========  ===================
 
-The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread, 24.5 ps at SS and 18.9 ps at FF, is the skew between registers before the derates split early from late. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against.
+The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread, 34.5 ps at SS and 26.8 ps at FF, is the skew between registers before the derates split early from late. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against.
 
 The port budgets count from the mean arrival at the block's registers, not from the ``clk`` pin (the constraints take it with ``at_mean_arrival``). The parent must therefore clock its registers on the port paths at the block's mean arrival. An input must arrive within its budget after that edge and not before it, and an output gives the parent its budget up to the next edge.
 
@@ -103,9 +103,11 @@ A bit taken in at one rising edge appears on ``scan_out`` after the chain's leng
 Power and IR drop
 -----------------
 
-At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 45.6 mW, of which 25.4 mW is in the SRAMs and 1.7 mW is leakage, about 72 mA a rail (sign-off run 013). The SRAMs' power is that of their Liberty alone, with every SRAM clocked in every cycle.
+At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 28.8 mW, of which 8.4 mW is in the SRAMs and 1.7 mW is leakage (sign-off run 016). Each SRAM is clocked only in its access cycles, which were 25% to 41% of the workload's cycles, and the SRAM Liberty charges its clock energy only on the edges at its clock pin. The SRAMs' power is that of their Liberty alone.
 
-The static drop at that power is 1.04% (6.6 mV) on the worse rail, ``VDD`` (sign-off run 013), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
+The sign-off run adds 3 mW to each SRAM (``power.macro_mw``), so that IR drop is judged at or above the specification's condition of 3 mW a SRAM at full rate. Its ``power_mw`` of 52.8 mW therefore holds 24 mW that the workload does not draw, and its goal ``workload_power_mw`` (``power_mw`` less 24 mW) gives the workload's own power above. Plan the parent's supply for the larger figure, about 84 mA a rail, where the SRAMs may run at full rate.
+
+The static drop at 52.8 mW is 1.34% (8.4 mV) on the worse rail (sign-off run 016), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
 
 SRAM view
 ---------
@@ -135,16 +137,16 @@ The script finds each register's flops by name in the DEF after the scan swap an
 Spare cells
 -----------
 
-The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the layout of sign-off run 013, as the spare report gave them.
+The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the layout of sign-off run 016, as the spare report gave them.
 
 ==============  ======  =============================
 unit            groups  x of the groups (um)
 ==============  ======  =============================
-``u_decoder``   2       68, 89
-``u_white``     3       39, 55, 70
-``u_guided``    8       117, 162, 175, 201, 226, 236,
-                        248, 275
-``u_packer``    2       125, 132
+``u_decoder``   2       69, 93
+``u_white``     3       37, 54, 70
+``u_guided``    8       139, 163, 171, 199, 210, 223,
+                        243, 272
+``u_packer``    2       288, 293
 ==============  ======  =============================
 
 Every group holds the same mix of LVT cells, 21 spares in all:

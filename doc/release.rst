@@ -1,10 +1,84 @@
-Hoodoo-RMD release 1.0
-======================
+Hoodoo-RMD releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power. Each SRAM is clocked only in the cycles in which it is read or written, through a clock gate of its own, and the workload's power falls from 45.6 mW to 28.8 mW at SS. The function, the ports, the outline, the pins, the slices, the spare cells and every target of release 1.0 stay as they were. It is built from the release commit by ``make signoff`` and ``make views``, and the release run of the sign-off command passed on it (see Sign-off below).
+
+What changed
+~~~~~~~~~~~~
+
+- ``rmd_sram_256x64`` puts the macro clock behind an ``rmd_clock_gate`` enabled by ``read | write``, with its test enable on ``scan_en``. In ``scan_shift`` the gates pass the clock.
+- ``rmd_read_capture`` asserts that every capture loads in the cycle after its read, because the gated macro holds its last word and a late capture would pass unseen. The specification gives the gate, the held word and the capture rule (Memories, Memory accesses, Clocking, Power).
+- The tree stage sizes each SRAM gate to ICGx8DC, places it at the SRAM clock pin and hangs its clock pin where the SRAM clock pin hung in 1.0. The repair stage moves the buffer in front of the gate and judges each move on the gate's enable setup as well.
+- A hold ECO stage after routing pads the endpoints under 6 ps at FF and routes only their nets again (11 cells).
+- A project check (``make sram-gates``) finds every SRAM clock pin driven through its own gate. ``make sram-report`` gives each SRAM's read, input and enable paths and its clock pin's slew.
+- The sign-off configuration adds 3 mW to each SRAM, so that IR drop is judged at or above the specification's condition, and holds ``power_mw`` less those 24 mW to at most 33 mW (goal ``workload_power_mw``). Two sign-off faults show the capture assertion and the gate check failing on a late capture and on a bypassed gate.
+- The timing models are rebuilt. The LEF and the pin table are unchanged.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  ==================
+figure (workload, ``func``, SS)     1.0 (run 015)       1.1 (run 016)
+==================================  ==================  ==================
+workload power                      45.6 mW             28.8 mW
+SRAMs                               25.4 mW             8.4 mW
+flops, logic, clock tree            8.3, 7.6, 4.2 mW    8.3, 7.7, 4.4 mW
+leakage                             1.7 mW              1.7 mW
+sign-off ``power_mw``               45.6 mW             52.8 mW (24 mW added)
+IR drop, worse rail                 1.04%               1.33%, at 52.8 mW
+==================================  ==================  ==================
+
+Figures
+~~~~~~~
+
+================================  ==========================================
+figure                            release layout
+================================  ==========================================
+``func`` setup at SS, TT, FF      +30.4, +271.6, +371.1 ps
+hold at SS, TT, FF, both modes    +15.5, +10.9, +5.6 ps
+``scan_shift`` setup at SS        +492.5 ps
+``scan_en`` setup at SS, hold     +3,279.1 ps, +37.6 ps
+at FF
+worst SRAM input, SS and FF       +84.4 ps (NT1), +11.9 ps (C3)
+worst SRAM enable, SS and FF      +124.4 ps (RAW1), +117.0 ps (NT1)
+SRAM clock pin slew at SS         32.7 to 33.2 ps
+throughput, latency               987 pixels per kcycle, 38 cycles
+die                               312.12 x 78.03 um, 24,355 um2
+cells                             42,872 synthesised, 48,048 placed
+SLVT share                        6.4%
+mutants                           29 of 30, 17 of 20
+================================  ==========================================
+
+The figures are those of run 016, which recorded them in ``runs/signoff.csv``, and of ``make sram-report`` and ``make scan-enable-report`` on its layout. The SRAM figures rest on a typical-only view and are estimates.
+
+Sign-off
+~~~~~~~~
+
+Run 016 passed the whole sign-off on the release layout with ``--record``: ``SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, record``, the power goal and both faults among the passes, and the project checks passed, the SRAM gate check among them. The release run is made from a clean checkout of the release commit beside the project, so that the locked limits are compared, with ``make signoff SIGNOFF_ARGS=--release``, and its record is in ``runs/``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The SRAM model has a typical view only. Every path through an SRAM is timed under 10% derates and is an estimate, and the timing models mark such arcs. The SRAMs' power is what their Liberty states.
+- Hold at FF has 5.6 ps of slack and setup at SS 30.4 ps. Latency is 2 cycles under its bound of 40, and throughput 0.3% over its goal of 984.
+- The workload power rests on the bench's workload, whose narrow stripes and gaps lower the SRAMs' access duty to 25% to 41%. Full-width rows without gaps access them more often, up to about 3/8, 1/2 and 5/16 of the cycles, and take more power.
+- The capture assertion runs in simulation only. The bench alone no longer sees a capture that waits a cycle, because the gated macro holds its word.
+- After a change to a narrower stripe, the wider row time holds for three row slots (review row F1). The interface note states the rule.
+- In four-state simulation from an unknown start, the first output words carry unknown bits. The control outputs stay known.
+- Mutant survivor 99 changes only the cycle in which the second word of a row is taken, which the interface note does not promise, and has no test.
+- There is no typical-corner timing model.
+- The SRAM has no layout in the kit and stays an empty box in the GDS.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of ``hoodoo_rmd`` to chip integration: the RGBW remosaic and denoise block at one pixel a cycle, as a flat ASAP7 macro of 312.12 by 78.03 um with eight ``fakeram_256x64`` SRAMs, signed off at 889 ps at SS. It is built from the release commit by ``make signoff`` and ``make views``, and the release run of the sign-off command passed on it (see Sign-off).
 
 Contents
---------
+~~~~~~~~
 
 - RTL frozen at commit ``94e0102``, with ``PIXELS_PER_CYCLE`` at 1. The later commits change the testbench, the constraints, the flow and the documents, not the RTL.
 - Constraints of both modes, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``.
@@ -13,7 +87,7 @@ Contents
 - The integration notes (``doc/integration.rst``), the specification, the interface note, the verification notes and the review table.
 
 Figures
--------
+~~~~~~~
 
 ================================  ==========================================
 figure                            release layout
@@ -33,12 +107,12 @@ SLVT share                        4.2%
 The figures are those of run 013, which recorded them in ``runs/signoff.csv``.
 
 Sign-off
---------
+~~~~~~~~
 
 Release 1.0 is commit ``7e3472b``. The release run (run 014) was made from a clean checkout beside the project, so that the locked limits were compared, with ``make signoff SIGNOFF_ARGS=--release``. It ended ``SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, faults``, the outline goal and the record check among the passes, and the project checks passed. Its final DEF equals that of run 013, so the figures above hold for it.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAM model has a typical view only. Every path through an SRAM is timed under 10% derates and is an estimate, and the timing models mark such arcs.
 - Hold at FF has 3.7 ps of slack and setup at SS 23.2 ps. Latency is 2 cycles under its bound of 40, and throughput 0.3% over its goal of 984.

@@ -196,7 +196,7 @@ C\ *k*  *W*\ :sub:`out`/4          *W*\ :sub:`white`/4 when *n* mod 4 = *k*
 - An empty slot writes no raw line buffer. The three slots that finish a stripe, whether empty or the next stripe's first three, follow the same table: the first filters the stripe's last row and rebuilds its third-last, and the next two rebuild its last two rows.
 - Each noise table B word that is taken writes its bin into NT0 and NT1 in the same cycle, with the same address and data, one write each. W, R and G words load only the staging registers. A table word is taken only when no row of an earlier stripe remains, so a table write never meets a lookup.
 - There are no other accesses. The row buffers and tables are read and the row buffers written only in beats, so a stall adds none, and there is none between slots or while the block is idle. The logic's reset stops every access within a cycle.
-- Each access is one rising edge at the macro's clock pin, and the macro gets no edge in any other cycle, so these counts also set the SRAM clock power.
+- Each access is one clock pulse at the macro's clock pin, and the macro gets none in any other cycle, so these counts also set the SRAM clock power.
 
 The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the input row of its own slot, the white row of the next and the output row of the third after its own, so a finished row of width *W* costs *W*/4 reads of each of RAW0, RAW1 and C0 to C3, *W*/2 reads of each of NT0 and NT1, and *W*/4 writes into one raw line buffer and *W*/4 into one combined row buffer. A stripe's rows take consecutive slots. The empty slots between stripes take numbers too, so which buffers take a stripe's rows depends on the timing of the input.
 
@@ -243,3 +243,10 @@ Floorplan
 The outline is 4:1 with the long edges north and south, sized for 54% utilisation (standard cells after scan plus the macros, over the core). The eight SRAMs stand upright in one row across the middle of the core, west to east RAW0, RAW1, NT0, NT1, C0, C1, C2, C3. Their pins are on one long edge, and each faces the channel where its data is used, so pairs face each other: RAW0 and RAW1 across the white lane, NT0 and NT1 across the lookups and the row writer, C0 and C1, and C2 and C3, across the guided window rows, with the guided lane between the backs of C1 and C2. The packer sits at the east end over the output pins, the decoder at the west end under the input pins. The window, weight and accumulator registers of both datapaths are placed by script before global placement, in bit-ordered slices pitched to the 0.27 um rows and lined up with the data pins of the SRAM that feeds them.
 
 Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, sparse M7 straps and M8 and M9 meshes, with the supply pins on M9.
+
+Power
+-----
+
+Every datapath stage group is clocked only when its stage advances with valid data, and every SRAM only in its access cycles. The SRAM Liberty charges 1.345 pJ on each rising and each falling edge at the clock pin, whatever ``ce_in`` is, so a macro clocked in every cycle would take 3.0 mW at 1.125 GHz from its clock alone, 24.2 mW for the eight. Behind their gates the SRAMs take that energy once per access. A full-width row slot accesses RAW0 and RAW1 in about 3/8 of its cycles, NT0 and NT1 in 1/2 and C0 to C3 in 5/16 (see Memory accesses), and narrower rows, row gaps and table loading lower these shares further.
+
+The block's power is judged on the workload of the testbench at SS, and must be at most 33 mW there. The static IR drop is judged with 3 mW added to each SRAM, so that it covers SRAMs at full rate.

@@ -1,5 +1,5 @@
 016: SRAM clocks gated by their accesses, with a hold ECO after routing
-======================================================================
+=======================================================================
 
 We ran ``make views``, ``make update-views`` and ``make routed-picture`` on commit 0143768, committed the views (55b1093), and then ran ``make signoff SIGNOFF_ARGS=--record THREADS=8``. The commits since release 1.0 put each SRAM's clock behind its own gate in the RTL (6183aee), hang the gates on the tree (180f1d6), add the gate check, the power goal and two faults (294ea75), and add a hold ECO stage after routing (f959323 to 0143768).
 
@@ -80,12 +80,13 @@ The first layout of the gated RTL met every target but one: hold at FF was +3.4 
 
 ``make hold-report`` counts the hold buffers by the class of the endpoints they serve. The SRAM inputs need 23 (5 alone, 18 shared with other endpoints) against 65 in run 015, because the gate delays their clocks.
 
-=============  =====  =====  ====  ===========  ===========  =====
-layout         scan   SRAM   other  other+scan  other+SRAM   total
-=============  =====  =====  ====  ===========  ===========  =====
-run 015        748    65     1,208  37          0            2,058
-run 016        874    5      1,469  33          18           2,399
-=============  =====  =====  ====  ===========  ===========  =====
+=============  =====  =====  =====  ==========  ==========  =====
+layout         scan   SRAM   other  other and   other and   total
+                                    scan        SRAM
+=============  =====  =====  =====  ==========  ==========  =====
+run 015        748    65     1,208  37          0           2,058
+run 016        874    5      1,469  33          18          2,399
+=============  =====  =====  =====  ==========  ==========  =====
 
 Further recovery
 ----------------
