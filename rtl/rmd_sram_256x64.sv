@@ -14,7 +14,7 @@ module rmd_sram_256x64 (
 
   assign access = read | write;
 
-  // The macro charges its clock energy on every rising edge, whatever ce_in is
+  // The macro charges its clock energy on every clock edge, whatever ce_in is
   rmd_clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (access),
