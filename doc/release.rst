@@ -57,7 +57,7 @@ The figures are those of run 016, which recorded them in ``runs/signoff.csv``, a
 Sign-off
 ~~~~~~~~
 
-Run 016 passed the whole sign-off on the release layout with ``--record``: ``SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, record``, the power goal and both faults among the passes, and the project checks passed, the SRAM gate check among them. The release run is made from a clean checkout of the release commit beside the project, so that the locked limits are compared, with ``make signoff SIGNOFF_ARGS=--release``, and its record is in ``runs/``.
+Release 1.1 is commit ``00e3a5a``. Run 016 passed the whole sign-off on its layout with ``--record``. The release run (run 017) was made from a clean checkout of the release commit beside the project, so that the locked limits were compared, with ``make signoff SIGNOFF_ARGS=--release``. It ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, the power goal, both faults and the record check among the passes, and the project checks passed, the SRAM gate check among them. Its final DEF equals that of run 016, so the figures above hold for it.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

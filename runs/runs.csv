@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 014-release-1.0,2026-12-21,7e3472b,full sign-off (release),23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed with --release and the lock compared, from a clean clone; record 20 of 20; own checks pass; DEF equal to run 013; CI 4 passed in 7 min 13 s"
 015-power-baseline,2026-12-21,f3c4daa,full sign-off,23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed, clean clone of the release layout before the SRAM clock gates; 45.6 mW with 25.4 mW in the SRAMs; SRAM access duty 25.0% to 40.8% on the workload; SRAM paths by make sram-report"
 016-sram-clock-gates,2026-12-21,4c6a238,full sign-off,30.4,0,5.6,0,0,7286,"SIGNOFF PASS recorded, after a first run failed the late_capture fault on an unprinted message; SRAM clocks gated, hold ECO of 11 cells; workload 28.8 mW (52.8 mW with 3 mW added a SRAM), IR 1.33%; mutants 29 of 30 and 17 of 20; own checks and SRAM gate check pass"
+017-release-1.1,2026-12-21,00e3a5a,full sign-off (release),30.4,0,5.6,0,0,7286,"SIGNOFF PASS 31 passed with --release and the lock compared, from a clean clone; record 21 of 21, faults 2 of 2, goals 6 of 6; own checks pass; DEF equal to run 016; CI 4 passed in 7 min 26 s"

@@ -4,13 +4,13 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: release 1.1, signed off.** Release 1.1 gates each SRAM's clock by its accesses, which takes the workload's power from 45.6 mW to 28.8 mW at SS with every target of release 1.0 still met. Its layout passed the whole sign-off with the locked limits compared (run 016, `make signoff SIGNOFF_ARGS=--record`): `SIGNOFF PASS hoodoo_rmd: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks (`make own-checks`) passed on the routed netlist and DEF. The release run from a clean checkout is recorded in `runs/`. The release notes are in `doc/release.rst`.
+**Status: release 1.1, signed off.** Release 1.1 gates each SRAM's clock by its accesses, which takes the workload's power from 45.6 mW to 28.8 mW at SS with every target of release 1.0 still met. Release 1.1 is commit `00e3a5a`. Its release run from a clean checkout beside the project, with the locked limits compared (run 017, `make signoff SIGNOFF_ARGS=--release`), ended `SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels`, with the power goal, both faults and the record check among the passes, and the project checks (`make own-checks`) passed on the routed netlist and DEF. Its final DEF equals that of run 016, which recorded the figures in `runs/signoff.csv`. The release notes are in `doc/release.rst`.
 
 Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps at SS, hold +3.7 ps at FF). To rebuild it, make a clean clone beside the project, check out `7e3472b` and run `make signoff` (and `make views` for its hand-off views).
 
 ## Targets and results
 
-Figures come from run 016 unless the last column names another source.
+Figures come from run 016, whose layout the release run 017 rebuilt byte for byte and passed, unless the last column names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
