@@ -153,7 +153,7 @@ Pipeline and stalls
 
 The pipeline advances as a whole. A cycle counts only where the advance register is set, and a stall freezes the beat phase with everything else. The register is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
 
-A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is undefined in any cycle after one without a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
+A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is promised only for the cycle after a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
 
 Multiplies of 10 by 10 bits or wider span two stages. The reciprocal takes a table stage and a two-stage Newton step.
 
