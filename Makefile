@@ -1,6 +1,19 @@
 THREADS ?= 8
+
+# SPEED GRADE
+# Each grade has its own design description, sign-off configuration, build folder and views. The constraints
+# take the functional period from the design description through CLOCK_PERIOD_PS.
+GRADE ?= hoodoo_rmd
+ifeq ($(GRADE),hoodoo_rmd)
 BUILD ?= build
 DESIGN_JSON ?= design.json
+else
+BUILD ?= build/$(GRADE)
+DESIGN_JSON ?= designs/$(GRADE).json
+endif
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
+export CLOCK_PERIOD_PS
 
 .PHONY: all synth ci-flow
 all: place
@@ -33,19 +46,25 @@ include flow/checks.mk
 
 # FUNCTION
 # The bench on the RTL with its coverage and mutants, through the sign-off command, and the model's own tests.
-SIGNOFF_CONFIG = signoff/hoodoo_rmd.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: function model-test ci
+.PHONY: function function-grades model-test ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+# The faster grade differs in its period alone, so its lock, design description and bench are checked here.
+OTHER_GRADES = hoodoo_rmd_1200
+function-grades:
+	@for grade in $(OTHER_GRADES); do \
+	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
+	done
 
 model-test:
 	python3 -m pytest -q tests
 
 # CI
 # Every step runs, and the last line counts them.
-CI_STEPS = model-test function ci-flow early
+CI_STEPS = model-test function function-grades ci-flow early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -1,5 +1,6 @@
 # CORE CLOCK
-set period 889
+# The speed grade's period comes from the build or the sign-off configuration.
+set period $::env(CLOCK_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

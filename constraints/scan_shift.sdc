@@ -38,5 +38,5 @@ set_output_delay {*}$outside -min 0 [get_ports {in_ready out_valid out_data[*]}]
 # one functional period, as in func, keeps its wire to the first stage short. The zero input delay only gives the
 # path a start point for the bound.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

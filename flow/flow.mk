@@ -23,17 +23,17 @@ endef
 $(FLOW_BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/pins.py flow/slices.py flow/layout_data.py \
-    flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc FORCE
+    flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-    constraints/func.sdc FORCE
+    constraints/func.sdc $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/report_timing.tcl flow/check_placed.tcl \
-    constraints/func.sdc constraints/scan_shift.sdc tests/check_floorplan.py flow/layout_data.py FORCE
+    constraints/func.sdc constraints/scan_shift.sdc $(DESIGN_JSON) tests/check_floorplan.py flow/layout_data.py FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -92,10 +92,10 @@ $(FLOW_BUILD)/reports/checked: $(FLOW_BUILD)/report.inputs
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DEF
-$(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def signoff/hoodoo_rmd.toml signoff/hoodoo_rmd.limits.toml \
+$(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def $(SIGNOFF_CONFIG) signoff/$(GRADE).limits.toml \
     constraints/func.sdc constraints/scan_shift.sdc
 	rm -f $@
-	signoff run signoff/hoodoo_rmd.toml --early $(FLOW_BUILD)/4_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
 	    status=$$?; tail -15 $(FLOW_BUILD)/early.log; exit $$status
 	touch $@
 
@@ -117,7 +117,7 @@ $(PICTURE): $(FLOW_BUILD)/4_place.def flow/snapshot.tcl
 picture: $(PICTURE)
 
 # CLOCK TREE, REPAIR, ROUTING AND FILL
-STAGE_SETUP = flow/setup_scenes.tcl tools/pnr_hooks.tcl constraints/func.sdc constraints/scan_shift.sdc
+STAGE_SETUP = flow/setup_scenes.tcl tools/pnr_hooks.tcl constraints/func.sdc constraints/scan_shift.sdc $(DESIGN_JSON)
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/4_place.odb $(STAGE_SETUP) flow/cts.tcl FORCE
 	$(stamp)
@@ -186,7 +186,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff-command
 signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
-	signoff run signoff/hoodoo_rmd.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # PICTURE OF THE ROUTED LAYOUT
 # At 1,200 pixels wide the cells show and the PNG stays under 500 KB.
@@ -201,43 +201,56 @@ $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 routed-picture: $(ROUTED_PICTURE)
 
 # HAND-OFF VIEWS
-# The LEF, the timing models and the pin table are also committed, and the sign-off command compares them with
-# these. make update-views copies them over.
+# Each grade's views carry its own file and library names, while the cell stays hoodoo_rmd. The LEF, the timing
+# models and the pin table are also committed, and the sign-off command compares them with these. make update-views
+# copies them over.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
-VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_WORK=$(VIEWS_WORK)
-VIEW_FILES = $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib $(VIEWS_DIR)/pins.rst
+VIEW_CORNERS = ss tt ff
+VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_WORK=$(VIEWS_WORK) VIEW_NAME=$(GRADE)
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(GRADE)_$(corner).lib)
+VIEW_FILES = $(VIEWS_DIR)/$(GRADE).lef $(VIEW_MODELS) $(VIEWS_DIR)/pins.rst
+PIN_TABLE = doc/integration_pins.rst
 
-# The final stage writes the SPEF after its database.
-$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+# PARASITICS OF THE VIEWS
+# OpenROAD's extraction from the final DEF, as in sign-off. The router's own extraction in the final stage gave
+# about 16% more wire capacitance, which took 11.7 ps off the setup slack of the SS model.
+$(FLOW_BUILD)/6_extracted.spef: $(FLOW_BUILD)/6_final.def flow/extract.tcl
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(FLOW_BUILD)/6_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/6_extract.log; exit 1; }
 
-$(VIEW_FILES) &: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef constraints/func.sdc flow/views.tcl \
-    flow/finish_views.py
+$(VIEW_FILES) &: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_extracted.spef constraints/func.sdc $(DESIGN_JSON) \
+    flow/views.tcl flow/finish_views.py
 	@mkdir -p $(VIEWS_WORK)
 	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_WORK)/func.sdc
-	for corner in SS FF; do \
+	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) flow/views.tcl > $(VIEWS_WORK)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	python3 flow/finish_views.py lef $(VIEWS_WORK)/hoodoo_rmd.lef $(VIEWS_WORK)/m8_straps.txt $(VIEWS_DIR)/hoodoo_rmd.lef
-	for corner in ss ff; do \
-	    python3 flow/finish_views.py lib $(VIEWS_WORK)/hoodoo_rmd_$$corner.lib $(VIEWS_WORK)/hoodoo_rmd_$${corner}_sram_ports.txt \
-	        $(VIEWS_DIR)/hoodoo_rmd_$$corner.lib || exit 1; \
+	python3 flow/finish_views.py lef $(VIEWS_WORK)/$(GRADE).lef $(VIEWS_WORK)/m8_straps.txt $(VIEWS_DIR)/$(GRADE).lef
+	for corner in $(VIEW_CORNERS); do \
+	    python3 flow/finish_views.py lib $(VIEWS_WORK)/$(GRADE)_$$corner.lib $(VIEWS_WORK)/$(GRADE)_$${corner}_sram_ports.txt \
+	        $(VIEWS_DIR)/$(GRADE)_$$corner.lib || exit 1; \
 	done
-	python3 flow/finish_views.py pins $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/pins.rst
+	python3 flow/finish_views.py pins $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_DIR)/pins.rst
 
+# The hand-off constraints carry the grade's period in place of the variable.
 .PHONY: views update-views
 views: $(VIEW_FILES) $(FLOW_BUILD)/6_final.gds
-	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/hoodoo_rmd.gds
-	cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/hoodoo_rmd.v
-	cp $(FLOW_BUILD)/6_final.spef $(VIEWS_DIR)/hoodoo_rmd.spef
-	cp constraints/func.sdc constraints/scan_shift.sdc $(VIEWS_DIR)/
+	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/$(GRADE).gds
+	cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/$(GRADE).v
+	cp $(FLOW_BUILD)/6_extracted.spef $(VIEWS_DIR)/$(GRADE).spef
+	for mode in func scan_shift; do \
+	    sed 's/\$$::env(CLOCK_PERIOD_PS)/$(CLOCK_PERIOD_PS)/' constraints/$$mode.sdc > $(VIEWS_DIR)/$(GRADE)_$$mode.sdc; \
+	done
+	! grep -l CLOCK_PERIOD_PS $(VIEWS_DIR)/*.sdc
 	ls -l $(VIEWS_DIR)
 
+# Both grades have the same pins, so they share the committed pin table.
 update-views: $(VIEW_FILES)
 	@mkdir -p views
-	cp $(VIEWS_DIR)/hoodoo_rmd.lef $(VIEWS_DIR)/hoodoo_rmd_ss.lib $(VIEWS_DIR)/hoodoo_rmd_ff.lib views/
-	cp $(VIEWS_DIR)/pins.rst doc/integration_pins.rst
+	cp $(VIEWS_DIR)/$(GRADE).lef $(VIEW_MODELS) views/
+	cp $(VIEWS_DIR)/pins.rst $(PIN_TABLE)
 
 # VIEWS BEFORE THE REBUILT CHECK
 signoff-command: $(VIEW_FILES)
@@ -265,6 +278,21 @@ sram-report: flow/sram_report.tcl constraints/func.sdc
 	        || { tail -20 $(FLOW_BUILD)/sram_$$corner.log; exit 1; }; \
 	    cat $(FLOW_BUILD)/reports/sram_$$corner.rpt; \
 	done
+
+# FAILING ENDPOINTS BY PATH CLASS
+# Setup at SS and hold at FF in both modes, one corner and mode a session, from the database and parasitics of the
+# last whole or partial sign-off run, sorted by unit and path class, with the worst paths broken down.
+.PHONY: timing-classes
+timing-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func.sdc constraints/scan_shift.sdc
+	@mkdir -p $(FLOW_BUILD)/reports
+	@for run in func:SS func:FF scan_shift:SS scan_shift:FF; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    SIGNOFF_OUT=$(SIGNOFF_OUT) REPORTS=$(FLOW_BUILD)/reports REPORT_CORNER=$$corner REPORT_MODE=$$mode \
+	        openroad -no_splash -threads $(THREADS) -exit flow/timing_classes.tcl > $(FLOW_BUILD)/classes_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/classes_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^SUMMARY" $(FLOW_BUILD)/classes_$${mode}_$$corner.log || exit 1; \
+	done
+	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS)
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final

@@ -2,7 +2,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set work $::env(VIEWS_WORK)
 set_thread_count $::env(THREADS)
-set corner $::env(VIEW_CORNER)
+set corner [string toupper $::env(VIEW_CORNER)]
+set name $::env(VIEW_NAME)
 
 read_db $build/6_final.odb
 set block [ord::get_db_block]
@@ -13,7 +14,7 @@ set unit [$block getDbUnitsPerMicron]
 # blocked over the whole outline, M8 and M9 included.
 # The M8 straps are listed here, and finish_views.py rewrites the obstructions from them.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $work/hoodoo_rmd.lef
+    write_abstract_lef -bloat_occupied_layers $work/$name.lef
     set stream [open $work/m8_straps.txt w]
     foreach net [$block getNets] {
         if {![$net isSpecial]} continue
@@ -41,21 +42,22 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # TIMING MODEL
-# The constraints come without driving cells, which write_timing_model would otherwise count into each arc.
-read_spef $build/6_final.spef
+# The constraints come without driving cells, which write_timing_model would otherwise count into each arc. The
+# parasitics are OpenROAD's extraction, as in sign-off, because the router's own reads about 16% more capacitance.
+read_spef $build/6_extracted.spef
 # As in sign-off, the port budgets then count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $work/func.sdc
 set_propagated_clock [all_clocks]
-set name hoodoo_rmd_[string tolower $corner]
-write_timing_model -library_name $name $work/$name.lib
+set library ${name}_[string tolower $corner]
+write_timing_model -library_name $library $work/$library.lib
 
 # PORTS ON SRAM PATHS
 # The SRAM has a typical view only, so an arc that passes one is an estimate at this corner.
 set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 set sram_clocks [get_pins -of_objects $srams -filter "name == clk"]
-set stream [open $work/${name}_sram_ports.txt w]
+set stream [open $work/${library}_sram_ports.txt w]
 foreach port [get_ports *] {
     if {[get_full_name $port] eq "clk"} continue
     if {[get_property $port direction] eq "input"} {

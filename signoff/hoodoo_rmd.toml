@@ -32,13 +32,16 @@ command = "make sram-gates"
 says = "u_combined_rows.u_ram2.u_macro clk is not driven through a clock gate"
 needs = ["build/flow/6_final.v"]
 
+# The constraints take the functional period of the grade from CLOCK_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "889" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "889" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -67,6 +70,10 @@ built = "build/flow/views/hoodoo_rmd.lef"
 [[rebuilt]]
 committed = "views/hoodoo_rmd_ss.lib"
 built = "build/flow/views/hoodoo_rmd_ss.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_tt.lib"
+built = "build/flow/views/hoodoo_rmd_tt.lib"
 
 [[rebuilt]]
 committed = "views/hoodoo_rmd_ff.lib"

@@ -1,0 +1,88 @@
+include = "signoff/hoodoo_rmd_1200.limits.toml"
+design = "designs/hoodoo_rmd_1200.json"
+
+[vars]
+build = "build/hoodoo_rmd_1200"
+
+[files]
+synth = "$build/flow/synth/hoodoo_rmd.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
+
+# IR is judged at an SRAM's full-rate draw, the requirement's 3 mW scaled from 1.125 to 1.2 GHz, since the gated
+# SRAMs draw far less on the workload. The same 25.6 mW then stand in power_mw, and the goal below takes them out
+# again. Its bound is 1.125 GHz's 33 mW at the same energy a cycle.
+[power]
+macro_mw.fakeram_256x64 = 3.2
+
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 25.6"
+max = 35.2
+
+# A capture a cycle late reads the word that the gated SRAM holds, which no bench output shows. The assertion in the
+# read capture must fail the bench.
+[[fault]]
+name = "late_capture"
+patch = "tests/cases/late_capture/late_capture.patch"
+command = "make bench-verilator GRADE=hoodoo_rmd_1200 BENCH_RUNS=test=workload"
+says = "SRAM capture not in the cycle after its read"
+
+# One SRAM clocked from its gate's input in the routed netlist
+[[fault]]
+name = "sram_gate_bypassed"
+build = "python3 tests/cases/sram_gate_bypass/bypass_gate.py $build/flow/6_final.v"
+command = "make sram-gates GRADE=hoodoo_rmd_1200"
+says = "u_combined_rows.u_ram2.u_macro clk is not driven through a clock gate"
+needs = ["$build/flow/6_final.v"]
+
+# The constraints take the functional period of the grade from CLOCK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "833" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the mapped flops after the floorplan and are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "scan_shift"]
+reason = "asynchronous reset pin, taken through the two-flop synchronizer u_reset_sync; scan_shift times scan_en, so its functional paths are searched too"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[28]", "out_data[29]", "out_data[31]"]
+reason = "the kind field of an output word is 0 for a pixel pair or 4 for a status word, so its bits 31, 29 and 28 are always low"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_1200.lef"
+built = "$build/flow/views/hoodoo_rmd_1200.lef"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_1200_ss.lib"
+built = "$build/flow/views/hoodoo_rmd_1200_ss.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_1200_tt.lib"
+built = "$build/flow/views/hoodoo_rmd_1200_tt.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_1200_ff.lib"
+built = "$build/flow/views/hoodoo_rmd_1200_ff.lib"
+
+[[rebuilt]]
+committed = "doc/integration_pins.rst"
+built = "$build/flow/views/pins.rst"
