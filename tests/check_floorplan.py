@@ -13,6 +13,8 @@ UTILISATION_TOLERANCE = 1.0  # points, from the synthesized netlist
 ASPECT = 4.0
 CHAINS = 12
 SCAN_ENABLE_FANOUT = 32  # loads on the port net, the rest behind its buffer tree
+# Repair also buffers data nets with clock buffers and inverters (CKINVDC, say).
+REPEATERS = ("BUF", "HB", "INV", "CKBUF", "CKINV")
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
@@ -149,7 +151,7 @@ def check(args):
     buffer_output = {}
     for net, pins in nets.items():
         for inst, pin in pins:
-            if pin == "Y" and masters.get(inst, "").startswith(("BUF", "HB", "INV")):
+            if pin == "Y" and masters.get(inst, "").startswith(REPEATERS):
                 buffer_output[inst] = net
 
     def reach(net, depth=0):
@@ -180,7 +182,7 @@ def check(args):
             for inst, pin in nets.get(net, []):
                 if pin == "D" and inst.startswith("u_reset_sync."):
                     first_stage.add(inst)
-                elif pin == "A" and masters.get(inst, "").startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and masters.get(inst, "").startswith(REPEATERS):
                     following += [n for n, pins in nets.items() if (inst, "Y") in pins]
         frontier = following
     if not first_stage:
