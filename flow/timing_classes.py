@@ -125,7 +125,7 @@ def main():
         report = os.path.join(args.reports, "classes_%s_paths.rpt" % tag)
         if not os.path.exists(report):
             sys.exit("timing_classes: no path report %s" % report)
-        paths = [p for p in breakdown(report) if p[0] < 0]
+        paths = breakdown(report)
         if paths:
             print()
             print("%s: worst %d paths" % (tag, len(paths)))

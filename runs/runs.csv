@@ -17,3 +17,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 015-power-baseline,2026-12-21,f3c4daa,full sign-off,23.2,0,3.7,0,0,7275,"SIGNOFF PASS 30 passed, clean clone of the release layout before the SRAM clock gates; 45.6 mW with 25.4 mW in the SRAMs; SRAM access duty 25.0% to 40.8% on the workload; SRAM paths by make sram-report"
 016-sram-clock-gates,2026-12-21,4c6a238,full sign-off,30.4,0,5.6,0,0,7286,"SIGNOFF PASS recorded, after a first run failed the late_capture fault on an unprinted message; SRAM clocks gated, hold ECO of 11 cells; workload 28.8 mW (52.8 mW with 3 mW added a SRAM), IR 1.33%; mutants 29 of 30 and 17 of 20; own checks and SRAM gate check pass"
 017-release-1.1,2026-12-21,00e3a5a,full sign-off (release),30.4,0,5.6,0,0,7286,"SIGNOFF PASS 31 passed with --release and the lock compared, from a clean clone; record 21 of 21, faults 2 of 2, goals 6 of 6; own checks pass; DEF equal to run 016; CI 4 passed in 7 min 26 s"
+018-grade-1200-baseline,2026-12-21,9916363,timing of the 1.1 layout at 833 ps,-25.6,-1503.1,5.6,0,0,7286,"release 1.1 routed database timed at 833 ps with signoff --only slack,clocks,sdc; 229 of 16916 endpoints fail, all in the white and guided lanes' adder trees, none at ports, SRAMs or clock gates; views found timed on the router's extraction (16% more capacitance)"
+019-grade-1200-signoff,2026-12-21,7e049f4,full sign-off,17.1,0,5.4,0,0,7353,"1.2 GHz grade at its own period with the 1.1 flow and RTL; SIGNOFF PASS hoodoo_rmd_1200 30 passed, recorded; SLVT 9.3%; workload 31.0 mW (56.6 mW with 3.2 mW added a SRAM), IR 1.41%; SS model minimum period 815.9 ps; own checks pass after the floorplan check follows CKINV cells"

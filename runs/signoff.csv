@@ -18,3 +18,22 @@ hoodoo_rmd,synth_cells,42872
 hoodoo_rmd,timed_endpoints,42137
 hoodoo_rmd,wire_length_um,325044
 hoodoo_rmd,workload_power_mw,28.8357
+hoodoo_rmd_1200,bench_cycles,30786
+hoodoo_rmd_1200,bench_max_latency_cycles,38
+hoodoo_rmd_1200,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_1200,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_1200,bench_pixels_per_kcycle,987
+hoodoo_rmd_1200,cell_area_um2,7352.62
+hoodoo_rmd_1200,core_area_um2,23025
+hoodoo_rmd_1200,die_area_um2,24354.7
+hoodoo_rmd_1200,excepted_endpoints,4
+hoodoo_rmd_1200,exceptions,5
+hoodoo_rmd_1200,hold_slack_ns,0.00535
+hoodoo_rmd_1200,max_delays_ns,0.833
+hoodoo_rmd_1200,period_ns,0.833
+hoodoo_rmd_1200,power_mw,56.6068
+hoodoo_rmd_1200,setup_slack_ns,0.017069
+hoodoo_rmd_1200,synth_cells,43318
+hoodoo_rmd_1200,timed_endpoints,42137
+hoodoo_rmd_1200,wire_length_um,319530
+hoodoo_rmd_1200,workload_power_mw,31.0068
