@@ -152,3 +152,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The bench's macro model drives unknown read data after a clock edge without ``ce_in``. Behind the gate no such edge comes and the macro holds its last word, so a capture that waits a cycle too long reads a valid stale word and passes. The testbench is locked for this change.
      - ``rmd_read_capture`` asserts that every capture loads in the cycle after its read. A copy whose captures load a cycle late passes all twelve bench runs without the assertion and fails the workload run with it.
      - The sign-off fault ``late_capture``, and the mutant check on the 1.1 RTL against 1.0's scores (run 016).
+   * - G1
+     - high
+     - The bench runs its clock at the first clock of ``design.json`` (0.889 ns), and the power check runs the workload at the SDC's period within 1%. With an 833 ps SDC the 1.2 GHz grade's power check fails, and its IR and power goal rest on 1.125 GHz activity. Setting ``design.json`` to 0.833 moves the failure to the 1.125 GHz grade. A copied ``sram_gate_bypassed`` fault damages ``build/flow/6_final.v``, which a clean build of the grade does not have.
+     - The grade has its own design description (``designs/hoodoo_rmd_1200.json``, 0.833 ns) and configuration. Both SDCs take the period from ``CLOCK_PERIOD_PS``, which make derives from the grade's design description and each configuration gives as a mode variable. The grade's faults and project checks run on its own build folder (``build/hoodoo_rmd_1200``).
+     - Sign-off ``power``, ``faults`` and ``bench`` of ``hoodoo_rmd_1200`` (run 019), and the grade's lock, design and bench checks in CI.
+   * - G2
+     - medium
+     - ``make update-views`` wrote the LEF, the SS and FF models and the pin table under fixed names. An update for the 1.2 GHz grade changes the SS model's ``minimum_period`` by about 3%, beyond the 1% that ``rebuilt`` allows, so the 1.125 GHz grade would fail ``rebuilt`` and main would no longer rebuild release 1.1.
+     - Each grade's views carry the grade's name in their files and Liberty libraries (``hoodoo_rmd_1200_ss`` and so on), and each configuration's ``[[rebuilt]]`` entries compare its own. The cell stays ``hoodoo_rmd``. Both grades compare their pin table with the one committed, since the pins are the same.
+     - Sign-off ``rebuilt`` of both configurations in the release run (run 020).
+   * - G3
+     - high
+     - The port budgets count from the block's mean register arrival, and the parent balances its port registers to it. A grade whose tree is 33 ps shorter gives the input stream an effective input delay of 363 ps against 330 ps if the parent keeps 1.1's balance. The tree's depth also returns only about 3 ps of setup, since the derates act on the unshared part alone.
+     - The integration notes give each grade's register arrivals and the models' clock tree paths, and say that the parent balances against the grade it uses. The tree's depth is not a setup lever in the grade's plan. The 1.2 GHz layout's tree came out 36.6 ps shorter at SS (mean arrival 217.7 ps against 254.3 ps).
+     - The integration notes ("Clock") and each grade's models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (runs 016 and 019).
+   * - G4
+     - medium
+     - The 1.1 SS model states a ``minimum_period`` of 870.3 ps where sign-off measured 858.6 ps, and the SRAM paths reach the parent only through that figure. A grade closed at 0 ps would hand over a model of about 845 ps, which fails a parent clocked at 833 ps.
+     - The models were timed on the router's own extraction, which reads about 16% more wire capacitance than sign-off's. They are now timed on OpenROAD's extraction of the final DEF, which equals sign-off's net for net. The rebuilt 1.1 SS model states 858.9 ps, the 1.2 GHz one 815.9 ps.
+     - The committed SS models of both grades and the records of runs 018 and 019.
+   * - G5
+     - medium
+     - The row end is at 38 of 40 cycles. A retime that adds a stage in each of the guided weight multiply, the guided reciprocal step and one white-lane multiply takes the row end to 41 cycles.
+     - No RTL change was needed: the grade closed with the layout levers alone, on the 1.1 RTL. Any later retime may add at most two cycles on the row-end path, and moves logic across existing stage boundaries first.
+     - ``bench_max_row_end_latency_cycles`` of the workload run, 38 in both grades (runs 019 and 020).

@@ -1,9 +1,20 @@
 Hoodoo-RMD integration
 ======================
 
-Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk`` (889 ps in ``func``, 5 ns in ``scan_shift``), and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS and FF timing models, a GDS, the routed netlist, its SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
+Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk``, and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS, TT and FF timing models, a GDS, the routed netlist, its SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
 
-Unless a figure names another source, it comes from the layout of sign-off run 016 through ``make views``, that is, from the views under ``build/flow/views/`` and the logs of the sessions that wrote them (``build/flow/views/work/views_SS.log`` and ``views_FF.log``).
+The block comes in two speed grades, built from the same RTL and checkout into the same outline, pins, SRAM places and grid. Each grade is its own layout, with its own views.
+
+=====================  ================  ====================  =====================  ======================================
+grade                  ``func`` clock    ``scan_shift`` clock  views                  built with
+=====================  ================  ====================  =====================  ======================================
+``hoodoo_rmd``         889 ps            5 ns                  ``hoodoo_rmd*``        ``make views``
+``hoodoo_rmd_1200``    833 ps            5 ns                  ``hoodoo_rmd_1200*``   ``make views GRADE=hoodoo_rmd_1200``
+=====================  ================  ====================  =====================  ======================================
+
+The cell is ``hoodoo_rmd`` in both, so the ISP's netlist takes either grade. The Liberty libraries are named after the grade and corner (``hoodoo_rmd_1200_ss``, say). The grades differ in their clock tree and timing, so the parent times and balances its tree against the views of the grade it uses.
+
+Unless a figure names another source, it comes from the layouts of sign-off runs 016 (``hoodoo_rmd``) and 019 (``hoodoo_rmd_1200``) through ``make views``, that is, from the views under ``build/flow/views/`` and ``build/hoodoo_rmd_1200/flow/views/`` and the logs of the sessions that wrote them (``views_ss.log``, ``views_tt.log`` and ``views_ff.log`` in their ``work`` folders).
 
 Outline and placement
 ---------------------
@@ -46,20 +57,30 @@ The block itself needs no keep-out outside its outline. Its pins are on M4 and M
 Clock
 -----
 
-``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAM clock gates taken off it. Each SRAM is clocked through its own gate (ICGx8DC, beside its clock pin), which passes an edge only in the SRAM's access cycles. Each gate is then hung on the register tree four to six buffer levels above the registers' leaves, so that the SRAM's write data inputs keep their 50 ps of hold (runs 008 and 016). 97.6% of the flops (7,941 of 8,138) sit behind 73 of the 81 clock gates, and each of the other eight clocks one SRAM (project checks on the layout of run 016, the 15 spare flops left out).
+``clk`` enters on M5 in the middle of the north edge and drives one tree, built with the SRAM clock gates taken off it. Each SRAM is clocked through its own gate (ICGx8DC, beside its clock pin), which passes an edge only in the SRAM's access cycles. Each gate is then hung on the register tree four to six buffer levels above the registers' leaves, so that the SRAM's write data inputs keep their 50 ps of hold (runs 008 and 016 for the 1.125 GHz grade). 97.6% of the flops (7,941 of 8,138) sit behind 73 of the 81 clock gates, and each of the other eight clocks one SRAM (project checks on the layouts of runs 016 and 019, the 15 spare flops left out).
 
-============================================  ==========  ==========  ===================
-figure                                        SS          FF          source
-============================================  ==========  ==========  ===================
-rising edge at the registers, least           238.2 ps    150.0 ps    views logs
-rising edge at the registers, mean            253.6 ps    162.1 ps    views logs
-rising edge at the registers, most            272.7 ps    176.8 ps    views logs
-``min_clock_tree_path``, rise, 0 ps slew      137.8 ps     83.5 ps    models
-``max_clock_tree_path``, rise, 0 ps slew      278.1 ps    181.6 ps    models
-``minimum_period``                            870.3 ps    499.3 ps    models
-============================================  ==========  ==========  ===================
+==========================================  ===============  ===============  ===============  ======
+figure                                      SS               TT               FF               source
+==========================================  ===============  ===============  ===============  ======
+``hoodoo_rmd``, 889 ps
+-----------------------------------------------------------------------------------------------------
+rising edge at the registers, least         239.4 ps         183.5 ps         151.5 ps         logs
+rising edge at the registers, mean          254.4 ps         196.4 ps         163.2 ps         logs
+rising edge at the registers, most          273.1 ps         210.2 ps         178.7 ps         logs
+``min_clock_tree_path``, rise, 0 ps slew    139.2 ps         104.5 ps         84.6 ps          models
+``max_clock_tree_path``, rise, 0 ps slew    278.6 ps         216.0 ps         183.5 ps         models
+``minimum_period``                          858.9 ps         618.6 ps         493.1 ps         models
+``hoodoo_rmd_1200``, 833 ps
+-----------------------------------------------------------------------------------------------------
+rising edge at the registers, least         205.3 ps         155.8 ps         127.0 ps         logs
+rising edge at the registers, mean          217.7 ps         165.0 ps         135.5 ps         logs
+rising edge at the registers, most          229.2 ps         174.3 ps         144.1 ps         logs
+``min_clock_tree_path``, rise, 0 ps slew    157.4 ps         117.1 ps         94.2 ps          models
+``max_clock_tree_path``, rise, 0 ps slew    257.5 ps         193.8 ps         158.0 ps         models
+``minimum_period``                          815.9 ps         591.0 ps         476.8 ps         models
+==========================================  ===============  ===============  ===============  ======
 
-The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread, 34.5 ps at SS and 26.8 ps at FF, is the skew between registers before the derates split early from late. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against.
+The arrivals are taken midway between early and late at each register, with an ideal edge at the ``clk`` pin. Their spread is the skew between registers before the derates split early from late: 33.7 ps at SS in ``hoodoo_rmd`` and 23.9 ps in ``hoodoo_rmd_1200``. The models give the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, in tables over the slew at the pin, for the parent's tree builder to balance against. The 1.2 GHz grade's registers are clocked 36.7 ps earlier at SS than the 1.125 GHz grade's. A parent that keeps the balance of one grade and takes the other misses the port budgets below by that much.
 
 The port budgets count from the mean arrival at the block's registers, not from the ``clk`` pin (the constraints take it with ``at_mean_arrival``). The parent must therefore clock its registers on the port paths at the block's mean arrival. An input must arrive within its budget after that edge and not before it, and an output gives the parent its budget up to the next edge.
 
@@ -68,11 +89,14 @@ ports                                          mode        max                  
 =============================================  ==========  ======================  =====
 ``in_valid``, ``in_data``, ``out_ready``       func        330 ps input delay      0
 ``in_ready``, ``out_valid``, ``out_data``      func        350 ps output delay     0
-``scan_en``, ``scan_in``                       func        177.8 ps input delay    0
-``scan_out``                                   func        177.8 ps output delay   0
+``scan_en``, ``scan_in``                       func        20% of the period       0
+                                                           input delay
+``scan_out``                                   func        20% of the period       0
+                                                           output delay
 ``scan_en``, ``scan_in``, ``scan_out``         scan_shift  1,000 ps                0
 stream ports                                   scan_shift  1,000 ps                0
-``rst_n``                                      both        889 ps from the pin     none
+``rst_n``                                      both        one ``func`` period     none
+                                                           from the pin
                                                            (``set_max_delay``)
 =============================================  ==========  ======================  =====
 
@@ -103,11 +127,19 @@ A bit taken in at one rising edge appears on ``scan_out`` after the chain's leng
 Power and IR drop
 -----------------
 
-At the workload of the bench (``test=workload``) in ``func`` at SS, the block takes 28.8 mW, of which 8.4 mW is in the SRAMs and 1.7 mW is leakage (sign-off run 016). Each SRAM is clocked only in its access cycles, which were 25% to 41% of the workload's cycles, and the SRAM Liberty charges its clock energy only on the edges at its clock pin. The SRAMs' power is that of their Liberty alone.
+At the workload of the bench (``test=workload``) in ``func`` at SS, the 1.125 GHz grade takes 28.8 mW, of which 8.4 mW is in the SRAMs and 1.7 mW is leakage (sign-off run 016). The 1.2 GHz grade takes 31.0 mW, of which 8.9 mW is in the SRAMs and 1.8 mW is leakage (run 019). Each SRAM is clocked only in its access cycles, which were 25% to 41% of the workload's cycles, and the SRAM Liberty charges its clock energy only on the edges at its clock pin. The SRAMs' power is that of their Liberty alone.
 
-The sign-off run adds 3 mW to each SRAM (``power.macro_mw``), so that IR drop is judged at or above the specification's condition of 3 mW a SRAM at full rate. Its ``power_mw`` of 52.8 mW therefore holds 24 mW that the workload does not draw, and its goal ``workload_power_mw`` (``power_mw`` less 24 mW) gives the workload's own power above. Plan the parent's supply for the larger figure, about 84 mA a rail, where the SRAMs may run at full rate.
+The sign-off run adds each SRAM's full-rate draw (``power.macro_mw``), 3 mW at 1.125 GHz as the specification gives it and 3.2 mW at 1.2 GHz, the same energy a cycle, so that IR drop is judged at or above that condition. Its ``power_mw`` therefore holds 24 mW or 25.6 mW that the workload does not draw, and the goal ``workload_power_mw`` takes them out again to give the workload's own power above. Plan the parent's supply for the larger figure where the SRAMs may run at full rate.
 
-The static drop at 52.8 mW is 1.34% (8.4 mV) on the worse rail (sign-off run 016), against the specification's limit of 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
+=====================  ==============  ===============  ================  ===============
+grade                  workload power  ``power_mw``     supply current    IR drop, worse
+                                                                          rail
+=====================  ==============  ===============  ================  ===============
+``hoodoo_rmd``         28.8 mW         52.8 mW          about 84 mA       1.33% (8.4 mV)
+``hoodoo_rmd_1200``    31.0 mW         56.6 mW          about 90 mA       1.41% (8.9 mV)
+=====================  ==============  ===============  ================  ===============
+
+The limit on the static drop is the specification's 3%. That limit covers only the grid of the block. The drop is computed with ideal supplies on the M9 pin shapes of each rail, so it starts at the pins. The drop of the parent's grid, from its bumps to the block's pins, comes on top of it, and the cells see the sum. Whatever limit the ISP sets from bumps to cells, the drop inside the block is taken out of it, and the parent's grid may lose only the rest up to the pins under the block.
 
 SRAM view
 ---------
@@ -186,7 +218,7 @@ A metal-only change uses them as follows:
 Views and how to rebuild them
 -----------------------------
 
-``make final`` builds the routed database, and ``make views`` then writes all views under ``build/flow/views/`` (the second column below). The LEF, the two models and the pin table are also committed. ``make update-views`` copies them into the repository, and the sign-off command's ``rebuilt`` check compares the committed copies with those just built (``signoff run signoff/hoodoo_rmd.toml --only rebuilt``). It compares the LEF and the pin table word by word, comments included, and the models entry by entry within 1% or 0.5 ps, with comments and the date left out. The make rule therefore replaces the tool's header line, which names its version, with its own, and writes no date. ``make signoff`` builds the views ahead of the check.
+``make final`` builds the routed database, and ``make views`` then writes all views under ``build/flow/views/`` (the second column below, for ``hoodoo_rmd``). With ``GRADE=hoodoo_rmd_1200`` both go to ``build/hoodoo_rmd_1200/flow/`` and every file name takes the grade's name in place of ``hoodoo_rmd``. The LEF, the three models and the pin table are also committed. ``make update-views`` copies them into the repository, and the sign-off command's ``rebuilt`` check of each grade's configuration compares the committed copies with those just built (``signoff run signoff/hoodoo_rmd.toml --only rebuilt``). It compares the LEF and the pin table word by word, comments included, and the models entry by entry within 1% or 0.5 ps, with comments and the date left out. The make rule therefore replaces the tool's header line, which names its version, with its own, and writes no date. ``make signoff`` builds the views ahead of the check.
 
 ==================  ===========================  =============================  ===============================================
 view                built as                     committed as                   written by
@@ -196,14 +228,18 @@ abstract LEF        ``hoodoo_rmd.lef``           ``views/hoodoo_rmd.lef``       
                                                                                 straps and checks the pins
 SS timing model     ``hoodoo_rmd_ss.lib``        ``views/hoodoo_rmd_ss.lib``    ``write_timing_model`` at SS alone, then
                                                                                 ``finish_views.py``
+TT timing model     ``hoodoo_rmd_tt.lib``        ``views/hoodoo_rmd_tt.lib``    the same at TT
 FF timing model     ``hoodoo_rmd_ff.lib``        ``views/hoodoo_rmd_ff.lib``    the same at FF
-pin table           ``pins.rst``                 ``doc/integration_pins.rst``   ``finish_views.py`` from the LEF
+pin table           ``pins.rst``                 ``doc/integration_pins.rst``   ``finish_views.py`` from the LEF, the same for
+                                                                                both grades
 GDS                 ``hoodoo_rmd.gds``           not committed                  the final DEF merged with the kit's cell
                                                                                 layouts (``make gds``)
 netlist             ``hoodoo_rmd.v``             not committed                  the final stage
-SPEF                ``hoodoo_rmd.spef``          not committed                  the final stage's extraction, one RC corner
-constraints         ``func.sdc``,                ``constraints/``               copies of the block's constraints
-                    ``scan_shift.sdc``
+SPEF                ``hoodoo_rmd.spef``          not committed                  OpenROAD's extraction of the final DEF
+                                                                                (``flow/extract.tcl``), one RC corner
+constraints         ``hoodoo_rmd_func.sdc``,     ``constraints/``               the block's constraints with the grade's
+                    ``hoodoo_rmd_scan_shift``                                   period filled in
+                    ``.sdc``
 ==================  ===========================  =============================  ===============================================
 
-There is no typical timing model. A session at TT would add one the same way. The constraints are those of the block and name its ports. They source the SDC procedures of the sign-off command for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it into its own netlist, and reads the SPEF with ``read_spef -path`` for the block's instance.
+The models and the SPEF are timed and extracted as in sign-off. The final stage's own extraction read about 16% more wire capacitance, and a model timed on it stated a ``minimum_period`` 11.7 ps above sign-off's figure (run 018). The committed constraints take the period from ``CLOCK_PERIOD_PS``, which the build sets from the grade. The ones in the views hold the number. They name the block's ports and source the SDC procedures of the sign-off command for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it into its own netlist, and reads the SPEF with ``read_spef -path`` for the block's instance.
