@@ -1,6 +1,60 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.2 GHz speed grade of the block, ``hoodoo_rmd_1200``, for the ISP's faster bin. It runs ``clk`` at 833 ps in ``func`` and fits the same slot: the same RTL as release 1.1, the same outline, pins, SRAM places, slices and spare groups. The 1.125 GHz grade, ``hoodoo_rmd``, is built from the same checkout as in release 1.1, and its layout is unchanged.
+
+.. image:: routed_layout_1200.png
+   :alt: routed layout of the 1.2 GHz grade
+
+What changed
+~~~~~~~~~~~~
+
+- ``GRADE`` selects the grade in every make target. Each grade has its own design description (``design.json`` and ``designs/hoodoo_rmd_1200.json``), sign-off configuration, build folder and views. Both SDCs take the functional period from ``CLOCK_PERIOD_PS``, which make derives from the design description and each configuration gives as a mode variable (review rows G1 and G2).
+- The 1.2 GHz grade is synthesised, placed, repaired and routed at 833 ps with the flow of release 1.1 and no setting of its own. It closed at the first layout (run 019).
+- The timing models are timed on OpenROAD's extraction of the final DEF, which equals the sign-off extraction. The router's own extraction read about 16% more wire capacitance, and the 1.1 SS model stated a ``minimum_period`` of 870.3 ps against 858.6 ps measured (review row G4). The SPEF of the hand-off views is that extraction too.
+- Both grades gain a TT timing model. Each grade's views carry its name in their files and Liberty libraries, while the cell stays ``hoodoo_rmd``. The hand-off SDCs hold the grade's period.
+- The integration notes give each grade's clock insertion, register arrivals, power and IR drop (review row G3).
+- ``make timing-classes`` sorts the failing endpoints of a sign-off database by unit and path class and breaks the worst paths down into cells, wires, skew and derate.
+
+Figures
+~~~~~~~
+
+==================================  ===============================  ===============================
+figure                              ``hoodoo_rmd`` (889 ps)          ``hoodoo_rmd_1200`` (833 ps)
+==================================  ===============================  ===============================
+``func`` setup at SS, TT, FF        +30.4, +271.6, +371.1 ps         +17.1, +234.0, +290.4 ps
+hold at SS, TT, FF, both modes      +15.5, +10.9, +5.6 ps            +15.7, +9.9, +5.4 ps
+``scan_shift`` setup at SS          +492.5 ps                        +468.3 ps
+``scan_en`` setup at SS, hold FF    +3,279.1 ps, +37.6 ps            +3,346.7 ps, +56.3 ps
+worst SRAM input, SS and FF         +84.4 ps (NT1), +11.9 ps (C3)    +40.3 ps (NT1), +5.7 ps (C2)
+worst SRAM enable, SS and FF        +124.4 ps (RAW1), +117.0 ps      +72.8 ps (C2), +55.4 ps (NT1)
+                                    (NT1)
+SRAM clock pin slew at SS           32.7 to 33.2 ps                  32.5 to 33.3 ps
+SS model ``minimum_period``         858.9 ps                         815.9 ps
+registers' mean clock arrival, SS   254.3 ps                         217.7 ps
+workload power, leakage             28.8 mW, 1.7 mW                  31.0 mW, 1.8 mW
+IR drop, worse rail                 1.33%, with 3 mW a SRAM added    1.41%, with 3.2 mW a SRAM added
+SLVT share                          6.4%                             9.3%
+cells                               42,872 synthesised, 48,048       43,318 synthesised, 48,231
+                                    placed                           placed
+throughput, latency                 987 pixels per kcycle, 38        987 pixels per kcycle, 38
+                                    cycles                           cycles
+mutants                             29 of 30, 17 of 20               29 of 30, 17 of 20
+==================================  ===============================  ===============================
+
+The figures of ``hoodoo_rmd`` are those of run 016 and its views of this release, those of ``hoodoo_rmd_1200`` come from run 019, and both grades' SRAM and ``scan_en`` figures from ``make sram-report`` and ``make scan-enable-report`` on those layouts. The SRAM figures rest on a typical-only view and are estimates.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The 1.2 GHz grade's margins are thinner than 1.1's: setup at SS 17.1 ps, hold at FF 5.4 ps, and SRAM input hold at FF 5.7 ps, the last an estimate.
+- The two grades have trees of different depth. A parent balanced for one grade misses the port budgets of the other by 36.6 ps at SS.
+- The routed stages still read the router's extraction, which is pessimistic for setup by 4 to 12 ps against sign-off's.
+- The limitations of release 1.1 below hold for both grades, but for the typical-corner timing model, which both grades now have.
+
 Release 1.1
 -----------
 
