@@ -169,17 +169,17 @@ The script finds each register's flops by name in the DEF after the scan swap an
 Spare cells
 -----------
 
-The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the layout of sign-off run 016, as the spare report gave them.
+The block holds 15 groups of spare cells, so that a functional fix after tape-out (a wrong constant, a missing gate in a control path) can be made in metal alone. The place stage adds them after global placement and after the scan chains are stitched, and legalisation places them with the other cells, so they are not fixed. The groups follow the data flow. Each unit's placed cells are cut by x into one slice for each group, and a group stands beside the logic in the middle of its slice, so a unit has the most groups where its logic is densest. The positions below are the groups' centres in the layouts of sign-off runs 016 and 019, as the spare report gave them. They follow each grade's placement. The 1.2 GHz placement put the packer's logic beside the guided lane's output, at x of about 164 um rather than 290 um, and its two groups went with it.
 
-==============  ======  =============================
-unit            groups  x of the groups (um)
-==============  ======  =============================
-``u_decoder``   2       69, 93
-``u_white``     3       37, 54, 70
-``u_guided``    8       139, 163, 171, 199, 210, 223,
-                        243, 272
-``u_packer``    2       288, 293
-==============  ======  =============================
+==============  ======  =============================  =============================
+unit            groups  x in ``hoodoo_rmd`` (um)       x in ``hoodoo_rmd_1200`` (um)
+==============  ======  =============================  =============================
+``u_decoder``   2       69, 93                         77, 108
+``u_white``     3       37, 54, 70                     37, 55, 71
+``u_guided``    8       139, 163, 171, 199, 210, 223,  139, 164, 176, 207, 225, 237,
+                        243, 272                       249, 272
+``u_packer``    2       288, 293                       161, 166
+==============  ======  =============================  =============================
 
 Every group holds the same mix of LVT cells, 21 spares in all:
 

@@ -55,7 +55,7 @@ throughput, latency                 987, 38 (row end 38)         987, 38 (row en
 mutants                             29 of 30, 17 of 20           29 of 30, 17 of 20
 ==================================  ===========================  ===========================
 
-The SRAM figures come from ``make sram-report``, the ``scan_en`` figures from ``make scan-enable-report``, both on this run's database and parasitics, and rest on the typical-only SRAM view, so they are estimates. The spare groups are as in 1.1 (``make spare-report``: 15 groups, 315 spares, 0 faults), as are the outline, pins (the LEF equals 1.1's), SRAM places and slices (1,128 of 1,128 within one site).
+The SRAM figures come from ``make sram-report``, the ``scan_en`` figures from ``make scan-enable-report``, both on this run's database and parasitics, and rest on the typical-only SRAM view, so they are estimates. The outline, pins (the LEF equals 1.1's), SRAM places and channels (the floorplan plan equals 1.1's) and slices (1,128 of 1,128 within one site) are as in 1.1, and so are the spare groups' number, mix and rule (``make spare-report``: 15 groups, 315 spares, 0 faults). The groups' places follow the placement, which put the packer's 206 cells at a median x of 164 um, beside the guided lane's output, rather than 290 um by the output pins as in 1.1. Its two spare groups moved with it, and the output ports keep +134.7 ps of setup at SS.
 
 Power by group of instances, on the workload at SS (our grouping of the power check's ``instances.tsv``):
 
