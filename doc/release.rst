@@ -47,6 +47,11 @@ mutants                             29 of 30, 17 of 20               29 of 30, 1
 
 The figures of ``hoodoo_rmd`` are those of run 016 and its views of this release, those of ``hoodoo_rmd_1200`` come from run 019, and both grades' SRAM and ``scan_en`` figures from ``make sram-report`` and ``make scan-enable-report`` on those layouts. The SRAM figures rest on a typical-only view and are estimates.
 
+Sign-off
+~~~~~~~~
+
+Release 1.2 is commit ``d146eb1``. Run 019 passed the whole sign-off of the 1.2 GHz grade with ``--record``. The release runs (run 020) were made from a clean checkout of the release commit beside the project, so that the locked limits were compared, with ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=hoodoo_rmd_1200 SIGNOFF_ARGS=--release``. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals``, ``faults`` and ``record`` among the passes of both, and the project checks passed on both layouts. Each final DEF equals that of its recorded run, so the figures above hold for the release.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 

@@ -4,7 +4,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: release 1.2 candidate, both grades signed off.** Release 1.2 adds a 1.2 GHz speed grade of the block, `hoodoo_rmd_1200` (833 ps), beside the 1.125 GHz grade `hoodoo_rmd` (889 ps), in the same outline and pins and from the same RTL. The 1.2 GHz grade passed the whole sign-off on its first layout (run 019, `SIGNOFF PASS hoodoo_rmd_1200: 30 passed`), and the project checks passed on it. The 1.125 GHz grade's layout is release 1.1's, rebuilt byte for byte, with its views renewed. The release notes are in `doc/release.rst`.
+**Status: release 1.2, both grades signed off.** Release 1.2 adds a 1.2 GHz speed grade of the block, `hoodoo_rmd_1200` (833 ps), beside the 1.125 GHz grade `hoodoo_rmd` (889 ps), in the same outline and pins and from the same RTL. Release 1.2 is commit `d146eb1`. Its release runs from a clean checkout beside the project, with the locked limits compared (run 020, `make signoff SIGNOFF_ARGS=--release` and the same with `GRADE=hoodoo_rmd_1200`), ended `SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels`, and the project checks (`make own-checks`) passed on both layouts. Each grade's final DEF equals that of its recorded run (016 and 019). The 1.125 GHz grade's layout is release 1.1's, with its views renewed. The release notes are in `doc/release.rst`.
 
 Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild either, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views). On the current commit `make signoff` still rebuilds release 1.1's layout.
 
