@@ -53,7 +53,7 @@ The classes SRAM read, SRAM input, port and clock-gate enable have no failing en
 Where the time goes on the worst 20 paths
 -----------------------------------------
 
-Cell delay is the sum of the arcs into output pins and wire delay that into input pins. The skew is the capture latency less the launch latency, both taken back to their underated values. The derate column is what the 5% on the launch clock, the data and the capture clock cost, less the pessimism removed on the shared part of the tree.
+Cell delay is the sum of the arcs into output pins and wire delay that into input pins. The skew is the capture latency less the launch latency, both taken back to their values without derates. The derate column is what the 5% on the launch clock, the data and the capture clock cost, less the pessimism removed on the shared part of the tree.
 
 =====  ===========================================  ========================  =====  =====  =====  ====  ======
 slack  endpoint                                     class                     cells  wires  skew   CRPR  derate
