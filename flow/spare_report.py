@@ -34,14 +34,27 @@ def spare_pins(path):
     return net_of, pins_of
 
 
+def used_spares(path):
+    with open(path) as stream:
+        names = json.load(stream)["used_spares"]
+    if not isinstance(names, list) or not all(isinstance(name, str) for name in names):
+        raise ValueError("used_spares in %s is not a list of cell names" % path)
+    return set(data.unescape(name) for name in names)
+
+
 def report(args):
     with open(args.plan) as stream:
         plan = json.load(stream)
+    used = used_spares(args.used) if args.used else None
     layout = data.Def(args.def_path)
     net_of, pins_of = spare_pins(args.def_path)
+    connected = {}
+    for instance, pin in net_of:
+        connected.setdefault(instance, set()).add(pin)
     faults = []
     planned = set()
     totals = {}
+    use_totals = {}
     if not plan:
         faults.append("the plan lists no spare group")
     kinds = [TIE]
@@ -50,12 +63,17 @@ def report(args):
             if cell["kind"] not in kinds:
                 kinds.insert(-1, cell["kind"])
 
-    print("%-8s %5s  %s  %17s  %s" % ("unit", "group", " ".join("%5s" % k for k in kinds), "centre (um)", "span (um)"))
+    def use_columns(in_use, free):
+        return "  %5s %5s" % (in_use, free) if used is not None else ""
+
+    print("%-8s %5s  %s%s  %17s  %s" % ("unit", "group", " ".join("%5s" % k for k in kinds), use_columns("used", "free"),
+                                        "centre (um)", "span (um)"))
     for group in plan:
         unit, number = group["unit"], group["group"]
         label = "%s %d" % (unit, number)
         ties = "spare_%s_%d_tie_" % (unit, number)
         counts = dict.fromkeys(kinds, 0)
+        in_use = 0
         places = []
         group_faults = []
         for cell in group["cells"]:
@@ -72,13 +90,23 @@ def report(args):
             places.append((component["x"], component["y"]))
 
             # TIES
+            # A used spare's inputs may leave the tie net, or stay on it where the new function needs a low input.
+            rewired = used is not None and name in used
+            on_ties = True
             for pin in cell["tied"]:
                 net = net_of.get((name, pin))
                 drivers = [i for i, p in pins_of.get(net, []) if p == TIE_OUTPUT and i.startswith(ties)]
+                on_ties = on_ties and bool(drivers)
                 if net is None:
                     group_faults.append("%s: %s/%s is on no net" % (label, name, pin))
-                elif not drivers:
+                elif not drivers and not rewired:
                     group_faults.append("%s: %s/%s is on %s, which no tie cell of the group drives" % (label, name, pin, net))
+            if rewired and kind == TIE:
+                group_faults.append("%s: %s is listed as a used spare but is a tie cell" % (label, name))
+            elif rewired:
+                in_use += 1
+                if on_ties and not connected.get(name, set()) - set(cell["tied"]) - {"CLK"}:
+                    group_faults.append("%s: %s is listed as a used spare but is still wired as a spare" % (label, name))
             if kind == "flop" and "CLK" not in cell["tied"] and (name, "CLK") not in net_of:
                 group_faults.append("%s: %s/CLK is on no net" % (label, name))
         if not places:
@@ -88,26 +116,34 @@ def report(args):
         faults += group_faults
         xs = [x for x, _ in places]
         ys = [y for _, y in places]
-        print("%-8s %5d  %s  (%7.2f, %6.2f)  %.2f x %.2f" % (
-            unit, number, " ".join("%5d" % counts[k] for k in kinds), sum(xs) / len(xs), sum(ys) / len(ys),
-            max(xs) - min(xs), max(ys) - min(ys) + data.ROW_HEIGHT))
+        spares = sum(v for k, v in counts.items() if k != TIE)
+        print("%-8s %5d  %s%s  (%7.2f, %6.2f)  %.2f x %.2f" % (
+            unit, number, " ".join("%5d" % counts[k] for k in kinds), use_columns(in_use, spares - in_use),
+            sum(xs) / len(xs), sum(ys) / len(ys), max(xs) - min(xs), max(ys) - min(ys) + data.ROW_HEIGHT))
         for kind, count in counts.items():
             totals.setdefault(unit, dict.fromkeys(kinds, 0))[kind] += count
+        use_totals[unit] = use_totals.get(unit, 0) + in_use
 
     stray = sorted(name for name in layout.components if name.startswith("spare_") and name not in planned)
     if stray:
         faults.append("%d spare cells are not in the plan, such as %s" % (len(stray), stray[0]))
+    for name in sorted((used or set()) - planned):
+        faults.append("used spare %s is not in the plan" % name)
 
     # TOTALS
     print()
-    print("%-8s %5s  %s  %6s" % ("unit", "groups", " ".join("%5s" % k for k in kinds), "spares"))
+    print("%-8s %5s  %s  %6s%s" % ("unit", "groups", " ".join("%5s" % k for k in kinds), "spares",
+                                   use_columns("used", "free")))
     for unit, counts in totals.items():
         groups = sum(1 for group in plan if group["unit"] == unit)
-        print("%-8s %6d  %s  %6d" % (unit, groups, " ".join("%5d" % counts[k] for k in kinds),
-                                     sum(v for k, v in counts.items() if k != TIE)))
+        spares = sum(v for k, v in counts.items() if k != TIE)
+        print("%-8s %6d  %s  %6d%s" % (unit, groups, " ".join("%5d" % counts[k] for k in kinds), spares,
+                                       use_columns(use_totals[unit], spares - use_totals[unit])))
     overall = {k: sum(counts[k] for counts in totals.values()) for k in kinds}
-    print("%-8s %6d  %s  %6d" % ("all", len(plan), " ".join("%5d" % overall[k] for k in kinds),
-                                 sum(v for k, v in overall.items() if k != TIE)))
+    spares = sum(v for k, v in overall.items() if k != TIE)
+    in_use = sum(use_totals.values())
+    print("%-8s %6d  %s  %6d%s" % ("all", len(plan), " ".join("%5d" % overall[k] for k in kinds), spares,
+                                   use_columns(in_use, spares - in_use)))
 
     for fault in faults[:50]:
         print("FAIL " + fault)
@@ -119,6 +155,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan", required=True, help="the spare plan that the place stage writes")
+    parser.add_argument("--used", help="the changes file of an ECO, whose used_spares may leave their tie nets")
     args = parser.parse_args()
     try:
         return report(args)
