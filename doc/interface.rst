@@ -44,7 +44,7 @@ A stripe is a header followed by exactly *h* rows of width/2 pixel words each, l
 Registers
 ---------
 
-A register word writes the pending copy of a register. The pending copies are taken into the active settings of a stripe when its header is accepted, so registers for the next stripe can arrive while the previous one is still being processed. Every stripe keeps the settings it started with until its last output row has left, including the rows that are finished during the next stripe. A word to an unused address is ignored and is not counted.
+A register word writes the pending copy of a register. The pending copies are taken into the active settings of a stripe when its header is accepted, so registers for the next stripe can arrive while the previous one is still being processed. Every stripe keeps the settings it started with until its last output row has left, including the rows that are finished during the next stripe. A word to an unused address (5 to 15) changes no setting. Releases 1.0 to 1.2 ignore it without counting it. Release 1.3, the metal-only change, drops it and counts it as an unexpected word, like the other dropped words. Like any register word, it first cuts a stripe that is open past its first pixel word or drops a pending header.
 
 =======  ================  =====  =====  ==============================================================
 address  register          bits   reset  meaning
@@ -87,6 +87,7 @@ case                                                          outcome
 ============================================================  ===========================================================================================================
 pixel word while no stripe is open                            dropped, counted as unexpected
 word of kind 4 to 15, at any time                             dropped, counted as unexpected; an open stripe goes on
+register word to an unused address                            no setting changes; counted as unexpected from release 1.3, ignored without a count in releases 1.0 to 1.2
 header with *w* = 0 or *h* = 0                                dropped, counted as unexpected
 header followed by a header, register or table word           the header is dropped and counted as unexpected; the following word is then handled normally
 header, register or table word after a stripe's first pixel   the stripe is cut: a partly received row is filled to full width with zero pixels and counts as received,

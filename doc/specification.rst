@@ -97,6 +97,8 @@ Stripes and rows
 
 A stripe's rows are filtered and rebuilt with the settings taken at its header and the noise table as it stood then. Rows of other stripes, and columns beyond the stripe's width, are outside the stripe. A cut stripe behaves as a stripe of height *H'*, where a partly received row counts, its missing pixels being zero. Output row *y* is sent when input row *y* + 3 has been received, or when the stripe has closed and its rows are being finished.
 
+The decoder counts each input word that it drops for the status word of the stripe that closes next. Release 1.3, the metal-only change, adds a register word to an unused address to these words. Such a word has address bit 3 set, or bit 2 set with bit 1 or bit 0, and its term joins the decoder's drop condition ahead of the count's saturation. Releases 1.0 to 1.2 ignore the word without counting it.
+
 Units
 -----
 
