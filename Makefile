@@ -12,6 +12,21 @@ BUILD ?= build/$(GRADE)
 DESIGN_JSON ?= designs/$(GRADE).json
 endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
+
+# METAL-ONLY CHANGE
+# A grade's change after tape-out is a configuration of its own, GRADE_eco1, whose final database is the
+# grade's tape-out database with spare cells rewired. ECO_BASE names that grade.
+ECO_BASE := $(patsubst %_eco1,%,$(filter %_eco1,$(GRADE)))
+ECO_GRADE = $(if $(ECO_BASE),,$(GRADE)_eco1)
+ifneq ($(ECO_BASE),)
+TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO_BASE)),build,build/$(ECO_BASE))/flow
+TAPEOUT_DEF = $(TAPEOUT_BUILD)/6_final.def
+TAPEOUT_NETLIST = $(TAPEOUT_BUILD)/6_final.v
+ECO_PLAN = eco/$(GRADE).json
+FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
+SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
+SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
+endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
 
@@ -19,7 +34,9 @@ export CLOCK_PERIOD_PS
 all: place
 
 include flow/flow.mk
+include eco/source.mk
 include tools/tools.mk
+include flow/eco.mk
 
 synth: $(NETLIST)
 
@@ -32,11 +49,13 @@ ci-flow: place-report equiv
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 FINAL_DEF = $(FLOW_BUILD)/6_final.def
 
+# A grade's run goes on to its metal-only change, which is signed off in the same way.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(if $(ECO_GRADE),$(MAKE) --no-print-directory signoff GRADE=$(ECO_GRADE) || status=1;) \
 	exit $$status
 
 include tb/bench.mk
@@ -44,16 +63,21 @@ include tools/sim.mk
 include tests/mutants/mutants.mk
 include flow/checks.mk
 
+ifneq ($(ECO_BASE),)
+OWN_CHECKS += eco-wiring eco-spares
+endif
+
 # FUNCTION
 # The bench on the RTL with its coverage and mutants, through the sign-off command, and the model's own tests.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-grades model-test ci
-function:
+function: $(if $(ECO_BASE),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
-# The faster grade differs in its period alone, so its lock, design description and bench are checked here.
-OTHER_GRADES = hoodoo_rmd_1200
+# The faster grade differs in its period alone, so its lock, design description and bench are checked here, as
+# are those of both metal-only changes, on the changed copy.
+OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1
 function-grades:
 	@for grade in $(OTHER_GRADES); do \
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
