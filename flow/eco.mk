@@ -44,15 +44,28 @@ $(FLOW_BUILD)/tapeout.checked: tapeout $(ECO_PLAN) tests/check_def_hash.py
 # The changed nets are routed in a scratch session in which every other net is held as special wiring, and only
 # their wiring is spliced into the tape-out DEF. The wiring check then compares the two DEFs net by net.
 $(FLOW_BUILD)/change.inputs: $(FLOW_BUILD)/tapeout.checked $(TAP_PROOF) $(ECO_PLAN) $(TAPEOUT_DEF) $(TAPEOUT_NETLIST) \
-    flow/eco_edit.py flow/eco_route.py tests/check_eco_wiring.py FORCE
+    flow/eco_edit.py flow/eco_route.py flow/eco_check.tcl flow/eco_markers.py tests/check_eco_wiring.py FORCE
 	$(stamp)
+
+# The router's check then looks at the spliced DEF, in which every net is regular. A marker on a changed net
+# becomes a keep-out for the next round, three rounds at most.
+ECO_ROUNDS = 1 2 3
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(ECO_CHANGES) &: $(FLOW_BUILD)/change.inputs
 	python3 flow/eco_edit.py --plan $(ECO_PLAN) --def $(TAPEOUT_DEF) --netlist $(TAPEOUT_NETLIST) --out $(FLOW_BUILD)
-	ECO_BUILD=$(FLOW_BUILD) THREADS=$(ECO_THREADS) openroad -no_splash -python -exit flow/eco_route.py \
-	    > $(FLOW_BUILD)/eco_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_route.log; exit 1; }
-	@grep -h "Number of violations" $(FLOW_BUILD)/eco_route.log | tail -1
-	python3 flow/eco_edit.py --plan $(ECO_PLAN) --out $(FLOW_BUILD) --splice $(FLOW_BUILD)/eco_scratch.def
+	rm -f $(FLOW_BUILD)/eco_keepouts.txt $(FLOW_BUILD)/eco_check_*.rpt
+	@for round in $(ECO_ROUNDS); do \
+	    echo "eco: routing round $$round"; \
+	    ECO_BUILD=$(FLOW_BUILD) THREADS=$(ECO_THREADS) openroad -no_splash -python -exit flow/eco_route.py \
+	        > $(FLOW_BUILD)/eco_route_$$round.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_route_$$round.log; exit 1; }; \
+	    grep -h "Number of violations" $(FLOW_BUILD)/eco_route_$$round.log | tail -1; \
+	    python3 flow/eco_edit.py --plan $(ECO_PLAN) --out $(FLOW_BUILD) --splice $(FLOW_BUILD)/eco_scratch.def || exit 1; \
+	    rm -f $(FLOW_BUILD)/eco_check_*.rpt; \
+	    ECO_BUILD=$(FLOW_BUILD) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_check.tcl \
+	        > $(FLOW_BUILD)/eco_check_$$round.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_check_$$round.log; exit 1; }; \
+	    if python3 flow/eco_markers.py --eco $(FLOW_BUILD); then break; fi; \
+	    if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then rm -f $(FLOW_BUILD)/6_final.def; exit 1; fi; \
+	done
 	python3 tests/check_eco_wiring.py --before $(TAPEOUT_DEF) --after $(FLOW_BUILD)/6_final.def --changes $(ECO_CHANGES) \
 	    || { rm -f $(FLOW_BUILD)/6_final.def; exit 1; }
 

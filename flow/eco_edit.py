@@ -1,6 +1,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 
@@ -144,6 +145,17 @@ def splice(unrouted_path, routed_path, names, out_path):
         target.entries[name] = routed.entries[name]
     with open(out_path, "w") as stream:
         stream.write(target.text())
+
+    # Boxes around the spliced wiring, for the design rule check of the changed nets
+    with open(os.path.join(os.path.dirname(out_path), "eco_boxes.txt"), "w") as stream:
+        for name in names:
+            wiring = re.split(r"\+\s*ROUTED", target.entries[name], 1)
+            path = re.sub(r"RECT\s*\([^)]*\)", " ", wiring[-1])
+            points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", path)]
+            if len(wiring) == 2 and points:
+                xs = [x for x, _ in points]
+                ys = [y for _, y in points]
+                stream.write("%s %d %d %d %d\n" % (name, min(xs), min(ys), max(xs), max(ys)))
 
 
 def main():

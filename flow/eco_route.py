@@ -62,6 +62,20 @@ for net in block.getNets():
     odb.dbWire_destroy(wire)
 print("eco: %d nets held as special wiring (%d shapes) in %.0f s" % (held, shapes, time.time() - started))
 
+# KEEP-OUTS
+# The router's check of an earlier round, with every net regular, found these markers on changed nets that the
+# scratch session did not see against special wiring. The next round keeps the changed nets 0.1 um away from them.
+keepouts = "%s/eco_keepouts.txt" % eco_dir
+if os.path.exists(keepouts):
+    unit = block.getDbUnitsPerMicron()
+    with open(keepouts) as stream:
+        for line in stream:
+            layer, x1, y1, x2, y2 = line.split()
+            box = [int(round((float(value) + step) * unit)) for value, step in
+                   zip((x1, y1, x2, y2), (-0.1, -0.1, 0.1, 0.1))]
+            odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(layer), *box)
+            print("eco: keep-out on %s at %s" % (layer, " ".join(str(value) for value in box)))
+
 # ROUTING OF THE CHANGED NETS
 # A failing command stops the session, since evalTclString returns its message without raising.
 def run(command):

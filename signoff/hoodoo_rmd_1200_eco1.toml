@@ -11,12 +11,10 @@ def = "$build/flow/6_final.def"
 gds = "$build/flow/6_final.gds"
 
 # The metal-only change rewires spare cells of the tape-out layout and routes only the changed nets. The spares
-# keep their places and sizes, and only their inputs leave the tie cells.
+# keep their places and sizes and only their pins change net, so no cell is excepted.
 [frozen]
 start = "$tapeout/flow/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_decoder_0_nand2_2", "spare_decoder_0_aoi21_0", "spare_decoder_0_inv_0", "spare_decoder_0_oai21_0", "spare_decoder_0_inv_1"]
-reason = "the ECO's spare cells, whose inputs move from their tie cells to the logic"
 
 # IR is judged at an SRAM's full-rate draw, the requirement's 3 mW scaled from 1.125 to 1.2 GHz, since the gated
 # SRAMs draw far less on the workload. The same 25.6 mW then stand in power_mw, and the goal below takes them out
