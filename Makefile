@@ -75,6 +75,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: $(if $(ECO_BASE),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
+# A change's sign-off runs the bench on the changed copy and its own protocol case, which a clean checkout lacks.
+signoff-command: $(if $(ECO_BASE),eco-source)
+
 # The faster grade differs in its period alone, so its lock, design description and bench are checked here, as
 # are those of both metal-only changes, on the changed copy.
 OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1

@@ -1,5 +1,6 @@
 {
   "grade": "hoodoo_rmd_1200",
+  "marker_remedy": "regular neighbour",
   "tapeout_md5": "42498b0caded39b9a0c415d0f1be58e9",
   "taps": [
     {"net": "_009351_", "signal": "u_decoder.register_take"},

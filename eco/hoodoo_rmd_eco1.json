@@ -1,5 +1,6 @@
 {
   "grade": "hoodoo_rmd",
+  "marker_remedy": "keep-out",
   "tapeout_md5": "2136ba44ea259b9c62fa09f5131a1209",
   "taps": [
     {"net": "_40297_", "signal": "u_decoder.register_take"},

@@ -47,16 +47,16 @@ $(FLOW_BUILD)/change.inputs: $(FLOW_BUILD)/tapeout.checked $(TAP_PROOF) $(ECO_PL
     flow/eco_edit.py flow/eco_route.py flow/eco_check.tcl flow/eco_markers.py tests/check_eco_wiring.py FORCE
 	$(stamp)
 
-# The router's check then looks at the spliced DEF, in which every net is regular. A marker on a changed net
-# becomes a keep-out for the next round, three rounds at most.
+# The router's check then looks at the spliced DEF, in which every net is regular. A marker on a changed net becomes
+# a keep-out, or its unchanged net stays regular, in the next round, as the plan says, three rounds at most.
 ECO_ROUNDS = 1 2 3
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(ECO_CHANGES) &: $(FLOW_BUILD)/change.inputs
 	python3 flow/eco_edit.py --plan $(ECO_PLAN) --def $(TAPEOUT_DEF) --netlist $(TAPEOUT_NETLIST) --out $(FLOW_BUILD)
-	rm -f $(FLOW_BUILD)/eco_keepouts.txt $(FLOW_BUILD)/eco_check_*.rpt
+	rm -f $(FLOW_BUILD)/eco_keepouts.txt $(FLOW_BUILD)/eco_neighbours.txt $(FLOW_BUILD)/eco_check_*.rpt
 	@for round in $(ECO_ROUNDS); do \
 	    echo "eco: routing round $$round"; \
-	    ECO_BUILD=$(FLOW_BUILD) THREADS=$(ECO_THREADS) openroad -no_splash -python -exit flow/eco_route.py \
+	    ECO_BUILD=$(FLOW_BUILD) ECO_PLAN=$(ECO_PLAN) THREADS=$(ECO_THREADS) openroad -no_splash -python -exit flow/eco_route.py \
 	        > $(FLOW_BUILD)/eco_route_$$round.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco_route_$$round.log; exit 1; }; \
 	    grep -h "Number of violations" $(FLOW_BUILD)/eco_route_$$round.log | tail -1; \
 	    python3 flow/eco_edit.py --plan $(ECO_PLAN) --out $(FLOW_BUILD) --splice $(FLOW_BUILD)/eco_scratch.def || exit 1; \

@@ -31,10 +31,17 @@ def main():
     for marker in sorted(markers):
         print("eco_markers: %s between %s on %s at (%s, %s) - (%s, %s)" % marker)
 
-    # Each marker becomes a keep-out on its layer for the next routing of the changed nets
+    # Each marker becomes a keep-out on its layer for the next routing of the changed nets, and its unchanged net a
+    # neighbour that stays regular there. The plan says which of the two the routing takes.
     with open("%s/eco_keepouts.txt" % args.eco, "a") as stream:
         for kind, nets, layer, x1, y1, x2, y2 in sorted(markers):
             stream.write("%s %s %s %s %s\n" % (layer, x1, y1, x2, y2))
+    neighbours = set()
+    for kind, nets, layer, x1, y1, x2, y2 in markers:
+        neighbours |= set(nets.split()) - changed
+    with open("%s/eco_neighbours.txt" % args.eco, "a") as stream:
+        for name in sorted(neighbours):
+            stream.write("%s\n" % name)
     print("eco_markers: %d markers on changed nets in %d reports" % (len(markers), len(reports)))
     return 1 if markers else 0
 
