@@ -177,3 +177,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The row end is at 38 of 40 cycles. A retime that adds a stage in each of the guided weight multiply, the guided reciprocal step and one white-lane multiply takes the row end to 41 cycles.
      - No RTL change was needed: the grade closed with the layout levers alone, on the 1.1 RTL. Any later retime may add at most two cycles on the row-end path, and moves logic across existing stage boundaries first.
      - ``bench_max_row_end_latency_cycles`` of the workload run, 38 in both grades (runs 019 and 020).
+   * - E1
+     - high
+     - The locked bench reads ``tests/cases/NAME/`` from the project's root. The metal-only change's configuration would run the changed RTL against the locked ``protocol`` case, whose two words to addresses 9 and 15 make its last status word read 40040003 against the expected 40040001, so bench, gate-level runs, coverage and mutants all fail. The design description already holds twelve runs, the bench's maximum.
+     - Make applies the patches in ``eco/`` to a copy under ``build/eco1_source/`` and writes the changed case as ``tests/cases/protocol_eco1``, untracked, beside the locked ones, after checking that the other eleven runs still match them. The change's design descriptions run ``protocol_eco1`` in place of ``protocol``, and the directed sequences join that case. The copy is a prerequisite of every target that runs a configuration of the change, CI's included.
+     - Sign-off ``bench``, ``gatesim``, ``coverage`` and ``mutants`` of both configurations of the change (runs 021 and 022), and their lock, design and bench checks in CI. The locked ``protocol`` case fails on the changed RTL at exactly that word.
+   * - E2
+     - high
+     - The router moves neighbouring wires and clock trunks during an ECO whatever their wire type, and ``[frozen]`` ``clock_tree`` compares only the tree's cells, places and sinks. Hold at FF has 5.6 and 5.4 ps, the locked goal on added cells forbids hold buffers, and a moved trunk changes the insertion delay that the parent balances against.
+     - The changed nets are routed in a scratch session from the DEF in which every other net is special wiring, and only their wiring is spliced into the tape-out DEF (``flow/eco_route.py``, ``flow/eco_edit.py``). ``tests/check_eco_wiring.py`` compares the two DEFs net by net and fails on a changed clock net or an unlisted net. It failed on a copy of the patched DEF with one more net moved, and on one with a clock leaf net moved.
+     - The wiring check on both changed layouts, sign-off ``slack`` at FF and ``frozen`` (runs 021 and 022), and the clock tree paths of the changed views against the tape-out's.
+   * - E3
+     - medium
+     - ``register_take`` and ``drop`` are RTL names, and synthesis keeps only register names. Without a net that carries the increment condition ahead of the saturation, the patch becomes a copied cone of several tens of gates against the decoder's 42 spares, and an OR after the saturation term wraps a count of 255 to 0. The two grades' decoder groups also sit at different places.
+     - Each grade's plan (``eco/*.json``) names the nets of its tape-out netlist that carry the register word taken, the address bits 27 to 24 and the complement of ``drop``, ahead of the saturation. ``tests/prove_taps.py`` proves each equal to its RTL signal over the same registers and ports before the layout is touched. Each patch then takes four or five spares of decoder group 0.
+     - The proof of the tapped nets in both grades, sign-off ``equiv`` and ``rtl`` of both configurations, and the directed sequence at a count of 255 in ``protocol_eco1``.
+   * - E4
+     - medium
+     - The address term depends on bit 1 only at address 6. With cases at addresses 4, 5, 9 and 15 alone, an RTL term without bit 1 passes every case, and ``equiv`` and ``rtl`` then prove the metal fix equal to that wrong RTL.
+     - The directed sequences in ``protocol_eco1`` write every address from 0 to 15 and check each count, address 6 first.
+     - The sign-off fault ``address_term_without_bit_1`` of both configurations, which fails the bench at address 6 (runs 021 and 022). No mutant of those runs fell on the new term: the draw, made from each expression's text, took the drop condition's other terms only, so the mutants do not cover it.

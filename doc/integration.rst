@@ -203,17 +203,48 @@ The spares are named ``spare_<unit>_<group>_<kind>_<n>`` (``spare_guided_3_nand2
 
 A metal-only change uses them as follows:
 
-- The fix is made in the RTL and synthesised again, and its new gates are mapped onto spares near the logic they join.
-- For each spare taken, the wires from the tie net to its inputs are removed, and its inputs and output are wired to the logic on the routing layers. The tie cell stays. No cell is added, removed or moved, fill included, so the base layers are unchanged.
-- The patched layout is signed off with the new netlist as ``files.synth``, so that ``equiv`` and ``rtl`` compare it with the changed RTL, and with a ``[frozen]`` section against the database of the tape-out that keeps the base layers and names the spares under ``except``:
+- The fix is made in the RTL and synthesised again, and its new gates are mapped onto spares near the logic they join, from nets of the tape-out netlist that are proved equal to RTL signals.
+- For each spare taken, its pins leave the tie net and join the logic on the routing layers. The tie cell stays. No cell is added, removed, moved or resized, fill included, so the base layers are unchanged.
+- Only the changed nets are routed, in a scratch session in which every other net is held as special wiring, and their wiring is spliced into the tape-out DEF.
+- The patched layout is signed off with the new netlist as ``files.synth``, so that ``equiv`` and ``rtl`` compare it with the changed RTL, and with a ``[frozen]`` table against the tape-out database. Since the spares keep their places and sizes, that table needs no ``except`` entry.
 
-::
+Release 1.3 is such a change, described in the next section.
 
-   [frozen]
-   start = "build/tapeout/6_final.def"
-   keep = ["base_layers"]
-   except = ["spare_*"]
-   reason = "spares taken by the fix are wired anew on the routing layers"
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, which releases 1.0 to 1.2 ignore without counting (interface note, "Registers"). It is made in metal alone on both grades' release 1.2 layouts. Nothing changes at the pins, and nothing else changes at the ports. The layouts that carry it are their own configurations:
+
+=========================  ============================  ===================================  ==========================
+layout                     tape-out database             sign-off configuration               views
+=========================  ============================  ===================================  ==========================
+``hoodoo_rmd_eco1``        ``hoodoo_rmd`` (889 ps)       ``signoff/hoodoo_rmd_eco1.toml``     ``hoodoo_rmd_eco1*``
+``hoodoo_rmd_1200_eco1``   ``hoodoo_rmd_1200`` (833 ps)  ``signoff/hoodoo_rmd_1200_eco1.toml``  ``hoodoo_rmd_1200_eco1*``
+=========================  ============================  ===================================  ==========================
+
+A parent that takes release 1.3 uses these views in place of its grade's. Their LEF has the same pins and obstructions as the grade's (only the order of the two supply pins differs), the pin table is the same, and their SS models state the same ``minimum_period`` (858.9 ps and 815.9 ps). The largest value of every other arc's table is within 0.03 ps of the grade's in the 1.125 GHz change and within 0.3 ps in the 1.2 GHz change, where the worst is the setup of ``scan_in[10]`` at SS (runs 021 and 022). The cell is still ``hoodoo_rmd``. ``make signoff`` builds a grade's tape-out database, signs it off, applies the change and signs that off too (``GRADE`` as before), and ``make views GRADE=hoodoo_rmd_eco1`` or ``GRADE=hoodoo_rmd_1200_eco1`` writes the change's views under ``build/<name>/flow/views/``.
+
+Each grade's change is a plan in ``eco/`` (the nets it taps, the spares it takes and the pins it moves), which ``flow/eco_edit.py`` and ``flow/eco_route.py`` apply:
+
+- The tape-out DEF is checked against the hash that release 1.2 recorded (``2136ba44`` and ``42498b0c``) before anything else runs.
+- The tapped nets carry the register word taken, address bits 27 to 24 (two of them inverted) and the complement of the decoder's drop condition ahead of the count's saturation. ``tests/prove_taps.py`` proves each equal to its RTL signal over the same registers and ports.
+- The new term is ``register_take & (a3 | a2 & (a1 | a0))``. It joins the drop condition through a NAND2, an AOI21, an inverter and an OAI21 in both grades, and the 1.2 GHz grade takes a second inverter for the polarity that its counter wants. In the 1.125 GHz grade an inverter of the tape-out beside the counter is rewired to give the other polarity.
+- The changed nets are routed in a scratch session from the DEF in which every other net is special wiring, and their wiring is spliced into the tape-out DEF. The router's check of the spliced DEF, with every net regular, then looks at the box of each changed net. The scratch session does not see corner spacing against special wiring, so a marker on a changed net starts another round, three at most. In the 1.125 GHz grade the marker becomes a keep-out 0.1 um beyond it on its layer. In the 1.2 GHz grade one marker lay over the cell that ``eco1_drop_n`` drives, and with the keep-outs the scratch router kept four violations through 60 iterations, so there the unchanged net of each marker stays regular, with its wiring, and the scratch session fails if the router changes it. That remedy had stopped the 1.125 GHz grade's third round, where a neighbour of the scan-enable tree had a pin without an access point among the held wiring. Each plan names its remedy.
+- ``tests/check_eco_wiring.py`` then compares the two DEFs net by net. Only the listed nets differ, and no clock net.
+
+Every spare taken is in decoder group 0, beside the decoder's control logic. The spares left:
+
+==============  ======  ====================================  ====================================
+unit            group   left in ``hoodoo_rmd_eco1``           left in ``hoodoo_rmd_1200_eco1``
+==============  ======  ====================================  ====================================
+``u_decoder``   0       17 (NAND2, AOI21, OAI21 and one INV   16 (as beside, and a second INV
+                        taken)                                taken)
+``u_decoder``   1       21                                    21
+other units     13      21 each                               21 each
+all             15      311                                   310
+==============  ======  ====================================  ====================================
+
+``make eco-spares`` prints the table by kind from the final DEF, and ``make eco-wiring`` the nets that changed.
 
 Views and how to rebuild them
 -----------------------------

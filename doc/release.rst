@@ -1,6 +1,64 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the register interface and makes it in metal alone on both grades' release 1.2 layouts, as a fix after tape-out: a register word to an unused address (5 to 15) is now counted as an unexpected word in the status word, and the count still saturates at 255. Otherwise such a word is handled as before. Words to addresses 0 to 4 are unchanged. Releases 1.0 to 1.2 ignore such a word without counting it (interface note, "Registers").
+
+The release adds two layouts, ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1``, each its grade's tape-out layout with spare cells rewired. No cell is added, removed, moved or resized, fill included, and the base layers, pins, outline and clock tree are those of release 1.2. The cell in their views is still ``hoodoo_rmd``.
+
+What changed
+~~~~~~~~~~~~
+
+- The base design of release 1.2 (RTL, bench, cases, scripts and configurations) is unchanged, and make still rebuilds each tape-out database from it, checked against the DEF hash that release 1.2 recorded (``tests/check_def_hash.py``).
+- The RTL, model and case generator changes are patches in ``eco/``. Make applies them to a copy under ``build/eco1_source/`` and writes the changed protocol case, ``tests/cases/protocol_eco1``, untracked, beside the locked cases, after checking that the other eleven runs still match theirs. The case holds directed sequences that write every address from 0 to 15, cut a stripe, drop a pending header and take the count through 254, 255 and 257 (review rows E1 and E4).
+- Each grade's change is a plan in ``eco/``: the tape-out nets it taps, which ``tests/prove_taps.py`` proves equal to their RTL signals, the spares it takes and the pins it moves (review row E3). The changed nets are routed in a scratch session in which every other net is held as special wiring, and only their wiring is spliced into the tape-out DEF. ``tests/check_eco_wiring.py`` compares the two DEFs net by net and fails on a changed clock net or an unlisted one (review row E2).
+- Each change has its own design description (``designs/hoodoo_rmd_eco1.json``, ``designs/hoodoo_rmd_1200_eco1.json``), which runs ``protocol_eco1`` in place of ``protocol``, its own sign-off configuration with the grade's limits, a ``[frozen]`` table against the tape-out DEF and the goals of 0 cells added, removed, moved and resized, and its own views. ``make signoff`` goes on from each grade to its change.
+- ``make eco-wiring``, ``make eco-spares`` and ``make eco-timing`` give the changed nets, the spares used and the slack of the tapped nets and the counter before and after.
+
+Figures
+~~~~~~~
+
+==================================  ===============================  ===============================
+figure                              ``hoodoo_rmd_eco1`` (889 ps)     ``hoodoo_rmd_1200_eco1`` (833 ps)
+==================================  ===============================  ===============================
+spares taken                        4 (NAND2, AOI21, INV, OAI21)     5 (the same and a second INV)
+changed nets, new nets              11, 4                            10, 5
+cells added, removed, moved,        0, 0, 0, 0                       0, 0, 0, 0
+resized
+``frozen``                          0 changes in base layers,        the same
+                                    placement, pins, pin order,
+                                    outline, ports, clock tree
+``func`` setup at SS, TT, FF        +30.4, +271.6, +371.1 ps         +17.1, +235.8, +290.4 ps
+``func`` hold at SS, TT, FF         +15.5, +10.9, +5.6 ps            +15.7, +9.9, +5.4 ps
+``scan_shift`` setup at SS, TT, FF  +492.3, +597.5, +654.7 ps        +468.3, +566.7, +623.2 ps
+``scan_shift`` hold at SS, TT, FF   +15.5, +10.9, +5.6 ps            +15.7, +9.9, +5.4 ps
+drop path at SS, before and after   +264.1, +217.3 ps                +226.1, +179.2 ps
+counter setup SS, before, after     +155.7, +157.0 ps                +120.1, +118.9 ps
+counter hold FF, before, after      +33.9, +33.9 ps                  +35.4, +35.4 ps
+workload power                      28.84 mW                         31.01 mW
+IR drop, worse rail                 1.33%                            1.41%
+SS model ``minimum_period``         858.9 ps                         815.9 ps
+mutants                             29 of 30, 17 of 20               29 of 30, 17 of 20
+==================================  ===============================  ===============================
+
+The figures come from runs 021 and 022. Timing, power and IR drop equal those of each grade's tape-out layout, but for ``func`` setup at TT and ``scan_shift`` setup at SS and TT, which moved by at most 1.8 ps. The drop and counter figures come from ``make eco-timing`` on both sign-off runs' parasitics.
+
+Sign-off
+~~~~~~~~
+
+Runs 021 and 022 passed the whole sign-off of each change with ``--record``: ``SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The scratch router does not see corner spacing against held wiring, so each change needed further rounds after the router's check of the spliced DEF: one in the 1.125 GHz grade and two in the 1.2 GHz grade. The two grades take different remedies for such markers (integration notes, "Metal-only change of release 1.3").
+- The patch points are proved with Yosys's ``sat`` over cut registers, because the equivalence tool could not prove them on the routed netlists (tool notes).
+- No sign-off mutant falls on the new term. The fault ``address_term_without_bit_1`` and the directed sequences of ``protocol_eco1`` cover it (review row E4).
+- 38 spares of the decoder remain in the 1.125 GHz grade and 37 in the 1.2 GHz grade, of 42. Decoder group 0 keeps one AOI21 and one OAI21 in each grade, so a later change that needs more of them takes decoder group 1's.
+- The limitations of release 1.2 hold for both changes.
+
 Release 1.2
 -----------
 

@@ -37,3 +37,41 @@ hoodoo_rmd_1200,synth_cells,43318
 hoodoo_rmd_1200,timed_endpoints,42137
 hoodoo_rmd_1200,wire_length_um,319530
 hoodoo_rmd_1200,workload_power_mw,31.0068
+hoodoo_rmd_1200_eco1,bench_cycles,30786
+hoodoo_rmd_1200_eco1,bench_max_latency_cycles,38
+hoodoo_rmd_1200_eco1,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_1200_eco1,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_1200_eco1,bench_pixels_per_kcycle,987
+hoodoo_rmd_1200_eco1,cell_area_um2,7352.62
+hoodoo_rmd_1200_eco1,core_area_um2,23025
+hoodoo_rmd_1200_eco1,die_area_um2,24354.7
+hoodoo_rmd_1200_eco1,excepted_endpoints,4
+hoodoo_rmd_1200_eco1,exceptions,5
+hoodoo_rmd_1200_eco1,hold_slack_ns,0.00535
+hoodoo_rmd_1200_eco1,max_delays_ns,0.833
+hoodoo_rmd_1200_eco1,period_ns,0.833
+hoodoo_rmd_1200_eco1,power_mw,56.6072
+hoodoo_rmd_1200_eco1,setup_slack_ns,0.017069
+hoodoo_rmd_1200_eco1,synth_cells,43604
+hoodoo_rmd_1200_eco1,timed_endpoints,42137
+hoodoo_rmd_1200_eco1,wire_length_um,319589
+hoodoo_rmd_1200_eco1,workload_power_mw,31.0072
+hoodoo_rmd_eco1,bench_cycles,30786
+hoodoo_rmd_eco1,bench_max_latency_cycles,38
+hoodoo_rmd_eco1,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_eco1,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_eco1,bench_pixels_per_kcycle,987
+hoodoo_rmd_eco1,cell_area_um2,7285.57
+hoodoo_rmd_eco1,core_area_um2,23025
+hoodoo_rmd_eco1,die_area_um2,24354.7
+hoodoo_rmd_eco1,excepted_endpoints,4
+hoodoo_rmd_eco1,exceptions,5
+hoodoo_rmd_eco1,hold_slack_ns,0.005556
+hoodoo_rmd_eco1,max_delays_ns,0.889
+hoodoo_rmd_eco1,period_ns,0.889
+hoodoo_rmd_eco1,power_mw,52.8357
+hoodoo_rmd_eco1,setup_slack_ns,0.030361
+hoodoo_rmd_eco1,synth_cells,43258
+hoodoo_rmd_eco1,timed_endpoints,42137
+hoodoo_rmd_eco1,wire_length_um,325080
+hoodoo_rmd_eco1,workload_power_mw,28.8357

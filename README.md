@@ -4,22 +4,28 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: release 1.2, both grades signed off.** Release 1.2 adds a 1.2 GHz speed grade of the block, `hoodoo_rmd_1200` (833 ps), beside the 1.125 GHz grade `hoodoo_rmd` (889 ps), in the same outline and pins and from the same RTL. Release 1.2 is commit `d146eb1`. Its release runs from a clean checkout beside the project, with the locked limits compared (run 020, `make signoff SIGNOFF_ARGS=--release` and the same with `GRADE=hoodoo_rmd_1200`), ended `SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels`, and the project checks (`make own-checks`) passed on both layouts. Each grade's final DEF equals that of its recorded run (016 and 019). The 1.125 GHz grade's layout is release 1.1's, with its views renewed. The release notes are in `doc/release.rst`.
+**Status: release 1.3, all four layouts signed off.** Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, and makes that change in metal alone on both grades' release 1.2 layouts: spare cells rewired, no cell added, removed, moved or resized, and the base layers unchanged. Each change is a layout of its own, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1`, with its own sign-off configuration and views. Their sign-off runs (runs 021 and 022, `--record`) ended `SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record` and `SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record`, with the `frozen` check at 0 changes and the goals of 0 cells added, removed, moved and resized met. The release notes are in `doc/release.rst`, and the integration notes ("Metal-only change of release 1.3") say how a parent takes the change.
 
-Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild either, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views). On the current commit `make signoff` still rebuilds release 1.1's layout.
+Release 1.2 is commit `d146eb1` (release run 020: `SIGNOFF PASS hoodoo_rmd: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed`), and its two layouts are the tape-out layouts that release 1.3 changes. Make still rebuilds each of them byte for byte from this commit, checked against the DEF hash that release 1.2 recorded. Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild any of them, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views).
+
+## Layouts
+
+| layout | what it is | `func` clock | sign-off configuration | build folder | make |
+|---|---|---|---|---|---|
+| `hoodoo_rmd` | tape-out layout of the 1.125 GHz grade (release 1.2) | 889 ps (1.125 GHz) | `signoff/hoodoo_rmd.toml` | `build/` | `make signoff` |
+| `hoodoo_rmd_1200` | tape-out layout of the 1.2 GHz grade (release 1.2) | 833 ps (1.2 GHz) | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
+| `hoodoo_rmd_eco1` | `hoodoo_rmd` with the metal-only change of release 1.3 | 889 ps | `signoff/hoodoo_rmd_eco1.toml` | `build/hoodoo_rmd_eco1/` | `make signoff GRADE=hoodoo_rmd_eco1` |
+| `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3 | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
+
+A parent that takes release 1.3 uses the views of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF). `make signoff` on a grade signs off its tape-out layout, then applies the change and signs that off too.
 
 ## Speed grades
 
-| grade | `func` clock | design description | sign-off configuration | build folder | make |
-|---|---|---|---|---|---|
-| `hoodoo_rmd` | 889 ps (1.125 GHz) | `design.json` | `signoff/hoodoo_rmd.toml` | `build/` | `make signoff` |
-| `hoodoo_rmd_1200` | 833 ps (1.2 GHz) | `designs/hoodoo_rmd_1200.json` | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
-
-Both SDCs take the period from `CLOCK_PERIOD_PS`, which make derives from the grade's design description and each sign-off configuration gives as a mode variable. The other limits are the same for both grades.
+Both grades come from the same RTL, outline and pins. Their design descriptions are `design.json` and `designs/hoodoo_rmd_1200.json`, and their changes' are `designs/hoodoo_rmd_eco1.json` and `designs/hoodoo_rmd_1200_eco1.json`, which name the changed copy of the RTL and run `protocol_eco1` in place of `protocol`. Every SDC takes the period from `CLOCK_PERIOD_PS`, which make derives from the design description and each sign-off configuration gives as a mode variable. The other limits are the same for both grades, and each change adds goals of 0 cells added, removed, moved and resized.
 
 ## Targets and results
 
-Figures come from run 016 for `hoodoo_rmd` (its layout is rebuilt byte for byte in this release) and from run 019 for `hoodoo_rmd_1200`, unless the last column names another source.
+The tape-out layouts' figures come from run 016 for `hoodoo_rmd` and from run 019 for `hoodoo_rmd_1200` (both layouts are rebuilt byte for byte from this commit), unless the last column names another source. The changes' figures follow the table.
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | source |
 |---|---|---|---|---|
@@ -47,19 +53,41 @@ Figures come from run 016 for `hoodoo_rmd` (its layout is rebuilt byte for byte 
 
 The sign-off's own `power_mw` is 52.8 mW and 56.6 mW, because it adds each SRAM's full-rate draw for the IR drop check (3 mW at 1.125 GHz, 3.2 mW at 1.2 GHz, the same energy a cycle). The workload power is that figure less the 24 mW or 25.6 mW added. The integration notes ("Power and IR drop") say which figure serves which purpose.
 
+### The metal-only change
+
+The changes meet every target above with the figures of their grade's tape-out layout, but where this table says otherwise. Figures from runs 021 and 022.
+
+| target | required | `hoodoo_rmd_eco1`, 889 ps | `hoodoo_rmd_1200_eco1`, 833 ps | source |
+|---|---|---|---|---|
+| the rule | a register word to addresses 5 to 15 counted, saturating at 255 | bench passes `protocol_eco1`, all 16 addresses | the same | `bench`, fault `address_term_without_bit_1` |
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | goals, `frozen` |
+| base layers, placement, pins, pin order, outline, ports, clock tree | unchanged from the tape-out DEF | 0 changes each | 0 changes each | `frozen` |
+| spares taken | from the spare groups | 4 of decoder group 0; 311 of 315 left | 5 of decoder group 0; 310 left | `make eco-spares` |
+| nets | only the change's, no clock net | 11 changed, 4 new; 15 rerouted | 10 changed, 5 new; 15 rerouted | `make eco-wiring`, `frozen` |
+| `func` setup at SS / TT / FF | slack >= 0 | +30.4 / +271.6 / +371.1 ps | +17.1 / +235.8 / +290.4 ps | `slack` |
+| hold at SS / TT / FF, both modes | slack >= 0 | +15.5 / +10.9 / +5.6 ps | +15.7 / +9.9 / +5.4 ps | `slack` |
+| scan shift setup at SS / TT / FF | slack >= 0 | +492.3 / +597.5 / +654.7 ps | +468.3 / +566.7 / +623.2 ps | `slack` |
+| drop path and counter, setup at SS | slack >= 0 | drop +264.1 to +217.3 ps, counter +155.7 to +157.0 ps | drop +226.1 to +179.2 ps, counter +120.1 to +118.9 ps | `make eco-timing` |
+| counter hold at FF | slack >= 0 | +33.9 ps before and after | +35.4 ps before and after | `make eco-timing` |
+| workload power, IR drop | as above | 28.84 mW, 1.33% | 31.01 mW, 1.41% | `power`, `ir` |
+| routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS clean | the same | `routing`, `drc`, `lvs` |
+
 ## RTL freeze
 
-`PIXELS_PER_CYCLE` is 1, chosen by the sizing rule from a trial synthesis of both values (43,270 cells at 1 and 61,253 at 2, run 007). The RTL is frozen at commit `94e0102`. At that point the standard cells after scan took 6,822 um2 (6,229 plus 593 for scan) and the SRAMs 5,618 um2, which at 54% utilisation and 4:1 gave a core of 303.48 x 75.87 um (281 rows) and the die in the table above. The floorplan keeps that outline (`flow/floorplan.py`). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes the SRAM wrapper and the read capture (commit `6183aee`), for the SRAM clock power that the sign-off power report of run 015 showed, and review rows P1 to P5. Release 1.2 changes no RTL.
+`PIXELS_PER_CYCLE` is 1, chosen by the sizing rule from a trial synthesis of both values (43,270 cells at 1 and 61,253 at 2, run 007). The RTL is frozen at commit `94e0102`. At that point the standard cells after scan took 6,822 um2 (6,229 plus 593 for scan) and the SRAMs 5,618 um2, which at 54% utilisation and 4:1 gave a core of 303.48 x 75.87 um (281 rows) and the die in the table above. The floorplan keeps that outline (`flow/floorplan.py`). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes the SRAM wrapper and the read capture (commit `6183aee`), for the SRAM clock power that the sign-off power report of run 015 showed, and review rows P1 to P5. Release 1.2 changes no RTL. Release 1.3 changes the decoder's drop condition, for the register rule of the interface note, as a patch (`eco/rtl.patch`) that make applies to a copy, so that the released RTL, and the tape-out layouts built from it, stay as they were.
 
 ## Closed in this release
 
-- The 1.2 GHz grade, signed off with every target of release 1.1 at 833 ps (review rows G1 to G5). It closed with the grade's period in synthesis, placement and repair alone, with no RTL change and no setting of its own (runs 018 and 019).
-- The timing models are timed on OpenROAD's extraction, equal to sign-off's, and state a `minimum_period` within 0.3 ps of sign-off's measure. The 1.1 model had stated 870.3 ps against 858.6 ps, because the router's extraction reads about 16% more wire capacitance (run 018).
-- Both grades have SS, TT and FF timing models, which closes release 1.1's open item of a typical-corner model.
-- From release 1.1: each SRAM clocked through its own gate, the capture assertion, the SRAM gate check and the hold ECO stage. From release 1.0: `scan_en` timed in `scan_shift`, the SRAM access counts in every bench run, and 315 spare cells for metal-only fixes.
+- The register rule of release 1.3, made in metal alone on both tape-out layouts and signed off on each with a `[frozen]` table and goals of 0 cell changes (runs 021 and 022, review rows E1 to E4).
+- The tape-out DEF's recorded hash, checked before a change runs, and a net-by-net wiring check of the change, which fails on a clock net or an unlisted net. Each was seen to fail on a bad input.
+- Each tapped net proved equal to its RTL signal before the layout is touched (`make tap-proof GRADE=...`).
+- From release 1.2: the 1.2 GHz grade, timing models timed on OpenROAD's extraction, and SS, TT and FF models for both grades. From release 1.1: each SRAM clocked through its own gate, the capture assertion, the SRAM gate check and the hold ECO stage. From release 1.0: `scan_en` timed in `scan_shift`, the SRAM access counts in every bench run, and 315 spare cells for metal-only fixes.
 
 ## Open items
 
+- The tapped nets are proved with Yosys's `sat` (`tests/prove_taps.py`), because the equivalence tool did not prove them on the routed netlists (tool notes). The sign-off's `equiv` and `rtl` checks do cover each changed layout as a whole.
+- No sign-off mutant falls on the new term. The fault `address_term_without_bit_1` and the directed sequences of `protocol_eco1` stand for it (review row E4).
+- The scratch router does not see corner spacing against held wiring, so the changes needed one and two more routing rounds, and the two grades take different remedies for the markers (integration notes, "Metal-only change of release 1.3").
 - Margins are thin on hold at FF (5.6 ps and 5.4 ps), setup at SS (30.4 ps and 17.1 ps), latency (2 cycles under the bound) and throughput (0.3% over the goal). The SRAM paths and the SRAMs' power rest on a typical-only view, and their figures are estimates, with the 1.2 GHz grade's SRAM input hold at FF at 5.7 ps.
 - The two grades' trees differ by 36.6 ps at SS, so the parent must balance against the grade it uses.
 - The routed stages judge timing on the router's extraction, which reads setup 4 to 12 ps worse than sign-off.
@@ -75,7 +103,8 @@ The sign-off's own `power_mw` is 52.8 mW and 56.6 mW, because it adds each SRAM'
 - `doc/integration.rst`: the speed grades, outline, pins, supplies, clock, port budgets, reset, scan, power and IR drop, spare cells, and how to rebuild each view.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `doc/verification.rst`: the bench runs, the SRAM access counts, the surviving mutants and the known weaknesses of the tests.
-- `doc/release.rst`: what releases 1.2, 1.1 and 1.0 contain, their figures and their known limitations.
+- `doc/release.rst`: what releases 1.3, 1.2, 1.1 and 1.0 contain, their figures and their known limitations.
+- `eco/`: the patches of the metal-only change and each grade's plan of it.
 - `runs/`: the run table (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: the tools that run each step, with their versions.
 
@@ -85,9 +114,12 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with coverage and mutants through the sign-off command, the 1.2 GHz grade's lock, design and bench checks, the flow through global placement with its checks and the equivalence proof, and the early sign-off run on the placed design |
+| `make ci` | the test command: model tests, the bench with coverage and mutants through the sign-off command, the lock, design and bench checks of the 1.2 GHz grade and of both changes (on the changed copy), the flow through global placement with its checks and the equivalence proof, and the early sign-off run on the placed design |
 | `make synth`, `make floorplan`, `make place` | the flow stages to global placement, each saving a database under `build/flow/` |
-| `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off run, and the project's own checks |
+| `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off run, and the project's own checks; on a grade, then the same for its metal-only change |
+| `make eco-source` | the changed copy of the RTL, model and case generator under `build/eco1_source/`, and the case `tests/cases/protocol_eco1` |
+| `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the change's tapped nets on the tape-out netlist |
+| `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets that the change moved, the spares it used, and the slack of its nets and the counter before and after |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF timing models, netlist, SPEF, SDC of both modes), and the copy of the committed ones |
 | `make timing-classes` | the failing endpoints of the last sign-off layout by unit and path class, and the worst paths broken down into cells, wires, skew and derate |
 | `make hold-report` | the hold endpoints and hold buffers by endpoint class after the tree, after repair and after routing |
@@ -98,4 +130,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
 | `make mutant-proofs` | the equivalence proofs of the mutants that no port test can see (about 13 minutes, outside CI) |
 
-Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
+Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, and `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for a change. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
