@@ -8,6 +8,14 @@ Release 1.3 changes one rule of the register interface and makes it in metal alo
 
 The release adds two layouts, ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1``, each its grade's tape-out layout with spare cells rewired. No cell is added, removed, moved or resized, fill included, and the base layers, pins, outline and clock tree are those of release 1.2. The cell in their views is still ``hoodoo_rmd``.
 
+.. image:: hoodoo_rmd_eco1_layout.png
+   :alt: the 1.125 GHz change: changed and new nets highlighted over the cells of decoder group 0 and the counter below
+
+.. image:: hoodoo_rmd_1200_eco1_layout.png
+   :alt: the 1.2 GHz change: changed and new nets highlighted between decoder group 0 and the counter
+
+Both pictures are made by ``make eco-picture GRADE=hoodoo_rmd_eco1`` and ``GRADE=hoodoo_rmd_1200_eco1`` (``flow/eco_snapshot.tcl``) from the final DEF of runs 021 and 022. They show the box of the changed wiring, about 40 x 61 um in the 1.125 GHz grade, where ``eco1_drop`` runs down to the counter at the lower right, and 48 x 10 um in the 1.2 GHz grade, where the counter lies to the right of the spare group.
+
 What changed
 ~~~~~~~~~~~~
 

@@ -73,6 +73,17 @@ $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(ECO_CHANGES) &: $(FLOW_BUILD
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.def flow/eco_db.tcl
 	$(FLOW_ENV) $(PNR) flow/eco_db.tcl > $(FLOW_BUILD)/6_final_db.log 2>&1 || (tail -20 $(FLOW_BUILD)/6_final_db.log; exit 1)
 
+# PICTURE OF THE CHANGE
+# The changed nets and the spares taken, in the box of the changed wiring
+ECO_PICTURE = doc/$(GRADE)_layout.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(FLOW_BUILD)/6_final.def flow/eco_snapshot.tcl
+	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(FLOW_BUILD) SNAPSHOT_WIDTH=700 SNAPSHOT_PNG=$(abspath $@) \
+	    openroad -gui -no_splash flow/eco_snapshot.tcl > $(FLOW_BUILD)/eco_snapshot.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/eco_snapshot.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco-picture: no picture written"; tail -20 $(FLOW_BUILD)/eco_snapshot.log; exit 1; }
+
 # CHECKS OF THE CHANGE
 .PHONY: eco-wiring eco-spares
 eco-wiring: $(FLOW_BUILD)/6_final.def

@@ -120,6 +120,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make eco-source` | the changed copy of the RTL, model and case generator under `build/eco1_source/`, and the case `tests/cases/protocol_eco1` |
 | `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the change's tapped nets on the tape-out netlist |
 | `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets that the change moved, the spares it used, and the slack of its nets and the counter before and after |
+| `make eco-picture` (with an `_eco1` grade) | the picture of the change's wiring, `doc/<layout>_layout.png` |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF timing models, netlist, SPEF, SDC of both modes), and the copy of the committed ones |
 | `make timing-classes` | the failing endpoints of the last sign-off layout by unit and path class, and the worst paths broken down into cells, wires, skew and derate |
 | `make hold-report` | the hold endpoints and hold buffers by endpoint class after the tree, after repair and after routing |
