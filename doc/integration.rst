@@ -215,12 +215,12 @@ Metal-only change of release 1.3
 
 Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, which releases 1.0 to 1.2 ignore without counting (interface note, "Registers"). It is made in metal alone on both grades' release 1.2 layouts. Nothing changes at the pins, and nothing else changes at the ports. The layouts that carry it are their own configurations:
 
-=========================  ============================  ===================================  ==========================
-layout                     tape-out database             sign-off configuration               views
-=========================  ============================  ===================================  ==========================
-``hoodoo_rmd_eco1``        ``hoodoo_rmd`` (889 ps)       ``signoff/hoodoo_rmd_eco1.toml``     ``hoodoo_rmd_eco1*``
-``hoodoo_rmd_1200_eco1``   ``hoodoo_rmd_1200`` (833 ps)  ``signoff/hoodoo_rmd_1200_eco1.toml``  ``hoodoo_rmd_1200_eco1*``
-=========================  ============================  ===================================  ==========================
+========================  ============================  =====================================  =========================
+layout                    tape-out database             sign-off configuration                 views
+========================  ============================  =====================================  =========================
+``hoodoo_rmd_eco1``       ``hoodoo_rmd`` (889 ps)       ``signoff/hoodoo_rmd_eco1.toml``       ``hoodoo_rmd_eco1*``
+``hoodoo_rmd_1200_eco1``  ``hoodoo_rmd_1200`` (833 ps)  ``signoff/hoodoo_rmd_1200_eco1.toml``  ``hoodoo_rmd_1200_eco1*``
+========================  ============================  =====================================  =========================
 
 A parent that takes release 1.3 uses these views in place of its grade's. Their LEF has the same pins and obstructions as the grade's (only the order of the two supply pins differs), the pin table is the same, and their SS models state the same ``minimum_period`` (858.9 ps and 815.9 ps). The largest value of every other arc's table is within 0.03 ps of the grade's in the 1.125 GHz change and within 0.3 ps in the 1.2 GHz change, where the worst is the setup of ``scan_in[10]`` at SS (runs 021 and 022). The cell is still ``hoodoo_rmd``. ``make signoff`` builds a grade's tape-out database, signs it off, applies the change and signs that off too (``GRADE`` as before), and ``make views GRADE=hoodoo_rmd_eco1`` or ``GRADE=hoodoo_rmd_1200_eco1`` writes the change's views under ``build/<name>/flow/views/``.
 

@@ -58,6 +58,8 @@ Sign-off
 
 Runs 021 and 022 passed the whole sign-off of each change with ``--record``: ``SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record``.
 
+Release 1.3 is commit ``4778227``. The release runs (run 023) were made from a clean checkout of the release commit beside the project, so that the locked limits were compared, with ``make signoff SIGNOFF_ARGS=--release`` and ``make signoff GRADE=hoodoo_rmd_1200 SIGNOFF_ARGS=--release``, each of which signs off the grade's tape-out layout and then its change. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels``, with ``rebuilt``, ``goals``, ``faults`` and ``record`` among the passes of all four, and the project checks passed on all four layouts. Each final DEF equals that of its recorded run, so the figures above hold for the release. The pictures above were added after the release commit, with their generator.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 

@@ -4,7 +4,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: release 1.3, all four layouts signed off.** Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, and makes that change in metal alone on both grades' release 1.2 layouts: spare cells rewired, no cell added, removed, moved or resized, and the base layers unchanged. Each change is a layout of its own, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1`, with its own sign-off configuration and views. Their sign-off runs (runs 021 and 022, `--record`) ended `SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record` and `SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record`, with the `frozen` check at 0 changes and the goals of 0 cells added, removed, moved and resized met. The release notes are in `doc/release.rst`, and the integration notes ("Metal-only change of release 1.3") say how a parent takes the change.
+**Status: release 1.3, all four layouts signed off.** Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, and makes that change in metal alone on both grades' release 1.2 layouts: spare cells rewired, no cell added, removed, moved or resized, and the base layers unchanged. Each change is a layout of its own, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1`, with its own sign-off configuration and views. Their sign-off runs (runs 021 and 022, `--record`) ended `SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record` and `SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record`, with the `frozen` check at 0 changes and the goals of 0 cells added, removed, moved and resized met. Release 1.3 is commit `4778227`. Its release runs from a clean checkout beside the project, with the locked limits compared (run 023, `make signoff SIGNOFF_ARGS=--release` and the same with `GRADE=hoodoo_rmd_1200`, each going on to its change), ended `SIGNOFF PASS` for all four layouts: `hoodoo_rmd` and `hoodoo_rmd_1200` with 31 passed, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` with 32 passed (`frozen` among them), and the project checks passed on all four. Each final DEF equals that of its recorded run. The release notes are in `doc/release.rst`, and the integration notes ("Metal-only change of release 1.3") say how a parent takes the change.
 
 Release 1.2 is commit `d146eb1` (release run 020: `SIGNOFF PASS hoodoo_rmd: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed`), and its two layouts are the tape-out layouts that release 1.3 changes. Make still rebuilds each of them byte for byte from this commit, checked against the DEF hash that release 1.2 recorded. Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild any of them, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views).
 
