@@ -27,3 +27,5 @@ project checks  pass            pass                 pass                 pass
 The project checks of each change include the wiring check and the spare report.
 
 The routing rounds repeated those of runs 021 and 022: one marker and then none in the 1.125 GHz change, three, one and none in the 1.2 GHz change. Each final DEF equals that of its recorded run: MD5 2136ba44 for ``hoodoo_rmd`` (runs 016, 017 and 020), 42498b0c for ``hoodoo_rmd_1200`` (runs 019 and 020), a5ba99b6 for ``hoodoo_rmd_eco1`` (run 021) and 23ef6016 for ``hoodoo_rmd_1200_eco1`` (run 022). The figures of those runs therefore hold for the release.
+
+``.ci/run`` passed in another clean clone of 3bf28cd, the commit that adds this record, with an empty HOME: 5 passed, 0 failed, in 5 min 5 s, the lock, design and bench checks of both changes on the changed copy among them.
