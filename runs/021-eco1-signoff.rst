@@ -12,6 +12,11 @@ The tape-out database of ``hoodoo_rmd`` was rebuilt with ``make gds THREADS=8`` 
 
 That sign-off ran on the DEF of MD5 a5ba99b6. The build was made again at 92bd83e, which names the remedy for markers in the plan, and gave the same DEF byte for byte, and the same views. The project's own checks passed on it (``make own-checks GRADE=hoodoo_rmd_eco1``), the wiring check and spare report among them.
 
+Patch points
+------------
+
+``tests/prove_taps.py`` proved the six tapped nets of the tape-out netlist (``_40297_``, ``_40295_``, ``_40294_``, ``_09905_``, ``_09904_``, ``_40269_``) equal to ``register_take``, ``head[27]``, ``head[26]``, ``~head[25]``, ``~head[24]`` and ``~drop`` of the released RTL, with every register cut in both designs: 72 cells and 61 registers in their cones, ``prove_taps: PASS, every tap equals its RTL signal over the same registers and ports``. It ran before the layout was touched. The counter's increment condition ahead of the saturation is ``~drop``, which the tape-out carries on ``_40269_`` into an inverter beside the counter.
+
 Routing rounds
 --------------
 
@@ -52,6 +57,10 @@ mutants                             29 of 30, 17 of 20           29 of 30, 17 of
 throughput, latency                 987, 38                      987, 38
 ==================================  ===========================  ===========================
 
+``scan_en`` at SS and FF (``make scan-enable-report``): setup +3,278.9 ps at the SRAM clock gates, against +3,279.1 ps in the tape-out, and hold +37.6 ps, as before. The SRAM paths (``make sram-report``): worst input +84.4 ps at SS and +11.9 ps at FF, worst enable +124.1 ps at SS (tape-out +124.4 ps) and +117.0 ps at FF, clock pin slew 32.7 to 33.2 ps at SS; every SRAM figure is within 0.3 ps of the tape-out's.
+
+The sign-off's clock arrival at SS is 276.0 ps in both layouts, and the clock skew 33.5 ps. The own checks found the 12 chains shifting every bit, 97.58% of flops behind clock gates, every SRAM clock pin behind its own gate and 6.4% SLVT, as in the tape-out.
+
 ``make eco-timing GRADE=hoodoo_rmd_eco1`` timed the tapped nets, the new nets and the counter's eight registers on both sign-off runs' parasitics, one corner a session:
 
 ==========================  ============================  ============================
@@ -70,3 +79,13 @@ Function
 --------
 
 The bench ran the twelve runs with ``protocol_eco1`` in place of ``protocol``: 15 of 15 items passed, 987 pixels per kcycle, latency 38 cycles. Coverage: 100% of lines, 99.5% of branches. The fault ``address_term_without_bit_1`` failed the bench in ``protocol_eco1`` at the status word after the write to address 6 (expected 40020001). ``equiv`` proved the final netlist equal to the netlist synthesised from the changed RTL, and ``rtl`` proved it against the changed RTL (6,607 of 8,146 register next states by proof, the rest on 64 random runs of 20,000 cycles, as in release 1.2). No mutant of the draw fell on the new term (see the design review, row E4).
+
+Failed on the way, and not checked
+----------------------------------
+
+- The first sign-off of this change, on the layout of commit f410fc4, ended ``SIGNOFF FAIL`` with ``frozen`` and ``routing`` failed. ``frozen`` refused an ``except`` entry that matched no change, since the spares keep their places and sizes, and the entry was removed. ``routing`` found the corner-spacing marker that the routing rounds of commit 2c495dc now catch before sign-off.
+- The first start of this run's sign-off, in a build folder that had lost the untracked case, stopped at ``coverage`` with ``tests/cases/protocol_eco1/`` missing. Since 92bd83e a change's sign-off makes the changed copy and case first.
+- The equivalence tool did not prove the tapped nets on the routed netlist (tool notes), so the proof is Yosys's ``sat`` in ``tests/prove_taps.py``, which was seen to fail on a plan with one inversion flipped.
+- ``rtl`` proves 6,607 of 8,146 register next states and holds the rest to 64 random runs of 20,000 cycles, as in release 1.2. It is not a full proof of the changed layout against the changed RTL. ``equiv`` proves all 8,146 against the new synthesis.
+- No mutant of the sign-off draw fell on the new term (review row E4).
+- The SRAM and ``scan_en`` figures rest on the SRAM's typical-only view and are estimates.

@@ -12,6 +12,11 @@ The tape-out database of ``hoodoo_rmd_1200`` was rebuilt with ``make gds GRADE=h
 
 The final DEF has MD5 23ef6016, and a second build from the same commit gave it byte for byte. The project's own checks passed on it (``make own-checks GRADE=hoodoo_rmd_1200_eco1``), the wiring check and spare report among them.
 
+Patch points
+------------
+
+``tests/prove_taps.py`` proved the six tapped nets of the tape-out netlist (``_009351_``, ``_040452_``, ``_040454_``, ``_009585_``, ``_009584_``, ``_040430_``) equal to ``register_take``, ``head[27]``, ``head[26]``, ``~head[25]``, ``~head[24]`` and ``~drop`` of the released RTL, with every register cut in both designs: 68 cells and 61 registers in their cones, ``prove_taps: PASS, every tap equals its RTL signal over the same registers and ports``. It ran before the layout was touched. The counter takes the increment condition in the other polarity here, so the change ends in a second inverter.
+
 Routing rounds
 --------------
 
@@ -55,6 +60,10 @@ mutants                             29 of 30, 17 of 20           29 of 30, 17 of
 throughput, latency                 987, 38                      987, 38
 ==================================  ===========================  ===========================
 
+``scan_en`` at SS and FF (``make scan-enable-report``): setup +3,346.7 ps and hold +56.3 ps, as in the tape-out. The SRAM paths (``make sram-report``): worst input +40.3 ps at SS and +5.7 ps at FF, worst enable +72.8 ps at SS and +55.4 ps at FF, clock pin slew 32.5 to 33.3 ps at SS; every SRAM figure is within 0.4 ps of the tape-out's.
+
+The sign-off's clock arrival at SS (237.4 ps) and the clock skew (23.8 ps) are the tape-out's. The own checks found the 12 chains shifting every bit, 97.58% of flops behind clock gates, every SRAM clock pin behind its own gate and 9.3% SLVT, as in the tape-out.
+
 Hold at FF is 5.35 ps in both. ``make eco-timing GRADE=hoodoo_rmd_1200_eco1`` timed the tapped nets, the new nets and the counter's eight registers on both sign-off runs' parasitics, one corner a session:
 
 ==========================  ============================  ============================
@@ -73,3 +82,13 @@ Function
 --------
 
 The bench ran the twelve runs with ``protocol_eco1`` in place of ``protocol``: 15 of 15 items passed. The fault ``address_term_without_bit_1`` failed the bench in ``protocol_eco1`` at cycle 16,431, the status word after the write to address 6 (expected 40020001, got 40020000). ``equiv`` proved the final netlist equal to the netlist synthesised from the changed RTL at 833 ps, and ``rtl`` proved it against the changed RTL (6,595 of 8,146 register next states by proof, the rest on 64 random runs of 20,000 cycles). No mutant of the draw fell on the new term (design review, row E4).
+
+Failed on the way, and not checked
+----------------------------------
+
+- The first sign-off of this change, on the layout of commit f410fc4, ended ``SIGNOFF FAIL`` with ``frozen`` and ``routing`` failed. ``frozen`` refused an ``except`` entry that matched no change, since the spares keep their places and sizes, and the entry was removed. ``routing`` found the corner-spacing markers that the routing rounds of commit 2c495dc now catch before sign-off.
+- The first start of this run's sign-off, in a build folder that had lost the untracked case, stopped at ``coverage`` with ``tests/cases/protocol_eco1/`` missing. Since 92bd83e a change's sign-off makes the changed copy and case first.
+- The equivalence tool did not prove the tapped nets on the routed netlist (tool notes), so the proof is Yosys's ``sat`` in ``tests/prove_taps.py``, which was seen to fail on a plan with one inversion flipped.
+- ``rtl`` proves 6,595 of 8,146 register next states and holds the rest to 64 random runs of 20,000 cycles, as in release 1.2. It is not a full proof of the changed layout against the changed RTL. ``equiv`` proves all 8,146 against the new synthesis.
+- No mutant of the sign-off draw fell on the new term (review row E4).
+- The SRAM and ``scan_en`` figures rest on the SRAM's typical-only view and are estimates.

@@ -70,6 +70,8 @@ The changes meet every target above with the figures of their grade's tape-out l
 | drop path and counter, setup at SS | slack >= 0 | drop +264.1 to +217.3 ps, counter +155.7 to +157.0 ps | drop +226.1 to +179.2 ps, counter +120.1 to +118.9 ps | `make eco-timing` |
 | counter hold at FF | slack >= 0 | +33.9 ps before and after | +35.4 ps before and after | `make eco-timing` |
 | workload power, IR drop | as above | 28.84 mW, 1.33% | 31.01 mW, 1.41% | `power`, `ir` |
+| `scan_en`, setup at SS / hold at FF | slack >= 0 | +3,278.9 / +37.6 ps | +3,346.7 / +56.3 ps | `make scan-enable-report` |
+| SRAM paths (within 0.4 ps of the tape-out's) | slack >= 0, clock slew within 60 ps | worst enable +124.1 ps at SS, input +11.9 ps at FF; slew 32.7 to 33.2 ps | worst enable +72.8 ps at SS, input +5.7 ps at FF; slew 32.5 to 33.3 ps | `make sram-report` |
 | routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS clean | the same | `routing`, `drc`, `lvs` |
 
 ## RTL freeze
