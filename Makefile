@@ -14,10 +14,14 @@ endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
 # METAL-ONLY CHANGE
-# A grade's change after tape-out is a configuration of its own, GRADE_eco1, whose final database is the
-# grade's tape-out database with spare cells rewired. ECO_BASE names that grade.
-ECO_BASE := $(patsubst %_eco1,%,$(filter %_eco1,$(GRADE)))
-ECO_GRADE = $(if $(ECO_BASE),,$(GRADE)_eco1)
+# A tape-out grade's change is a configuration of its own, GRADE_eco1, whose final database is the grade's
+# tape-out database with spare cells rewired. ECO_BASE names that grade, and only a tape-out grade goes on to its
+# change. Whether a configuration runs on the changed copy that eco/ makes is a property of its own, read from its
+# design description: the two changes and the derivative do.
+TAPEOUT_GRADES = hoodoo_rmd hoodoo_rmd_1200
+ECO_BASE := $(patsubst %_eco1,%,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE)))
+ECO_GRADE = $(addsuffix _eco1,$(filter $(TAPEOUT_GRADES),$(GRADE)))
+CHANGED_COPY := $(shell python3 -c 'import json, sys; print("yes" if any(f.startswith("build/eco1_source/") for f in json.load(open(sys.argv[1]))["files"]) else "")' $(DESIGN_JSON))
 ifneq ($(ECO_BASE),)
 TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO_BASE)),build,build/$(ECO_BASE))/flow
 TAPEOUT_DEF = $(TAPEOUT_BUILD)/6_final.def
@@ -30,6 +34,13 @@ endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
 
+# DEFINES
+# The design description's defines reach synthesis, the equivalence reference, the simulators and the checks'
+# elaboration. The bench's own defines join them where the bench is built.
+DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
+LANES := $(or $(patsubst RMD_PIXELS_PER_CYCLE=%,%,$(filter RMD_PIXELS_PER_CYCLE=%,$(DEFINES))),1)
+BENCH_DEFINES := $(sort $(DEFINES) $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines") or []))' $(DESIGN_JSON)))
+
 .PHONY: all synth ci-flow
 all: place
 
@@ -41,7 +52,7 @@ include flow/eco.mk
 synth: $(NETLIST)
 
 # The flow through global placement, its checks, and the proof of its netlist against the RTL.
-ci-flow: place-report equiv
+ci-flow: place-report lane-registers equiv
 
 # SIGN-OFF
 # The whole flow from a clean checkout to GDS, the sign-off command on it, then the project's own checks
@@ -72,15 +83,15 @@ endif
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-grades model-test ci
-function: $(if $(ECO_BASE),eco-source)
+function: $(if $(CHANGED_COPY),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
-# A change's sign-off runs the bench on the changed copy and its own protocol case, which a clean checkout lacks.
-signoff-command: $(if $(ECO_BASE),eco-source)
+# A configuration on the changed copy runs the bench on it and on its own protocol case, which a clean checkout lacks.
+signoff-command: $(if $(CHANGED_COPY),eco-source)
 
 # The faster grade differs in its period alone, so its lock, design description and bench are checked here, as
-# are those of both metal-only changes, on the changed copy.
-OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1
+# are those of both metal-only changes and of the derivative at two pixels a cycle, on the changed copy.
+OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1 hoodoo_rmd_x2
 function-grades:
 	@for grade in $(OTHER_GRADES); do \
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \

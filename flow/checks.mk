@@ -16,7 +16,7 @@ SRAM_MODEL ?= tb/models/fakeram_256x64.sv
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 RESET_X_RTL_FILES ?= $(CHECK_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL)
 
-OWN_CHECKS = scan-shift-sim reset-x-sim slvt-share final-floorplan sliced-registers clock-gating sram-gates
+OWN_CHECKS = lane-registers scan-shift-sim reset-x-sim slvt-share final-floorplan sliced-registers clock-gating sram-gates
 
 .PHONY: own-checks $(OWN_CHECKS) reset-x-rtl reset-x-netlist
 own-checks:
@@ -56,6 +56,13 @@ reset-x-netlist: $(CELL_MODELS)
 	python3 tests/check_reset_x.py --log $(RESET_X_DIR)/netlist/sim.log --key reset_x_netlist --design "final netlist" \
 	    --pending $(PENDING)
 
+# GUIDED LANES
+# The synthesized netlist holds the registers of as many guided lanes as the defines ask for.
+LANES ?= 1
+
+lane-registers:
+	python3 tests/check_lanes.py --netlist $(SYNTH_NETLIST) --lanes $(LANES) --pending $(PENDING)
+
 # SLVT SHARE
 slvt-share:
 	python3 tests/check_slvt.py --def $(FINAL_DEF) --pending $(PENDING)
@@ -94,6 +101,6 @@ define check_elaborate
 	    '(* blackbox *) module fakeram_256x64 (output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in); endmodule' \
 	    > $(2)/boxes.v
 	rm -f $(2)/rtl.json
-	yosys -q -p "read_verilog -lib $(2)/boxes.v; read_slang --top $(1) $(3); proc; flatten; opt_clean; write_json $(2)/rtl.json" \
+	yosys -q -p "read_verilog -lib $(2)/boxes.v; read_slang --top $(1) $(addprefix -D,$(DEFINES)) $(3); proc; flatten; opt_clean; write_json $(2)/rtl.json" \
 	    > $(2)/elaborate.log 2>&1 || tail -20 $(2)/elaborate.log
 endef

@@ -39,8 +39,8 @@ $(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/repor
 # SYNTHESIS
 $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
-	THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	RTL_DEFINES="$(DEFINES)" THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 # SIZE COMPARISON
 OTHER_PIXELS_PER_CYCLE ?= 2
@@ -48,7 +48,7 @@ OTHER_PIXELS_PER_CYCLE ?= 2
 .PHONY: synth-other
 synth-other: $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(FLOW_BUILD)/synth_other
-	PIXELS_PER_CYCLE=$(OTHER_PIXELS_PER_CYCLE) THREADS=$(THREADS) $(SYNTH) $(FLOW_BUILD)/synth_other constraints/func.sdc \
+	RTL_DEFINES=RMD_PIXELS_PER_CYCLE=$(OTHER_PIXELS_PER_CYCLE) THREADS=$(THREADS) $(SYNTH) $(FLOW_BUILD)/synth_other constraints/func.sdc \
 	    $(RTL_FILES) > $(FLOW_BUILD)/synth_other/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth_other/synth.log; exit 1)
 	head -4 $(FLOW_BUILD)/synth_other/results.rpt
 

@@ -22,7 +22,7 @@ VERILATOR_OTHER_BENCH = $(BENCH_DIR)/verilator_other/V$(BENCH_TOP)
 define verilator_build
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique -j 2 \
-	    $(1) --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+	    $(addprefix +define+,$(BENCH_DEFINES)) $(1) --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) $(BENCH_RTL) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 endef
 

@@ -121,3 +121,15 @@ def test_bypassed_sram_gate_fails(tmp_path):
     assert "FAIL u_raw_lines.u_ram1.u_macro gate u_raw_lines.u_ram1.u_clock_gate.u_icg also clocks" in output
     assert "sram_clock_gates: FAIL 6 of 8 SRAM clock pins driven through their own clock gate" in output
     assert rows.startswith("sram_clock_gates ")
+
+
+def test_one_lane_netlist_fails_two_lanes(tmp_path):
+    netlist = os.path.join(CASES, "lane_registers", "one_lane.v")
+    status, output, rows = run_check("lane-registers", tmp_path, SYNTH_NETLIST=netlist, LANES=2)
+    assert status != 0
+    assert "lane_registers: FAIL 3 registers, guided lane registers by lane: lane 0 2, 2 lanes expected" in output
+    assert rows.startswith("lane_registers ")
+
+    status, output, rows = run_check("lane-registers", tmp_path, SYNTH_NETLIST=netlist, LANES=1)
+    assert status == 0, output
+    assert rows == ""
