@@ -2,7 +2,8 @@
 # Registers and memories start unknown, and because the datapath registers have no reset, the first output
 # words are unknown too. Set POPPY_START="--x-initial 0" to start them at zero.
 POPPY_START ?=
-POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache $(POPPY_START)
+POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache $(POPPY_START) \
+    $(addprefix -D,$(BENCH_DEFINES))
 
 .PHONY: bench-sim
 bench-sim: $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES)

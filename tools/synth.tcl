@@ -27,9 +27,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-# PIXELS_PER_CYCLE in the environment selects the other value of the sizing parameter.
-if {[info exists ::env(PIXELS_PER_CYCLE)]} {
-    read_rtl -define RMD_PIXELS_PER_CYCLE=$::env(PIXELS_PER_CYCLE)
+# The design description's defines, RMD_PIXELS_PER_CYCLE among them, come through the environment.
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        read_rtl -define $define
+    }
 }
 read_rtl -top hoodoo_rmd $rtl_files
 read_sdc -read_dir /opt/signoff $sdc

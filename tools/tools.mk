@@ -9,7 +9,7 @@ EQUIV_DIR = $(FLOW_BUILD)/equiv
 
 $(EQUIV_DIR)/ref.v: $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(@D)
-	gatesyn ref --top hoodoo_rmd $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $@ --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	gatesyn ref --top hoodoo_rmd $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out $(addprefix -D,$(DEFINES)) -o $@ --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/ref.v $(FLOW_BUILD)/4_place.v tools/equiv.py
 	rm -f $@
