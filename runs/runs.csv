@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 021-eco1-signoff,2026-12-21,92bd83e,full sign-off of the metal-only change,30.4,0,5.6,0,0,7286,"SIGNOFF PASS hoodoo_rmd_eco1 31 passed, recorded; 4 spares of decoder group 0 rewired, 11 changed and 4 new nets, frozen 0 changes, cells added/removed/moved/resized 0; keep-out cleared one corner-spacing marker in round 2; drop path +264.1 to +217.3 ps at SS, counter +155.7 to +157.0 ps setup, +33.9 ps hold; slack, power and IR equal to the tape-out's"
 022-eco1-1200-signoff,2026-12-21,92bd83e,full sign-off of the metal-only change,17.1,0,5.4,0,0,7353,"SIGNOFF PASS hoodoo_rmd_1200_eco1 31 passed, recorded; 5 spares of decoder group 0 rewired, 10 changed and 5 new nets, frozen 0 changes, cells added/removed/moved/resized 0; keep-outs stuck at 4 violations, regular neighbours cleared 3 then 1 marker in rounds 2 and 3, clock net unchanged; drop path +226.1 to +179.2 ps, counter +120.1 to +118.9 ps setup, +35.4 ps hold"
 023-release-1.3,2026-12-21,4778227,full sign-off (release) of all four layouts,17.1,0,5.4,0,0,7353,"SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31 and hoodoo_rmd_1200_eco1 32 passed, with --release and the lock compared, from a clean clone; frozen 0 changes and goals 10 of 10 in both changes; record 21 of 21 in all four; own checks pass; all four DEFs equal to runs 016, 019, 021 and 022; the figures are the 1.2 GHz change's"
+024-bench-at-two-pixels,2026-12-21,34326fc,bench at two pixels a cycle,,,,,,,"changed RTL of release 1.3 at 2 (hoodoo_rmd_x2) against 1 (hoodoo_rmd_eco1), twelve bench runs pass at both; lock, design and bench 3 passed, SIGNOFF PARTIAL; 1,975 pixels per kcycle (goal 1,939), latency 36, 36 mid-row and 35 at a row end, in_ready gap 3; at 1 987, 38, 34 and 38, gap 8; workload SRAM counts equal at both values, so every SRAM is read about twice as often per cycle"
