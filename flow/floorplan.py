@@ -1,4 +1,5 @@
 import json
+import os
 import sys
 
 import layout_data as data
@@ -10,11 +11,12 @@ MARGIN_Y = 1.08  # die to core, north and south
 MARGIN_X = ASPECT * MARGIN_Y  # keeps the die at the core's aspect
 MACRO_GRID_X = 0.432  # sites, M1 to M5 tracks
 MACRO_GRID_Y = 2.16  # rows, and M4 tracks for the SRAM pins
-FROZEN_ROWS = 281  # core height in rows, fixed at RTL freeze
+LAYOUTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layouts.json")
 
 # CHANNELS, WEST TO EAST
 # Each gap between SRAM slots holds the units named, sized by their share of the registers.
 # The combined row buffers' logic is split between the table channel (writer) and the two row channels.
+# The packer joins the channel that its configuration names.
 CHANNELS = [
     ("west", {"u_decoder": 1.0, "": 1.0}),
     ("RAW0|RAW1", {"u_raw_lines": 1.0, "u_white": 1.0}),
@@ -24,7 +26,7 @@ CHANNELS = [
     ("C0|C1", {"u_combined_rows": 1 / 3}),
     ("C1|C2", {"u_guided": 1.0}),
     ("C2|C3", {"u_combined_rows": 1 / 3}),
-    ("east", {"u_packer": 1.0}),
+    ("east", {}),
 ]
 BACK_TO_BACK = 2 * slices.HALO + 2.16
 
@@ -34,7 +36,13 @@ def unit_of(name):
     return head if "." in name and head.startswith("u_") else ""
 
 
-def plan(netlist, out_tcl, out_json):
+def plan(netlist, out_tcl, out_json, configuration):
+    with open(LAYOUTS) as stream:
+        layout = json.load(stream)[configuration]
+    channels = [(name, dict(shares, u_packer=1.0) if name == layout["packer_channel"] else shares)
+                for name, shares in CHANNELS]
+    if not any("u_packer" in shares for _, shares in channels):
+        sys.exit("floorplan: no channel %s for the packer" % layout["packer_channel"])
     sizes = data.lef_sizes([data.CELL_LEF, data.SRAM_LEF])
     instances = data.netlist_instances(netlist)
     missing = sorted({m for m, _ in instances} - set(sizes))
@@ -62,9 +70,10 @@ def plan(netlist, out_tcl, out_json):
         sys.exit("floorplan: SRAM instances %s, expected %s" % (sorted(macros), sorted(expected)))
 
     # OUTLINE
-    # Fixed at RTL freeze, when the area after scan at 54% gave 281 rows. The floorplan check holds the
-    # utilisation to 54% within a point, so a netlist that no longer fits the outline fails there.
-    rows = FROZEN_ROWS
+    # Each configuration's row count is fixed at its first synthesis, from the area after scan and the SRAMs at 54%
+    # (281 rows for one pixel a cycle, 310 for two). The floorplan check holds the utilisation to 54% within a
+    # point, so a netlist that no longer fits the outline fails there.
+    rows = layout["rows"]
     core_height = round(rows * data.ROW_HEIGHT, 4)
     core_width = round(ASPECT * core_height, 4)
     core = (MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4))
@@ -78,7 +87,7 @@ def plan(netlist, out_tcl, out_json):
     orients = {label: orient for label, _, orient in data.SRAMS}
     least = []
     weight = []
-    for channel, shares in CHANNELS:
+    for channel, shares in channels:
         floor = BACK_TO_BACK if shares == {} else 2 * slices.HALO + 2.16
         if "|" in channel:
             west, east = channel.split("|")
@@ -101,12 +110,19 @@ def plan(netlist, out_tcl, out_json):
         slots.append({"label": label, "instance": macro, "orient": orient, "x": left, "y": y})
         x += sram_width
 
+    # PACKER CHANNEL
+    # Its span runs between the SRAMs on either side, or to the core's edge.
+    edges = [core[0]] + [v for slot in slots for v in (slot["x"], slot["x"] + sram_width)] + [core[2]]
+    index = [name for name, _ in channels].index(layout["packer_channel"])
+    packer_span = [round(edges[2 * index], 3), round(edges[2 * index + 1], 3)]
+
     utilisation = (cell_area + scan_area + macro_area) / (core_width * core_height)
     result = {
         "die": die, "core": core, "cell_area_um2": round(cell_area, 3), "scan_area_um2": round(scan_area, 3),
         "macro_area_um2": round(macro_area, 3), "utilisation": round(utilisation, 4),
         "target_utilisation": TARGET_UTILISATION, "halo_um": slices.HALO, "srams": slots,
-        "channels": [{"name": c, "width_um": round(w, 3)} for (c, _), w in zip(CHANNELS, widths)],
+        "channels": [{"name": c, "width_um": round(w, 3)} for (c, _), w in zip(channels, widths)],
+        "packer_channel": {"name": layout["packer_channel"], "span_um": packer_span},
     }
     with open(out_json, "w") as stream:
         json.dump(result, stream, indent=1)
@@ -114,6 +130,7 @@ def plan(netlist, out_tcl, out_json):
         tcl.write("set die_area {%s}\n" % " ".join("%.3f" % v for v in die))
         tcl.write("set core_area {%s}\n" % " ".join("%.3f" % v for v in core))
         tcl.write("set macro_halo %.3f\n" % slices.HALO)
+        tcl.write("set spare_groups %d\n" % layout["spare_groups"])
         tcl.write("set sram_slots {\n")
         for slot in slots:
             tcl.write("  {%s %s %.3f %.3f %s}\n" % (slot["label"], slot["instance"], slot["x"], slot["y"], slot["orient"]))
@@ -123,4 +140,4 @@ def plan(netlist, out_tcl, out_json):
 
 
 if __name__ == "__main__":
-    plan(*sys.argv[1:4])
+    plan(*sys.argv[1:5])

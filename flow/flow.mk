@@ -22,7 +22,7 @@ endef
 
 $(FLOW_BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(stamp)
-$(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/pins.py flow/slices.py flow/layout_data.py \
+$(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/layouts.json flow/pins.py flow/slices.py flow/layout_data.py \
     flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl FORCE
@@ -42,6 +42,11 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	RTL_DEFINES="$(DEFINES)" THREADS=$(THREADS) $(SYNTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
+# CELLS, REGISTERS AND AREA BY UNIT
+.PHONY: unit-area
+unit-area: $(NETLIST) flow/unit_area.py
+	python3 flow/unit_area.py --netlist $(NETLIST)
+
 # SIZE COMPARISON
 OTHER_PIXELS_PER_CYCLE ?= 2
 
@@ -54,7 +59,7 @@ synth-other: $(FLOW_BUILD)/synth.inputs
 
 # FLOORPLAN
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
-	python3 flow/floorplan.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.tcl $(FLOW_BUILD)/floorplan_plan.json
+	python3 flow/floorplan.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.tcl $(FLOW_BUILD)/floorplan_plan.json $(GRADE)
 	python3 flow/pins.py $(NETLIST) $(FLOW_BUILD)/floorplan_plan.json $(FLOW_BUILD)/pins.tcl
 	$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 || (tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1)
 
@@ -99,11 +104,28 @@ $(FLOW_BUILD)/early/passed: $(FLOW_BUILD)/4_place.def $(SIGNOFF_CONFIG) signoff/
 	    status=$$?; tail -15 $(FLOW_BUILD)/early.log; exit $$status
 	touch $@
 
+# PLACED TIMING BY PATH CLASS
+.PHONY: place-classes
+place-classes: $(FLOW_BUILD)/4_place.odb flow/place_classes.tcl flow/timing_classes.py
+	$(FLOW_ENV) $(PNR) flow/place_classes.tcl > $(FLOW_BUILD)/place_classes.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_classes.log; exit 1; }
+	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS) \
+	    --all-endpoints $(FLOW_BUILD)/reports/place_classes_func.tsv
+	grep -m 1 -A 3 "^Startpoint" $(FLOW_BUILD)/reports/place_out_ready.rpt
+	grep -m 1 "slack" $(FLOW_BUILD)/reports/place_out_ready.rpt
+
 .PHONY: floorplan place place-report early
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/4_place.odb
 place-report: $(FLOW_BUILD)/reports/checked
 early: $(FLOW_BUILD)/early/passed
+
+# PICTURES OF THE DERIVATIVE
+# Its die is 10% longer, so the routed picture takes more pixels for a row of cells to stay visible.
+ifeq ($(GRADE),hoodoo_rmd_x2)
+PICTURE ?= doc/placed_layout_x2.png
+ROUTED_PICTURE ?= doc/routed_layout_x2.png
+ROUTED_PICTURE_WIDTH ?= 1400
+endif
 
 # PICTURE OF THE PLACED LAYOUT
 PICTURE ?= doc/placed_layout.png
@@ -194,9 +216,10 @@ signoff-command: $(NETLIST) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 # PICTURE OF THE ROUTED LAYOUT
 # At 1,200 pixels wide the cells show and the PNG stays under 500 KB.
 ROUTED_PICTURE ?= doc/routed_layout.png
+ROUTED_PICTURE_WIDTH ?= 1200
 $(ROUTED_PICTURE): $(FLOW_BUILD)/6_final.def flow/snapshot_routed.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen SNAPSHOT_DEF=$(FLOW_BUILD)/6_final.def SNAPSHOT_WIDTH=1200 SNAPSHOT_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen SNAPSHOT_DEF=$(FLOW_BUILD)/6_final.def SNAPSHOT_WIDTH=$(ROUTED_PICTURE_WIDTH) SNAPSHOT_PNG=$(abspath $@) \
 	    openroad -threads $(THREADS) -exit flow/snapshot_routed.tcl > $(FLOW_BUILD)/snapshot_routed.log 2>&1
 	@test -s $@
 
@@ -213,7 +236,8 @@ VIEW_CORNERS = ss tt ff
 VIEW_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEWS_WORK=$(VIEWS_WORK) VIEW_NAME=$(GRADE)
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(GRADE)_$(corner).lib)
 VIEW_FILES = $(VIEWS_DIR)/$(GRADE).lef $(VIEW_MODELS) $(VIEWS_DIR)/pins.rst
-PIN_TABLE = doc/integration_pins.rst
+# The pin table that the configuration's sign-off compares its views' pins with
+PIN_TABLE = $(shell python3 -c 'import sys, tomllib; print(" ".join(entry["committed"] for entry in tomllib.load(open(sys.argv[1], "rb")).get("rebuilt", []) if entry["built"].endswith("/pins.rst")))' $(SIGNOFF_CONFIG))
 
 # PARASITICS OF THE VIEWS
 # OpenROAD's extraction from the final DEF, as in sign-off. The router's own extraction in the final stage gave
@@ -249,8 +273,9 @@ views: $(VIEW_FILES) $(FLOW_BUILD)/6_final.gds
 	! grep -l CLOCK_PERIOD_PS $(VIEWS_DIR)/*.sdc
 	ls -l $(VIEWS_DIR)
 
-# Both grades have the same pins, so they share the committed pin table.
+# The released layouts have the same pins and share one pin table, while the derivative has its own.
 update-views: $(VIEW_FILES)
+	@test -n "$(PIN_TABLE)" || { echo "$(SIGNOFF_CONFIG) compares no pin table"; exit 1; }
 	@mkdir -p views
 	cp $(VIEWS_DIR)/$(GRADE).lef $(VIEW_MODELS) views/
 	cp $(VIEWS_DIR)/pins.rst $(PIN_TABLE)

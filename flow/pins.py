@@ -33,9 +33,14 @@ def place_pins(netlist, plan_json, out_tcl):
         pin(name, NORTH_LAYER, data.snap(x, PIN_PITCH), die[3])
         x += PIN_PITCH
 
-    # SOUTH: output stream under the packer at the east end
-    x = core[2] - PIN_PITCH
-    for name in ["out_valid", "out_ready"] + bus("out_data"):
+    # SOUTH: output stream under the packer, from the east end or about the middle of the packer's channel
+    outputs = ["out_valid", "out_ready"] + bus("out_data")
+    channel = plan["packer_channel"]
+    if channel["name"] == "east":
+        x = core[2] - PIN_PITCH
+    else:
+        x = sum(channel["span_um"]) / 2 + (len(outputs) - 1) / 2 * PIN_PITCH
+    for name in outputs:
         pin(name, SOUTH_LAYER, data.snap(x, PIN_PITCH), die[1])
         x -= PIN_PITCH
 

@@ -18,7 +18,7 @@ SLICES = [
     ("u_white", "acc_q", {"row_bits": 63, "column_bits": 21, "srams": ["RAW0"]}),
     ("u_guided", "window_q", {"row_bits": 144, "column_bits": 64, "srams": ["C0", "C1", "C2", "C3", "C0"]}),
     ("u_guided", "weight_q", {"row_bits": 24, "column_bits": 24, "srams": ["C1", "C2", "C1", "C2", "C1"], "side": "back"}),
-    ("u_guided", "acc_q", {"row_bits": 29, "column_bits": 29, "srams": ["C1"], "side": "back"}),
+    ("u_guided", "acc_q", {"row_bits": 29, "column_bits": 29, "srams": ["C1", "C2"], "side": "back"}),
 ]
 COLUMN_GAP = 2 * data.SITE_WIDTH
 HALO = 1.08

@@ -23,10 +23,12 @@ set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} { error "no clk net" }
 
 # UNITS ALONG THE DATA FLOW
-# A unit gets one group for each twelfth of the placed cells named after the four units, and at least two.
-# Those cells are mostly registers, because synthesis leaves the gates unnamed.
+# A unit gets one group for each share of the placed cells named after the four units, and at least two.
+# Those cells are mostly registers, because synthesis leaves the gates unnamed. The configuration's floorplan
+# plan sets the number of shares, to keep about one spare for every 150 placed cells.
 set units {u_decoder decoder u_white white u_guided guided u_packer packer}
-set groups_by_share 12
+source $build/floorplan_plan.tcl
+set groups_by_share $spare_groups
 set locations [dict create]
 foreach inst [$block getInsts] {
     set unit [lindex [split [$inst getName] .] 0]

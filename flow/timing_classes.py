@@ -98,11 +98,34 @@ def table(header, rows):
     return "\n".join(lines + [rule])
 
 
+# WORST SLACK BY CLASS
+# Every endpoint's worst path, failing or not. An SRAM read is named after the unit of the SRAM it starts from, so
+# that the table lookups show apart from the row buffers.
+def by_class(path):
+    groups = collections.defaultdict(list)
+    for slack, start, end in failing(path):
+        kind = path_class(start, end)
+        owner = unit(start) if kind == "SRAM read" else unit(end)
+        if kind == "port":
+            owner = "from inputs" if "/" not in start else "to outputs"
+        groups[(kind, owner)].append((slack, end))
+    lines = []
+    for (kind, owner), items in sorted(groups.items(), key=lambda item: min(item[1])[0]):
+        slack, end = min(items)
+        lines.append([kind, owner, len(items), "%.1f" % slack, end.replace("$_DFF_P_", "")])
+    print(table(["class", "unit", "endpoints", "worst (ps)", "worst endpoint"], lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True)
     parser.add_argument("--period", required=True)
+    parser.add_argument("--all-endpoints", help="list of every endpoint, summarised by class")
     args = parser.parse_args()
+    if args.all_endpoints:
+        print("Worst setup slack by path class at a period of %s ps" % args.period)
+        by_class(args.all_endpoints)
+        return
 
     found = sorted(glob.glob(os.path.join(args.reports, "classes_*.tsv")))
     if not found:

@@ -111,6 +111,7 @@ def check(args):
         return min(distances, key=distances.get)
 
     west_end = boxes[1][1] if len(boxes) > 1 else die[2] / 4
+    packer = plan.get("packer_channel", {"name": "east"})
     east_end = boxes[-2][3] if len(boxes) > 1 else 3 * die[2] / 4
     for name, pin in layout.pins.items():
         if name in ("VDD", "VSS"):
@@ -124,6 +125,9 @@ def check(args):
             wanted = where == "north" and abs(pin["x"] - (die[0] + die[2]) / 2) < 0.05 * width
         elif name.startswith("in_"):
             wanted = where == "north" and pin["x"] < west_end
+        elif name.startswith("out_") and packer["name"] != "east":
+            span = packer["span_um"]
+            wanted = where == "south" and span[0] <= pin["x"] <= span[1]
         elif name.startswith("out_"):
             wanted = where == "south" and pin["x"] > east_end
         elif name == "rst_n" or name.startswith("scan_"):
