@@ -75,3 +75,22 @@ hoodoo_rmd_eco1,synth_cells,43258
 hoodoo_rmd_eco1,timed_endpoints,42137
 hoodoo_rmd_eco1,wire_length_um,325080
 hoodoo_rmd_eco1,workload_power_mw,28.8357
+hoodoo_rmd_x2,bench_cycles,15740
+hoodoo_rmd_x2,bench_max_latency_cycles,36
+hoodoo_rmd_x2,bench_max_mid_row_latency_cycles,36
+hoodoo_rmd_x2,bench_max_row_end_latency_cycles,35
+hoodoo_rmd_x2,bench_pixels_per_kcycle,1975
+hoodoo_rmd_x2,cell_area_um2,10119
+hoodoo_rmd_x2,core_area_um2,28022.8
+hoodoo_rmd_x2,die_area_um2,29487.8
+hoodoo_rmd_x2,excepted_endpoints,4
+hoodoo_rmd_x2,exceptions,5
+hoodoo_rmd_x2,hold_slack_ns,0.005229
+hoodoo_rmd_x2,max_delays_ns,0.889
+hoodoo_rmd_x2,period_ns,0.889
+hoodoo_rmd_x2,power_mw,73.3499
+hoodoo_rmd_x2,setup_slack_ns,0.038432
+hoodoo_rmd_x2,synth_cells,62868
+hoodoo_rmd_x2,timed_endpoints,53904
+hoodoo_rmd_x2,wire_length_um,430744
+hoodoo_rmd_x2,workload_power_mw,49.3499
