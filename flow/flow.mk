@@ -322,6 +322,17 @@ timing-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func.
 	done
 	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS)
 
+# SIGN-OFF SLACK BY PATH CLASS
+# Setup at SS in func, the worst path of every endpoint of the last whole sign-off run, by class and unit
+.PHONY: signoff-classes
+signoff-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func.sdc
+	@mkdir -p $(FLOW_BUILD)/reports
+	SIGNOFF_OUT=$(SIGNOFF_OUT) REPORTS=$(FLOW_BUILD)/reports REPORT_CORNER=SS REPORT_MODE=func REPORT_ALL=1 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/timing_classes.tcl > $(FLOW_BUILD)/classes_all.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/classes_all.log; exit 1; }
+	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS) \
+	    --all-endpoints $(FLOW_BUILD)/reports/endpoints_func_SS.tsv
+
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final
 

@@ -21,13 +21,20 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # FAILING ENDPOINTS
-# Setup at SS and hold at FF, one line an endpoint with its worst path's start
+# Setup at SS and hold at FF, one line an endpoint with its worst path's start. With REPORT_ALL set, every
+# endpoint goes to a list of its own, for the summary by class.
 set delay [expr {$corner eq "SS" ? "max" : "min"}]
 set tag ${mode}_$corner
-set stream [open $reports/classes_$tag.tsv w]
+set limit {-slack_max 0}
+set list $reports/classes_$tag.tsv
+if {[info exists ::env(REPORT_ALL)]} {
+    set limit {}
+    set list $reports/endpoints_$tag.tsv
+}
+set stream [open $list w]
 set failing 0
 set total 0.0
-foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 {*}$limit] {
     set slack [get_property $path slack]
     incr failing
     set total [expr {$total + $slack}]
@@ -40,5 +47,6 @@ puts [format "SUMMARY %s worst %.2f ps total %.2f ps failing %d" $tag $worst $to
 
 # WORST PATHS
 # The twenty worst endpoints, with the clock latencies and pessimism removal that the breakdown needs
+if {[info exists ::env(REPORT_ALL)]} { exit }
 report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -fields {input_pins} -digits 2 \
     > $reports/classes_${tag}_paths.rpt
