@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The address term depends on bit 1 only at address 6. With cases at addresses 4, 5, 9 and 15 alone, an RTL term without bit 1 passes every case, and ``equiv`` and ``rtl`` then prove the metal fix equal to that wrong RTL.
      - The directed sequences in ``protocol_eco1`` write every address from 0 to 15 and check each count, address 6 first.
      - The sign-off fault ``address_term_without_bit_1`` of both configurations, which fails the bench at address 6 (runs 021 and 022). No mutant of those runs fell on the new term: the draw, made from each expression's text, took the drop condition's other terms only, so the mutants do not cover it.
+   * - X1
+     - high
+     - The value 2 reached only the sign-off command, through the design description. Synthesis took the define from an environment variable that only the size comparison set, the bench build passed none, and the four-state and clock-gating checks elaborated without it. ``make signoff GRADE=hoodoo_rmd_x2`` would have laid out the one-lane design (about 43,300 cells), sized the outline from it, and failed ``rtl`` against the two-lane RTL.
+     - Make reads the defines from the design description and passes them to synthesis, the equivalence reference, Verilator, the simulator of the project checks and the Yosys elaboration of the clock-gating check, and the derivative's faults name its own configuration. ``tests/check_lanes.py`` fails unless the synthesised netlist holds the registers of as many guided lanes as the defines ask for. It failed on the one-lane netlist (8,138 registers, lane 0 only) and passed on the derivative's (10,491 registers, lanes 0 and 1).
+     - The lane check on both netlists (run 025), the derivative's sign-off ``rtl``, ``equiv`` and ``size`` (run 027), and the lane check among the project checks of every configuration.
+   * - X2
+     - high
+     - The Makefile took every configuration whose name does not end in ``_eco1`` for a tape-out grade, so ``make signoff GRADE=hoodoo_rmd_x2`` would have gone on to a configuration ``hoodoo_rmd_x2_eco1`` that does not exist, and on a clean checkout the changed copy and ``protocol_eco1`` would not have been made. CI left the derivative out.
+     - Two properties in make: whether a configuration runs on the changed copy, read from its design description, and whether it is the change of a tape-out layout, which only ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1`` are. Only the two tape-out grades go on to their change, and every configuration on the changed copy makes it and its case first. CI runs the derivative's lock, design and bench checks with the other configurations.
+     - ``make signoff GRADE=hoodoo_rmd_x2`` (run 027), and CI.
+   * - X3
+     - medium
+     - The locked bench holds two pixels a cycle to 36 cycles in mid-row and 35 at a row end, the figures of the RTL before the SRAM gating of release 1.1 and the rule of release 1.3. A retime that adds one stage at two pixels a cycle meets the requirement of 40 cycles but fails the locked bench.
+     - No cycle is added at two pixels a cycle, so timing is closed with layout levers and by moving logic across existing stage boundaries. All twelve bench runs were made at two pixels a cycle on the changed copy and recorded before the outline was fixed: 36 cycles in mid-row and 35 at a row end. The derivative closed on the first layout with no RTL change.
+     - The recorded bench run at two pixels a cycle (run 024), and the derivative's sign-off ``bench`` and ``gatesim`` (run 027).
+   * - X4
+     - medium
+     - The views step copied every configuration's pin table to one committed file, which all four released configurations compare through ``rebuilt``. The derivative's pins sit elsewhere on a larger die, so renewing its views would have failed ``rebuilt`` on the four released layouts, or on the derivative if the file were left alone.
+     - Each configuration's ``rebuilt`` entry names its pin table, and ``make update-views`` copies the new table to the file that the configuration compares. The four released configurations keep ``doc/integration_pins.rst`` and the derivative has ``doc/integration_pins_x2.rst``.
+     - ``rebuilt`` in the derivative's sign-off (run 027), and in the release runs of all five configurations from one checkout, which are still to be made.

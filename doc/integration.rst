@@ -246,6 +246,44 @@ all             15      311                                   310
 
 ``make eco-spares`` prints the table by kind from the final DEF, and ``make eco-wiring`` the nets that changed.
 
+Derivative at two pixels a cycle
+--------------------------------
+
+``hoodoo_rmd_x2`` is the block at two pixels a cycle, for a sensor that sends the raw stream at its full rate. It has the function of release 1.3, the register rule included, the same ports, clock, modes, port budgets and supplies, and an outline of its own, 10% longer and taller, for a longer strip between the same neighbours. The cell is still ``hoodoo_rmd``, so the ISP's netlist takes either the base block or the derivative, and a parent takes one of them, never both. Its views are named ``hoodoo_rmd_x2*``, and ``make views GRADE=hoodoo_rmd_x2`` writes them under ``build/hoodoo_rmd_x2/flow/views/``. The figures below are from sign-off run 027 and its views.
+
+- The stream runs at up to two pixels a cycle in both directions: the raw stream accepts a pixel pair in every cycle and the Bayer stream sends one. The interface note gives both values of the sizing parameter, and the bench measured 1,975 pixels per thousand cycles and a latency of 36 cycles in mid-row and 35 at a row end (run 024).
+- The outline is 343.44 x 85.86 um (29,487.8 um2), with the core inset 4.32 um east and west and 1.08 um north and south, as in the base. It is not the base block's slot.
+- The pins keep their edges. The input stream sits at the west end of the north edge and ``clk`` near the middle of it (171.95 um), as in the base. The output stream sits on the south edge under the guided lanes' channel (234.16 to 248.41 um), where the packer stands, and not at the east end. Scan and reset stay on the west edge, spread over the taller core. The pin table is generated from the derivative's LEF, and it is included below.
+- The grid has the base's layers, widths and pitches over the longer outline, with the supply pins on M9 and the same routing keep-outs.
+
+.. include:: integration_pins_x2.rst
+
+==========================================  ===============  ===============  ===============
+``hoodoo_rmd_x2``, 889 ps                   SS               TT               FF
+==========================================  ===============  ===============  ===============
+rising edge at the registers, least         240.6 ps         180.7 ps         146.4 ps
+rising edge at the registers, mean          250.9 ps         190.7 ps         156.8 ps
+rising edge at the registers, most          267.3 ps         202.7 ps         168.0 ps
+``min_clock_tree_path``, rise, 0 ps slew    186.5 ps         140.5 ps         114.7 ps
+``max_clock_tree_path``, rise, 0 ps slew    273.5 ps         207.5 ps         171.9 ps
+``minimum_period``                          851.7 ps         609.2 ps         487.2 ps
+==========================================  ===============  ===============  ===============
+
+The arrivals come from the logs of the sessions that wrote the views, and the rest from the models. The tree drives 10,512 registers and eight SRAM gates, about 30% more sinks than the base, over the longer die. The mean arrival at SS is 250.9 ps, 3.5 ps earlier than in the base block, so a parent that changes from one to the other rebalances its tree against the views of the one it takes. The port budgets are those of the base (330 ps in and 350 ps out in ``func``, 20% of the period for scan in ``func`` and 1,000 ps in ``scan_shift``), counted from the mean arrival as above, and the models carry them in the same way.
+
+The scan chains hold 874 or 875 flops each (10,491 in all). The 21 spare flops stay off the chains.
+
+=====================  ==============  ===============  ================  ===============
+layout                 workload power  ``power_mw``     supply current    IR drop, worse
+                                                                          rail
+=====================  ==============  ===============  ================  ===============
+``hoodoo_rmd_x2``      49.3 mW         73.3 mW          about 116 mA      1.70% (10.7 mV)
+=====================  ==============  ===============  ================  ===============
+
+The workload takes 49.3 mW at SS, of which 15.4 mW is in the SRAMs and 2.1 mW is leakage. Every SRAM is accessed about twice as often a cycle as in the base, 49% to 80% of the workload's cycles, so their clock gates save less. As in the base, sign-off adds 3 mW a SRAM for the IR drop check, and ``power_mw`` holds those 24 mW. The project goal on the workload power is 65 mW, release 1.1's 29.8 pJ a pixel at 1,939 pixels per thousand cycles. The drop inside the block is 1.70% on ``VDD`` and 1.54% on ``VSS``, within the specification's 3%, and the parent's share of the limit shrinks by as much.
+
+The derivative has 21 spare groups of 21 cells, 441 spares in 68,983 placed cells (two in the decoder, three in the white lane, 14 in the guided lanes and two in the packer), about the base's share of 315 in 48,048.
+
 Views and how to rebuild them
 -----------------------------
 

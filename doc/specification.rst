@@ -122,7 +122,7 @@ Shared wrappers are ``rmd_sram_256x64`` (all SRAMs), ``rmd_clock_gate`` (the ICG
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``PIXELS_PER_CYCLE`` in ``rmd_pkg`` sets the size and takes 1 or 2. The design is built at 1, and the define ``RMD_PIXELS_PER_CYCLE`` selects the other value for the bench and for the size comparison. The function is the same at both values, and only the timing at the ports differs.
+``PIXELS_PER_CYCLE`` in ``rmd_pkg`` sets the size and takes 1 or 2. The base block is built at 1, and the define ``RMD_PIXELS_PER_CYCLE`` selects the other value, for the derivative ``hoodoo_rmd_x2``, whose design description gives it, and for the size comparison. The function is the same at both values, and only the timing at the ports differs.
 
 =====================================  ==============================  ==============================
 item                                   1 (built)                       2
@@ -243,6 +243,8 @@ Floorplan
 ---------
 
 The outline is 4:1 with the long edges north and south, sized for 54% utilisation (standard cells after scan plus the macros, over the core). The eight SRAMs stand upright in one row across the middle of the core, west to east RAW0, RAW1, NT0, NT1, C0, C1, C2, C3. Their pins are on one long edge, and each faces the channel where its data is used, so pairs face each other: RAW0 and RAW1 across the white lane, NT0 and NT1 across the lookups and the row writer, C0 and C1, and C2 and C3, across the guided window rows, with the guided lane between the backs of C1 and C2. The packer sits at the east end over the output pins, the decoder at the west end under the input pins. The window, weight and accumulator registers of both datapaths are placed by script before global placement, in bit-ordered slices pitched to the 0.27 um rows and lined up with the data pins of the SRAM that feeds them.
+
+The derivative at two pixels a cycle keeps this floorplan in an outline of its own, sized by the same rule from its first synthesis: a core of 334.80 by 83.70 um (310 rows) in a die of 343.44 by 85.86 um. The guided channel holds both lanes and grows from about 55 to 86 um, the packer sits in that channel against the lanes' outputs, and the output pins stand on the south edge beneath it.
 
 Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, sparse M7 straps and M8 and M9 meshes, with the supply pins on M9.
 

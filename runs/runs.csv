@@ -24,3 +24,7 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 022-eco1-1200-signoff,2026-12-21,92bd83e,full sign-off of the metal-only change,17.1,0,5.4,0,0,7353,"SIGNOFF PASS hoodoo_rmd_1200_eco1 31 passed, recorded; 5 spares of decoder group 0 rewired, 10 changed and 5 new nets, frozen 0 changes, cells added/removed/moved/resized 0; keep-outs stuck at 4 violations, regular neighbours cleared 3 then 1 marker in rounds 2 and 3, clock net unchanged; drop path +226.1 to +179.2 ps, counter +120.1 to +118.9 ps setup, +35.4 ps hold"
 023-release-1.3,2026-12-21,4778227,full sign-off (release) of all four layouts,17.1,0,5.4,0,0,7353,"SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31 and hoodoo_rmd_1200_eco1 32 passed, with --release and the lock compared, from a clean clone; frozen 0 changes and goals 10 of 10 in both changes; record 21 of 21 in all four; own checks pass; all four DEFs equal to runs 016, 019, 021 and 022; the figures are the 1.2 GHz change's"
 024-bench-at-two-pixels,2026-12-21,34326fc,bench at two pixels a cycle,,,,,,,"changed RTL of release 1.3 at 2 (hoodoo_rmd_x2) against 1 (hoodoo_rmd_eco1), twelve bench runs pass at both; lock, design and bench 3 passed, SIGNOFF PARTIAL; 1,975 pixels per kcycle (goal 1,939), latency 36, 36 mid-row and 35 at a row end, in_ready gap 3; at 1 987, 38, 34 and 38, gap 8; workload SRAM counts equal at both values, so every SRAM is read about twice as often per cycle"
+025-x2-trial-synthesis-outline,2026-12-21,34326fc,synthesis,-110.5,-12616.0,,,,14240,"derivative at two pixels a cycle: 62,876 cells, 10,491 registers, 14,239.5 um2 with the SRAMs; lane check fails on the one-lane netlist; outline 310 rows, core 334.80 x 83.70 um, die 343.44 x 85.86 um (29,487.8 um2), 54.0% planned"
+026-x2-floorplan-placement,2026-12-21,868a444,global placement,-8.8,-38.9,-2.8,,,,"derivative floorplan with the packer in the guided channel (86.2 um) and the output pins beneath it; 21 spare groups; placed setup within 1% of the period, no RTL change"
+027-x2-signoff,2026-12-21,1786f65,full sign-off,38.4,0,5.2,0,0,10119,"SIGNOFF PASS hoodoo_rmd_x2 30 passed, recorded, first run; own checks pass; 68,983 placed cells, SLVT 10.2%, workload 49.3 mW of it 15.4 mW SRAMs (73.3 mW with 3 mW a SRAM added), IR 1.70%; SS model minimum period 851.7 ps; global route 14 edges over adjusted capacity with free tracks"
+028-released-layouts-rebuilt,2026-12-21,ed68c41,GDS of the four released layouts,,,,,,,"clean clone, empty build folder: DEFs 2136ba44, 42498b0c, a5ba99b6 and 23ef6016, equal to runs 016, 019, 021 and 022; tape-out hash checks pass in both changes"
