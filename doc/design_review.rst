@@ -206,7 +206,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The Makefile took every configuration whose name does not end in ``_eco1`` for a tape-out grade, so ``make signoff GRADE=hoodoo_rmd_x2`` would have gone on to a configuration ``hoodoo_rmd_x2_eco1`` that does not exist, and on a clean checkout the changed copy and ``protocol_eco1`` would not have been made. CI left the derivative out.
      - Two properties in make: whether a configuration runs on the changed copy, read from its design description, and whether it is the change of a tape-out layout, which only ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1`` are. Only the two tape-out grades go on to their change, and every configuration on the changed copy makes it and its case first. CI runs the derivative's lock, design and bench checks with the other configurations.
-     - ``make signoff GRADE=hoodoo_rmd_x2`` (run 027), and CI.
+     - ``make signoff GRADE=hoodoo_rmd_x2`` from a clean clone (run 029), and CI (run 029).
    * - X3
      - medium
      - The locked bench holds two pixels a cycle to 36 cycles in mid-row and 35 at a row end, the figures of the RTL before the SRAM gating of release 1.1 and the rule of release 1.3. A retime that adds one stage at two pixels a cycle meets the requirement of 40 cycles but fails the locked bench.

@@ -28,3 +28,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 026-x2-floorplan-placement,2026-12-21,868a444,global placement,-8.8,-38.9,-2.8,,,,"derivative floorplan with the packer in the guided channel (86.2 um) and the output pins beneath it; 21 spare groups; placed setup within 1% of the period, no RTL change"
 027-x2-signoff,2026-12-21,1786f65,full sign-off,38.4,0,5.2,0,0,10119,"SIGNOFF PASS hoodoo_rmd_x2 30 passed, recorded, first run; own checks pass; 68,983 placed cells, SLVT 10.2%, workload 49.3 mW of it 15.4 mW SRAMs (73.3 mW with 3 mW a SRAM added), IR 1.70%; SS model minimum period 851.7 ps; global route 14 edges over adjusted capacity with free tracks"
 028-released-layouts-rebuilt,2026-12-21,ed68c41,GDS of the four released layouts,,,,,,,"clean clone, empty build folder: DEFs 2136ba44, 42498b0c, a5ba99b6 and 23ef6016, equal to runs 016, 019, 021 and 022; tape-out hash checks pass in both changes"
+029-x2-clean-clone,2026-12-21,e94e059,full sign-off from a clean clone,38.4,0,5.2,0,0,10119,"SIGNOFF PASS hoodoo_rmd_x2 30 passed, record 21 of 21, DEF 8cfa1282 equal to run 027, own checks pass, 25 min 46 s; CI 5 passed in 6 min 16 s"

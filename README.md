@@ -6,7 +6,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 **Status: release 1.3, all four layouts signed off.** Release 1.3 counts a register word to an unused address (5 to 15) as an unexpected word in the status word, and makes that change in metal alone on both grades' release 1.2 layouts: spare cells rewired, no cell added, removed, moved or resized, and the base layers unchanged. Each change is a layout of its own, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1`, with its own sign-off configuration and views. Their sign-off runs (runs 021 and 022, `--record`) ended `SIGNOFF PASS hoodoo_rmd_eco1: 31 passed; not applicable: antenna, levels, record` and `SIGNOFF PASS hoodoo_rmd_1200_eco1: 31 passed; not applicable: antenna, levels, record`, with the `frozen` check at 0 changes and the goals of 0 cells added, removed, moved and resized met. Release 1.3 is commit `4778227`. Its release runs from a clean checkout beside the project, with the locked limits compared (run 023, `make signoff SIGNOFF_ARGS=--release` and the same with `GRADE=hoodoo_rmd_1200`, each going on to its change), ended `SIGNOFF PASS` for all four layouts: `hoodoo_rmd` and `hoodoo_rmd_1200` with 31 passed, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` with 32 passed (`frozen` among them), and the project checks passed on all four. Each final DEF equals that of its recorded run. The release notes are in `doc/release.rst`, and the integration notes ("Metal-only change of release 1.3") say how a parent takes the change.
 
-**Derivative at two pixels a cycle: signed off, not yet released.** `hoodoo_rmd_x2` is the block at `PIXELS_PER_CYCLE` 2, with the function of release 1.3, for a sensor that sends the raw stream at its full rate, in an outline of its own (343.44 x 85.86 um, sized by the rule of release 1.0 from its first synthesis, run 025). Its first whole sign-off run (run 027, `make signoff GRADE=hoodoo_rmd_x2 SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_x2: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. It is not part of release 1.3. It joins a release once its die area stands in the locked limits as a goal, as the base block's did at release 1.0, and its release runs are made. The four released layouts rebuild with their DEFs unchanged from a clean clone (run 028).
+**Derivative at two pixels a cycle: signed off, not yet released.** `hoodoo_rmd_x2` is the block at `PIXELS_PER_CYCLE` 2, with the function of release 1.3, for a sensor that sends the raw stream at its full rate, in an outline of its own (343.44 x 85.86 um, sized by the rule of release 1.0 from its first synthesis, run 025). Its first whole sign-off run (run 027, `make signoff GRADE=hoodoo_rmd_x2 SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_x2: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The same run from a clean clone gave the same verdict and DEF (run 029). It is not part of release 1.3. It joins a release once its die area stands in the locked limits as a goal, as the base block's did at release 1.0, and its release runs are made. The four released layouts rebuild with their DEFs unchanged from a clean clone (run 028).
 
 Release 1.2 is commit `d146eb1` (release run 020: `SIGNOFF PASS hoodoo_rmd: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed`), and its two layouts are the tape-out layouts that release 1.3 changes. Make still rebuilds each of them byte for byte from this commit, checked against the DEF hash that release 1.2 recorded. Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild any of them, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views).
 
@@ -28,7 +28,7 @@ Both grades come from the same RTL, outline and pins. Their design descriptions 
 
 ## Derivative at two pixels a cycle
 
-`hoodoo_rmd_x2` runs the changed copy of release 1.3 at `PIXELS_PER_CYCLE` 2. Its design description, `designs/hoodoo_rmd_x2.json`, passes `RMD_PIXELS_PER_CYCLE=2` to the RTL and the bench, and make reads it from there for synthesis, the simulators and the checks' elaboration. A project check fails unless the synthesised netlist holds both guided lanes. Its layout settings (310 rows, the packer in the guided channel with the output pins beneath it, 21 spare groups) stand in `flow/layouts.json` beside those of the two grades, and every flow script is shared. Its limits are the base block's but for the throughput goal (1,939 pixels per thousand cycles) and a cell ceiling of 146,000, and the die goal joins them at its release. The records are runs 024 (bench), 025 (first synthesis and outline), 026 (floorplan and placement) and 027 (sign-off).
+`hoodoo_rmd_x2` runs the changed copy of release 1.3 at `PIXELS_PER_CYCLE` 2. Its design description, `designs/hoodoo_rmd_x2.json`, passes `RMD_PIXELS_PER_CYCLE=2` to the RTL and the bench, and make reads it from there for synthesis, the simulators and the checks' elaboration. A project check fails unless the synthesised netlist holds both guided lanes. Its layout settings (310 rows, the packer in the guided channel with the output pins beneath it, 21 spare groups) stand in `flow/layouts.json` beside those of the two grades, and every flow script is shared. Its limits are the base block's but for the throughput goal (1,939 pixels per thousand cycles) and a cell ceiling of 146,000, and the die goal joins them at its release. The records are runs 024 (bench), 025 (first synthesis and outline), 026 (floorplan and placement), 027 (sign-off) and 029 (the same from a clean clone).
 
 ## Targets and results
 
