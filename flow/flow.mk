@@ -110,8 +110,7 @@ place-classes: $(FLOW_BUILD)/4_place.odb flow/place_classes.tcl flow/timing_clas
 	$(FLOW_ENV) $(PNR) flow/place_classes.tcl > $(FLOW_BUILD)/place_classes.log 2>&1 || { tail -20 $(FLOW_BUILD)/place_classes.log; exit 1; }
 	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS) \
 	    --all-endpoints $(FLOW_BUILD)/reports/place_classes_func.tsv
-	grep -m 1 -A 3 "^Startpoint" $(FLOW_BUILD)/reports/place_out_ready.rpt
-	grep -m 1 "slack" $(FLOW_BUILD)/reports/place_out_ready.rpt
+	grep -E "^Endpoint|slack \(" $(FLOW_BUILD)/reports/place_out_ready.rpt
 
 .PHONY: floorplan place place-report early
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -332,6 +331,7 @@ signoff-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func
 	    || { tail -20 $(FLOW_BUILD)/classes_all.log; exit 1; }
 	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS) \
 	    --all-endpoints $(FLOW_BUILD)/reports/endpoints_func_SS.tsv
+	grep -E "^Endpoint|slack \(" $(FLOW_BUILD)/reports/out_ready_gate_func_SS.rpt
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final

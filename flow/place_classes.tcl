@@ -18,3 +18,5 @@ close $stream
 # out_ready reaches the output register's load enable and the output clock gate through one gate level.
 report_checks -path_delay max -from [get_ports out_ready] -group_path_count 3 -endpoint_path_count 1 \
     -fields {fanout cap slew} > $reports/place_out_ready.rpt
+report_checks -path_delay max -from [get_ports out_ready] -to [get_pins u_packer.u_out_gate.u_icg/ENA] \
+    -fields {fanout cap slew} >> $reports/place_out_ready.rpt

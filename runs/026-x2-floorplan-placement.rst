@@ -150,9 +150,12 @@ This is within 5% of the period, so no RTL change was made. ``make place-classes
    * - clock-gate enables (SRAM gates, stage gates)
      - +128.6
      - ``u_combined_rows.u_ram2.u_clock_gate.u_icg/ENA``
-   * - inputs (``out_ready`` to the output register and FIFO read)
+   * - inputs (``out_ready`` to the FIFO read pointer)
      - +294.7
      - ``u_packer.read_q[2]``
+   * - ``out_ready`` to the output register's clock gate
+     - +392.6
+     - ``u_packer.u_out_gate.u_icg/ENA``
    * - outputs
      - +386.1
      - ``in_ready``

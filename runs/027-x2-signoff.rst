@@ -103,7 +103,7 @@ Worst ``func`` paths by class
 
 - The guided lanes' chroma products and partial accumulators set the period, at 38 to 46 ps. Their twenty worst paths have 762 ps of cells, 7 ps of wire and 52 ps of derate on average (``make timing-classes``). Both lanes are alike, lane 1's reciprocal at +54.2 ps.
 - The NT lookups: NT1's address at +119.9 ps is the worst SRAM input, and the NT captures are at +601.0 ps. The SRAM capture of C2 is at +588.8 ps.
-- ``out_ready`` reaches the output register and FIFO read at +205.4 ps and the packer's clock gates at +305.4 ps. The output ports are at +360.7 ps.
+- ``out_ready`` reaches the FIFO read pointer at +205.4 ps and the output register's clock gate at +216.2 ps (``u_packer.u_out_gate``). The packer's other clock gates are at +305.4 ps, and the output ports at +360.7 ps.
 - The clock-gate enables are at +132.2 ps at worst (the SRAM gate of C0).
 
 Hold at FF is +5.2 ps at ``u_guided.sample_q[8]``, where cells give 38.6 ps against 10.6 ps of skew and 11.6 ps of derate. ``make sram-report`` gives the SRAM paths: write data hold at FF is +8.9 ps at NT1 and +14.9 ps at NT0, and the SRAM clock slew is 32.6 to 33.0 ps at SS. ``make scan-enable-report`` gives ``scan_en`` setup +3,225.3 ps at SS and hold +63.8 ps at FF.
