@@ -14,7 +14,7 @@
 
 Every project check passed as in run 027. The final DEF (8cfa1282) equals run 027's, the rebuilt views equal the committed ones, and ``record`` found the 21 figures of run 027 again. The make went on to no change configuration.
 
-``.ci/run`` passed in another clean clone of e94e059 with an empty HOME in 6 min 16 s (``5 passed, 0 failed``), the derivative's lock, design and bench checks among the other configurations'.
+``.ci/run`` passed in another clean clone of e94e059 with an empty HOME in 6 min 16 s (``5 passed, 0 failed``), the derivative's lock, design and bench checks among the other configurations', and again at b109329, after the report targets and notes that followed, in 6 min 42 s.
 
 .. list-table::
    :header-rows: 1
