@@ -72,3 +72,10 @@ max = 40
 [[goal]]
 figure = "macro_area_um2"
 min = 5617
+
+# The derivative's outline, sized by the rule of the specification from its first synthesis (core 334.80 x 83.70 um,
+# die 343.44 x 85.86 um). Both neighbors abut the block, so the outline may neither grow nor shrink.
+[[goal]]
+figure = "die_area_um2"
+min = 29480
+max = 29495

@@ -44,7 +44,7 @@ The tape-out layouts' figures come from run 016 for `hoodoo_rmd` and from run 01
 | port budgets | 330 ps in, 350 ps out, BUFx4 driver, 4 fF | as required, port skew 18.7 ps | as required, port skew 12.4 ps | as required, port skew 16.4 ps | `sdc`, `clocks` checks |
 | throughput | >= 984 pixels per 1,000 cycles | 987 | 987 | 1,975 (goal 1,939) | bench `test=workload` |
 | latency | <= 40 cycles | 38 (38 at a row end, 34 in mid-row) | 38 (38 at a row end, 34 in mid-row) | 36 (35 at a row end, 36 in mid-row) | bench `test=workload` |
-| outline | 4:1, long edges north and south, 54% starting utilisation; die 24,350 to 24,360 um2 | die 312.12 x 78.03 um (24,355 um2), 53.9% planned | the same die, 54.2% planned | die 343.44 x 85.86 um (29,488 um2), 54.0% planned; its die goal is not yet in the lock | sign-off goals, project checks |
+| outline | 4:1, long edges north and south, 54% starting utilisation; die 24,350 to 24,360 um2 | die 312.12 x 78.03 um (24,355 um2), 53.9% planned | the same die, 54.2% planned | die 343.44 x 85.86 um (29,487.8 um2), 54.0% planned, within its locked die goal of 29,480 to 29,495 um2 | sign-off goals, project checks |
 | pins | stream in north, out south, scan and reset west | 0 of 95 pins off their edge | the same LEF pins | 0 of 95 pins off their edge; output stream under the guided channel | project checks |
 | static IR drop at SS | <= 3% per rail, with each SRAM's full-rate draw | 1.33% on VDD, 1.18% on VSS, 3 mW a SRAM added | 1.41% on VDD, 1.25% on VSS, 3.2 mW a SRAM added | 1.70% on VDD, 1.54% on VSS, 3 mW a SRAM added | `ir` check |
 | SLVT share | <= 35% of cells | 6.4% | 9.3% | 10.2% | project check |
