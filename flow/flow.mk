@@ -260,12 +260,16 @@ $(VIEW_FILES) &: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_extracted.spef constr
 	done
 	python3 flow/finish_views.py pins $(VIEWS_DIR)/$(GRADE).lef $(VIEWS_DIR)/pins.rst
 
-# The hand-off constraints carry the grade's period in place of the variable.
+# The hand-off constraints carry the grade's period in place of the variable. The block's port nets, which a
+# parent's read_spef -path leaves unannotated, are also written as nets of a parent whose instance of the block
+# is PARENT_INSTANCE (flow/port_nets_spef.py).
+PARENT_INSTANCE ?= u_rmd
 .PHONY: views update-views
 views: $(VIEW_FILES) $(FLOW_BUILD)/6_final.gds
 	cp $(FLOW_BUILD)/6_final.gds $(VIEWS_DIR)/$(GRADE).gds
 	cp $(FLOW_BUILD)/6_final.v $(VIEWS_DIR)/$(GRADE).v
 	cp $(FLOW_BUILD)/6_extracted.spef $(VIEWS_DIR)/$(GRADE).spef
+	python3 flow/port_nets_spef.py $(FLOW_BUILD)/6_extracted.spef $(PARENT_INSTANCE) $(VIEWS_DIR)/$(GRADE)_port_nets.spef
 	for mode in func scan_shift; do \
 	    sed 's/\$$::env(CLOCK_PERIOD_PS)/$(CLOCK_PERIOD_PS)/' constraints/$$mode.sdc > $(VIEWS_DIR)/$(GRADE)_$$mode.sdc; \
 	done
@@ -281,6 +285,32 @@ update-views: $(VIEW_FILES)
 
 # VIEWS BEFORE THE REBUILT CHECK
 signoff-command: $(VIEW_FILES)
+
+# FLAT TIMING IN A TEST PARENT
+# The views timed as a parent times them (flow/parent_timing.tcl): a parent that holds only the block's instance,
+# timed flat from the routed netlist and its SPEF and by the SS and FF models, in both modes, with setup at SS and
+# hold at FF, one corner, mode and way of timing a session. flow/parent_compare.py then sets the figures beside
+# those of the layout's last sign-off run in SIGNOFF_OUT. The report is $(PARENT_DIR)/report.txt.
+PARENT_DIR = $(FLOW_BUILD)/parent
+PARENT_JOBS ?= 4
+PARENT_THREADS ?= 2
+PARENT_FLAT = $(foreach mode,func scan_shift,$(foreach corner,SS FF,$(foreach view,netlist stitched driven block,$(mode):$(corner):$(view))))
+PARENT_MODELS = $(foreach mode,func scan_shift,$(foreach corner,SS FF,$(mode):$(corner):model))
+
+.PHONY: parent-timing
+parent-timing: views
+	rm -rf $(PARENT_DIR)
+	@mkdir -p $(PARENT_DIR)
+	python3 flow/parent_netlist.py $(VIEWS_DIR)/$(GRADE).v $(PARENT_DIR)/parent.v
+	python3 flow/port_nets_spef.py $(VIEWS_DIR)/$(GRADE).spef u_rmd $(PARENT_DIR)/port_nets.spef
+	for mode in func scan_shift; do for view in netlist stitched driven model; do \
+	    python3 flow/parent_sdc.py $$view constraints/$$mode.sdc $(PARENT_DIR)/$${mode}_$$view.sdc || exit 1; \
+	done; done
+	@for sessions in "$(PARENT_FLAT)" "$(PARENT_MODELS)"; do \
+	    printf '%s\n' $$sessions | xargs -P $(PARENT_JOBS) -n 1 sh flow/parent_session.sh $(PARENT_DIR) \
+	        $(VIEWS_DIR)/$(GRADE) $(PARENT_THREADS) || exit 1; \
+	done
+	python3 flow/parent_compare.py $(PARENT_DIR) $(SIGNOFF_OUT) $(PARENT_DIR)/report.txt
 
 # SCAN ENABLE PATHS
 # The worst scan_en paths of the sign-off layout in scan_shift, setup at SS and hold at FF, one corner a session,
