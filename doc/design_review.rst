@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -216,4 +216,25 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The views step copied every configuration's pin table to one committed file, which all four released configurations compare through ``rebuilt``. The derivative's pins sit elsewhere on a larger die, so renewing its views would have failed ``rebuilt`` on the four released layouts, or on the derivative if the file were left alone.
      - Each configuration's ``rebuilt`` entry names its pin table, and ``make update-views`` copies the new table to the file that the configuration compares. The four released configurations keep ``doc/integration_pins.rst`` and the derivative has ``doc/integration_pins_x2.rst``.
-     - ``rebuilt`` in the derivative's sign-off (run 027), and in the release runs of all five configurations from one checkout, which are still to be made.
+     - ``rebuilt`` in the derivative's sign-off (run 027), and in the release runs of all five configurations from one checkout (run 031).
+   * - H1
+     - medium
+     - The notes of the derivative's sign-off said that a parent's flat timing can read hold 4 to 6 ps worse than the block's own sign-off, while hold at FF is +5.2 ps (+5.6 ps in the base). No run supported or refuted it, and the views had never been timed as the integration notes tell a parent to time them. If it held, a parent's flat sign-off of the derivative would fail hold at FF.
+     - ``make parent-timing`` times a test parent that holds only the block's instance flat from the routed netlist and SPEF and by the SS and FF models, in both modes, setup at SS and hold at FF, and sets every endpoint beside the block's sign-off. Between registers the flat figures equal sign-off's within 0.22 ps, and hold at FF stays +5.2 ps and +5.6 ps, so the derivative keeps its routed hold margin and its layout. The statement is replaced by the measured figures in the integration notes ("Timing the block in a parent").
+     - The flat-timing run of ``hoodoo_rmd_x2`` and ``hoodoo_rmd_eco1`` (run 030), and the release run (run 031).
+   * - H2
+     - medium
+     - ``read_spef -path`` annotates only nets that lie wholly inside the instance, so a parent that reads the SPEF as the integration notes said loses the 95 port nets' wires. The port paths then read up to 48.0 ps of setup too kind and up to 24.1 ps of hold too harsh, on ``scan_en`` and ``rst_n`` above all, and ``clk`` loses 5.8 fF of wire to its root buffer.
+     - ``make views`` also writes the port nets as nets of the parent (``flow/port_nets_spef.py``), and the integration notes tell the parent to join them to its own nets at the block's pins. Read so, every endpoint of the test parent is within 1 ps of sign-off but for the clock source (H4).
+     - The stitched way of timing in run 030.
+   * - H3
+     - medium
+     - The integration notes said that the models' arcs carry the block's derates and that a parent should leave the block's instance out of its own. Only the setup and hold arcs carry them, and the clock-to-output arcs are nominal, so a parent that followed the notes read the derivative's outputs 10 to 21 ps too kind, in setup at SS and hold at FF.
+     - The notes now tell the parent to derate the instance's cell delays as every cell's, which leaves the check arcs alone. With that the models give every port path within 0.6 ps of the flat parent, but for ``out_ready`` at SS in the derivative, where the model is 5.2 ps harsher.
+     - The model way of timing in run 030, before and after the change of the parent's derates.
+   * - H4
+     - low
+     - The block's constraints drive ``clk`` through the port driver, while a parent drives it with its own tree. The timer removes no common path pessimism between the register that the port budgets count from and the capturing register, so the input paths move with the shared top of the tree, and the bound on ``rst_n`` with the whole clock arrival.
+     - The integration notes give the size of the move with an ideal edge at the pin (up to 3.7 ps on input paths at SS, 21.5 ps and 23.0 ps on the ``rst_n`` bound, all better than at sign-off) and that the parent's own driver takes the place of the block's.
+     - The driven way of timing in run 030.
+

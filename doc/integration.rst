@@ -100,7 +100,7 @@ stream ports                                   scan_shift  1,000 ps             
                                                            (``set_max_delay``)
 =============================================  ==========  ======================  =====
 
-The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their arcs carry the block's derates (5% on cells and nets, 10% either way on the SRAMs), so a parent that derates every cell counts them twice unless it leaves the block's instance out. Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model. Its paths are timed in the block's ``scan_shift`` mode, as the section on scan below gives. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with those of the parent.
+The timing models are written from the ``func`` constraints without their driving cells, one corner to a session. Their setup and hold arcs carry the block's derates (5% on cells and nets, 10% either way on the SRAMs), while their clock-to-output arcs are nominal. The parent therefore derates the block's instance as it derates every cell, on cell delays, and leaves its checks underated, since cell-delay derates do not touch checks. Up to release 1.3 these notes told the parent to leave the instance out of its derates, which makes the outputs read 10 to 21 ps too kind (see "Timing the block in a parent"). Of the clock uncertainty, only the 27 ps for setup appears, in ``minimum_period``. ``scan_en`` is held at 0 in ``func``, so it has no arc in either model. Its paths are timed in the block's ``scan_shift`` mode, as the section on scan below gives. ``rst_n`` has a setup arc and no hold arc. The parent's sign-off times the block by these models as given, so it sees no path inside the block and does not compare the budgets above with those of the parent.
 
 Reset
 -----
@@ -306,9 +306,37 @@ GDS                 ``hoodoo_rmd.gds``           not committed                  
 netlist             ``hoodoo_rmd.v``             not committed                  the final stage
 SPEF                ``hoodoo_rmd.spef``          not committed                  OpenROAD's extraction of the final DEF
                                                                                 (``flow/extract.tcl``), one RC corner
+port nets           ``hoodoo_rmd_port_nets``     not committed                  ``flow/port_nets_spef.py`` from the SPEF:
+                    ``.spef``                                                   the 95 port nets as nets of the parent,
+                                                                                under the instance path ``PARENT_INSTANCE``
+                                                                                (``u_rmd`` unless set)
 constraints         ``hoodoo_rmd_func.sdc``,     ``constraints/``               the block's constraints with the grade's
                     ``hoodoo_rmd_scan_shift``                                   period filled in
                     ``.sdc``
 ==================  ===========================  =============================  ===============================================
 
-The models and the SPEF are timed and extracted as in sign-off. The final stage's own extraction read about 16% more wire capacitance, and a model timed on it stated a ``minimum_period`` 11.7 ps above sign-off's figure (run 018). The committed constraints take the period from ``CLOCK_PERIOD_PS``, which the build sets from the grade. The ones in the views hold the number. They name the block's ports and source the SDC procedures of the sign-off command for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it into its own netlist, and reads the SPEF with ``read_spef -path`` for the block's instance.
+The models and the SPEF are timed and extracted as in sign-off. The final stage's own extraction read about 16% more wire capacitance, and a model timed on it stated a ``minimum_period`` 11.7 ps above sign-off's figure (run 018). The committed constraints take the period from ``CLOCK_PERIOD_PS``, which the build sets from the grade. The ones in the views hold the number. They name the block's ports and source the SDC procedures of the sign-off command for ``at_mean_arrival``. For flat timing of the ISP, the parent reads the netlist and links it into its own netlist, reads the SPEF with ``read_spef -path`` for the block's instance, and joins the port nets to its own nets as the next section gives.
+
+Timing the block in a parent
+----------------------------
+
+A parent times the block flat, from the routed netlist and the SPEF, or by the timing models. We timed both ways in a test parent that holds only the block's instance, with the block's ports as its own, ``clk`` from an ideal source at its pin, the ports driven and loaded as the port budgets say, and the block's constraints carried up (``make parent-timing``, ``flow/parent_timing.tcl``). Every endpoint was compared with the block's own sign-off in both modes, setup at SS and hold at FF, for ``hoodoo_rmd_x2`` and for ``hoodoo_rmd_eco1`` (run 030).
+
+- Paths between the block's registers time as in the block's sign-off, every one within 0.22 ps. The ten worst endpoints of each check are the same in both, and those of ``func`` setup and of hold in both modes have the same slack to 0.07 ps. No hold margin is lost at the parent: hold at FF stays +5.2 ps in ``hoodoo_rmd_x2`` and +5.6 ps in ``hoodoo_rmd_eco1``. The ten worst of ``scan_shift`` setup start at ``rst_n`` and ``scan_en``, and move as below.
+- ``read_spef -path`` annotates only nets that lie wholly inside the instance, so the timer leaves the 95 port nets of the block unannotated, and the wire between each pin and its first cell is lost. ``clk`` has the longest of them (5.8 fF and about 1 kOhm, to the root buffer), and ``scan_en`` the largest (13.3 fF). Unjoined, the port paths read up to 48.0 ps of setup too kind (``scan_en`` in ``scan_shift``), up to 24.1 ps of hold too harsh (``scan_en`` at FF) and up to 2.2 ps of input hold too kind. ``make views`` therefore writes the port nets as nets of the parent (``<layout>_port_nets.spef``), each named after its port and driven or loaded by it, with every other name under the block's instance path. The parent joins each to its own net at the block's pin, so that one net runs from the parent's driver to the block's first cell. Read after the block's SPEF, as in the test parent, whose nets reach the pins directly, they bring every endpoint back within 1 ps of sign-off but for the clock source below.
+- The block's constraints drive ``clk`` through the port driver (``BUFx4_ASAP7_75t_L``). With an ideal edge at the pin the shared top of the tree is shorter, and since the timer removes no common path pessimism between the register that the port budgets count from and the register that captures, the input paths read up to 3.7 ps better at SS and 1.3 ps better at FF. The bound on ``rst_n`` counts the reference register's whole clock arrival and ignores the capture's, so it reads 21.5 ps (``hoodoo_rmd_x2``) and 23.0 ps (``hoodoo_rmd_eco1``) better. The parent's own clock driver takes the place of the block's port driver in these figures.
+- With the models, the parent derates the block's instance as every other cell (see Clock), clocks its port registers at the block's mean arrival, and keeps the uncertainty. Clocked as the flat parent's reference register, every port path of the models lies within 0.6 ps of the flat figure, but for ``out_ready`` at SS in ``hoodoo_rmd_x2``, where the model is 5.2 ps harsher. The models carry ``rst_n`` as a setup check at the synchroniser, not as the block's bound, and ``scan_en`` only in ``func``, where it is held at 0.
+- The parent keeps common path pessimism removal on (the timer's default) and reads one corner a session. The netlist holds fill and tap cells, which have no timing view and are taken as empty black boxes.
+
+The worst slack of each check (run 030), in ps:
+
+===========================  ========================  ========================  ========================  ========================
+check                        ``hoodoo_rmd_x2``         ``hoodoo_rmd_x2``         ``hoodoo_rmd_eco1``       ``hoodoo_rmd_eco1``
+                             sign-off                  flat parent               sign-off                  flat parent
+===========================  ========================  ========================  ========================  ========================
+``func`` setup at SS         +38.43                    +38.43                    +30.36                    +30.36
+``func`` hold at FF          +5.23                     +5.23                     +5.56                     +5.56
+``scan_shift`` setup at SS   +500.45 (``rst_n``)       +521.90                   +492.26 (``rst_n``)       +515.89
+``scan_shift`` hold at FF    +5.23                     +5.23                     +5.56                     +5.56
+===========================  ========================  ========================  ========================  ========================
+

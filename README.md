@@ -134,13 +134,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the change's tapped nets on the tape-out netlist |
 | `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets that the change moved, the spares it used, and the slack of its nets and the counter before and after |
 | `make eco-picture` (with an `_eco1` grade) | the picture of the change's wiring, `doc/<layout>_layout.png` |
-| `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF timing models, netlist, SPEF, SDC of both modes), and the copy of the committed ones |
+| `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF timing models, netlist, SPEF, the port nets as a parent's SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area` | cells, registers and area of the synthesised netlist by unit |
 | `make place-classes`, `make signoff-classes` | the worst setup path of each path class in `func` at SS, on the placed database and on the last sign-off layout |
 | `make timing-classes` | the failing endpoints of the last sign-off layout by unit and path class, and the worst paths broken down into cells, wires, skew and derate |
 | `make hold-report` | the hold endpoints and hold buffers by endpoint class after the tree, after repair and after routing |
 | `make scan-enable-report` | the worst `scan_en` paths in `scan_shift`, setup at SS and hold at FF, on the last sign-off layout |
 | `make sram-report` | each SRAM's worst read, input and clock-gate enable paths, setup at SS and hold at FF, with its clock pin's arrival and slew, on the last sign-off layout |
+| `make parent-timing` | the views timed flat in a test parent, from the routed netlist and SPEF (with the port nets joined and not) and by the SS and FF models, both modes, setup at SS and hold at FF, every endpoint beside the last sign-off run (`build/.../flow/parent/report.txt`) |
 | `make spare-report` | the spare cells of the final DEF by group, kind and place |
 | `make own-checks` | the project's sign-off scripts: guided lanes of the synthesised netlist, scan shift simulation, four-state simulation after reset, SLVT share, outline, utilisation and pin sides, sliced registers, clock gating, SRAM clock gates |
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
