@@ -1,7 +1,7 @@
 Hoodoo-RMD integration
 ======================
 
-Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk``, and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS, TT and FF timing models, a GDS, the routed netlist, its SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
+Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk``, and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS, TT and FF timing models, a GDS, the routed netlist, its SPEF, its port nets as a parent's SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
 
 The block comes in two speed grades, built from the same RTL and checkout into the same outline, pins, SRAM places and grid. Each grade is its own layout, with its own views.
 
@@ -252,7 +252,7 @@ Derivative at two pixels a cycle
 ``hoodoo_rmd_x2`` is the block at two pixels a cycle, for a sensor that sends the raw stream at its full rate. It has the function of release 1.3, the register rule included, the same ports, clock, modes, port budgets and supplies, and an outline of its own, 10% longer and taller, for a longer strip between the same neighbours. The cell is still ``hoodoo_rmd``, so the ISP's netlist takes either the base block or the derivative, and a parent takes one of them, never both. Its views are named ``hoodoo_rmd_x2*``, and ``make views GRADE=hoodoo_rmd_x2`` writes them under ``build/hoodoo_rmd_x2/flow/views/``. The figures below are from sign-off run 027 and its views.
 
 - The stream runs at up to two pixels a cycle in both directions: the raw stream accepts a pixel pair in every cycle and the Bayer stream sends one. The interface note gives both values of the sizing parameter, and the bench measured 1,975 pixels per thousand cycles and a latency of 36 cycles in mid-row and 35 at a row end (run 024).
-- The outline is 343.44 x 85.86 um (29,487.8 um2), with the core inset 4.32 um east and west and 1.08 um north and south, as in the base. It is not the base block's slot.
+- The outline is 343.44 x 85.86 um (29,487.8 um2), with the core inset 4.32 um east and west and 1.08 um north and south, as in the base. It is not the base block's slot. The derivative's locked limits hold it as the die goal of 29,480 to 29,495 um2, sized by the rule of release 1.0 from the first synthesis at two pixels a cycle (run 025).
 - The pins keep their edges. The input stream sits at the west end of the north edge and ``clk`` near the middle of it (171.95 um), as in the base. The output stream sits on the south edge under the guided lanes' channel (234.16 to 248.41 um), where the packer stands, and not at the east end. Scan and reset stay on the west edge, spread over the taller core. The pin table is generated from the derivative's LEF, and it is included below.
 - The grid has the base's layers, widths and pitches over the longer outline, with the supply pins on M9 and the same routing keep-outs.
 
@@ -281,6 +281,8 @@ layout                 workload power  ``power_mw``     supply current    IR dro
 =====================  ==============  ===============  ================  ===============
 
 The workload takes 49.3 mW at SS, of which 15.4 mW is in the SRAMs and 2.1 mW is leakage. Every SRAM is accessed about twice as often a cycle as in the base, 49% to 80% of the workload's cycles, so their clock gates save less. As in the base, sign-off adds 3 mW a SRAM for the IR drop check, and ``power_mw`` holds those 24 mW. The project goal on the workload power is 65 mW, release 1.1's 29.8 pJ a pixel at 1,939 pixels per thousand cycles. The drop inside the block is 1.70% on ``VDD`` and 1.54% on ``VSS``, within the specification's 3%, and the parent's share of the limit shrinks by as much.
+
+Timed flat in a test parent from its netlist and SPEF, with the port nets joined, the derivative reads the slack of its own sign-off between registers, within 0.22 ps, and hold at FF stays +5.2 ps in both modes. Its models give every port path within 0.4 ps of the flat parent, but ``out_ready`` at SS, which the SS model gives 5.2 ps harsher (run 030, "Timing the block in a parent").
 
 The derivative has 21 spare groups of 21 cells, 441 spares in 68,983 placed cells (two in the decoder, three in the white lane, 14 in the guided lanes and two in the packer), about the base's share of 315 in 48,048.
 

@@ -1,6 +1,57 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the derivative at two pixels a cycle, ``hoodoo_rmd_x2``, beside the four layouts of release 1.3, which stay as they are and rebuild byte for byte. The derivative has the function of release 1.3, the register rule included, the same ports, clock, modes, port budgets and supplies, and an outline of its own, 343.44 x 85.86 um, for a sensor that sends the raw stream at its full rate. A parent takes either the base block or the derivative (integration notes, "Derivative at two pixels a cycle").
+
+.. image:: routed_layout_x2.png
+   :alt: the routed derivative: the eight SRAMs hatched, the cells in grey, the supply straps on M7, M8 and M9
+
+The picture is made by ``make routed-picture GRADE=hoodoo_rmd_x2`` from the final DEF of run 027.
+
+What changed
+~~~~~~~~~~~~
+
+- The configuration ``hoodoo_rmd_x2``: its design description passes ``RMD_PIXELS_PER_CYCLE=2`` to the RTL and the bench on the changed copy of release 1.3, and its layout settings stand in ``flow/layouts.json`` beside those of the two grades. No RTL changed.
+- Its locked limits hold the die goal of 29,480 to 29,495 um2, sized by the rule of release 1.0 from its first synthesis (run 025), and the release run compares them.
+- ``make parent-timing`` times the views flat in a test parent and sets every endpoint beside the block's sign-off (run 030, review rows H1 to H4). Between registers the parent reads the block's own figures within 0.22 ps, so the derivative keeps its routed hold margin.
+- ``make views`` also writes the block's port nets as a parent's SPEF, since ``read_spef -path`` leaves them unannotated (integration notes, "Timing the block in a parent"). This applies to every layout.
+- The integration notes now tell a parent to derate the block's instance as every cell when it times by the models. The models' clock-to-output arcs are nominal, and the earlier advice to leave the instance out made the outputs read 10 to 21 ps too kind in the derivative.
+
+Figures
+~~~~~~~
+
+The figures of the derivative come from its sign-off run 027, whose DEF (8cfa1282) the release run rebuilt unchanged.
+
+==================================  ==============================================
+figure                              ``hoodoo_rmd_x2`` (889 ps)
+==================================  ==============================================
+outline                             die 343.44 x 85.86 um (29,487.8 um2), core
+                                    334.80 x 83.70 um, 54.0% planned
+cells                               62,868 synthesised, 68,983 placed, 441 spares
+``func`` setup at SS / TT / FF      +38.4 / +280.0 / +351.7 ps
+hold at SS / TT / FF, both modes    +16.4 / +9.8 / +5.2 ps
+flat hold at FF in a parent         +5.2 ps in both modes (run 030)
+throughput, latency                 1,975 pixels per 1,000 cycles, 36 cycles in
+                                    mid-row and 35 at a row end (run 024)
+workload power                      49.3 mW, of it 15.4 mW in the SRAMs
+IR drop, SLVT                       1.70% on VDD, 1.54% on VSS; 10.2%
+SS model ``minimum_period``         851.7 ps
+==================================  ==============================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +5.2 ps, as thin as the base's 5.6 ps. The parent reads the same figure flat (run 030).
+- The NT1 write data hold at FF (+8.9 ps) and all SRAM figures rest on the typical-only SRAM view.
+- ``rtl`` proves 30,124 of 32,115 compare points and holds 1,991 (``u_guided.acc_part_q`` among them) to random cycles.
+- Global routing left 14 gcell edges one track over adjusted capacity south of C1's corner. Detailed routing ended clean.
+- The workload power rests on the narrow-stripe workload of the bench, in which the SRAMs are accessed in 49% to 80% of the cycles.
+- The port nets' SPEF was joined only in the test parent, whose nets reach the pins directly. The models were compared with the parent's port registers clocked as the flat parent's reference register.
+- The limitations of release 1.3 hold for the four base layouts.
+
 Release 1.3
 -----------
 
