@@ -52,6 +52,11 @@ Known limitations
 - The port nets' SPEF was joined only in the test parent, whose nets reach the pins directly. The models were compared with the parent's port registers clocked as the flat parent's reference register.
 - The limitations of release 1.3 hold for the four base layouts.
 
+Sign-off
+~~~~~~~~
+
+Release 1.4 is commit ``f6a915e``. The release runs (run 031) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: ``make signoff SIGNOFF_ARGS=--release`` and the same with ``GRADE=hoodoo_rmd_1200``, each of which signs off the grade's tape-out layout and then its change, and the same with ``GRADE=hoodoo_rmd_x2``. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_x2: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals`` (the derivative's die goal among them), ``faults`` and ``record`` among the passes of all five, and the project checks passed on all five layouts. The four layouts of release 1.3 kept their DEFs (2136ba44, 42498b0c, a5ba99b6 and 23ef6016), and the derivative's equals that of run 027 (8cfa1282), so the figures above hold for the release.
+
 Release 1.3
 -----------
 

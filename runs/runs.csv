@@ -30,3 +30,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 028-released-layouts-rebuilt,2026-12-21,ed68c41,GDS of the four released layouts,,,,,,,"clean clone, empty build folder: DEFs 2136ba44, 42498b0c, a5ba99b6 and 23ef6016, equal to runs 016, 019, 021 and 022; tape-out hash checks pass in both changes"
 029-x2-clean-clone,2026-12-21,e94e059,full sign-off from a clean clone,38.4,0,5.2,0,0,10119,"SIGNOFF PASS hoodoo_rmd_x2 30 passed, record 21 of 21, DEF 8cfa1282 equal to run 027, own checks pass, 25 min 46 s; CI 5 passed in 6 min 16 s"
 030-parent-timing,2026-12-21,c3fb60c,flat timing in a test parent,38.4,0,5.2,,,,"hoodoo_rmd_x2 and hoodoo_rmd_eco1 timed flat from the views: register-to-register within 0.22 ps of sign-off, hold at FF +5.23 and +5.56 ps unchanged; port nets unannotated by read_spef -path (up to 48.0 ps setup too kind, 24.1 ps hold too harsh), now written as a parent SPEF; the models' clock-to-output arcs are nominal, so the parent derates the instance; models within 0.6 ps of the stitched parent but out_ready at SS in x2 (5.2 ps harsher)"
+031-release-1.4,2026-12-21,f6a915e,release sign-off of five layouts,38.4,0,5.2,0,0,10119,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_x2 31 passed; die goal 29,488 um2 within 29,480 to 29,495; DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282 unchanged; project checks pass on all five"

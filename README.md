@@ -4,9 +4,9 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ![routed layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7 (pink), M8 (purple) and M9 (green)](doc/routed_layout.png)
 
-**Status: release 1.4, all five layouts signed off.** Release 1.4 adds the derivative at two pixels a cycle, `hoodoo_rmd_x2`, beside the four layouts of release 1.3, which stay as they are and rebuild byte for byte. It is the derivative's first release. The derivative has the function of release 1.3 for a sensor that sends the raw stream at its full rate, in an outline of its own (343.44 x 85.86 um, 29,487.8 um2, within the locked die goal of 29,480 to 29,495 um2). Its sign-off run (run 027, `make signoff GRADE=hoodoo_rmd_x2 SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_x2: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. Timed flat in a test parent as the integration notes tell a parent to time it (run 030), it reads the same slack as its sign-off between registers, within 0.22 ps, with hold at FF +5.2 ps. The release notes are in `doc/release.rst`, and the integration notes ("Derivative at two pixels a cycle", "Timing the block in a parent") say how a parent takes it.
+**Status: release 1.4, all five layouts signed off.** Release 1.4 adds the derivative at two pixels a cycle, `hoodoo_rmd_x2`, beside the four layouts of release 1.3, which stay as they are and rebuild byte for byte. It is the derivative's first release. The derivative has the function of release 1.3 for a sensor that sends the raw stream at its full rate, in an outline of its own (343.44 x 85.86 um, 29,487.8 um2, within the locked die goal of 29,480 to 29,495 um2). Its sign-off run (run 027 at commit `1786f65`, `make signoff GRADE=hoodoo_rmd_x2 SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_x2: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. Timed flat in a test parent as the integration notes tell a parent to time it (run 030 at commit `c3fb60c`), it reads the same slack as its sign-off between registers, within 0.22 ps, with hold at FF +5.2 ps. Release 1.4 is commit `f6a915e`. Its release runs from a clean checkout beside the project, with the locked limits compared (run 031, `make signoff SIGNOFF_ARGS=--release`, the same with `GRADE=hoodoo_rmd_1200`, each going on to its change, and with `GRADE=hoodoo_rmd_x2`), ended `SIGNOFF PASS` for all five layouts: `hoodoo_rmd`, `hoodoo_rmd_1200` and `hoodoo_rmd_x2` with 31 passed, `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` with 32 passed, and the project checks passed on all five. Each final DEF equals that of its recorded run (2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282). The release notes are in `doc/release.rst`, and the integration notes ("Derivative at two pixels a cycle", "Timing the block in a parent") say how a parent takes it.
 
-Release 1.3 is commit `4778227` (release run 023: `SIGNOFF PASS` for `hoodoo_rmd` and `hoodoo_rmd_1200` with 31 passed, and for `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` with 32 passed). It counts a register word to an unused address (5 to 15) as an unexpected word in the status word, made in metal alone on both grades' release 1.2 layouts, each change a layout of its own with its own sign-off configuration and views (integration notes, "Metal-only change of release 1.3"). Make still rebuilds its four layouts byte for byte, the changes checked against the tape-out DEF hashes of release 1.2.
+Release 1.3 is commit `4778227` (release run 023: `SIGNOFF PASS` for `hoodoo_rmd` and `hoodoo_rmd_1200` with 31 passed, and for `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` with 32 passed). It counts a register word to an unused address (5 to 15) as an unexpected word in the status word, made in metal alone on both grades' release 1.2 layouts, each change a layout of its own with its own sign-off configuration and views (integration notes, "Metal-only change of release 1.3"). Make still rebuilds its four layouts byte for byte from release 1.4, the changes checked against the tape-out DEF hashes of release 1.2, so release 1.3's views are those of `hoodoo_rmd_eco1` and `hoodoo_rmd_1200_eco1` built here.
 
 Release 1.2 is commit `d146eb1` (release run 020: `SIGNOFF PASS hoodoo_rmd: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200: 31 passed`), and its two layouts are the tape-out layouts that release 1.3 changes. Make still rebuilds each of them byte for byte from this commit, checked against the DEF hash that release 1.2 recorded. Release 1.1 is commit `00e3a5a` (release run 017: `SIGNOFF PASS hoodoo_rmd: 31 passed`, 28.8 mW on the workload, setup +30.4 ps at SS, hold +5.6 ps at FF). Release 1.0 is commit `7e3472b` (release run 014: `SIGNOFF PASS hoodoo_rmd: 30 passed`, 45.6 mW, setup +23.2 ps, hold +3.7 ps). To rebuild any of them, make a clean clone beside the project, check out its commit and run `make signoff` (and `make views` for its hand-off views).
 
@@ -53,6 +53,7 @@ The tape-out layouts' figures come from run 016 for `hoodoo_rmd` and from run 01
 | clock gating | throughout | 97.6% of flops behind 73 stage gates; every SRAM behind its own gate | the same | 98.2% of flops behind 73 stage gates; every SRAM behind its own gate | project checks |
 | SRAM clock pins | within the 60 ps clock slew limit | 32.7 to 33.2 ps at SS | 32.5 to 33.3 ps at SS | 32.6 to 33.0 ps at SS | `make sram-report` |
 | sliced registers | within one site of their slot | 1,128 of 1,128 | 1,128 of 1,128 | 1,181 of 1,181 | project check |
+| timing in a parent (flat, port nets joined) | as at sign-off | `hoodoo_rmd_eco1`: register paths within 0.22 ps of sign-off, hold at FF +5.6 ps | not timed | register paths within 0.22 ps of sign-off, hold at FF +5.2 ps | `make parent-timing`, run 030 |
 | SS model `minimum_period` | at most the period | 858.9 ps | 815.9 ps | 851.7 ps | committed views |
 | size | 48,000 placed cells estimated | 42,872 synthesised, 48,048 placed, 315 spares | 43,318 synthesised, 48,231 placed, 315 spares | 62,868 synthesised, 68,983 placed, 441 spares (ceiling 146,000) | `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 20 of 20 | `mutants` check |
