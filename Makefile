@@ -60,14 +60,29 @@ ci-flow: place-report lane-registers equiv
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 FINAL_DEF = $(FLOW_BUILD)/6_final.def
 
-# A grade's run goes on to its metal-only change, which is signed off in the same way.
+# A grade's run goes on to its metal-only change, which is signed off in the same way. A released layout's final
+# DEF is also compared with the hash that its release recorded.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory released-def || status=1; \
 	$(if $(ECO_GRADE),$(MAKE) --no-print-directory signoff GRADE=$(ECO_GRADE) || status=1;) \
 	exit $$status
+
+# RELEASED LAYOUTS
+# The MD5 of each released layout's final DEF, from flow/released.json. A configuration that is not released passes.
+RELEASED_DEF ?= $(FLOW_BUILD)/6_final.def
+RELEASED_MD5 = $(shell python3 -c 'import json, sys; print(json.load(open("flow/released.json")).get(sys.argv[1], ""))' $(GRADE))
+
+.PHONY: released-def
+released-def:
+ifneq ($(RELEASED_MD5),)
+	python3 tests/check_def_hash.py --def $(RELEASED_DEF) --md5 $(RELEASED_MD5)
+else
+	@echo "released-def: $(GRADE) is not a released layout"
+endif
 
 include tb/bench.mk
 include tools/sim.mk

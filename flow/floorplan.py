@@ -4,8 +4,8 @@ import sys
 
 import layout_data as data
 import slices
+import unit_area
 
-TARGET_UTILISATION = 0.54
 ASPECT = 4  # width over height, long edges north and south
 MARGIN_Y = 1.08  # die to core, north and south
 MARGIN_X = ASPECT * MARGIN_Y  # keeps the die at the core's aspect
@@ -14,7 +14,8 @@ MACRO_GRID_Y = 2.16  # rows, and M4 tracks for the SRAM pins
 LAYOUTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layouts.json")
 
 # CHANNELS, WEST TO EAST
-# Each gap between SRAM slots holds the units named, sized by their share of the registers.
+# Each gap between SRAM slots holds the units named, sized by their share of the registers, or of the cell area
+# after scan where the configuration's layout settings ask for it.
 # The combined row buffers' logic is split between the table channel (writer) and the two row channels.
 # The packer joins the channel that its configuration names.
 CHANNELS = [
@@ -36,9 +37,38 @@ def unit_of(name):
     return head if "." in name and head.startswith("u_") else ""
 
 
+# LAYOUT SETTINGS
+# Each configuration's settings in layouts.json; a setting it leaves out takes the value of the released layouts.
+DEFAULTS = {"utilisation": 0.54, "channel_weights": "registers"}
+
+
+# EVEN FILL
+# A channel's home region is the channel and the bands above and below the SRAMs on either side of it, over the core's
+# height, less the SRAMs and their halos. The width that the floors leave goes to the channels so that the cell area
+# after scan of each channel's units fills its home region evenly, where no channel falls below its floor.
+def even_fill(least, demand, names, total, height, sram_width, sram_height):
+    cut = (sram_width + slices.HALO) * (sram_height + 2 * slices.HALO)
+    sides = [1 if name in ("west", "east") else 2 for name in names]
+
+    def widths(fill):
+        return [max(floor, (need / fill + n * cut) / height - n * sram_width) if need else floor
+                for floor, need, n in zip(least, demand, sides)]
+
+    low, high = 1e-3, 10.0
+    for _ in range(200):
+        middle = (low + high) / 2
+        if sum(widths(middle)) > total:
+            low = middle
+        else:
+            high = middle
+    return widths(high)
+
+
 def plan(netlist, out_tcl, out_json, configuration):
     with open(LAYOUTS) as stream:
-        layout = json.load(stream)[configuration]
+        layout = dict(DEFAULTS, **json.load(stream)[configuration])
+    if layout["channel_weights"] not in ("registers", "area", "fill"):
+        sys.exit("floorplan: channel weights %r are not registers, area or fill" % layout["channel_weights"])
     channels = [(name, dict(shares, u_packer=1.0) if name == layout["packer_channel"] else shares)
                 for name, shares in CHANNELS]
     if not any("u_packer" in shares for _, shares in channels):
@@ -70,9 +100,10 @@ def plan(netlist, out_tcl, out_json, configuration):
         sys.exit("floorplan: SRAM instances %s, expected %s" % (sorted(macros), sorted(expected)))
 
     # OUTLINE
-    # Each configuration's row count is fixed at its first synthesis, from the area after scan and the SRAMs at 54%
-    # (281 rows for one pixel a cycle, 310 for two). The floorplan check holds the utilisation to 54% within a
-    # point, so a netlist that no longer fits the outline fails there.
+    # Each configuration's row count is fixed at its first synthesis, from the area after scan and the SRAMs at its
+    # planned utilisation (281 rows for one pixel a cycle and 310 for two at 54%, 256 for the compact layout at 65%).
+    # The plan carries that utilisation, and the floorplan checks hold the layout to it within a point, so a netlist
+    # that no longer fits the outline fails there.
     rows = layout["rows"]
     core_height = round(rows * data.ROW_HEIGHT, 4)
     core_width = round(ASPECT * core_height, 4)
@@ -85,6 +116,12 @@ def plan(netlist, out_tcl, out_json, configuration):
     depths = slices.column_depths(slices.plan_columns(groups))
     pitch = slices.column_pitch(sizes)
     orients = {label: orient for label, _, orient in data.SRAMS}
+    if layout["channel_weights"] in ("area", "fill"):
+        totals, _ = unit_area.unit_table(netlist)
+        amounts = {unit: row["cell_um2"] + row["scan_um2"] for unit, row in totals.items()}
+        amounts[""] = amounts.get("top", 0.0)
+    else:
+        amounts = registers
     least = []
     weight = []
     for channel, shares in channels:
@@ -94,11 +131,15 @@ def plan(netlist, out_tcl, out_json, configuration):
             floor += depths.get((west, "pins" if orients[west] == "MY" else "back"), 0) * pitch
             floor += depths.get((east, "pins" if orients[east] == "R0" else "back"), 0) * pitch
         least.append(floor)
-        weight.append(sum(registers.get(unit, 0) * share for unit, share in shares.items()))
+        weight.append(sum(amounts.get(unit, 0) * share for unit, share in shares.items()))
     spare = core_width - len(data.SRAMS) * sram_width - sum(least)
     if spare < 0:
         sys.exit("floorplan: the core is %.1f um short of the SRAMs and their channels" % -spare)
-    widths = [floor + spare * w / sum(weight) for floor, w in zip(least, weight)]
+    if layout["channel_weights"] == "fill":
+        widths = even_fill(least, weight, [name for name, _ in channels], core_width - len(data.SRAMS) * sram_width,
+                           core_height, sram_width, sram_height)
+    else:
+        widths = [floor + spare * w / sum(weight) for floor, w in zip(least, weight)]
 
     # SRAM SLOTS
     y = data.snap(core[1] + core_height / 2 - sram_height / 2, MACRO_GRID_Y)
@@ -120,7 +161,8 @@ def plan(netlist, out_tcl, out_json, configuration):
     result = {
         "die": die, "core": core, "cell_area_um2": round(cell_area, 3), "scan_area_um2": round(scan_area, 3),
         "macro_area_um2": round(macro_area, 3), "utilisation": round(utilisation, 4),
-        "target_utilisation": TARGET_UTILISATION, "halo_um": slices.HALO, "srams": slots,
+        "target_utilisation": layout["utilisation"], "channel_weights": layout["channel_weights"],
+        "halo_um": slices.HALO, "srams": slots,
         "channels": [{"name": c, "width_um": round(w, 3)} for (c, _), w in zip(channels, widths)],
         "packer_channel": {"name": layout["packer_channel"], "span_um": packer_span},
     }
@@ -131,6 +173,7 @@ def plan(netlist, out_tcl, out_json, configuration):
         tcl.write("set core_area {%s}\n" % " ".join("%.3f" % v for v in core))
         tcl.write("set macro_halo %.3f\n" % slices.HALO)
         tcl.write("set spare_groups %d\n" % layout["spare_groups"])
+
         tcl.write("set sram_slots {\n")
         for slot in slots:
             tcl.write("  {%s %s %.3f %.3f %s}\n" % (slot["label"], slot["instance"], slot["x"], slot["y"], slot["orient"]))

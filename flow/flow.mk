@@ -1,7 +1,8 @@
 FLOW_BUILD ?= $(BUILD)/flow
 SYNTH_DIR = $(FLOW_BUILD)/synth
 NETLIST = $(SYNTH_DIR)/hoodoo_rmd.v
-PLACE_DENSITY ?= 0.60
+# Placement density of the configuration's layout settings, 0.60 where they set none
+PLACE_DENSITY ?= $(shell python3 -c 'import json, sys; print(json.load(open("flow/layouts.json")).get(sys.argv[1], {}).get("place_density", "0.60"))' $(GRADE))
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
     OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
@@ -23,14 +24,14 @@ endef
 $(FLOW_BUILD)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/floorplan.inputs: $(NETLIST) flow/floorplan.py flow/layouts.json flow/pins.py flow/slices.py flow/layout_data.py \
-    flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(DESIGN_JSON) FORCE
+    flow/unit_area.py tests/netlist.py flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/scan.inputs: $(FLOW_BUILD)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/slices.inputs: $(FLOW_BUILD)/2_scan.odb flow/setup.tcl flow/slices.py flow/layout_data.py flow/slices.tcl FORCE
 	$(stamp)
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/3_slices.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-    constraints/func.sdc $(DESIGN_JSON) FORCE
+    flow/layouts.json constraints/func.sdc $(DESIGN_JSON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/report.inputs: $(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/report_timing.tcl flow/check_placed.tcl \
     constraints/func.sdc constraints/scan_shift.sdc $(DESIGN_JSON) tests/check_floorplan.py flow/layout_data.py FORCE
@@ -45,7 +46,13 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 # CELLS, REGISTERS AND AREA BY UNIT
 .PHONY: unit-area
 unit-area: $(NETLIST) flow/unit_area.py
-	python3 flow/unit_area.py --netlist $(NETLIST)
+	python3 flow/unit_area.py --netlist $(NETLIST) --configuration $(GRADE)
+
+# FILL OF EACH UNIT'S HOME REGION
+# Its channel and the bands beside its SRAMs in the placed DEF, with each unit's median place
+.PHONY: unit-fill
+unit-fill: $(FLOW_BUILD)/4_place.def flow/unit_fill.py
+	python3 flow/unit_fill.py --plan $(FLOW_BUILD)/floorplan_plan.json --netlist $(NETLIST) --def $(FLOW_BUILD)/4_place.def
 
 # SIZE COMPARISON
 OTHER_PIXELS_PER_CYCLE ?= 2
@@ -118,12 +125,16 @@ place: $(FLOW_BUILD)/4_place.odb
 place-report: $(FLOW_BUILD)/reports/checked
 early: $(FLOW_BUILD)/early/passed
 
-# PICTURES OF THE DERIVATIVE
-# Its die is 10% longer, so the routed picture takes more pixels for a row of cells to stay visible.
+# PICTURES OF THE DERIVATIVE AND THE COMPACT LAYOUT
+# The derivative's die is 10% longer, so its routed picture takes more pixels for a row of cells to stay visible.
 ifeq ($(GRADE),hoodoo_rmd_x2)
 PICTURE ?= doc/placed_layout_x2.png
 ROUTED_PICTURE ?= doc/routed_layout_x2.png
 ROUTED_PICTURE_WIDTH ?= 1400
+endif
+ifeq ($(GRADE),hoodoo_rmd_compact)
+PICTURE ?= doc/placed_layout_compact.png
+ROUTED_PICTURE ?= doc/routed_layout_compact.png
 endif
 
 # PICTURE OF THE PLACED LAYOUT

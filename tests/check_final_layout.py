@@ -2,6 +2,7 @@
 import argparse
 import contextlib
 import io
+import json
 import os
 import re
 import sys
@@ -55,9 +56,12 @@ def floorplan(args):
     status |= result(args, faults, "outline",
                      "die %.3f x %.3f um, %.3f:1 (4:1, long edges north and south)" % (width, height, width / height),
                      "the outline is not the planned one")
+    with open(args.plan) as stream:
+        target = json.load(stream).get("target_utilisation")
+    target = "%g%%" % (100 * target) if isinstance(target, (int, float)) else "no planned figure"
     status |= result(args, faults, "utilisation",
-                     figures[len("utilisation: "):] + ", against 54% within 1 point",
-                     "the starting utilisation is off the planned 54%")
+                     figures[len("utilisation: "):] + ", against the plan's %s within 1 point" % target,
+                     "the starting utilisation is off the plan's %s" % target)
     status |= result(args, faults, "pin_sides",
                      "%d of %d signal pins off their edge or place" % (len([f for f in faults.get("pin_sides", []) if f.startswith("pin ")]),
                                                                        len(signal_pins)),

@@ -8,8 +8,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import layout_data as data  # noqa: E402
 
-UTILISATION = 54.0
-UTILISATION_TOLERANCE = 1.0  # points, from the synthesized netlist
+UTILISATION_TOLERANCE = 1.0  # points of the plan's utilisation, from the synthesized netlist
 ASPECT = 4.0
 CHAINS = 12
 SCAN_ENABLE_FANOUT = 32  # loads on the port net, the rest behind its buffer tree
@@ -63,9 +62,14 @@ def check(args):
             if master in data.SCAN_TWIN:
                 tw, th = sizes[data.SCAN_TWIN[master]]
                 scan += tw * th - w * h
+    # The floorplan writes its configuration's planned utilisation into the plan, and a metal-only change reads its
+    # tape-out's plan.
     planned = 100 * (cells + scan + macros) / core_area
-    if abs(planned - UTILISATION) > UTILISATION_TOLERANCE:
-        faults.append("utilisation of the synthesized cells after scan and the SRAMs is %.1f%%, not %g%%" % (planned, UTILISATION))
+    if not isinstance(plan.get("target_utilisation"), (int, float)):
+        faults.append("utilisation cannot be judged: the plan holds no planned utilisation")
+    elif abs(planned - 100 * plan["target_utilisation"]) > UTILISATION_TOLERANCE:
+        faults.append("utilisation of the synthesized cells after scan and the SRAMs is %.1f%%, not %g%%"
+                      % (planned, 100 * plan["target_utilisation"]))
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout.components.values()
                  if c["master"] in sizes and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP")))
     print("utilisation: %.1f%% planned from the netlist, %.1f%% placed (repair buffers included, taps and fill excluded)"
