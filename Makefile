@@ -105,8 +105,9 @@ function: $(if $(CHANGED_COPY),eco-source)
 signoff-command: $(if $(CHANGED_COPY),eco-source)
 
 # The faster grade differs in its period alone, so its lock, design description and bench are checked here, as
-# are those of both metal-only changes and of the derivative at two pixels a cycle, on the changed copy.
-OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1 hoodoo_rmd_x2
+# are those of both metal-only changes, of the derivative at two pixels a cycle and of the compact layout, on the
+# changed copy.
+OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1 hoodoo_rmd_x2 hoodoo_rmd_compact
 function-grades:
 	@for grade in $(OTHER_GRADES); do \
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
