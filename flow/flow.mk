@@ -363,7 +363,8 @@ timing-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func.
 	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS)
 
 # SIGN-OFF SLACK BY PATH CLASS
-# Setup at SS in func, the worst path of every endpoint of the last whole sign-off run, by class and unit
+# Setup at SS in func, the worst path of every endpoint of the last whole sign-off run, by class and unit, and the
+# worst path from out_ready
 .PHONY: signoff-classes
 signoff-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func.sdc
 	@mkdir -p $(FLOW_BUILD)/reports
@@ -372,7 +373,7 @@ signoff-classes: flow/timing_classes.tcl flow/timing_classes.py constraints/func
 	    || { tail -20 $(FLOW_BUILD)/classes_all.log; exit 1; }
 	python3 flow/timing_classes.py --reports $(FLOW_BUILD)/reports --period $(CLOCK_PERIOD_PS) \
 	    --all-endpoints $(FLOW_BUILD)/reports/endpoints_func_SS.tsv
-	grep -E "^Endpoint|slack \(" $(FLOW_BUILD)/reports/out_ready_gate_func_SS.rpt
+	grep -E "^Endpoint|slack \(" $(FLOW_BUILD)/reports/out_ready_func_SS.rpt
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_STAGES ?= 5_1_cts 5_2_repair 6_final

@@ -48,8 +48,7 @@ puts [format "SUMMARY %s worst %.2f ps total %.2f ps failing %d" $tag $worst $to
 # WORST PATHS
 # The twenty worst endpoints, with the clock latencies and pessimism removal that the breakdown needs
 if {[info exists ::env(REPORT_ALL)]} {
-    report_checks -path_delay $delay -from [get_ports out_ready] -to [get_pins u_packer.u_out_gate.u_icg/ENA] \
-        -fields {fanout cap slew} > $reports/out_ready_gate_$tag.rpt
+    report_checks -path_delay $delay -from [get_ports out_ready] -fields {fanout cap slew} > $reports/out_ready_$tag.rpt
     exit
 }
 report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -fields {input_pins} -digits 2 \
