@@ -31,3 +31,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 029-x2-clean-clone,2026-12-21,e94e059,full sign-off from a clean clone,38.4,0,5.2,0,0,10119,"SIGNOFF PASS hoodoo_rmd_x2 30 passed, record 21 of 21, DEF 8cfa1282 equal to run 027, own checks pass, 25 min 46 s; CI 5 passed in 6 min 16 s"
 030-parent-timing,2026-12-21,c3fb60c,flat timing in a test parent,38.4,0,5.2,,,,"hoodoo_rmd_x2 and hoodoo_rmd_eco1 timed flat from the views: register-to-register within 0.22 ps of sign-off, hold at FF +5.23 and +5.56 ps unchanged; port nets unannotated by read_spef -path (up to 48.0 ps setup too kind, 24.1 ps hold too harsh), now written as a parent SPEF; the models' clock-to-output arcs are nominal, so the parent derates the instance; models within 0.6 ps of the stitched parent but out_ready at SS in x2 (5.2 ps harsher)"
 031-release-1.4,2026-12-21,f6a915e,release sign-off of five layouts,38.4,0,5.2,0,0,10119,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_x2 31 passed; die goal 29,488 um2 within 29,480 to 29,495; DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282 unchanged; project checks pass on all five"
+032-compact-synthesis-outline,2026-12-21,49b5e33,first synthesis and outline,,,,,,6822,"compact layout at one pixel a cycle on the changed copy: 43,266 cells, 6,821.6 um2 after scan; at 65% 256 rows, core 276.48 x 69.12 um, die 285.12 x 71.28 um (20,323 um2, goal at most 20,700)"
+033-compact-floorplans,2026-12-21,49b5e33,global route of three floorplans,-4.1,-11.2,-6.9,18,,7093,"placed setup at SS: A (channels by area) -16.8 ps, B (even fill, taken) -4.1 ps, 0.60 density on B -18.3 ps; global route over adjusted capacity: A 26, B 18, C (packer region) 59 edges; row shift, routability target and M6 pitch tried against the overflow (27, 15, 20 edges), none taken"
+034-compact-signoff,2026-12-21,8ba72b1,full sign-off,26.3,0,5.7,18,0,7272,"SIGNOFF PASS hoodoo_rmd_compact 30 passed, --record; die 20,323 um2, setup +26.3 / hold +5.7 ps, 28.5 mW, IR 1.42%, SLVT 3.7%; own checks pass; parent timing: register paths as sign-off, hold at FF +5.73 ps, models within 0.8 ps"

@@ -56,6 +56,25 @@ hoodoo_rmd_1200_eco1,synth_cells,43604
 hoodoo_rmd_1200_eco1,timed_endpoints,42137
 hoodoo_rmd_1200_eco1,wire_length_um,319589
 hoodoo_rmd_1200_eco1,workload_power_mw,31.0072
+hoodoo_rmd_compact,bench_cycles,30786
+hoodoo_rmd_compact,bench_max_latency_cycles,38
+hoodoo_rmd_compact,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_compact,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_compact,bench_pixels_per_kcycle,987
+hoodoo_rmd_compact,cell_area_um2,7271.92
+hoodoo_rmd_compact,core_area_um2,19110.3
+hoodoo_rmd_compact,die_area_um2,20323.4
+hoodoo_rmd_compact,excepted_endpoints,4
+hoodoo_rmd_compact,exceptions,5
+hoodoo_rmd_compact,hold_slack_ns,0.005732
+hoodoo_rmd_compact,max_delays_ns,0.889
+hoodoo_rmd_compact,period_ns,0.889
+hoodoo_rmd_compact,power_mw,52.5242
+hoodoo_rmd_compact,setup_slack_ns,0.02633
+hoodoo_rmd_compact,synth_cells,43258
+hoodoo_rmd_compact,timed_endpoints,42137
+hoodoo_rmd_compact,wire_length_um,308868
+hoodoo_rmd_compact,workload_power_mw,28.5242
 hoodoo_rmd_eco1,bench_cycles,30786
 hoodoo_rmd_eco1,bench_max_latency_cycles,38
 hoodoo_rmd_eco1,bench_max_mid_row_latency_cycles,34
