@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -237,4 +237,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The block's constraints drive ``clk`` through the port driver, while a parent drives it with its own tree. The timer removes no common path pessimism between the register that the port budgets count from and the capturing register, so the input paths move with the shared top of the tree, and the bound on ``rst_n`` with the whole clock arrival.
      - The integration notes give the size of the move with an ideal edge at the pin (up to 3.7 ps on input paths at SS, 21.5 ps and 23.0 ps on the ``rst_n`` bound, all better than at sign-off) and that the parent's own driver takes the place of the block's.
      - The driven way of timing in run 030.
-
+   * - C1
+     - high
+     - The channel floors are a fixed 90.6 um (halos and 33 slice columns of 1.566 um), so at 65% the width left for logic between the SRAMs falls by a third, not by the 16% of the die. At the base's register shares the guided lane's home region falls from about 4,840 to 3,270 um2, from 89% to over 130% fill, while the average of 58% hides it. The derivative had already left 14 gcell edges over capacity beside C1 with more room.
+     - The compact's channels are sized from each unit's cell area after scan (``make unit-area``), first by share of that area and then for even fill of the home regions (``channel_weights`` in ``flow/layouts.json``), and its placement density is 0.70. ``make unit-fill`` reports each unit's home-region fill and median place, and the global-route congestion at C1 and C2 is read before detailed routing. The guided lane's home is 85% full in the taken floorplan, and placed setup at SS came within 0.5% of the period. Global route still left 18 edges one track over adjusted capacity at C1's east corner, where the C0 and C1 window slices' traffic crosses C1 on M6. Five further ideas did not remove them, and detailed routing ended clean. That bar stays open.
+     - The compact's floorplan and placement records with fill by unit and placed setup at SS (run 033), its global-route congestion report (runs 033 and 034), and its sign-off ``slack`` and ``routing`` (run 034).
+   * - C2
+     - high
+     - Only the row count, packer channel and spare groups were settings of a configuration. Channel shares, halo, strap pitches and placement density were shared by every layout, and make checked only the two tape-out grades' DEF hashes (in the ECO stage). A raised guided share would have moved the base's SRAM slots and stopped ``make signoff`` at its ECO's hash check, and a strap pitch or density change would have altered the derivative's and both ECOs' DEFs with nothing failing.
+     - The compact's levers (planned utilisation, channel weights and placement density) are keys of its own in ``flow/layouts.json``, with the released values as defaults. The halo, strap pitches and SRAM row were tried but not changed, so they stay shared. ``make signoff`` compares every released layout's final DEF with its MD5 in ``flow/released.json`` (``make released-def``), and a changed DEF fails that comparison for each of the five (``tests/test_released_defs.py``).
+     - A clean-clone rebuild of the five released layouts with their hashes compared after the last change to a shared script (run 035), and the release run (run 036).
+   * - C3
+     - medium
+     - A utilisation target looked up by configuration name finds no entry for ``hoodoo_rmd_eco1`` or ``hoodoo_rmd_1200_eco1``, whose checks read the tape-out's plan, so their final-layout checks could not run. The floorplan check and its test also held the constant 54%.
+     - ``flow/floorplan.py`` writes the configuration's planned utilisation into its plan, and both floorplan checks read it from there, so each change inherits its tape-out's 54%. A plan without the figure fails the check.
+     - The checks' unit cases at 54% and 65%, each failing on the other (``tests/test_check_floorplan.py``), and ``make own-checks`` on both changes (runs 035 and 036) and on the compact layout (run 034).

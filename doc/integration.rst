@@ -3,7 +3,7 @@ Hoodoo-RMD integration
 
 Hoodoo-RMD (``hoodoo_rmd``) is a flat ASAP7 hard block of the main-camera ISP with one clock, ``clk``, and eight ``fakeram_256x64`` SRAMs in one row across its middle. These notes are for the team that places it in the ISP. The block is handed over as an abstract LEF, SS, TT and FF timing models, a GDS, the routed netlist, its SPEF, its port nets as a parent's SPEF and the constraints of both modes, all written by ``make views`` from the routed database.
 
-The block comes in two speed grades, built from the same RTL and checkout into the same outline, pins, SRAM places and grid. Each grade is its own layout, with its own views.
+The block comes in two speed grades, built from the same RTL and checkout into the same outline, pins, SRAM places and grid. Each grade is its own layout, with its own views. The derivative at two pixels a cycle and the compact layout have outlines of their own and sections of their own below.
 
 =====================  ================  ====================  =====================  ======================================
 grade                  ``func`` clock    ``scan_shift`` clock  views                  built with
@@ -285,6 +285,48 @@ The workload takes 49.3 mW at SS, of which 15.4 mW is in the SRAMs and 2.1 mW is
 Timed flat in a test parent from its netlist and SPEF, with the port nets joined, the derivative reads the slack of its own sign-off between registers, within 0.22 ps, and hold at FF stays +5.2 ps in both modes. Its models give every port path within 0.4 ps of the flat parent, but ``out_ready`` at SS, which the SS model gives 5.2 ps harsher (run 030, "Timing the block in a parent").
 
 The derivative has 21 spare groups of 21 cells, 441 spares in 68,983 placed cells (two in the decoder, three in the white lane, 14 in the guided lanes and two in the packer), about the base's share of 315 in 48,048.
+
+Compact layout
+--------------
+
+``hoodoo_rmd_compact`` is the 1.125 GHz block in a smaller outline, for a chip that gives the block at most 20,700 um2 of the same strip. It has the function of release 1.3, the register rule included, at one pixel a cycle, and the same ports, clock, modes, port budgets and supplies as the base. The cell is still ``hoodoo_rmd``, so a parent takes one of the base block, the derivative and the compact layout, never two. Its views are named ``hoodoo_rmd_compact*``, and ``make views GRADE=hoodoo_rmd_compact`` writes them under ``build/hoodoo_rmd_compact/flow/views/``. The figures below are from sign-off run 034 and its views.
+
+- The outline is 285.12 x 71.28 um (20,323 um2), 83% of the base's die, with the core inset 4.32 um east and west and 1.08 um north and south, as in the base. It was sized by the rule of release 1.0 from the first synthesis, at 65% starting utilisation in place of 54% (run 032).
+- The pins keep their edges. The input stream sits at the west end of the north edge (4.76 to 19.02 um) and ``clk`` in the middle of it (142.57 um). The output stream sits at the east end of the south edge (266.12 to 280.38 um). Scan and reset stay on the west edge, spread over the lower core. The pin table is generated from the compact layout's LEF, and it is included below.
+- The SRAMs keep their order, orientation and pin edges in one row across the middle, at 15.12 um. The channels between them are narrower (run 033).
+- The grid has the base's layers, widths and pitches. Over the lower outline the M8 straps at 21.6 um give three straps on ``VDD`` and four on ``VSS``, against four on each in the base. The M9 supply pins keep the base's width, pitch and order over the shorter width. The SRAMs are crossed by the same M8 straps as in the base.
+
+.. include:: integration_pins_compact.rst
+
+==========================================  ===============  ===============  ===============
+``hoodoo_rmd_compact``, 889 ps              SS               TT               FF
+==========================================  ===============  ===============  ===============
+rising edge at the registers, least         224.4 ps         168.6 ps         134.9 ps
+rising edge at the registers, mean          233.9 ps         176.9 ps         144.7 ps
+rising edge at the registers, most          245.3 ps         187.9 ps         155.7 ps
+``min_clock_tree_path``, rise, 0 ps slew    156.6 ps         116.3 ps         93.6 ps
+``max_clock_tree_path``, rise, 0 ps slew    253.0 ps         191.8 ps         158.7 ps
+``minimum_period``                          862.8 ps         621.8 ps         491.4 ps
+==========================================  ===============  ===============  ===============
+
+The arrivals come from the logs of the sessions that wrote the views, and the rest from the models. The tree drives 8,138 registers and eight SRAM gates over a shorter die, so the mean arrival at SS is 233.9 ps, 20.5 ps earlier than in the base block. A parent that changes from one layout to another rebalances its tree against the views of the one it takes. The port budgets are those of the base (330 ps in and 350 ps out in ``func``, 20% of the period for scan in ``func`` and 1,000 ps in ``scan_shift``), counted from the mean arrival as above, and the models carry them in the same way. The port registers' arrivals spread by 8.8 ps at SS, against 18.7 ps in the base.
+
+The scan chains hold 678 or 679 flops each, as in the base. The 15 spare flops stay off the chains.
+
+=========================  ==============  ===============  ================  ===============
+layout                     workload power  ``power_mw``     supply current    IR drop, worse
+                                                                              rail
+=========================  ==============  ===============  ================  ===============
+``hoodoo_rmd_compact``     28.5 mW         52.5 mW          about 83 mA       1.42% (8.96 mV)
+=========================  ==============  ===============  ================  ===============
+
+The workload takes 28.5 mW at SS, of which 8.4 mW is in the SRAMs and 1.7 mW is leakage. As in the base, sign-off adds 3 mW a SRAM for the IR drop check, and ``power_mw`` holds those 24 mW. The drop inside the block is 1.42% on ``VDD`` and 1.26% on ``VSS``, 0.09 and 0.08 points above the base's, at the same place (the NT0 SRAM), and the parent's share of the limit shrinks by as much.
+
+Timed flat in a test parent from its netlist and SPEF, with the port nets joined, the compact layout reads the slack of its own sign-off between registers, and hold at FF stays +5.73 ps in both modes. Its models give every port path within 0.8 ps of the flat parent but ``rst_n``, whose arc is not the block's bound (run 034, "Timing the block in a parent").
+
+The packer's cells stand in the south rows under NT1 and C0, not at the east end over the output pins, so the output ports' wires are longer than in the base. The output paths keep +241.5 ps of setup at SS inside the block's budget, and the models carry them.
+
+The compact layout has the base's 15 spare groups of 21 cells, 315 spares in 47,436 placed cells (two in the decoder, three in the white lane, eight in the guided lane and two in the packer).
 
 Views and how to rebuild them
 -----------------------------
