@@ -1,6 +1,70 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a compact layout of the 1.125 GHz block, ``hoodoo_rmd_compact``, beside the five layouts of release 1.4, which stay as they are and rebuild byte for byte. The compact layout has the function of release 1.3 at one pixel a cycle, the register rule included, the same ports, clock, modes, port budgets, supplies and targets as the base, and a die of 285.12 x 71.28 um (20,323 um2), 83% of the base's 24,355 um2, for a chip whose slot in the strip is at most 20,700 um2. A parent takes one of the base block, the derivative and the compact layout (integration notes, "Compact layout").
+
+.. image:: routed_layout_compact.png
+   :alt: the routed compact layout: the eight SRAMs hatched, the cells in grey, the supply straps on M7, M8 and M9
+
+The picture is made by ``make routed-picture GRADE=hoodoo_rmd_compact`` from the final DEF of run 034.
+
+What changed
+~~~~~~~~~~~~
+
+- The configuration ``hoodoo_rmd_compact`` runs the changed copy of release 1.3 at ``PIXELS_PER_CYCLE`` 1 (``designs/hoodoo_rmd_compact.json``). Make treats it as the derivative: it runs on the changed copy and goes on to no change of its own. No RTL changed.
+- Its outline follows the rule of release 1.0 at 65% starting utilisation in place of 54%: 256 rows from its first synthesis (run 032).
+- Layout settings of a configuration now include its planned utilisation, channel weights and placement density (``flow/layouts.json``), with the released values as defaults. The compact's channels are sized for even fill of each unit's home region, and its placement density is 0.70 (run 033).
+- ``flow/floorplan.py`` writes the planned utilisation into the floorplan's plan, and both floorplan checks read it from there, so each change of release 1.3 is held to its tape-out's 54% and the compact to 65%.
+- ``make signoff`` compares the final DEF of every released layout with the MD5 that its release recorded (``make released-def``, ``flow/released.json``).
+- ``make unit-area`` gives the area after scan by unit and the outline at the configuration's planned utilisation, and ``make unit-fill`` the fill of each unit's home region and its median place in the placed DEF.
+- The compact layout has its own views, pin table and integration section, and review rows C1 to C3 cover it.
+
+Figures
+~~~~~~~
+
+The figures come from the compact layout's sign-off run 034 and its views, beside those of the base (run 016).
+
+==================================  ==============================  ==============================
+figure                              ``hoodoo_rmd`` (889 ps)         ``hoodoo_rmd_compact`` (889 ps)
+==================================  ==============================  ==============================
+die                                 312.12 x 78.03 um, 24,355 um2   285.12 x 71.28 um, 20,323 um2
+utilisation, planned / placed       53.9% / 54.6%                   65.1% / 66.3%
+cells                               42,872 synthesised, 48,048      43,258 synthesised, 47,436
+                                    placed, 315 spares              placed, 315 spares
+``func`` setup at SS / TT / FF      +30.4 / +271.6 / +371.1 ps      +26.3 / +268.5 / +385.1 ps
+hold at SS / TT / FF, both modes    +15.5 / +10.9 / +5.6 ps         +15.5 / +10.0 / +5.7 ps
+flat hold at FF in a parent         +5.6 ps (``hoodoo_rmd_eco1``,   +5.73 ps (run 034)
+                                    run 030)
+workload power                      28.8 mW, 8.4 mW in the SRAMs    28.5 mW, 8.4 mW in the SRAMs
+IR drop, ``VDD`` / ``VSS``          1.33% / 1.18%                   1.42% / 1.26%
+SLVT                                6.4%                            3.7%
+throughput, latency                 987, 38 cycles                  987, 38 cycles
+SS model ``minimum_period``         858.9 ps                        862.8 ps
+==================================  ==============================  ==============================
+
+Floorplans
+~~~~~~~~~~
+
+Three floorplans were judged at placement and global route (run 033). With channels shared by cell area after scan (A), the guided lane asked for 115% of its home region and placed setup at SS was -16.8 ps. With channels sized for even fill (B), it asked for 85%, as in the base, and placed setup came to -4.1 ps, within 0.5% of the period, so B was taken. Holding the packer to its home at the east end (C) trebled the global-route overflow, from 18 to 59 edges.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Global routing left 18 gcell edges one track over adjusted capacity, all with free tracks, at C1's east edge and one at C2's corner. The C0 and C1 window slices' traffic crosses C1 on M6 there. Five ideas tried against it (run 033) did not remove it. Detailed routing ended with 0 violations.
+- The packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps at SS.
+- Hold at FF is +5.7 ps, as thin as the base's.
+- ``rtl`` proves 23,523 of 25,056 compare points and holds 1,533 (``u_guided.acc_part_q`` among them) to random cycles.
+- The SRAM figures rest on the typical-only SRAM view, and the workload power on the narrow-stripe workload.
+- The limitations of release 1.4 hold for its five layouts.
+
+Sign-off
+~~~~~~~~
+
+Run 034 ran ``make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`` at commit ``8ba72b1`` and ended ``SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record``, and the project checks passed. Run 035 rebuilt the five released layouts from a clean clone with their DEF hashes compared.
+
 Release 1.4
 -----------
 
@@ -14,9 +78,12 @@ The picture is made by ``make routed-picture GRADE=hoodoo_rmd_x2`` from the fina
 What changed
 ~~~~~~~~~~~~
 
-- The configuration ``hoodoo_rmd_x2``: its design description passes ``RMD_PIXELS_PER_CYCLE=2`` to the RTL and the bench on the changed copy of release 1.3, and its layout settings stand in ``flow/layouts.json`` beside those of the two grades. No RTL changed.
-- Its locked limits hold the die goal of 29,480 to 29,495 um2, sized by the rule of release 1.0 from its first synthesis (run 025), and the release run compares them.
-- ``make parent-timing`` times the views flat in a test parent and sets every endpoint beside the block's sign-off (run 030, review rows H1 to H4). Between registers the parent reads the block's own figures within 0.22 ps, so the derivative keeps its routed hold margin.
+- The configuration ``hoodoo_rmd_x2`` runs the changed copy of release 1.3 at ``PIXELS_PER_CYCLE`` 2. Its design description, ``designs/hoodoo_rmd_x2.json``, passes ``RMD_PIXELS_PER_CYCLE=2`` to the RTL and the bench, and make reads it from there for synthesis, the simulators and the checks' elaboration. No RTL changed.
+- Its layout settings (310 rows, the packer in the guided channel with the output pins beneath it, 21 spare groups) stand in ``flow/layouts.json`` beside those of the two grades. Every flow script is shared.
+- A project check fails unless the synthesised netlist holds both guided lanes.
+- Its limits are the base block's but for the throughput goal (1,939 pixels per thousand cycles) and a cell ceiling of 146,000. The die goal of 29,480 to 29,495 um2, sized by the rule of release 1.0 from its first synthesis (run 025), joined its locked limits at the release, and the release run compares them.
+- The derivative has its own views, pin table and integration section, and review rows X1 to X4 cover it.
+- ``make parent-timing`` times the views flat in a test parent and sets every endpoint beside the block's sign-off. Run 030, at commit ``c3fb60c``, timed ``hoodoo_rmd_x2`` and ``hoodoo_rmd_eco1`` in this way (review rows H1 to H4). Between registers the parent reads the block's own figures within 0.22 ps, so the derivative keeps its routed hold margin.
 - ``make views`` also writes the block's port nets as a parent's SPEF, since ``read_spef -path`` leaves them unannotated (integration notes, "Timing the block in a parent"). This applies to every layout.
 - The integration notes now tell a parent to derate the block's instance as every cell when it times by the models. The models' clock-to-output arcs are nominal, and the earlier advice to leave the instance out made the outputs read 10 to 21 ps too kind in the derivative.
 
@@ -55,7 +122,9 @@ Known limitations
 Sign-off
 ~~~~~~~~
 
-Release 1.4 is commit ``f6a915e``. The release runs (run 031) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: ``make signoff SIGNOFF_ARGS=--release`` and the same with ``GRADE=hoodoo_rmd_1200``, each of which signs off the grade's tape-out layout and then its change, and the same with ``GRADE=hoodoo_rmd_x2``. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_x2: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals`` (the derivative's die goal among them), ``faults`` and ``record`` among the passes of all five, and the project checks passed on all five layouts. The four layouts of release 1.3 kept their DEFs (2136ba44, 42498b0c, a5ba99b6 and 23ef6016), and the derivative's equals that of run 027 (8cfa1282), so the figures above hold for the release.
+The derivative's records are runs 024 (bench), 025 (first synthesis and outline), 026 (floorplan and placement), 027 (sign-off) and 029 (the same from a clean clone). Run 027 ran ``make signoff GRADE=hoodoo_rmd_x2 SIGNOFF_ARGS=--record`` at commit ``1786f65`` and ended ``SIGNOFF PASS hoodoo_rmd_x2: 30 passed; not applicable: frozen, antenna, levels, record``, and the project checks passed.
+
+Release 1.4 is commit ``f6a915e``. The release runs (run 031) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: ``make signoff SIGNOFF_ARGS=--release`` and the same with ``GRADE=hoodoo_rmd_1200``, each of which signs off the grade's tape-out layout and then its change, and the same with ``GRADE=hoodoo_rmd_x2``. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_x2: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals`` (the derivative's die goal among them), ``faults`` and ``record`` among the passes of all five, and the project checks passed on all five layouts. The four layouts of release 1.3 kept their DEFs (2136ba44, 42498b0c, a5ba99b6 and 23ef6016), and the derivative's equals that of run 027 (8cfa1282), so the figures above hold for the release. Each change of release 1.3 is still made on its grade's tape-out layout of release 1.2, checked against the DEF hash that release 1.2 recorded, so release 1.3's views are those of ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1`` built from release 1.4.
 
 Release 1.3
 -----------
@@ -76,9 +145,9 @@ What changed
 ~~~~~~~~~~~~
 
 - The base design of release 1.2 (RTL, bench, cases, scripts and configurations) is unchanged, and make still rebuilds each tape-out database from it, checked against the DEF hash that release 1.2 recorded (``tests/check_def_hash.py``).
-- The RTL, model and case generator changes are patches in ``eco/``. Make applies them to a copy under ``build/eco1_source/`` and writes the changed protocol case, ``tests/cases/protocol_eco1``, untracked, beside the locked cases, after checking that the other eleven runs still match theirs. The case holds directed sequences that write every address from 0 to 15, cut a stripe, drop a pending header and take the count through 254, 255 and 257 (review rows E1 and E4).
+- The RTL change, to the decoder's drop condition (``eco/rtl.patch``), and the model and case generator changes are patches in ``eco/``, so that the released RTL and the tape-out layouts built from it stay as they were. Make applies them to a copy under ``build/eco1_source/`` and writes the changed protocol case, ``tests/cases/protocol_eco1``, untracked, beside the locked cases, after checking that the other eleven runs still match theirs. The case holds directed sequences that write every address from 0 to 15, cut a stripe, drop a pending header and take the count through 254, 255 and 257 (review rows E1 and E4).
 - Each grade's change is a plan in ``eco/``: the tape-out nets it taps, which ``tests/prove_taps.py`` proves equal to their RTL signals, the spares it takes and the pins it moves (review row E3). The changed nets are routed in a scratch session in which every other net is held as special wiring, and only their wiring is spliced into the tape-out DEF. ``tests/check_eco_wiring.py`` compares the two DEFs net by net and fails on a changed clock net or an unlisted one (review row E2).
-- Each change has its own design description (``designs/hoodoo_rmd_eco1.json``, ``designs/hoodoo_rmd_1200_eco1.json``), which runs ``protocol_eco1`` in place of ``protocol``, its own sign-off configuration with the grade's limits, a ``[frozen]`` table against the tape-out DEF and the goals of 0 cells added, removed, moved and resized, and its own views. ``make signoff`` goes on from each grade to its change.
+- Each change has its own design description (``designs/hoodoo_rmd_eco1.json``, ``designs/hoodoo_rmd_1200_eco1.json``), which names the changed copy of the RTL and runs ``protocol_eco1`` in place of ``protocol``, its own sign-off configuration with the grade's limits, a ``[frozen]`` table against the tape-out DEF and the goals of 0 cells added, removed, moved and resized, and its own views. ``make signoff`` goes on from each grade to its change.
 - ``make eco-wiring``, ``make eco-spares`` and ``make eco-timing`` give the changed nets, the spares used and the slack of the tapped nets and the counter before and after.
 
 Figures
@@ -105,9 +174,15 @@ workload power                      28.84 mW                         31.01 mW
 IR drop, worse rail                 1.33%                            1.41%
 SS model ``minimum_period``         858.9 ps                         815.9 ps
 mutants                             29 of 30, 17 of 20               29 of 30, 17 of 20
+spares left                         311 of 315                       310 of 315
+``scan_en`` setup at SS, hold at    +3,278.9, +37.6 ps               +3,346.7, +56.3 ps
+FF
+SRAM paths, worst enable setup at   +124.1, +11.9 ps                 +72.8, +5.7 ps
+SS and input hold at FF
+SRAM clock slew at SS               32.7 to 33.2 ps                  32.5 to 33.3 ps
 ==================================  ===============================  ===============================
 
-The figures come from runs 021 and 022. Timing, power and IR drop equal those of each grade's tape-out layout, but for ``func`` setup at TT and ``scan_shift`` setup at SS and TT, which moved by at most 1.8 ps. The drop and counter figures come from ``make eco-timing`` on both sign-off runs' parasitics.
+The figures come from runs 021 and 022. Timing, power and IR drop equal those of each grade's tape-out layout, but for ``func`` setup at TT and ``scan_shift`` setup at SS and TT, which moved by at most 1.8 ps. The drop and counter figures come from ``make eco-timing`` on both sign-off runs' parasitics, the ``scan_en`` figures from ``make scan-enable-report``, and the SRAM figures, within 0.4 ps of the tape-out's, from ``make sram-report``.
 
 Sign-off
 ~~~~~~~~
@@ -136,7 +211,7 @@ Release 1.2 adds a 1.2 GHz speed grade of the block, ``hoodoo_rmd_1200``, for th
 What changed
 ~~~~~~~~~~~~
 
-- ``GRADE`` selects the grade in every make target. Each grade has its own design description (``design.json`` and ``designs/hoodoo_rmd_1200.json``), sign-off configuration, build folder and views. Both SDCs take the functional period from ``CLOCK_PERIOD_PS``, which make derives from the design description and each configuration gives as a mode variable (review rows G1 and G2).
+- ``GRADE`` selects the grade in every make target. Each grade has its own design description (``design.json`` and ``designs/hoodoo_rmd_1200.json``), sign-off configuration, build folder and views. Both SDCs take the functional period from ``CLOCK_PERIOD_PS``, which make derives from the design description and each configuration gives as a mode variable (review rows G1 and G2). The other limits are the same for both grades.
 - The 1.2 GHz grade is synthesised, placed, repaired and routed at 833 ps with the flow of release 1.1 and no setting of its own. It closed at the first layout (run 019).
 - The timing models are timed on OpenROAD's extraction of the final DEF, which equals the sign-off extraction. The router's own extraction read about 16% more wire capacitance, and the 1.1 SS model stated a ``minimum_period`` of 870.3 ps against 858.6 ps measured (review row G4). The SPEF of the hand-off views is that extraction too.
 - Both grades gain a TT timing model. Each grade's views carry its name in their files and Liberty libraries, while the cell stays ``hoodoo_rmd``. The hand-off SDCs hold the grade's period.
@@ -192,6 +267,7 @@ Release 1.1 recovers power. Each SRAM is clocked only in the cycles in which it 
 What changed
 ~~~~~~~~~~~~
 
+- The RTL changes the SRAM wrapper and the read capture (commit ``6183aee``), for the SRAM clock power that the sign-off power report of run 015 showed and for review rows P1 to P5.
 - ``rmd_sram_256x64`` puts the macro clock behind an ``rmd_clock_gate`` enabled by ``read | write``, with its test enable on ``scan_en``. In ``scan_shift`` the gates pass the clock.
 - ``rmd_read_capture`` asserts that every capture loads in the cycle after its read, because the gated macro holds its last word and a late capture would pass unseen. The specification gives the gate, the held word and the capture rule (Memories, Memory accesses, Clocking, Power).
 - The tree stage sizes each SRAM gate to ICGx8DC, places it at the SRAM clock pin and hangs its clock pin where the SRAM clock pin hung in 1.0. The repair stage moves the buffer in front of the gate and judges each move on the gate's enable setup as well.
@@ -263,9 +339,11 @@ Release 1.0 is the first hand-off of ``hoodoo_rmd`` to chip integration: the RGB
 Contents
 ~~~~~~~~
 
-- RTL frozen at commit ``94e0102``, with ``PIXELS_PER_CYCLE`` at 1. The later commits change the testbench, the constraints, the flow and the documents, not the RTL.
-- Constraints of both modes, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``.
-- The flow from synthesis to GDS, with the slice script ``flow/slices.py``, the scan swap and stitch, the power grid, the clock tree with the SRAM clock taps, repair, routing and 315 spare cells.
+- RTL frozen at commit ``94e0102``, with ``PIXELS_PER_CYCLE`` at 1, which the sizing rule chose from a trial synthesis of both values (43,270 cells at 1 and 61,253 at 2, run 007). The later commits change the testbench, the constraints, the flow and the documents, not the RTL. Later RTL changes need a reason from a report, a review or a failing test.
+- The outline, sized at the freeze from the standard cells after scan (6,822 um2, that is 6,229 plus 593 for scan) and the SRAMs (5,618 um2). At 54% utilisation and 4:1 they gave a core of 303.48 x 75.87 um (281 rows) and the die of 312.12 x 78.03 um. The floorplan keeps that outline (``flow/floorplan.py``).
+- Constraints of both modes, ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``, with ``scan_en`` timed in ``scan_shift``.
+- The bench, which counts the SRAM accesses in every run.
+- The flow from synthesis to GDS, with the slice script ``flow/slices.py``, the scan swap and stitch, the power grid, the clock tree with the SRAM clock taps, repair, routing and 315 spare cells for metal-only fixes.
 - Hand-off views, built by ``make views`` under ``build/flow/views/``: the GDS, the abstract LEF, SS and FF timing models, the routed netlist, the SPEF and the SDC of both modes. The LEF, the two models and the pin table are also committed (``views/``, ``doc/integration_pins.rst``) and compared with each build by the sign-off command.
 - The integration notes (``doc/integration.rst``), the specification, the interface note, the verification notes and the review table.
 

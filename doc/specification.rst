@@ -246,6 +246,8 @@ The outline is 4:1 with the long edges north and south, sized for 54% utilisatio
 
 The derivative at two pixels a cycle keeps this floorplan in an outline of its own, sized by the same rule from its first synthesis: a core of 334.80 by 83.70 um (310 rows) in a die of 343.44 by 85.86 um. The guided channel holds both lanes and grows from about 55 to 86 um, the packer sits in that channel against the lanes' outputs, and the output pins stand on the south edge beneath it.
 
+The compact layout ``hoodoo_rmd_compact`` keeps this floorplan at one pixel a cycle in a smaller outline, sized by the same rule at 65% utilisation: a core of 276.48 by 69.12 um (256 rows) in a die of 285.12 by 71.28 um. Its channels are sized so that each unit's cells after scan fill their home region (the channel and the bands beside its two SRAMs) evenly. The guided channel takes 62.7 um, the other channels keep little more than their slices, and placement runs at a density of 0.70 in place of 0.60. The packer is placed in the south rows under NT1 and C0, while the output pins stay at the east end.
+
 Signals route on M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, sparse M7 straps and M8 and M9 meshes, with the supply pins on M9.
 
 Power
