@@ -5,7 +5,9 @@ import subprocess
 import pytest
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-RELEASED = ["hoodoo_rmd", "hoodoo_rmd_1200", "hoodoo_rmd_eco1", "hoodoo_rmd_1200_eco1", "hoodoo_rmd_x2"]
+RELEASED = [
+    "hoodoo_rmd", "hoodoo_rmd_1200", "hoodoo_rmd_eco1", "hoodoo_rmd_1200_eco1", "hoodoo_rmd_x2", "hoodoo_rmd_compact",
+]
 CHANGED_DEF = os.path.join(ROOT, "tests", "cases", "slvt_over", "final.def")
 
 
@@ -13,7 +15,8 @@ def test_every_released_layout_has_its_hash():
     with open(os.path.join(ROOT, "flow", "released.json")) as stream:
         hashes = json.load(stream)
     assert sorted(hashes) == sorted(RELEASED)
-    assert [hashes[grade][:8] for grade in RELEASED] == ["2136ba44", "42498b0c", "a5ba99b6", "23ef6016", "8cfa1282"]
+    assert [hashes[grade][:8] for grade in RELEASED] == [
+        "2136ba44", "42498b0c", "a5ba99b6", "23ef6016", "8cfa1282", "dc850c94"]
 
 
 # A DEF that is not the released one fails make's comparison for every released layout.
@@ -25,7 +28,8 @@ def test_changed_def_fails(grade):
     assert "check_def_hash: FAIL" in result.stdout and "not the recorded" in result.stdout, result.stdout
 
 
+# A configuration with no recorded MD5, as each new one is until its release
 def test_unreleased_configuration_passes():
-    result = subprocess.run(["make", "-s", "--no-print-directory", "released-def", "GRADE=hoodoo_rmd_compact",
+    result = subprocess.run(["make", "-s", "--no-print-directory", "released-def", "GRADE=hoodoo_rmd", "RELEASED_MD5=",
                              "RELEASED_DEF=" + CHANGED_DEF], cwd=ROOT, capture_output=True, text=True)
     assert result.returncode == 0 and "is not a released layout" in result.stdout, result.stdout
