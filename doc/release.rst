@@ -65,6 +65,8 @@ Sign-off
 
 Run 034 ran ``make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`` at commit ``8ba72b1`` and ended ``SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record``, and the project checks passed. Run 035 rebuilt the five released layouts from a clean clone with their DEF hashes compared.
 
+Release 1.5 is commit ``9ce2495``. The release runs (run 036) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: the three commands of release 1.4 and ``make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--release``. The two grades' sign-off commands were killed for memory the first time, beside three other flows, and were run again alone on the same builds. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_x2: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_compact: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals`` (the compact's die goal among them), ``faults`` and ``record`` among the passes of all six, and the project checks passed on all six layouts. The five released layouts kept their DEFs (2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282), and the compact layout's equals that of run 034 (dc850c94), so the figures above hold for the release. After the release commit its hash joined the released ones in ``flow/released.json``.
+
 Release 1.4
 -----------
 

@@ -35,3 +35,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 033-compact-floorplans,2026-12-21,49b5e33,global route of three floorplans,-4.1,-11.2,-6.9,18,,7093,"placed setup at SS: A (channels by area) -16.8 ps, B (even fill, taken) -4.1 ps, 0.60 density on B -18.3 ps; global route over adjusted capacity: A 26, B 18, C (packer region) 59 edges; row shift, routability target and M6 pitch tried against the overflow (27, 15, 20 edges), none taken"
 034-compact-signoff,2026-12-21,8ba72b1,full sign-off,26.3,0,5.7,18,0,7272,"SIGNOFF PASS hoodoo_rmd_compact 30 passed, --record; die 20,323 um2, setup +26.3 / hold +5.7 ps, 28.5 mW, IR 1.42%, SLVT 3.7%; own checks pass; parent timing: register paths as sign-off, hold at FF +5.73 ps, models within 0.8 ps"
 035-released-layouts-rebuilt,2026-12-21,8291993,final DEFs of five layouts from a clean clone,,,,,,,"after the configuration settings changed: DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282 equal to their records by make released-def; own checks of both changes pass against the tape-out plan's 54%; the comparison fails on a changed DEF"
+036-release-1.5,2026-12-21,9ce2495,release sign-off of six layouts,26.3,0,5.7,18,0,7272,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_x2 31, hoodoo_rmd_compact 31 passed; both grades' first sign-off commands killed for memory beside three flows and rerun alone; DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016, 8cfa1282 unchanged, compact dc850c94 equal to run 034; CI 5 passed in 5 min 49 s"

@@ -37,7 +37,7 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 ## Status
 
-**Release 1.5: the compact layout, signed off.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs with its recorded MD5. The release commit and release run are in the table below.
+**Release 1.5: the compact layout, signed off.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs, and the compact's, with its recorded MD5. Release 1.5 is commit `9ce2495`. Its release run from a clean checkout beside the project (run 036) ended `SIGNOFF PASS` for all six layouts with the locked limits compared: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31 passed, and both changes with 32. The project checks passed on all six, the five released DEFs kept their hashes, and the compact's (dc850c94) equals that of run 034.
 
 Closed:
 - Releases 1.0 to 1.4, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`) and 030 (`c3fb60c`), each rebuilt unchanged by the later release runs.
@@ -67,7 +67,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | 1.2 | `d146eb1` | 020 | the 1.2 GHz grade `hoodoo_rmd_1200`, views timed on OpenROAD's extraction, SS, TT and FF models | as 1.1, and again with `GRADE=hoodoo_rmd_1200` |
 | 1.3 | `4778227` | 023 | the register rule as a metal-only change on both tape-out layouts (`hoodoo_rmd_eco1`, `hoodoo_rmd_1200_eco1`) | as 1.2, each `make signoff` going on to its change, and `make views` with each `_eco1` grade |
 | 1.4 | `f6a915e` | 031 | the derivative at two pixels a cycle, `hoodoo_rmd_x2`, and flat timing in a parent | as 1.3, and with `GRADE=hoodoo_rmd_x2` |
-| 1.5 | the release commit, named in the next commit | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
+| 1.5 | `9ce2495` | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
 
 ## Layouts
 
