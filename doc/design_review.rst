@@ -240,7 +240,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C1
      - high
      - The channel floors are a fixed 90.6 um (halos and 33 slice columns of 1.566 um), so at 65% the width left for logic between the SRAMs falls by a third, not by the 16% of the die. At the base's register shares the guided lane's home region falls from about 4,840 to 3,270 um2, from 89% to over 130% fill, while the average of 58% hides it. The derivative had already left 14 gcell edges over capacity beside C1 with more room.
-     - The compact's channels are sized from each unit's cell area after scan (``make unit-area``), first by share of that area and then for even fill of the home regions (``channel_weights`` in ``flow/layouts.json``), and its placement density is 0.70. ``make unit-fill`` reports each unit's home-region fill and median place, and the global-route congestion at C1 and C2 is read before detailed routing. The guided lane's home is 85% full in the taken floorplan, and placed setup at SS came within 0.5% of the period. Global route still left 18 edges one track over adjusted capacity at C1's east corner, where the C0 and C1 window slices' traffic crosses C1 on M6. Five further ideas did not remove them, and detailed routing ended clean. That bar stays open.
+     - The compact's channels are sized from each unit's cell area after scan (``make unit-area``), first by share of that area and then for even fill of the home regions (``channel_weights`` in ``flow/layouts.json``), and its placement density is 0.70. ``make unit-fill`` reports each unit's home-region fill and median place, and the global-route congestion at C1 and C2 is read before detailed routing. The guided lane's home is 85% full in the taken floorplan, and placed setup at SS came within 0.5% of the period. Global route still left 18 edges one track over adjusted capacity at C1's east corner, where the C0 and C1 window slices' traffic crosses C1 on M6. Five further ideas did not remove them, and detailed routing ended clean. The released grades leave 22 and 30 such edges at the same corners (run 036). That bar stays open on every layout.
      - The compact's floorplan and placement records with fill by unit and placed setup at SS (run 033), its global-route congestion report (runs 033 and 034), and its sign-off ``slack`` and ``routing`` (run 034).
    * - C2
      - high

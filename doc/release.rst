@@ -53,7 +53,7 @@ Three floorplans were judged at placement and global route (run 033). With chann
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Global routing left 18 gcell edges one track over adjusted capacity, all with free tracks, at C1's east edge and one at C2's corner. The C0 and C1 window slices' traffic crosses C1 on M6 there. Five ideas tried against it (run 033) did not remove it. Detailed routing ended with 0 violations.
+- Global routing left 18 gcell edges one track over adjusted capacity, all with free tracks, at C1's east edge and one at C2's corner. The C0 and C1 window slices' traffic crosses C1 on M6 there. Five ideas tried against it (run 033) did not remove it. Detailed routing ended with 0 violations. The release run's logs show 22 and 30 such edges on the two grades' released layouts, at the same corners, which their records had not stated (run 036).
 - The packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps at SS.
 - Hold at FF is +5.7 ps, as thin as the base's.
 - ``rtl`` proves 23,523 of 25,056 compare points and holds 1,533 (``u_guided.acc_part_q`` among them) to random cycles.

@@ -54,3 +54,17 @@ Each report has ``release: true`` and an empty ``not_run``. ``lock``, ``rebuilt`
      - 13 min 55 s
 
 ``make released-def`` compared the five released DEFs with their MD5 in every run, and the compact's DEF equals that of its sign-off run 034, so the figures of the release notes hold for the release. CI passed in a clean clone of ``e87024b`` with an empty HOME: 5 passed, 0 failed, in 5 min 49 s.
+
+Global route of the released layouts
+------------------------------------
+
+The release run's global-route logs show that the compact layout's 18 edges over adjusted capacity are not new. The released layouts, rebuilt byte for byte, leave such edges too, all one track over and with free tracks, at the same corners of C1 and C2:
+
+::
+
+   hoodoo_rmd            22 gcell edges exceed the adjusted capacity by 22 tracks   (x 160 to 200 um, y 10 to 30 um; x 250 um)
+   hoodoo_rmd_1200       30 gcell edges exceed the adjusted capacity by 30 tracks   (x 180 to 200 um, y 10 to 40 um; x 250 to 270 um)
+   hoodoo_rmd_x2         14 gcell edges exceed the adjusted capacity by 14 tracks
+   hoodoo_rmd_compact    18 gcell edges exceed the adjusted capacity by 18 tracks
+
+Every one of them routed in detail with 0 violations. The bar of no overflow at global route is therefore met by none of the six layouts, and the records of the base grades did not say so before. It is listed as open for all of them.

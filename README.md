@@ -44,7 +44,7 @@ Closed:
 - The compact layout: its outline from its first synthesis at 65% (run 032), three floorplans judged at placement and global route (run 033), its sign-off, views and flat timing in a parent (run 034, commit `8ba72b1`), and review rows C1 to C3.
 
 Open:
-- Global routing of the compact layout left 18 gcell edges one track over adjusted capacity at C1's east edge, where the C0 and C1 window slices' traffic crosses C1 on M6. Floorplans A and C and four further ideas did not remove them (run 033). The derivative left 14 such edges south of C1's corner. Detailed routing ended with 0 violations on both.
+- Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout: 18 on the compact layout, 22 and 30 on the two grades and 14 on the derivative (run 036). On the compact layout the C0 and C1 window slices' traffic crosses C1 on M6 there, and floorplans A and C and four further ideas did not remove it (run 033). Detailed routing ended with 0 violations on all of them.
 - The compact layout's packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps of setup at SS.
 - Hold at FF is thin on every layout: +5.6 and +5.4 ps on the two grades, +5.2 ps on the derivative and +5.7 ps on the compact layout, flat in a parent too. The SRAM paths and power rest on a typical-only SRAM view, with the derivative's NT1 write data hold at FF at +8.9 ps and the 1.2 GHz grade's SRAM input hold at FF at +5.7 ps.
 - `rtl` holds part of the compare points to 20,000 random cycles instead of a proof: 1,991 of 32,115 on the derivative and 1,533 of 25,056 on the compact layout (`u_guided.acc_part_q` among them).
