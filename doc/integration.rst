@@ -309,7 +309,7 @@ rising edge at the registers, most          245.3 ps         187.9 ps         15
 ``minimum_period``                          862.8 ps         621.8 ps         491.4 ps
 ==========================================  ===============  ===============  ===============
 
-The arrivals come from the logs of the sessions that wrote the views, and the rest from the models. The tree drives 8,138 registers and eight SRAM gates over a shorter die, so the mean arrival at SS is 233.9 ps, 20.5 ps earlier than in the base block. A parent that changes from one layout to another rebalances its tree against the views of the one it takes. The port budgets are those of the base (330 ps in and 350 ps out in ``func``, 20% of the period for scan in ``func`` and 1,000 ps in ``scan_shift``), counted from the mean arrival as above, and the models carry them in the same way. The port registers' arrivals spread by 8.8 ps at SS, against 18.7 ps in the base.
+The arrivals come from the logs of the sessions that wrote the views, and the rest from the models. The tree drives 8,153 registers (the 15 spare flops among them) and eight SRAM gates over a shorter die, so the mean arrival at SS is 233.9 ps, 20.5 ps earlier than in the base block. A parent that changes from one layout to another rebalances its tree against the views of the one it takes. The port budgets are those of the base (330 ps in and 350 ps out in ``func``, 20% of the period for scan in ``func`` and 1,000 ps in ``scan_shift``), counted from the mean arrival as above, and the models carry them in the same way. The port registers' arrivals spread by 8.8 ps at SS, against 18.7 ps in the base.
 
 The scan chains hold 678 or 679 flops each, as in the base. The 15 spare flops stay off the chains.
 
