@@ -44,7 +44,7 @@ A stripe is a header followed by exactly *h* rows of width/2 pixel words each, l
 Registers
 ---------
 
-A register word writes the pending copy of a register. The pending copies are taken into the active settings of a stripe when its header is accepted, so registers for the next stripe can arrive while the previous one is still being processed. Every stripe keeps the settings it started with until its last output row has left, including the rows that are finished during the next stripe. A word to an unused address (5 to 15) changes no setting. Releases 1.0 to 1.2 ignore it without counting it. Release 1.3, the metal-only change, drops it and counts it as an unexpected word, like the other dropped words. Like any register word, it first cuts a stripe that is open past its first pixel word or drops a pending header.
+A register word writes the pending copy of a register. The pending copies are taken into the active settings of a stripe when its header is accepted, so registers for the next stripe can arrive while the previous one is still being processed. Every stripe keeps the settings it started with until its last output row has left, including the rows that are finished during the next stripe. A word to an unused address changes no setting. Releases 1.0 to 1.2 ignore it without counting it. Release 1.3, the metal-only change, drops it and counts it as an unexpected word, like the other dropped words. Like any register word, it first cuts a stripe that is open past its first pixel word or drops a pending header.
 
 =======  ================  =====  =====  ==============================================================
 address  register          bits   reset  meaning
@@ -54,9 +54,24 @@ address  register          bits   reset  meaning
 2        ``white_shift``   2:0    0      white lane range scale, larger values filter more
 3        ``guide_shift``   2:0    0      white similarity scale of the guided average
 4        ``chroma_shift``  2:0    0      color difference scale of the guided average
+5        ``signature``     0      0      release 1.6 only: a signature word follows the stripe's status
+                                         word (see Stripe signature)
 =======  ================  =====  =====  ==============================================================
 
 Value bits above those listed are ignored. The meaning of each field is in the specification.
+
+Release 1.6, the all-layer change, adds register 5. Its bit is a per-stripe setting like the others, written to the pending copy and taken with the header, so a word to address 5 is no longer dropped or counted. Words to addresses 6 to 15 are still dropped and counted as in release 1.3. The rule depends on the release whose function a layout carries (the derivative and the compact layout carry that of release 1.3):
+
+==========  ================================================  ==============  =================================
+function    configurations                                    unused address  word to an unused address
+==========  ================================================  ==============  =================================
+1.0 to 1.2  ``hoodoo_rmd``, ``hoodoo_rmd_1200``               5 to 15         ignored, not counted
+1.3         ``hoodoo_rmd_eco1``, ``hoodoo_rmd_1200_eco1``,    5 to 15         dropped and counted as unexpected
+            ``hoodoo_rmd_x2``, ``hoodoo_rmd_compact``
+1.6         ``hoodoo_rmd_eco2``, ``hoodoo_rmd_1200_eco2``     6 to 15         dropped and counted as unexpected
+==========  ================================================  ==============  =================================
+
+Everything this note says of release 1.3 stays true for the layouts that carry it, which have no register 5 and send no signature word.
 
 Noise tables
 ------------
@@ -73,9 +88,26 @@ kind  word          fields
 ====  ============  =====================================================================================
 0     pixel pair    ``[11:0]`` even column, ``[23:12]`` odd column, ``[24]`` row end, ``[25]`` stripe end, ``[27:26]`` zero
 4     status        ``[7:0]`` unexpected words (saturates at 255), ``[15]`` stripe cut short, ``[14:8]`` zero, ``[27:16]`` rows sent
+5     signature     ``[15:0]`` CRC of the stripe's pixel words, ``[27:16]`` zero (release 1.6 only)
 ====  ============  =====================================================================================
 
-Each stripe gives its rows in order, each as width/2 pixel words. Row end is set on the last word of every row and stripe end on the last word of the stripe's last row. One status word follows each stripe's last pixel word. Its unexpected word count covers the input words dropped after the previous stripe closed, up to and including this stripe's close, where a stripe closes when its last pixel word is accepted or when it is cut. The output depends only on the order of the input words and never on their timing or on ``out_ready``.
+Each stripe gives its rows in order, each as width/2 pixel words. Row end is set on the last word of every row and stripe end on the last word of the stripe's last row. One status word follows each stripe's last pixel word. Its unexpected word count covers the input words dropped after the previous stripe closed, up to and including this stripe's close, where a stripe closes when its last pixel word is accepted or when it is cut. In release 1.6 a stripe that started with the ``signature`` bit set sends one signature word right after its status word, and a stripe with the bit clear sends exactly the words of release 1.3. The output depends only on the order of the input words and never on their timing or on ``out_ready``.
+
+Stripe signature
+----------------
+
+The signature lets a test compare a stripe's output with the model without capturing it. Its CRC-16 has the polynomial 0x1021 (x\ :sup:`16` + x\ :sup:`12` + x\ :sup:`5` + 1), the start value 0xFFFF, no reflection of input or output and no final XOR. Over bytes these are the parameters of CRC-16/CCITT-FALSE, whose check value over the ASCII string ``123456789`` is 0x29B1.
+
+The CRC starts at 0xFFFF for every stripe and takes bits ``[25:0]`` of each of the stripe's pixel words in output order, the zero-filled words of a cut stripe included. Bits 25 and 24 are the stripe end and row end flags, and bits 23:0 the two pixels. The bits of a word enter one at a time, bit 25 first and bit 0 last, each as follows:
+
+::
+
+    feedback = crc[15] ^ bit
+    crc      = (crc << 1) & 0xFFFF
+    if feedback:
+        crc = crc ^ 0x1021
+
+For example, the pixel word 0x03456123 (pixels 0x123 and 0x456, row end and stripe end set) enters as the bits ``11 0100 0101 0110 0001 0010 0011``. From 0xFFFF the first two bits give a feedback of 0 (0xFFFE, then 0xFFFC), the third a feedback of 1 (0xEFD9), and after all 26 bits the CRC is 0x4388.
 
 Protocol errors and collisions
 ------------------------------
@@ -87,7 +119,7 @@ case                                                          outcome
 ============================================================  ===========================================================================================================
 pixel word while no stripe is open                            dropped, counted as unexpected
 word of kind 4 to 15, at any time                             dropped, counted as unexpected; an open stripe goes on
-register word to an unused address                            no setting changes; counted as unexpected from release 1.3, ignored without a count in releases 1.0 to 1.2
+register word to an unused address                            no setting changes; counted as unexpected from release 1.3, ignored without a count in releases 1.0 to 1.2 (see Registers)
 header with *w* = 0 or *h* = 0                                dropped, counted as unexpected
 header followed by a header, register or table word           the header is dropped and counted as unexpected; the following word is then handled normally
 header, register or table word after a stripe's first pixel   the stripe is cut: a partly received row is filled to full width with zero pixels and counts as received,
@@ -113,7 +145,9 @@ Reset
 - The pending and active registers, the table staging registers and the error counter return to their reset values.
 - The noise tables keep their contents.
 
-After ``rst_n`` rises, the logic leaves reset one cycle before the ports open. ``in_ready`` rises within 8 cycles after ``rst_n`` is first seen high, and a word offered in that cycle, or already offered before it, is accepted normally. After a reset the block behaves as after power-up except for the kept tables. A reset in mid-stripe ends that stripe with no further output and no status word.
+After ``rst_n`` rises, the logic leaves reset one cycle before the ports open. ``in_ready`` rises within 8 cycles after ``rst_n`` is first seen high, and a word offered in that cycle, or already offered before it, is accepted normally. After a reset the block behaves as after power-up except for the kept tables. A reset in mid-stripe ends that stripe with no further output and no status word, so a signed stripe sends no signature word either.
+
+In release 1.6 a reset can also separate a signature word from its status word. If the neighbour has taken the status word but not yet the signature word when the ports close, for example because ``out_ready`` is low while the signature word waits on ``out_data``, the signature word is discarded with the rest. The neighbour then holds a status word with no signature word after it. The next stripe's CRC starts at 0xFFFF, so nothing of a stripe ended by a reset enters a later signature.
 
 Throughput and latency
 ----------------------

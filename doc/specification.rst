@@ -97,7 +97,7 @@ Stripes and rows
 
 A stripe's rows are filtered and rebuilt with the settings taken at its header and the noise table as it stood then. Rows of other stripes, and columns beyond the stripe's width, are outside the stripe. A cut stripe behaves as a stripe of height *H'*, where a partly received row counts, its missing pixels being zero. Output row *y* is sent when input row *y* + 3 has been received, or when the stripe has closed and its rows are being finished.
 
-The decoder counts each input word that it drops for the status word of the stripe that closes next. Release 1.3, the metal-only change, adds a register word to an unused address to these words. Such a word has address bit 3 set, or bit 2 set with bit 1 or bit 0, and its term joins the decoder's drop condition ahead of the count's saturation. Releases 1.0 to 1.2 ignore the word without counting it.
+The decoder counts each input word that it drops for the status word of the stripe that closes next. Release 1.3, the metal-only change, adds a register word to an unused address to these words. Such a word has address bit 3 set, or bit 2 set with bit 1 or bit 0, and its term joins the decoder's drop condition ahead of the count's saturation. Releases 1.0 to 1.2 ignore the word without counting it. Release 1.6 gives address 5 to the signature register (see Stripe signature), so its term leaves address 5 out and drops a register word whose address has bit 3 set, or bits 2 and 1 both set, which are addresses 6 to 15.
 
 Units
 -----
@@ -158,6 +158,19 @@ The pipeline advances as a whole. A cycle counts only where the advance register
 A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is promised only for the cycle after a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
 
 Multiplies of 10 by 10 bits or wider span two stages. The reciprocal takes a table stage and a two-stage Newton step.
+
+Stripe signature
+~~~~~~~~~~~~~~~~
+
+Release 1.6, the all-layer change of both grades (configurations ``hoodoo_rmd_eco2`` and ``hoodoo_rmd_1200_eco2``), adds register 5, ``signature``, and a signature word of kind 5 after the status word of every stripe that sets it. The interface note gives the register, the word and its CRC. The released grades, their changes of release 1.3 (``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1``), the derivative and the compact layout have neither, and the rest of this specification holds for them as written.
+
+The bit does not travel with the rows, so the tags, the slot queue and the centre fields of the pixel pipeline stay as in release 1.3. The decoder keeps a pending and an active copy of it like the other registers. When a stripe closes, the active bit is written into a small queue beside the count of closed stripes whose status word has not yet been pushed, and the head of the queue reaches the packer on one wire, which reads it when it pushes the status word. The logic reset empties the queue with the count.
+
+The CRC sits in the packer, behind a clock gate of its own, and takes a whole pixel word (26 bits) in one cycle. It steps on every pixel word that the packer makes, whether the word goes into the FIFO or straight to the output register. At one pixel a cycle with ``out_ready`` high every pixel word bypasses the FIFO, so a CRC stepped by FIFO writes would depend on ``out_ready``. The CRC is loaded with 0xFFFF after every stripe end, whether or not the stripe set the bit, and by the logic reset. The packer sees no start of a stripe, so without the reset term a stripe ended by a reset would leave its words in the CRC of the next one. The kind of an output word was 0 or 4, so each FIFO entry and the output register gain one bit for ``out_data[28]``, which was constant before.
+
+The signature word is pushed on ``advance`` in the cycle after the status word, as the status word follows the stripe's last pixel word. The output FIFO keeps its depth of 4 and its almost-full mark of 3. The almost-full flag is registered from the count after each cycle's push, and the advance register is set only while the flag is clear, so a word can be pushed in cycle *t* only if at most two words were held after cycle *t* - 2. One more word at most is pushed in cycle *t* - 1, so at most three words are held when any word is pushed, and no push finds the FIFO full. The status and signature words are pushed under this rule like any other, so both fit while ``out_ready`` is low, and while it is high they stall nothing. For example, with ``out_ready`` low and two words held, the stripe's last pixel word makes three and raises the flag, the status word in the next cycle is still pushed, because its advance was set while the flag was clear, and makes four, and the signature word then waits with the whole pipeline until two words have left.
+
+A reset can discard the signature word after its status word has left the block, when the neighbour has not taken it by the time the ports close (interface note, Reset).
 
 Memories
 ~~~~~~~~
