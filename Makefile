@@ -20,8 +20,12 @@ SIGNOFF_CONFIG = signoff/$(GRADE).toml
 # design description: the two changes and the derivative do.
 TAPEOUT_GRADES = hoodoo_rmd hoodoo_rmd_1200
 ECO_BASE := $(patsubst %_eco1,%,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE)))
-ECO_GRADE = $(addsuffix _eco1,$(filter $(TAPEOUT_GRADES),$(GRADE)))
-CHANGED_COPY := $(shell python3 -c 'import json, sys; print("yes" if any(f.startswith("build/eco1_source/") for f in json.load(open(sys.argv[1]))["files"]) else "")' $(DESIGN_JSON))
+ECO_GRADE = $(strip $(addsuffix _eco1,$(filter $(TAPEOUT_GRADES),$(GRADE))) \
+    $(patsubst %_eco1,%_eco2,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE))))
+# The target that makes a configuration's changed copy: 1.3's (eco-source) or 1.6's (eco2-source), or none.
+CHANGED_COPY := $(shell python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
+    print("eco2-source" if any(f.startswith("build/eco2_source/") for f in files) else \
+          "eco-source" if any(f.startswith("build/eco1_source/") for f in files) else "")' $(DESIGN_JSON))
 ifneq ($(ECO_BASE),)
 TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO_BASE)),build,build/$(ECO_BASE))/flow
 TAPEOUT_DEF = $(TAPEOUT_BUILD)/6_final.def
@@ -30,6 +34,21 @@ ECO_PLAN = eco/$(GRADE).json
 FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
 SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
 SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
+endif
+
+# FUNCTIONAL CHANGE
+# A 1.3 change goes on to its grade's functional change of release 1.6, GRADE_eco2, an all-layer ECO whose start is
+# the 1.3 change's final database, checked against its released DEF. ECO2_OF names the tape-out grade, whose plans
+# the change keeps.
+ECO2_OF := $(patsubst %_eco2,%,$(filter $(addsuffix _eco2,$(TAPEOUT_GRADES)),$(GRADE)))
+ifneq ($(ECO2_OF),)
+TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO2_OF)),build,build/$(ECO2_OF))/flow
+ECO2_START = $(ECO2_OF)_eco1
+ECO2_START_BUILD = build/$(ECO2_START)/flow
+ECO2_START_MD5 = $(shell python3 -c 'import json, sys; print(json.load(open("flow/released.json"))[sys.argv[1]])' $(ECO2_START))
+ECO2_EDITS = $(FLOW_BUILD)/eco2_logic/edits.json
+FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
+SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
 endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
@@ -98,16 +117,17 @@ endif
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function function-grades model-test ci
-function: $(if $(CHANGED_COPY),eco-source)
+function: $(CHANGED_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # A configuration on the changed copy runs the bench on it and on its own protocol case, which a clean checkout lacks.
-signoff-command: $(if $(CHANGED_COPY),eco-source)
+signoff-command: $(CHANGED_COPY)
 
 # The faster grade differs in its period alone, so its lock, design description and bench are checked here, as
 # are those of both metal-only changes, of the derivative at two pixels a cycle and of the compact layout, on the
-# changed copy.
-OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1 hoodoo_rmd_x2 hoodoo_rmd_compact
+# changed copy of 1.3, and those of both functional changes, on the changed copy of 1.6.
+OTHER_GRADES = hoodoo_rmd_1200 hoodoo_rmd_eco1 hoodoo_rmd_1200_eco1 hoodoo_rmd_x2 hoodoo_rmd_compact hoodoo_rmd_eco2 \
+    hoodoo_rmd_1200_eco2
 function-grades:
 	@for grade in $(OTHER_GRADES); do \
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
