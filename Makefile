@@ -67,6 +67,8 @@ include flow/flow.mk
 include eco/source.mk
 include tools/tools.mk
 include flow/eco.mk
+include flow/eco2_logic.mk
+include tools/eco2_proof.mk
 
 synth: $(NETLIST)
 
