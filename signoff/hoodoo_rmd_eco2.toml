@@ -1,0 +1,116 @@
+include = "signoff/hoodoo_rmd_eco2.limits.toml"
+design = "designs/hoodoo_rmd_eco2.json"
+
+[vars]
+build = "build/hoodoo_rmd_eco2"
+start = "build/hoodoo_rmd_eco1"
+
+[files]
+synth = "$build/flow/synth/hoodoo_rmd.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
+
+# The functional change keeps the 1.3 layout's cells, places, tree, pins and outline. Only its own cells are excepted:
+# the logic that the change removed, the new flops and the new clock gate. The list is the change's report.
+[frozen]
+start = "$start/flow/6_final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+except = []
+reason = "the change removes the logic that its new cones replace, and adds the signature flops and the CRC clock gate"
+
+# IR is judged at the requirement's condition of 3 mW a SRAM at full rate or above, since the gated SRAMs draw about
+# 1.1 mW each on the workload. The same 24 mW then stand in power_mw, and the goal below takes them out again.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[[goal]]
+figure = "workload_power_mw"
+value = "power_mw - 24"
+max = 33
+
+# A capture a cycle late reads the word that the gated SRAM holds, which no bench output shows. The assertion in the
+# read capture must fail the bench. The changed copy is made again with the late capture in it.
+[[fault]]
+name = "late_capture"
+patch = "tests/cases/late_capture/late_capture.patch"
+build = "make eco2-source"
+command = "make bench-verilator GRADE=hoodoo_rmd_eco2 BENCH_RUNS=test=workload"
+says = "SRAM capture not in the cycle after its read"
+
+# One SRAM clocked from its gate's input in the routed netlist
+[[fault]]
+name = "sram_gate_bypassed"
+build = "python3 tests/cases/sram_gate_bypass/bypass_gate.py $build/flow/6_final.v"
+command = "make sram-gates GRADE=hoodoo_rmd_eco2"
+says = "u_combined_rows.u_ram2.u_macro clk is not driven through a clock gate"
+needs = ["$build/flow/6_final.v"]
+
+# The signature's planted faults, each a patch of the signature change, which only the changed protocol case sees
+[[fault]]
+name = "signature_polynomial"
+patch = "tests/cases/signature_polynomial/signature_polynomial.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+name = "signature_push_without_advance"
+patch = "tests/cases/signature_push_without_advance/signature_push_without_advance.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+name = "signature_crc_reset"
+patch = "tests/cases/signature_crc_reset/signature_crc_reset.patch"
+build = "make eco2-source"
+fails = "bench"
+
+# The constraints take the functional period of the grade from CLOCK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "889" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+vars = { CLOCK_PERIOD_PS = "889" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the mapped flops after the floorplan and are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "scan_shift"]
+reason = "asynchronous reset pin, taken through the two-flop synchronizer u_reset_sync; scan_shift times scan_en, so its functional paths are searched too"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[29]", "out_data[31]"]
+reason = "the kind field of an output word is 0 for a pixel pair, 4 for a status word or 5 for a signature word, so its bits 31 and 29 are always low"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_eco2.lef"
+built = "$build/flow/views/hoodoo_rmd_eco2.lef"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_eco2_ss.lib"
+built = "$build/flow/views/hoodoo_rmd_eco2_ss.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_eco2_tt.lib"
+built = "$build/flow/views/hoodoo_rmd_eco2_tt.lib"
+
+[[rebuilt]]
+committed = "views/hoodoo_rmd_eco2_ff.lib"
+built = "$build/flow/views/hoodoo_rmd_eco2_ff.lib"
+
+[[rebuilt]]
+committed = "doc/integration_pins.rst"
+built = "$build/flow/views/pins.rst"
