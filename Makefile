@@ -49,6 +49,7 @@ ECO2_START_MD5 = $(shell python3 -c 'import json, sys; print(json.load(open("flo
 ECO2_EDITS = $(FLOW_BUILD)/eco2_logic/edits.json
 FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
 SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
+SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
 endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
@@ -69,6 +70,7 @@ include tools/tools.mk
 include flow/eco.mk
 include flow/eco2_logic.mk
 include tools/eco2_proof.mk
+include flow/eco2.mk
 
 synth: $(NETLIST)
 
@@ -86,6 +88,7 @@ FINAL_DEF = $(FLOW_BUILD)/6_final.def
 .PHONY: signoff
 signoff:
 	@status=0; \
+	$(if $(ECO2_OF),$(MAKE) --no-print-directory eco2-start || status=1;) \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory released-def || status=1; \
@@ -112,6 +115,9 @@ include flow/checks.mk
 
 ifneq ($(ECO_BASE),)
 OWN_CHECKS += eco-wiring eco-spares
+endif
+ifneq ($(ECO2_OF),)
+OWN_CHECKS += eco2-wiring eco2-spares
 endif
 
 # FUNCTION
@@ -149,3 +155,11 @@ ci:
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# START OF THE FUNCTIONAL CHANGE
+# The grade's 1.3 change, rebuilt by its own configuration's rules
+ifneq ($(ECO2_OF),)
+.PHONY: eco2-start
+eco2-start:
+	$(MAKE) --no-print-directory gds GRADE=$(ECO2_START)
+endif

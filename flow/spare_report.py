@@ -42,10 +42,17 @@ def used_spares(path):
     return set(data.unescape(name) for name in names)
 
 
+def removed_spares(path):
+    with open(path) as stream:
+        names = json.load(stream).get("removed_spares", [])
+    return set(data.unescape(name) for name in names)
+
+
 def report(args):
     with open(args.plan) as stream:
         plan = json.load(stream)
     used = used_spares(args.used) if args.used else None
+    removed = removed_spares(args.used) if args.used else set()
     layout = data.Def(args.def_path)
     net_of, pins_of = spare_pins(args.def_path)
     connected = {}
@@ -81,7 +88,9 @@ def report(args):
             planned.add(name)
             component = layout.components.get(name)
             if component is None:
-                group_faults.append("%s: %s is missing" % (label, name))
+                # A spare that an earlier change used goes with its term when a later change removes that logic.
+                if name not in removed:
+                    group_faults.append("%s: %s is missing" % (label, name))
                 continue
             if component["x"] is None:
                 group_faults.append("%s: %s is not placed" % (label, name))

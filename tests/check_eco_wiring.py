@@ -477,16 +477,36 @@ def wiring_change(old, new):
     return "differs in %d wiring statements" % sum(((old[2] - new[2]) + (new[2] - old[2])).values())
 
 
+# A functional change also lists the nets that it removed, the clock nets that it routed again or made, and the cells
+# and fill that it added or removed. A change that lists none of these may touch none of them.
+OPTIONAL_LISTS = ("removed_nets", "clock_nets", "cells_added", "cells_removed", "fill_added", "fill_removed")
+
+
 def read_changes(path):
     with open(path) as stream:
         changes = json.load(stream)
     listed = {}
-    for key in ("changed_nets", "new_nets"):
+    for key in ("changed_nets", "new_nets") + OPTIONAL_LISTS:
+        if key not in changes and key in OPTIONAL_LISTS:
+            listed[key] = set()
+            continue
         names = changes[key]
+        if isinstance(names, dict):
+            names = list(names)
         if not isinstance(names, list) or not all(isinstance(name, str) for name in names):
-            raise ValueError("%s in %s is not a list of net names" % (key, path))
+            raise ValueError("%s in %s is not a list of names" % (key, path))
         listed[key] = set(unescape(name) for name in names)
     return listed
+
+
+def unlisted_components(old, new, listed):
+    """Components that the change adds or removes as listed are taken out of the comparison."""
+    removed = listed["cells_removed"] | listed["fill_removed"]
+    added = listed["cells_added"] | listed["fill_added"]
+    for name in [name for name in old if name not in new and name in removed]:
+        del old[name]
+    for name in [name for name in new if name not in old and name in added]:
+        del new[name]
 
 
 def compare(args):
@@ -506,6 +526,8 @@ def compare(args):
             ("PINS", parse_pin, lambda old, new: "differs"),
             ("SPECIALNETS", parse_special, wiring_change)):
         old, new = differing(parse, section, before, after)
+        if section == "COMPONENTS":
+            unlisted_components(old, new, listed)
         fault = section_differences(section, old, new, describe)
         if fault:
             faults.append(fault)
@@ -524,16 +546,19 @@ def compare(args):
         if name not in listed["new_nets"]:
             faults.append("net %s is new and is not listed in new_nets" % name)
     for name in removed:
-        faults.append("net %s is removed" % name)
+        if name not in listed["removed_nets"]:
+            faults.append("net %s is removed" % name)
     for name, (was, now) in sorted(changed.items()):
-        if was.clock or now.clock:
+        if (was.clock or now.clock) and name not in listed["clock_nets"]:
             faults.append("clock net %s changed" % name)
     for name, net in sorted(added.items()):
-        if net.clock:
+        if net.clock and name not in listed["clock_nets"]:
             faults.append("new net %s is a clock net" % name)
     notes = ["%s is listed in changed_nets and did not change" % name
              for name in sorted(listed["changed_nets"] - set(changed))]
     notes += ["%s is listed in new_nets and is not a new net" % name for name in sorted(listed["new_nets"] - set(added))]
+    notes += ["%s is listed in removed_nets and is still there" % name
+              for name in sorted(listed["removed_nets"] - set(removed))]
     compare_time = time.time() - started - read_time
 
     # REPORT
@@ -542,7 +567,10 @@ def compare(args):
     print("%-14s %6d" % ("unchanged", before_count - len(changed) - len(removed)))
     print("%-14s %6d (%d listed)" % ("changed", len(changed), len(set(changed) & listed["changed_nets"])))
     print("%-14s %6d (%d listed)" % ("new", len(added), len(set(added) & listed["new_nets"])))
-    print("%-14s %6d" % ("removed", len(removed)))
+    if listed["removed_nets"]:
+        print("%-14s %6d (%d listed)" % ("removed", len(removed), len(set(removed) & listed["removed_nets"])))
+    else:
+        print("%-14s %6d" % ("removed", len(removed)))
     if changed or added:
         print()
         print("%-40s %-7s %6s %6s %10s %10s" % ("net", "", "pins", "pins", "wire (um)", "wire (um)"))

@@ -1,0 +1,104 @@
+ifneq ($(ECO2_START_BUILD),)
+ECO2_DIR = $(FLOW_BUILD)/eco2
+ECO2_START_DEF = $(ECO2_START_BUILD)/6_final.def
+ECO2_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+# The router's results depend on its thread count, which is pinned so that the change repeats exactly.
+ECO2_THREADS = 4
+ECO2_ENV = THREADS=$(ECO2_THREADS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
+
+ECO2_MARKER_REMEDY = keep-out
+
+# START
+# The release-1.3 layout of the grade, checked against the DEF that its release recorded before anything is read
+$(ECO2_DIR)/start.checked: $(ECO2_START_DEF) tests/check_def_hash.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 tests/check_def_hash.py --def $(ECO2_START_DEF) --md5 $(ECO2_START_MD5)
+	touch $@
+
+# EDIT AND PLACEMENT
+# The removed cells go, the new cells, flops and gates come with their nets and pins, each new flop as its scan
+# twin. The new cells are placed beside the cells they connect to with every start cell LOCKED, then clocked from
+# the nearest leaf of their tree and stitched into the chains.
+$(ECO2_DIR)/edit.inputs: $(ECO2_DIR)/start.checked $(ECO2_EDITS) flow/eco2_changes.py flow/eco2_edit.tcl \
+    flow/eco2_place.tcl FORCE
+	$(stamp)
+
+$(ECO2_DIR)/1_edit.def: $(ECO2_DIR)/edit.inputs
+	python3 flow/eco2_changes.py plan --edits $(ECO2_EDITS) --out $(ECO2_DIR)/edits.tcl
+	python3 flow/eco2_changes.py busy --def $(ECO2_START_DEF) --lefs $(ECO2_LEFS) --out $(ECO2_DIR)/busy_start.txt
+	ECO2_DIR=$(ECO2_DIR) ECO2_START_DEF=$(ECO2_START_DEF) $(ECO2_ENV) $(PNR) flow/eco2_edit.tcl > $(ECO2_DIR)/1_edit.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/1_edit.log; exit 1; }
+	@grep -E "^(eco2|legalise):" $(ECO2_DIR)/1_edit.log
+	@awk '$$1 == "chain" { printf "chain %s: %s flops\n", $$2, $$3 }' $(ECO2_DIR)/edit.txt
+
+# ROUTE AND REPAIR
+# The new cells are placed again by wire length among themselves with every start cell fixed, the router's
+# incremental session routes the nets that the change left without wiring, and the routed repair mends slew and
+# capacitance, setup at SS and hold at FF with the margins of the flow's own routed repair, every start cell LOCKED.
+# The router also moves wires of neighbouring nets, which make eco2-wiring lists.
+ECO2_REPAIR_FILES = flow/eco2_finish.tcl flow/eco2_repair.tcl $(STAGE_SETUP)
+
+$(ECO2_DIR)/finished.def: $(ECO2_DIR)/1_edit.def $(ECO2_REPAIR_FILES)
+	cp $(ECO2_DIR)/1_edit.def $(ECO2_DIR)/placed.def
+	FLOW_BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) $(ECO2_ENV) $(PNR) flow/eco2_finish.tcl > $(ECO2_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/finish.log; exit 1; }
+	FLOW_BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) $(ECO2_ENV) $(PNR) flow/eco2_repair.tcl > $(ECO2_DIR)/repair.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/repair.log; exit 1; }
+	@grep -E "^(eco2 |func_|scan_shift_|cells )" $(ECO2_DIR)/repair.log
+
+# NETS OF THE CHANGE
+# The nets whose pins the change moved, and the new and removed ones, against which the wiring check compares
+$(ECO2_DIR)/changes.json: $(ECO2_DIR)/1_edit.def flow/eco2_changes.py
+	python3 flow/eco2_changes.py nets --start $(ECO2_START_DEF) --placed $(ECO2_DIR)/1_edit.def --out $(ECO2_DIR) \
+	    --start-changes $(ECO2_START_BUILD)/changes.json --marker-remedy "$(ECO2_MARKER_REMEDY)" > $(ECO2_DIR)/nets.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/nets.log; exit 1; }
+
+# FINAL DATABASE
+$(FLOW_BUILD)/6_final.def: $(ECO2_DIR)/finished.def
+	cp $(ECO2_DIR)/finished.def $@
+
+$(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.def flow/eco2_netlist.tcl
+	FLOW_BUILD=$(FLOW_BUILD) $(ECO2_ENV) $(PNR) flow/eco2_netlist.tcl > $(ECO2_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/netlist.log; exit 1; }
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.def flow/eco_db.tcl
+	FLOW_BUILD=$(FLOW_BUILD) $(ECO2_ENV) $(PNR) flow/eco_db.tcl > $(FLOW_BUILD)/6_final_db.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/6_final_db.log; exit 1)
+
+# REPORT OF THE CHANGE
+ECO2_SPARE_PLAN = $(shell python3 -c 'import json, os, sys; print(os.path.join(os.path.dirname( \
+    json.load(open(sys.argv[1]))["tapeout_def"]), "spares.json"))' $(ECO2_START_BUILD)/changes.json)
+
+$(FLOW_BUILD)/reports/eco2.rpt: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(ECO2_DIR)/changes.json flow/eco2_changes.py \
+    flow/spare_report.py
+	@mkdir -p $(@D)
+	python3 flow/spare_report.py --def $(FLOW_BUILD)/6_final.def --plan $(ECO2_SPARE_PLAN) \
+	    --used $(ECO2_DIR)/changes.json > $(ECO2_DIR)/spares.rpt || { cat $(ECO2_DIR)/spares.rpt; exit 1; }
+	-python3 tests/check_eco_wiring.py --before $(ECO2_START_DEF) --after $(FLOW_BUILD)/6_final.def \
+	    --changes $(ECO2_DIR)/changes.json > $(ECO2_DIR)/wiring.rpt
+	python3 flow/eco2_changes.py report --start $(ECO2_START_DEF) --final $(FLOW_BUILD)/6_final.def --eco $(ECO2_DIR) \
+	    --grade $(GRADE) --out $@
+	cat $@
+
+# PICTURE OF THE CHANGE
+ECO2_PICTURE ?= doc/$(GRADE)_layout.png
+$(ECO2_PICTURE): $(FLOW_BUILD)/6_final.def flow/eco2_snapshot.tcl
+	QT_QPA_PLATFORM=offscreen ECO2_DIR=$(ECO2_DIR) SNAPSHOT_DEF=$(FLOW_BUILD)/6_final.def SNAPSHOT_WIDTH=1200 \
+	    SNAPSHOT_PNG=$(abspath $@) openroad -gui -no_splash flow/eco2_snapshot.tcl > $(ECO2_DIR)/snapshot.log 2>&1 \
+	    || { tail -20 $(ECO2_DIR)/snapshot.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco2-picture: no picture written"; tail -20 $(ECO2_DIR)/snapshot.log; exit 1; }
+
+# CHECKS OF THE CHANGE
+.PHONY: eco2 eco2-report eco2-picture eco2-wiring eco2-spares
+eco2: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+eco2-report: $(FLOW_BUILD)/reports/eco2.rpt
+eco2-picture: $(ECO2_PICTURE)
+eco2-wiring: $(FLOW_BUILD)/6_final.def $(ECO2_DIR)/changes.json
+	python3 tests/check_eco_wiring.py --before $(ECO2_START_DEF) --after $(FLOW_BUILD)/6_final.def \
+	    --changes $(ECO2_DIR)/changes.json
+
+eco2-spares: $(FLOW_BUILD)/6_final.def $(ECO2_DIR)/changes.json
+	python3 flow/spare_report.py --def $(FLOW_BUILD)/6_final.def --plan $(ECO2_SPARE_PLAN) --used $(ECO2_DIR)/changes.json
+endif

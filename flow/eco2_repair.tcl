@@ -1,0 +1,79 @@
+source flow/setup_scenes.tcl
+set eco $::env(ECO2_DIR)
+set build $eco
+open_design placed
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# CRC CLOCK GATE
+# Synthesis maps the new gate to the smallest ICG, whose output slews at about 100 ps into its 16 flops at TT.
+# The gate drives them without a tree, like a leaf buffer, so it takes the packer's gates' size.
+set gate [$block findInst {u_packer.u_crc_gate.u_icg}]
+$gate swapMaster [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_L]
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell was put beside the start cells it joins, which spread the copied cones over up to 60 um. They are
+# placed again by wire length among themselves, with every start cell fixed, and then legalised.
+remove_fillers
+set statuses {}
+set movable 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lappend statuses $inst [$inst getPlacementStatus]
+    if {[string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name]} {
+        $inst setPlacementStatus PLACED
+        incr movable
+    } elseif {[$inst getPlacementStatus] ne "NONE"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "eco2 place: $movable new cells"
+global_placement -incremental -density 0.85 -skip_io
+detailed_placement
+foreach {inst status} $statuses {
+    set name [$inst getName]
+    if {!([string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name])} {
+        $inst setPlacementStatus $status
+    }
+}
+
+# ROUTE OF THE CHANGED NETS
+# The router's incremental session places cells that changed and routes the nets without wiring.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+follow_edits
+set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
+puts "eco2 route: $result"
+read_constraints
+
+# REPAIR
+# The spares, their tie cells and tie nets keep the dont_touch that the flow gave them, which the DEF does not carry.
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+# The copied cones come without synthesis's buffers, so slew and capacitance are repaired too, then setup at SS and
+# hold at FF with the margins of the flow's routed repair.
+# Every start cell is LOCKED through the repair, so that legalising its buffers moves none of them.
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name])
+        && [$inst getPlacementStatus] ne "NONE"} {
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+unset_dont_use HB*xp67_ASAP7_75t_L
+repair_routed_timing -hold_margin 6 -setup_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -hold_args {-hold_missed_only} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+set_dont_use HB*xp67_ASAP7_75t_L
+foreach {inst status} $statuses { $inst setPlacementStatus $status }
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+write_def $eco/finished.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage eco2_finished
+report_checks -path_delay max -scene func_ss -group_path_count 3 -fields {fanout cap slew} > $eco/setup.rpt
+report_checks -path_delay min -scene func_ff -group_path_count 3 > $eco/hold.rpt
