@@ -1,6 +1,8 @@
 # TOOL COMMANDS
 SYNTH ?= gatesyn tools/synth.tcl
 PNR ?= PNR_HOOKS=tools/pnr_hooks.tcl laypnr -exit
+# The functional change's routing and repair take the router's incremental session through their own hooks.
+PNR_ECO2 ?= ECO2_HOOKS=tools/eco2_hooks.tcl $(PNR)
 EQUIV ?= eqcheck
 
 # EQUIVALENCE
