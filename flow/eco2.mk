@@ -38,13 +38,13 @@ $(ECO2_DIR)/1_edit.def: $(ECO2_DIR)/edit.inputs
 # incremental session routes the nets that the change left without wiring, and the routed repair mends slew and
 # capacitance, setup at SS and hold at FF with the margins of the flow's own routed repair, every start cell LOCKED.
 # The router also moves wires of neighbouring nets, which make eco2-wiring lists.
-ECO2_REPAIR_FILES = flow/eco2_finish.tcl flow/eco2_repair.tcl $(STAGE_SETUP)
+ECO2_REPAIR_FILES = flow/eco2_finish.tcl flow/eco2_repair.tcl tools/eco2_hooks.tcl $(STAGE_SETUP)
 
 $(ECO2_DIR)/finished.def: $(ECO2_DIR)/1_edit.def $(ECO2_REPAIR_FILES)
 	cp $(ECO2_DIR)/1_edit.def $(ECO2_DIR)/placed.def
 	FLOW_BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) $(ECO2_ENV) $(PNR) flow/eco2_finish.tcl > $(ECO2_DIR)/finish.log 2>&1 \
 	    || { tail -20 $(ECO2_DIR)/finish.log; exit 1; }
-	FLOW_BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) $(ECO2_ENV) $(PNR) flow/eco2_repair.tcl > $(ECO2_DIR)/repair.log 2>&1 \
+	FLOW_BUILD=$(ECO2_DIR) ECO2_DIR=$(ECO2_DIR) $(ECO2_ENV) $(PNR_ECO2) flow/eco2_repair.tcl > $(ECO2_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(ECO2_DIR)/repair.log; exit 1; }
 	@grep -E "^(eco2 |func_|scan_shift_|cells )" $(ECO2_DIR)/repair.log
 

@@ -1,6 +1,33 @@
 source flow/setup_scenes.tcl
 set eco $::env(ECO2_DIR)
 set build $eco
+
+# ROUTE OF THE CHANGED NETS
+# Incremental global route and detailed route of the nets left without wiring. A tool hook may replace this.
+proc route_changed_nets {} {
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
+
+# REPAIR OF THE ROUTED CHANGE
+# Slew and capacitance, then setup at SS and hold at FF on extracted wires, in one incremental session.
+# A tool hook may replace this.
+proc repair_routed_change {hold_margin setup_margin} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_hold $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
+
+if {[info exists ::env(ECO2_HOOKS)]} {
+    source $::env(ECO2_HOOKS)
+}
 open_design placed
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -37,19 +64,17 @@ foreach {inst status} $statuses {
     }
 }
 
-# ROUTE OF THE CHANGED NETS
-# The router's incremental session places cells that changed and routes the nets without wiring.
+# ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-follow_edits
-set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
-puts "eco2 route: $result"
+route_changed_nets
 read_constraints
 
 # REPAIR
 # The spares, their tie cells and tie nets keep the dont_touch that the flow gave them, which the DEF does not carry.
 set_dont_touch [get_cells spare_*]
 set_dont_touch [get_nets spare_*]
+
 # The copied cones come without synthesis's buffers, so slew and capacitance are repaired too, then setup at SS and
 # hold at FF with the margins of the flow's routed repair.
 # Every start cell is LOCKED through the repair, so that legalising its buffers moves none of them.
@@ -62,10 +87,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-unset_dont_use HB*xp67_ASAP7_75t_L
-repair_routed_timing -hold_margin 6 -setup_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -hold_args {-hold_missed_only} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
-set_dont_use HB*xp67_ASAP7_75t_L
+repair_routed_change 6 5
 foreach {inst status} $statuses { $inst setPlacementStatus $status }
 
 # FILL

@@ -20,7 +20,7 @@ foreach name [concat [dict get $changes changed_nets] [dict get $changes new_net
     select -type Net -name [string map [list "\[" "\\\[" "\]" "\\\]"] $name] -highlight 0
 }
 
-# The box of the new cells and of the changed wiring, as the splice wrote it, and 2 um around it
+# The box of the new cells, and of the changed wiring where a splice wrote it, and 2 um around it
 set box {}
 proc extend {x1 y1 x2 y2} {
     global box
@@ -37,11 +37,13 @@ foreach name [dict keys [dict get $changes cells_added]] {
     set bbox [$inst getBBox]
     extend [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
 }
-set stream [open $eco/eco_boxes.txt]
-while {[gets $stream line] >= 0} {
-    extend {*}[lrange $line 1 4]
+if {[file exists $eco/eco_boxes.txt]} {
+    set stream [open $eco/eco_boxes.txt]
+    while {[gets $stream line] >= 0} {
+        extend {*}[lrange $line 1 4]
+    }
+    close $stream
 }
-close $stream
 set area {}
 foreach value $box step {-2 -2 2 2} {
     lappend area [expr {double($value) / $unit + $step}]
