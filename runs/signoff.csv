@@ -56,6 +56,25 @@ hoodoo_rmd_1200_eco1,synth_cells,43604
 hoodoo_rmd_1200_eco1,timed_endpoints,42137
 hoodoo_rmd_1200_eco1,wire_length_um,319589
 hoodoo_rmd_1200_eco1,workload_power_mw,31.0072
+hoodoo_rmd_1200_eco2,bench_cycles,30786
+hoodoo_rmd_1200_eco2,bench_max_latency_cycles,38
+hoodoo_rmd_1200_eco2,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_1200_eco2,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_1200_eco2,bench_pixels_per_kcycle,987
+hoodoo_rmd_1200_eco2,cell_area_um2,7401.83
+hoodoo_rmd_1200_eco2,core_area_um2,23025
+hoodoo_rmd_1200_eco2,die_area_um2,24354.7
+hoodoo_rmd_1200_eco2,excepted_endpoints,4
+hoodoo_rmd_1200_eco2,exceptions,5
+hoodoo_rmd_1200_eco2,hold_slack_ns,0.005258
+hoodoo_rmd_1200_eco2,max_delays_ns,0.833
+hoodoo_rmd_1200_eco2,period_ns,0.833
+hoodoo_rmd_1200_eco2,power_mw,56.7434
+hoodoo_rmd_1200_eco2,setup_slack_ns,0.017599
+hoodoo_rmd_1200_eco2,synth_cells,43422
+hoodoo_rmd_1200_eco2,timed_endpoints,42292
+hoodoo_rmd_1200_eco2,wire_length_um,323885
+hoodoo_rmd_1200_eco2,workload_power_mw,31.1434
 hoodoo_rmd_compact,bench_cycles,30786
 hoodoo_rmd_compact,bench_max_latency_cycles,38
 hoodoo_rmd_compact,bench_max_mid_row_latency_cycles,34
@@ -94,6 +113,25 @@ hoodoo_rmd_eco1,synth_cells,43258
 hoodoo_rmd_eco1,timed_endpoints,42137
 hoodoo_rmd_eco1,wire_length_um,325080
 hoodoo_rmd_eco1,workload_power_mw,28.8357
+hoodoo_rmd_eco2,bench_cycles,30786
+hoodoo_rmd_eco2,bench_max_latency_cycles,38
+hoodoo_rmd_eco2,bench_max_mid_row_latency_cycles,34
+hoodoo_rmd_eco2,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_eco2,bench_pixels_per_kcycle,987
+hoodoo_rmd_eco2,cell_area_um2,7355.16
+hoodoo_rmd_eco2,core_area_um2,23025
+hoodoo_rmd_eco2,die_area_um2,24354.7
+hoodoo_rmd_eco2,excepted_endpoints,4
+hoodoo_rmd_eco2,exceptions,5
+hoodoo_rmd_eco2,hold_slack_ns,0.00514
+hoodoo_rmd_eco2,max_delays_ns,0.889
+hoodoo_rmd_eco2,period_ns,0.889
+hoodoo_rmd_eco2,power_mw,53.0369
+hoodoo_rmd_eco2,setup_slack_ns,0.030378
+hoodoo_rmd_eco2,synth_cells,43522
+hoodoo_rmd_eco2,timed_endpoints,42292
+hoodoo_rmd_eco2,wire_length_um,331995
+hoodoo_rmd_eco2,workload_power_mw,29.0369
 hoodoo_rmd_x2,bench_cycles,15740
 hoodoo_rmd_x2,bench_max_latency_cycles,36
 hoodoo_rmd_x2,bench_max_mid_row_latency_cycles,36
