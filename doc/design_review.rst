@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The plan of an all-layer functional change on both grades' release-1.3 layouts, which adds a signature of each stripe's output for release 1.6, was reviewed by two reviewers, each given the requirements, the plan, the released project and the lock, which added D1 to D6. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A utilisation target looked up by configuration name finds no entry for ``hoodoo_rmd_eco1`` or ``hoodoo_rmd_1200_eco1``, whose checks read the tape-out's plan, so their final-layout checks could not run. The floorplan check and its test also held the constant 54%.
      - ``flow/floorplan.py`` writes the configuration's planned utilisation into its plan, and both floorplan checks read it from there, so each change inherits its tape-out's 54%. A plan without the figure fails the check.
      - The checks' unit cases at 54% and 65%, each failing on the other (``tests/test_check_floorplan.py``), and ``make own-checks`` on both changes (runs 035 and 036) and on the compact layout (run 034).
+   * - D1
+     - high
+     - Carried with the stripe's other settings, the signature bit would ride the decoder's descriptors, the combined-row slot queue, four centre-field stages and the guided tag, about 30 flops in the pixel pipeline. Widening the tag from 11 to 12 bits renames 143 flops of ``u_guided.u_tag`` and shifts 96 centre-field bits, so a copy by register name would put new cones on the wrong flops.
+     - The bit stays out of the pixel pipeline. The decoder queues one bit for each closed stripe awaiting its status word, beside ``outstanding_q``, and the queue's head reaches the packer on one wire. The 30 new flops are all in the decoder and the packer. The logic edit fails if a register of 1.3 is missing, renamed or on another clock gate.
+     - The trial synthesis (run 037: no register of 1.3 missing, renamed or moved to another gate), the logic edit's proof against the changed RTL, and sign-off ``frozen`` (``placement`` and ``clock_tree`` with only the listed cells excepted) and ``equiv`` of both changes (runs 038 and 039).
+   * - D2
+     - high
+     - At one pixel a cycle with ``out_ready`` high every pixel word bypasses the FIFO, so a CRC stepped by FIFO writes would depend on ``out_ready``. No packer gate fires on a pixel push, and the FIFO entry gates' enables change with the new push, so copying only register D cones would leave them at 1.3's logic and the signature word would never be written.
+     - The CRC steps on every pixel push behind one new ``rmd_clock_gate`` (``u_packer.u_crc_gate``), which the ``clock_tree`` except lists and the clock-gating check counts from the RTL. The logic edit takes every point whose function changed, clock-gate enables included: the four FIFO entry gates and the output gate.
+     - ``protocol_eco2`` with ``out_ready`` high and low, the logic edit's list of changed points, ``equiv`` and the clock-gating check of both changes (runs 038 and 039).
+   * - D3
+     - medium
+     - With pushes on ``advance`` and almost-full at 3 of 4, at most three words are held when a push lands, so the status and signature words fit with ``out_ready`` low at the threshold of 1.3. A planted fault written as "the threshold of 1.3" would pass every bench run, and a mark of 2 would stall every signed stripe's end by a cycle.
+     - The signature word is pushed on ``advance``, the FIFO keeps depth 4 and mark 3, and the specification gives the count. The planted fault pushes the signature word without ``advance``.
+     - The fault ``signature_push_without_advance``, which fails ``protocol_eco2`` at word 4,734 (verification notes), in both changes' sign-off ``faults``.
+   * - D4
+     - medium
+     - The status word is taken, the signature word waits in the output register with ``out_ready`` low, and ``rst_n`` falls. The neighbour then holds a status word with no signature word, which the plan's rule said could not happen.
+     - The specification and the interface note state that a reset can drop the signature word after its status word has left, and ``protocol_eco2`` resets at that point. The locked bench holds ``out_ready`` high during reset, so the word in the output register is taken in the reset's first cycle there, and the drop itself is shown by two other resets of the case (verification notes, "Known weaknesses").
+     - ``protocol_eco2``.
+   * - D5
+     - low
+     - The packer sees no start-of-stripe flag, so a reset inside a signed stripe after 100 words would leave them in the CRC for the next signed stripe's signature.
+     - The CRC is loaded with all ones by the logic reset as well as at each stripe end, and the case sets the bit on the stripe after each reset. The planted fault leaves the reset out.
+     - ``protocol_eco2`` and the fault ``signature_crc_reset`` (word 10,457), in both changes' sign-off ``faults``.
+   * - D6
+     - low
+     - The bench has twelve runs and the three mix cases are locked, so a new random run fails ``design``, and a new draw in the mix generator changes the locked inputs.
+     - The random stripes with the bit set are a tail of ``protocol_eco2`` from that case's own generator, with random valid and ready patterns. The eleven other runs are checked against the locked cases before the new case is written.
+     - ``make eco2-source`` (the check of the eleven kept runs) and sign-off ``design`` and ``bench`` of both changes, in CI and in runs 038 and 039.

@@ -1,6 +1,61 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 adds register 5 (``signature``) and a per-stripe signature word of kind 5 (a CRC-16 of the stripe's pixel words) to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts: ``hoodoo_rmd_eco2`` (889 ps) and ``hoodoo_rmd_1200_eco2`` (833 ps). With the bit clear the output is that of release 1.3 word for word. The six released layouts stay as they are, and x2 and the compact layout keep the function of 1.3 (integration notes, "Functional change of release 1.6").
+
+.. image:: hoodoo_rmd_eco2_layout.png
+   :alt: the change on the 1.125 GHz layout: new and rerouted nets in green over the cells, the new cells in the decoder at the west end and the packer at the east end
+
+The picture is made by ``make eco2-picture GRADE=hoodoo_rmd_eco2``, and ``doc/hoodoo_rmd_1200_eco2_layout.png`` by the same with the 1.2 GHz grade.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL, model and case generator change by patches in ``eco/`` on top of those of 1.3 (``make eco2-source``). The decoder queues one signature bit for each closed stripe awaiting its status word (six entries), the packer steps a CRC-16 on every pixel push behind one new clock gate, and each FIFO entry and the output register gain a kind bit. 30 new flops, all in the decoder and the packer (run 037).
+- ``protocol_eco2`` replaces ``protocol_eco1`` in the changes' design descriptions, and three planted faults (a wrong polynomial bit, the signature pushed without ``advance``, the CRC not reloaded by reset) each fail it (verification notes).
+- ``make eco2-logic`` copies the cones of the 187 changed registers, clock-gate enables and outputs from the changed RTL synthesised again into the 1.3 change's routed netlist, sweeps the dead logic and proves the result equal to the changed RTL.
+- The layout stages apply that edit with every start cell LOCKED, place the new cells again by wire length, route them in the router's incremental session and repair slew, setup and hold with the start locked (run 038). ``make signoff`` for each grade goes on to its 1.3 change and then to its 1.6 change.
+- Review rows D1 to D6 cover the change.
+
+Figures
+~~~~~~~
+
+Sign-off run 039 for the changes, runs 021 and 022 for the 1.3 changes, in ps unless stated.
+
+==================================  =========================  =========================  =========================  =========================
+figure                              ``hoodoo_rmd_eco1``        ``hoodoo_rmd_eco2``        ``hoodoo_rmd_1200_eco1``   ``hoodoo_rmd_1200_eco2``
+==================================  =========================  =========================  =========================  =========================
+``func`` setup at SS / TT / FF      +30.4 / +271.6 / +371.1    +30.4 / +267.1 / +371.0    +17.1 / +234.0 / +290.4    +17.6 / +234.0 / +290.7
+hold at SS / TT / FF, both modes    +15.5 / +10.9 / +5.6       +9.5 / +7.1 / +5.1         +15.7 / +9.9 / +5.4        +16.9 / +11.0 / +5.3
+flat hold at FF in a parent         +5.6 (run 030)             +5.14                      not timed                  +5.26
+workload power                      28.84 mW                   29.04 mW                   31.01 mW                   31.14 mW
+IR drop, ``VDD`` / ``VSS``          1.33% / 1.18%              1.34% / 1.18%              1.41% / 1.25%              1.42% / 1.26%
+SLVT                                6.4%                       6.6%                       9.3%                       9.3%
+cells added / removed               0 / 0                      827 / 190                  0 / 0                      590 / 174
+spares left                         311                        311                        310                        310
+SS model ``max_clock_tree_path``    278.6                      322.3                      257.5                      276.0
+throughput, latency                 987, 38 cycles             987, 38 cycles             987, 38 cycles             987, 38 cycles
+==================================  =========================  =========================  =========================  =========================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The nets whose pins the change moved are not the only ones routed again. The router's incremental session also moved 87 other nets and 3 clock leaf nets at 1.125 GHz, and 47 and 1 at 1.2 GHz, and ``make eco2-wiring`` fails on them, so the project checks of both changes do not all pass. Routing with every other net held, as in release 1.3, stalled at 15 to 87 violations beside the new cells' pins (run 038).
+- The CRC's 16 flops are the latest registers, so the skews grew (73.9 and 59.6 ps at SS) and the models' ``max_clock_tree_path`` rose by 43.7 and 18.5 ps. Timing, port budgets and the parent's register paths are met.
+- The copied cones hold about 540 cells against the 250 planned, and the repair added 255 and 15 cells more, because the cones come without synthesis's buffers.
+- Hold at FF is +5.1 and +5.3 ps, as thin as in 1.3.
+- The signature queue's depth of six rests on reasoning and the bench, not on a proof. The model is the only oracle for the signature words.
+- The release run from a clean checkout was not made for release 1.6, and the changes' DEFs (da80d4e6 and 641df27d) have not joined ``flow/released.json``.
+- The limitations of release 1.5 hold for its six layouts.
+
+Sign-off
+~~~~~~~~
+
+Run 039 ran ``make signoff GRADE=hoodoo_rmd_eco2 SIGNOFF_ARGS=--record`` and the same with ``GRADE=hoodoo_rmd_1200_eco2``. Each rebuilt its grade's 1.3 change with its released DEF and ended ``SIGNOFF PASS hoodoo_rmd_eco2: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed; not applicable: antenna, levels, record``. The project checks passed but ``eco2-wiring``.
+
 Release 1.5
 -----------
 

@@ -36,3 +36,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 034-compact-signoff,2026-12-21,8ba72b1,full sign-off,26.3,0,5.7,18,0,7272,"SIGNOFF PASS hoodoo_rmd_compact 30 passed, --record; die 20,323 um2, setup +26.3 / hold +5.7 ps, 28.5 mW, IR 1.42%, SLVT 3.7%; own checks pass; parent timing: register paths as sign-off, hold at FF +5.73 ps, models within 0.8 ps"
 035-released-layouts-rebuilt,2026-12-21,8291993,final DEFs of five layouts from a clean clone,,,,,,,"after the configuration settings changed: DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016 and 8cfa1282 equal to their records by make released-def; own checks of both changes pass against the tape-out plan's 54%; the comparison fails on a changed DEF"
 036-release-1.5,2026-12-21,9ce2495,release sign-off of six layouts,26.3,0,5.7,18,0,7272,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_x2 31, hoodoo_rmd_compact 31 passed; both grades' first sign-off commands killed for memory beside three flows and rerun alone; DEFs 2136ba44, 42498b0c, a5ba99b6, 23ef6016, 8cfa1282 unchanged, compact dc850c94 equal to run 034; CI 5 passed in 5 min 49 s"
+037-eco2-trial-synthesis,2026-12-22,d44602a,synthesis of the changed copy,,,,,,,"1.125 GHz 43,266 to 43,530 cells, 8,138 to 8,168 registers, 81 to 82 clock gates; 30 new registers in the decoder and packer, none of 1.3 missing or renamed; 1.2 GHz 43,612 to 43,430 cells, the same registers"
+038-eco2-layout,2026-12-22,2397801,ECO layout of both changes,22.3,0,6.4,,0,,"router's timing at 1.125 / 1.2 GHz: setup +22.3 / +14.1, hold at FF +6.4 / +6.1 ps; routing with every other net held stalled at 15 to 87 violations; incremental route 0 violations but -631 ps until the new cells were placed again by wire length; the router moved 87 + 3 clock and 47 + 1 clock untouched nets"
+039-eco2-signoff,2026-12-22,2397801,full sign-off of both changes,30.4,0,5.1,,0,7355,"SIGNOFF PASS hoodoo_rmd_eco2 31 and hoodoo_rmd_1200_eco2 31 passed with --record; setup +30.4 / +17.6, hold at FF +5.1 / +5.3 ps, 29.04 / 31.14 mW, IR 1.34% / 1.42%; own checks pass but eco2-wiring; parent timing as sign-off on both, the 1.2 GHz grade's first"

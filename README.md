@@ -6,7 +6,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ## Targets and results
 
-The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3").
+The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.6 meet every target with figures within a few ps of them (run 039, release notes, "Release 1.6").
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | `hoodoo_rmd_x2`, 889 ps | `hoodoo_rmd_compact`, 889 ps | source |
 |---|---|---|---|---|---|---|
@@ -37,13 +37,18 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 ## Status
 
-**Release 1.5: the compact layout, signed off.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs, and the compact's, with its recorded MD5. Release 1.5 is commit `9ce2495`. Its release run from a clean checkout beside the project (run 036) ended `SIGNOFF PASS` for all six layouts with the locked limits compared: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31 passed, and both changes with 32. The project checks passed on all six, the five released DEFs kept their hashes, and the compact's (dc850c94) equals that of run 034.
+**Release 1.6: the functional change, signed off, not released.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` add register 5 and a per-stripe signature word to the function of release 1.3, as an all-layer change on each grade's release-1.3 layout. Their sign-off (run 039, layouts of commit `2397801`, `make signoff GRADE=... SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_eco2: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed`, every target of release 1.3 met in both (release notes, "Release 1.6"). Two things are not done:
+- The router's incremental session moved 87 and 47 nets, and 3 and 1 clock leaf nets, that the change does not touch, so `make eco2-wiring`, one of the project checks of both changes, fails (run 038).
+- The release run from a clean checkout was not made, so the changes' DEFs (da80d4e6 and 641df27d) are not in `flow/released.json`. The two grades' tape-out layouts and 1.3 changes were rebuilt by the changes' sign-off with their released hashes, and their wiring and spare checks pass. x2 and the compact layout were not rebuilt.
+
+**Release 1.5: the compact layout, signed off and released.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs, and the compact's, with its recorded MD5. Release 1.5 is commit `9ce2495`. Its release run from a clean checkout beside the project (run 036) ended `SIGNOFF PASS` for all six layouts with the locked limits compared: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31 passed, and both changes with 32. The project checks passed on all six, the five released DEFs kept their hashes, and the compact's (dc850c94) equals that of run 034.
 
 Closed:
-- Releases 1.0 to 1.4, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`) and 030 (`c3fb60c`), each rebuilt unchanged by the later release runs.
+- Releases 1.0 to 1.5, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`) and 030 (`c3fb60c`), each rebuilt unchanged by the later release runs.
 - The compact layout: its outline from its first synthesis at 65% (run 032), three floorplans judged at placement and global route (run 033), its sign-off, views and flat timing in a parent (run 034, commit `8ba72b1`), and review rows C1 to C3.
 
 Open:
+- Release 1.6: the router moved nets that the change does not touch, and `make eco2-wiring` fails on both changes; the CRC's flops raised the clock skew to 73.9 and 59.6 ps at SS and the models' `max_clock_tree_path` by 43.7 and 18.5 ps; the copied cones and their repair added 827 and 590 cells against about 250 planned; the release run was not made (run 039, release notes).
 - Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout: 18 on the compact layout, 22 and 30 on the two grades and 14 on the derivative (run 036). On the compact layout the C0 and C1 window slices' traffic crosses C1 on M6 there, and floorplans A and C and four further ideas did not remove it (run 033). Detailed routing ended with 0 violations on all of them.
 - The compact layout's packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps of setup at SS.
 - Hold at FF is thin on every layout: +5.6 and +5.4 ps on the two grades, +5.2 ps on the derivative and +5.7 ps on the compact layout, flat in a parent too. The SRAM paths and power rest on a typical-only SRAM view, with the derivative's NT1 write data hold at FF at +8.9 ps and the 1.2 GHz grade's SRAM input hold at FF at +5.7 ps.
@@ -68,6 +73,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | 1.3 | `4778227` | 023 | the register rule as a metal-only change on both tape-out layouts (`hoodoo_rmd_eco1`, `hoodoo_rmd_1200_eco1`) | as 1.2, each `make signoff` going on to its change, and `make views` with each `_eco1` grade |
 | 1.4 | `f6a915e` | 031 | the derivative at two pixels a cycle, `hoodoo_rmd_x2`, and flat timing in a parent | as 1.3, and with `GRADE=hoodoo_rmd_x2` |
 | 1.5 | `9ce2495` | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
+| 1.6 (not released) | `2397801` (sign-off), no release run | 039 | register 5 and the stripe signature as an all-layer change on both grades' 1.3 layouts (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) | as 1.5, each grade's `make signoff` going on to its 1.3 and 1.6 changes, and `make views` with each `_eco2` grade |
 
 ## Layouts
 
@@ -77,10 +83,12 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | `hoodoo_rmd_1200` | tape-out layout of the 1.2 GHz grade (release 1.2) | 833 ps (1.2 GHz) | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
 | `hoodoo_rmd_eco1` | `hoodoo_rmd` with the metal-only change of release 1.3 | 889 ps | `signoff/hoodoo_rmd_eco1.toml` | `build/hoodoo_rmd_eco1/` | `make signoff GRADE=hoodoo_rmd_eco1` |
 | `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3 | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
+| `hoodoo_rmd_eco2` | `hoodoo_rmd_eco1` with the functional change of release 1.6 | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
+| `hoodoo_rmd_1200_eco2` | `hoodoo_rmd_1200_eco1` with the functional change of release 1.6 | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
 | `hoodoo_rmd_x2` | derivative at two pixels a cycle, the function of release 1.3 in its own outline (release 1.4) | 889 ps | `signoff/hoodoo_rmd_x2.toml` | `build/hoodoo_rmd_x2/` | `make signoff GRADE=hoodoo_rmd_x2` |
 | `hoodoo_rmd_compact` | compact layout of the 1.125 GHz block at 65% starting utilisation (release 1.5) | 889 ps | `signoff/hoodoo_rmd_compact.toml` | `build/hoodoo_rmd_compact/` | `make signoff GRADE=hoodoo_rmd_compact` |
 
-A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"). A parent that takes release 1.3 uses the views of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF).
+A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"). A parent that takes release 1.6 uses the views of `hoodoo_rmd_eco2` or `hoodoo_rmd_1200_eco2`, and one that takes release 1.3 those of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF).
 
 ## Documents
 
@@ -89,8 +97,8 @@ A parent takes one of the base block, the derivative and the compact layout, who
 - `doc/integration.rst`: the speed grades, outline, pins, supplies, clock, port budgets, reset, scan, power and IR drop, spare cells, the derivative, the compact layout, how to rebuild each view, and how a parent times the block.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `doc/verification.rst`: the bench runs, the SRAM access counts, the surviving mutants and the known weaknesses of the tests.
-- `doc/release.rst`: what releases 1.0 to 1.5 contain, their figures, their sign-off and their known limitations.
-- `eco/`: the patches of the metal-only change and each grade's plan of it.
+- `doc/release.rst`: what releases 1.0 to 1.6 contain, their figures, their sign-off and their known limitations.
+- `eco/`: the patches of the metal-only change and each grade's plan of it, and the patches of the functional change.
 - `runs/`: the run table (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: the tools that run each step, with their versions.
 
@@ -100,13 +108,15 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the changes, the derivative and the compact layout, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
+| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the changes of releases 1.3 and 1.6, the derivative and the compact layout, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages to global placement, each saving a database under `build/flow/` |
 | `make signoff` | the flow from a clean checkout to GDS, the views, the sign-off run and the project's checks, then the same for a grade's change |
 | `make eco-source` | the changed copy of the RTL, model and case generator (`build/eco1_source/`), and the case `tests/cases/protocol_eco1` |
 | `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the change's tapped nets on the tape-out netlist |
 | `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets the change moved, the spares it used, and the slack of its nets and the counter before and after |
 | `make eco-picture` (with an `_eco1` grade) | the picture of the change's wiring, `doc/<layout>_layout.png` |
+| `make eco2-source` | the changed copy of release 1.6 (`build/eco2_source/`) and the case `tests/cases/protocol_eco2` |
+| `make eco2-logic`, `make eco2`, `make eco2-report`, `make eco2-wiring`, `make eco2-spares`, `make eco2-picture` (with an `_eco2` grade) | the functional change's logic edit and its proof, its layout, its report of cells, nets, new flops and chains, the nets it routed, the spares left, and its picture |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
 | `make released-def` | compares a released layout's final DEF with the MD5 its release recorded (`flow/released.json`), and passes for a configuration that is not released |
@@ -121,4 +131,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
 | `make mutant-proofs` | the equivalence proofs of the mutants no port test can see (about 13 minutes, outside CI) |
 
-Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for a change, `GRADE=hoodoo_rmd_x2` for the derivative and `GRADE=hoodoo_rmd_compact` for the compact layout. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
+Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for a metal-only change, `GRADE=hoodoo_rmd_eco2` or `GRADE=hoodoo_rmd_1200_eco2` for a functional change, `GRADE=hoodoo_rmd_x2` for the derivative and `GRADE=hoodoo_rmd_compact` for the compact layout. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
