@@ -37,7 +37,7 @@ $(ECO2_DIR)/1_edit.def: $(ECO2_DIR)/edit.inputs
 # The new cells are placed again by wire length among themselves with every start cell fixed, the router's
 # incremental session routes the nets that the change left without wiring, and the routed repair mends slew and
 # capacitance, setup at SS and hold at FF with the margins of the flow's own routed repair, every start cell LOCKED.
-# The router also moves wires of neighbouring nets, which make eco2-wiring lists.
+# The router also moves wires of neighbouring nets, which make eco2-wiring counts.
 ECO2_REPAIR_FILES = flow/eco2_finish.tcl flow/eco2_repair.tcl tools/eco2_hooks.tcl $(STAGE_SETUP)
 
 $(ECO2_DIR)/finished.def: $(ECO2_DIR)/1_edit.def $(ECO2_REPAIR_FILES)
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/reports/eco2.rpt: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.
 	python3 flow/spare_report.py --def $(FLOW_BUILD)/6_final.def --plan $(ECO2_SPARE_PLAN) \
 	    --used $(ECO2_DIR)/changes.json > $(ECO2_DIR)/spares.rpt || { cat $(ECO2_DIR)/spares.rpt; exit 1; }
 	-python3 tests/check_eco_wiring.py --before $(ECO2_START_DEF) --after $(FLOW_BUILD)/6_final.def \
-	    --changes $(ECO2_DIR)/changes.json > $(ECO2_DIR)/wiring.rpt
+	    --changes $(ECO2_DIR)/changes.json --repaired $(ECO2_DIR)/1_edit.def > $(ECO2_DIR)/wiring.rpt
 	python3 flow/eco2_changes.py report --start $(ECO2_START_DEF) --final $(FLOW_BUILD)/6_final.def --eco $(ECO2_DIR) \
 	    --grade $(GRADE) --out $@
 	cat $@
@@ -95,9 +95,15 @@ $(ECO2_PICTURE): $(FLOW_BUILD)/6_final.def flow/eco2_snapshot.tcl
 eco2: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 eco2-report: $(FLOW_BUILD)/reports/eco2.rpt
 eco2-picture: $(ECO2_PICTURE)
+# The nets and cells of the routed repair are read from the edit's DEF and the final one. A net whose pins the
+# change did not touch and whose wiring moved keeps the row under ECO2_WIRING_KEY in the list of open items.
+ECO2_WIRING_KEY = eco2_wiring_$(GRADE)
+ECO2_WIRING_CAUSE = the router's incremental session and its routed repair move wires of neighbouring nets, and \
+    routing with every other net held stalled on pin access beside the new cells (run 038)
 eco2-wiring: $(FLOW_BUILD)/6_final.def $(ECO2_DIR)/changes.json
 	python3 tests/check_eco_wiring.py --before $(ECO2_START_DEF) --after $(FLOW_BUILD)/6_final.def \
-	    --changes $(ECO2_DIR)/changes.json
+	    --changes $(ECO2_DIR)/changes.json --repaired $(ECO2_DIR)/1_edit.def \
+	    --pending $(PENDING) --key $(ECO2_WIRING_KEY) --reason "$(ECO2_WIRING_CAUSE)"
 
 eco2-spares: $(FLOW_BUILD)/6_final.def $(ECO2_DIR)/changes.json
 	python3 flow/spare_report.py --def $(FLOW_BUILD)/6_final.def --plan $(ECO2_SPARE_PLAN) --used $(ECO2_DIR)/changes.json

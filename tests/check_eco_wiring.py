@@ -6,6 +6,8 @@ import re
 import sys
 import time
 
+from check_result import update_pending
+
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
 WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 NET_VALUES = ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN", "ORIGINAL", "XTALK", "ESTCAP", "FREQUENCY")
@@ -17,6 +19,7 @@ CLOCK_PORT = "clk"
 CLOCK_PIN = "CLK"
 NAMED = 5  # differences named for each section
 NO_EXTENSION = -1
+FILL_MASTERS = ("FILLER", "DECAP")  # cells without pins, which the refill may change
 
 # COMMON FORMS
 # Text that is the same in both DEFs is only checked, against these patterns for the forms that the router writes.
@@ -500,13 +503,65 @@ def read_changes(path):
 
 
 def unlisted_components(old, new, listed):
-    """Components that the change adds or removes as listed are taken out of the comparison."""
+    """Components that the change adds or removes as listed are taken out of the comparison. A fill cell that is
+    both removed and added as listed may come back under its name as another fill cell."""
     removed = listed["cells_removed"] | listed["fill_removed"]
     added = listed["cells_added"] | listed["fill_added"]
+    for name in [name for name in old if name in new and name in removed and name in added
+                 and old[name][0].startswith(FILL_MASTERS) and new[name][0].startswith(FILL_MASTERS)]:
+        del old[name], new[name]
     for name in [name for name in old if name not in new and name in removed]:
         del old[name]
     for name in [name for name in new if name not in old and name in added]:
         del new[name]
+
+
+def net_pins(layout):
+    """The pins of each net, read from the connections alone."""
+    pins = {}
+    for name, (start, text) in layout.entries("NETS").items():
+        tokens = text.split()
+        found = set()
+        try:
+            connections(tokens, 2, found)
+        except (Bad, IndexError) as error:
+            raise Unparsed("%s line %d: unparsed connections of net %s (%s)" % (layout.path, layout.line_of(start), name,
+                                                                               error))
+        pins[name] = frozenset(found)
+    return pins
+
+
+# REPAIR AFTER THE EDIT
+# A change whose routed repair comes after the listed edit names the edit's DEF. The nets whose pins the repair
+# changed, made or removed, and the cells it added or removed, fill among them, are then listed with the edit's.
+# A net whose pins the repair did not change is judged against the start alone.
+def add_repair(listed, edit, after, before):
+    edit_pins, after_pins, before_pins = net_pins(edit), net_pins(after), net_pins(before)
+    repair = {"changed": set(), "new": set(), "removed": set(), "cells added": set(), "cells removed": set()}
+    for name, pins in after_pins.items():
+        if name not in edit_pins:
+            repair["new"].add(name)
+        elif edit_pins[name] != pins:
+            repair["changed"].add(name)
+    repair["removed"] = set(edit_pins) - set(after_pins)
+    edit_cells, after_cells = edit.entries("COMPONENTS"), after.entries("COMPONENTS")
+    repair["cells added"] = set(after_cells) - set(edit_cells)
+    repair["cells removed"] = set(edit_cells) - set(after_cells)
+    # The refill may give a fill cell of the edit's DEF another size under the same name.
+    repair["fill replaced"] = set()
+    for name in set(edit_cells) & set(after_cells):
+        masters = {entry[1].split()[2] for entry in (edit_cells[name], after_cells[name])}
+        if len(masters) == 2 and all(master.startswith(FILL_MASTERS) for master in masters):
+            repair["fill replaced"].add(name)
+    # A name that the edit removed and the repair gave to a net of its own is a changed net of the start.
+    reused = {name for name in repair["new"] if name in before_pins}
+    listed["changed_nets"] |= {name for name in repair["changed"] | reused if name in before_pins}
+    listed["removed_nets"] -= reused
+    listed["new_nets"] |= {name for name in repair["new"] | repair["changed"] if name not in before_pins}
+    listed["removed_nets"] |= {name for name in repair["removed"] if name in before_pins}
+    listed["cells_added"] |= repair["cells added"] | repair["fill replaced"]
+    listed["cells_removed"] |= repair["cells removed"] | repair["fill replaced"]
+    return repair
 
 
 def compare(args):
@@ -516,6 +571,9 @@ def compare(args):
     after = Layout(args.after)
     if before.units != after.units:
         raise Unparsed("the DEFs have %d and %d database units per micron" % (before.units, after.units))
+    repair = None
+    if args.repaired:
+        repair = add_repair(listed, Layout(args.repaired), after, before)
     units = float(before.units)
     read_time = time.time() - started
     faults = []
@@ -539,9 +597,15 @@ def compare(args):
     added = {name: net for name, net in new.items() if name not in old}
     before_count, after_count = before.bodies["NETS"][2], after.bodies["NETS"][2]
 
+    rerouted = []
     for name in sorted(changed):
         if name not in listed["changed_nets"]:
-            faults.append("net %s changed and is not listed in changed_nets" % name)
+            was, now = changed[name]
+            if was.pins == now.pins:
+                rerouted.append(name)
+                faults.append("net %s changed and is not listed in changed_nets: routed again with the same pins" % name)
+            else:
+                faults.append("net %s changed and is not listed in changed_nets" % name)
     for name in sorted(added):
         if name not in listed["new_nets"]:
             faults.append("net %s is new and is not listed in new_nets" % name)
@@ -550,6 +614,8 @@ def compare(args):
             faults.append("net %s is removed" % name)
     for name, (was, now) in sorted(changed.items()):
         if (was.clock or now.clock) and name not in listed["clock_nets"]:
+            if was.pins == now.pins and name not in rerouted:
+                rerouted.append(name)
             faults.append("clock net %s changed" % name)
     for name, net in sorted(added.items()):
         if net.clock and name not in listed["clock_nets"]:
@@ -571,6 +637,11 @@ def compare(args):
         print("%-14s %6d (%d listed)" % ("removed", len(removed), len(set(removed) & listed["removed_nets"])))
     else:
         print("%-14s %6d" % ("removed", len(removed)))
+    if repair is not None:
+        print("repair after the edit (%s): %s" % (args.repaired, ", ".join(
+            "%d %s" % (len(names), label) for label, names in repair.items())))
+    clocks = [name for name in rerouted if changed[name][0].clock or changed[name][1].clock]
+    print("%-14s %6d with the same pins, %d of them clock nets" % ("routed again", len(rerouted), len(clocks)))
     if changed or added:
         print()
         print("%-40s %-7s %6s %6s %10s %10s" % ("net", "", "pins", "pins", "wire (um)", "wire (um)"))
@@ -589,9 +660,15 @@ def compare(args):
         print("FAIL " + fault)
     print("read in %.1f s, compared in %.1f s" % (read_time, compare_time))
     if faults:
-        print("check_eco_wiring: FAIL %d faults" % len(faults))
+        result = "%d faults, %d of them nets routed again with the same pins (%s)" % (
+            len(faults), len(rerouted), "%d clock net%s" % (len(clocks), "" if len(clocks) == 1 else "s"))
+        print("check_eco_wiring: FAIL " + result)
+        if args.pending:
+            update_pending(args.pending, args.key, "%s, %s" % (result, args.reason))
         return 1
     print("check_eco_wiring: PASS %d changed and %d new nets, all listed" % (len(changed), len(added)))
+    if args.pending:
+        update_pending(args.pending, args.key, None)
     return 0
 
 
@@ -600,15 +677,27 @@ def main():
     parser.add_argument("--before", required=True, help="the tape-out DEF")
     parser.add_argument("--after", required=True, help="the patched DEF")
     parser.add_argument("--changes", required=True, help="the changes file that the ECO writes")
+    parser.add_argument("--repaired", help="the edit's DEF, where a routed repair follows the listed edit")
+    parser.add_argument("--pending", help="the list of open items, whose row under --key follows the result")
+    parser.add_argument("--key", help="the row's key in the list of open items")
+    parser.add_argument("--reason", default="the change routed nets that it does not touch",
+                        help="the cause that the row gives after the figures")
     args = parser.parse_args()
+    if args.pending and not args.key:
+        parser.error("--pending needs --key")
     try:
         return compare(args)
     except Unparsed as error:
-        print("check_eco_wiring: FAIL could not parse: %s" % error)
-        return 1
+        return could_not(args, "could not parse: %s" % error)
     except (OSError, ValueError, KeyError) as error:
-        print("check_eco_wiring: FAIL could not run: %s: %s" % (type(error).__name__, error))
-        return 1
+        return could_not(args, "could not run: %s: %s" % (type(error).__name__, error))
+
+
+def could_not(args, text):
+    print("check_eco_wiring: FAIL " + text)
+    if args.pending:
+        update_pending(args.pending, args.key, "the check could not run, " + text)
+    return 1
 
 
 if __name__ == "__main__":

@@ -1,4 +1,6 @@
-from test_eco_checks import PATCHED, TAPEOUT, changes_file, check_wiring, edited
+import os
+
+from test_eco_checks import CASE, CHANGES, PATCHED, TAPEOUT, changes_file, check_wiring, edited, run
 
 # The functional change lists the nets that it removed, the clock nets that it routed, and the cells and fill that
 # it added or removed. Anything else that differs still fails.
@@ -67,3 +69,46 @@ def test_listed_cell_that_moved_fails(tmp_path):
     status, output = check_wiring(TAPEOUT, patched, changes)
     assert status == 1
     assert "FAIL COMPONENTS differ in 1 entries: _12_ is NAND2xp5_ASAP7_75t_L PLACED ( 2754 1080 ) N" in output
+
+
+# REPAIR AFTER THE EDIT
+# The edit's DEF names the nets whose pins the routed repair changed. A net with the same pins and other wiring is
+# still routed again, and its count keeps a row in the list of open items until the check passes.
+REPAIRED_NET = ("    - _22_ ( _12_ B ) ( _13_ QN ) + USE SIGNAL", "    - _22_ ( _12_ B ) ( _13_ QN ) ( _10_ A ) + USE SIGNAL")
+
+
+def test_repaired_net_passes_with_the_edit_def(tmp_path):
+    repaired = edited(tmp_path, PATCHED, "repaired.def", REPAIRED_NET)
+    status, output = check_wiring(TAPEOUT, repaired)
+    assert status == 1
+    assert "FAIL net _22_ changed and is not listed in changed_nets" in output
+    status, output = check_wiring(TAPEOUT, repaired, CHANGES, "--repaired", PATCHED)
+    assert status == 0, output
+    assert "repair after the edit (%s): 1 changed, 0 new" % PATCHED in output
+
+
+def test_net_routed_again_keeps_its_open_row(tmp_path):
+    moved = tmp_path / "moved.def"
+    status, output = run(os.path.join(CASE, "move_one_net.py"), PATCHED, moved, "--changes", CHANGES)
+    assert status == 0, output
+    pending = tmp_path / "pending"
+    pending.write_text("other_row  stays as it is\n")
+    arguments = ("--repaired", PATCHED, "--pending", pending, "--key", "eco2_wiring_case", "--reason", "a cause given")
+    status, output = check_wiring(TAPEOUT, moved, CHANGES, *arguments)
+    assert status == 1
+    assert "FAIL net _20_ changed and is not listed in changed_nets: routed again with the same pins" in output
+    assert "routed again        1 with the same pins, 0 of them clock nets" in output
+    assert pending.read_text() == ("other_row  stays as it is\neco2_wiring_case         1 faults, 1 of them nets "
+                                   "routed again with the same pins (0 clock nets), a cause given\n")
+    status, output = check_wiring(TAPEOUT, PATCHED, CHANGES, *arguments)
+    assert status == 0, output
+    assert pending.read_text() == "other_row  stays as it is\n"
+
+
+def test_unreadable_edit_def_fails(tmp_path):
+    pending = tmp_path / "pending"
+    status, output = check_wiring(TAPEOUT, PATCHED, CHANGES, "--repaired", tmp_path / "missing.def",
+                                  "--pending", pending, "--key", "eco2_wiring_case")
+    assert status == 1
+    assert "check_eco_wiring: FAIL could not run: FileNotFoundError" in output
+    assert pending.read_text().startswith("eco2_wiring_case         the check could not run")

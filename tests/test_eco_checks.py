@@ -18,8 +18,9 @@ def run(script, *arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-def check_wiring(before, after, changes=CHANGES):
-    return run(os.path.join(HERE, "check_eco_wiring.py"), "--before", before, "--after", after, "--changes", changes)
+def check_wiring(before, after, changes=CHANGES, *arguments):
+    return run(os.path.join(HERE, "check_eco_wiring.py"), "--before", before, "--after", after, "--changes", changes,
+               *arguments)
 
 
 def spare_report(def_path, *arguments):
