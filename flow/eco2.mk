@@ -56,8 +56,12 @@ $(ECO2_DIR)/changes.json: $(ECO2_DIR)/1_edit.def flow/eco2_changes.py
 	    || { tail -20 $(ECO2_DIR)/nets.log; exit 1; }
 
 # FINAL DATABASE
+# The routed netlist is built ahead of the sign-off command, because the project checks that follow it read the
+# netlist, and so do the sign-off's own planted faults, in copies of the project.
 $(FLOW_BUILD)/6_final.def: $(ECO2_DIR)/finished.def
 	cp $(ECO2_DIR)/finished.def $@
+
+signoff-command: $(FLOW_BUILD)/6_final.v
 
 $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.def flow/eco2_netlist.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(ECO2_ENV) $(PNR) flow/eco2_netlist.tcl > $(ECO2_DIR)/netlist.log 2>&1 \
