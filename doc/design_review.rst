@@ -256,12 +256,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Carried with the stripe's other settings, the signature bit would ride the decoder's descriptors, the combined-row slot queue, four centre-field stages and the guided tag, about 30 flops in the pixel pipeline. Widening the tag from 11 to 12 bits renames 143 flops of ``u_guided.u_tag`` and shifts 96 centre-field bits, so a copy by register name would put new cones on the wrong flops.
      - The bit stays out of the pixel pipeline. The decoder queues one bit for each closed stripe awaiting its status word, beside ``outstanding_q``, and the queue's head reaches the packer on one wire. The 30 new flops are all in the decoder and the packer. The logic edit fails if a register of 1.3 is missing, renamed or on another clock gate.
-     - The trial synthesis (run 037: no register of 1.3 missing, renamed or moved to another gate), the logic edit's proof against the changed RTL, and sign-off ``frozen`` (``placement`` and ``clock_tree`` with only the listed cells excepted) and ``equiv`` of both changes (runs 038 and 039).
+     - The trial synthesis (run 037: no register of 1.3 missing, renamed or moved to another gate), the logic edit's proof against the changed RTL, and sign-off ``frozen`` (``placement`` and ``clock_tree`` with only the listed cells excepted) and ``equiv`` of both changes (runs 038, 039 and 041, and the release run 042).
    * - D2
      - high
      - At one pixel a cycle with ``out_ready`` high every pixel word bypasses the FIFO, so a CRC stepped by FIFO writes would depend on ``out_ready``. No packer gate fires on a pixel push, and the FIFO entry gates' enables change with the new push, so copying only register D cones would leave them at 1.3's logic and the signature word would never be written.
      - The CRC steps on every pixel push behind one new ``rmd_clock_gate`` (``u_packer.u_crc_gate``), which the ``clock_tree`` except lists and the clock-gating check counts from the RTL. The logic edit takes every point whose function changed, clock-gate enables included: the four FIFO entry gates and the output gate.
-     - ``protocol_eco2`` with ``out_ready`` high and low, the logic edit's list of changed points, ``equiv`` and the clock-gating check of both changes (runs 038 and 039).
+     - ``protocol_eco2`` with ``out_ready`` high and low, the logic edit's list of changed points, ``equiv`` and the clock-gating check of both changes (runs 038, 039 and 041, and the release run 042).
    * - D3
      - medium
      - With pushes on ``advance`` and almost-full at 3 of 4, at most three words are held when a push lands, so the status and signature words fit with ``out_ready`` low at the threshold of 1.3. A planted fault written as "the threshold of 1.3" would pass every bench run, and a mark of 2 would stall every signed stripe's end by a cycle.
@@ -281,4 +281,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The bench has twelve runs and the three mix cases are locked, so a new random run fails ``design``, and a new draw in the mix generator changes the locked inputs.
      - The random stripes with the bit set are a tail of ``protocol_eco2`` from that case's own generator, with random valid and ready patterns. The eleven other runs are checked against the locked cases before the new case is written.
-     - ``make eco2-source`` (the check of the eleven kept runs) and sign-off ``design`` and ``bench`` of both changes, in CI and in runs 038 and 039.
+     - ``make eco2-source`` (the check of the eleven kept runs) and sign-off ``design`` and ``bench`` of both changes, in CI and in runs 038, 039, 041 and 042.

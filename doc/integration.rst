@@ -264,16 +264,16 @@ The change is made in three scripted steps:
 
 - ``make eco2-logic`` finds every register, clock-gate enable and output whose function differs between the 1.3 change's routed netlist and the changed RTL synthesised again, copies their cones into the routed netlist, sweeps the logic left without loads and proves the result equal to the changed RTL. It fails if a register of 1.3 is missing, renamed or behind another gate.
 - The edit stage removes and adds the cells with every start cell LOCKED, swaps each new flop to its scan twin, clocks it from the nearest leaf below its gate (the CRC's 16 flops from the new gate ``u_packer.u_crc_gate``, which takes its clock from a leaf of the ungated tree) and stitches it into the nearest chain.
-- The repair stage places the new cells again by wire length among themselves, routes them in the router's incremental session and runs the flow's routed repair for slew, setup and hold, every start cell LOCKED. No start cell is moved or resized. The router also moved wires of nets that the change does not touch (run 038).
+- The repair stage places the new cells again by wire length among themselves, routes them in the router's incremental session and runs the flow's routed repair for slew, setup and hold, every start cell LOCKED. No start cell is moved or resized. The router also moved the wires of 181 and 39 nets whose pins did not change, so the masks that a metal-only change would keep change there too (runs 041 and 039, ``make eco2-wiring``).
 
-The CRC's flops are clocked through one more gate than the packer's other flops, and they set the models' largest insertion delay. The other clock figures of the models stay within 1 ps of release 1.3:
+The CRC's flops are clocked through one more gate than the packer's other flops, and they set the models' largest insertion delay. Their paths also raise the TT and FF models' ``minimum_period``, which stays far below the period. ``min_clock_tree_path`` stays within 0.3 ps of release 1.3:
 
 ============================================  =====================  =====================  =====================
 figure, rise at 0 ps slew                     SS                     TT                     FF
 ============================================  =====================  =====================  =====================
 ``hoodoo_rmd_eco2`` ``min_clock_tree_path``   139.3 ps (139.2)       104.5 ps (104.5)       84.6 ps (84.6)
-``hoodoo_rmd_eco2`` ``max_clock_tree_path``   322.3 ps (278.6)       248.8 ps (216.0)       207.9 ps (183.5)
-``hoodoo_rmd_eco2`` ``minimum_period``        858.9 ps (858.9)       621.9 ps (618.6)       507.2 ps (493.1)
+``hoodoo_rmd_eco2`` ``max_clock_tree_path``   322.6 ps (278.6)       248.9 ps (216.0)       207.8 ps (183.5)
+``hoodoo_rmd_eco2`` ``minimum_period``        859.0 ps (858.9)       625.1 ps (618.6)       510.2 ps (493.1)
 ``hoodoo_rmd_1200_eco2`` ``min_clock_...``    157.7 ps (157.4)       117.4 ps (117.1)       94.4 ps (94.2)
 ``hoodoo_rmd_1200_eco2`` ``max_clock_...``    276.0 ps (257.5)       205.1 ps (193.8)       165.8 ps (158.0)
 ``hoodoo_rmd_1200_eco2`` ``minimum_period``   815.3 ps (815.9)       590.5 ps (591.0)       476.4 ps (476.8)
@@ -281,7 +281,7 @@ figure, rise at 0 ps slew                     SS                     TT         
 
 The figures in parentheses are those of the 1.3 change. The spares that release 1.3 wired into the decoder's drop term go with that term, since the change copies the counter's cone anew. The spares left are 311 in ``hoodoo_rmd_eco2`` (decoder group 0 holds 17) and 310 in ``hoodoo_rmd_1200_eco2`` (16), and every other group keeps its 21. ``make eco2-spares`` prints them by kind, and ``make eco2-report`` the cells, nets, new flops and chains of the change.
 
-``make parent-timing`` was run on both changes (run 039), the first parent timing of the 1.2 GHz grade. Every path between registers times as in the change's sign-off, and hold at FF stays +5.14 ps in ``hoodoo_rmd_eco2`` and +5.26 ps in ``hoodoo_rmd_1200_eco2`` in the flat parent. With the port nets joined, the models' port paths lie within 0.9 ps of the flat parent, except ``out_ready`` setup at SS in ``hoodoo_rmd_1200_eco2``, which the model reads 9.3 ps harsher, and ``rst_n``, which the models carry as a setup check at the synchroniser. The clock arrival that the port budgets count from moved by 0.7 ps at SS in ``hoodoo_rmd_eco2`` and by 0.4 ps in ``hoodoo_rmd_1200_eco2`` (sign-off ``clocks``), so a parent balanced against the 1.3 change keeps its port budgets, but its tree builder should take the new ``max_clock_tree_path``.
+``make parent-timing`` was run on both changes (run 041 for ``hoodoo_rmd_eco2``, run 039 for ``hoodoo_rmd_1200_eco2``), the first parent timing of the 1.2 GHz grade. Every path between registers times as in the change's sign-off, and hold at FF stays +5.15 ps in ``hoodoo_rmd_eco2`` and +5.26 ps in ``hoodoo_rmd_1200_eco2`` in the flat parent. With the port nets joined, the models' port paths lie within 0.9 ps of the flat parent, except ``out_ready`` setup at SS in ``hoodoo_rmd_1200_eco2``, which the model reads 9.3 ps harsher, and ``rst_n``, which the models carry as a setup check at the synchroniser. The clock arrival that the port budgets count from moved by 0.5 ps at SS in ``hoodoo_rmd_eco2`` and by 0.4 ps in ``hoodoo_rmd_1200_eco2`` (sign-off ``clocks``), so a parent balanced against the 1.3 change keeps its port budgets, but its tree builder should take the new ``max_clock_tree_path``.
 
 Derivative at two pixels a cycle
 --------------------------------

@@ -23,38 +23,40 @@ What changed
 Figures
 ~~~~~~~
 
-Sign-off run 039 for the changes, runs 021 and 022 for the 1.3 changes, in ps unless stated.
+Sign-off runs 041 for ``hoodoo_rmd_eco2`` and 039 for ``hoodoo_rmd_1200_eco2``, runs 021 and 022 for the 1.3 changes, in ps unless stated.
 
 ==================================  =========================  =========================  =========================  =========================
 figure                              ``hoodoo_rmd_eco1``        ``hoodoo_rmd_eco2``        ``hoodoo_rmd_1200_eco1``   ``hoodoo_rmd_1200_eco2``
 ==================================  =========================  =========================  =========================  =========================
-``func`` setup at SS / TT / FF      +30.4 / +271.6 / +371.1    +30.4 / +267.1 / +371.0    +17.1 / +234.0 / +290.4    +17.6 / +234.0 / +290.7
-hold at SS / TT / FF, both modes    +15.5 / +10.9 / +5.6       +9.5 / +7.1 / +5.1         +15.7 / +9.9 / +5.4        +16.9 / +11.0 / +5.3
-flat hold at FF in a parent         +5.6 (run 030)             +5.14                      not timed                  +5.26
+``func`` setup at SS / TT / FF      +30.4 / +271.6 / +371.1    +30.3 / +264.0 / +370.4    +17.1 / +234.0 / +290.4    +17.6 / +234.0 / +290.7
+hold at SS / TT / FF, both modes    +15.5 / +10.9 / +5.6       +9.9 / +7.5 / +5.2         +15.7 / +9.9 / +5.4        +16.9 / +11.0 / +5.3
+flat hold at FF in a parent         +5.6 (run 030)             +5.15                      not timed                  +5.26
 workload power                      28.84 mW                   29.04 mW                   31.01 mW                   31.14 mW
 IR drop, ``VDD`` / ``VSS``          1.33% / 1.18%              1.34% / 1.18%              1.41% / 1.25%              1.42% / 1.26%
 SLVT                                6.4%                       6.6%                       9.3%                       9.3%
 cells added / removed               0 / 0                      827 / 190                  0 / 0                      590 / 174
 spares left                         311                        311                        310                        310
-SS model ``max_clock_tree_path``    278.6                      322.3                      257.5                      276.0
+SS model ``max_clock_tree_path``    278.6                      322.6                      257.5                      276.0
 throughput, latency                 987, 38 cycles             987, 38 cycles             987, 38 cycles             987, 38 cycles
 ==================================  =========================  =========================  =========================  =========================
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- The nets whose pins the change moved are not the only ones routed again. The router's incremental session also moved 87 other nets and 3 clock leaf nets at 1.125 GHz, and 47 and 1 at 1.2 GHz, and ``make eco2-wiring`` fails on them, so the project checks of both changes do not all pass. Routing with every other net held, as in release 1.3, stalled at 15 to 87 violations beside the new cells' pins (run 038).
-- The CRC's 16 flops are the latest registers, so the skews grew (73.9 and 59.6 ps at SS) and the models' ``max_clock_tree_path`` rose by 43.7 and 18.5 ps. Timing, port budgets and the parent's register paths are met.
+- Only nets whose pins changed are routed again: not met, and open in ``signoff/pending`` after the three ways of run 038. The router's incremental session and its routed repair also moved the wires of 181 nets whose pins did not change, 5 of them clock leaf nets, at 1.125 GHz, and of 39 and 1 at 1.2 GHz (``make eco2-wiring``, runs 041 and 039). Routing with every other net held, as in release 1.3, stalled at 15 to 87 violations beside the new cells' pins. So the changes pass the sign-off command but not every project check, and by the project's rule they are not signed off.
+- The CRC's 16 flops are the latest registers, so the skews grew (74.3 and 59.6 ps at SS) and the models' ``max_clock_tree_path`` rose by 44.0 and 18.5 ps. Timing, port budgets and the parent's register paths are met.
 - The copied cones hold about 540 cells against the 250 planned, and the repair added 255 and 15 cells more, because the cones come without synthesis's buffers.
-- Hold at FF is +5.1 and +5.3 ps, as thin as in 1.3.
+- Hold at FF is +5.2 and +5.3 ps, as thin as in 1.3.
 - The signature queue's depth of six rests on reasoning and the bench, not on a proof. The model is the only oracle for the signature words.
-- The release run from a clean checkout was not made for release 1.6, and the changes' DEFs (da80d4e6 and 641df27d) have not joined ``flow/released.json``.
+- The 1.125 GHz change's first signed-off DEF (da80d4e6, run 039) could not be rebuilt from a clean checkout, most likely because its edit stage read the start DEF while another build in the same folder wrote it. The released layout is the clean build's f7d78a7a, signed off again in run 041 (run 040).
 - The limitations of release 1.5 hold for its six layouts.
 
 Sign-off
 ~~~~~~~~
 
-Run 039 ran ``make signoff GRADE=hoodoo_rmd_eco2 SIGNOFF_ARGS=--record`` and the same with ``GRADE=hoodoo_rmd_1200_eco2``. Each rebuilt its grade's 1.3 change with its released DEF and ended ``SIGNOFF PASS hoodoo_rmd_eco2: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed; not applicable: antenna, levels, record``. The project checks passed but ``eco2-wiring``.
+Run 039 ran ``make signoff GRADE=hoodoo_rmd_eco2 SIGNOFF_ARGS=--record`` and the same with ``GRADE=hoodoo_rmd_1200_eco2``, and run 041 ran the first again on the 1.125 GHz change built from an empty build folder, after run 040 had found that run 039's DEF of that change did not rebuild. They ended ``SIGNOFF PASS hoodoo_rmd_eco2: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed; not applicable: antenna, levels, record``. The project checks passed but ``eco2-wiring``.
+
+Release 1.6 is commit ``fc67d21``. The release runs (run 042) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: the four commands of release 1.5, each grade's going on to its 1.3 and 1.6 changes, with no more than two side by side. They ended ``SIGNOFF PASS hoodoo_rmd: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_eco2: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200: 31 passed; not applicable: frozen, antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco1: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 32 passed; not applicable: antenna, levels``, ``SIGNOFF PASS hoodoo_rmd_x2: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS hoodoo_rmd_compact: 31 passed; not applicable: frozen, antenna, levels``, with ``rebuilt``, ``goals``, ``faults`` and ``record`` among the passes of all eight. The project checks passed on all eight layouts but ``eco2-wiring`` on the two changes. The six released layouts kept their DEFs, and the changes' DEFs equal those of runs 041 and 039 (f7d78a7a and 641df27d), so the figures above hold for the release. After the release commit their hashes joined the released ones in ``flow/released.json``.
 
 Release 1.5
 -----------

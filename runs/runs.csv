@@ -39,3 +39,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 037-eco2-trial-synthesis,2026-12-22,d44602a,synthesis of the changed copy,,,,,,,"1.125 GHz 43,266 to 43,530 cells, 8,138 to 8,168 registers, 81 to 82 clock gates; 30 new registers in the decoder and packer, none of 1.3 missing or renamed; 1.2 GHz 43,612 to 43,430 cells, the same registers"
 038-eco2-layout,2026-12-22,2397801,ECO layout of both changes,22.3,0,6.4,,0,,"router's timing at 1.125 / 1.2 GHz: setup +22.3 / +14.1, hold at FF +6.4 / +6.1 ps; routing with every other net held stalled at 15 to 87 violations; incremental route 0 violations but -631 ps until the new cells were placed again by wire length; the router moved 87 + 3 clock and 47 + 1 clock untouched nets"
 039-eco2-signoff,2026-12-22,2397801,full sign-off of both changes,30.4,0,5.1,,0,7355,"SIGNOFF PASS hoodoo_rmd_eco2 31 and hoodoo_rmd_1200_eco2 31 passed with --record; setup +30.4 / +17.6, hold at FF +5.1 / +5.3 ps, 29.04 / 31.14 mW, IR 1.34% / 1.42%; own checks pass but eco2-wiring; parent timing as sign-off on both, the 1.2 GHz grade's first"
+040-release-1.6-first-run,2026-12-22,e344cf8,release sign-off of both grades and their changes,17.1,0,5.2,,0,7355,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32; SIGNOFF FAIL hoodoo_rmd_eco2 (rebuilt, faults) and hoodoo_rmd_1200_eco2 (faults); the 1.125 GHz change rebuilt as f7d78a7a, not da80d4e6; the changes' routed netlist was never built, so the SRAM gate fault and four project checks could not run"
+041-eco2-signoff-clean-build,2026-12-22,fc67d21,full sign-off of the 1.125 GHz change from a clean build,30.3,0,5.2,,0,7355,"DEF f7d78a7a; SIGNOFF PASS hoodoo_rmd_eco2 31 passed with --record; setup +30.3 / +264.0 / +370.4, hold +9.9 / +7.5 / +5.2 ps, 29.04 mW, IR 1.34%; own checks pass but eco2-wiring (181 nets routed again with the same pins, 5 clock nets); parent timing as sign-off"
+042-release-1.6,2026-12-22,fc67d21,release sign-off of eight layouts,17.1,0,5.2,,0,7355,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_eco2 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_1200_eco2 32, hoodoo_rmd_x2 31, hoodoo_rmd_compact 31 passed; project checks pass but eco2-wiring on both changes (181 nets routed again with the same pins, 5 of them clock nets, and 39 with 1); six released DEFs unchanged, changes f7d78a7a and 641df27d equal to runs 041 and 039"

@@ -6,7 +6,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ## Targets and results
 
-The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.6 meet every target with figures within a few ps of them (run 039, release notes, "Release 1.6").
+The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.6 meet every target with figures within a few ps of them (runs 041 and 039, release notes, "Release 1.6").
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | `hoodoo_rmd_x2`, 889 ps | `hoodoo_rmd_compact`, 889 ps | source |
 |---|---|---|---|---|---|---|
@@ -37,25 +37,26 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 ## Status
 
-**Release 1.6: the functional change, signed off, not released.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` add register 5 and a per-stripe signature word to the function of release 1.3, as an all-layer change on each grade's release-1.3 layout. Their sign-off (run 039, layouts of commit `2397801`, `make signoff GRADE=... SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_eco2: 31 passed` and `SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed`, every target of release 1.3 met in both (release notes, "Release 1.6"). Two things are not done:
-- The router's incremental session moved 87 and 47 nets, and 3 and 1 clock leaf nets, that the change does not touch, so `make eco2-wiring`, one of the project checks of both changes, fails (run 038).
-- The release run from a clean checkout was not made, so the changes' DEFs (da80d4e6 and 641df27d) are not in `flow/released.json`. The two grades' tape-out layouts and 1.3 changes were rebuilt by the changes' sign-off with their released hashes, and their wiring and spare checks pass. x2 and the compact layout were not rebuilt.
+**Release 1.6: the functional change, released with one requirement open.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` add register 5 and a per-stripe signature word to the function of release 1.3, as an all-layer change on each grade's release-1.3 layout. Release 1.6 is commit `fc67d21`. Its release run from a clean checkout beside the project (run 042) ended `SIGNOFF PASS` for all eight layouts with the locked limits compared: both grades' 1.3 and 1.6 changes with 32 passed, and `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31. The six released DEFs kept their hashes, and the changes' DEFs (f7d78a7a and 641df27d) equal those of their sign-off runs 041 and 039 and joined `flow/released.json`. Every target of release 1.3 is met in both changes (release notes, "Release 1.6"). One requirement is not met, so by the project's rule the changes are not signed off:
+- Only nets whose pins changed may be routed again. The router's incremental session and its routed repair also moved the wires of 181 and 39 nets whose pins did not change, 5 and 1 of them clock nets, so `make eco2-wiring` fails on both changes. After the three ways of run 038 the miss stands in `signoff/pending` with its figure and cause, and the release went on from these layouts.
+- The first release run (run 040) found that the 1.125 GHz change's DEF of run 039 (da80d4e6) did not rebuild from a clean checkout, and that the changes' routed netlist was never built there. Make now builds the netlist, and the clean build's layout was signed off again (run 041).
 
 **Release 1.5: the compact layout, signed off and released.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs, and the compact's, with its recorded MD5. Release 1.5 is commit `9ce2495`. Its release run from a clean checkout beside the project (run 036) ended `SIGNOFF PASS` for all six layouts with the locked limits compared: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31 passed, and both changes with 32. The project checks passed on all six, the five released DEFs kept their hashes, and the compact's (dc850c94) equals that of run 034.
 
 Closed:
 - Releases 1.0 to 1.5, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`) and 030 (`c3fb60c`), each rebuilt unchanged by the later release runs.
+- Release 1.6 apart from the wiring requirement: the specification and interface, the changed copy with its planted faults, the logic edit and its proof, the layout stages, both changes' sign-off (runs 039 at `2397801` and 041 at `fc67d21`), views, parent timing, review rows D1 to D6 and the release run (run 042).
 - The compact layout: its outline from its first synthesis at 65% (run 032), three floorplans judged at placement and global route (run 033), its sign-off, views and flat timing in a parent (run 034, commit `8ba72b1`), and review rows C1 to C3.
 
 Open:
-- Release 1.6: the router moved nets that the change does not touch, and `make eco2-wiring` fails on both changes; the CRC's flops raised the clock skew to 73.9 and 59.6 ps at SS and the models' `max_clock_tree_path` by 43.7 and 18.5 ps; the copied cones and their repair added 827 and 590 cells against about 250 planned; the release run was not made (run 039, release notes).
+- Release 1.6: only nets whose pins changed may be routed again, and 181 and 39 other nets were (above). The CRC's flops raised the clock skew to 74.3 and 59.6 ps at SS and the models' `max_clock_tree_path` by 44.0 and 18.5 ps. The copied cones and their repair added 827 and 590 cells against about 250 planned. The signature queue's depth of six is not proved (release notes).
 - Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout: 18 on the compact layout, 22 and 30 on the two grades and 14 on the derivative (run 036). On the compact layout the C0 and C1 window slices' traffic crosses C1 on M6 there, and floorplans A and C and four further ideas did not remove it (run 033). Detailed routing ended with 0 violations on all of them.
 - The compact layout's packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps of setup at SS.
 - Hold at FF is thin on every layout: +5.6 and +5.4 ps on the two grades, +5.2 ps on the derivative and +5.7 ps on the compact layout, flat in a parent too. The SRAM paths and power rest on a typical-only SRAM view, with the derivative's NT1 write data hold at FF at +8.9 ps and the 1.2 GHz grade's SRAM input hold at FF at +5.7 ps.
 - `rtl` holds part of the compare points to 20,000 random cycles instead of a proof: 1,991 of 32,115 on the derivative and 1,533 of 25,056 on the compact layout (`u_guided.acc_part_q` among them).
 - Setup at SS is thin on the 1.2 GHz grade (+17.1 ps), latency is 2 cycles under the bound and throughput 0.3% over the goal at one pixel a cycle.
 - The workload power rests on the bench's narrow-stripe workload, in which the SRAMs are accessed in 25% to 41% of the cycles at one pixel a cycle and 49% to 80% at two.
-- The port nets' SPEF was joined only in the test parent, whose nets reach the pins with no wire of their own, and only setup at SS and hold at FF were timed there. The models were compared with the parent's port registers clocked as the flat parent's reference register. The derivative's `out_ready` setup at SS reads 5.2 ps harsher in its model than flat. The 1.2 GHz grade was not timed in a parent.
+- The port nets' SPEF was joined only in the test parent, whose nets reach the pins with no wire of their own, and only setup at SS and hold at FF were timed there. The models were compared with the parent's port registers clocked as the flat parent's reference register. The derivative's `out_ready` setup at SS reads 5.2 ps harsher in its model than flat, and that of the 1.2 GHz grade's change 9.3 ps harsher. The 1.2 GHz grade's tape-out layout and 1.3 change were not timed in a parent, only its 1.6 change (run 039).
 - The two grades' trees differ by 36.6 ps at SS, and the compact layout's is 20.5 ps earlier than the base's, so a parent balances against the layout it takes.
 - The routed stages judge timing on the router's extraction, which reads setup 4 to 12 ps worse than sign-off.
 - The changes' tapped nets are proved with Yosys's `sat` (`tests/prove_taps.py`), because the equivalence tool did not prove them on the routed netlists (tool notes). No sign-off mutant falls on the new term, and the scratch router needs extra rounds for corner spacing (release notes, "Release 1.3").
@@ -73,7 +74,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | 1.3 | `4778227` | 023 | the register rule as a metal-only change on both tape-out layouts (`hoodoo_rmd_eco1`, `hoodoo_rmd_1200_eco1`) | as 1.2, each `make signoff` going on to its change, and `make views` with each `_eco1` grade |
 | 1.4 | `f6a915e` | 031 | the derivative at two pixels a cycle, `hoodoo_rmd_x2`, and flat timing in a parent | as 1.3, and with `GRADE=hoodoo_rmd_x2` |
 | 1.5 | `9ce2495` | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
-| 1.6 (not released) | `2397801` (sign-off), no release run | 039 | register 5 and the stripe signature as an all-layer change on both grades' 1.3 layouts (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) | as 1.5, each grade's `make signoff` going on to its 1.3 and 1.6 changes, and `make views` with each `_eco2` grade |
+| 1.6 | `fc67d21` | 042 | register 5 and the stripe signature as an all-layer change on both grades' 1.3 layouts (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`), with the wiring requirement open | as 1.5, each grade's `make signoff` going on to its 1.3 and 1.6 changes, and `make views` with each `_eco2` grade |
 
 ## Layouts
 
