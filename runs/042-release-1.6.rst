@@ -64,3 +64,5 @@ Each report has ``release: true`` and an empty ``not_run``, and ``lock``, ``rebu
      - 12 min 41 s
 
 ``make released-def`` compared the six released DEFs with their MD5 in every run, and each change's DEF equals that of its recorded sign-off run, so the figures of the release notes hold for the release. After the release commit the changes' hashes joined the released ones in ``flow/released.json``.
+
+CI passed in a clean clone of ``d69d0cf``, the commit that adds this record, with an empty HOME: 5 passed, 0 failed, in 5 min 5 s.
