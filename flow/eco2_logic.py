@@ -20,6 +20,18 @@ SIMULATION_BITS = 2048
 SCAN_OUTPUTS = ("scan_out",)
 TIE_MASTERS = {0: "TIELOx1_ASAP7_75t_L", 1: "TIEHIx1_ASAP7_75t_L"}
 
+# Cuts at equal nets
+PROOFS_PER_NET = 3
+NEAR_MICRONS = 5.0
+# A reused start net takes a buffer for its new loads when its fanout after the edit passes 8 loads for each unit of
+# its driver's drive strength (x1 8, x2 16, x4 32), which 98 percent of the routed start netlist's nets keep.
+FANOUT_PER_DRIVE = 8
+DEFAULT_CUT_BUFFER = "BUFx2_ASAP7_75t_L"
+# Slew estimate: the driver's transition table at this input slew, for the loads' pin capacitance plus a fixed wire
+# share per load, since the new wires have no length yet.
+ESTIMATE_INPUT_SLEW = 20.0
+WIRE_CAPACITANCE_PER_LOAD = 1.0
+
 
 class EcoError(Exception):
     pass
@@ -33,6 +45,8 @@ class Cell:
         self.functions = {}
         self.kind = "logic"
         self.evaluators = {}
+        self.capacitance = {}
+        self.transitions = {}
 
     def outputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "output"]
@@ -68,6 +82,13 @@ def read_liberty(paths):
                 function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
                 if function and direction.group(1) == "output":
                     cell.functions[pin.group(2)] = function.group(1)
+                capacitance = re.search(r"\n\s*capacitance\s*:\s*([-\d.eE+]+)", chunk)
+                if capacitance and direction.group(1) == "input":
+                    cell.capacitance[pin.group(2)] = float(capacitance.group(1))
+                if direction.group(1) == "output":
+                    tables = [read_table(match) for match in TRANSITION_TABLE.finditer(chunk)]
+                    if tables:
+                        cell.transitions[pin.group(2)] = tables
             if cell.kind == "logic":
                 if any(pin not in cell.functions for pin in cell.outputs()):
                     cell.kind = "box"
@@ -76,6 +97,44 @@ def read_liberty(paths):
                         cell.evaluators[pin] = compile_function(function, cell.inputs())
             cells[cell.name] = cell
     return cells
+
+
+TRANSITION_TABLE = re.compile(r"\b(?:rise|fall)_transition\s*\([^)]*\)\s*\{\s*index_1\s*\(\s*\"([^\"]*)\"\s*\)\s*;"
+                              r"\s*index_2\s*\(\s*\"([^\"]*)\"\s*\)\s*;\s*values\s*\((.*?)\)\s*;", re.S)
+
+
+def read_table(match):
+    slews = [float(value) for value in match.group(1).split(",")]
+    loads = [float(value) for value in match.group(2).split(",")]
+    rows = [[float(value) for value in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", match.group(3))]
+    return slews, loads, rows
+
+
+def interpolate(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and x > points[index + 1]:
+        index += 1
+    low, high = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - low) / (high - low)
+
+
+def output_slew(cell, pin, load):
+    """The worse of rise and fall transition, in ps, for a load in fF; None without a table."""
+    worst = None
+    for slews, loads, rows in cell.transitions.get(pin, []):
+        column = [interpolate(loads, row, load) for row in rows]
+        value = interpolate(slews, column, ESTIMATE_INPUT_SLEW)
+        worst = value if worst is None else max(worst, value)
+    return worst
+
+
+def drive_strength(master):
+    match = re.search(r"x(p?)(\d+)f?_ASAP7", master)
+    if not match:
+        return 1.0
+    return float("0." + match.group(2)) if match.group(1) else float(match.group(2))
 
 
 # BOOLEAN FUNCTIONS
@@ -737,6 +796,114 @@ def through_buffer(netlist, net):
     return net
 
 
+def past_buffers(netlist, net):
+    for _ in range(64):
+        following = through_buffer(netlist, net)
+        if following == net:
+            return net
+        net = following
+    raise EcoError("net %s runs through more than 64 buffers" % net)
+
+
+def cone_nets(design, root):
+    """The nets past buffers from a net down to its leaves, leaves left out."""
+    netlist = design.netlist
+    nets = []
+    seen = set()
+    stack = [past_buffers(netlist, root)]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if design.leaf(net) is not None:
+            continue
+        nets.append(net)
+        instance, _ = netlist.driver[net]
+        pins = netlist.instances[instance]
+        stack.extend(past_buffers(netlist, pins[pin]) for pin in netlist.cell(instance).inputs() if pin in pins)
+    return nets
+
+
+def computable(design, nets):
+    """Whether each net's cone ends at registers, ports, macros and constants only, without a loop."""
+    netlist = design.netlist
+    state = {}
+    for start in nets:
+        stack = [(start, False)]
+        while stack:
+            net, expanded = stack.pop()
+            instance, pin = netlist.driver.get(net, (None, None))
+            if expanded:
+                used = netlist.cell(instance).evaluators[pin][0]
+                state[net] = all(state.get(netlist.instances[instance][input_pin]) for input_pin in used)
+                continue
+            if net in state:
+                continue
+            try:
+                leaf = design.leaf(net)
+            except EcoError:
+                state[net] = False
+                continue
+            if leaf is not None:
+                state[net] = True
+                continue
+            used = netlist.cell(instance).evaluators[pin][0]
+            if any(input_pin not in netlist.instances[instance] for input_pin in used):
+                state[net] = False
+                continue
+            state[net] = None
+            stack.append((net, True))
+            stack.extend((netlist.instances[instance][input_pin], False) for input_pin in used
+                         if netlist.instances[instance][input_pin] not in state)
+    return state
+
+
+# PLACEMENT
+def read_places(path):
+    """Instance origins of a placed DEF, in microns."""
+    places = {}
+    units = 1000.0
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\b(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    inside = False
+    statement = ""
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif line.startswith("COMPONENTS"):
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if ";" not in line:
+                continue
+            match = component.match(statement.replace("\n", " "))
+            statement = ""
+            if match:
+                name = re.sub(r"\\(.)", r"\1", match.group(1))
+                places[name] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if not places:
+        raise EcoError("%s places no component" % path)
+    return places
+
+
+def centroid(places):
+    places = [place for place in places if place is not None]
+    if not places:
+        return None
+    return (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
+
+
+def buffer_master(netlist, net):
+    """The master of the buffer that drives a net, or None where no buffer does."""
+    if past_buffers(netlist, net) == net:
+        return None
+    return netlist.masters[netlist.driver[net][0]]
+
+
 def unit_of(name):
     first = re.sub(r"\$.*$", "", name).split(".")[0]
     return first[2:] if first.startswith("u_") and "." in name else "top"
@@ -878,7 +1045,7 @@ class Edit:
     def compare(self, points):
         old, new = self.old, self.new
         start = time.time()
-        structure = Structure()
+        structure = self.structure = Structure()
         new_keys = structure.keys(new, [point["new"] for point in points])
         old_keys = structure.keys(old, [point["old"] for point in points if point["old"] is not None])
         self.timed("structure", start)
@@ -932,7 +1099,211 @@ class Edit:
             "%s (%s)" % (point["name"], point["reason"]) for point in changed[:40])))
         return changed
 
+    # PLACES OF THE CHANGED POINTS
+    # A point's new loads are expected at its register, gate, macro or output buffer. A new register or clock gate
+    # is expected near the start cells that its cone reads.
+    def point_places(self, changed):
+        for point in changed:
+            if point["kind"] == "output":
+                point["place"] = self.places.get(self.port_driver(point["name"])[0])
+            elif point.get("instance"):
+                point["place"] = self.places.get(point["instance"])
+            else:
+                leaves = cone_leaves(self.new, [point["new"]]).values()
+                point["place"] = centroid([self.leaf_place(leaf) for leaf in leaves])
+
+    def leaf_place(self, leaf):
+        if leaf[0] in ("reg", "box"):
+            return self.places.get(leaf[1])
+        if leaf[0] == "pi":
+            driver = self.old.netlist.driver.get(buffered_input(self.old.netlist, leaf[1]))
+            return self.places.get(driver[0]) if driver else None
+        return None
+
+    # CANDIDATE START NETS
+    # Spare cells, tie cells, hold buffers, the scan path, the clock tree and the ports are never reused: their
+    # nets are left out of the candidates altogether.
+    def start_candidates(self):
+        netlist = self.old.netlist
+        clock_roots = [bit for bit in netlist.port_bits if bit == "clk"]
+        clock_roots += [netlist.instances[name]["GCLK"] for name in self.old.clock_gates
+                        if "GCLK" in netlist.instances[name]]
+        clock_cells = fanout_tree(netlist, clock_roots)
+        scan_cells = fanout_tree(netlist, [bit for bit in netlist.port_bits if bit == "scan_en"])
+        scan_nets = set()
+        ends = [pins["SI"] for pins in netlist.instances.values() if "SI" in pins]
+        ends += [bit for bit in netlist.port_bits if bit.split("[")[0] in SCAN_OUTPUTS]
+        for net in ends:
+            for _ in range(64):
+                scan_nets.add(net)
+                driver = netlist.driver.get(net)
+                if driver is None or driver[0] == "PORT":
+                    break
+                cell = netlist.cell(driver[0])
+                if cell.kind != "logic" or len(cell.inputs()) != 1:
+                    break
+                net = netlist.instances[driver[0]].get(cell.inputs()[0])
+                if net is None:
+                    break
+        causes = collections.Counter()
+        candidates = []
+        for net, (instance, pin) in netlist.driver.items():
+            if instance == "PORT":
+                continue
+            cell = netlist.cell(instance)
+            if cell.kind != "logic":
+                continue
+            if not cell.evaluators[pin][0] or cell.name.startswith("TIE"):
+                causes["tie cells"] += 1
+            elif instance.startswith("spare_"):
+                causes["spare cells"] += 1
+            elif cell.name.startswith("HB") or instance.startswith("hold"):
+                causes["hold buffers"] += 1
+            elif net in scan_nets or "scan" in net.lower() or instance in scan_cells:
+                causes["scan path and scan enable"] += 1
+            elif instance in clock_cells:
+                causes["clock tree"] += 1
+            elif net in netlist.port_bits:
+                causes["output ports"] += 1
+            else:
+                candidates.append(net)
+        state = computable(self.old, candidates)
+        usable = sorted(net for net in candidates if state[net])
+        if len(usable) < len(candidates):
+            causes["cones through clock gates, latches or loops"] = len(candidates) - len(usable)
+        return usable, causes
+
+    def rank(self, nets, target):
+        """Start nets in order of choice: of those near the nearest driver the strongest first, then the rest."""
+        netlist = self.old.netlist
+
+        def distance(net):
+            if target is None:
+                return 0.0
+            place = self.places.get(netlist.driver[net][0])
+            if place is None:
+                return float("inf")
+            return abs(place[0] - target[0]) + abs(place[1] - target[1])
+
+        distances = {net: distance(net) for net in nets}
+        nearest = min(distances.values())
+
+        def order(net):
+            near = distances[net] <= nearest + NEAR_MICRONS
+            strength = drive_strength(netlist.masters[netlist.driver[net][0]])
+            return (not near, -strength if near else 0.0, distances[net], net)
+
+        return sorted(nets, key=order)
+
+    # EQUAL NETS
+    # Every net of the changed cones is looked up among the candidates: by structure, which is a proof in itself,
+    # then by its simulation vector, whose matches the solver must prove. Only a proved pair becomes a cut.
+    def equal_nets(self, changed):
+        old, new = self.old, self.new
+        self.cuts = {}
+        self.cone_points = collections.defaultdict(list)
+        self.equal_counts = collections.Counter()
+        self.left_out = collections.Counter()
+        if not changed:
+            return
+        start = time.time()
+        self.candidates, self.left_out = self.start_candidates()
+        for point in changed:
+            point["cone_nets"] = cone_nets(new, point["new"])
+            for net in point["cone_nets"]:
+                self.cone_points[net].append(point)
+        nets = sorted(self.cone_points)
+        self.new_keys = self.structure.keys(new, nets)
+        old_keys = self.structure.keys(old, self.candidates)
+        by_key = collections.defaultdict(list)
+        for net in self.candidates:
+            by_key[old_keys[net]].append(net)
+        self.new_values = simulate(new, nets)
+        self.old_values = simulate(old, self.candidates)
+        by_signature = collections.defaultdict(list)
+        for net in self.candidates:
+            by_signature[self.old_values[net]].append(net)
+        self.targets = {net: centroid([point["place"] for point in self.cone_points[net]]) for net in nets}
+        self.timed("equal nets", start)
+
+        start = time.time()
+        choices = {}
+        pairs = []
+        for net in nets:
+            structural = set(by_key.get(self.new_keys[net], ()))
+            similar = [other for other in by_signature.get(self.new_values[net], ()) if other not in structural]
+            if not structural and not similar:
+                continue
+            self.equal_counts["with a structural equal" if structural else "with a simulation match only"] += 1
+            ranked = self.rank(sorted(structural) + similar, self.targets[net])
+            chosen = []
+            for other in ranked:
+                chosen.append(other)
+                if other in structural or len(chosen) >= PROOFS_PER_NET:
+                    break
+            if structural and not any(other in structural for other in chosen):
+                chosen.append(next(other for other in ranked if other in structural))
+            choices[net] = (chosen, structural, len(ranked))
+            pairs += [(net, other) for other in chosen if other not in structural]
+        results = prove(pairs, new, old, self.work("cuts"), self.args.solver_timeout)
+        proved = {pair for pair, result in zip(pairs, results) if result is True}
+        self.equal_counts["pairs to the solver"] = len(pairs)
+        self.equal_counts["pairs proved"] = len(proved)
+        self.equal_counts["pairs refuted"] = sum(1 for result in results if result is False)
+        self.equal_counts["pairs undecided"] = sum(1 for result in results if result is None)
+        for net, (chosen, structural, count) in choices.items():
+            for other in chosen:
+                if other in structural or (net, other) in proved:
+                    proof = "structure" if other in structural else "solver"
+                    self.cuts[net] = {"net": other, "proof": proof, "candidates": count}
+                    self.equal_counts["equal by %s" % proof] += 1
+                    break
+        self.equal_counts["nets of the changed cones"] = len(nets)
+        self.timed("cut solver", start)
+        self.say("%d nets in the changed cones, %d with an equal start net (%d by structure, %d by the solver of %d "
+                 "pairs)" % (len(nets), len(self.cuts), self.equal_counts["equal by structure"],
+                             self.equal_counts["equal by solver"], len(pairs)))
+
+    # FORCED CUTS
+    # A cut named on the command line is taken without proof, so that the cut check can be seen to refuse it.
+    # "auto" pairs the first changed cone's top net with the nearest candidate that simulation tells apart from it.
+    def force_cuts(self, changed):
+        for text in self.args.force_cut or []:
+            if text == "auto":
+                roots = [point["cone_nets"][0] for point in changed if point.get("cone_nets")]
+                if not roots:
+                    raise EcoError("no changed cone to force a cut into")
+                net = roots[0]
+                ranked = self.rank(self.candidates, self.targets[net])
+                other = next((other for other in ranked if self.old_values[other] != self.new_values[net]), None)
+                if other is None:
+                    raise EcoError("no candidate differs from %s in simulation" % net)
+            else:
+                net, _, other = text.partition("=")
+                if not other:
+                    raise EcoError("a forced cut reads NEWNET=OLDNET, not %s" % text)
+                if net not in self.cone_points:
+                    raise EcoError("the forced cut's net %s is in no changed cone" % net)
+                if other not in self.old.netlist.driver:
+                    raise EcoError("the forced cut's net %s is no driven net of the start netlist" % other)
+            self.say("cut %s = %s forced, without proof" % (net, other))
+            self.cuts[net] = {"net": other, "proof": "forced", "candidates": 0}
+
+    def new_net(self):
+        name = "eco2_net_%d" % len(self.new_nets)
+        self.new_nets.append(name)
+        return name
+
+    def new_instance(self, unit):
+        name = "eco2_%s_%d" % (unit, self.unit_counters[unit])
+        self.unit_counters[unit] += 1
+        return name
+
     # CONE COPY
+    # Each changed point's cone is copied from the new netlist down to its leaves or to a cut, where the equal start
+    # net is read instead. Buffers of the new netlist are not copied: they only drive its own fanout, which the copy
+    # does not have; a reused net's new loads are buffered below the cut, and the layout step buffers the new nets
+    # as it needs. The start netlist's port buffers stay.
     def copy(self, changed):
         old, new = self.old, self.new
         self.new_cells = []
@@ -940,22 +1311,14 @@ class Edit:
         self.connects = []
         self.flops = []
         self.gates = []
-        self.cone_sizes = {}
-        unit_counters = collections.Counter()
+        self.unit_counters = collections.Counter()
+        self.load_via = {}
+        self.ties = {}
         copied = {}
         mapped = {}
-        ties = {}
+        taken = {}
         flop_outputs = {}
-
-        def new_net():
-            name = "eco2_net_%d" % len(self.new_nets)
-            self.new_nets.append(name)
-            return name
-
-        def new_instance(unit):
-            name = "eco2_%s_%d" % (unit, unit_counters[unit])
-            unit_counters[unit] += 1
-            return name
+        cut_nets = {net: cut["net"] for net, cut in self.cuts.items()}
 
         new_registers = {point["name"] for point in changed if point["kind"] == "register" and point["reason"] == "new"}
         for name in sorted(new_registers):
@@ -964,7 +1327,7 @@ class Edit:
         def old_pin_net(instance, pin):
             net = old.netlist.instances[instance].get(pin)
             if net is None:
-                net = new_net()
+                net = self.new_net()
                 self.connects.append({"instance": instance, "pin": pin, "from": None, "to": net})
                 old.netlist.instances[instance][pin] = net
                 old.netlist.driver[net] = (instance, pin)
@@ -977,7 +1340,7 @@ class Edit:
             if kind == "reg":
                 if leaf[1] in new_registers:
                     if flop_outputs[leaf[1]] is None:
-                        flop_outputs[leaf[1]] = new_net()
+                        flop_outputs[leaf[1]] = self.new_net()
                     return flop_outputs[leaf[1]]
                 if leaf[2] != "QN":
                     raise EcoError("the cone reads %s/%s, and only QN is mapped" % (leaf[1], leaf[2]))
@@ -985,40 +1348,35 @@ class Edit:
             if kind == "box":
                 return old_pin_net(leaf[1], leaf[2])
             if kind == "const":
-                if (unit, leaf[1]) not in ties:
+                if (unit, leaf[1]) not in self.ties:
                     master = TIE_MASTERS[leaf[1]]
                     cell = new.netlist.cells[master]
-                    net = new_net()
-                    ties[(unit, leaf[1])] = net
-                    self.new_cells.append({"name": new_instance(unit), "master": master, "unit": unit,
-                                           "pins": {cell.outputs()[0]: net}})
-                return ties[(unit, leaf[1])]
+                    net = self.new_net()
+                    self.ties[(unit, leaf[1])] = net
+                    self.new_cells.append({"name": self.new_instance(unit), "master": master, "unit": unit,
+                                           "pins": {cell.outputs()[0]: net},
+                                           "cause": "tie cell for constant %d in unit %s" % (leaf[1], unit)})
+                return self.ties[(unit, leaf[1])]
             raise EcoError("cannot map the cone input %s" % (leaf,))
 
-        # Cells of each cone, in the order the points come, so that a shared cell takes the first point's unit.
-        # Buffers of the new netlist are not copied: they only drive its own fanout, which the copy does not have,
-        # and the layout step buffers the new nets as it needs. The start netlist's port buffers stay.
-        def unbuffered(net):
-            for _ in range(64):
-                following = through_buffer(new.netlist, net)
-                if following == net:
-                    return net
-                net = following
-            raise EcoError("net %s runs through more than 64 buffers" % net)
-
+        # Cells of each cone, in the order the points come, so that a shared cell takes the first point's unit
         for point in changed:
-            point["new"] = unbuffered(point["new"])
+            point["via"] = buffer_master(new.netlist, point["new"])
+            point["new"] = past_buffers(new.netlist, point["new"])
             unit = point_unit(point, new)
             point["unit"] = unit
             cone = set()
             stack = [point["new"]]
             seen = set()
             while stack:
-                net = unbuffered(stack.pop())
+                net = past_buffers(new.netlist, stack.pop())
                 if net in seen:
                     continue
                 seen.add(net)
                 if new.leaf(net) is not None:
+                    continue
+                if net in cut_nets:
+                    taken[net] = cut_nets[net]
                     continue
                 instance, pin = new.netlist.driver[net]
                 cone.add(instance)
@@ -1026,10 +1384,10 @@ class Edit:
                 stack.extend(new.netlist.instances[instance][input_pin] for input_pin in cell.inputs()
                              if input_pin in new.netlist.instances[instance])
             point["cone"] = sorted(cone)
-            self.cone_sizes[point["name"]] = len(cone)
             for instance in point["cone"]:
                 if instance not in copied:
                     copied[instance] = {"unit": unit}
+        mapped.update(taken)
 
         needed = set()
         for point in changed:
@@ -1037,11 +1395,11 @@ class Edit:
                 cell = new.netlist.cell(instance)
                 for pin, net in new.netlist.instances[instance].items():
                     if cell.directions[pin.split("[")[0]] == "input":
-                        needed.add(unbuffered(net))
+                        needed.add(past_buffers(new.netlist, net))
             needed.add(point["new"])
 
         def resolve(net, unit):
-            net = unbuffered(net)
+            net = past_buffers(new.netlist, net)
             if net in mapped:
                 return mapped[net]
             leaf = new.leaf(net)
@@ -1056,14 +1414,17 @@ class Edit:
         for point in changed:
             for instance in point["cone"]:
                 if "name" not in copied[instance]:
-                    copied[instance]["name"] = new_instance(copied[instance]["unit"])
+                    copied[instance]["name"] = self.new_instance(copied[instance]["unit"])
                     order.append(instance)
+        # An output of a copied cell that is also a cut stays open on the copy, as the start net serves its loads.
+        copied_outputs = set()
         for instance in order:
             cell = new.netlist.cell(instance)
             for pin in cell.outputs():
                 net = new.netlist.instances[instance].get(pin)
-                if net is not None and net in needed:
-                    mapped[net] = new_net()
+                if net is not None and net in needed and net not in taken:
+                    mapped[net] = self.new_net()
+                    copied_outputs.add(net)
         for instance in order:
             entry = copied[instance]
             cell = new.netlist.cell(instance)
@@ -1072,7 +1433,8 @@ class Edit:
                 direction = cell.directions[pin.split("[")[0]]
                 if direction == "input":
                     pins[pin] = resolve(net, entry["unit"])
-                elif net in mapped:
+                    self.load_via[(entry["name"], pin)] = buffer_master(new.netlist, net)
+                elif net in copied_outputs:
                     pins[pin] = mapped[net]
             self.new_cells.append({"name": entry["name"], "master": new.netlist.masters[instance],
                                    "unit": entry["unit"], "pins": pins, "source": instance})
@@ -1089,18 +1451,164 @@ class Edit:
                 self.flops.append({"name": point["name"], "master": new.netlist.masters[point["name"]],
                                    "unit": point["unit"], "pins": pins,
                                    "clock": {"gate": source[1] if source[0] == "gate" else None}})
+                self.load_via[(point["name"], "D")] = point["via"]
             elif point["kind"] == "clock_gate" and point["reason"] == "new":
                 source, _ = self.clock_of[point["name"]]
                 self.gates.append({"name": point["name"], "master": new.netlist.masters[point["name"]],
                                    "unit": point["unit"], "pins": {"ENA": target},
                                    "clock": {"gate": source[1] if source[0] == "gate" else None}})
-            elif point["kind"] == "output":
-                instance, pin = self.port_driver(point["name"])
-                self.reconnect(instance, pin, target)
+                self.load_via[(point["name"], "ENA")] = point["via"]
             else:
-                self.reconnect(point["instance"], point["pin"], target)
+                if point["kind"] == "output":
+                    instance, pin = self.port_driver(point["name"])
+                else:
+                    instance, pin = point["instance"], point["pin"]
+                self.reconnect(instance, pin, target)
+                self.load_via[(instance, pin)] = point["via"]
         self.mapped = mapped
         self.copied = copied
+        self.taken = taken
+
+    # CUT CHECK
+    # Every cut taken is checked again on its own, whatever found it: its structure must match, or simulation and
+    # the solver must find both nets equal. One that does not stand stops the edit.
+    def check_cuts(self):
+        old, new = self.old, self.new
+        start = time.time()
+        faults = []
+        pairs = sorted(self.taken.items())
+        state = computable(old, [pair[1] for pair in pairs])
+        good = [pair for pair in pairs if state[pair[1]]]
+        faults += ["%s = %s (the start net's cone is not made of registers, ports and macros)" % pair
+                   for pair in pairs if not state[pair[1]]]
+        new_keys = self.structure.keys(new, [pair[0] for pair in good])
+        old_keys = self.structure.keys(old, [pair[1] for pair in good])
+        pending = [pair for pair in good if new_keys[pair[0]] != old_keys[pair[1]]]
+        new_values = simulate(new, [pair[0] for pair in pending])
+        old_values = simulate(old, [pair[1] for pair in pending])
+        proving = []
+        for pair in pending:
+            if new_values[pair[0]] != old_values[pair[1]]:
+                faults.append("%s = %s (simulation tells them apart)" % pair)
+            else:
+                proving.append(pair)
+        results = prove(proving, new, old, self.work("check"), self.args.solver_timeout)
+        for pair, result in zip(proving, results):
+            if result is not True:
+                faults.append("%s = %s (%s)" % (pair + ("the solver refutes it" if result is False
+                                                        else "the solver does not prove it",)))
+        self.checked = {"structure": len(good) - len(pending), "solver": len(proving)}
+        self.timed("cut check", start)
+        if faults:
+            raise EcoError("%d of %d cuts do not stand: %s" % (len(faults), len(pairs), "; ".join(faults[:10])))
+        self.say("%d cuts checked again: %d by structure, %d by the solver" % (
+            len(pairs), self.checked["structure"], self.checked["solver"]))
+
+    # BUFFERS BELOW THE CUT
+    # The structural keys pass buffers through, so a cut reads the start net above the buffers that synthesis put
+    # before the new loads. Where the reused net's fanout after the edit passes its driver's limit, its new loads
+    # move behind one buffer of the family that synthesis used there.
+    def new_loads(self):
+        """Per reused start net: (holder, key, synthesis's buffer master or None, unit) for each new load."""
+        reused = set(self.taken.values())
+        loads = collections.defaultdict(list)
+        for cell in self.new_cells:
+            master = self.new.netlist.cells[cell["master"]]
+            for pin, net in cell["pins"].items():
+                if net in reused and master.directions[pin.split("[")[0]] == "input":
+                    loads[net].append((cell["pins"], pin, self.load_via.get((cell["name"], pin)), cell["unit"]))
+        for flop in self.flops:
+            if flop["pins"]["D"] in reused:
+                loads[flop["pins"]["D"]].append((flop["pins"], "D", self.load_via.get((flop["name"], "D")),
+                                                 flop["unit"]))
+        for gate in self.gates:
+            if gate["pins"]["ENA"] in reused:
+                loads[gate["pins"]["ENA"]].append((gate["pins"], "ENA", self.load_via.get((gate["name"], "ENA")),
+                                                   gate["unit"]))
+        for connect in self.connects:
+            if connect["to"] in reused:
+                loads[connect["to"]].append((connect, "to", self.load_via.get((connect["instance"], connect["pin"])),
+                                             unit_of(connect["instance"])))
+        return loads
+
+    def buffer_cuts(self):
+        netlist = self.old.netlist
+        loads = self.new_loads()
+        proofs = {start_net: self.cuts[net]["proof"] for net, start_net in self.taken.items()}
+        self.reused = []
+        for net in sorted(loads):
+            instance = netlist.driver[net][0]
+            master = netlist.masters[instance]
+            after = len(self.final_loads.get(net, ()))
+            limit = max(1, int(FANOUT_PER_DRIVE * drive_strength(master)))
+            entry = {"net": net, "driver": instance, "master": master, "fanout_before": len(netlist.loads.get(net, [])),
+                     "fanout_after": after, "new_loads": len(loads[net]), "buffered": False, "buffer": None,
+                     "proof": proofs[net]}
+            # A single new load gains nothing behind a buffer, which would load the net as much.
+            if after > limit and len(loads[net]) > 1:
+                vias = collections.Counter(via for _, _, via, _ in loads[net] if via)
+                synthesis = vias.most_common(1)[0][0] if vias else None
+                buffer = self.buffer_for(synthesis or DEFAULT_CUT_BUFFER, len(loads[net]))
+                cell = self.new.netlist.cells[buffer]
+                unit = collections.Counter(load[3] for load in loads[net]).most_common(1)[0][0]
+                output = self.new_net()
+                name = self.new_instance(unit)
+                for holder, key, _, _ in loads[net]:
+                    holder[key] = output
+                self.new_cells.append({"name": name, "master": buffer, "unit": unit,
+                                       "pins": {cell.inputs()[0]: net, cell.outputs()[0]: output},
+                                       "cause": "buffer below the cut on net %s, %d new loads (synthesis: %s)" % (
+                                           net, len(loads[net]), synthesis or "no buffer")})
+                entry.update({"buffered": True, "buffer": {"name": name, "master": buffer, "net": output,
+                                                           "synthesis": synthesis},
+                              "fanout_after": after - len(loads[net]) + 1})
+            self.reused.append(entry)
+
+    # Synthesis sized its buffer for the whole fanout of the new netlist, often far more than the patch's new
+    # loads, so the copy takes the weakest buffer of its family that keeps those loads within the limit.
+    def buffer_for(self, master, loads):
+        suffix = master[master.index("_"):]
+        family = sorted((drive_strength(name), name) for name, cell in self.new.netlist.cells.items()
+                        if re.fullmatch(r"BUFx\d+f?" + re.escape(suffix), name) and cell.kind == "logic")
+        fitting = [name for value, name in family if value >= 2 and loads <= FANOUT_PER_DRIVE * value]
+        return fitting[0] if fitting else family[-1][1]
+
+    def check_reused(self):
+        """A start net read at a cut keeps its driver: the sweep must have left it."""
+        removed = set(self.removed)
+        lost = [entry["net"] for entry in self.reused
+                if entry["driver"] in removed or entry["net"] in self.swept_nets]
+        if lost:
+            raise EcoError("the sweep removes the drivers of reused start nets: %s" % ", ".join(lost[:20]))
+
+    def estimate_slews(self):
+        """Rough transition at each reused net and buffer output, before and after the edit."""
+        netlist = self.old.netlist
+        masters = {cell["name"]: cell["master"] for cell in self.new_cells}
+
+        def slew(master, pin, pins):
+            load = 0.0
+            for instance, load_pin in pins:
+                if instance == "PORT":
+                    continue
+                cell = self.new.netlist.cells[masters.get(instance) or netlist.masters[instance]]
+                load += cell.capacitance.get(load_pin.split("[")[0], 0.0) + WIRE_CAPACITANCE_PER_LOAD
+            value = output_slew(self.new.netlist.cells[master], pin, load)
+            return None if value is None else round(value, 1)
+
+        for entry in self.reused:
+            pin = netlist.driver[entry["net"]][1]
+            entry["slew_before"] = slew(entry["master"], pin, netlist.loads.get(entry["net"], []))
+            entry["slew_after"] = slew(entry["master"], pin, self.final_loads.get(entry["net"], ()))
+            if entry["buffer"]:
+                buffer = self.new.netlist.cells[entry["buffer"]["master"]]
+                entry["buffer"]["slew"] = slew(buffer.name, buffer.outputs()[0],
+                                               self.final_loads.get(entry["buffer"]["net"], ()))
+
+    def work(self, name):
+        path = os.path.join(self.args.work, name)
+        os.makedirs(path, exist_ok=True)
+        return path
 
     def port_driver(self, bit):
         """The input pin of the buffer that drives an output port in the start netlist."""
@@ -1122,6 +1630,33 @@ class Edit:
             self.say("%s/%s is already on %s" % (instance, pin, target))
             return
         self.connects.append({"instance": instance, "pin": pin, "from": current, "to": target})
+
+    # PATCH AGAINST THE TRIAL SYNTHESIS
+    # A point's trial count is the cells of its cone in the new netlist, buffers passed, whose output has no equal
+    # start net: the logic that truly differs. Each patch cell beyond it carries its cause.
+    def trial_counts(self, changed):
+        netlist = self.new.netlist
+        equal = {net for net, cut in self.cuts.items() if cut["proof"] in ("structure", "solver")}
+        cells = {cell["name"]: cell for cell in self.new_cells}
+        extras = {}
+        for cell in self.new_cells:
+            if "cause" in cell:
+                master = netlist.cells[cell["master"]]
+                extras[cell["pins"][master.outputs()[0]]] = cell
+        buffered = {entry["net"]: entry["buffer"]["net"] for entry in self.reused if entry["buffer"]}
+        self.trial_cells = set()
+        for point in changed:
+            trial = {netlist.driver[net][0] for net in point.get("cone_nets", []) if net not in equal}
+            self.trial_cells |= trial
+            reads = {buffered.get(point["net"], point["net"])}
+            for instance in point["cone"]:
+                cell = cells[self.copied[instance]["name"]]
+                master = netlist.cells[cell["master"]]
+                reads |= {net for pin, net in cell["pins"].items() if master.directions[pin.split("[")[0]] == "input"}
+            point["extras"] = sorted(extras[net]["name"] for net in reads if net in extras)
+            point["trial"] = len(trial)
+            point["patch"] = len(point["cone"]) + len(point["extras"])
+            point["below_cut"] = len(trial - set(point["cone"]))
 
     # SWEEP
     def sweep(self):
@@ -1302,6 +1837,7 @@ def write_outputs(edit, changed, args):
         "new_nets": edit.new_nets,
         "changed_points": [{"name": point["name"], "kind": point["kind"], "reason": point["reason"]} for point in changed],
         "swept_nets": edit.swept_nets,
+        "reused_nets": edit.reused,
     }
     with open(os.path.join(args.out, "edits.json"), "w") as stream:
         json.dump(edits, stream, indent=1)
@@ -1312,18 +1848,69 @@ def write_outputs(edit, changed, args):
     lines.append("Registers on another clock gate than in the start netlist: none")
     lines.append("Copied cells: %d, for %d changed points (a cell shared by several cones counts once)" % (
         len(edit.copied), len(changed)))
+    lines.append("Start placement: %s" % (args.def_file or "none given, so candidates are chosen by drive alone"))
     lines.append("")
     lines.append("CHANGED POINTS BY UNIT")
+    lines.append("  cone: cells of the new netlist down to the leaves; trial: those whose output has no equal start net;")
+    lines.append("  patch: cells copied above the cuts, with the buffers and tie cells they read")
     units = collections.defaultdict(list)
     for point in changed:
         units[point["unit"]].append(point)
     if not changed:
         lines.append("  none")
+    cells = {cell["name"]: cell for cell in edit.new_cells}
     for unit in sorted(units):
         lines.append("  %s: %d" % (unit, len(units[unit])))
         for point in units[unit]:
-            lines.append("    %-10s %-8s %-60s cone %4d cells  (%s)" % (
-                point["kind"], point["reason"], point["name"], edit.cone_sizes.get(point["name"], 0), point["proof"]))
+            lines.append("    %-10s %-8s %-60s cone %4d  trial %4d  patch %4d  (%s)" % (
+                point["kind"], point["reason"], point["name"], len(set(edit.new.netlist.driver[net][0]
+                                                                       for net in point.get("cone_nets", []))),
+                point["trial"], point["patch"], point["proof"]))
+            if point["new"] in edit.taken:
+                lines.append("      reads the start net %s, nothing copied" % edit.taken[point["new"]])
+            for name in point["extras"]:
+                lines.append("      +1 %s: %s" % (name, cells[name]["cause"]))
+            if point["below_cut"]:
+                lines.append("      -%d cells of the trial lie below a cut and are not copied" % point["below_cut"])
+    lines.append("")
+    lines.append("PATCH AGAINST THE TRIAL SYNTHESIS")
+    extras = [cell for cell in edit.new_cells if "cause" in cell]
+    buffers = [cell for cell in extras if not cell["master"].startswith("TIE")]
+    lines.append("  trial synthesis, logic that differs: %d cells (a cell shared by several cones counts once)" % (
+        len(edit.trial_cells)))
+    lines.append("  patch: %d copied logic cells, %d buffers below the cut, %d tie cells, %d flops, %d clock gates" % (
+        len(edit.copied), len(buffers), len(extras) - len(buffers), len(edit.flops), len(edit.gates)))
+    below = edit.trial_cells - set(edit.copied)
+    lines.append("  trial cells below a cut, not copied: %d" % len(below))
+    lines.append("  patch cells beyond the trial count: %d" % len(extras))
+    for cell in extras:
+        lines.append("    %-24s %-22s %s" % (cell["name"], cell["master"], cell["cause"]))
+    lines.append("")
+    lines.append("EQUAL NETS")
+    lines.append("  start nets offered to the cuts: %d" % len(getattr(edit, "candidates", [])))
+    for cause, count in sorted(edit.left_out.items()):
+        lines.append("    left out, %s: %d" % (cause, count))
+    for label in ("nets of the changed cones", "with a structural equal", "with a simulation match only",
+                  "pairs to the solver", "pairs proved", "pairs refuted", "pairs undecided", "equal by structure",
+                  "equal by solver"):
+        lines.append("  %-40s %6d" % (label, edit.equal_counts[label]))
+    lines.append("  %-40s %6d" % ("cuts taken", len(edit.taken)))
+    checked = getattr(edit, "checked", {"structure": 0, "solver": 0})
+    lines.append("  %-40s %6d by structure, %d by the solver, all stand" % ("cuts checked again", checked["structure"],
+                                                                              checked["solver"]))
+    lines.append("")
+    lines.append("REUSED START NETS")
+    lines.append("  fanout limit: %d loads per unit of drive; slew: worse edge at %.0f ps input, pins plus %.1f fF "
+                 "a load" % (FANOUT_PER_DRIVE, ESTIMATE_INPUT_SLEW, WIRE_CAPACITANCE_PER_LOAD))
+    if not edit.reused:
+        lines.append("  none")
+    for entry in edit.reused:
+        buffer = entry["buffer"]
+        lines.append("  %-40s %-28s %-22s fanout %3d -> %3d, %2d new, slew %s -> %s ps, %s, %s" % (
+            entry["net"], entry["driver"], entry["master"], entry["fanout_before"], entry["fanout_after"],
+            entry["new_loads"], entry.get("slew_before"), entry.get("slew_after"), entry["proof"],
+            "buffered by %s %s (slew %s ps)" % (buffer["name"], buffer["master"], buffer.get("slew")) if buffer
+            else "not buffered"))
     lines.append("")
     lines.append("CELLS ADDED BY MASTER")
     masters = collections.Counter(cell["master"] for cell in edit.new_cells)
@@ -1372,6 +1959,9 @@ def main():
     parser.add_argument("--libs", nargs="+", default=[os.path.join(DEFAULT_LIB_DIR, name) for name in DEFAULT_LIBS])
     parser.add_argument("--solver-timeout", type=int, default=1800)
     parser.add_argument("--expect-empty", action="store_true", help="fail unless no point has changed")
+    parser.add_argument("--def", dest="def_file", help="the placed DEF of the start netlist")
+    parser.add_argument("--force-cut", action="append", metavar="NEWNET=OLDNET",
+                        help="take this cut without proof, or 'auto' for a wrong one; for tests of the cut check")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     args.work = os.path.join(args.out, "work")
@@ -1387,6 +1977,7 @@ def main():
         old = Design(Netlist(args.tapeout, cells))
         new = Design(Netlist(args.synth, cells))
         edit = Edit(old, new, args)
+        edit.places = read_places(args.def_file) if args.def_file else {}
         edit.timed("reading", start)
         edit.say("start netlist: %d instances, %d registers, %d clock gates; new netlist: %d instances, %d registers, "
                  "%d clock gates" % (len(old.netlist.instances), len(old.registers), len(old.clock_gates),
@@ -1398,17 +1989,32 @@ def main():
         edit.timed("names", start)
 
         changed = edit.compare(edit.points())
+        edit.point_places(changed)
+        edit.equal_nets(changed)
+        edit.force_cuts(changed)
 
         start = time.time()
         edit.copy(changed)
-        edit.sweep()
-        edit.write_patched(os.path.join(args.out, "patched.v"))
         edit.timed("edit", start)
+        edit.check_cuts()
+
+        start = time.time()
+        edit.sweep()
+        edit.buffer_cuts()
+        edit.sweep()
+        edit.check_reused()
+        edit.estimate_slews()
+        edit.trial_counts(changed)
+        edit.write_patched(os.path.join(args.out, "patched.v"))
+        edit.times["edit"] += time.time() - start
     except EcoError as error:
         print("eco2: FAIL, %s" % error, file=sys.stderr)
         return 1
     edit.times["total"] = time.time() - begin
     write_outputs(edit, changed, args)
+    buffered = sum(1 for entry in edit.reused if entry["buffered"])
+    edit.say("%d start nets reused at cuts, %d of them buffered; trial synthesis %d cells, patch %d logic cells" % (
+        len(edit.reused), buffered, len(edit.trial_cells), len(edit.copied)))
     edit.say("%d changed points, %d cells added, %d flops, %d clock gates, %d cells removed, %d pins reconnected" % (
         len(changed), len(edit.new_cells), len(edit.flops), len(edit.gates), len(edit.removed), len(edit.connects)))
     if args.expect_empty and changed:
