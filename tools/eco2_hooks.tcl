@@ -2,6 +2,7 @@
 # The router's incremental session places the cells that changed and routes the nets left without wiring.
 proc route_changed_nets {} {
     follow_edits
+    record_unrouted_nets
     puts "eco2 route: [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]"
 }
 
