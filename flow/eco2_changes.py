@@ -219,7 +219,7 @@ def nets(args):
         gained = [pin for pin in pins if pin not in had]
         anchor = anchor_pin(had, gained, places, failures.get(name, set()))
         if set(had) <= set(pins) and anchor and "+ ROUTED" in start_nets.entries[name] \
-                and len(failures.get(name, ())) < ANCHOR_TRIES:
+                and net_use(placed_nets.entries[name]) == "CLOCK" and len(failures.get(name, ())) < ANCHOR_TRIES:
             branches[name] = {"net": "eco2_branch_%d" % len(branches), "anchor": list(anchor),
                               "pins": [list(pin) for pin in gained]}
             start_nets.entries[name] = with_pins(start_nets.entries[name], gained)
@@ -238,7 +238,7 @@ def nets(args):
         del start_nets.entries[name]
 
     # A later routing round keeps the wiring that the last one gave the nets without markers.
-    route = changed + new
+    route = sorted(branches) if args.branches_only else changed + new
     if args.routed:
         with open(args.routed) as stream:
             last = NetSection(stream.read())
@@ -271,8 +271,9 @@ def nets(args):
         "clock_nets": clocks,
         "branch_nets": branches,
         "route_nets": route,
-        "cells_added": {name: placed_cells[name].split()[2] for name in added if name not in fill_added},
-        "cells_removed": {name: start_cells[name].split()[2] for name in removed if name not in fill_removed},
+        "cells_added": {name: placed_cells[name].split()[2] for name in added if not is_fill(name, placed_cells[name])},
+        "cells_removed": {name: start_cells[name].split()[2] for name in removed
+                          if not is_fill(name, start_cells[name])},
         "fill_added": fill_added,
         "fill_removed": fill_removed,
         "used_spares": used_spares,
@@ -330,7 +331,7 @@ def joined(boxes):
 def splice(args):
     with open(os.path.join(args.eco, "changes.json")) as stream:
         changes = json.load(stream)
-    with open(os.path.join(args.eco, "eco_unrouted.def")) as stream:
+    with open(args.target or os.path.join(args.eco, "eco_unrouted.def")) as stream:
         target = NetSection(stream.read())
     with open(os.path.join(args.eco, "eco_scratch.def")) as stream:
         routed = NetSection(stream.read())
@@ -348,6 +349,8 @@ def splice(args):
             entry = target.entries[name].rstrip()
             if not entry.endswith(";"):
                 raise ValueError("the entry of %s has no end" % name)
+            if "+ ROUTED" not in entry:
+                raise ValueError("%s has no wiring to join its branch to" % name)
             target.entries[name] = "%s\n      NEW %s ;\n" % (entry[:-1].rstrip(), text)
         else:
             if name not in routed.entries:
@@ -449,7 +452,8 @@ def markers(args):
 # placed on the other fill.
 LOW_LAYERS = ("M1", "M2")
 LOW_VIAS = ("VIA12", "VIA23")
-CLEARANCE = (40, 20)  # x and y, database units
+# M2's end-of-line spacing (31 nm end to end) and keep-out (25 nm) along the track, and one track pitch across it
+CLEARANCE = (60, 36)  # x and y, database units
 VIA_REACH = 40
 BIN = 1000
 
@@ -533,27 +537,24 @@ PAD_DROP = 1.0  # ps, below which an endpoint of the start keeps its own hold, a
 
 
 def endpoint_slacks(path):
-    slacks = {}
+    slacks = {scene: {} for scene, _ in SCENES}
     with open(path) as stream:
         for line in stream:
-            match = re.match(r"(\S+) \(.*?\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", line)
-            if match:
-                name, slack = match.group(1), float(match.group(2))
-                slacks[name] = min(slack, slacks.get(name, slack))
-    if not slacks:
-        raise ValueError("%s lists no endpoint" % path)
+            scene, name, slack = line.rstrip("\n").split("\t")
+            slacks[scene][name] = min(float(slack), slacks[scene].get(name, float(slack)))
+    for scene, _ in SCENES:
+        if not slacks[scene]:
+            raise ValueError("%s lists no endpoint at %s" % (path, scene))
     return slacks
 
 
 def hops(args):
-    before = {scene: endpoint_slacks(os.path.join(args.start, "endpoints_%s.rpt" % scene)) for scene, _ in SCENES}
-    after = {scene: endpoint_slacks(os.path.join(args.change, "endpoints_%s.rpt" % scene)) for scene, _ in SCENES}
+    before = endpoint_slacks(args.start)
+    after = endpoint_slacks(args.final)
     names = sorted(set().union(*(set(slacks) for slacks in after.values())))
-    affected = []
-    for name in names:
-        if any(name in after[scene] and (name not in before[scene] or after[scene][name] < before[scene][name] - TOLERANCE)
-               for scene, _ in SCENES):
-            affected.append(name)
+    affected = [name for name in names if any(
+        name in after[scene] and (name not in before[scene] or after[scene][name] < before[scene][name] - TOLERANCE)
+        for scene, _ in SCENES)]
     changed = set(affected)
 
     pad = []
@@ -580,43 +581,91 @@ def hops(args):
     lines.append("")
     lines.append("%d endpoints are new or moved by %.1f ps or more, as above, and %d more moved by less." % (
         listed, PAD_DROP, len(affected) - listed))
-    setup_misses = []
+    misses = []
     for scene, check in SCENES:
         rest = [slack for name, slack in after[scene].items() if name not in changed]
         start_worst = min(before[scene].values())
-        change_worst = min(after[scene][name] for name in affected if name in after[scene]) if affected else None
+        change_worst = min(after[scene][name] for name in affected if name in after[scene]) \
+            if any(name in after[scene] for name in affected) else None
         lines.append("%-14s %-5s worst at the start %8.2f ps, of the change's endpoints %8s ps, of the rest %8.2f ps" % (
             scene, check, start_worst, "-" if change_worst is None else "%.2f" % change_worst, min(rest)))
-        if check == "setup" and change_worst is not None and change_worst < 0:
-            setup_misses.append("%s setup %.2f ps" % (scene, change_worst))
-        elif check == "setup" and change_worst is not None and change_worst < args.setup_margin:
-            print("eco2: the change's endpoints keep only %.2f ps of setup at %s" % (change_worst, scene))
-    with open(os.path.join(args.change, "hops.rpt"), "w") as stream:
+        if change_worst is not None and change_worst < 0:
+            misses.append("%s %s %.2f ps" % (scene, check, change_worst))
+    with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    # A new clock gate whose sinks see more than the tree's slew limit gets one buffer on its output.
-    gates = set()
-    with open(os.path.join(args.change, "edit.txt")) as stream:
-        for line in stream:
-            words = line.split("\t")
-            if words[0] == "gate":
-                gates.add(words[1])
-    with open(os.path.join(args.change, "gate_slews.txt")) as stream:
-        for line in stream:
-            name, master, sinks, slew = line.rstrip("\n").split("\t")
-            if plain_name(name) in gates:
-                lines.append("new clock gate %s (%s) drives %s sinks, worst slew %s ps at SS" % (
-                    plain_name(name), master, sinks, slew))
-                if float(slew) > args.clock_slew and int(sinks) > 1:
-                    pad.append("gate %s %s" % (plain_name(name), slew))
-    with open(os.path.join(args.change, "hold_pins.txt"), "w") as stream:
+    with open(args.pads, "w") as stream:
         stream.write("".join(line + "\n" for line in pad))
     print("\n".join(lines[-len(SCENES) - 2:]))
-    print("\n".join(line for line in lines if line.startswith("new clock gate")))
-    print("eco2: %d endpoints of the change, %d under %.1f ps of hold at FF" % (
-        len(affected), sum(1 for line in pad if not line.startswith("gate ")), args.hold_margin))
-    for miss in setup_misses:
-        print("eco2: the change's endpoints miss setup: %s" % miss)
-    return 1 if setup_misses else 0
+    print("eco2: %d endpoints of the change, %d under %.1f ps of hold that lost more than %.1f ps or are new" % (
+        len(affected), len(pad), args.hold_margin, PAD_DROP))
+    for miss in misses:
+        print("eco2: the change's endpoints miss %s" % miss)
+    return 1 if misses else 0
+
+
+# CLOCK OF THE CHANGE
+# The new gates' flops against the start's registers, the skew figures of both, and every flop below each tap, at
+# SS and FF, on extracted wiring of the start and of the routed change.
+def clock_table(path):
+    flops = {}
+    with open(path) as stream:
+        for line in stream:
+            name, master, tree, ss, ff = line.rstrip("\n").split("\t")
+            flops[name] = {"master": master, "tree": tree.split(","), "ss": float(ss), "ff": float(ff)}
+    if not flops:
+        raise ValueError("%s lists no flop" % path)
+    return flops
+
+
+def spread(values):
+    mean = sum(values) / len(values)
+    return {"least": min(values), "mean": mean, "most": max(values), "skew": max(values) - min(values),
+            "port_skew": max(abs(value - mean) for value in values)}
+
+
+def clock(args):
+    before = clock_table(args.start)
+    after = clock_table(args.final)
+    taps = {}
+    with open(args.taps) as stream:
+        for line in stream:
+            kind, gate, net, buffer = line.rstrip("\n").split("\t")
+            taps[gate] = (net, buffer)
+    registers = lambda flops: {name: flop for name, flop in flops.items()
+                               if not flop["master"].startswith("ICG") and not name.startswith("spare_")}
+    lines = ["%-36s %8s %8s %8s %8s %10s" % ("registers, ps", "least", "mean", "most", "skew", "port skew")]
+    figures = {}
+    for label, flops in (("start", registers(before)), ("change", registers(after))):
+        for corner in ("ss", "ff"):
+            figure = spread([flop[corner] for flop in flops.values()])
+            figures[(label, corner)] = figure
+            lines.append("%-36s %8.1f %8.1f %8.1f %8.1f %10.1f" % (
+                "%s, %s" % (label, corner.upper()), figure["least"], figure["mean"], figure["most"], figure["skew"],
+                figure["port_skew"]))
+    lines.append("")
+    for gate, (tap, buffer) in sorted(taps.items()):
+        gated = [name for name, flop in registers(after).items() if "gate:" + gate in flop["tree"]]
+        lines.append("new gate %s on %s through %s, %d flops" % (gate, tap, buffer, len(gated)))
+        for corner in ("ss", "ff"):
+            values = [after[name][corner] for name in gated]
+            start = figures[("start", corner)]
+            lines.append("  %s: flops %.1f to %.1f ps against the start's %.1f / %.1f / %.1f, gate clock %.1f ps" % (
+                corner.upper(), min(values), max(values), start["least"], start["mean"], start["most"],
+                after[gate][corner]))
+        below = sorted(name for name, flop in before.items() if tap in flop["tree"] and name in after)
+        shifts = [(after[name]["ss"] - before[name]["ss"], after[name]["ff"] - before[name]["ff"]) for name in below]
+        lines.append("  %d flops and gates of the start below %s; clock moved at SS %+.1f to %+.1f ps, at FF %+.1f to "
+                     "%+.1f ps" % (len(below), tap, min(s for s, _ in shifts), max(s for s, _ in shifts),
+                                   min(f for _, f in shifts), max(f for _, f in shifts)) if below else
+                     "  no flop of the start below %s" % tap)
+    moved = sorted((max(abs(after[name]["ss"] - flop["ss"]), abs(after[name]["ff"] - flop["ff"])), name)
+                   for name, flop in before.items() if name in after)
+    lines.append("")
+    lines.append("clock of the start's flops and gates moved by at most %.1f ps (%s)" % moved[-1])
+    with open(args.out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
 
 
 # REPORT OF THE CHANGE
@@ -659,7 +708,7 @@ def report(args):
     after = wire_lengths(args.final)
     rerouted = changes["changed_nets"] + changes["new_nets"]
 
-    lines = ["Functional change of release 1.6 on %s" % args.grade, ""]
+    lines = ["Functional change on %s" % args.grade, ""]
     with open(args.start, "rb") as stream:
         digest = hashlib.md5(stream.read()).hexdigest()
     lines += ["start   %s (MD5 %s)" % (args.start, digest), "final   %s" % args.final, ""]
@@ -727,16 +776,19 @@ def report(args):
         drivers = [instance for instance, pin in pins if pin in OUTPUT_PINS]
         lines.append("%-44s %5s %8s  %-32s %s" % (name, chain, position, clock, drivers[0] if drivers else "-"))
     lines.append("")
-    for record in records:
-        if record[0] == "gate":
-            lines.append("new clock gate %s takes its clock from %s" % (record[1], record[2]))
+    with open(os.path.join(args.eco, "clock_taps.txt")) as stream:
+        for line in stream:
+            _, gate, tap, buffer = line.rstrip("\n").split("\t")
+            lines.append("new clock gate %s takes its clock from %s through %s" % (gate, tap, buffer))
     lengths = [int(record[2]) for record in records if record[0] == "chain"]
     lines.append("scan chains: %s flops (%s)" % ("%d to %d" % (min(lengths), max(lengths)),
                                                  " ".join(str(length) for length in lengths)))
     lines.append("")
 
     # TIMING AND SPARES
-    for name, title in (("hops.rpt", "Timing of the change's endpoints, ps (extracted as sign-off does)"),
+    for name, title in (("clock_taps.rpt", "Taps tried for the new clock gates, ps (placed, estimated wiring)"),
+                        ("clock.rpt", "Clock arrival at the flops, ps (routed, extracted)"),
+                        ("hops.rpt", "Timing of the change's endpoints, ps (routed, extracted)"),
                         ("wiring.rpt", "Wiring against the start"), ("spares.rpt", "Spare cells")):
         path = os.path.join(args.eco, name)
         if os.path.exists(path):
@@ -763,30 +815,38 @@ def main():
     net_list.add_argument("--routed", help="the spliced DEF of the last routing round, whose wiring is kept")
     net_list.add_argument("--reroute", help="the nets that the last round left with markers, which are routed again")
     net_list.add_argument("--marker-remedy", default="keep-out", choices=("keep-out", "regular neighbour"))
+    net_list.add_argument("--branches-only", action="store_true",
+                          help="route only the branches of the clock nets that gained pins, the rest later")
     fill_list = commands.add_parser("busy", help="the fillers under M1 or M2 wiring, which new cells keep off")
     fill_list.add_argument("--def", dest="def_path", required=True)
     fill_list.add_argument("--lefs", nargs="+", required=True)
     fill_list.add_argument("--out", required=True)
     endpoints = commands.add_parser("hops", help="the endpoints of the change, and those that need hold padding")
-    endpoints.add_argument("--start", required=True, help="folder of the start's endpoint reports")
-    endpoints.add_argument("--change", required=True, help="folder of the change's endpoint reports")
+    endpoints.add_argument("--start", required=True, help="endpoint slacks of the start")
+    endpoints.add_argument("--final", required=True, help="endpoint slacks of the routed change")
     endpoints.add_argument("--hold-margin", type=float, required=True, help="ps")
-    endpoints.add_argument("--setup-margin", type=float, required=True, help="ps")
-    endpoints.add_argument("--clock-slew", type=float, default=75.0, help="ps, the tree's sink slew limit")
+    endpoints.add_argument("--out", required=True)
+    endpoints.add_argument("--pads", required=True, help="the endpoints to pad, one a line")
     summary = commands.add_parser("report", help="the report of the change")
     summary.add_argument("--start", required=True, help="the start DEF")
     summary.add_argument("--final", required=True, help="the final DEF")
     summary.add_argument("--eco", required=True, help="folder of the change's intermediate files")
     summary.add_argument("--grade", required=True)
     summary.add_argument("--out", required=True)
+    clocks = commands.add_parser("clock", help="the new gates' flops and the taps' flops against the start")
+    clocks.add_argument("--start", required=True, help="clock arrivals of the start")
+    clocks.add_argument("--final", required=True, help="clock arrivals of the routed change")
+    clocks.add_argument("--taps", required=True, help="the new gates' taps")
+    clocks.add_argument("--out", required=True)
     joined = commands.add_parser("splice", help="the routed nets' wiring in the start DEF")
     joined.add_argument("--eco", required=True, help="folder of eco_unrouted.def, eco_scratch.def and changes.json")
+    joined.add_argument("--target", help="the DEF that takes the wiring, eco_unrouted.def unless given")
     marked = commands.add_parser("markers", help="the router's markers on changed nets, and what the next round does")
     marked.add_argument("--eco", required=True, help="folder of the change's reports")
     args = parser.parse_args()
     try:
         return {"plan": plan, "nets": nets, "busy": busy, "hops": hops, "report": report, "splice": splice,
-                "markers": markers}[args.command](args)
+                "markers": markers, "clock": clock}[args.command](args)
     except (OSError, ValueError, KeyError) as error:
         print("eco2: %s: %s" % (type(error).__name__, error))
         return 1

@@ -13,11 +13,14 @@ def main():
         edits = json.load(stream)
 
     # EXCEPT LIST OF THE FROZEN TABLE
-    # Removed cells for placement, the new flops and the new clock gate for the clock tree, as the check prints them.
+    # Removed cells for placement, the new flops, the new clock gate and its tap buffer for the clock tree, as the check
+    # prints them.
     groups = [
         ("logic removed by the change, its cones replaced by the copied ones", sorted(changes["cells_removed"])),
         ("new flops of the signature", sorted(flop["name"] for flop in edits["flops"])),
         ("new clock gate of the CRC", sorted(gate["name"] for gate in edits["clock_gates"])),
+        ("buffer on the new gate's branch of the clock tree", sorted(
+            name for name, master in changes["cells_added"].items() if name.startswith("eco2_tap_buffer_"))),
     ]
     print("except = [")
     for reason, names in groups:

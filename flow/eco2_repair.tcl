@@ -3,9 +3,23 @@ set eco $::env(ECO2_DIR)
 set build $eco
 
 # ROUTE OF THE CHANGED NETS
+# The session starts from a DEF, so the incremental session has no record of the nets that the change left without
+# wiring. Once it is open, one pin of each such net is connected again, which records the net as changed.
+proc record_unrouted_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Incremental global route and detailed route of the nets left without wiring. A tool hook may replace this.
 proc route_changed_nets {} {
     global_route -start_incremental
+    record_unrouted_nets
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 }
@@ -28,41 +42,9 @@ proc repair_routed_change {hold_margin setup_margin} {
 if {[info exists ::env(ECO2_HOOKS)]} {
     source $::env(ECO2_HOOKS)
 }
-open_design placed
+open_design branched
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-
-# CRC CLOCK GATE
-# Synthesis maps the new gate to the smallest ICG, whose output slews at about 100 ps into its 16 flops at TT.
-# The gate drives them without a tree, like a leaf buffer, so it takes the packer's gates' size.
-set gate [$block findInst {u_packer.u_crc_gate.u_icg}]
-$gate swapMaster [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_L]
-
-# PLACEMENT OF THE NEW CELLS
-# Each new cell was put beside the start cells it joins, which spread the copied cones over up to 60 um. They are
-# placed again by wire length among themselves, with every start cell fixed, and then legalised.
-remove_fillers
-set statuses {}
-set movable 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lappend statuses $inst [$inst getPlacementStatus]
-    if {[string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name]} {
-        $inst setPlacementStatus PLACED
-        incr movable
-    } elseif {[$inst getPlacementStatus] ne "NONE"} {
-        $inst setPlacementStatus FIRM
-    }
-}
-puts "eco2 place: $movable new cells"
-global_placement -incremental -density 0.85 -skip_io
-detailed_placement
-foreach {inst status} $statuses {
-    set name [$inst getName]
-    if {!([string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name])} {
-        $inst setPlacementStatus $status
-    }
-}
 
 # ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -94,7 +76,7 @@ foreach {inst status} $statuses { $inst setPlacementStatus $status }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
-write_def $eco/finished.def
+write_def $eco/routed.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage eco2_finished
 report_checks -path_delay max -scene func_ss -group_path_count 3 -fields {fanout cap slew} > $eco/setup.rpt
