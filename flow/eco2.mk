@@ -159,8 +159,10 @@ eco2-picture: $(ECO2_PICTURE)
 # The nets and cells of the routed repair are read from the edit's DEF and the final one. A net whose pins the
 # change did not touch and whose wiring moved keeps the row under ECO2_WIRING_KEY in the list of open items.
 ECO2_WIRING_KEY = eco2_wiring_$(GRADE)
-ECO2_WIRING_CAUSE = the router's incremental session and its routed repair move wires of neighbouring nets, and \
-    routing with every other net held stalled on pin access beside the new cells (run 038)
+ECO2_WIRING_CAUSE = the router's incremental session and its routed repair still move wires of neighbouring nets beside \
+    the new cells, and routing every changed net with every other net held as special wiring left 222 to 303 markers \
+    of end-of-line and spacing rules against the held wires (run 044)
+
 eco2-wiring: $(FLOW_BUILD)/6_final.def $(ECO2_DIR)/changes.json
 	python3 tests/check_eco_wiring.py --before $(ECO2_START_DEF) --after $(FLOW_BUILD)/6_final.def \
 	    --changes $(ECO2_DIR)/changes.json --repaired $(ECO2_DIR)/placed.def \

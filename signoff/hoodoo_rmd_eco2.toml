@@ -11,14 +11,14 @@ def = "$build/flow/6_final.def"
 gds = "$build/flow/6_final.gds"
 
 # The functional change keeps the 1.3 layout's cells, places, tree, pins and outline. Only its own cells are excepted:
-# the logic that the change removed, the new flops and the new clock gate. The list below is written by
-# flow/eco2_frozen.py from the change's nets file and logic edit.
+# the logic that the change removed, the new flops, the new clock gate and the tree buffer of its branch. The list
+# below is written by flow/eco2_frozen.py from the change's nets file and logic edit.
 [frozen]
 start = "$start/flow/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "the change removes the logic that its new cones replace, including the spares that release 1.3 wired into that logic, and adds the signature flops and the CRC clock gate"
+reason = "the change removes the logic that its new cones replace, including the spares that release 1.3 wired into that logic, and adds the signature flops, the CRC clock gate and the tree buffer that clocks it"
 except = [
-    # logic removed by the change, its cones replaced by the copied ones (190)
+    # logic removed by the change, its cones replaced by the copied ones (169)
     "_48718_", "_48719_", "_48720_", "_48722_", "_48729_", "_48730_",
     "_48731_", "_48732_", "_48733_", "_48734_", "_48735_", "_49071_",
     "_49072_", "_49073_", "_49074_", "_49075_", "_49076_", "_49077_",
@@ -41,16 +41,13 @@ except = [
     "_49301_", "_49302_", "_49303_", "_49304_", "_49305_", "_49306_",
     "_49307_", "_49308_", "_49309_", "_49310_", "_49311_", "_49312_",
     "_49313_", "_49314_", "_49315_", "_49316_", "_49666_", "_49667_",
-    "_49668_", "_49669_", "_49670_", "_49671_", "_49672_", "_75157_",
-    "_75696_", "_75698_", "_75699_", "_75700_", "_75701_", "_75702_",
-    "_75704_", "_75705_", "_75706_", "_75707_", "_75708_", "_75709_",
-    "_75710_", "_75711_", "_75712_", "_75713_", "_75714_", "_75715_",
-    "_75716_", "_75717_", "_75718_", "_75719_", "_75720_", "_75721_",
-    "_75722_", "_81755_", "_81756_", "_81757_", "_81758_", "_81759_",
-    "_81766_", "_81767_", "_82129_", "_82130_", "_82131_", "_82132_",
-    "_82133_", "_82134_", "_82135_", "hold4262", "rebuffer1105", "rebuffer1107",
-    "rebuffer1108", "rebuffer1109", "rebuffer1256", "rebuffer17", "rebuffer2113", "rebuffer2114",
-    "spare_decoder_0_aoi21_0", "spare_decoder_0_inv_0", "spare_decoder_0_nand2_2", "spare_decoder_0_oai21_0",
+    "_49668_", "_49669_", "_49670_", "_49671_", "_49672_", "_75705_",
+    "_75706_", "_75707_", "_75709_", "_75712_", "_75714_", "_75716_",
+    "_75718_", "_75720_", "_75721_", "_75722_", "_81755_", "_81756_",
+    "_81757_", "_81758_", "_81759_", "_81767_", "_82129_", "_82130_",
+    "_82131_", "_82132_", "_82133_", "_82134_", "_82135_", "hold4262",
+    "rebuffer1107", "rebuffer1256", "rebuffer17", "spare_decoder_0_aoi21_0", "spare_decoder_0_inv_0", "spare_decoder_0_nand2_2",
+    "spare_decoder_0_oai21_0",
     # new flops of the signature (30)
     "u_decoder.active_signature_q$_DFFE_PP_", "u_decoder.pending_signature_q$_DFFE_PP_", "u_decoder.signature_queue_q[0]$_DFFE_PP_", "u_decoder.signature_queue_q[1]$_DFFE_PP_", "u_decoder.signature_queue_q[2]$_DFFE_PP_", "u_decoder.signature_queue_q[3]$_DFFE_PP_",
     "u_decoder.signature_queue_q[4]$_DFFE_PP_", "u_decoder.signature_queue_q[5]$_DFFE_PP_", "u_packer.crc_q[0]$_DFF_P_", "u_packer.crc_q[10]$_DFF_P_", "u_packer.crc_q[11]$_DFF_P_", "u_packer.crc_q[12]$_DFF_P_",
@@ -59,6 +56,8 @@ except = [
     "u_packer.g_entry[0].signature_q$_DFF_P_", "u_packer.g_entry[1].signature_q$_DFF_P_", "u_packer.g_entry[2].signature_q$_DFF_P_", "u_packer.g_entry[3].signature_q$_DFF_P_", "u_packer.out_signature_q$_DFF_P_", "u_packer.signature_pending_q$_DFFE_PP_",
     # new clock gate of the CRC (1)
     "u_packer.u_crc_gate.u_icg",
+    # buffer on the new gate's branch of the clock tree (1)
+    "eco2_tap_buffer_0",
 ]
 
 # IR is judged at the requirement's condition of 3 mW a SRAM at full rate or above, since the gated SRAMs draw about
