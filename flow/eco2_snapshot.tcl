@@ -1,7 +1,6 @@
 # PICTURE OF THE FUNCTIONAL CHANGE
-# The rerouted and new nets highlighted over the cells' outlines, and the new cells in a second colour, in the box
-# that holds the new cells and the changed wiring. Layers, other wiring, supplies and fill are hidden. Run with -gui,
-# offscreen.
+# The rerouted and new nets highlighted over the cells' outlines, and the new cells in a second colour, over the whole
+# outline. Layers, other wiring, supplies and fill are hidden. Run with -gui, offscreen.
 package require json
 set platform $::env(FLOW_HOME)/platforms/asap7
 set eco $::env(ECO2_DIR)
@@ -20,34 +19,15 @@ foreach name [concat [dict get $changes changed_nets] [dict get $changes new_net
     select -type Net -name [string map [list "\[" "\\\[" "\]" "\\\]"] $name] -highlight 0
 }
 
-# The box of the new cells, and of the changed wiring where a splice wrote it, and 2 um around it
-set box {}
-proc extend {x1 y1 x2 y2} {
-    global box
-    if {$box eq {}} {
-        set box [list $x1 $y1 $x2 $y2]
-    } else {
-        set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
-                     [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
-    }
-}
 foreach name [dict keys [dict get $changes cells_added]] {
     set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
     select -type Inst -name [$inst getName] -highlight 1
-    set bbox [$inst getBBox]
-    extend [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]
 }
-if {[file exists $eco/eco_boxes.txt]} {
-    set stream [open $eco/eco_boxes.txt]
-    while {[gets $stream line] >= 0} {
-        extend {*}[lrange $line 1 4]
-    }
-    close $stream
-}
-set area {}
-foreach value $box step {-2 -2 2 2} {
-    lappend area [expr {double($value) / $unit + $step}]
-}
+
+# The whole outline, so that the change is seen where it sits in the block
+set die [$block getDieArea]
+set area [list [expr {double([$die xMin]) / $unit}] [expr {double([$die yMin]) / $unit}] \
+    [expr {double([$die xMax]) / $unit}] [expr {double([$die yMax]) / $unit}]]
 
 set options {}
 foreach group {Nets/Signal Nets/Clock Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
