@@ -53,24 +53,44 @@ route_changed_nets
 read_constraints
 
 # REPAIR
-# The spares, their tie cells and tie nets keep the dont_touch that the flow gave them, which the DEF does not carry.
-set_dont_touch [get_cells spare_*]
-set_dont_touch [get_nets spare_*]
-
-# The copied cones come without synthesis's buffers, so slew and capacitance are repaired too, then setup at SS and
-# hold at FF with the margins of the flow's routed repair.
-# Every start cell is LOCKED through the repair, so that legalising its buffers moves none of them.
+# The repair touches only the new cells and the nets that they drive or read. Every start cell and every other net is
+# dont_touch, so that no start endpoint is padded or buffered, and every start cell is LOCKED, so that legalising the
+# repair's cells moves none of them. The new cells are those of the edit and the tap buffers.
+set is_new [dict create]
+foreach file {edit.txt clock_taps.txt} {
+    set stream [open $eco/$file]
+    foreach line [split [read $stream] \n] {
+        set words [split $line \t]
+        switch [lindex $words 0] {
+            cell - flop { dict set is_new [lindex $words 1] 1 }
+            tap { dict set is_new [lindex $words 3] 1 }
+        }
+    }
+    close $stream
+}
+set open_nets [dict create]
 set statuses {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {!([string match eco2_* $name] || [string match *signature* $name] || [string match *crc* $name])
-        && [$inst getPlacementStatus] ne "NONE"} {
+    if {[dict exists $is_new [string map {\\ ""} [$inst getName]]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set open_nets [$iterm getNet] 1 }
+        }
+    } elseif {[$inst getPlacementStatus] ne "NONE"} {
+        $inst setDoNotTouch 1
         lappend statuses $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
+foreach net [$block getNets] {
+    if {![dict exists $open_nets $net]} { $net setDoNotTouch 1 }
+}
+
+# The copied cones come without synthesis's buffers, so slew and capacitance are repaired too, then setup at SS and
+# hold at FF with the margins of the flow's routed repair.
 repair_routed_change 6 5
 foreach {inst status} $statuses { $inst setPlacementStatus $status }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
