@@ -113,9 +113,10 @@ set hold_margin 6.0
 set tap_reach [expr {25 * $unit}]
 
 # Synthesis maps a new gate to the smallest ICG, which drives its flops at about 100 ps of slew. The gate drives them
-# without a tree, like a leaf buffer, so it takes the size of the packer's output gate before its tap is judged.
+# without a tree, like a leaf buffer, so it takes the size of the packer's FIFO gates before its tap is judged. The
+# output gate's ICGx4DC left the CRC flops at 61.9 ps of slew at TT in the 1.2 GHz grade, over the 60 ps limit.
 foreach gate_name $new_gates {
-    [$block findInst [escaped $gate_name]] swapMaster [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_L]
+    [$block findInst [escaped $gate_name]] swapMaster [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_L]
 }
 
 # PLACEMENT OF THE NEW CELLS

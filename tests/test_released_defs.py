@@ -17,7 +17,7 @@ def test_every_released_layout_has_its_hash():
         hashes = json.load(stream)
     assert sorted(hashes) == sorted(RELEASED)
     assert [hashes[grade][:8] for grade in RELEASED] == [
-        "2136ba44", "42498b0c", "a5ba99b6", "23ef6016", "8cfa1282", "dc850c94", "62627e42", "24ca6fd5"]
+        "2136ba44", "42498b0c", "a5ba99b6", "23ef6016", "8cfa1282", "dc850c94", "437c2804", "19e1b1f1"]
 
 
 # A DEF that is not the released one fails make's comparison for every released layout.
