@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The plan of an all-layer functional change on both grades' release-1.3 layouts, which adds a signature of each stripe's output for release 1.6, was reviewed by two reviewers, each given the requirements, the plan, the released project and the lock, which added D1 to D6. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The plan of an all-layer functional change on both grades' release-1.3 layouts, which adds a signature of each stripe's output for release 1.6, was reviewed by two reviewers, each given the requirements, the plan, the released project and the lock, which added D1 to D6. The plan to make that change again at its causes, for release 1.7, was reviewed by one reviewer given the requirements, the plan, the released project and the lock, which added W1 to W5. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The bench has twelve runs and the three mix cases are locked, so a new random run fails ``design``, and a new draw in the mix generator changes the locked inputs.
      - The random stripes with the bit set are a tail of ``protocol_eco2`` from that case's own generator, with random valid and ready patterns. The eleven other runs are checked against the locked cases before the new case is written.
      - ``make eco2-source`` (the check of the eleven kept runs) and sign-off ``design`` and ``bench`` of both changes, in CI and in runs 038, 039, 041 and 042.
+   * - W1
+     - high
+     - The held nets are given to the router as fixed wiring of a regular net. The router moves a regular net during an ECO whatever its wire type (E2), so held nets move again, or only the changed nets are spliced back with wiring routed beside neighbours that the final DEF lacks.
+     - The held nets stay special wiring, the new cells are kept off the sites under held M1 and M2 wiring within M2's end-of-line distances, and the scratch session fails if a held net's wiring changes. The session now routes only the clock nets' branches, since routing every changed net that way left 222 to 303 corner-spacing and end-of-line markers against the held wires.
+     - Run 044 (``make eco2-route-fault`` and the three scratch routes of every changed net), ``make eco2-wiring`` on both changes in runs 045 and 046, with the requirement open in ``signoff/pending``.
+   * - W2
+     - high
+     - The tap is chosen by the flops' arrival alone, while the gate's clock pin moves up the tree by 40 to 59 ps and its enable carries the decoder's queue head across the block, losing as much setup.
+     - Each tap tried is listed with the flops' arrival at SS and FF and the enable's setup at SS and hold at FF, and only taps that keep the enable's margins are taken. The enable's cone is placed again by wire length with the other new cells, not pinned beside the gate, and the enable keeps +278 ps at 1.125 GHz and +24 ps at 1.2 GHz on the taps taken, in the clock stage's estimate.
+     - The clock stage's report ``clock_taps.rpt`` and the routed ``clock.rpt`` (run 044, ``make eco2-report``), and sign-off ``slack`` in run 045.
+   * - W3
+     - medium
+     - The structural keys pass a buffer through, so a cut at equal nets stops above every synthesis buffer, and every equal net includes spare ties, hold-delay outputs and scan hops.
+     - Equal start nets are chosen by place and drive, with spare and tie nets, hold outputs, scan hops, the scan enable, clock nets and output ports left out. Synthesis's buffer is copied below a cut whose new loads pass the driver's share, and each reused net's fanout and estimated slew are reported.
+     - Run 043 (``report.txt`` of ``make eco2-logic`` and ``make eco2-logic-fault``), and sign-off ``electrical`` in run 045.
+   * - W4
+     - medium
+     - The fallback takes 1.7 only if no figure is worse than 1.6's, while 1.6 reads better than 1.3 at 1.2 GHz because its router moved 39 nets, and two builds of 1.6 differed by 3.1 ps.
+     - 1.7 is taken when every 1.3 target holds, the clock targets are met and fewer nets are routed again with the same pins than in 1.6, each figure compared with 1.3's within 3.5 ps.
+     - The release notes' table of 1.3, 1.6 and 1.7 (runs 045 and 046).
+   * - W5
+     - medium
+     - The tap net gains a load and every flop below it hangs from it, its pins change so the wiring check passes even if it is routed whole, and the repair may not pad start endpoints that lose hold at FF.
+     - The gate takes its clock through a tree buffer placed beside the tap net's nearest pin, whose input is the tap's only new load and which is routed as a branch of the tap net's wiring. Every flop below the tap is compared at SS and FF before and after. The repair touches only the new cells and their nets, so no start endpoint is padded.
+     - ``clock.rpt`` of ``make eco2-report`` (run 044: 247 flops and gates below the 1.125 GHz tap moved by +1.1 to +2.0 ps at SS), and sign-off ``slack`` at FF in run 045.

@@ -246,10 +246,10 @@ all             15      311                                   310
 
 ``make eco-spares`` prints the table by kind from the final DEF, and ``make eco-wiring`` the nets that changed.
 
-Functional change of release 1.6
---------------------------------
+Functional change
+-----------------
 
-Release 1.6 adds register 5 (``signature``) and the signature word to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts. A stripe whose bit is set is followed, right after its status word, by one word of kind 5 (``out_data[31:28]`` = 5), whose ``[15:0]`` is a CRC-16 of the stripe's pixel words and whose ``[27:16]`` is zero. ``out_data[28]`` is therefore no longer constant in these layouts, and a neighbour that takes a stripe with the bit clear sees the output of release 1.3 word for word. A reset can drop a signature word whose status word has already left. The interface note gives the word and the CRC bit by bit ("Stripe signature"). The layouts that carry it are their own configurations:
+Release 1.6 adds register 5 (``signature``) and the signature word to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts, and release 1.7 makes the same change again on the same start. A stripe whose bit is set is followed, right after its status word, by one word of kind 5 (``out_data[31:28]`` = 5), whose ``[15:0]`` is a CRC-16 of the stripe's pixel words and whose ``[27:16]`` is zero. ``out_data[28]`` is therefore no longer constant in these layouts, and a neighbour that takes a stripe with the bit clear sees the output of release 1.3 word for word. A reset can drop a signature word whose status word has already left. The interface note gives the word and the CRC bit by bit ("Stripe signature"). The layouts that carry it are their own configurations:
 
 ========================  =================================  =====================================  =========================
 layout                    start database                     sign-off configuration                 views
@@ -260,28 +260,31 @@ layout                    start database                     sign-off configurat
 
 Their LEF equals the 1.3 change's byte for byte, so the pins, obstructions and pin table stay. ``make signoff`` builds a grade's tape-out database, its 1.3 change and then this change, and signs off each. ``make views GRADE=hoodoo_rmd_eco2`` or ``GRADE=hoodoo_rmd_1200_eco2`` writes the views under ``build/<name>/flow/views/``.
 
-The change is made in three scripted steps:
+The change is made in scripted steps:
 
-- ``make eco2-logic`` finds every register, clock-gate enable and output whose function differs between the 1.3 change's routed netlist and the changed RTL synthesised again, copies their cones into the routed netlist, sweeps the logic left without loads and proves the result equal to the changed RTL. It fails if a register of 1.3 is missing, renamed or behind another gate.
-- The edit stage removes and adds the cells with every start cell LOCKED, swaps each new flop to its scan twin, clocks it from the nearest leaf below its gate (the CRC's 16 flops from the new gate ``u_packer.u_crc_gate``, which takes its clock from a leaf of the ungated tree) and stitches it into the nearest chain.
-- The repair stage places the new cells again by wire length among themselves, routes them in the router's incremental session and runs the flow's routed repair for slew, setup and hold, every start cell LOCKED. No start cell is moved or resized. The router also moved the wires of 181 and 39 nets whose pins did not change, so the masks that a metal-only change would keep change there too (runs 041 and 039, ``make eco2-wiring``).
+- ``make eco2-logic`` finds every register, clock-gate enable and output whose function differs between the 1.3 change's routed netlist and the changed RTL synthesised again, copies their cones down to the nets that equal a start net, sweeps the logic left without loads and proves the result equal to the changed RTL. It fails if a register of 1.3 is missing, renamed or behind another gate.
+- The edit stage removes and adds the cells with every start cell LOCKED, swaps each new flop to its scan twin, clocks it from the nearest leaf below its gate and stitches it into the nearest chain.
+- The clock stage places the new cells again by wire length off the sites under the start's low wiring, with the flops that hang on start leaves among their leaves' flops, repairs the new logic's setup, and picks the CRC gate's tap.
+- The clock nets that gained pins get branches of their wiring, routed with every other net held. The router's incremental session routes the rest, and the routed repair touches only the new cells and their nets. No start cell is moved or resized. The router still moves the wires of a few nets whose pins did not change, so the masks that a metal-only change would keep change there too (``make eco2-wiring``).
 
-The CRC's flops are clocked through one more gate than the packer's other flops, and they set the models' largest insertion delay. Their paths also raise the TT and FF models' ``minimum_period``, which stays far below the period. ``min_clock_tree_path`` stays within 0.3 ps of release 1.3:
+The CRC's 16 flops sit behind the new gate ``u_packer.u_crc_gate`` (``ICGx6p67DC``), which takes its clock through ``eco2_tap_buffer_0`` (``BUFx4``) from a node of the ungated tree, ``clknet_leaf_30_clk`` at 1.125 GHz and ``clknet_5_6__f_clk`` at 1.2 GHz. The tap was chosen so that the CRC flops arrive near the registers' mean, and the insertion delay stays that of release 1.3 within 1 ps:
 
 ============================================  =====================  =====================  =====================
 figure, rise at 0 ps slew                     SS                     TT                     FF
 ============================================  =====================  =====================  =====================
 ``hoodoo_rmd_eco2`` ``min_clock_tree_path``   139.3 ps (139.2)       104.5 ps (104.5)       84.6 ps (84.6)
-``hoodoo_rmd_eco2`` ``max_clock_tree_path``   322.6 ps (278.6)       248.9 ps (216.0)       207.8 ps (183.5)
-``hoodoo_rmd_eco2`` ``minimum_period``        859.0 ps (858.9)       625.1 ps (618.6)       510.2 ps (493.1)
-``hoodoo_rmd_1200_eco2`` ``min_clock_...``    157.7 ps (157.4)       117.4 ps (117.1)       94.4 ps (94.2)
-``hoodoo_rmd_1200_eco2`` ``max_clock_...``    276.0 ps (257.5)       205.1 ps (193.8)       165.8 ps (158.0)
-``hoodoo_rmd_1200_eco2`` ``minimum_period``   815.3 ps (815.9)       590.5 ps (591.0)       476.4 ps (476.8)
+``hoodoo_rmd_eco2`` ``max_clock_tree_path``   278.9 ps (278.6)       216.1 ps (216.0)       183.7 ps (183.5)
+``hoodoo_rmd_eco2`` ``minimum_period``        875.7 ps (858.9)       631.2 ps (618.6)       502.2 ps (493.1)
+``hoodoo_rmd_1200_eco2`` ``min_clock_...``    158.2 ps (157.4)       117.7 ps (117.1)       94.7 ps (94.2)
+``hoodoo_rmd_1200_eco2`` ``max_clock_...``    257.6 ps (257.5)       193.9 ps (193.8)       158.1 ps (158.0)
+``hoodoo_rmd_1200_eco2`` ``minimum_period``   815.8 ps (815.9)       593.4 ps (591.0)       478.5 ps (476.8)
 ============================================  =====================  =====================  =====================
 
-The figures in parentheses are those of the 1.3 change. The spares that release 1.3 wired into the decoder's drop term go with that term, since the change copies the counter's cone anew. The spares left are 311 in ``hoodoo_rmd_eco2`` (decoder group 0 holds 17) and 310 in ``hoodoo_rmd_1200_eco2`` (16), and every other group keeps its 21. ``make eco2-spares`` prints them by kind, and ``make eco2-report`` the cells, nets, new flops and chains of the change.
+The figures in parentheses are those of the 1.3 change, from the committed views. A parent balanced against the 1.3 change keeps its tree for this change. The 1.125 GHz change's ``minimum_period`` at SS rose by 16.8 ps, because the paths from the guided lane's output into the CRC keep less setup than the start's worst paths. It stays 13 ps under the period.
 
-``make parent-timing`` was run on both changes (run 041 for ``hoodoo_rmd_eco2``, run 039 for ``hoodoo_rmd_1200_eco2``), the first parent timing of the 1.2 GHz grade. Every path between registers times as in the change's sign-off, and hold at FF stays +5.15 ps in ``hoodoo_rmd_eco2`` and +5.26 ps in ``hoodoo_rmd_1200_eco2`` in the flat parent. With the port nets joined, the models' port paths lie within 0.9 ps of the flat parent, except ``out_ready`` setup at SS in ``hoodoo_rmd_1200_eco2``, which the model reads 9.3 ps harsher, and ``rst_n``, which the models carry as a setup check at the synchroniser. The clock arrival that the port budgets count from moved by 0.5 ps at SS in ``hoodoo_rmd_eco2`` and by 0.4 ps in ``hoodoo_rmd_1200_eco2`` (sign-off ``clocks``), so a parent balanced against the 1.3 change keeps its port budgets, but its tree builder should take the new ``max_clock_tree_path``.
+The spares that release 1.3 wired into the decoder's drop term go with that term, since the change copies the counter's cone anew. The spares left are 311 in ``hoodoo_rmd_eco2`` (decoder group 0 holds 17) and 310 in ``hoodoo_rmd_1200_eco2`` (16), and every other group keeps its 21. ``make eco2-spares`` prints them by kind, and ``make eco2-report`` the cells, nets, new flops, chains, the taps tried and the clock arrivals of the change.
+
+``make parent-timing`` was run on both changes again (run 045). Every path between registers times as in the change's sign-off: setup at SS +13.95 and +17.10 ps, hold at FF +4.79 ps in ``hoodoo_rmd_eco2`` and +5.34 ps in ``hoodoo_rmd_1200_eco2``, flat and stitched. With the port nets joined, the models' port paths lie within 0.6 ps of the flat parent at 1.125 GHz and within 0.8 ps at 1.2 GHz, except ``out_ready`` setup at SS in ``hoodoo_rmd_1200_eco2``, which the model reads 9.9 ps harsher (9.3 ps in release 1.6), and ``rst_n``, which the models carry as a setup check at the synchroniser. The clock arrival that the port budgets count from is that of the 1.3 change within 0.4 ps (sign-off ``clocks``), so a parent balanced against the 1.3 change keeps its tree and its port budgets.
 
 Derivative at two pixels a cycle
 --------------------------------

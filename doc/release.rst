@@ -1,10 +1,99 @@
 Hoodoo-RMD releases
 ===================
 
+Release 1.7
+-----------
+
+Release 1.7 makes the functional change of release 1.6 again on both grades' release-1.3 layouts, at the causes that kept 1.6's layouts from being a change a block owner would hand over. The function, the patches of RTL, model and cases, the bench, the limits and the six other layouts stay as they are. Only ``hoodoo_rmd_eco2`` and ``hoodoo_rmd_1200_eco2`` change (integration notes, "Functional change").
+
+.. image:: hoodoo_rmd_eco2_layout.png
+   :alt: the change on the 1.125 GHz layout over the whole outline: new and rerouted nets in green, the new cells in the decoder at the west end and in the packer at the east end
+
+The picture is made by ``make eco2-picture GRADE=hoodoo_rmd_eco2``, and ``doc/hoodoo_rmd_1200_eco2_layout.png`` by the same with the 1.2 GHz grade.
+
+What changed
+~~~~~~~~~~~~
+
+- The logic edit stops each copied cone at every net of the 1.3 netlist whose function equals one of the changed netlist, found by structure, random simulation and SAT, and copies synthesis's buffer below a cut whose new loads pass its driver's share. It adds 341 and 342 cells where 1.6 added 541 and 544 (run 043).
+- The new cells are placed again among themselves off the sites under the start's M1 and M2 wiring, the new flops that hang on start leaves among their leaves' flops, and the new logic's setup is repaired on the placed change with the start untouched.
+- The CRC gate is sized like the FIFO's gates (``ICGx6p67DC``) and takes its clock through a ``BUFx4`` of the tree's list placed beside the tree net whose arrival puts the CRC flops nearest the registers' mean, tried by query among the tree nets within 25 um. Only the buffer's input is added to that net.
+- The clock nets that gained pins keep their wiring, and a branch to the new pins is routed in a scratch session with every other net held as special wiring, which fails if a held wire moves. The router's incremental session then routes the changed signal nets from their old wiring, and the routed repair touches only the new cells and their nets.
+- ``make eco2-report`` gives the taps tried, the flops' clock arrival against the start's registers and the endpoints of the change, on the start's and the change's extracted wiring.
+- Review rows W1 to W5 cover the rework.
+
+Figures
+~~~~~~~
+
+In ps unless stated. 1.3 from runs 021 and 022, 1.6 from runs 041 and 039, 1.7 from run 045. Release 1.6's DEFs (f7d78a7a and 641df27d) rebuild from its commit ``fc67d21``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``hoodoo_rmd_eco2``: 1.3 / 1.6 / 1.7
+     - ``hoodoo_rmd_1200_eco2``: 1.3 / 1.6 / 1.7
+   * - cells added / removed / resized
+     - 0 / 0 / 0; 827 / 190 / 0; 381 / 169 / 0
+     - 0 / 0 / 0; 590 / 174 / 0; 377 / 160 / 0
+   * - start nets routed again with the same pins
+     - 0; 181 (5 clock nets); 4 (no clock net)
+     - 0; 39 (1 clock net); 31 (2 clock nets)
+   * - nets with any wire change (sign-off ``frozen``)
+     - 0; 1,763; 834
+     - 0; 1,206; 851
+   * - clock skew at SS
+     - 33.5 / 74.3 / 33.6
+     - 23.8 / 59.6 / 23.7
+   * - port skew at SS
+     - 18.7 / 59.2 / 18.7
+     - 12.4 / 47.6 / 12.1
+   * - SS model ``max_clock_tree_path`` / ``min_clock_tree_path``
+     - 278.6 / 139.2; 322.6 / 139.3; 278.9 / 139.3
+     - 257.5 / 157.4; 276.0 / 157.7; 257.6 / 158.2
+   * - ``func`` setup at SS
+     - +30.4 / +30.3 / +14.0
+     - +17.1 / +17.6 / +17.1
+   * - ``func`` setup at TT / FF
+     - +271.6 / +264.0 / +258.0; +371.1 / +370.4 / +370.7
+     - +234.0 / +234.0 / +231.6; +290.4 / +290.7 / +286.7
+   * - hold at SS / TT / FF, both modes
+     - +15.5 / +10.9 / +5.6; +9.9 / +7.5 / +5.2; +10.9 / +8.7 / +4.8
+     - +15.7 / +9.9 / +5.4; +16.9 / +11.0 / +5.3; +15.8 / +9.5 / +5.3
+   * - workload power
+     - 28.84 / 29.04 / 28.95 mW
+     - 31.01 / 31.14 / 31.13 mW
+   * - IR drop, ``VDD`` / ``VSS``
+     - 1.33% / 1.18%; 1.34% / 1.18%; 1.34% / 1.18%
+     - 1.41% / 1.25%; 1.42% / 1.26%; 1.42% / 1.25%
+   * - SLVT, spares left
+     - 6.4%, 311; 6.6%, 311; 6.4%, 311
+     - 9.3%, 310; 9.3%, 310; 9.3%, 310
+   * - throughput, latency
+     - 987, 38 cycles in each
+     - 987, 38 cycles in each
+
+The tolerance for "as 1.3" is 3.5 ps, a little over the 3.1 ps by which two builds of 1.6 differed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Only nets whose pins changed are routed again: not met. The router's incremental session still moves 4 and 31 nets of the start beside the new cells (2 of them clock nets at 1.2 GHz), and routing every changed net with the rest held as special wiring left 222 to 303 markers of corner spacing and end-of-line rules that the router does not apply against special wiring (run 044). The row stays in ``signoff/pending``, so by the project's rule the changes are not signed off. Both figures are under 1.6's, so this release takes the layouts (review row W4).
+- Setup at SS of the 1.125 GHz change is +14.0 ps, 16.4 ps under 1.3's, because the new flop ``u_packer.signature_pending_q`` was stitched into its chain after ``u_guided.u_difference.data_q[732]`` before the clock stage placed it in the packer, and that register's output now drives a long scan hop (run 045). The SS model's ``minimum_period`` is 875.7 ps.
+- Hold at FF is +4.8 and +5.3 ps.
+- The 1.2 GHz change's CRC flops arrive at FF up to 6.5 ps before the start's earliest register on the router's extraction (run 044). The clock targets are set at SS.
+- The patch holds 341 and 342 logic cells where run 037's estimate of the changed logic was 190; the trial synthesis's count of the logic that differs is 368 and 370 (run 043).
+- The signature queue's depth of six rests on reasoning and the bench, not on a proof. The model is the only oracle for the signature words.
+- The limitations of release 1.5 hold for its six layouts.
+
+Sign-off
+~~~~~~~~
+
+Runs 045 ran ``make signoff GRADE=hoodoo_rmd_eco2 SIGNOFF_ARGS=--record`` and the same with ``GRADE=hoodoo_rmd_1200_eco2`` at commit ``ddeb6d1``. They ended ``SIGNOFF PASS hoodoo_rmd_eco2: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed; not applicable: antenna, levels, record``. The project checks passed on both but ``eco2-wiring``. The views were renewed with ``make update-views``, and the LEF and pin table equal release 1.3's. The final DEFs (437c2804 and 19e1b1f1) replace release 1.6's in ``flow/released.json``.
+
 Release 1.6
 -----------
 
-Release 1.6 adds register 5 (``signature``) and a per-stripe signature word of kind 5 (a CRC-16 of the stripe's pixel words) to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts: ``hoodoo_rmd_eco2`` (889 ps) and ``hoodoo_rmd_1200_eco2`` (833 ps). With the bit clear the output is that of release 1.3 word for word. The six released layouts stay as they are, and x2 and the compact layout keep the function of 1.3 (integration notes, "Functional change of release 1.6").
+Release 1.6 adds register 5 (``signature``) and a per-stripe signature word of kind 5 (a CRC-16 of the stripe's pixel words) to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts: ``hoodoo_rmd_eco2`` (889 ps) and ``hoodoo_rmd_1200_eco2`` (833 ps). With the bit clear the output is that of release 1.3 word for word. The six released layouts stay as they are, and x2 and the compact layout keep the function of 1.3 (integration notes, "Functional change").
 
 .. image:: hoodoo_rmd_eco2_layout.png
    :alt: the change on the 1.125 GHz layout: new and rerouted nets in green over the cells, the new cells in the decoder at the west end and the packer at the east end

@@ -61,20 +61,20 @@ hoodoo_rmd_1200_eco2,bench_max_latency_cycles,38
 hoodoo_rmd_1200_eco2,bench_max_mid_row_latency_cycles,34
 hoodoo_rmd_1200_eco2,bench_max_row_end_latency_cycles,38
 hoodoo_rmd_1200_eco2,bench_pixels_per_kcycle,987
-hoodoo_rmd_1200_eco2,cell_area_um2,7401.83
+hoodoo_rmd_1200_eco2,cell_area_um2,7383.94
 hoodoo_rmd_1200_eco2,core_area_um2,23025
 hoodoo_rmd_1200_eco2,die_area_um2,24354.7
 hoodoo_rmd_1200_eco2,excepted_endpoints,4
 hoodoo_rmd_1200_eco2,exceptions,5
-hoodoo_rmd_1200_eco2,hold_slack_ns,0.005258
+hoodoo_rmd_1200_eco2,hold_slack_ns,0.005337
 hoodoo_rmd_1200_eco2,max_delays_ns,0.833
 hoodoo_rmd_1200_eco2,period_ns,0.833
-hoodoo_rmd_1200_eco2,power_mw,56.7434
-hoodoo_rmd_1200_eco2,setup_slack_ns,0.017599
+hoodoo_rmd_1200_eco2,power_mw,56.7294
+hoodoo_rmd_1200_eco2,setup_slack_ns,0.017097
 hoodoo_rmd_1200_eco2,synth_cells,43422
 hoodoo_rmd_1200_eco2,timed_endpoints,42292
-hoodoo_rmd_1200_eco2,wire_length_um,323885
-hoodoo_rmd_1200_eco2,workload_power_mw,31.1434
+hoodoo_rmd_1200_eco2,wire_length_um,324813
+hoodoo_rmd_1200_eco2,workload_power_mw,31.1294
 hoodoo_rmd_compact,bench_cycles,30786
 hoodoo_rmd_compact,bench_max_latency_cycles,38
 hoodoo_rmd_compact,bench_max_mid_row_latency_cycles,34
@@ -118,20 +118,20 @@ hoodoo_rmd_eco2,bench_max_latency_cycles,38
 hoodoo_rmd_eco2,bench_max_mid_row_latency_cycles,34
 hoodoo_rmd_eco2,bench_max_row_end_latency_cycles,38
 hoodoo_rmd_eco2,bench_pixels_per_kcycle,987
-hoodoo_rmd_eco2,cell_area_um2,7354.82
+hoodoo_rmd_eco2,cell_area_um2,7317.13
 hoodoo_rmd_eco2,core_area_um2,23025
 hoodoo_rmd_eco2,die_area_um2,24354.7
 hoodoo_rmd_eco2,excepted_endpoints,4
 hoodoo_rmd_eco2,exceptions,5
-hoodoo_rmd_eco2,hold_slack_ns,0.005151
+hoodoo_rmd_eco2,hold_slack_ns,0.004786
 hoodoo_rmd_eco2,max_delays_ns,0.889
 hoodoo_rmd_eco2,period_ns,0.889
-hoodoo_rmd_eco2,power_mw,53.0401
-hoodoo_rmd_eco2,setup_slack_ns,0.030348
+hoodoo_rmd_eco2,power_mw,52.945
+hoodoo_rmd_eco2,setup_slack_ns,0.013953
 hoodoo_rmd_eco2,synth_cells,43522
 hoodoo_rmd_eco2,timed_endpoints,42292
-hoodoo_rmd_eco2,wire_length_um,331763
-hoodoo_rmd_eco2,workload_power_mw,29.0401
+hoodoo_rmd_eco2,wire_length_um,330802
+hoodoo_rmd_eco2,workload_power_mw,28.945
 hoodoo_rmd_x2,bench_cycles,15740
 hoodoo_rmd_x2,bench_max_latency_cycles,36
 hoodoo_rmd_x2,bench_max_mid_row_latency_cycles,36

@@ -6,7 +6,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ## Targets and results
 
-The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.6 meet every target with figures within a few ps of them (runs 041 and 039, release notes, "Release 1.6").
+The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.7 meet every target, with the figures of run 045 in the release notes ("Release 1.7").
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | `hoodoo_rmd_x2`, 889 ps | `hoodoo_rmd_compact`, 889 ps | source |
 |---|---|---|---|---|---|---|
@@ -37,30 +37,20 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 ## Status
 
-**Release 1.6: the functional change, released with one requirement open.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` add register 5 and a per-stripe signature word to the function of release 1.3, as an all-layer change on each grade's release-1.3 layout. Release 1.6 is commit `fc67d21`. Its release run from a clean checkout beside the project (run 042) ended `SIGNOFF PASS` for all eight layouts with the locked limits compared: both grades' 1.3 and 1.6 changes with 32 passed, and `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31. The six released DEFs kept their hashes, and the changes' DEFs (f7d78a7a and 641df27d) equal those of their sign-off runs 041 and 039 and joined `flow/released.json`. Every target of release 1.3 is met in both changes (release notes, "Release 1.6"). One requirement is not met, so by the project's rule the changes are not signed off:
-- Only nets whose pins changed may be routed again. The router's incremental session and its routed repair also moved the wires of 181 and 39 nets whose pins did not change, 5 and 1 of them clock nets, so `make eco2-wiring` fails on both changes. After the three ways of run 038 the miss stands in `signoff/pending` with its figure and cause, and the release went on from these layouts.
-- The first release run (run 040) found that the 1.125 GHz change's DEF of run 039 (da80d4e6) did not rebuild from a clean checkout, and that the changes' routed netlist was never built there. Make now builds the netlist, and the clean build's layout was signed off again (run 041).
-
-**Release 1.5: the compact layout, signed off and released.** `hoodoo_rmd_compact` is the 1.125 GHz block in 285.12 x 71.28 um (20,323 um2), 83% of the base's die and under the goal of 20,700 um2. Its sign-off (run 034 at commit `8ba72b1`, `make signoff GRADE=hoodoo_rmd_compact SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS hoodoo_rmd_compact: 30 passed; not applicable: frozen, antenna, levels, record`, and the project checks passed. The five layouts of release 1.4 rebuild byte for byte (run 035 at `8291993`), and make now compares each of their final DEFs, and the compact's, with its recorded MD5. Release 1.5 is commit `9ce2495`. Its release run from a clean checkout beside the project (run 036) ended `SIGNOFF PASS` for all six layouts with the locked limits compared: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact` with 31 passed, and both changes with 32. The project checks passed on all six, the five released DEFs kept their hashes, and the compact's (dc850c94) equals that of run 034.
+**Release 1.7: the functional change made again at its causes.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` carry register 5 and the stripe signature of release 1.6, made again on each grade's release-1.3 layout with a patch cut at equal nets, the CRC gate clocked among its siblings and the start's wiring held. Both changes end `SIGNOFF PASS` in their recorded sign-off runs (run 045), with clock skew, port skew and the models' insertion delay back at release 1.3's within 0.9 ps, 381 and 377 cells added against 827 and 590 in 1.6, and 4 and 31 start nets routed again with the same pins against 181 and 39. One requirement is still not met, so by the project's rule the changes are not signed off (below).
 
 Closed:
-- Releases 1.0 to 1.5, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`) and 030 (`c3fb60c`), each rebuilt unchanged by the later release runs.
-- Release 1.6 apart from the wiring requirement: the specification and interface, the changed copy with its planted faults, the logic edit and its proof, the layout stages, both changes' sign-off (runs 039 at `2397801` and 041 at `fc67d21`), views, parent timing, review rows D1 to D6 and the release run (run 042).
-- The compact layout: its outline from its first synthesis at 65% (run 032), three floorplans judged at placement and global route (run 033), its sign-off, views and flat timing in a parent (run 034, commit `8ba72b1`), and review rows C1 to C3.
+- Releases 1.0 to 1.6, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`), 030 (`c3fb60c`) and 034 (`8ba72b1`), each rebuilt unchanged by the later release runs. The release notes give each release's status.
+- Release 1.7's clock targets: clock skew and port skew at SS and the SS model's `min_clock_tree_path` and `max_clock_tree_path` within 3 ps of each grade's 1.3 change (run 045).
+- Release 1.7's patch: 341 and 342 cells added against 541 and 544 in 1.6, proved equal to the changed RTL (run 043), with review rows W1 to W5.
 
 Open:
-- Release 1.6: only nets whose pins changed may be routed again, and 181 and 39 other nets were (above). The CRC's flops raised the clock skew to 74.3 and 59.6 ps at SS and the models' `max_clock_tree_path` by 44.0 and 18.5 ps. The copied cones and their repair added 827 and 590 cells against about 250 planned. The signature queue's depth of six is not proved (release notes).
-- Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout: 18 on the compact layout, 22 and 30 on the two grades and 14 on the derivative (run 036). On the compact layout the C0 and C1 window slices' traffic crosses C1 on M6 there, and floorplans A and C and four further ideas did not remove it (run 033). Detailed routing ended with 0 violations on all of them.
-- The compact layout's packer stands in the south rows under NT1 and C0, not at the east end over its output pins, where the plan puts it. Its port paths keep +241.5 ps of setup at SS.
-- Hold at FF is thin on every layout: +5.6 and +5.4 ps on the two grades, +5.2 ps on the derivative and +5.7 ps on the compact layout, flat in a parent too. The SRAM paths and power rest on a typical-only SRAM view, with the derivative's NT1 write data hold at FF at +8.9 ps and the 1.2 GHz grade's SRAM input hold at FF at +5.7 ps.
-- `rtl` holds part of the compare points to 20,000 random cycles instead of a proof: 1,991 of 32,115 on the derivative and 1,533 of 25,056 on the compact layout (`u_guided.acc_part_q` among them).
-- Setup at SS is thin on the 1.2 GHz grade (+17.1 ps), latency is 2 cycles under the bound and throughput 0.3% over the goal at one pixel a cycle.
-- The workload power rests on the bench's narrow-stripe workload, in which the SRAMs are accessed in 25% to 41% of the cycles at one pixel a cycle and 49% to 80% at two.
-- The port nets' SPEF was joined only in the test parent, whose nets reach the pins with no wire of their own, and only setup at SS and hold at FF were timed there. The models were compared with the parent's port registers clocked as the flat parent's reference register. The derivative's `out_ready` setup at SS reads 5.2 ps harsher in its model than flat, and that of the 1.2 GHz grade's change 9.3 ps harsher. The 1.2 GHz grade's tape-out layout and 1.3 change were not timed in a parent, only its 1.6 change (run 039).
-- The two grades' trees differ by 36.6 ps at SS, and the compact layout's is 20.5 ps earlier than the base's, so a parent balances against the layout it takes.
-- The routed stages judge timing on the router's extraction, which reads setup 4 to 12 ps worse than sign-off.
-- The changes' tapped nets are proved with Yosys's `sat` (`tests/prove_taps.py`), because the equivalence tool did not prove them on the routed netlists (tool notes). No sign-off mutant falls on the new term, and the scratch router needs extra rounds for corner spacing (release notes, "Release 1.3").
-- A change to a narrower stripe keeps the wider row time for three row slots (review row F1). One mutant, survivor 99 at one pixel a cycle, has neither a port test nor a proof. The SRAM access counts check how often each macro is accessed, not at which addresses (verification notes, "Known weaknesses").
+- Only nets whose pins changed may be routed again. The router's incremental session still moves 4 and 31 nets of the start beside the new cells (2 of them clock nets at 1.2 GHz), and routing every changed net with the rest held left 222 to 303 markers of rules that the router does not apply against held wiring (run 044). The requirement stays in `signoff/pending`, and by the project's rule the two changes are not signed off.
+- The 1.125 GHz change's setup at SS is +14.0 ps against +30.4 ps in 1.3, on a guided-lane register whose output also drives the long scan hop to a new flop in the packer (run 045), and its SS model's `minimum_period` is 875.7 ps against 858.9 ps.
+- Hold at FF is thin on every layout, +5.2 to +5.7 ps. The SRAM paths and power rest on a typical-only SRAM view.
+- Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout (run 036). Detailed routing ended with 0 violations on all of them.
+- The signature queue's depth of six rests on reasoning and the bench, not on a proof. A reset can drop a signature word after its status word has left.
+- The open items of releases 1.3 to 1.6 that the release notes list still hold for their layouts: the compact layout's packer place, `rtl` compare points held to random cycles, the thin setup of the 1.2 GHz grade, the workload's narrow stripes, the parent timing's limits, the grades' different trees, the router's extraction in the routed stages, the tapped nets' proof with Yosys and review row F1.
 
 ## Releases
 
@@ -84,12 +74,12 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | `hoodoo_rmd_1200` | tape-out layout of the 1.2 GHz grade (release 1.2) | 833 ps (1.2 GHz) | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
 | `hoodoo_rmd_eco1` | `hoodoo_rmd` with the metal-only change of release 1.3 | 889 ps | `signoff/hoodoo_rmd_eco1.toml` | `build/hoodoo_rmd_eco1/` | `make signoff GRADE=hoodoo_rmd_eco1` |
 | `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3 | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
-| `hoodoo_rmd_eco2` | `hoodoo_rmd_eco1` with the functional change of release 1.6 | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
-| `hoodoo_rmd_1200_eco2` | `hoodoo_rmd_1200_eco1` with the functional change of release 1.6 | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
+| `hoodoo_rmd_eco2` | `hoodoo_rmd_eco1` with the functional change, as release 1.7 makes it | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
+| `hoodoo_rmd_1200_eco2` | `hoodoo_rmd_1200_eco1` with the functional change, as release 1.7 makes it | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
 | `hoodoo_rmd_x2` | derivative at two pixels a cycle, the function of release 1.3 in its own outline (release 1.4) | 889 ps | `signoff/hoodoo_rmd_x2.toml` | `build/hoodoo_rmd_x2/` | `make signoff GRADE=hoodoo_rmd_x2` |
 | `hoodoo_rmd_compact` | compact layout of the 1.125 GHz block at 65% starting utilisation (release 1.5) | 889 ps | `signoff/hoodoo_rmd_compact.toml` | `build/hoodoo_rmd_compact/` | `make signoff GRADE=hoodoo_rmd_compact` |
 
-A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"). A parent that takes release 1.6 uses the views of `hoodoo_rmd_eco2` or `hoodoo_rmd_1200_eco2`, and one that takes release 1.3 those of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF).
+A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"). A parent that takes release 1.7 uses the views of `hoodoo_rmd_eco2` or `hoodoo_rmd_1200_eco2`, and one that takes release 1.3 those of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF).
 
 ## Documents
 
@@ -98,7 +88,7 @@ A parent takes one of the base block, the derivative and the compact layout, who
 - `doc/integration.rst`: the speed grades, outline, pins, supplies, clock, port budgets, reset, scan, power and IR drop, spare cells, the derivative, the compact layout, how to rebuild each view, and how a parent times the block.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `doc/verification.rst`: the bench runs, the SRAM access counts, the surviving mutants and the known weaknesses of the tests.
-- `doc/release.rst`: what releases 1.0 to 1.6 contain, their figures, their sign-off and their known limitations.
+- `doc/release.rst`: what releases 1.0 to 1.7 contain, their figures, their sign-off and their known limitations.
 - `eco/`: the patches of the metal-only change and each grade's plan of it, and the patches of the functional change.
 - `runs/`: the run table (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: the tools that run each step, with their versions.
@@ -117,7 +107,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets the change moved, the spares it used, and the slack of its nets and the counter before and after |
 | `make eco-picture` (with an `_eco1` grade) | the picture of the change's wiring, `doc/<layout>_layout.png` |
 | `make eco2-source` | the changed copy of release 1.6 (`build/eco2_source/`) and the case `tests/cases/protocol_eco2` |
-| `make eco2-logic`, `make eco2`, `make eco2-report`, `make eco2-wiring`, `make eco2-spares`, `make eco2-picture` (with an `_eco2` grade) | the functional change's logic edit and its proof, its layout, its report of cells, nets, new flops and chains, the nets it routed, the spares left, and its picture |
+| `make eco2-logic`, `make eco2`, `make eco2-report`, `make eco2-wiring`, `make eco2-spares`, `make eco2-picture` (with an `_eco2` grade) | the functional change's logic edit and its proof, its layout, its report of cells, nets, taps, clock arrivals, endpoints and chains, the nets it routed, the spares left, and its picture |
+| `make eco2-logic-fault`, `make eco2-route-fault` (with an `_eco2` grade) | the logic edit with a wrong cut forced on it, and the scratch routing session with a held wire moved, each of which must fail |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
 | `make released-def` | compares a released layout's final DEF with the MD5 its release recorded (`flow/released.json`), and passes for a configuration that is not released |
