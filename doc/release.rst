@@ -82,6 +82,7 @@ Known limitations
 - Hold at FF is +4.8 and +5.3 ps.
 - The 1.2 GHz change's CRC flops arrive at FF up to 6.5 ps before the start's earliest register on the router's extraction (run 044). The clock targets are set at SS.
 - The patch holds 341 and 342 logic cells where run 037's estimate of the changed logic was 190; the trial synthesis's count of the logic that differs is 368 and 370 (run 043).
+- The setup repair of the placed change is not repeatable on a loaded machine: the 1.2 GHz change gave two DEFs within its release run, one of them the recorded (run 046).
 - The signature queue's depth of six rests on reasoning and the bench, not on a proof. The model is the only oracle for the signature words.
 - The limitations of release 1.5 hold for its six layouts.
 
@@ -89,6 +90,8 @@ Sign-off
 ~~~~~~~~
 
 Runs 045 ran ``make signoff GRADE=hoodoo_rmd_eco2 SIGNOFF_ARGS=--record`` and the same with ``GRADE=hoodoo_rmd_1200_eco2`` at commit ``ddeb6d1``. They ended ``SIGNOFF PASS hoodoo_rmd_eco2: 31 passed; not applicable: antenna, levels, record`` and ``SIGNOFF PASS hoodoo_rmd_1200_eco2: 31 passed; not applicable: antenna, levels, record``. The project checks passed on both but ``eco2-wiring``. The views were renewed with ``make update-views``, and the LEF and pin table equal release 1.3's. The final DEFs (437c2804 and 19e1b1f1) replace release 1.6's in ``flow/released.json``.
+
+Release 1.7 is commit ``5e55e23``. The release runs (run 046) were made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: the four commands of release 1.6, with no more than two side by side. Seven ended ``SIGNOFF PASS`` (run 046 gives the lines as printed), ``hoodoo_rmd_eco2`` with 32 passed. The 1.2 GHz change ended ``SIGNOFF FAIL`` on ``rebuilt`` alone, because its clock stage's setup repair swapped one more cell to SLVT in that build (DEF af6abe43 against the recorded 19e1b1f1), so it is not released as signed off. Make ran that stage again within the same run and came out with the recorded DEF. The six layouts of earlier releases kept their DEFs, and the 1.125 GHz change's equals that of run 045.
 
 Release 1.6
 -----------

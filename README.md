@@ -37,7 +37,7 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 ## Status
 
-**Release 1.7: the functional change made again at its causes.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` carry register 5 and the stripe signature of release 1.6, made again on each grade's release-1.3 layout with a patch cut at equal nets, the CRC gate clocked among its siblings and the start's wiring held. Both changes end `SIGNOFF PASS` in their recorded sign-off runs (run 045), with clock skew, port skew and the models' insertion delay back at release 1.3's within 0.9 ps, 381 and 377 cells added against 827 and 590 in 1.6, and 4 and 31 start nets routed again with the same pins against 181 and 39. One requirement is still not met, so by the project's rule the changes are not signed off (below).
+**Release 1.7: the functional change made again at its causes.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` carry register 5 and the stripe signature of release 1.6, made again on each grade's release-1.3 layout with a patch cut at equal nets, the CRC gate clocked among its siblings and the start's wiring held. Both changes end `SIGNOFF PASS` in their recorded sign-off runs (run 045), with clock skew, port skew and the models' insertion delay back at release 1.3's within 0.9 ps, 381 and 377 cells added against 827 and 590 in 1.6, and 4 and 31 start nets routed again with the same pins against 181 and 39. One requirement is still not met, so by the project's rule the changes are not signed off (below). Release 1.7 is commit `5e55e23`. Its release run from a clean checkout beside the project (run 046) ended `SIGNOFF PASS` for seven of the eight layouts with the locked limits compared, the 1.125 GHz change among them with its recorded DEF (437c2804). The 1.2 GHz change ended `SIGNOFF FAIL` on `rebuilt` alone: its clock stage's setup repair swapped one more cell to SLVT in that build (DEF af6abe43 against the recorded 19e1b1f1), so it is not released as signed off.
 
 Closed:
 - Releases 1.0 to 1.6, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`), 030 (`c3fb60c`) and 034 (`8ba72b1`), each rebuilt unchanged by the later release runs. The release notes give each release's status.
@@ -45,6 +45,7 @@ Closed:
 - Release 1.7's patch: 341 and 342 cells added against 541 and 544 in 1.6, proved equal to the changed RTL (run 043), with review rows W1 to W5.
 
 Open:
+- The 1.2 GHz change does not rebuild the same on a loaded machine: the setup repair of its placed change gave two results within the release run, one of them the recorded DEF (run 046).
 - Only nets whose pins changed may be routed again. The router's incremental session still moves 4 and 31 nets of the start beside the new cells (2 of them clock nets at 1.2 GHz), and routing every changed net with the rest held left 222 to 303 markers of rules that the router does not apply against held wiring (run 044). The requirement stays in `signoff/pending`, and by the project's rule the two changes are not signed off.
 - The 1.125 GHz change's setup at SS is +14.0 ps against +30.4 ps in 1.3, on a guided-lane register whose output also drives the long scan hop to a new flop in the packer (run 045), and its SS model's `minimum_period` is 875.7 ps against 858.9 ps.
 - Hold at FF is thin on every layout, +5.2 to +5.7 ps. The SRAM paths and power rest on a typical-only SRAM view.
@@ -65,6 +66,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | 1.4 | `f6a915e` | 031 | the derivative at two pixels a cycle, `hoodoo_rmd_x2`, and flat timing in a parent | as 1.3, and with `GRADE=hoodoo_rmd_x2` |
 | 1.5 | `9ce2495` | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
 | 1.6 | `fc67d21` | 042 | register 5 and the stripe signature as an all-layer change on both grades' 1.3 layouts (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`), with the wiring requirement open | as 1.5, each grade's `make signoff` going on to its 1.3 and 1.6 changes, and `make views` with each `_eco2` grade |
+| 1.7 | `5e55e23` | 046 | the same change made again: the patch cut at equal nets, the CRC gate among its siblings, the clock nets' branches routed with the start held; the wiring requirement open, and the 1.2 GHz change not rebuilt the same in the release run | as 1.6 |
 
 ## Layouts
 
