@@ -48,6 +48,7 @@ module hoodoo_rmd_tb;
   localparam int MEASURE_FIGURES   = 1;   // throughput and latency
   localparam int MEASURE_READY_GAP = 2;   // in_ready low stretches while rows arrive
   localparam int MEASURE_ROW_TIME  = 4;   // cycles from the first word of a row to the first of the next
+  localparam int MEASURE_BOUND     = 8;   // the latency bound alone, whatever the source does, while out_ready stays high
 
   localparam int RESET_INPUT_FLOW   = 1;   // after this many input words of the segment
   localparam int RESET_OUTPUT_STALL = 2;   // out_ready held low after this many output words
@@ -183,6 +184,11 @@ module hoodoo_rmd_tb;
   int latency_samples = 0;
   int row_end_samples = 0;
   int worst_latency_word = -1;
+  int last_ready_low_cycle = -1;
+  int bound_samples = 0;
+  int worst_bound_latency = -1;
+  int worst_bound_word = -1;
+  int bound_misses = 0;
   int rows_remaining = 0;
   bit rows_arriving = 1'b0;
   int stripe_width = 0;
@@ -474,7 +480,7 @@ module hoodoo_rmd_tb;
     // latency of the word at the head
     if (out_valid && first_seen_index != output_index) begin
       first_seen_index = output_index;
-      if ((param(P_MEASURE) & MEASURE_FIGURES) != 0 && output_index < output_count
+      if ((param(P_MEASURE) & (MEASURE_FIGURES | MEASURE_BOUND)) != 0 && output_index < output_count
           && latency_source[output_index] != NONE) begin
         source = int'(latency_source[output_index] & ~ROW_END_SOURCE);
         if (source >= input_index)
@@ -493,8 +499,21 @@ module hoodoo_rmd_tb;
         end else if (latency > max_mid_row_latency) begin
           max_mid_row_latency = latency;
         end
+        // The requirement's bound holds for a word when the output has not been stalled since its
+        // last needed raw word was accepted, whether or not the source paused.
+        if ((param(P_MEASURE) & MEASURE_BOUND) != 0 && last_ready_low_cycle < accept_cycle[source]) begin
+          bound_samples++;
+          if (latency > MAX_LATENCY_CYCLES)
+            bound_misses++;
+          if (latency > worst_bound_latency) begin
+            worst_bound_latency = latency;
+            worst_bound_word = output_index;
+          end
+        end
       end
     end
+    if (!out_ready)
+      last_ready_low_cycle = cycle;
 
     // output check
     if (out_fire) begin
@@ -877,6 +896,20 @@ module hoodoo_rmd_tb;
           failed = 1'b1;
           reasons = {reasons, $sformatf(" max_row_end_latency_cycles %0d above %0d;", max_row_end_latency, MAX_ROW_END_LATENCY)};
         end
+      end
+    end
+
+    if ((param(P_MEASURE) & MEASURE_BOUND) != 0) begin
+      $display("latency bound: %0d output words measured with out_ready high since their last raw word, %0d above %0d, worst %0d cycles at word %0d (%s)",
+               bound_samples, bound_misses, MAX_LATENCY_CYCLES, worst_bound_latency, worst_bound_word,
+               worst_bound_word < 0 ? string'("none") : where(worst_bound_word));
+      if (bound_samples == 0) begin
+        failed = 1'b1;
+        reasons = {reasons, " no latency samples with out_ready high;"};
+      end else if (bound_misses > 0) begin
+        failed = 1'b1;
+        reasons = {reasons, $sformatf(" %0d output words valid more than %0d cycles after the last raw word they need, with out_ready high since, worst %0d;",
+                                      bound_misses, MAX_LATENCY_CYCLES, worst_bound_latency)};
       end
     end
 

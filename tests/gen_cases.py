@@ -50,6 +50,7 @@ SEGMENT_FIELDS = ("input end", "output end", "reset kind", "reset point", "reset
 MEASURE_FIGURES = 1
 MEASURE_READY_GAP = 2
 MEASURE_ROW_TIME = 4
+MEASURE_BOUND = 8
 
 RESET_NONE = 0
 RESET_INPUT_FLOW = 1
@@ -479,6 +480,7 @@ def backpressure(rng):
 def input_gaps(rng):
     """Random in_valid, with a different inverse sigma in every bin, so a lost table read shows."""
     case = Case("input_gaps")
+    case.measure = MEASURE_BOUND
     stream = Stream()
     stream.table(distinct_table(rng))
     for width, height, settings in ((512, 8, Settings(4, 0, 0, 0, 0)),
@@ -486,7 +488,7 @@ def input_gaps(rng):
                                     (96, 7, Settings(2, 2, 0, 2, 0))):
         stream.settings(settings)
         stream.stripe(make_image(rng, width, height, settings.cfa))
-    case.segment(stream, rmd_model.Model())
+    case.segment(stream, rmd_model.Model(), latency=True)
     case.valid = valid_pattern(rng, 30000)
     return case
 
@@ -596,6 +598,7 @@ def protocol(rng):
 def early_header(rng):
     """An early header and a long pause, then new registers and a long pause, each stripe finishing on its own."""
     case = Case("early_header")
+    case.measure = MEASURE_BOUND
     stream = Stream()
     stream.table(realistic_table(rng))
     stream.settings(Settings(3, 1, 2, 2, 2))
@@ -609,7 +612,9 @@ def early_header(rng):
     due = len(rmd_model.Model().run(stream.words))
     case.pauses.append((len(stream.words) - 1, 3000, due))
     stream.stripe(make_image(rng, 256, 5, 6))
-    case.segment(stream, rmd_model.Model())
+    case.segment(stream, rmd_model.Model(), latency=True)
+    # out_ready low for six cycles in the middle of the first stripe's row 1, then high for good
+    case.stalls = [(512 + 200, 6)]
     case.watchdog = 3000
     return case
 
