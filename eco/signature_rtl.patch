@@ -191,7 +191,7 @@
        if (word_valid & guided_tag[1])
          rows_q <= '0;
        else if (word_valid & guided_tag[0])
-@@ -99,14 +109,55 @@
+@@ -99,10 +109,50 @@
    always_ff @(posedge status_clock)
      status_q <= {rows_q + 12'd1, guided_tag[2], guided_tag[10:3]};
  
@@ -243,13 +243,16 @@
 +
    // FIFO
    // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
-   // to the output register.
+   // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
+@@ -110,6 +160,7 @@
+   // status word, which no pixel word follows before the FIFO is empty again. A pixel word left by
+   // an output stall would otherwise delay every later word until the row ends.
    logic [DEPTH-1:0][28:0] fifo;
 +  logic [DEPTH-1:0]       fifo_signature;
    logic [2:0]             write_q;
    logic [2:0]             read_q;
    logic                   almost_full_q;
-@@ -122,6 +173,7 @@
+@@ -128,6 +179,7 @@
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
      logic        entry_clock;
      logic [28:0] word_q;
@@ -257,7 +260,7 @@
  
      rmd_clock_gate u_gate (
        .clk        (clk),
-@@ -130,10 +182,13 @@
+@@ -136,10 +188,13 @@
        .gated_clk  (entry_clock)
      );
  
@@ -272,7 +275,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -177,10 +232,12 @@
+@@ -186,10 +241,12 @@
      .gated_clk  (out_clock)
    );
  

@@ -105,11 +105,16 @@ module rmd_output_packer
 
   // FIFO
   // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
-  // to the output register.
+  // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
+  // rate the almost-full flag rises on any word left after the cycle's pop, unless the newest is a
+  // status word, which no pixel word follows before the FIFO is empty again. A pixel word left by
+  // an output stall would otherwise delay every later word until the row ends.
   logic [DEPTH-1:0][28:0] fifo;
   logic [2:0]             write_q;
   logic [2:0]             read_q;
   logic                   almost_full_q;
+  logic                   tail_status_q;
+  logic                   tail_status;
   logic                   empty;
   logic                   load;
   logic [2:0]             count;
@@ -118,6 +123,7 @@ module rmd_output_packer
   assign count = write_q - read_q;
   assign bypass = HALF_RATE & push & empty & ~out_valid_q;
   assign fifo_push = push & ~bypass;
+  assign tail_status = fifo_push ? ~pixel_push : tail_status_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clock;
@@ -140,9 +146,12 @@ module rmd_output_packer
     if (reset) begin
       write_q <= '0;
       almost_full_q <= 1'b0;
+      tail_status_q <= 1'b0;
     end else begin
       write_q <= write_q + 3'(fifo_push);
-      almost_full_q <= (count + 3'(fifo_push)) >= 3'(FULL_MARK);
+      almost_full_q <= HALF_RATE ? ((count + 3'(fifo_push) - 3'(load)) != 3'd0) & ~tail_status
+                                 : (count + 3'(fifo_push)) >= 3'(FULL_MARK);
+      tail_status_q <= tail_status;
     end
   end
 
