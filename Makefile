@@ -13,44 +13,12 @@ DESIGN_JSON ?= designs/$(GRADE).json
 endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
-# METAL-ONLY CHANGE
-# A tape-out grade's change is a configuration of its own, GRADE_eco1, whose final database is the grade's
-# tape-out database with spare cells rewired. ECO_BASE names that grade, and only a tape-out grade goes on to its
-# change. Whether a configuration runs on the changed copy that eco/ makes is a property of its own, read from its
-# design description: the two changes and the derivative do.
-TAPEOUT_GRADES = hoodoo_rmd hoodoo_rmd_1200
-ECO_BASE := $(patsubst %_eco1,%,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE)))
-ECO_GRADE = $(strip $(addsuffix _eco1,$(filter $(TAPEOUT_GRADES),$(GRADE))) \
-    $(patsubst %_eco1,%_eco2,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE))))
-# The target that makes a configuration's changed copy: 1.3's (eco-source) or 1.6's (eco2-source), or none.
+# CHANGED FUNCTIONS
+# The layouts with the function of release 1.3 (GRADE_eco1 and the derivative) or 1.6 (GRADE_eco2) run the whole
+# flow on the changed copy that eco/ makes, which their design descriptions name.
 CHANGED_COPY := $(shell python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
     print("eco2-source" if any(f.startswith("build/eco2_source/") for f in files) else \
           "eco-source" if any(f.startswith("build/eco1_source/") for f in files) else "")' $(DESIGN_JSON))
-ifneq ($(ECO_BASE),)
-TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO_BASE)),build,build/$(ECO_BASE))/flow
-TAPEOUT_DEF = $(TAPEOUT_BUILD)/6_final.def
-TAPEOUT_NETLIST = $(TAPEOUT_BUILD)/6_final.v
-ECO_PLAN = eco/$(GRADE).json
-FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
-SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
-SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
-endif
-
-# FUNCTIONAL CHANGE
-# A 1.3 change goes on to its grade's functional change of release 1.6, GRADE_eco2, an all-layer ECO whose start is
-# the 1.3 change's final database, checked against its released DEF. ECO2_OF names the tape-out grade, whose plans
-# the change keeps.
-ECO2_OF := $(patsubst %_eco2,%,$(filter $(addsuffix _eco2,$(TAPEOUT_GRADES)),$(GRADE)))
-ifneq ($(ECO2_OF),)
-TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO2_OF)),build,build/$(ECO2_OF))/flow
-ECO2_START = $(ECO2_OF)_eco1
-ECO2_START_BUILD = build/$(ECO2_START)/flow
-ECO2_START_MD5 = $(shell python3 -c 'import json, sys; print(json.load(open("flow/released.json"))[sys.argv[1]])' $(ECO2_START))
-ECO2_EDITS = $(FLOW_BUILD)/eco2_logic/edits.json
-FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
-SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
-SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
-endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
 
@@ -67,10 +35,6 @@ all: place
 include flow/flow.mk
 include eco/source.mk
 include tools/tools.mk
-include flow/eco.mk
-include flow/eco2_logic.mk
-include tools/eco2_proof.mk
-include flow/eco2.mk
 
 synth: $(NETLIST)
 
@@ -83,16 +47,13 @@ ci-flow: place-report lane-registers equiv
 FINAL_NETLIST = $(FLOW_BUILD)/6_final.v
 FINAL_DEF = $(FLOW_BUILD)/6_final.def
 
-# A grade's run goes on to its metal-only change, which is signed off in the same way. A released layout's final
-# DEF is also compared with the hash that its release recorded.
+# A released layout's final DEF is also compared with the hash that its release recorded.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(if $(ECO2_OF),$(MAKE) --no-print-directory eco2-start || status=1;) \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory released-def || status=1; \
-	$(if $(ECO_GRADE),$(MAKE) --no-print-directory signoff GRADE=$(ECO_GRADE) || status=1;) \
 	exit $$status
 
 # RELEASED LAYOUTS
@@ -112,13 +73,6 @@ include tb/bench.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
 include flow/checks.mk
-
-ifneq ($(ECO_BASE),)
-OWN_CHECKS += eco-wiring eco-spares
-endif
-ifneq ($(ECO2_OF),)
-OWN_CHECKS += eco2-wiring eco2-spares
-endif
 
 # FUNCTION
 # The bench on the RTL with its coverage and mutants, through the sign-off command, and the model's own tests.
@@ -141,8 +95,11 @@ function-grades:
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
 	done
 
+# The tests of the ECO scripts of releases 1.3 to 1.7 stay with those scripts, outside the build.
+ECO_SCRIPT_TESTS = tests/test_eco_checks.py tests/test_eco2_checks.py tests/test_eco2_logic.py
+
 model-test:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests $(addprefix --ignore=,$(ECO_SCRIPT_TESTS))
 
 # CI
 # Every step runs, and the last line counts them.
@@ -155,11 +112,3 @@ ci:
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-
-# START OF THE FUNCTIONAL CHANGE
-# The grade's 1.3 change, rebuilt by its own configuration's rules
-ifneq ($(ECO2_OF),)
-.PHONY: eco2-start
-eco2-start:
-	$(MAKE) --no-print-directory gds GRADE=$(ECO2_START)
-endif
