@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6
      - medium
      - ``rst_n`` falls in mid-traffic. A port flop cleared at the same edge as the logic lets a word in during the first cycle of reset, and it is lost. Registers behind a closed clock gate never see a synchronous reset.
-     - One more register after the synchroniser. The logic takes the delayed copy and the port flops are held by both copies, so the ports close a cycle before the logic resets and open a cycle after. Every clock gate is forced on during reset.
+     - One more register after the synchroniser. The logic takes the delayed copy and the port flops are held by both copies, so the ports close a cycle before the logic resets and open a cycle after. Every clock gate in front of a register with a synchronous reset is forced on while the reset is asserted.
      - Bench runs ``test=reset_input`` and ``test=reset_output`` (reset alone in mid-traffic on each stream, a transfer offered in the first cycle after reset). The project's four-state simulation of ``in_ready`` and ``out_valid`` after reset, on the RTL and the routed netlist.
    * - R7
      - medium

@@ -34,8 +34,8 @@ kind  word           fields
 ====  =============  ==============================================================================
 0     pixel pair     ``[11:0]`` even column, ``[23:12]`` odd column, ``[27:24]`` ignored
 1     stripe header  ``[7:0]`` width code *w*, width = 4 (*w* + 1); ``[19:8]`` height *h* in rows; ``[27:20]`` ignored
-2     register       ``[27:24]`` address, ``[15:0]`` value
-3     noise table    ``[25:24]`` channel (0 W, 1 R, 2 G, 3 B), ``[23:16]`` bin, ``[15:0]`` inverse sigma
+2     register       ``[27:24]`` address, ``[15:0]`` value, ``[23:16]`` ignored
+3     noise table    ``[25:24]`` channel (0 W, 1 R, 2 G, 3 B), ``[23:16]`` bin, ``[15:0]`` inverse sigma, ``[27:26]`` ignored
 4-15  none           unexpected, dropped and counted
 ====  =============  ==============================================================================
 
@@ -78,7 +78,7 @@ Noise tables
 
 The noise table holds an inverse sigma for W, R, G and B in each of 256 intensity bins. Table words for one bin are written as W, R and G words, which are held in staging registers, followed by its B word, which writes all four values of the bin given in the B word. The staging registers keep their values between bins and return to zero at reset. Both copies of the table (NT0 and NT1) are written with the same entry in the same cycle.
 
-A table word is held at the input, with ``in_ready`` low, until no row of an earlier stripe remains in the block, that is, until the status word of the last stripe has entered the output FIFO. A table word therefore applies to every stripe whose header follows it and to none before it. The tables are kept in SRAM and keep their contents through a reset, so they must be loaded once after power-up. Their contents at power-up are undefined.
+A table word that must wait is taken into the skid buffer and held there, with ``in_ready`` low, until no row of an earlier stripe remains in the block, that is, until the status word of the last stripe has entered the output FIFO. At two pixels a cycle the skid buffer can take one more word behind it before ``in_ready`` falls. A table word therefore applies to every stripe whose header follows it and to none before it. The tables are kept in SRAM and keep their contents through a reset, so they must be loaded once after power-up. Their contents at power-up are undefined.
 
 Output words
 ------------
@@ -124,7 +124,7 @@ header with *w* = 0 or *h* = 0                                dropped, counted a
 header followed by a header, register or table word           the header is dropped and counted as unexpected; the following word is then handled normally
 header, register or table word after a stripe's first pixel   the stripe is cut: a partly received row is filled to full width with zero pixels and counts as received,
 word and before its last                                      the rows that did not arrive are outside the stripe, the status word has the cut flag set, and the word
-                                                              is then handled normally
+                                                              is then handled normally. A word that cuts a stripe and is then dropped counts for the next stripe
 register word while an earlier stripe is still processed      written to the pending copy at once; the running stripes keep their active settings
 table word while an earlier stripe is still processed         held with ``in_ready`` low until the last status word has entered the output FIFO, then written
 table write against a table lookup                            cannot happen, because of the hold above
@@ -139,8 +139,8 @@ Reset
 
 ``rst_n`` is the block's only reset and covers its one clock domain. It is synchronised by two flip-flops and delayed by one more, and the clock must run while it is asserted. It must stay low for at least four rising edges of ``clk``. Counting rising edges of ``clk`` from the one at which ``rst_n`` is first seen low:
 
-- ``in_ready`` and ``out_valid`` are low from the third edge on, and stay low while ``rst_n`` is low. No transfer takes place on either stream from then on.
-- The logic enters reset at the fourth edge, one cycle after the ports close, so no word is taken by logic that is in reset. A word taken in the two cycles before the ports close is discarded with everything else in the block.
+- ``in_ready`` and ``out_valid`` are low from the third edge on, and stay low while ``rst_n`` is low. A word can still be taken or sent at the third edge, and none after it.
+- The logic enters reset at the fourth edge, one cycle after the ports close, so no word is taken by logic that is in reset. An input word taken at the first three edges is discarded with everything else in the block. A B word of the noise table taken before the third edge may still write its bin.
 - Every word in the block is discarded: the skid buffer, the pipeline, the stripes in progress and the output FIFO.
 - The pending and active registers, the table staging registers and the error counter return to their reset values.
 - The noise tables keep their contents.
@@ -154,16 +154,16 @@ Throughput and latency
 
 The block is built for one pixel a cycle, which is the default (``PIXELS_PER_CYCLE`` = 1 in ``rmd_pkg``), or for two, when the define ``RMD_PIXELS_PER_CYCLE`` is set to 2. The output words and their order are the same at both values, and only the timing at the ports differs. With the source always valid and the output always ready, the limits are:
 
-=====================================================================  ==================  ==================
-limit                                                                  one pixel a cycle   two pixels a cycle
-=====================================================================  ==================  ==================
-words taken on either stream, at most                                  one in two cycles   one a cycle
-cycles for a stripe row of width *W*, at most                          *W* + 8             *W*/2 + 4
-consecutive cycles with ``in_ready`` low while rows arrive, at most    9                   4
-throughput goal, pixels per thousand cycles                            984                 1,939
-cycles from a raw word to the output word it completes, at most        34                  36
-the same where that raw word is the last of its row, at most           38                  35
-=====================================================================  ==================  ==================
+=====================================================================================================  ==================  ==================
+limit                                                                                                  one pixel a cycle   two pixels a cycle
+=====================================================================================================  ==================  ==================
+words taken on either stream, at most                                                                  one in two cycles   one a cycle
+cycles for a stripe row of width *W*, at most                                                          *W* + 8             *W*/2 + 4
+consecutive cycles with ``in_ready`` low while rows arrive, at most                                    9                   4
+throughput goal, pixels per thousand cycles                                                            984                 1,939
+edges from the one taking a raw word to the first that can take the output word it completes, at most  34                  36
+the same where that raw word is the last of its row, at most                                           38                  35
+=====================================================================================================  ==================  ==================
 
 - At one pixel a cycle ``in_ready`` is low in the cycle after every accepted word, whatever its kind, and ``out_valid`` is low in the cycle after every transfer. At two pixels a cycle a word can be taken on each stream in every cycle.
 - The row time holds for the rows of one stripe. A change to a stripe of the same or a larger width adds only the time to take the header and register words between the stripes, two cycles a word at one pixel a cycle and one at two. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).

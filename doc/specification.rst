@@ -209,7 +209,7 @@ C\ *k*  *W*\ :sub:`out`/4          *W*\ :sub:`white`/4 when *n* mod 4 = *k*
 - RAW0 and RAW1 are read together, in the same cycles, and so are C0 to C3. Each is read whatever row it holds. At the first row of a stripe the raw line buffer of the row above is read, and near a stripe's ends so are the combined row buffers that hold rows of another stripe or no row, although their words enter the windows with clear inside bits.
 - A row's accesses follow its own width. Where a wider row makes the slot longer, the extra beats make no access for the narrower rows. The lookahead and drain beats make no access of their own, but the reads of the white row start in the lookahead, two beats before its first pair.
 - An empty slot writes no raw line buffer. The three slots that finish a stripe, whether empty or the next stripe's first three, follow the same table: the first filters the stripe's last row and rebuilds its third-last, and the next two rebuild its last two rows.
-- Each noise table B word that is taken writes its bin into NT0 and NT1 in the same cycle, with the same address and data, one write each. W, R and G words load only the staging registers. A table word is taken only when no row of an earlier stripe remains, so a table write never meets a lookup.
+- Each noise table B word that is taken writes its bin into NT0 and NT1 in the same cycle, with the same address and data, one write each. W, R and G words load only the staging registers. A table word is handled by the decoder only when no row of an earlier stripe remains, so a table write never meets a lookup.
 - There are no other accesses. The row buffers and tables are read and the row buffers written only in beats, so a stall adds none, and there is none between slots or while the block is idle. The logic's reset stops every access within a cycle.
 - Each access is one clock pulse at the macro's clock pin, and the macro gets none in any other cycle, so these counts also set the SRAM clock power.
 
@@ -218,7 +218,7 @@ The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the 
 Latency
 ~~~~~~~
 
-Budget at one pixel a cycle, from the cycle the last needed raw word is accepted to the cycle its output word is valid. The white window waits for one pair beyond the last needed word, because its windows step by whole pairs.
+Budget at one pixel a cycle, from the last raw word that an output word needs to that output word, counted as in the interface note, Throughput and latency. The white window waits for one pair beyond the last needed word, because its windows step by whole pairs.
 
 =============================================  ======
 part                                           cycles
@@ -248,7 +248,7 @@ Clocking, reset and test
 
 There is one clock, ``clk``, with no dividers or generated clocks. In ``scan_shift`` the same port runs at 5 ns with ``scan_en`` held high. Each stage group sits behind an ``rmd_clock_gate``, enabled by the pipeline advance and that stage's valid bit, with its test enable on ``scan_en``. Each SRAM has a gate of its own, enabled by its access (see Memories).
 
-``rst_n`` passes the two flip-flops of ``rmd_reset_sync`` and one more register. The logic takes the delayed copy. The port flops (``in_ready``, ``out_valid`` and the skid's valid flags) are held by both copies, so the ports close a cycle before the logic enters reset and open a cycle after it leaves. Every clock gate is forced on while the reset is asserted, so that the synchronous reset reaches the registers behind it.
+``rst_n`` passes the two flip-flops of ``rmd_reset_sync`` and one more register. The logic takes the delayed copy. The port flops (``in_ready``, ``out_valid`` and the skid's valid flags) are held by both copies, so the ports close a cycle before the logic enters reset and open a cycle after it leaves. Every clock gate in front of a register with a synchronous reset is forced on while the reset is asserted.
 
 Full scan uses 12 chains of equal length within one flop. Flip-flops are swapped to scan cells after the floorplan and stitched by location after the first global placement. No chain ends on the synchroniser's first stage. The scan cell has only an inverted output. A chain inverts at each such cell, and the shift simulation accounts for it. ``scan_out`` is tied low in the RTL and driven once the chains are stitched.
 
