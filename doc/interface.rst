@@ -168,5 +168,6 @@ the same where that raw word is the last of its row, at most                    
 - At one pixel a cycle ``in_ready`` is low in the cycle after every accepted word, whatever its kind, and ``out_valid`` is low in the cycle after every transfer. At two pixels a cycle a word can be taken on each stream in every cycle.
 - The row time holds for the rows of one stripe. A change to a stripe of the same or a larger width adds only the time to take the header and register words between the stripes, two cycles a word at one pixel a cycle and one at two. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).
 - A row slot lasts as long as the widest row it serves. The three rows received after a wider row, whether of the same stripe or of the next, can each take as long as that row (*W* cycles for width *W* at one pixel a cycle, *W*/2 at two), and ``in_ready`` is low for the difference. After a stripe of one or two rows this reaches into the stripe after it.
-- Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, the output word of pair *p* is valid within the cycles of the table after the cycle in which that raw word is accepted, which is within the bound of 40 at both values.
+- Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, with the source always valid and ``out_ready`` high, the output word of pair *p* can be taken within the edges of the table after the edge that takes that raw word, within the bound of 40 at both values. An output stall leaves no delay behind it. At one pixel a cycle the pipeline holds while a pixel word waits in the output FIFO, so a raw word taken after ``out_ready`` rises again sees the figures of the table.
+- The bound of 40 is not met when the source pauses in mid-row. The pipeline advances as a whole, so a pause after the last raw word that a pixel needs holds that pixel as well, and it can leave up to 32 cycles plus the pause after that word. The testbench's run with random source gaps measures 107 cycles at one pixel a cycle and 153 at two. A pause at a row end or after a stripe's last word costs nothing.
 - The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.

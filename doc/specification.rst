@@ -153,7 +153,7 @@ At one pixel a cycle a beat lasts two cycles, and each register that steps once 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
 
-The pipeline advances as a whole. A cycle counts only where the advance register is set, and a stall freezes the beat phase with everything else. The register is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
+The pipeline advances as a whole. A cycle counts only where the advance register is set, and a stall freezes the beat phase with everything else. The register is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. At two pixels a cycle the flag rises at three words. At one pixel a cycle the FIFO drains no faster than the pipeline fills it, so the flag rises whenever a pixel word is left in the FIFO after the cycle's pop, and the pipeline holds its input until the words that an output stall left behind have gone. A status or signature word at the FIFO's tail does not raise it, because no pixel word follows one before the FIFO is empty again. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
 
 A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is promised only for the cycle after a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
 

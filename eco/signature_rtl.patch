@@ -245,8 +245,8 @@
    // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
    // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
 @@ -110,6 +160,7 @@
-   // status word, which no pixel word follows before the FIFO is empty again. A pixel word left by
-   // an output stall would otherwise delay every later word until the row ends.
+   // is a status word, which no pixel word follows before the FIFO is empty again. A pixel word left
+   // by an output stall would otherwise delay every later word until the row ends.
    logic [DEPTH-1:0][28:0] fifo;
 +  logic [DEPTH-1:0]       fifo_signature;
    logic [2:0]             write_q;

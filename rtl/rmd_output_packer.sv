@@ -106,9 +106,9 @@ module rmd_output_packer
   // FIFO
   // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
   // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
-  // rate the almost-full flag rises on any word left after the cycle's pop, unless the newest is a
-  // status word, which no pixel word follows before the FIFO is empty again. A pixel word left by
-  // an output stall would otherwise delay every later word until the row ends.
+  // rate the almost-full flag also rises on any word left after the cycle's pop, unless the newest
+  // is a status word, which no pixel word follows before the FIFO is empty again. A pixel word left
+  // by an output stall would otherwise delay every later word until the row ends.
   logic [DEPTH-1:0][28:0] fifo;
   logic [2:0]             write_q;
   logic [2:0]             read_q;
@@ -149,8 +149,8 @@ module rmd_output_packer
       tail_status_q <= 1'b0;
     end else begin
       write_q <= write_q + 3'(fifo_push);
-      almost_full_q <= HALF_RATE ? ((count + 3'(fifo_push) - 3'(load)) != 3'd0) & ~tail_status
-                                 : (count + 3'(fifo_push)) >= 3'(FULL_MARK);
+      almost_full_q <= ((count + 3'(fifo_push)) >= 3'(FULL_MARK))
+                     | (HALF_RATE & ((count + 3'(fifo_push) - 3'(load)) != 3'd0) & ~tail_status);
       tail_status_q <= tail_status;
     end
   end
