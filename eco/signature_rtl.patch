@@ -144,7 +144,7 @@
  
    // GUIDED LANES
    input  logic                       guided_valid,
-@@ -31,6 +32,7 @@
+@@ -32,6 +33,7 @@
  
    logic        out_valid_q;
    logic [28:0] out_word_q;
@@ -152,7 +152,7 @@
    logic        out_clock;
  
    // PAIR
-@@ -60,28 +62,36 @@
+@@ -61,28 +63,36 @@
    end
  
    // WORDS
@@ -191,7 +191,7 @@
        if (word_valid & guided_tag[1])
          rows_q <= '0;
        else if (word_valid & guided_tag[0])
-@@ -99,10 +109,50 @@
+@@ -100,10 +110,50 @@
    always_ff @(posedge status_clock)
      status_q <= {rows_q + 12'd1, guided_tag[2], guided_tag[10:3]};
  
@@ -243,16 +243,16 @@
 +
    // FIFO
    // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
-   // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
-@@ -110,6 +160,7 @@
-   // is a status word, which no pixel word follows before the FIFO is empty again. A pixel word left
-   // by an output stall would otherwise delay every later word until the row ends.
+   // to the output register. At either rate the FIFO drains no faster than the pipeline fills it,
+@@ -113,6 +163,7 @@
+   // let through while out_ready is high, because no pixel word follows it before the FIFO is empty
+   // again, but not during a stall, which would queue the next stripe's words behind it.
    logic [DEPTH-1:0][28:0] fifo;
 +  logic [DEPTH-1:0]       fifo_signature;
    logic [2:0]             write_q;
    logic [2:0]             read_q;
    logic                   almost_full_q;
-@@ -128,6 +179,7 @@
+@@ -131,6 +182,7 @@
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
      logic        entry_clock;
      logic [28:0] word_q;
@@ -260,7 +260,7 @@
  
      rmd_clock_gate u_gate (
        .clk        (clk),
-@@ -136,10 +188,13 @@
+@@ -139,10 +191,13 @@
        .gated_clk  (entry_clock)
      );
  
@@ -275,7 +275,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -186,10 +241,12 @@
+@@ -189,10 +244,12 @@
      .gated_clk  (out_clock)
    );
  

@@ -28,6 +28,7 @@ module rmd_output_packer
   // and the advance register follows it a cycle later, so one more word can come.
   localparam int DEPTH = 4;
   localparam int FULL_MARK = 3;
+  localparam int BACKLOG_MARK = HALF_RATE ? 1 : 2;    // words held after the pop beyond the steady flow
 
   logic        out_valid_q;
   logic [28:0] out_word_q;
@@ -105,10 +106,12 @@ module rmd_output_packer
 
   // FIFO
   // At one pixel a cycle a word that finds the FIFO and the output register empty goes straight
-  // to the output register. The FIFO then drains no faster than the pipeline fills it, so at that
-  // rate the almost-full flag also rises on any word left after the cycle's pop, unless the newest
-  // is a status word, which no pixel word follows before the FIFO is empty again. A pixel word left
-  // by an output stall would otherwise delay every later word until the row ends.
+  // to the output register. At either rate the FIFO drains no faster than the pipeline fills it,
+  // so the almost-full flag also rises on a backlog: any word left after the cycle's pop at one
+  // pixel a cycle, and more than the one word in flight at two. A backlog left by an output stall
+  // would otherwise delay every later pixel word until the row ends. A status word at the tail is
+  // let through while out_ready is high, because no pixel word follows it before the FIFO is empty
+  // again, but not during a stall, which would queue the next stripe's words behind it.
   logic [DEPTH-1:0][28:0] fifo;
   logic [2:0]             write_q;
   logic [2:0]             read_q;
@@ -150,7 +153,7 @@ module rmd_output_packer
     end else begin
       write_q <= write_q + 3'(fifo_push);
       almost_full_q <= ((count + 3'(fifo_push)) >= 3'(FULL_MARK))
-                     | (HALF_RATE & ((count + 3'(fifo_push) - 3'(load)) != 3'd0) & ~tail_status);
+                     | (((count + 3'(fifo_push) - 3'(load)) >= 3'(BACKLOG_MARK)) & ~(tail_status & out_ready));
       tail_status_q <= tail_status;
     end
   end

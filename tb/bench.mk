@@ -52,3 +52,30 @@ bench-verilator: $(VERILATOR_BENCH)
 
 bench-other: $(VERILATOR_OTHER_BENCH)
 	$(call verilator_runs,$(VERILATOR_OTHER_BENCH))
+
+# STALL SWEEP
+# Periodic out_ready stalls of every length and phase against the latency bound, at both sizes, on cases that
+# tests/stall_sweep.py writes into the build folder. Each binary runs from there, where it finds them.
+SWEEP_DIR = $(BENCH_DIR)/stall_sweep
+
+$(SWEEP_DIR)/runs.txt: tests/stall_sweep.py tests/gen_cases.py model/rmd_model.py
+	@mkdir -p $(SWEEP_DIR)/tests/cases
+	python3 tests/stall_sweep.py --cases $(SWEEP_DIR)/tests/cases --list $@.new > $(SWEEP_DIR)/cases.log
+	@mv $@.new $@
+
+.PHONY: stall-sweep
+stall-sweep: $(SWEEP_DIR)/runs.txt $(VERILATOR_BENCH) $(VERILATOR_OTHER_BENCH)
+	@status=0; for bench in $(abspath $(VERILATOR_BENCH) $(VERILATOR_OTHER_BENCH)); do \
+	    passed=0; failed=0; worst=0; \
+	    for run in $$(cat $(SWEEP_DIR)/runs.txt); do \
+	        log=$(SWEEP_DIR)/$$(basename $$(dirname $$bench))_$${run#test=}.log; \
+	        (cd $(SWEEP_DIR) && $$bench $(VERILATOR_START) +$$run +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	        if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	            passed=$$((passed + 1)); else failed=$$((failed + 1)); grep -m 1 -E "BENCH FAIL|%Error" $$log || echo "$$run: no verdict"; fi; \
+	        cycles=$$(sed -n 's/^latency bound: .* worst \([0-9]*\) cycles.*/\1/p' $$log); \
+	        if [ -z "$$cycles" ]; then failed=$$((failed + 1)); echo "$$run: no latency bound line"; \
+	        elif [ $$cycles -gt $$worst ]; then worst=$$cycles; fi; \
+	    done; \
+	    echo "stall sweep $$(basename $$(dirname $$bench)): $$passed passed, $$failed failed, worst latency $$worst cycles"; \
+	    test $$failed -eq 0 || status=1; \
+	done; exit $$status
