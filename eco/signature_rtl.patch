@@ -1,25 +1,25 @@
 --- a/rtl/hoodoo_rmd.sv
 +++ b/rtl/hoodoo_rmd.sv
-@@ -42,6 +42,7 @@
-   logic                      phase;
+@@ -46,6 +46,7 @@
+   logic                      stream_start;
    logic                      almost_full;
    logic                      status_pushed;
 +  logic                      signature;
    logic                      table_write;
    logic [7:0]                table_address;
    logic [63:0]               table_data;
-@@ -72,6 +73,7 @@
+@@ -76,6 +77,7 @@
      .in_data      (in_data),
      .almost_full  (almost_full),
      .status_pushed(status_pushed),
 +    .signature    (signature),
      .advance      (advance),
      .phase        (phase),
-     .table_write  (table_write),
-@@ -263,6 +265,7 @@
+     .flow         (flow),
+@@ -277,6 +279,7 @@
      .port_reset   (port_reset),
      .scan_en      (scan_en),
-     .advance      (advance),
+     .advance      (flow),
 +    .signature    (signature),
      .guided_valid (guided_out_valid),
      .guided_odd   (guided_out_odd),
@@ -33,8 +33,8 @@
 +  output logic                      signature,       // signature bit of the oldest stripe awaiting its status word
    output logic                      advance,
    output logic                      phase,           // second cycle of a beat, at one pixel a cycle
- 
-@@ -160,11 +161,13 @@
+   output logic                      flow,            // back end advance
+@@ -164,11 +165,13 @@
    logic [2:0]  pending_white_shift_q;
    logic [2:0]  pending_guide_shift_q;
    logic [2:0]  pending_chroma_shift_q;
@@ -48,7 +48,7 @@
    logic [15:0] stage_white_q;
    logic [15:0] stage_red_q;
    logic [15:0] stage_green_q;
-@@ -216,7 +219,7 @@
+@@ -220,7 +223,7 @@
    assign header_take = settle & is_header;
    assign header_bad = (head[7:0] == 8'd0) | (head[19:8] == 12'd0);
    assign register_take = settle & is_register;
@@ -57,7 +57,7 @@
    assign table_take = settle & is_table & (outstanding_q == 4'd0);
    assign drop = pixel_drop | pending_drop | (header_take & header_bad) | is_unknown | (register_take & register_unused);
    assign pop = pixel_load | pixel_drop | header_take | register_take | table_take | is_unknown;
-@@ -384,6 +387,40 @@
+@@ -388,6 +391,40 @@
      end
    end
  
@@ -98,7 +98,7 @@
    logic header_clock;
  
    rmd_clock_gate u_header_gate (
-@@ -406,11 +443,13 @@
+@@ -410,11 +447,13 @@
        pending_white_shift_q <= '0;
        pending_guide_shift_q <= '0;
        pending_chroma_shift_q <= '0;
@@ -112,7 +112,7 @@
      end else begin
        if (register_take) begin
          case (head[27:24])
-@@ -419,6 +458,7 @@
+@@ -423,6 +462,7 @@
            4'd2: pending_white_shift_q <= head[2:0];
            4'd3: pending_guide_shift_q <= head[2:0];
            4'd4: pending_chroma_shift_q <= head[2:0];
@@ -120,7 +120,7 @@
            default: ;
          endcase
        end
-@@ -428,6 +468,7 @@
+@@ -432,6 +472,7 @@
          active_white_shift_q <= pending_white_shift_q;
          active_guide_shift_q <= pending_guide_shift_q;
          active_chroma_shift_q <= pending_chroma_shift_q;

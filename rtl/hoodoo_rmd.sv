@@ -40,6 +40,10 @@ module hoodoo_rmd
   // DECODER
   logic                      advance;
   logic                      phase;
+  logic                      flow;
+  logic                      stream_advance;
+  logic                      stream_phase;
+  logic                      stream_start;
   logic                      almost_full;
   logic                      status_pushed;
   logic                      table_write;
@@ -74,6 +78,10 @@ module hoodoo_rmd
     .status_pushed(status_pushed),
     .advance      (advance),
     .phase        (phase),
+    .flow         (flow),
+    .stream_advance(stream_advance),
+    .stream_phase (stream_phase),
+    .stream_start (stream_start),
     .table_write  (table_write),
     .table_address(table_address),
     .table_data   (table_data),
@@ -147,6 +155,7 @@ module hoodoo_rmd
     .clk          (clk),
     .reset        (reset_q),
     .advance      (advance),
+    .stream_advance(stream_advance),
     .scan_en      (scan_en),
     .table_write  (table_write),
     .table_address(table_address),
@@ -168,6 +177,7 @@ module hoodoo_rmd
     .clk         (clk),
     .reset       (reset_q),
     .advance     (advance),
+    .flow        (flow),
     .phase       (phase),
     .scan_en     (scan_en),
     .pair_data   (white_pair_data),
@@ -202,7 +212,10 @@ module hoodoo_rmd
     .clk          (clk),
     .reset        (reset_q),
     .advance      (advance),
-    .phase        (phase),
+    .flow         (flow),
+    .stream_advance(stream_advance),
+    .stream_phase (stream_phase),
+    .stream_start (stream_start),
     .scan_en      (scan_en),
     .slot_start   (slot_start),
     .guided_slot  (guided_slot),
@@ -234,8 +247,9 @@ module hoodoo_rmd
   rmd_guided_recon #(.TAG_BITS(GUIDED_TAG_BITS)) u_guided (
     .clk         (clk),
     .reset       (reset_q),
-    .advance     (advance),
-    .phase       (phase),
+    .flow        (flow),
+    .stream_advance(stream_advance),
+    .stream_phase(stream_phase),
     .scan_en     (scan_en),
     .pair_data   (guided_pair_data),
     .pair_inside (guided_pair_inside),
@@ -262,7 +276,7 @@ module hoodoo_rmd
     .reset        (reset_q),
     .port_reset   (port_reset),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .advance      (flow),
     .guided_valid (guided_out_valid),
     .guided_odd   (guided_out_odd),
     .guided_pixels(guided_out_pixels),

@@ -5,7 +5,10 @@ module rmd_combined_rows
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       advance,
-  input  logic                       phase,
+  input  logic                       flow,
+  input  logic                       stream_advance,
+  input  logic                       stream_phase,
+  input  logic                       stream_start,
   input  logic                       scan_en,
 
   // SLOT START, in the beat of the input pair
@@ -37,57 +40,55 @@ module rmd_combined_rows
 );
 
   // The guided stream is timed so that the white lane's output pair reaches the window together
-  // with the stored pairs of its column. At two pixels a cycle it starts WHITE_LATENCY + 2 beats
-  // after the input slot. At one pixel a cycle the stream steps in the phase in which the live
-  // pair reaches the window, and starts WHITE_LATENCY + 1 cycles after the input slot, because
-  // the live row passes a register a cycle while the stored rows take two.
-  localparam int START_STAGES = HALF_RATE ? WHITE_LATENCY - 1 : WHITE_LATENCY + 1;
+  // with the stored pairs of its column. It steps on the front's tokens as they reach it, and a
+  // slot's stream starts on the token of its first beat (of the second cycle of that beat at one
+  // pixel a cycle) with the beat count that it has there. At one pixel a cycle the stream steps in
+  // the phase in which the live pair reaches the window, because the live row passes a register a
+  // cycle while the stored rows take two.
   localparam bit STREAM_PHASE = 1'((WHITE_LATENCY + 1) % 2);
+  localparam logic [9:0] START_BEAT = HALF_RATE ? 10'd2 : 10'd1;
   localparam int SLOTS = 4;
 
   // CLOCKS
   logic stream_step;
+  logic stream_beat;
   logic cycle_clock;
   logic beat_clock;
 
-  assign stream_step = ~HALF_RATE | (phase == STREAM_PHASE);
+  assign stream_step = ~HALF_RATE | (stream_phase == STREAM_PHASE);
+  assign stream_beat = stream_advance & stream_step;
 
   rmd_clock_gate u_cycle_gate (
     .clk        (clk),
-    .enable     (advance | reset),
+    .enable     (flow | reset),
     .test_enable(scan_en),
     .gated_clk  (cycle_clock)
   );
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     ((advance & stream_step) | reset),
+    .enable     (stream_beat | reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clock)
   );
 
   // SLOT QUEUE
-  // Slots start in the input beat and reach the stream START_STAGES cycles later, with at most
-  // three slot starts between the two.
-  logic [START_STAGES-1:0]       start_delay_q;
+  // Slots are written in the input beat and read as their stream starts, at most two slot starts
+  // later.
   logic [1:0]                    queue_write_q;
   logic [1:0]                    queue_read_q;
   guided_slot_t [SLOTS-1:0]      queue;
-  logic                          stream_start;
   logic                          stream_load;
 
-  assign stream_start = start_delay_q[START_STAGES-1];
-  assign stream_load = advance & stream_start;
+  assign stream_load = stream_beat & stream_start;
 
-  always_ff @(posedge cycle_clock) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      start_delay_q <= '0;
       queue_write_q <= '0;
       queue_read_q <= '0;
     end else begin
-      start_delay_q <= {start_delay_q[START_STAGES-2:0], slot_start};
-      queue_write_q <= queue_write_q + 2'(slot_start);
-      queue_read_q <= queue_read_q + 2'(stream_start);
+      queue_write_q <= queue_write_q + 2'(advance & slot_start);
+      queue_read_q <= queue_read_q + 2'(stream_load);
     end
   end
 
@@ -138,7 +139,7 @@ module rmd_combined_rows
     if (reset)
       stream_beat_q <= '1;
     else if (stream_start)
-      stream_beat_q <= '0;
+      stream_beat_q <= START_BEAT;
     else if (~&stream_beat_q)
       stream_beat_q <= stream_beat_q + 10'd1;
   end
@@ -146,7 +147,7 @@ module rmd_combined_rows
   assign half = stream_beat_q[9:1];
   assign in_range = stream_slot_q.valid & (half >= 9'd2) & (half <= 9'(stream_slot_q.width_code) + 9'd2);
   assign row_end = stream_beat_q[0] & (half == 9'(stream_slot_q.width_code) + 9'd2);
-  assign read = advance & stream_step & in_range & ~stream_beat_q[0];
+  assign read = stream_beat & in_range & ~stream_beat_q[0];
   assign read_address = 8'(half - 9'd2);
 
   // STREAM STAGES
@@ -193,7 +194,7 @@ module rmd_combined_rows
 
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     (advance & stream_step & (s == 0 ? in_range : valid_q[s > 0 ? s - 1 : 0])),
+      .enable     (stream_beat & (s == 0 ? in_range : valid_q[s > 0 ? s - 1 : 0])),
       .test_enable(scan_en),
       .gated_clk  (stage_clock)
     );
@@ -236,7 +237,7 @@ module rmd_combined_rows
 
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     (advance & (s == 0 ? white_valid : live_valid_q[s > 0 ? s - 1 : 0])),
+      .enable     (flow & (s == 0 ? white_valid : live_valid_q[s > 0 ? s - 1 : 0])),
       .test_enable(scan_en),
       .gated_clk  (live_clock)
     );
@@ -256,7 +257,9 @@ module rmd_combined_rows
     end
   end
 
-  assign write = advance & live_valid_q[1] & live_tag[1][0];
+  // A live pair reaches live[1] in the cycle of the stream token of its own front step, so the
+  // writes fall on the stream's odd beats as they do without a gap.
+  assign write = flow & live_valid_q[1] & live_tag[1][0];
   assign write_ram = live_tag[1][10:9];
   assign write_address = live_tag[1][8:1];
 
@@ -341,7 +344,7 @@ module rmd_combined_rows
 
   rmd_clock_gate u_odd_pair_gate (
     .clk        (clk),
-    .enable     (advance & stream_step & read_pending_q[1]),
+    .enable     (stream_beat & read_pending_q[1]),
     .test_enable(scan_en),
     .gated_clk  (odd_pair_clock)
   );

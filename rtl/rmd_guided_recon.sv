@@ -2,8 +2,9 @@
 module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   input  logic                clk,
   input  logic                reset,
-  input  logic                advance,
-  input  logic                phase,
+  input  logic                flow,
+  input  logic                stream_advance,
+  input  logic                stream_phase,
   input  logic                scan_en,
   input  logic [4:0][31:0]    pair_data,
   input  logic [4:0]          pair_inside,
@@ -57,6 +58,7 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   localparam bit STREAM_PHASE = 1'((WHITE_LATENCY + 1) % 2);
 
   // CLOCK GATES
+  // The window and stage 0 step with the guided stream's token, and the later stages in back end cycles.
   logic              beat_clock;
   logic [STAGES-1:0] stage_clock;
   logic [STAGES-1:0] valid_q;
@@ -65,20 +67,19 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   logic              window_clock;
   logic              pixel_odd;
 
-  assign stream_step = ~HALF_RATE | (phase == STREAM_PHASE);
-  assign pixel_odd = HALF_RATE & (phase == STREAM_PHASE);
+  assign stream_step = ~HALF_RATE | (stream_phase == STREAM_PHASE);
   assign stage_valid = {valid_q[STAGES-2:0], centre_valid & stream_step};
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (advance | reset),
+    .enable     (flow | reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clock)
   );
 
   rmd_clock_gate u_window_gate (
     .clk        (clk),
-    .enable     ((advance & stream_step) | reset),
+    .enable     ((stream_advance & stream_step) | reset),
     .test_enable(scan_en),
     .gated_clk  (window_clock)
   );
@@ -86,32 +87,30 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
   for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((advance & stage_valid[s]) | reset),
+      .enable     (((s == 0 ? stream_advance : flow) & stage_valid[s]) | reset),
       .test_enable(scan_en),
       .gated_clk  (stage_clock[s])
     );
   end
 
   // VALID
-  // Stage 0 holds the beat's centre for both of its cycles.
-  logic              centre_valid_q;
+  // Stage 1 takes the even pixel in the back end cycle after the window steps with a centre and,
+  // at one pixel a cycle, the odd pixel in the next one.
+  logic [1:0]        taken_q;
   logic [STAGES-1:1] pixel_valid_q;
 
-  always_ff @(posedge window_clock) begin
-    if (reset)
-      centre_valid_q <= 1'b0;
-    else
-      centre_valid_q <= stage_valid[0];
-  end
-
   always_ff @(posedge beat_clock) begin
-    if (reset)
+    if (reset) begin
+      taken_q <= '0;
       pixel_valid_q <= '0;
-    else
+    end else begin
+      taken_q <= {taken_q[0] & HALF_RATE, stream_advance & stage_valid[0]};
       pixel_valid_q <= stage_valid[STAGES-1:1];
+    end
   end
 
-  assign valid_q = {pixel_valid_q, centre_valid_q};
+  assign pixel_odd = taken_q[1];
+  assign valid_q = {pixel_valid_q, |taken_q};
 
   assign out_valid = valid_q[STAGES-1];
 

@@ -5,6 +5,7 @@ module rmd_noise_table
   input  logic        clk,
   input  logic        reset,
   input  logic        advance,
+  input  logic        stream_advance,       // the guided stream's token
   input  logic        scan_en,
 
   // TABLE WRITE
@@ -60,15 +61,17 @@ module rmd_noise_table
   logic [GUIDED_TAKE-1:0] guided_pending_q;
 
   assign white_read = advance & white_lookup;
-  assign guided_read = advance & guided_lookup;
+  assign guided_read = stream_advance & guided_lookup;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       white_pending_q <= '0;
       guided_pending_q <= '0;
-    end else if (advance) begin
-      white_pending_q <= {white_pending_q[WHITE_TAKE-2:0], white_lookup};
-      guided_pending_q <= {guided_pending_q[GUIDED_TAKE-2:0], guided_lookup};
+    end else begin
+      if (advance)
+        white_pending_q <= {white_pending_q[WHITE_TAKE-2:0], white_lookup};
+      if (stream_advance)
+        guided_pending_q <= {guided_pending_q[GUIDED_TAKE-2:0], guided_lookup};
     end
   end
 
@@ -116,7 +119,7 @@ module rmd_noise_table
     .reset    (reset),
     .scan_en  (scan_en),
     .read     (guided_read),
-    .take     (advance & guided_pending_q[GUIDED_TAKE-1]),
+    .take     (stream_advance & guided_pending_q[GUIDED_TAKE-1]),
     .read_data(guided_word),
     .data     (guided_sigma)
   );

@@ -17,6 +17,10 @@ module rmd_packet_decoder
   input  logic                      status_pushed,
   output logic                      advance,
   output logic                      phase,           // second cycle of a beat, at one pixel a cycle
+  output logic                      flow,            // back end advance
+  output logic                      stream_advance,  // front step that reaches the guided stream
+  output logic                      stream_phase,
+  output logic                      stream_start,
 
   // NOISE TABLE WRITE
   output logic                      table_write,
@@ -503,6 +507,48 @@ module rmd_packet_decoder
 
   assign advance = advance_q;
   assign phase = phase_q;
+
+  // BACK END
+  // The back end steps whenever the output FIFO's flag is clear, and the front steps only with it.
+  // Every front step leaves a token that reaches the guided stream STREAM_DEPTH back end cycles
+  // later, together with the white lane's output of that step, so the stream and its window step
+  // with the front's beats while the rest of the back end drains in cycles. At one pixel a cycle
+  // the slot's stream starts on the token of the second cycle of its first beat.
+  localparam int STREAM_DEPTH = WHITE_LATENCY + 2;
+
+  logic                    flow_q;
+  logic                    slot_started_q;
+  logic                    token_start;
+  logic [STREAM_DEPTH-1:0] token_q;
+  logic [STREAM_DEPTH-1:0] token_start_q;
+  logic                    stream_phase_q;
+
+  assign token_start = HALF_RATE ? slot_started_q : slot_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flow_q <= 1'b0;
+      slot_started_q <= 1'b0;
+      token_q <= '0;
+      token_start_q <= '0;
+      stream_phase_q <= 1'b0;
+    end else begin
+      flow_q <= ~almost_full;
+      if (advance_q)
+        slot_started_q <= slot_start;
+      if (flow_q) begin
+        token_q <= {token_q[STREAM_DEPTH-2:0], advance_q};
+        token_start_q <= {token_start_q[STREAM_DEPTH-2:0], advance_q & token_start};
+      end
+      if (flow_q & token_q[STREAM_DEPTH-1])
+        stream_phase_q <= HALF_RATE & ~stream_phase_q;
+    end
+  end
+
+  assign flow = flow_q;
+  assign stream_advance = flow_q & token_q[STREAM_DEPTH-1];
+  assign stream_phase = stream_phase_q;
+  assign stream_start = token_start_q[STREAM_DEPTH-1];
 
   // BEAT OUTPUTS
   // Reads of the stored rows fall on even beats and writes of the input row on odd beats.

@@ -6,6 +6,7 @@ module rmd_white_denoise
   input  logic                clk,
   input  logic                reset,
   input  logic                advance,
+  input  logic                flow,
   input  logic                phase,
   input  logic                scan_en,
   input  logic [2:0][23:0]    pair_data,
@@ -32,12 +33,13 @@ module rmd_white_denoise
   logic [STAGES-1:0]  stage_valid;
   logic               window_clock;
 
-  // The centre and the window are taken together, in the second phase of the beat.
+  // The centre and the window are taken together, in the second phase of the beat, on a front step.
+  // The later stages step in back end cycles.
   assign stage_valid = {valid_q[STAGES-2:0], centre_valid & (~HALF_RATE | phase)};
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
-    .enable     (advance | reset),
+    .enable     (flow | reset),
     .test_enable(scan_en),
     .gated_clk  (beat_clock)
   );
@@ -45,7 +47,7 @@ module rmd_white_denoise
   for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((advance & stage_valid[s]) | reset),
+      .enable     (((s == 0 ? advance : flow) & stage_valid[s]) | reset),
       .test_enable(scan_en),
       .gated_clk  (stage_clock[s])
     );
@@ -56,7 +58,7 @@ module rmd_white_denoise
     if (reset)
       valid_q <= '0;
     else
-      valid_q <= stage_valid;
+      valid_q <= {stage_valid[STAGES-1:1], advance & stage_valid[0]};
   end
 
   assign out_valid = valid_q[STAGES-1];
