@@ -1,6 +1,6 @@
 --- a/rtl/rmd_packet_decoder.sv
 +++ b/rtl/rmd_packet_decoder.sv
-@@ -202,6 +202,7 @@
+@@ -204,6 +204,7 @@
    logic header_take;
    logic header_bad;
    logic register_take;
@@ -8,7 +8,7 @@
    logic table_take;
    logic drop;
    logic row_done;
-@@ -219,8 +220,9 @@
+@@ -221,8 +222,9 @@
    assign header_take = settle & is_header;
    assign header_bad = (head[7:0] == 8'd0) | (head[19:8] == 12'd0);
    assign register_take = settle & is_register;

@@ -1,6 +1,6 @@
 --- a/rtl/hoodoo_rmd.sv
 +++ b/rtl/hoodoo_rmd.sv
-@@ -46,6 +46,7 @@
+@@ -47,6 +47,7 @@
    logic                      stream_start;
    logic                      almost_full;
    logic                      status_pushed;
@@ -8,7 +8,7 @@
    logic                      table_write;
    logic [7:0]                table_address;
    logic [63:0]               table_data;
-@@ -76,6 +77,7 @@
+@@ -78,6 +79,7 @@
      .in_data      (in_data),
      .almost_full  (almost_full),
      .status_pushed(status_pushed),
@@ -16,7 +16,7 @@
      .advance      (advance),
      .phase        (phase),
      .flow         (flow),
-@@ -277,6 +279,7 @@
+@@ -292,6 +294,7 @@
      .port_reset   (port_reset),
      .scan_en      (scan_en),
      .advance      (flow),
@@ -34,7 +34,7 @@
    output logic                      advance,
    output logic                      phase,           // second cycle of a beat, at one pixel a cycle
    output logic                      flow,            // back end advance
-@@ -164,11 +165,13 @@
+@@ -166,11 +167,13 @@
    logic [2:0]  pending_white_shift_q;
    logic [2:0]  pending_guide_shift_q;
    logic [2:0]  pending_chroma_shift_q;
@@ -48,7 +48,7 @@
    logic [15:0] stage_white_q;
    logic [15:0] stage_red_q;
    logic [15:0] stage_green_q;
-@@ -220,7 +223,7 @@
+@@ -222,7 +225,7 @@
    assign header_take = settle & is_header;
    assign header_bad = (head[7:0] == 8'd0) | (head[19:8] == 12'd0);
    assign register_take = settle & is_register;
@@ -57,7 +57,7 @@
    assign table_take = settle & is_table & (outstanding_q == 4'd0);
    assign drop = pixel_drop | pending_drop | (header_take & header_bad) | is_unknown | (register_take & register_unused);
    assign pop = pixel_load | pixel_drop | header_take | register_take | table_take | is_unknown;
-@@ -388,6 +391,40 @@
+@@ -390,6 +393,40 @@
      end
    end
  
@@ -98,7 +98,7 @@
    logic header_clock;
  
    rmd_clock_gate u_header_gate (
-@@ -410,11 +447,13 @@
+@@ -412,11 +449,13 @@
        pending_white_shift_q <= '0;
        pending_guide_shift_q <= '0;
        pending_chroma_shift_q <= '0;
@@ -112,7 +112,7 @@
      end else begin
        if (register_take) begin
          case (head[27:24])
-@@ -423,6 +462,7 @@
+@@ -425,6 +464,7 @@
            4'd2: pending_white_shift_q <= head[2:0];
            4'd3: pending_guide_shift_q <= head[2:0];
            4'd4: pending_chroma_shift_q <= head[2:0];
@@ -120,7 +120,7 @@
            default: ;
          endcase
        end
-@@ -432,6 +472,7 @@
+@@ -434,6 +474,7 @@
          active_white_shift_q <= pending_white_shift_q;
          active_guide_shift_q <= pending_guide_shift_q;
          active_chroma_shift_q <= pending_chroma_shift_q;

@@ -41,6 +41,7 @@ module hoodoo_rmd
   logic                      advance;
   logic                      phase;
   logic                      flow;
+  logic                      white_advance;
   logic                      stream_advance;
   logic                      stream_phase;
   logic                      stream_start;
@@ -58,6 +59,7 @@ module hoodoo_rmd
   logic                      pair_odd;
   logic                      slot_odd;
   logic                      white_valid;
+  logic                      white_ahead;
   logic [2:0]                white_match;
   logic                      white_row1;
   logic                      white_odd;
@@ -79,6 +81,7 @@ module hoodoo_rmd
     .advance      (advance),
     .phase        (phase),
     .flow         (flow),
+    .white_advance(white_advance),
     .stream_advance(stream_advance),
     .stream_phase (stream_phase),
     .stream_start (stream_start),
@@ -94,6 +97,7 @@ module hoodoo_rmd
     .pair_odd     (pair_odd),
     .slot_odd     (slot_odd),
     .white_valid  (white_valid),
+    .white_ahead  (white_ahead),
     .white_match  (white_match),
     .white_row1   (white_row1),
     .white_odd    (white_odd),
@@ -104,10 +108,13 @@ module hoodoo_rmd
   );
 
   // RAW LINES
+  logic                      white_lookup;
   logic [7:0]                white_bin;
   logic [2:0][23:0]          white_pair_data;
   logic [2:0]                white_pair_inside;
   logic                      white_pair_slot;
+  logic [23:0]               white_ahead_pair;
+  logic                      white_ahead_inside;
   logic                      white_centre_valid;
   logic                      white_centre_row1;
   logic                      white_centre_odd;
@@ -129,15 +136,19 @@ module hoodoo_rmd
     .pair_odd     (pair_odd),
     .slot_odd     (slot_odd),
     .white_valid  (white_valid),
+    .white_ahead  (white_ahead),
     .white_match  (white_match),
     .white_row1   (white_row1),
     .white_odd    (white_odd),
     .white_shift  (white_shift),
     .white_tag    (white_tag),
+    .white_lookup (white_lookup),
     .white_bin    (white_bin),
     .pair_data    (white_pair_data),
     .pair_inside  (white_pair_inside),
     .pair_slot    (white_pair_slot),
+    .ahead_pair   (white_ahead_pair),
+    .ahead_inside (white_ahead_inside),
     .centre_valid (white_centre_valid),
     .centre_row1  (white_centre_row1),
     .centre_odd   (white_centre_odd),
@@ -148,6 +159,7 @@ module hoodoo_rmd
   // NOISE TABLES
   logic        guided_lookup;
   logic [7:0]  guided_bin;
+  logic        white_take;
   logic [15:0] white_sigma;
   logic [63:0] guided_sigma;
 
@@ -160,8 +172,9 @@ module hoodoo_rmd
     .table_write  (table_write),
     .table_address(table_address),
     .table_data   (table_data),
-    .white_lookup (white_valid),
+    .white_lookup (white_lookup),
     .white_bin    (white_bin),
+    .white_take   (white_take),
     .guided_lookup(guided_lookup),
     .guided_bin   (guided_bin),
     .white_sigma  (white_sigma),
@@ -176,17 +189,19 @@ module hoodoo_rmd
   rmd_white_denoise #(.TAG_BITS(WHITE_TAG_BITS)) u_white (
     .clk         (clk),
     .reset       (reset_q),
-    .advance     (advance),
+    .window_advance(white_advance),
     .flow        (flow),
-    .phase       (phase),
     .scan_en     (scan_en),
     .pair_data   (white_pair_data),
     .pair_inside (white_pair_inside),
     .pair_slot   (white_pair_slot),
+    .ahead_pair  (white_ahead_pair),
+    .ahead_inside(white_ahead_inside),
     .centre_valid(white_centre_valid),
     .centre_row1 (white_centre_row1),
     .centre_odd  (white_centre_odd),
     .centre_sigma(white_sigma),
+    .sigma_take  (white_take),
     .centre_shift(white_centre_shift),
     .centre_tag  (white_centre_tag),
     .out_valid   (white_out_valid),

@@ -40,13 +40,13 @@ module rmd_combined_rows
 );
 
   // The guided stream is timed so that the white lane's output pair reaches the window together
-  // with the stored pairs of its column. It steps on the front's tokens as they reach it, and a
-  // slot's stream starts on the token of its first beat (of the second cycle of that beat at one
-  // pixel a cycle) with the beat count that it has there. At one pixel a cycle the stream steps in
-  // the phase in which the live pair reaches the window, because the live row passes a register a
-  // cycle while the stored rows take two.
+  // with the stored pair of its column or, in a row with whites in odd columns, with the next one.
+  // It steps on the front's tokens as they reach it, and a slot's stream starts on the token of its
+  // first beat (of the second cycle of that beat at one pixel a cycle) with the beat count that it
+  // has there. At one pixel a cycle the stream steps in the phase in which the live pair reaches the
+  // window, because the live row passes a register a cycle while the stored rows take two.
   localparam bit STREAM_PHASE = 1'((WHITE_LATENCY + 1) % 2);
-  localparam logic [9:0] START_BEAT = HALF_RATE ? 10'd2 : 10'd1;
+  localparam logic [9:0] START_BEAT = 10'd3;
   localparam int SLOTS = 4;
 
   // CLOCKS
@@ -216,13 +216,14 @@ module rmd_combined_rows
 
   // LIVE ROW
   // The white lane's output row goes straight into the window as row 4, and is written over
-  // the oldest combined row a word at a time, on the odd beat after that word's read.
+  // the oldest combined row a word at a time, on an odd beat after that word's read.
   logic [1:0]                     live_valid_q;
   logic [2:0][31:0]               live;
   logic [1:0][WHITE_TAG_BITS-1:0] live_tag;
   logic                           write;
   logic [1:0]                     write_ram;
   logic [7:0]                     write_address;
+  logic [63:0]                    write_data;
 
   always_ff @(posedge cycle_clock) begin
     if (reset)
@@ -257,11 +258,49 @@ module rmd_combined_rows
     end
   end
 
-  // A live pair reaches live[1] in the cycle of the stream token of its own front step, so the
-  // writes fall on the stream's odd beats as they do without a gap.
-  assign write = flow & live_valid_q[1] & live_tag[1][0];
-  assign write_ram = live_tag[1][10:9];
-  assign write_address = live_tag[1][8:1];
+  // WRITES
+  // A live pair reaches live[1] in the cycle of the stream token of its own front step. A row with
+  // whites in even columns leaves the white lane a beat earlier than one with whites in odd columns,
+  // and its odd pairs meet the stream on odd beats, where they are written at once. Those of a row
+  // with whites in odd columns meet it on even beats, which are the read beats, so such a word waits
+  // in the late registers for the next stream beat.
+  logic                      late_load;
+  logic                      late_clock;
+  logic [1:0][31:0]          late_q;
+  logic [WHITE_TAG_BITS-1:0] late_tag_q;
+  logic                      late_pending_q;
+  logic                      late_write;
+  logic                      live_write;
+
+  assign late_load = flow & live_valid_q[1] & live_tag[1][11];
+  assign late_write = stream_beat & late_pending_q;
+  assign live_write = flow & live_valid_q[1] & ~live_tag[1][11] & live_tag[1][0];
+
+  rmd_clock_gate u_late_gate (
+    .clk        (clk),
+    .enable     (late_load),
+    .test_enable(scan_en),
+    .gated_clk  (late_clock)
+  );
+
+  always_ff @(posedge late_clock) begin
+    late_q <= {late_q[0], live[1]};
+    late_tag_q <= live_tag[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      late_pending_q <= 1'b0;
+    else if (late_load)
+      late_pending_q <= live_tag[1][0];
+    else if (late_write)
+      late_pending_q <= 1'b0;
+  end
+
+  assign write = live_write | late_write;
+  assign write_ram = late_write ? late_tag_q[10:9] : live_tag[1][10:9];
+  assign write_address = late_write ? late_tag_q[8:1] : live_tag[1][8:1];
+  assign write_data = late_write ? {late_q[0], late_q[1]} : {live[1], live[2]};
 
   // ROW BUFFERS
   logic [3:0][63:0] read_word;
@@ -282,7 +321,7 @@ module rmd_combined_rows
     .read      (read),
     .write     (ram_write[0]),
     .address   (ram_address[0]),
-    .write_data({live[1], live[2]}),
+    .write_data(write_data),
     .read_data (read_word[0])
   );
 
@@ -292,7 +331,7 @@ module rmd_combined_rows
     .read      (read),
     .write     (ram_write[1]),
     .address   (ram_address[1]),
-    .write_data({live[1], live[2]}),
+    .write_data(write_data),
     .read_data (read_word[1])
   );
 
@@ -302,7 +341,7 @@ module rmd_combined_rows
     .read      (read),
     .write     (ram_write[2]),
     .address   (ram_address[2]),
-    .write_data({live[1], live[2]}),
+    .write_data(write_data),
     .read_data (read_word[2])
   );
 
@@ -312,7 +351,7 @@ module rmd_combined_rows
     .read      (read),
     .write     (ram_write[3]),
     .address   (ram_address[3]),
-    .write_data({live[1], live[2]}),
+    .write_data(write_data),
     .read_data (read_word[3])
   );
 

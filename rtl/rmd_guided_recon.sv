@@ -142,11 +142,6 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
     window_slot_q <= {pair_slot, window_slot_q[4:1]};
   end
 
-  always_comb begin
-    for (int row = 0; row < ROWS; row++)
-      window[row] = {window_q[row].pairs, window_q[row].tail, 16'd0};
-  end
-
   // CENTRE
   logic [1:0]          centre_row_q;
   logic [ROWS-1:0]     row_phase_high_q;
@@ -167,6 +162,16 @@ module rmd_guided_recon #(parameter int TAG_BITS = 16) (
       row_phase_high_q[row] <= row_phase[row][1];
       even_colors_q[row] <= row_phase[row][0] ^ column_phase[0];
     end
+  end
+
+  // A live row with whites in odd columns lags the stored rows by one pair, because its pair p + 2 is
+  // never used and would need the white lane to wait for the raw pair after it. Its pairs p - 2 to
+  // p + 1 are read one position further on.
+  always_comb begin
+    for (int row = 0; row < ROWS; row++)
+      window[row] = {window_q[row].pairs, window_q[row].tail, 16'd0};
+    if (even_colors_q[ROWS-1])
+      window[ROWS-1] = {window_q[ROWS-1].pairs[4], window_q[ROWS-1].pairs[4:2], window_q[ROWS-1].pairs[1][31:16], 16'd0};
   end
 
   rmd_delay #(.WIDTH(TAG_BITS), .DEPTH(STAGES)) u_tag (

@@ -13,9 +13,10 @@ module rmd_noise_table
   input  logic [7:0]  table_address,
   input  logic [63:0] table_data,           // {B, G, R, W}
 
-  // LOOKUPS, each taken two beats after its read
+  // LOOKUPS
   input  logic        white_lookup,
   input  logic [7:0]  white_bin,
+  input  logic        white_take,           // the white lane takes its oldest word
   input  logic        guided_lookup,
   input  logic [7:0]  guided_bin,
   output logic [15:0] white_sigma,
@@ -50,29 +51,23 @@ module rmd_noise_table
   end
 
   // LOOKUP TIMING
-  // At one pixel a cycle the white lane takes its lookup three cycles after the read, and the
-  // guided lane four.
-  localparam int WHITE_TAKE = HALF_RATE ? 3 : 2;
+  // The white lane takes its lookup in the back end cycle after its window steps, two cycles or more
+  // after the read. The guided lane takes its lookup four stream tokens after the read at one pixel a
+  // cycle and two at two.
   localparam int GUIDED_TAKE = HALF_RATE ? 4 : 2;
 
   logic                   white_read;
   logic                   guided_read;
-  logic [WHITE_TAKE-1:0]  white_pending_q;
   logic [GUIDED_TAKE-1:0] guided_pending_q;
 
   assign white_read = advance & white_lookup;
   assign guided_read = stream_advance & guided_lookup;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      white_pending_q <= '0;
+    if (reset)
       guided_pending_q <= '0;
-    end else begin
-      if (advance)
-        white_pending_q <= {white_pending_q[WHITE_TAKE-2:0], white_lookup};
-      if (stream_advance)
-        guided_pending_q <= {guided_pending_q[GUIDED_TAKE-2:0], guided_lookup};
-    end
+    else if (stream_advance)
+      guided_pending_q <= {guided_pending_q[GUIDED_TAKE-2:0], guided_lookup};
   end
 
   // NT0, WHITE LANE
@@ -96,7 +91,7 @@ module rmd_noise_table
     .reset    (reset),
     .scan_en  (scan_en),
     .read     (white_read),
-    .take     (advance & white_pending_q[WHITE_TAKE-1]),
+    .take     (white_take),
     .read_data(white_word[15:0]),
     .data     (white_sigma)
   );

@@ -18,6 +18,7 @@ module rmd_packet_decoder
   output logic                      advance,
   output logic                      phase,           // second cycle of a beat, at one pixel a cycle
   output logic                      flow,            // back end advance
+  output logic                      white_advance,   // step of the white lane's window
   output logic                      stream_advance,  // front step that reaches the guided stream
   output logic                      stream_phase,
   output logic                      stream_start,
@@ -37,6 +38,7 @@ module rmd_packet_decoder
   output logic                      pair_odd,
   output logic                      slot_odd,
   output logic                      white_valid,     // pair j - 4 belongs to the white-lane row
+  output logic                      white_ahead,     // and so does pair j - 3
   output logic [2:0]                white_match,     // RAW0, RAW1 and live row in the white row's stripe
   output logic                      white_row1,
   output logic                      white_odd,
@@ -513,8 +515,10 @@ module rmd_packet_decoder
   // Every front step leaves a token that reaches the guided stream STREAM_DEPTH back end cycles
   // later, together with the white lane's output of that step, so the stream and its window step
   // with the front's beats while the rest of the back end drains in cycles. At one pixel a cycle
-  // the slot's stream starts on the token of the second cycle of its first beat.
-  localparam int STREAM_DEPTH = WHITE_LATENCY + 2;
+  // the white window steps in the second cycle of the beat that takes its live pair, and the slot's
+  // stream starts on the token of that cycle. At two pixels a cycle the window steps on the token a
+  // cycle after the front, since the front's next step waits for the next pair.
+  localparam int STREAM_DEPTH = WHITE_LATENCY + (HALF_RATE ? 2 : 3);
 
   logic                    flow_q;
   logic                    slot_started_q;
@@ -546,6 +550,7 @@ module rmd_packet_decoder
   end
 
   assign flow = flow_q;
+  assign white_advance = HALF_RATE ? advance_q & phase_q : flow_q & token_q[0];
   assign stream_advance = flow_q & token_q[STREAM_DEPTH-1];
   assign stream_phase = stream_phase_q;
   assign stream_start = token_start_q[STREAM_DEPTH-1];
@@ -571,11 +576,12 @@ module rmd_packet_decoder
   assign match_live = d_valid_q[0] & (d_tag_q[0] == d_tag_q[1]);
 
   assign white_valid = step & slot_active_q & (half >= 9'd2) & (half <= white_last_q);
+  assign white_ahead = white_valid & (~beat_q[0] | (half != white_last_q));
   assign white_row1 = ~slot_q[0];
   assign white_match = {match_live, white_row1 | match_above, ~white_row1 | match_above};
   assign white_odd = d_row_q[1][0];
   assign white_shift = d_white_shift_q[1];
-  assign white_tag = {slot_q, pair_index};
+  assign white_tag = {white_odd, slot_q, pair_index};
 
   // GUIDED SLOT
   function automatic logic [1:0] bayer_color(input logic row, input logic column);

@@ -26,7 +26,7 @@ package rmd_pkg;
   localparam int GUIDED_LATENCY = HALF_RATE ? 14 : 15;
 
   // STREAM TAGS
-  localparam int WHITE_TAG_BITS = 11;         // {combined row buffer, pair}
+  localparam int WHITE_TAG_BITS = 12;         // {odd-column whites, combined row buffer, pair}
   localparam int GUIDED_TAG_BITS = 11;        // {unexpected words, cut, stripe end, row end}
 
   // GUIDED SLOT

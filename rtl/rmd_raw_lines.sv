@@ -18,6 +18,7 @@ module rmd_raw_lines
   input  logic                      pair_odd,
   input  logic                      slot_odd,
   input  logic                      white_valid,
+  input  logic                      white_ahead,
   input  logic [2:0]                white_match,
   input  logic                      white_row1,
   input  logic                      white_odd,
@@ -25,12 +26,15 @@ module rmd_raw_lines
   input  logic [WHITE_TAG_BITS-1:0] white_tag,
 
   // NT0 LOOKUP
+  output logic                      white_lookup,
   output logic [7:0]                white_bin,
 
   // WHITE LANE
   output logic [2:0][23:0]          pair_data,
   output logic [2:0]                pair_inside,
   output logic                      pair_slot,
+  output logic [23:0]               ahead_pair,      // the centre row's next pair
+  output logic                      ahead_inside,
   output logic                      centre_valid,
   output logic                      centre_row1,
   output logic                      centre_odd,
@@ -134,17 +138,10 @@ module rmd_raw_lines
   always_ff @(posedge word_clock)
     word_q <= stored;
 
-  // NT0 LOOKUP
-  // Issued from the stored centre row two beats before the centre, ahead of the live sample.
-  logic [1:0][7:0] centre_bins;                   // {odd column, even column}
-
-  assign centre_bins = pair_odd ? {word_q[white_row1][47:40], word_q[white_row1][35:28]}
-                                : {stored[white_row1][23:16], stored[white_row1][11:4]};
-  assign white_bin = centre_bins[white_odd];
-
   // ENTRY STAGE
   logic                      entry_valid_q;
   logic [2:0]                entry_inside_q;
+  logic                      entry_ahead_q;
   logic                      entry_odd_q;
   logic                      entry_slot_q;
   logic                      entry_clock;
@@ -157,9 +154,11 @@ module rmd_raw_lines
     if (reset) begin
       entry_valid_q <= 1'b0;
       entry_inside_q <= '0;
+      entry_ahead_q <= 1'b0;
     end else begin
       entry_valid_q <= white_valid;
       entry_inside_q <= white_valid ? white_match : 3'd0;
+      entry_ahead_q <= white_ahead;
     end
   end
 
@@ -190,40 +189,63 @@ module rmd_raw_lines
   assign pair_inside = entry_inside_q;
   assign pair_slot = entry_slot_q;
 
+  // The centre row's next pair is in the upper half of the word register or, after an odd pair,
+  // already in the capture register, because the next word was read in the beat before.
+  assign ahead_pair = entry_odd_q ? stored[entry_row1_q][23:0] : word_q[entry_row1_q][47:24];
+  assign ahead_inside = entry_ahead_q;
+
+  // NT0 LOOKUP
+  // Issued in the first cycle of the beat whose window takes the centre. A row with whites in even
+  // columns has its centre in the pair just taken, whose bin comes from the stored row, and a row
+  // with whites in odd columns has its centre one pair behind, in the entry stage.
+  logic [7:0]      early_bin;
+  logic            early_lookup;
+  logic            late_lookup;
+  logic [7:0]      late_bin;
+
+  assign early_bin = pair_odd ? word_q[white_row1][35:28] : stored[white_row1][11:4];
+  assign early_lookup = white_valid & ~white_odd;
+  assign late_lookup = (~HALF_RATE | ~phase) & entry_valid_q & entry_row_odd_q;
+  assign late_bin = pair_data[entry_row1_q][23:16];
+  assign white_lookup = early_lookup | late_lookup;
+  assign white_bin = late_lookup ? late_bin : early_bin;
+
   // CENTRE STAGE
+  // A row with whites in odd columns has its centre one pair behind the entry, so only such rows
+  // pass this stage. The others take their centre straight from the entry stage.
   logic                      centre_clock;
 
   logic                      centre_valid_q;
   logic                      centre_row1_q;
-  logic                      centre_odd_q;
   logic [2:0]                centre_shift_q;
   logic [WHITE_TAG_BITS-1:0] centre_tag_q;
+  logic                      early;
 
   always_ff @(posedge beat_clock) begin
     if (reset)
       centre_valid_q <= 1'b0;
     else
-      centre_valid_q <= entry_valid_q;
+      centre_valid_q <= entry_valid_q & entry_row_odd_q;
   end
 
   rmd_clock_gate u_centre_gate (
     .clk        (clk),
-    .enable     (advance & first & entry_valid_q),
+    .enable     (advance & first & entry_valid_q & entry_row_odd_q),
     .test_enable(scan_en),
     .gated_clk  (centre_clock)
   );
 
   always_ff @(posedge centre_clock) begin
     centre_row1_q <= entry_row1_q;
-    centre_odd_q <= entry_row_odd_q;
     centre_shift_q <= entry_shift_q;
     centre_tag_q <= entry_tag_q;
   end
 
-  assign centre_valid = centre_valid_q;
-  assign centre_row1 = centre_row1_q;
-  assign centre_odd = centre_odd_q;
-  assign centre_shift = centre_shift_q;
-  assign centre_tag = centre_tag_q;
+  assign early = entry_valid_q & ~entry_row_odd_q;
+  assign centre_valid = centre_valid_q | early;
+  assign centre_row1 = centre_valid_q ? centre_row1_q : entry_row1_q;
+  assign centre_odd = centre_valid_q;
+  assign centre_shift = centre_valid_q ? centre_shift_q : entry_shift_q;
+  assign centre_tag = centre_valid_q ? centre_tag_q : entry_tag_q;
 
 endmodule

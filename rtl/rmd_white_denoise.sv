@@ -1,23 +1,24 @@
 // White denoise lane: range-weighted mean of each white sample and its six white neighbors.
 module rmd_white_denoise
-  import rmd_pkg::HALF_RATE;
   import rmd_pkg::WHITE_LATENCY;
 #(parameter int TAG_BITS = 16) (
   input  logic                clk,
   input  logic                reset,
-  input  logic                advance,
+  input  logic                window_advance,
   input  logic                flow,
-  input  logic                phase,
   input  logic                scan_en,
   input  logic [2:0][23:0]    pair_data,
   input  logic [2:0]          pair_inside,
   input  logic                pair_slot,
+  input  logic [23:0]         ahead_pair,
+  input  logic                ahead_inside,
   input  logic                centre_valid,
   input  logic                centre_row1,
   input  logic                centre_odd,
   input  logic [15:0]         centre_sigma,
   input  logic [2:0]          centre_shift,
   input  logic [TAG_BITS-1:0] centre_tag,
+  output logic                sigma_take,     // stage 1 takes the oldest NT0 word
   output logic                out_valid,
   output logic [31:0]         out_pair,
   output logic [TAG_BITS-1:0] out_tag
@@ -33,9 +34,8 @@ module rmd_white_denoise
   logic [STAGES-1:0]  stage_valid;
   logic               window_clock;
 
-  // The centre and the window are taken together, in the second phase of the beat, on a front step.
-  // The later stages step in back end cycles.
-  assign stage_valid = {valid_q[STAGES-2:0], centre_valid & (~HALF_RATE | phase)};
+  // The centre and the window are taken together. The later stages step in back end cycles.
+  assign stage_valid = {valid_q[STAGES-2:0], centre_valid};
 
   rmd_clock_gate u_beat_gate (
     .clk        (clk),
@@ -47,7 +47,7 @@ module rmd_white_denoise
   for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
     rmd_clock_gate u_gate (
       .clk        (clk),
-      .enable     (((s == 0 ? advance : flow) & stage_valid[s]) | reset),
+      .enable     (((s == 0 ? window_advance : flow) & stage_valid[s]) | reset),
       .test_enable(scan_en),
       .gated_clk  (stage_clock[s])
     );
@@ -58,23 +58,27 @@ module rmd_white_denoise
     if (reset)
       valid_q <= '0;
     else
-      valid_q <= {stage_valid[STAGES-1:1], advance & stage_valid[0]};
+      valid_q <= {stage_valid[STAGES-1:1], window_advance & stage_valid[0]};
   end
 
   assign out_valid = valid_q[STAGES-1];
+  assign sigma_take = flow & valid_q[0];
 
   rmd_clock_gate u_window_gate (
     .clk        (clk),
-    .enable     (advance & (~HALF_RATE | phase)),
+    .enable     (window_advance),
     .test_enable(scan_en),
     .gated_clk  (window_clock)
   );
 
   // WINDOW
-  // Position 0 holds pair p - 1, position 1 the centre pair p and position 2 pair p + 1.
+  // Positions 0 to 2 hold pairs p - 2 to p, p being the live row's newest pair. The ahead register
+  // holds the centre row's pair p + 1.
   logic [2:0][2:0][23:0] window_q;
   logic [2:0][2:0]       window_inside_q;
   logic [2:0]            window_slot_q;
+  logic [23:0]           ahead_q;
+  logic                  ahead_inside_q;
 
   always_ff @(posedge window_clock) begin
     for (int row = 0; row < 3; row++) begin
@@ -82,6 +86,8 @@ module rmd_white_denoise
       window_inside_q[row] <= {pair_inside[row], window_inside_q[row][2:1]};
     end
     window_slot_q <= {pair_slot, window_slot_q[2:1]};
+    ahead_q <= ahead_pair;
+    ahead_inside_q <= ahead_inside;
   end
 
   // CENTRE
@@ -101,8 +107,8 @@ module rmd_white_denoise
     .data_out   (out_tag)
   );
 
-  rmd_delay #(.WIDTH(16), .DEPTH(2)) u_sigma (
-    .stage_clock(stage_clock[1:0]),
+  rmd_delay #(.WIDTH(16), .DEPTH(1)) u_sigma (
+    .stage_clock(stage_clock[1]),
     .data_in    (centre_sigma),
     .data_out   (sigma)
   );
@@ -114,20 +120,25 @@ module rmd_white_denoise
   );
 
   // NEIGHBOR SELECTION
-  // Neighbors 0 and 1 are two columns away in the centre row, 2 and 3 are in the other raw row
-  // and 4 and 5 in the live row, each one column to the left and right.
+  // A white in an odd column is the odd site of pair p - 1, and one in an even column the even site
+  // of pair p, whose neighbor two columns to the right is in the ahead register. The white therefore
+  // needs no live pair after p. Neighbors 0 and 1 are two columns away in the centre row, 2 and 3 are
+  // in the other raw row and 4 and 5 in the live row, each one column to the left and right.
   function automatic logic [11:0] site(input logic [23:0] pair, input logic odd);
     return odd ? pair[23:12] : pair[11:0];
   endfunction
 
-  function automatic logic present(input logic [2:0] flags, input logic [2:0] slot, input logic [1:0] position);
-    return flags[position] & (slot[position] == slot[1]);
+  function automatic logic present(input logic [2:0] flags, input logic [2:0] slot, input logic [1:0] position,
+                                   input logic [1:0] centre);
+    return flags[position] & (slot[position] == slot[centre]);
   endfunction
 
   logic [1:0]                  centre_row;
   logic [1:0]                  other_row;
   logic                        odd;
+  logic [1:0]                  centre;
   logic [11:0]                 centre_value;
+  logic [11:0]                 centre_color;
   logic [NEIGHBORS-1:0][11:0]  neighbor;
   logic [NEIGHBORS-1:0]        neighbor_inside;
   logic [NEIGHBORS-1:0][11:0]  magnitude;
@@ -135,20 +146,22 @@ module rmd_white_denoise
   assign centre_row = {1'b0, centre_row1_q};
   assign other_row = {1'b0, !centre_row1_q};
   assign odd = centre_odd_q;
-  assign centre_value = site(window_q[centre_row][1], odd);
+  assign centre = odd ? 2'd1 : 2'd2;
+  assign centre_value = site(window_q[centre_row][centre], odd);
+  assign centre_color = site(window_q[centre_row][centre], !odd);
 
   always_comb begin
-    neighbor[0] = site(window_q[centre_row][0], odd);
-    neighbor[1] = site(window_q[centre_row][2], odd);
-    neighbor_inside[0] = present(window_inside_q[centre_row], window_slot_q, 2'd0);
-    neighbor_inside[1] = present(window_inside_q[centre_row], window_slot_q, 2'd2);
+    neighbor[0] = site(window_q[centre_row][centre - 2'd1], odd);
+    neighbor[1] = odd ? site(window_q[centre_row][2], 1'b1) : site(ahead_q, 1'b0);
+    neighbor_inside[0] = present(window_inside_q[centre_row], window_slot_q, centre - 2'd1, centre);
+    neighbor_inside[1] = odd ? present(window_inside_q[centre_row], window_slot_q, 2'd2, centre) : ahead_inside_q;
     for (int i = 0; i < 2; i++) begin
       logic [1:0] row;
       row = (i == 0) ? other_row : 2'd2;
-      neighbor[2 + 2 * i] = site(window_q[row][odd ? 1 : 0], !odd);
-      neighbor[3 + 2 * i] = site(window_q[row][odd ? 2 : 1], !odd);
-      neighbor_inside[2 + 2 * i] = present(window_inside_q[row], window_slot_q, odd ? 2'd1 : 2'd0);
-      neighbor_inside[3 + 2 * i] = present(window_inside_q[row], window_slot_q, odd ? 2'd2 : 2'd1);
+      neighbor[2 + 2 * i] = site(window_q[row][1], !odd);
+      neighbor[3 + 2 * i] = site(window_q[row][2], !odd);
+      neighbor_inside[2 + 2 * i] = present(window_inside_q[row], window_slot_q, 2'd1, centre);
+      neighbor_inside[3 + 2 * i] = present(window_inside_q[row], window_slot_q, 2'd2, centre);
     end
     for (int i = 0; i < NEIGHBORS; i++)
       magnitude[i] = (neighbor[i] >= centre_value) ? neighbor[i] - centre_value : centre_value - neighbor[i];
@@ -185,7 +198,7 @@ module rmd_white_denoise
 
   rmd_delay #(.WIDTH(13), .DEPTH(STAGES - 2)) u_color (
     .stage_clock(stage_clock[STAGES-2:1]),
-    .data_in    ({odd, site(window_q[centre_row][1], !odd)}),
+    .data_in    ({odd, centre_color}),
     .data_out   ({white_odd, color})
   );
 
