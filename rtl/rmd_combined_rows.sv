@@ -73,8 +73,9 @@ module rmd_combined_rows
   );
 
   // SLOT QUEUE
-  // Slots are written in the input beat and read as their stream starts, at most two slot starts
-  // later.
+  // Slots are written in the input beat and read as their stream starts. The stream's token is
+  // STREAM_DEPTH cycles behind the front and a slot takes four beats at least, so at two pixels a
+  // cycle three more slots can start before the oldest is read, which the four entries hold.
   logic [1:0]                    queue_write_q;
   logic [1:0]                    queue_read_q;
   guided_slot_t [SLOTS-1:0]      queue;
