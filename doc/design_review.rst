@@ -1,7 +1,7 @@
 Hoodoo-RMD design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The plan of an all-layer functional change on both grades' release-1.3 layouts, which adds a signature of each stripe's output for release 1.6, was reviewed by two reviewers, each given the requirements, the plan, the released project and the lock, which added D1 to D6. The plan to make that change again at its causes, for release 1.7, was reviewed by one reviewer given the requirements, the plan, the released project and the lock, which added W1 to W5. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below comes with the concrete case that breaks the plan, and the plan and the specification were changed where a fix is listed. A second review of the plan later added the cases S1 to S4, and bring-up of the RTL added F1. The change to one pixel a cycle was reviewed once more in the same way, which added R12 to R14 and the row for the sizing change itself. Before release the signed-off layout was read once more, without a new run, against its constraints, flow scripts, pictures, worst paths and notes, which added V1 to V3. The plan to gate each SRAM's clock by its accesses, for release 1.1, was reviewed by one reviewer given the requirements, the plan and the released design, which added P1 to P5. The plan of the derivative at two pixels a cycle in an outline of its own was reviewed in the same way, given the requirements, the plan, the released project and the locked limits, which added X1 to X4. Before release 1.4 the signed-off derivative was read once more, without a new run, which added H1, and the flat timing that H1 asks for found H2 to H4. The plan of a compact layout of the 1.125 GHz block, for release 1.5, was reviewed by one reviewer given the requirements, the plan, the released project and the locked limits, which added C1 to C3. The plan of an all-layer functional change on both grades' release-1.3 layouts, which adds a signature of each stripe's output for release 1.6, was reviewed by two reviewers, each given the requirements, the plan, the released project and the lock, which added D1 to D6. The plan to make that change again at its causes, for release 1.7, was reviewed by one reviewer given the requirements, the plan, the released project and the lock, which added W1 to W5. The latency mend, with the output FIFO's backlog rule, the back end's own advance and whole layout runs of every configuration, was reviewed twice, each time by one reviewer given the requirements, the plan and the change, which added L1 to L4. The last column names the test or run that covers each row. A row whose run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The tap net gains a load and every flop below it hangs from it, its pins change so the wiring check passes even if it is routed whole, and the repair may not pad start endpoints that lose hold at FF.
      - The gate takes its clock through a tree buffer placed beside the tap net's nearest pin, whose input is the tap's only new load and which is routed as a branch of the tap net's wiring. Every flop below the tap is compared at SS and FF before and after. The repair touches only the new cells and their nets, so no start endpoint is padded.
      - ``clock.rpt`` of ``make eco2-report`` (run 044: 247 flops and gates below the 1.125 GHz tap moved by +1.1 to +2.0 ps at SS), and sign-off ``slack`` at FF in run 045.
+   * - L1
+     - high
+     - A status word at the FIFO's tail lets the pipeline run during an output stall. The next stripe's first pixel words queue behind it, and when ``out_ready`` rises the backlog rule holds the pipeline until the FIFO is empty, so a row-end word taken in that cycle is valid 44 cycles later.
+     - A status or signature word at the tail is let through only while ``out_ready`` is high. The reviewer's stall patterns became the stall sweep.
+     - ``make stall-sweep`` at both sizes, in CI (run 047: 4 of 121 cases failed on the first rule, none now).
+   * - L2
+     - high
+     - The layouts of releases 1.3 and 1.6 are laid out whole from the changed RTL. A chip whose base layers came from an earlier tape-out layout cannot take either function in metal alone, the released DEF hashes can no longer be rebuilt, and the configurations lose their frozen tables.
+     - Stated in the integration notes ("Layouts of releases 1.3 and 1.6") and the README. The ECO scripts stay in the tree and run at commit ``f7102f5``. ``flow/released.json`` holds the hashes of this checkout's sign-off runs, and the release notes keep the releases' own.
+     - Run 049 (sign-off of the eight layouts and their DEF hashes).
+   * - L3
+     - medium
+     - The specification and the interface note still described a pipeline that advances as a whole, a white window that waits for the next pair, and a bound missed when the source pauses.
+     - "Pipeline and stalls", "Beat phases" and "Latency" of the specification and "Throughput and latency" of the interface note describe the two advances, the token, the look-ahead and late registers and the bound as measured.
+     - The documents at the merge of the change, with the figures of run 048.
+   * - L4
+     - low
+     - With the NT0 word now taken on flow and read on the front, a hold register could be loaded while full or taken while empty. The read capture's assertion checks only the capture register's load cycle (the planted late capture), and nothing checks the hold registers.
+     - None in this change. The reviewer's monitors of both, in a scratch copy, never fired over the bench, the stall sweep and 150 random cases. Listed among the known weaknesses of the verification notes.
+     - Not covered by a committed test.

@@ -1,6 +1,22 @@
 Hoodoo-RMD releases
 ===================
 
+Latency of releases 1.0 to 1.7
+------------------------------
+
+The latency figures in the tables below are the workload's, with the source always valid and ``out_ready`` always high. The requirement bounds latency at 40 cycles whenever the output is not stalled, whatever the source does, and under that condition the RTL of release 1.7 (commit ``f7102f5``) misses the bound:
+
+==========================================  ====================  ====================
+run                                         one pixel a cycle     two pixels a cycle
+==========================================  ====================  ====================
+``input_gaps`` (source pauses), worst       107 cycles            153 cycles
+``early_header`` (one output stall), worst  41 cycles             within 40
+stall sweep (periodic output stalls)        20 of 121 over 40,    4 of 121 over 40,
+                                            worst 44 cycles       worst 41 cycles
+==========================================  ====================  ====================
+
+These were measured in run 047 on that commit's RTL. The earlier releases were not measured, and their layouts cannot be rebuilt from a checkout that carries the latency mend.
+
 Release 1.7
 -----------
 

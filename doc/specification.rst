@@ -148,14 +148,20 @@ A slot lasts *L* = max(*W*\ :sub:`in`, *W*\ :sub:`white`, *W*\ :sub:`out`)/2 + 4
 Beat phases
 ~~~~~~~~~~~
 
-At one pixel a cycle a beat lasts two cycles, and each register that steps once a beat loads in one of them. The decoder, the raw line buffers and the white lane's entry and centre registers step in the first cycle of a beat, and the white lane's window and its first stage in the second. The white and guided arithmetic, the live row and the output packer work in cycles, with a valid bit a cycle. The guided column stream, its window and the guided lane's first stage step in the phase in which the live row's pair reaches the window, which is the second phase when ``WHITE_LATENCY`` is even, and start ``WHITE_LATENCY`` + 1 cycles after the input slot. The live row thus passes one register a cycle, as at two pixels a cycle, while the stored rows, read well ahead, take two cycles a register. The guided lane takes the even pixel of a pair in the cycle after its window steps and the odd pixel in the next, and the packer joins the two into one word.
+At one pixel a cycle a beat lasts two cycles, and each register that steps once a beat loads in one of them. The decoder, the raw line buffers and the white lane's entry and centre registers step in the first cycle of a beat, and the white lane's window and its first stage in the second. The white and guided arithmetic, the live row and the output packer work in back-end cycles, with a valid bit a cycle. The guided column stream steps on the token of a front step's second cycle (see Pipeline and stalls) and starts each slot on the token of the second cycle of the slot's first beat. The live row thus passes one register a cycle, as at two pixels a cycle, while the stored rows, read well ahead, take two cycles a register. At two pixels a cycle the white window steps on the token one back-end cycle after the front, because the front's next step waits for the next pair. The guided lane takes the even pixel of a pair in the back-end cycle after its window steps and the odd pixel in the next, and the packer joins the two into one word.
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
 
-The pipeline advances as a whole. A cycle counts only where the advance register is set, and a stall freezes the beat phase with everything else. The register is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear. At two pixels a cycle the flag rises at three words. At one pixel a cycle the FIFO drains no faster than the pipeline fills it, so the flag rises whenever a pixel word is left in the FIFO after the cycle's pop, and the pipeline holds its input until the words that an output stall left behind have gone. A status or signature word at the FIFO's tail does not raise it, because no pixel word follows one before the FIFO is empty again. The advance register drives the enables of the clock gates of every stage, each combined with that stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
+The pipeline has two advances. The front (the decoder, the raw line buffers, the NT0 lookups, and the white lane's window and first stage) steps on the advance register. It is set when the next cycle has its input pair (or needs none) and the output FIFO's registered almost-full flag is clear, and a stall freezes the beat phase with the rest of the front. The back end steps on the flow register, which is set whenever the flag is clear, so the front never steps without it. The white lane's later stages, the live row, the guided lane and the packer carry a valid bit a cycle and step on flow, so a pixel whose raw words have all arrived leaves while the decoder waits for a pair.
 
-A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is promised only for the cycle after a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. The row buffers are read at most every other beat, so the capture register is enough for them.
+Every front step leaves a token, which reaches the guided stream ``STREAM_DEPTH`` back-end cycles later (12 at one pixel a cycle and 13 at two), in the cycle in which the white lane's output of that step reaches the live row's second register. The guided stream, its stored-row reads, the combined-row writes, the NT1 lookups, the guided window and the guided lane's first stage step only on these tokens, so counted in tokens their order of events is that of a pipeline that advances as a whole. An output stall clears flow and holds everything.
+
+No beat waits for the pair after the last one that a pixel needs. A white in an even column is filtered in the beat of its own pair, with the centre row's next pair from a look-ahead register (``ahead_q``), and its NT0 word is taken by the white lane's first back-end stage. The guided stream runs a beat after the front's pair, so a live row whose whites sit in odd columns enters the guided window one pair behind the stored rows, since its pair *p* + 2 is never used. Its combined words wait one stream beat in ``late_q`` so that they stay off the read beats.
+
+The almost-full flag rises at three words, and also on a backlog: at one pixel a cycle whenever a word is left in the FIFO after the cycle's pop, and at two pixels a cycle whenever more than the one word in flight is left. At either rate the FIFO drains no faster than the pipeline fills it, so a backlog that an output stall left would otherwise delay every later pixel word until the row ends. A status or signature word at the FIFO's tail is let through while ``out_ready`` is high, because no pixel word follows it before the FIFO is empty again, but not during a stall, which would queue the next stripe's words behind it. Each stage's clock gate is enabled by its own advance (the advance register, flow or the token) combined with the stage's valid bit. Only control and valid registers are reset, and the datapath registers are not.
+
+A read of an SRAM is issued only in a beat. Its data is captured in the next cycle by a register enabled by the read alone, because the macro's output is promised only for the cycle after a read. When a second read's data arrives before the pipeline has taken the first, a hold register keeps the first, and the consumer takes the held word first. The noise tables are read in every beat and need the hold register. NT0 is read in front steps and its word taken by the white lane's first back-end stage, and NT1 is read and taken on stream tokens. The row buffers are read at most every other beat, so the capture register is enough for them.
 
 Multiplies of 10 by 10 bits or wider span two stages. The reciprocal takes a table stage and a two-stage Newton step.
 
@@ -218,12 +224,11 @@ The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the 
 Latency
 ~~~~~~~
 
-Budget at one pixel a cycle, from the last raw word that an output word needs to that output word, counted as in the interface note, Throughput and latency. The white window waits for one pair beyond the last needed word, because its windows step by whole pairs.
+The bound of 40 cycles holds for a pixel whenever ``out_ready`` stays high from the edge that takes the last raw word it needs until the pixel is taken, whatever the source does. Budget at one pixel a cycle, from the last raw word that an output word needs to that output word, counted as in the interface note, Throughput and latency:
 
 =============================================  ======
 part                                           cycles
 =============================================  ======
-next pair word, one beat                       2
 input skid, pair register and decode           3
 white window                                   1
 white lane                                     10
@@ -231,12 +236,12 @@ live row into the guided window                3
 guided lane, even pixel                        13
 odd pixel                                      1
 output register                                1
-total in mid-row                               34
+total in mid-row                               32
 last *K* = 3 pairs of a row, 2 (*K* - 1)       4
-total at a row end, against the bound of 40    38
+total at a row end, against the bound of 40    36
 =============================================  ======
 
-At a row end the last word completes the windows of the last three pairs at once, and the one lane takes them a pair a beat, so the last of them leaves four cycles after the first. The bench's workload measured 34 cycles in mid-row and 38 at a row end at commit 94e0102. At two pixels a cycle the same path takes one cycle a beat and both pixels together.
+At a row end the last word completes the windows of the last three pairs at once, and the one lane takes them a pair a beat, so the last of them leaves four cycles after the first. At two pixels a cycle the same path takes one cycle a beat and both pixels together. The workload measures 32 cycles in mid-row and 36 at a row end at one pixel a cycle, and 35 and 34 at two (run 047). A source pause holds only the front, so it delays no pixel whose raw words have all arrived. After an output stall the backlog rule above lets a pixel leave at most a few cycles later than the table, and the stall sweep measures 38 cycles at most at one pixel a cycle and 39 at two.
 
 Throughput
 ~~~~~~~~~~
