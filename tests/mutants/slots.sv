@@ -24,6 +24,12 @@ module slots_top
   logic                       in_ready;
   logic                       advance;
   logic                       phase;
+  logic                       flow;
+  logic                       white_advance;
+  logic                       stream_advance;
+  logic                       stream_phase;
+  logic                       stream_start;
+  logic                       white_ahead;
   logic                       table_write;
   logic [7:0]                 table_address;
   logic [63:0]                table_data;
@@ -62,15 +68,18 @@ module slots_top
     .clk(clk), .reset(reset_q), .port_reset(sync_reset | reset_q), .scan_en(1'b0),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
     .almost_full(almost_full), .status_pushed(status_pushed), .advance(advance), .phase(phase),
+    .flow(flow), .white_advance(white_advance), .stream_advance(stream_advance), .stream_phase(stream_phase),
+    .stream_start(stream_start),
     .table_write(table_write), .table_address(table_address), .table_data(table_data),
     .raw_read(raw_read), .raw_write(raw_write), .raw_write_ram(raw_write_ram), .raw_address(raw_address),
     .pair_valid(pair_valid), .pair(pair), .pair_odd(pair_odd), .slot_odd(slot_odd),
-    .white_valid(lane_valid), .white_match(white_match), .white_row1(white_row1), .white_odd(white_odd),
+    .white_valid(lane_valid), .white_ahead(white_ahead), .white_match(white_match), .white_row1(white_row1), .white_odd(white_odd),
     .white_shift(white_shift), .white_tag(lane_tag), .slot_start(slot_start), .guided_slot(guided_slot)
   );
 
   rmd_combined_rows u_combined_rows (
-    .clk(clk), .reset(reset_q), .advance(advance), .phase(phase), .scan_en(1'b0),
+    .clk(clk), .reset(reset_q), .advance(advance), .flow(flow), .stream_advance(stream_advance),
+    .stream_phase(stream_phase), .stream_start(stream_start), .scan_en(1'b0),
     .slot_start(slot_start), .guided_slot(guided_slot),
     .white_valid(white_valid), .white_pair(white_pair), .white_tag(white_tag),
     .guided_lookup(guided_lookup), .guided_bin(guided_bin),
@@ -79,7 +88,8 @@ module slots_top
     .color_odd(color_odd), .guide_shift(guide_shift), .chroma_shift(chroma_shift), .centre_tag(centre_tag)
   );
 
-  assign observed = 1024'({in_ready, advance, phase, table_write, table_address, table_data, raw_read, raw_write,
+  assign observed = 1024'({in_ready, advance, phase, flow, white_advance, stream_advance, stream_phase, stream_start,
+                           white_ahead, table_write, table_address, table_data, raw_read, raw_write,
                            raw_write_ram, raw_address, pair_valid, pair, pair_odd, slot_odd, lane_valid,
                            white_match, white_row1, white_odd, white_shift, lane_tag, guided_lookup, guided_bin,
                            pair_data, pair_inside, pair_slot, centre_valid, centre_row, row_phase, column_phase,
