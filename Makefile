@@ -13,12 +13,25 @@ DESIGN_JSON ?= designs/$(GRADE).json
 endif
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 
-# CHANGED FUNCTIONS
-# The layouts with the function of release 1.3 (GRADE_eco1 and the derivative) or 1.6 (GRADE_eco2) run the whole
-# flow on the changed copy that eco/ makes, which their design descriptions name.
+# METAL-ONLY CHANGE
+# A tape-out grade's change of release 1.3 is a configuration of its own, GRADE_eco1, whose final database is the
+# grade's tape-out database with spare cells rewired. ECO_BASE names that grade. Whether a configuration runs on a
+# changed copy that eco/ makes is a property of its own, read from its design description: the 1.3 changes and
+# the derivative take that of 1.3, and the layouts of release 1.6 (GRADE_eco2), laid out whole, that of 1.6.
+TAPEOUT_GRADES = hoodoo_rmd hoodoo_rmd_1200
+ECO_BASE := $(patsubst %_eco1,%,$(filter $(addsuffix _eco1,$(TAPEOUT_GRADES)),$(GRADE)))
 CHANGED_COPY := $(shell python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
     print("eco2-source" if any(f.startswith("build/eco2_source/") for f in files) else \
           "eco-source" if any(f.startswith("build/eco1_source/") for f in files) else "")' $(DESIGN_JSON))
+ifneq ($(ECO_BASE),)
+TAPEOUT_BUILD = $(if $(filter hoodoo_rmd,$(ECO_BASE)),build,build/$(ECO_BASE))/flow
+TAPEOUT_DEF = $(TAPEOUT_BUILD)/6_final.def
+TAPEOUT_NETLIST = $(TAPEOUT_BUILD)/6_final.v
+ECO_PLAN = eco/$(GRADE).json
+FLOORPLAN_PLAN = $(TAPEOUT_BUILD)/floorplan_plan.json
+SLICE_PLAN = $(TAPEOUT_BUILD)/slices.json
+SYNTH_NETLIST = $(TAPEOUT_BUILD)/synth/hoodoo_rmd.v
+endif
 CLOCK_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"], 3))' $(DESIGN_JSON))
 export CLOCK_PERIOD_PS
 
@@ -35,6 +48,7 @@ all: place
 include flow/flow.mk
 include eco/source.mk
 include tools/tools.mk
+include flow/eco.mk
 
 synth: $(NETLIST)
 
@@ -74,6 +88,10 @@ include tools/sim.mk
 include tests/mutants/mutants.mk
 include flow/checks.mk
 
+ifneq ($(ECO_BASE),)
+OWN_CHECKS += eco-wiring eco-spares
+endif
+
 # FUNCTION
 # The bench on the RTL with its coverage and mutants, through the sign-off command, and the model's own tests.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -95,8 +113,8 @@ function-grades:
 	    $(MAKE) --no-print-directory function GRADE=$$grade FUNCTION_CHECKS=lock,design,bench || exit 1; \
 	done
 
-# The tests of the ECO scripts of releases 1.3 to 1.7 stay with those scripts, outside the build.
-ECO_SCRIPT_TESTS = tests/test_eco_checks.py tests/test_eco2_checks.py tests/test_eco2_logic.py
+# The tests of the functional change's ECO scripts of releases 1.6 and 1.7 stay with them, outside the build.
+ECO_SCRIPT_TESTS = tests/test_eco2_checks.py tests/test_eco2_logic.py
 
 model-test:
 	python3 -m pytest -q tests $(addprefix --ignore=,$(ECO_SCRIPT_TESTS))

@@ -180,8 +180,11 @@ $(FLOW_BUILD)/6_2_route.odb $(FLOW_BUILD)/6_2_route.def &: $(FLOW_BUILD)/route.i
 	@grep -h "Number of violations" $(FLOW_BUILD)/6_2_route.log | tail -1
 $(FLOW_BUILD)/6_3_eco.odb $(FLOW_BUILD)/6_3_eco.def &: $(FLOW_BUILD)/eco.inputs
 	$(call stage,eco,6_3_eco)
+# A metal-only change makes its final database from the tape-out database instead (flow/eco.mk).
+ifeq ($(ECO_BASE),)
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/final.inputs
 	$(call stage,final,6_final)
+endif
 
 # GDS
 # The kit has no layout for the SRAM, which stays an empty black box.

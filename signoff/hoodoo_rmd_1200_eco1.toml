@@ -3,11 +3,18 @@ design = "designs/hoodoo_rmd_1200_eco1.json"
 
 [vars]
 build = "build/hoodoo_rmd_1200_eco1"
+tapeout = "build/hoodoo_rmd_1200"
 
 [files]
 synth = "$build/flow/synth/hoodoo_rmd.v"
 def = "$build/flow/6_final.def"
 gds = "$build/flow/6_final.gds"
+
+# The metal-only change rewires spare cells of the tape-out layout and routes only the changed nets. The spares
+# keep their places and sizes and only their pins change net, so no cell is excepted.
+[frozen]
+start = "$tapeout/flow/6_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 
 # IR is judged at an SRAM's full-rate draw, the requirement's 3 mW scaled from 1.125 to 1.2 GHz, since the gated
 # SRAMs draw far less on the workload. The same 25.6 mW then stand in power_mw, and the goal below takes them out
