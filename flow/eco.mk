@@ -48,8 +48,8 @@ $(FLOW_BUILD)/change.inputs: $(FLOW_BUILD)/tapeout.checked $(TAP_PROOF) $(ECO_PL
 	$(stamp)
 
 # The router's check then looks at the spliced DEF, in which every net is regular. A marker on a changed net becomes
-# a keep-out, or its unchanged net stays regular, in the next round, as the plan says, three rounds at most.
-ECO_ROUNDS = 1 2 3
+# a keep-out, or its unchanged net stays regular, in the next round, as the plan says, five rounds at most.
+ECO_ROUNDS = 1 2 3 4 5
 
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(ECO_CHANGES) &: $(FLOW_BUILD)/change.inputs
 	python3 flow/eco_edit.py --plan $(ECO_PLAN) --def $(TAPEOUT_DEF) --netlist $(TAPEOUT_NETLIST) --out $(FLOW_BUILD)
