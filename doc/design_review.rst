@@ -314,9 +314,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``make stall-sweep`` at both sizes, in CI (run 047: 4 of 121 cases failed on the first rule, none now).
    * - L2
      - high
-     - The layouts of releases 1.3 and 1.6 are laid out whole from the changed RTL. A chip whose base layers came from an earlier tape-out layout cannot take either function in metal alone, the released DEF hashes can no longer be rebuilt, and the configurations lose their frozen tables.
-     - Stated in the integration notes ("Layouts of releases 1.3 and 1.6") and the README. The ECO scripts stay in the tree and run at commit ``f7102f5``. ``flow/released.json`` holds the hashes of this checkout's sign-off runs, and the release notes keep the releases' own.
-     - Run 049 (sign-off of the eight layouts and their DEF hashes).
+     - The plan laid out the layouts of releases 1.3 and 1.6 whole from the changed RTL. Release 1.3 would then no longer be a metal-only change, a chip whose base layers came from a tape-out layout could not take it in metal alone, and the released DEF hashes could no longer be rebuilt.
+     - The layouts of release 1.3 stay metal-only changes, made again on the mended tape-out layouts with new plans and checked by their frozen tables. Those of release 1.6 are laid out whole, since nothing requires them to be a change of the 1.3 layouts. The integration notes and the README say that the tape-out layouts' base layers change with the mend, that the 1.3 change without the mend stays at commit ``f7102f5``, and ``flow/released.json`` holds this checkout's DEF hashes while the release notes keep the releases' own.
+     - Run 049 (sign-off of the eight layouts, the frozen checks of both 1.3 changes and the DEF hashes).
    * - L3
      - medium
      - The specification and the interface note still described a pipeline that advances as a whole, a white window that waits for the next pair, and a bound missed when the source pauses.

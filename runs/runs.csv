@@ -46,3 +46,6 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 044-eco2-rework-layout,2026-12-22,4085ffa,route and repair of both changes (trial builds),2.3,0,5.5,,,,"scratch route of every changed net with the rest held: 0 router violations, then 303 / 211 / 222 markers at the splice (not taken); tap through a BUFx4 by arrival, leaf flops among their leaves, cells off held M1/M2 sites, branches of clock nets routed held, incremental route from old wiring: skew at SS 36.0 / 26.3 (start 35.8 / 26.3) on the router's extraction, 5 / 33 start nets routed again with the same pins (181 / 39 in 1.6)"
 045-eco2-rework-signoff,2026-12-22,ddeb6d1,full sign-off of both changes,14.0,0,4.8,,0,7317,"SIGNOFF PASS hoodoo_rmd_eco2 31 and hoodoo_rmd_1200_eco2 31 passed with --record after a first run failed clocks at 1.2 GHz (CRC clock slew 61.9 ps at TT, gate resized to ICGx6p67DC); skew 33.6 / 23.7, port skew 18.7 / 12.1, max_clock_tree_path 278.9 / 257.6; setup +14.0 / +17.1, hold at FF +4.8 / +5.3 ps; 28.95 / 31.13 mW; own checks pass but eco2-wiring (4 and 31 start nets routed again with the same pins); parent timing as sign-off"
 046-release-1.7,2026-12-22,5e55e23,release sign-off of eight layouts,14.0,0,4.8,,0,7317,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_eco2 32, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_x2 31, hoodoo_rmd_compact 31; SIGNOFF FAIL hoodoo_rmd_1200_eco2 on rebuilt (setup repair of the placed change swapped one more cell, DEF af6abe43 against 19e1b1f1); six earlier DEFs unchanged, 1.125 GHz change equal to run 045"
+047-latency-bound,2026-12-23,f56923a,bench at both sizes,,,,,,,"locked bench measures the bound under the requirement's condition; packer's almost-full flag rises on an output stall's backlog (status word let through only with out_ready high, after review row L1): early_header worst 38 (was 41), stall sweep 0 of 121 over 40 at both sizes (release 1.7: 20 and 4); input_gaps still 605 / 606 words over 40, worst 107 / 153"
+048-back-end-advance,2026-12-23,3080368,bench at both sizes,,,,,,,"back end steps on flow, guided stream and SRAM accesses on the front's tokens, no wait for the pair after the last needed one: input_gaps 0 words over 40, worst 35 at both sizes; workload 32 mid-row and 36 at a row end (was 34 and 38), 987 and 1,975 pixels per kcycle; control mutants 14 of 20"
+049-latency-mend-layouts,2026-12-23,3080368,full sign-off of eight layouts,14.1,0,3.5,,0,10187,"every layout from the mended RTL: SIGNOFF PASS hoodoo_rmd 30, hoodoo_rmd_1200 30, hoodoo_rmd_eco1 31 (metal-only change again, new plans), hoodoo_rmd_eco2 30 and hoodoo_rmd_1200_eco2 30 (laid out whole), hoodoo_rmd_x2 30, hoodoo_rmd_compact 30; hoodoo_rmd_1200_eco1 not built, one corner-spacing marker beside the counter after three plans; whole-layout runs of both 1.3 changes failed goals (metal-only limits); x2 output pins one pitch west"

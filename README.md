@@ -6,56 +6,60 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ## Targets and results
 
-The figures come from the sign-off runs 016 (`hoodoo_rmd`), 019 (`hoodoo_rmd_1200`), 027 (the derivative, `hoodoo_rmd_x2`) and 034 (the compact layout, `hoodoo_rmd_compact`) unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The metal-only changes of release 1.3 meet every target with their grade's figures (release notes, "Release 1.3"), and the functional changes of release 1.7 meet every target, with the figures of run 045 in the release notes ("Release 1.7").
+The figures come from the sign-off runs of run 049 at commit `3080368` unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The layouts with the functions of releases 1.3 and 1.6 meet every target with their own figures (run 049 and `runs/signoff.csv`).
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | `hoodoo_rmd_x2`, 889 ps | `hoodoo_rmd_compact`, 889 ps | source |
 |---|---|---|---|---|---|---|
-| `func` setup at SS (0.63 V, 100 C) / TT / FF | slack >= 0 | +30.4 / +271.6 / +371.1 ps | +17.1 / +234.0 / +290.4 ps | +38.4 / +280.0 / +351.7 ps | +26.3 / +268.5 / +385.1 ps | sign-off |
-| hold at SS / TT / FF, both modes | slack >= 0 | +15.5 / +10.9 / +5.6 ps | +15.7 / +9.9 / +5.4 ps | +16.4 / +9.8 / +5.2 ps | +15.5 / +10.0 / +5.7 ps | sign-off |
-| scan shift at 200 MHz, setup at SS / TT / FF | slack >= 0 | +492.5 / +597.3 / +654.7 ps | +468.3 / +568.5 / +623.2 ps | +500.5 / +607.6 / +664.6 ps | +512.6 / +616.6 / +671.0 ps | sign-off |
-| `scan_en` to every scan and clock-gate enable in `scan_shift`, setup at SS / hold at FF | slack >= 0 | +3,279.1 / +37.6 ps | +3,346.7 / +56.3 ps | +3,225.3 / +63.8 ps | +3,336.9 / +40.5 ps | `make scan-enable-report` |
+| `func` setup at SS (0.63 V, 100 C) / TT / FF | slack >= 0 | +35.8 / +277.1 / +349.1 ps | +14.1 / +242.8 / +288.1 ps | +24.1 / +264.7 / +323.1 ps | +21.1 / +262.4 / +374.7 ps | sign-off |
+| hold at SS / TT / FF, both modes | slack >= 0 | +20.7 / +11.7 / +6.1 ps | +14.5 / +9.2 / +5.0 ps | +18.3 / +11.6 / +5.3 ps | +17.6 / +11.4 / +6.5 ps | sign-off |
+| scan shift at 200 MHz, setup at SS / TT / FF | slack >= 0 | +520.2 / +622.1 / +677.5 ps | +479.2 / +575.7 / +627.4 ps | +503.0 / +604.0 / +662.0 ps | +521.5 / +623.4 / +679.1 ps | sign-off |
+| `scan_en` to every scan and clock-gate enable in `scan_shift`, setup at SS / hold at FF | slack >= 0 | +3,352.9 / +47.9 ps | +3,337.8 / +52.0 ps | +3,223.8 / +60.8 ps | +3,379.4 / +40.8 ps | `make scan-enable-report` |
 | uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV | as required | as required | as required | as required | `sdc` check |
-| port budgets | 330 ps in, 350 ps out, BUFx4 driver, 4 fF | as required, port skew 18.7 ps | as required, port skew 12.4 ps | as required, port skew 16.4 ps | as required, port skew 8.8 ps | `sdc`, `clocks` checks |
+| port budgets | 330 ps in, 350 ps out, BUFx4 driver, 4 fF | as required, port skew 12.4 ps | as required, port skew 13.4 ps | as required, port skew 16.3 ps | as required, port skew 11.5 ps | `sdc`, `clocks` checks |
 | throughput | >= 984 pixels per 1,000 cycles | 987 | 987 | 1,975 (goal 1,939) | 987 | bench `test=workload` |
-| latency | <= 40 cycles | 38 at a row end, 34 in mid-row | the same | 36 in mid-row, 35 at a row end | 38 at a row end, 34 in mid-row | bench `test=workload` |
-| outline | 4:1, long edges north and south; 54% starting utilisation and a die of 24,350 to 24,360 um2 (x2: 29,480 to 29,495 um2); compact: 65% and a die of at most 20,700 um2 | die 312.12 x 78.03 um (24,355 um2), 53.9% planned | the same die, 54.2% planned | die 343.44 x 85.86 um (29,487.8 um2), 54.0% planned | die 285.12 x 71.28 um (20,323 um2), 65.1% planned | sign-off goals, project checks |
-| pins | stream in north, out south, scan and reset west | 0 of 95 pins off their edge | the same LEF pins | 0 of 95 off their edge, output stream under the guided channel | 0 of 95 off their edge | project checks |
-| static IR drop at SS | <= 3% per rail, with each SRAM's full-rate draw | 1.33% on VDD, 1.18% on VSS | 1.41% on VDD, 1.25% on VSS | 1.70% on VDD, 1.54% on VSS | 1.42% on VDD, 1.26% on VSS | `ir` check |
-| SLVT share | <= 35% of cells | 6.4% | 9.3% | 10.2% | 3.7% | project check |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router and 0 DRC violations, LVS clean | the same | the same | the same (global route: 18 edges one track over adjusted capacity) | `routing`, `drc`, `lvs` |
-| full scan | 12 chains, equal within one flop | 678 or 679 flops a chain, every bit shifted | the same | 874 or 875 flops a chain, every bit shifted | 678 or 679 flops a chain, every bit shifted | scan shift simulation |
-| clock gating | throughout | 97.6% of flops behind 73 stage gates, each SRAM behind its own | the same | 98.2% of flops behind 73 stage gates, each SRAM behind its own | 97.6% of flops behind 73 stage gates, each SRAM behind its own | project checks |
-| SRAM clock pins | within the 60 ps clock slew limit | 32.7 to 33.2 ps at SS | 32.5 to 33.3 ps at SS | 32.6 to 33.0 ps at SS | 32.6 to 33.4 ps at SS | `make sram-report` |
-| sliced registers | within one site of their slot | 1,128 of 1,128 | 1,128 of 1,128 | 1,181 of 1,181 | 1,128 of 1,128 | project check |
-| timing in a parent (flat, port nets joined) | as at sign-off | as `hoodoo_rmd_eco1`, register paths within 0.22 ps, hold at FF +5.6 ps | not timed | register paths within 0.22 ps, hold at FF +5.2 ps | register paths as at sign-off, hold at FF +5.73 ps | `make parent-timing`, runs 030 and 034 |
-| SS model `minimum_period` | at most the period | 858.9 ps | 815.9 ps | 851.7 ps | 862.8 ps | committed views |
-| size | 48,000 placed cells estimated | 42,872 synthesised, 48,048 placed, 315 spares | 43,318 synthesised, 48,231 placed, 315 spares | 62,868 synthesised, 68,983 placed, 441 spares (ceiling 146,000) | 43,258 synthesised, 47,436 placed, 315 spares | `size`, `placement` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 20 of 20 | 29 of 30, 17 of 20 | `mutants` check |
-| workload power (project goal) | <= 33 mW at 1.125 GHz, <= 35.2 mW at 1.2 GHz | 28.8 mW, 8.4 mW of it in the SRAMs | 31.0 mW, 8.9 mW in the SRAMs | 49.3 mW, 15.4 mW in the SRAMs (goal <= 65 mW) | 28.5 mW, 8.4 mW in the SRAMs | `power_mw` less the SRAMs' added draw |
+| latency, workload (source always valid, output always ready) | <= 40 cycles | 36 at a row end, 32 in mid-row | the same | 35 in mid-row, 34 at a row end | 36 at a row end, 32 in mid-row | bench `test=workload` |
+| latency, whatever the source does, with the output not stalled | <= 40 cycles | 35 with source pauses, 36 after one output stall, 38 in the stall sweep | the same | 35 with source pauses, 35 after one output stall, 39 in the stall sweep | as `hoodoo_rmd` | bench `test=input_gaps`, `test=early_header` (measure bit 8), `make stall-sweep` |
+| outline | 4:1, long edges north and south; 54% starting utilisation and a die of 24,350 to 24,360 um2 (x2: 29,480 to 29,495 um2); compact: 65% and a die of at most 20,700 um2 | die 312.12 x 78.03 um (24,355 um2), 53.9% planned | the same die, 54.4% planned | die 343.44 x 85.86 um (29,487.8 um2), 54.1% planned | die 285.12 x 71.28 um (20,323 um2), 65.0% planned | sign-off goals, project checks |
+| pins | stream in north, out south, scan and reset west | 0 of 95 pins off their edge | the same LEF pins | 0 of 95 off their edge, output stream under the guided channel (one pitch west of release 1.4's) | 0 of 95 off their edge | project checks |
+| static IR drop at SS | <= 3% per rail, with each SRAM's full-rate draw | 1.35% on VDD, 1.27% on VSS | 1.44% on VDD, 1.23% on VSS | 1.64% on VDD, 1.52% on VSS | 1.73% on VDD, 1.19% on VSS | `ir` check |
+| SLVT share | <= 35% of cells | 7.7% | 6.1% | 14.5% | 10.5% | project check |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router and 0 DRC violations, LVS clean (global route: 16 edges one track over adjusted capacity) | the same (14 edges) | the same (18 edges) | the same (11 edges) | `routing`, `drc`, `lvs` |
+| full scan | 12 chains, equal within one flop | 682 or 683 flops a chain, every bit shifted | the same | 878 or 879 flops a chain, every bit shifted | 682 or 683 flops a chain, every bit shifted | scan shift simulation |
+| clock gating | throughout | 97.2% of flops behind 74 stage gates, each SRAM behind its own | the same | 97.9% of flops behind 74 stage gates, each SRAM behind its own | 97.2% of flops behind 74 stage gates, each SRAM behind its own | project checks |
+| SRAM clock pins | within the 60 ps clock slew limit | 32.6 to 33.3 ps at SS | 32.5 to 33.2 ps at SS | 32.5 to 33.0 ps at SS | 32.5 to 33.0 ps at SS | `make sram-report` |
+| sliced registers | within one site of their slot | 1,076 of 1,076 | 1,076 of 1,076 | 1,129 of 1,129 | 1,076 of 1,076 | project check |
+| timing in a parent (flat, port nets joined) | as at sign-off | every endpoint more than 1 ps from sign-off a port path, hold at FF +6.08 ps | not timed | the same, hold at FF +5.32 ps | the same, hold at FF +6.54 ps | `make parent-timing`, run 049 |
+| SS model `minimum_period` | at most the period | 853.6 ps | 819.1 ps | 865.8 ps | 868.3 ps | committed views |
+| size | 48,000 placed cells estimated | 42,729 synthesised, 47,188 placed, 315 spares | 43,737 synthesised, 48,401 placed, 315 spares | 63,045 synthesised, 70,092 placed, 441 spares (ceiling 146,000) | 42,854 synthesised, 47,262 placed, 315 spares | `size`, `placement` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 14 of 20 | 29 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 14 of 20 | `mutants` check |
+| workload power (project goal) | <= 33 mW at 1.125 GHz, <= 35.2 mW at 1.2 GHz | 28.7 mW, 8.4 mW of it in the SRAMs | 30.8 mW, 8.9 mW in the SRAMs | 49.7 mW, 15.4 mW in the SRAMs (goal <= 65 mW) | 28.7 mW, 8.4 mW in the SRAMs | `power_mw` less the SRAMs' added draw |
 
 For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.125 GHz and 3.2 mW at 1.2 GHz, the same energy a cycle) to its own `power_mw`, and the workload power is that figure less the 24 mW or 25.6 mW added (integration notes, "Power and IR drop").
 
 ## Status
 
-**Release 1.7: the functional change made again at its causes.** `hoodoo_rmd_eco2` and `hoodoo_rmd_1200_eco2` carry register 5 and the stripe signature of release 1.6, made again on each grade's release-1.3 layout with a patch cut at equal nets, the CRC gate clocked among its siblings and the start's wiring held. Both changes end `SIGNOFF PASS` in their recorded sign-off runs (run 045), with clock skew, port skew and the models' insertion delay back at release 1.3's within 0.9 ps, 381 and 377 cells added against 827 and 590 in 1.6, and 4 and 31 start nets routed again with the same pins against 181 and 39. One requirement is still not met, so by the project's rule the changes are not signed off (below). Release 1.7 is commit `5e55e23`. Its release run from a clean checkout beside the project (run 046) ended `SIGNOFF PASS` for seven of the eight layouts with the locked limits compared, the 1.125 GHz change among them with its recorded DEF (437c2804). The 1.2 GHz change ended `SIGNOFF FAIL` on `rebuilt` alone: its clock stage's setup repair swapped one more cell to SLVT in that build (DEF af6abe43 against the recorded 19e1b1f1), so it is not released as signed off.
+**Latency mend.** The requirement bounds a pixel's latency at 40 cycles whenever the output is not stalled, whatever the source does. Releases 1.0 to 1.7 held that bound only with the source always valid and the output always ready (release notes, "Latency of releases 1.0 to 1.7"). The RTL now meets it at both sizes:
 
-Closed:
-- Releases 1.0 to 1.6, whose figures above come from runs 016 (commit `4c6a238`), 019 (`7e049f4`), 021 and 022 (`92bd83e`), 027 (`1786f65`), 030 (`c3fb60c`) and 034 (`8ba72b1`), each rebuilt unchanged by the later release runs. The release notes give each release's status.
-- Release 1.7's clock targets: clock skew and port skew at SS and the SS model's `min_clock_tree_path` and `max_clock_tree_path` within 3 ps of each grade's 1.3 change (run 045).
-- Release 1.7's patch: 341 and 342 cells added against 541 and 544 in 1.6, proved equal to the changed RTL (run 043), with review rows W1 to W5.
+- The pipeline has two advances. The decoder's side waits for input pairs, while the white lane after its window, the guided lane and the packer drain on their own, and no beat waits for the pair after the last one a pixel needs (specification, "Pipeline and stalls"; run 048). With random source pauses (`test=input_gaps`) the worst latency is 35 cycles at both sizes, against 107 and 153 before.
+- The output FIFO's almost-full flag also rises on a backlog that an output stall left, so the pipeline holds its input until the backlog has gone (run 047). After one stall (`test=early_header`) the worst latency is 36 cycles at one pixel a cycle (41 before), and over the 121 cases of `make stall-sweep` it is 38 at one pixel a cycle and 39 at two (44 and 41 before).
+- The workload measures 32 cycles in mid-row and 36 at a row end at one pixel a cycle (34 and 38 before), and throughput is unchanged.
+
+Every layout was built again from the mended RTL at commit `3080368` and signed off with the locked limits compared (run 049). Seven of the eight end `SIGNOFF PASS`: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_eco1`, `hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact`, with their project checks passing. The metal-only change of release 1.3 is made again on the mended tape-out layouts with new plans. On the 1.2 GHz grade its routing still leaves one corner-spacing marker beside the counter, so `hoodoo_rmd_1200_eco1` is not built at this commit and is not signed off (below).
 
 Open:
-- The 1.2 GHz change does not rebuild the same on a loaded machine: the setup repair of its placed change gave two results within the release run, one of them the recorded DEF (run 046).
-- Only nets whose pins changed may be routed again. The router's incremental session still moves 4 and 31 nets of the start beside the new cells (2 of them clock nets at 1.2 GHz), and routing every changed net with the rest held left 222 to 303 markers of rules that the router does not apply against held wiring (run 044). The requirement stays in `signoff/pending`, and by the project's rule the two changes are not signed off.
-- The 1.125 GHz change's setup at SS is +14.0 ps against +30.4 ps in 1.3, on a guided-lane register whose output also drives the long scan hop to a new flop in the packer (run 045), and its SS model's `minimum_period` is 875.7 ps against 858.9 ps.
-- Hold at FF is thin on every layout, +5.2 to +5.7 ps. The SRAM paths and power rest on a typical-only SRAM view.
-- Global routing leaves gcell edges one track over adjusted capacity, all with free tracks, at the corners of C1 and C2 on every layout (run 036). Detailed routing ended with 0 violations on all of them.
+- `hoodoo_rmd_1200_eco1` is not built. Its change's routing in a scratch session leaves one corner-spacing marker on M2 beside the counter's AO32 `_076928_`, against a held net, after three plans and up to five rounds, and with keep-outs a round did not converge (run 049). It stands in `signoff/pending`. The views under `views/hoodoo_rmd_1200_eco1*` and its rows of `runs/signoff.csv` are still release 1.7's, whose change at commit `f7102f5` lacks the latency mend.
+- The layouts of release 1.6 (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) are whole layout runs of the changed RTL, no longer all-layer changes of the 1.3 layouts, so the wiring requirement of releases 1.6 and 1.7 no longer applies to them. The ECO scripts of those releases stay in the tree, outside the build, and run at commit `f7102f5`.
+- The derivative's output pins moved one pitch (0.432 um) west, because its packer sits in the middle of the guided channel and the channel follows the units' synthesised area. A parent that placed release 1.4's derivative must move its wires to them.
+- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see, and the mutant proofs of `tests/mutants/` stop on a tool error before any proof runs (run 048).
+- No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
+- Hold at FF is thin on every layout, +3.5 ps in `hoodoo_rmd_1200_eco2` and +4.6 to +6.5 ps on the others. The SRAM paths and power rest on a typical-only SRAM view.
+- Global routing leaves 11 to 38 gcell edges one track over adjusted capacity on every layout, all with free tracks. Detailed routing ended with 0 violations on all of them.
 - The signature queue's depth of six rests on reasoning and the bench, not on a proof. A reset can drop a signature word after its status word has left.
-- The open items of releases 1.3 to 1.6 that the release notes list still hold for their layouts: the compact layout's packer place, `rtl` compare points held to random cycles, the thin setup of the 1.2 GHz grade, the workload's narrow stripes, the parent timing's limits, the grades' different trees, the router's extraction in the routed stages, the tapped nets' proof with Yosys and review row F1.
+- The open items of releases 1.3 to 1.6 that the release notes list still hold: `rtl` compare points held to random cycles, the workload's narrow stripes, the parent timing's limits, the grades' different trees, the router's extraction in the routed stages, the tapped nets' proof with Yosys and review row F1.
 
 ## Releases
 
-A release is rebuilt in a clean clone beside the project with its commit checked out. The release notes give each release's contents, figures, sign-off and known limitations.
+A release is rebuilt in a clean clone beside the project with its commit checked out. The layouts of releases 1.0 to 1.7 can be rebuilt only at their own commits, since this checkout carries the latency mend. The release notes give each release's contents, figures, sign-off and known limitations.
 
 | release | commit | release run | what it adds | how it is rebuilt |
 |---|---|---|---|---|
@@ -75,13 +79,13 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | `hoodoo_rmd` | tape-out layout of the 1.125 GHz grade (release 1.2) | 889 ps (1.125 GHz) | `signoff/hoodoo_rmd.toml` | `build/` | `make signoff` |
 | `hoodoo_rmd_1200` | tape-out layout of the 1.2 GHz grade (release 1.2) | 833 ps (1.2 GHz) | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
 | `hoodoo_rmd_eco1` | `hoodoo_rmd` with the metal-only change of release 1.3 | 889 ps | `signoff/hoodoo_rmd_eco1.toml` | `build/hoodoo_rmd_eco1/` | `make signoff GRADE=hoodoo_rmd_eco1` |
-| `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3 | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
-| `hoodoo_rmd_eco2` | `hoodoo_rmd_eco1` with the functional change, as release 1.7 makes it | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
-| `hoodoo_rmd_1200_eco2` | `hoodoo_rmd_1200_eco1` with the functional change, as release 1.7 makes it | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
+| `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3, not built at this commit (Status) | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
+| `hoodoo_rmd_eco2` | the 1.125 GHz grade with the function of release 1.6 (register 5 and the stripe signature), laid out whole | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
+| `hoodoo_rmd_1200_eco2` | the 1.2 GHz grade with the function of release 1.6, laid out whole | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
 | `hoodoo_rmd_x2` | derivative at two pixels a cycle, the function of release 1.3 in its own outline (release 1.4) | 889 ps | `signoff/hoodoo_rmd_x2.toml` | `build/hoodoo_rmd_x2/` | `make signoff GRADE=hoodoo_rmd_x2` |
 | `hoodoo_rmd_compact` | compact layout of the 1.125 GHz block at 65% starting utilisation (release 1.5) | 889 ps | `signoff/hoodoo_rmd_compact.toml` | `build/hoodoo_rmd_compact/` | `make signoff GRADE=hoodoo_rmd_compact` |
 
-A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"). A parent that takes release 1.7 uses the views of `hoodoo_rmd_eco2` or `hoodoo_rmd_1200_eco2`, and one that takes release 1.3 those of `hoodoo_rmd_eco1` or `hoodoo_rmd_1200_eco1` (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF).
+The tape-out layouts, the derivative, the compact layout and the layouts of release 1.6 run the whole flow from their own RTL: the base RTL, or for the function of release 1.3 or 1.6 the copy that the patches in `eco/` make. The layouts of release 1.3 are metal-only changes of their grade's tape-out layout (integration notes, "Metal-only change of release 1.3" and "Layouts of release 1.6"). A parent takes one of the base block, the derivative and the compact layout, whose outlines differ (integration notes, "Derivative at two pixels a cycle", "Compact layout"), and the views of the layout with the function it needs (`views/`, and `make views GRADE=...` for the GDS, netlist and SPEF). The tape-out layouts carry the latency mend, so their base layers differ from those of releases 1.2 to 1.7, and the layouts of release 1.6 are no longer changes of the 1.3 layouts.
 
 ## Documents
 
@@ -91,7 +95,7 @@ A parent takes one of the base block, the derivative and the compact layout, who
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
 - `doc/verification.rst`: the bench runs, the SRAM access counts, the surviving mutants and the known weaknesses of the tests.
 - `doc/release.rst`: what releases 1.0 to 1.7 contain, their figures, their sign-off and their known limitations.
-- `eco/`: the patches of the metal-only change and each grade's plan of it, and the patches of the functional change.
+- `eco/`: the patches of RTL, model and cases that give the functions of releases 1.3 and 1.6, and each grade's plan of the metal-only change of release 1.3.
 - `runs/`: the run table (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: the tools that run each step, with their versions.
 
@@ -101,19 +105,18 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the changes of releases 1.3 and 1.6, the derivative and the compact layout, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
+| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the layouts of releases 1.3 and 1.6, the derivative and the compact layout, the stall sweep, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages to global placement, each saving a database under `build/flow/` |
-| `make signoff` | the flow from a clean checkout to GDS, the views, the sign-off run and the project's checks, then the same for a grade's change |
+| `make signoff` | the flow from a clean checkout to GDS, the views, the sign-off run and the project's checks |
 | `make eco-source` | the changed copy of the RTL, model and case generator (`build/eco1_source/`), and the case `tests/cases/protocol_eco1` |
-| `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the change's tapped nets on the tape-out netlist |
-| `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets the change moved, the spares it used, and the slack of its nets and the counter before and after |
-| `make eco-picture` (with an `_eco1` grade) | the picture of the change's wiring, `doc/<layout>_layout.png` |
 | `make eco2-source` | the changed copy of release 1.6 (`build/eco2_source/`) and the case `tests/cases/protocol_eco2` |
-| `make eco2-logic`, `make eco2`, `make eco2-report`, `make eco2-wiring`, `make eco2-spares`, `make eco2-picture` (with an `_eco2` grade) | the functional change's logic edit and its proof, its layout, its report of cells, nets, taps, clock arrivals, endpoints and chains, the nets it routed, the spares left, and its picture |
-| `make eco2-logic-fault`, `make eco2-route-fault` (with an `_eco2` grade) | the logic edit with a wrong cut forced on it, and the scratch routing session with a held wire moved, each of which must fail |
+| `make tap-proof GRADE=hoodoo_rmd_eco1` | the proof of the metal-only change's tapped nets on the tape-out netlist |
+| `make eco-wiring`, `make eco-spares`, `make eco-timing` (with an `_eco1` grade) | the nets the metal-only change moved, the spares it used, and the slack of its nets and the counter before and after |
+| `make eco-picture` (with an `_eco1` grade) | the picture of the metal-only change's wiring, `doc/<layout>_layout.png` |
+| `make stall-sweep` | the bench on 121 cases of periodic `out_ready` stalls at both sizes, each held to the latency bound of 40 cycles |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
-| `make released-def` | compares a released layout's final DEF with the MD5 its release recorded (`flow/released.json`), and passes for a configuration that is not released |
+| `make released-def` | compares a layout's final DEF with the MD5 that its last recorded sign-off run gave (`flow/released.json`, run 049), and passes for a configuration with none |
 | `make place-classes`, `make signoff-classes` | the worst setup path of each path class in `func` at SS, placed and at sign-off |
 | `make timing-classes` | the failing endpoints by unit and path class, and the worst paths broken down into cells, wires, skew and derate |
 | `make hold-report` | the hold endpoints and buffers by endpoint class after the tree, repair and routing |
@@ -125,4 +128,4 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
 | `make mutant-proofs` | the equivalence proofs of the mutants no port test can see (about 13 minutes, outside CI) |
 
-Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for a metal-only change, `GRADE=hoodoo_rmd_eco2` or `GRADE=hoodoo_rmd_1200_eco2` for a functional change, `GRADE=hoodoo_rmd_x2` for the derivative and `GRADE=hoodoo_rmd_compact` for the compact layout. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
+Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for the metal-only change of release 1.3, `GRADE=hoodoo_rmd_eco2` or `GRADE=hoodoo_rmd_1200_eco2` for that of release 1.6, `GRADE=hoodoo_rmd_x2` for the derivative and `GRADE=hoodoo_rmd_compact` for the compact layout. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
