@@ -20,7 +20,7 @@ These were measured in run 047 on that commit's RTL. The earlier releases were n
 Release 1.7
 -----------
 
-Release 1.7 makes the functional change of release 1.6 again on both grades' release-1.3 layouts, at the causes that kept 1.6's layouts from being a change a block owner would hand over. The function, the patches of RTL, model and cases, the bench, the limits and the six other layouts stay as they are. Only ``hoodoo_rmd_eco2`` and ``hoodoo_rmd_1200_eco2`` change (integration notes, "Functional change").
+Release 1.7 makes the functional change of release 1.6 again on both grades' release-1.3 layouts, at the causes that kept 1.6's layouts from being a change a block owner would hand over. The function, the patches of RTL, model and cases, the bench, the limits and the six other layouts stay as they are. Only ``hoodoo_rmd_eco2`` and ``hoodoo_rmd_1200_eco2`` change (integration notes at commit ``f7102f5``, "Functional change").
 
 .. image:: hoodoo_rmd_eco2_layout.png
    :alt: the change on the 1.125 GHz layout over the whole outline: new and rerouted nets in green, the new cells in the decoder at the west end and in the packer at the east end
@@ -112,7 +112,7 @@ Release 1.7 is commit ``5e55e23``. The release runs (run 046) were made from a c
 Release 1.6
 -----------
 
-Release 1.6 adds register 5 (``signature``) and a per-stripe signature word of kind 5 (a CRC-16 of the stripe's pixel words) to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts: ``hoodoo_rmd_eco2`` (889 ps) and ``hoodoo_rmd_1200_eco2`` (833 ps). With the bit clear the output is that of release 1.3 word for word. The six released layouts stay as they are, and x2 and the compact layout keep the function of 1.3 (integration notes, "Functional change").
+Release 1.6 adds register 5 (``signature``) and a per-stripe signature word of kind 5 (a CRC-16 of the stripe's pixel words) to the function of release 1.3, as a change on every layer of both grades' release-1.3 layouts: ``hoodoo_rmd_eco2`` (889 ps) and ``hoodoo_rmd_1200_eco2`` (833 ps). With the bit clear the output is that of release 1.3 word for word. The six released layouts stay as they are, and x2 and the compact layout keep the function of 1.3 (integration notes at commit ``f7102f5``, "Functional change").
 
 .. image:: hoodoo_rmd_eco2_layout.png
    :alt: the change on the 1.125 GHz layout: new and rerouted nets in green over the cells, the new cells in the decoder at the west end and the packer at the east end
