@@ -229,9 +229,9 @@ The tape-out layouts carry the latency mend, so their base layers differ from th
 Each grade's change is a plan in ``eco/`` (the nets it taps, the spares it takes and the pins it moves), which ``flow/eco_edit.py`` and ``flow/eco_route.py`` apply:
 
 - The tape-out DEF is checked against the hash that the plan records before anything else runs.
-- ``flow/eco_taps.py`` finds the tape-out nets whose random-simulation vectors equal those of the RTL signals, computed from the same registers. The tapped nets carry the register word taken, address bits 27 and 26, the complements of bits 25 and 24, and the complement of the decoder's drop condition ahead of the count's saturation. ``tests/prove_taps.py`` proves each equal to its RTL signal over the same registers and ports.
-- The new term is ``register_take & (a3 | a2 & (a1 | a0))``. It joins the drop condition through a NAND2, an AOI21, an inverter and an OAI21, and a second inverter gives the complement that the counter reads. In the 1.125 GHz grade the counter reads the complement at one AO32 pin. In the 1.2 GHz grade it reads it at one AO32 pin and through one inverter, whose input is moved too.
-- The changed nets are routed in a scratch session from the DEF in which every other net is special wiring, and their wiring is spliced into the tape-out DEF. The router's check of the spliced DEF, with every net regular, then looks at the box of each changed net. The scratch session does not see every rule against special wiring, so a marker on a changed net starts another round, five at most, in which the unchanged net of each marker stays regular, with its wiring, and the scratch session fails if the router changes it. Turning each marker into a keep-out instead left the 1.125 GHz grade's second round with one violation for more than 40 iterations. In the 1.2 GHz grade the counter's AO32 takes the new net on ``B1`` and the net that ``B1`` carried on ``B2``, its symmetric twin, so that the net beside the moved pin is routed with it. Even so, a corner-spacing marker against a held net stays after five rounds, so ``hoodoo_rmd_1200_eco1`` is not built at this commit (run 049).
+- ``flow/eco_taps.py`` finds the tape-out nets whose random-simulation vectors equal those of the RTL signals, computed from the same registers. The tapped nets carry the register word taken, address bits 27 and 26 and the complements of bits 25 and 24. The last tap is the complement of the decoder's drop condition ahead of the count's saturation in the 1.125 GHz grade, and the complement of one of its terms in the 1.2 GHz grade, the drop of a control word while a header is pending (``pending_drop``). ``tests/prove_taps.py`` proves each equal to its RTL signal over the same registers and ports.
+- The new term is ``register_take & (a3 | a2 & (a1 | a0))``. It joins the last tap through a NAND2, an AOI21, an inverter and an OAI21, and a second inverter gives the complement. In the 1.125 GHz grade the counter reads that complement at one AO32 pin. In the 1.2 GHz grade it replaces the complement of ``pending_drop`` at pin ``C`` of the OA211 that forms the complement of the drop condition, so the counter's cells and wiring stay as they are.
+- The changed nets are routed in a scratch session from the DEF in which every other net is special wiring, and their wiring is spliced into the tape-out DEF. The router's check of the spliced DEF, with every net regular, then looks at the box of each changed net. The scratch session does not see every rule against special wiring, so a marker on a changed net starts another round, five at most, in which the unchanged net of each marker stays regular, with its wiring, and the scratch session fails if the router changes it. Turning each marker into a keep-out instead left the 1.125 GHz grade's second round with one violation for more than 40 iterations. In the 1.2 GHz grade, plans that moved pins of the counter's AO32 left a corner-spacing marker against a held net beside it after five rounds, which sign-off's ``routing`` check also reports (runs 049 and 050). The pin moved there now is the OA211's, 15 um nearer the spares, and the third round leaves no marker (run 050).
 - ``tests/check_eco_wiring.py`` then compares the two DEFs net by net. Only the listed nets differ, and no clock net.
 
 Every spare taken is in decoder group 0, beside the decoder's control logic, which leaves 16 spares there and 310 in all. ``make eco-spares`` prints the spares by kind from the final DEF, and ``make eco-wiring`` the nets that changed.

@@ -8,18 +8,16 @@
     {"net": "_040522_", "signal": "u_decoder.head[26]"},
     {"net": "_009720_", "signal": "u_decoder.head[25]", "inverted": true},
     {"net": "_009719_", "signal": "u_decoder.head[24]", "inverted": true},
-    {"net": "_040498_", "signal": "u_decoder.drop", "inverted": true}
+    {"net": "_040497_", "signal": "u_decoder.pending_drop", "inverted": true}
   ],
   "cells": [
     {"spare": "spare_decoder_0_nand2_2", "pins": {"A": "_009720_", "B": "_009719_", "Y": "eco1_address_low"}},
     {"spare": "spare_decoder_0_aoi21_0", "pins": {"A1": "_040522_", "A2": "eco1_address_low", "B": "_040523_", "Y": "eco1_register_unused_n"}},
     {"spare": "spare_decoder_0_inv_0", "pins": {"A": "_040526_", "Y": "eco1_register_take_n"}},
-    {"spare": "spare_decoder_0_oai21_0", "pins": {"A1": "eco1_register_take_n", "A2": "eco1_register_unused_n", "B": "_040498_", "Y": "eco1_drop"}},
-    {"spare": "spare_decoder_0_inv_1", "pins": {"A": "eco1_drop", "Y": "eco1_drop_n"}}
+    {"spare": "spare_decoder_0_oai21_0", "pins": {"A1": "eco1_register_take_n", "A2": "eco1_register_unused_n", "B": "_040497_", "Y": "eco1_pending_drop"}},
+    {"spare": "spare_decoder_0_inv_1", "pins": {"A": "eco1_pending_drop", "Y": "eco1_pending_drop_n"}}
   ],
   "loads": [
-    {"instance": "_076928_", "pin": "B1", "from": "_040504_", "to": "eco1_drop_n"},
-    {"instance": "_076928_", "pin": "B2", "from": "_040498_", "to": "_040504_"},
-    {"instance": "_076929_", "pin": "A", "from": "_040498_", "to": "eco1_drop_n"}
+    {"instance": "_076920_", "pin": "C", "from": "_040497_", "to": "eco1_pending_drop_n"}
   ]
 }
