@@ -29,7 +29,7 @@ def register_vectors(design):
 
 
 def signals(registers):
-    """The decoder's head word and the terms of its drop condition, as in the released RTL."""
+    """The decoder's head word, its drop condition and the named terms of it, as in the released RTL."""
     mask = (1 << WIDTH) - 1
 
     def reg(name):
@@ -60,7 +60,9 @@ def signals(registers):
     for bit in range(8, 20):
         rows |= head[bit]
     header_bad = (~low | ~rows) & mask
-    drop = (is_pixel & closed) | (is_control & reg("header_pending_q")) | (header_take & header_bad) | is_unknown
+    pixel_drop = is_pixel & closed
+    pending_drop = is_control & reg("header_pending_q")
+    drop = pixel_drop | pending_drop | (header_take & header_bad) | is_unknown
     return {
         "u_decoder.register_take": settle & is_register,
         "u_decoder.head[27]": head[27],
@@ -68,6 +70,9 @@ def signals(registers):
         "u_decoder.head[25]": head[25],
         "u_decoder.head[24]": head[24],
         "u_decoder.drop": drop,
+        "u_decoder.pixel_drop": pixel_drop,
+        "u_decoder.pending_drop": pending_drop,
+        "u_decoder.is_unknown": is_unknown,
     }
 
 
