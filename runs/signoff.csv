@@ -37,25 +37,25 @@ hoodoo_rmd_1200,synth_cells,43737
 hoodoo_rmd_1200,timed_endpoints,42390
 hoodoo_rmd_1200,wire_length_um,326510
 hoodoo_rmd_1200,workload_power_mw,30.7977
-hoodoo_rmd_1200_eco1,bench_cycles,30786
-hoodoo_rmd_1200_eco1,bench_max_latency_cycles,38
-hoodoo_rmd_1200_eco1,bench_max_mid_row_latency_cycles,34
-hoodoo_rmd_1200_eco1,bench_max_row_end_latency_cycles,38
+hoodoo_rmd_1200_eco1,bench_cycles,30784
+hoodoo_rmd_1200_eco1,bench_max_latency_cycles,36
+hoodoo_rmd_1200_eco1,bench_max_mid_row_latency_cycles,32
+hoodoo_rmd_1200_eco1,bench_max_row_end_latency_cycles,36
 hoodoo_rmd_1200_eco1,bench_pixels_per_kcycle,987
-hoodoo_rmd_1200_eco1,cell_area_um2,7352.62
+hoodoo_rmd_1200_eco1,cell_area_um2,7386.43
 hoodoo_rmd_1200_eco1,core_area_um2,23025
 hoodoo_rmd_1200_eco1,die_area_um2,24354.7
 hoodoo_rmd_1200_eco1,excepted_endpoints,4
 hoodoo_rmd_1200_eco1,exceptions,5
-hoodoo_rmd_1200_eco1,hold_slack_ns,0.00535
+hoodoo_rmd_1200_eco1,hold_slack_ns,0.004978
 hoodoo_rmd_1200_eco1,max_delays_ns,0.833
 hoodoo_rmd_1200_eco1,period_ns,0.833
-hoodoo_rmd_1200_eco1,power_mw,56.6072
-hoodoo_rmd_1200_eco1,setup_slack_ns,0.017069
-hoodoo_rmd_1200_eco1,synth_cells,43604
-hoodoo_rmd_1200_eco1,timed_endpoints,42137
-hoodoo_rmd_1200_eco1,wire_length_um,319589
-hoodoo_rmd_1200_eco1,workload_power_mw,31.0072
+hoodoo_rmd_1200_eco1,power_mw,56.3979
+hoodoo_rmd_1200_eco1,setup_slack_ns,0.014118
+hoodoo_rmd_1200_eco1,synth_cells,43772
+hoodoo_rmd_1200_eco1,timed_endpoints,42390
+hoodoo_rmd_1200_eco1,wire_length_um,326550
+hoodoo_rmd_1200_eco1,workload_power_mw,30.7979
 hoodoo_rmd_1200_eco2,bench_cycles,30784
 hoodoo_rmd_1200_eco2,bench_max_latency_cycles,36
 hoodoo_rmd_1200_eco2,bench_max_mid_row_latency_cycles,32

@@ -6,8 +6,8 @@ import pytest
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 RELEASED = [
-    "hoodoo_rmd", "hoodoo_rmd_1200", "hoodoo_rmd_eco1", "hoodoo_rmd_x2", "hoodoo_rmd_compact", "hoodoo_rmd_eco2",
-    "hoodoo_rmd_1200_eco2",
+    "hoodoo_rmd", "hoodoo_rmd_1200", "hoodoo_rmd_eco1", "hoodoo_rmd_1200_eco1", "hoodoo_rmd_x2", "hoodoo_rmd_compact",
+    "hoodoo_rmd_eco2", "hoodoo_rmd_1200_eco2",
 ]
 CHANGED_DEF = os.path.join(ROOT, "tests", "cases", "slvt_over", "final.def")
 
@@ -17,7 +17,7 @@ def test_every_released_layout_has_its_hash():
         hashes = json.load(stream)
     assert sorted(hashes) == sorted(RELEASED)
     assert [hashes[grade][:8] for grade in RELEASED] == [
-        "1bf338f2", "8ae8c88e", "9139c4ef", "bbe4f84a", "eb2e4676", "c4c685c7", "1dfdc8c4"]
+        "1bf338f2", "8ae8c88e", "9139c4ef", "33adb182", "bbe4f84a", "eb2e4676", "c4c685c7", "1dfdc8c4"]
 
 
 # A DEF that is not the released one fails make's comparison for every released layout.

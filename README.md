@@ -6,7 +6,7 @@ Hoodoo-RMD (`hoodoo_rmd`) is the RGBW remosaic and denoise block of the main-cam
 
 ## Targets and results
 
-The figures come from the sign-off runs of run 049 at commit `3080368` unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The layouts with the functions of releases 1.3 and 1.6 meet every target with their own figures (run 049 and `runs/signoff.csv`).
+The figures come from the sign-off runs of run 049 at commit `3080368` unless the source column names another. The derivative's throughput and latency targets are those of two pixels a cycle, and its workload power goal is release 1.1's energy a pixel at 1,939 pixels per thousand cycles. The layouts with the functions of releases 1.3 and 1.6 meet every target with their own figures (runs 049 and 050, and `runs/signoff.csv`).
 
 | target | required | `hoodoo_rmd`, 889 ps | `hoodoo_rmd_1200`, 833 ps | `hoodoo_rmd_x2`, 889 ps | `hoodoo_rmd_compact`, 889 ps | source |
 |---|---|---|---|---|---|---|
@@ -44,10 +44,9 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 - The output FIFO's almost-full flag also rises on a backlog that an output stall left, so the pipeline holds its input until the backlog has gone (run 047). After one stall (`test=early_header`) the worst latency is 36 cycles at one pixel a cycle (41 before), and over the 121 cases of `make stall-sweep` it is 38 at one pixel a cycle and 39 at two (44 and 41 before).
 - The workload measures 32 cycles in mid-row and 36 at a row end at one pixel a cycle (34 and 38 before), and throughput is unchanged.
 
-Every layout was built again from the mended RTL at commit `3080368` and signed off with the locked limits compared (run 049). Seven of the eight end `SIGNOFF PASS`: `hoodoo_rmd`, `hoodoo_rmd_1200`, `hoodoo_rmd_eco1`, `hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`, `hoodoo_rmd_x2` and `hoodoo_rmd_compact`, with their project checks passing. The metal-only change of release 1.3 is made again on the mended tape-out layouts with new plans. On the 1.2 GHz grade its routing still leaves one corner-spacing marker beside the counter, so `hoodoo_rmd_1200_eco1` is not built at this commit and is not signed off (below).
+Every layout was built again from the mended RTL and signed off with the locked limits compared, and all eight end `SIGNOFF PASS` with their project checks passing (run 049, and run 050 for `hoodoo_rmd_1200_eco1`). The metal-only change of release 1.3 is made again on the mended tape-out layouts with new plans. On the 1.2 GHz grade the new term now enters the drop condition one gate ahead of the counter, since every plan that moved the counter's own pins left a corner-spacing marker beside it.
 
 Open:
-- `hoodoo_rmd_1200_eco1` is not built. Its change's routing in a scratch session leaves one corner-spacing marker on M2 beside the counter's AO32 `_076928_`, against a held net, after three plans and up to five rounds, and with keep-outs a round did not converge (run 049). It stands in `signoff/pending`. The views under `views/hoodoo_rmd_1200_eco1*` and its rows of `runs/signoff.csv` are still release 1.7's, whose change at commit `f7102f5` lacks the latency mend.
 - The layouts of release 1.6 (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) are whole layout runs of the changed RTL, no longer all-layer changes of the 1.3 layouts, so the wiring requirement of releases 1.6 and 1.7 no longer applies to them. The ECO scripts of those releases stay in the tree, outside the build, and run at commit `f7102f5`.
 - The derivative's output pins moved one pitch (0.432 um) west, because its packer sits in the middle of the guided channel and the channel follows the units' synthesised area. A parent that placed release 1.4's derivative must move its wires to them.
 - The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see, and the mutant proofs of `tests/mutants/` stop on a tool error before any proof runs (run 048).
@@ -79,7 +78,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | `hoodoo_rmd` | tape-out layout of the 1.125 GHz grade (release 1.2) | 889 ps (1.125 GHz) | `signoff/hoodoo_rmd.toml` | `build/` | `make signoff` |
 | `hoodoo_rmd_1200` | tape-out layout of the 1.2 GHz grade (release 1.2) | 833 ps (1.2 GHz) | `signoff/hoodoo_rmd_1200.toml` | `build/hoodoo_rmd_1200/` | `make signoff GRADE=hoodoo_rmd_1200` |
 | `hoodoo_rmd_eco1` | `hoodoo_rmd` with the metal-only change of release 1.3 | 889 ps | `signoff/hoodoo_rmd_eco1.toml` | `build/hoodoo_rmd_eco1/` | `make signoff GRADE=hoodoo_rmd_eco1` |
-| `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3, not built at this commit (Status) | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
+| `hoodoo_rmd_1200_eco1` | `hoodoo_rmd_1200` with the metal-only change of release 1.3 | 833 ps | `signoff/hoodoo_rmd_1200_eco1.toml` | `build/hoodoo_rmd_1200_eco1/` | `make signoff GRADE=hoodoo_rmd_1200_eco1` |
 | `hoodoo_rmd_eco2` | the 1.125 GHz grade with the function of release 1.6 (register 5 and the stripe signature), laid out whole | 889 ps | `signoff/hoodoo_rmd_eco2.toml` | `build/hoodoo_rmd_eco2/` | `make signoff GRADE=hoodoo_rmd_eco2` |
 | `hoodoo_rmd_1200_eco2` | the 1.2 GHz grade with the function of release 1.6, laid out whole | 833 ps | `signoff/hoodoo_rmd_1200_eco2.toml` | `build/hoodoo_rmd_1200_eco2/` | `make signoff GRADE=hoodoo_rmd_1200_eco2` |
 | `hoodoo_rmd_x2` | derivative at two pixels a cycle, the function of release 1.3 in its own outline (release 1.4) | 889 ps | `signoff/hoodoo_rmd_x2.toml` | `build/hoodoo_rmd_x2/` | `make signoff GRADE=hoodoo_rmd_x2` |
@@ -116,7 +115,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make stall-sweep` | the bench on 121 cases of periodic `out_ready` stalls at both sizes, each held to the latency bound of 40 cycles |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
-| `make released-def` | compares a layout's final DEF with the MD5 that its last recorded sign-off run gave (`flow/released.json`, run 049), and passes for a configuration with none |
+| `make released-def` | compares a layout's final DEF with the MD5 that its last recorded sign-off run gave (`flow/released.json`, runs 049 and 050), and passes for a configuration with none |
 | `make place-classes`, `make signoff-classes` | the worst setup path of each path class in `func` at SS, placed and at sign-off |
 | `make timing-classes` | the failing endpoints by unit and path class, and the worst paths broken down into cells, wires, skew and derate |
 | `make hold-report` | the hold endpoints and buffers by endpoint class after the tree, repair and routing |
