@@ -48,6 +48,17 @@ def strip(names):
                  for wire, offset in names)
 
 
+# RTL ASSERTIONS
+# The design's own clocked assertions are no part of the proof, and chformal cannot lower them.
+def drop_rtl_checks(module):
+    dropped = 0
+    for cell in cells(module):
+        if cell.type.str() == "$check" and "/rmd_" in cell.get_src_attribute():
+            module.remove(cell)
+            dropped += 1
+    print(f"prepare: {dropped} RTL assertions left out")
+
+
 # CLOCK GATES
 # With one clock, a flop behind a clock gate is a flop with a clock enable: the latch holds
 # ENA | SE from the low phase before each rising edge.
@@ -158,6 +169,7 @@ run("opt_clean")
 design = ys.yosys_get_design()
 HANDLES.append(design)
 module = design.module(ys.IdString("\\" + TOP))
+drop_rtl_checks(module)
 ungate(module)
 cut_rams(module)
 if os.environ.get("PROOF_PRODUCTS"):
