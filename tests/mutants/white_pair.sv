@@ -3,11 +3,13 @@ module white_pair
 (
   input logic                      clk,
   input logic                      reset,
-  input logic                      advance,
-  input logic                      phase,
+  input logic                      window_advance,
+  input logic                      flow,
   input logic [2:0][23:0]          pair_data,
   input logic [2:0]                pair_inside,
   input logic                      pair_slot,
+  input logic [23:0]               ahead_pair,
+  input logic                      ahead_inside,
   input logic                      centre_valid,
   input logic                      centre_row1,
   input logic                      centre_odd,
@@ -16,30 +18,32 @@ module white_pair
   input logic [WHITE_TAG_BITS-1:0] centre_tag
 );
 
+  logic                      gold_take;
   logic                      gold_valid;
   logic [31:0]               gold_pair;
   logic [WHITE_TAG_BITS-1:0] gold_tag;
+  logic                      gate_take;
   logic                      gate_valid;
   logic [31:0]               gate_pair;
   logic [WHITE_TAG_BITS-1:0] gate_tag;
 
   rmd_white_denoise #(.TAG_BITS(WHITE_TAG_BITS)) gold (
-    .clk, .reset, .advance, .phase, .scan_en(1'b0), .pair_data, .pair_inside, .pair_slot, .centre_valid,
-    .centre_row1, .centre_odd, .centre_sigma, .centre_shift, .centre_tag,
-    .out_valid(gold_valid), .out_pair(gold_pair), .out_tag(gold_tag)
+    .clk, .reset, .window_advance, .flow, .scan_en(1'b0), .pair_data, .pair_inside, .pair_slot, .ahead_pair,
+    .ahead_inside, .centre_valid, .centre_row1, .centre_odd, .centre_sigma, .sigma_take(gold_take),
+    .centre_shift, .centre_tag, .out_valid(gold_valid), .out_pair(gold_pair), .out_tag(gold_tag)
   );
 
   rmd_white_denoise_mutant #(.TAG_BITS(WHITE_TAG_BITS)) gate (
-    .clk, .reset, .advance, .phase, .scan_en(1'b0), .pair_data, .pair_inside, .pair_slot, .centre_valid,
-    .centre_row1, .centre_odd, .centre_sigma, .centre_shift, .centre_tag,
-    .out_valid(gate_valid), .out_pair(gate_pair), .out_tag(gate_tag)
+    .clk, .reset, .window_advance, .flow, .scan_en(1'b0), .pair_data, .pair_inside, .pair_slot, .ahead_pair,
+    .ahead_inside, .centre_valid, .centre_row1, .centre_odd, .centre_sigma, .sigma_take(gate_take),
+    .centre_shift, .centre_tag, .out_valid(gate_valid), .out_pair(gate_pair), .out_tag(gate_tag)
   );
 
   // WINDOW STEPS SINCE THE START
   logic [1:0] window_steps_q = '0;
 
   always_ff @(posedge clk)
-    if (advance && (!HALF_RATE || phase) && window_steps_q != 2'd2)
+    if (window_advance && window_steps_q != 2'd2)
       window_steps_q <= window_steps_q + 2'd1;
 
   // INPUTS
@@ -48,9 +52,9 @@ module white_pair
     if (gold.valid_q[0]) begin
       assume (window_steps_q == 2'd2);
       for (int row = 0; row < 3; row++)
-        for (int position = 0; position < 3; position += 2)
+        for (int position = 0; position < 3; position++)
           if (gold.window_inside_q[row][position])
-            assume (gold.window_slot_q[position] == gold.window_slot_q[1]);
+            assume (gold.window_slot_q[position] == gold.window_slot_q[gold.centre]);
     end
 
   // The stuck bit has reached the whole window after two steps.
@@ -105,6 +109,7 @@ module white_pair
   // CLAIM
   // The lane's output is taken only while it is valid.
   always_comb begin
+    assert (gold_take == gate_take);
     assert (gold_valid == gate_valid);
     assert (gold_tag == gate_tag);
     if (gold_valid)

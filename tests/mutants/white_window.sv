@@ -21,6 +21,11 @@ module white_window
   logic                      in_ready;
   logic                      advance;
   logic                      phase;
+  logic                      flow;
+  logic                      white_advance;
+  logic                      stream_advance;
+  logic                      stream_phase;
+  logic                      stream_start;
   logic                      table_write;
   logic [7:0]                table_address;
   logic [63:0]               table_data;
@@ -33,6 +38,7 @@ module white_window
   logic                      pair_odd;
   logic                      slot_odd;
   logic                      white_valid;
+  logic                      white_ahead;
   logic [2:0]                white_match;
   logic                      white_row1;
   logic                      white_odd;
@@ -40,15 +46,19 @@ module white_window
   logic [WHITE_TAG_BITS-1:0] white_tag;
   logic                      slot_start;
   guided_slot_t              guided_slot;
+  logic                      white_lookup;
   logic [7:0]                white_bin;
   logic [2:0][23:0]          pair_data;
   logic [2:0]                pair_inside;
   logic                      pair_slot;
+  logic [23:0]               ahead_pair;
+  logic                      ahead_inside;
   logic                      centre_valid;
   logic                      centre_row1;
   logic                      centre_odd;
   logic [2:0]                centre_shift;
   logic [WHITE_TAG_BITS-1:0] centre_tag;
+  logic                      sigma_take;
   logic                      out_valid;
   logic [31:0]               out_pair;
   logic [WHITE_TAG_BITS-1:0] out_tag;
@@ -57,28 +67,33 @@ module white_window
     .clk(clk), .reset(reset_q), .port_reset(sync_reset | reset_q), .scan_en(1'b0),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
     .almost_full(almost_full), .status_pushed(status_pushed), .advance(advance), .phase(phase),
+    .flow(flow), .white_advance(white_advance), .stream_advance(stream_advance), .stream_phase(stream_phase),
+    .stream_start(stream_start),
     .table_write(table_write), .table_address(table_address), .table_data(table_data),
     .raw_read(raw_read), .raw_write(raw_write), .raw_write_ram(raw_write_ram), .raw_address(raw_address),
     .pair_valid(pair_valid), .pair(pair), .pair_odd(pair_odd), .slot_odd(slot_odd),
-    .white_valid(white_valid), .white_match(white_match), .white_row1(white_row1), .white_odd(white_odd),
-    .white_shift(white_shift), .white_tag(white_tag), .slot_start(slot_start), .guided_slot(guided_slot)
+    .white_valid(white_valid), .white_ahead(white_ahead), .white_match(white_match), .white_row1(white_row1),
+    .white_odd(white_odd), .white_shift(white_shift), .white_tag(white_tag), .slot_start(slot_start),
+    .guided_slot(guided_slot)
   );
 
   rmd_raw_lines u_raw_lines (
     .clk(clk), .reset(reset_q), .advance(advance), .phase(phase), .scan_en(1'b0),
     .raw_read(raw_read), .raw_write(raw_write), .raw_write_ram(raw_write_ram), .raw_address(raw_address),
     .pair_valid(pair_valid), .pair(pair), .pair_odd(pair_odd), .slot_odd(slot_odd),
-    .white_valid(white_valid), .white_match(white_match), .white_row1(white_row1), .white_odd(white_odd),
-    .white_shift(white_shift), .white_tag(white_tag), .white_bin(white_bin),
-    .pair_data(pair_data), .pair_inside(pair_inside), .pair_slot(pair_slot), .centre_valid(centre_valid),
+    .white_valid(white_valid), .white_ahead(white_ahead), .white_match(white_match), .white_row1(white_row1),
+    .white_odd(white_odd), .white_shift(white_shift), .white_tag(white_tag), .white_lookup(white_lookup),
+    .white_bin(white_bin), .pair_data(pair_data), .pair_inside(pair_inside), .pair_slot(pair_slot),
+    .ahead_pair(ahead_pair), .ahead_inside(ahead_inside), .centre_valid(centre_valid),
     .centre_row1(centre_row1), .centre_odd(centre_odd), .centre_shift(centre_shift), .centre_tag(centre_tag)
   );
 
   rmd_white_denoise #(.TAG_BITS(WHITE_TAG_BITS)) u_white (
-    .clk(clk), .reset(reset_q), .advance(advance), .phase(phase), .scan_en(1'b0),
-    .pair_data(pair_data), .pair_inside(pair_inside), .pair_slot(pair_slot), .centre_valid(centre_valid),
-    .centre_row1(centre_row1), .centre_odd(centre_odd), .centre_sigma(white_sigma), .centre_shift(centre_shift),
-    .centre_tag(centre_tag), .out_valid(out_valid), .out_pair(out_pair), .out_tag(out_tag)
+    .clk(clk), .reset(reset_q), .window_advance(white_advance), .flow(flow), .scan_en(1'b0),
+    .pair_data(pair_data), .pair_inside(pair_inside), .pair_slot(pair_slot), .ahead_pair(ahead_pair),
+    .ahead_inside(ahead_inside), .centre_valid(centre_valid), .centre_row1(centre_row1), .centre_odd(centre_odd),
+    .centre_sigma(white_sigma), .sigma_take(sigma_take), .centre_shift(centre_shift), .centre_tag(centre_tag),
+    .out_valid(out_valid), .out_pair(out_pair), .out_tag(out_tag)
   );
 
   // START
@@ -102,7 +117,7 @@ module white_window
   logic [1:0] window_steps_q = '0;
 
   always_ff @(posedge clk)
-    if (advance && (!HALF_RATE || phase) && window_steps_q != 2'd2)
+    if (white_advance && window_steps_q != 2'd2)
       window_steps_q <= window_steps_q + 2'd1;
 
   // CLAIM
@@ -112,9 +127,9 @@ module white_window
     if (start_q != 3'd0 && u_white.valid_q[0]) begin
       assert (window_steps_q == 2'd2);
       for (int row = 0; row < 3; row++)
-        for (int position = 0; position < 3; position += 2)
+        for (int position = 0; position < 3; position++)
           if (u_white.window_inside_q[row][position])
-            assert (u_white.window_slot_q[position] == u_white.window_slot_q[1]);
+            assert (u_white.window_slot_q[position] == u_white.window_slot_q[u_white.centre]);
     end
 
 endmodule
