@@ -49,7 +49,7 @@ Every layout was built again from the mended RTL and signed off with the locked 
 Open:
 - The layouts of release 1.6 (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) are whole layout runs of the changed RTL, no longer all-layer changes of the 1.3 layouts, so the wiring requirement of releases 1.6 and 1.7 no longer applies to them. The ECO scripts of those releases stay in the tree, outside the build, and run at commit `f7102f5`.
 - The derivative's output pins moved one pitch (0.432 um) west, because its packer sits in the middle of the guided channel and the channel follows the units' synthesised area. A parent that placed release 1.4's derivative must move its wires to them.
-- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see, and the mutant proofs of `tests/mutants/` stop on a tool error before any proof runs (run 048).
+- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see. The mutant proofs of `tests/mutants/` pass again on the mended RTL (run 052), but they cover the survivors of earlier draws, not these.
 - No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
 - Hold at FF is thin on every layout, +3.5 ps in `hoodoo_rmd_1200_eco2` and +4.6 to +6.5 ps on the others. The SRAM paths and power rest on a typical-only SRAM view.
 - Global routing leaves 11 to 38 gcell edges one track over adjusted capacity on every layout, all with free tracks. Detailed routing ended with 0 violations on all of them.
@@ -125,6 +125,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make spare-report` | the spare cells of the final DEF by group, kind and place |
 | `make own-checks` | the project's sign-off scripts: guided lanes, scan shift and four-state simulation, SLVT share, outline, utilisation and pin sides, sliced registers, clock gating, SRAM clock gates |
 | `make bench-other`, `make synth-other` | the bench and synthesis at the other value of the sizing parameter |
-| `make mutant-proofs` | the equivalence proofs of the mutants no port test can see (about 13 minutes, outside CI) |
+| `make mutant-proofs` | the equivalence proofs of the mutants no port test can see (about 5 minutes, outside CI) |
 
 Every target takes `GRADE=hoodoo_rmd_1200` for the 1.2 GHz grade, `GRADE=hoodoo_rmd_eco1` or `GRADE=hoodoo_rmd_1200_eco1` for the metal-only change of release 1.3, `GRADE=hoodoo_rmd_eco2` or `GRADE=hoodoo_rmd_1200_eco2` for that of release 1.6, `GRADE=hoodoo_rmd_x2` for the derivative and `GRADE=hoodoo_rmd_compact` for the compact layout. `build/` may be a link to a cache folder. All results are rebuilt from committed files.
