@@ -17,6 +17,49 @@ stall sweep (periodic output stalls)        20 of 121 over 40,    4 of 121 over 
 
 These were measured in run 047 on that commit's RTL. The earlier releases were not measured, and their layouts cannot be rebuilt from a checkout that carries the latency mend.
 
+Release 1.8
+-----------
+
+Release 1.8 mends the latency of every layout. A pixel now leaves within 40 cycles of the last raw sample its window needs whenever the output is not stalled, whatever the source does, as the requirement asks (above, "Latency of releases 1.0 to 1.7"). The function, the ports, the modes, the limits and the outlines are unchanged, and so are the pins but the derivative's output pins, which stand one pitch (0.432 um) west. The RTL changes under every layout, so their base layers differ from those of releases 1.2 to 1.7.
+
+What changed
+~~~~~~~~~~~~
+
+- The output FIFO's almost-full flag also rises on a backlog that an output stall left, so the pipeline holds its input until the backlog has gone. A status or signature word at the FIFO's tail is let through only while ``out_ready`` is high. The output rule of one word in two cycles at one pixel a cycle is unchanged (run 047, review row L1).
+- The pipeline has two advances. The decoder, the raw lines, the NT0 lookups and the white window step on ``advance``, and the back end drains on ``flow`` whenever the FIFO's flag is clear. The guided stream, its SRAM accesses, the NT1 lookups and the guided window step on the front's beat token, and no beat waits for the pair after the last one a pixel needs (run 048, review rows L2 to L4).
+- ``make stall-sweep`` runs 121 cases of periodic ``out_ready`` stalls at both sizes in CI, each held to the bound.
+- Every layout is a new layout run of its RTL (run 049). The layouts of release 1.6 are whole layout runs of the release-1.6 copy, no longer changes of the 1.3 layouts. The layouts of release 1.3 stay metal-only changes of the tape-out layouts, with new plans. In the 1.2 GHz grade the new term enters the drop condition at the OA211 ahead of the counter (run 050).
+
+Figures
+~~~~~~~
+
+The README's table gives the targets against the figures of runs 049 and 050, and ``runs/signoff.csv`` those of every layout.
+
+===================================  =====================  =====================
+latency, worst, cycles               one pixel a cycle      two pixels a cycle
+===================================  =====================  =====================
+workload, mid-row / row end          32 / 36 (was 34 / 38)  35 / 34 (was 36 / 35)
+``input_gaps`` (source pauses)       35 (was 107)           35 (was 153)
+``early_header`` (one output stall)  36 (was 41)            35
+stall sweep, 121 cases               38 (was 44)            39 (was 41)
+===================================  =====================  =====================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see.
+- No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
+- Hold at FF is +3.5 ps in ``hoodoo_rmd_1200_eco2`` and +4.6 to +6.5 ps in the other layouts.
+- A chip whose base layers came from a layout of releases 1.2 to 1.7 cannot take this release's metal-only change of release 1.3. It takes that change from commit ``f7102f5``, without the latency mend.
+- ``make parent-timing`` was run on ``hoodoo_rmd``, ``hoodoo_rmd_x2`` and ``hoodoo_rmd_compact`` only (run 049).
+- The limitations of release 1.7 that the README lists as open still hold.
+
+Sign-off
+~~~~~~~~
+
+Runs 049 and 050 signed off every layout with ``--record``. Release 1.8 is commit ``62e033b``. The release run (run 051) was made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: ``make signoff SIGNOFF_ARGS=--release`` for each of the eight layouts, each metal-only change after its tape-out grade, with no more than two side by side. All eight ended ``SIGNOFF PASS``, with ``rebuilt``, ``goals``, ``faults`` and ``record`` among the passes (run 051 gives the lines as printed), and the project checks passed on all eight. Every final DEF equals that of its recorded run, so the figures above hold for the release.
+
+
 Release 1.7
 -----------
 

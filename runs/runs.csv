@@ -50,4 +50,5 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 048-back-end-advance,2026-12-23,3080368,bench at both sizes,,,,,,,"back end steps on flow, guided stream and SRAM accesses on the front's tokens, no wait for the pair after the last needed one: input_gaps 0 words over 40, worst 35 at both sizes; workload 32 mid-row and 36 at a row end (was 34 and 38), 987 and 1,975 pixels per kcycle; control mutants 14 of 20"
 049-latency-mend-layouts,2026-12-23,3080368,full sign-off of eight layouts,14.1,0,3.5,,0,10187,"every layout from the mended RTL: SIGNOFF PASS hoodoo_rmd 30, hoodoo_rmd_1200 30, hoodoo_rmd_eco1 31 (metal-only change again, new plans), hoodoo_rmd_eco2 30 and hoodoo_rmd_1200_eco2 30 (laid out whole), hoodoo_rmd_x2 30, hoodoo_rmd_compact 30; hoodoo_rmd_1200_eco1 not built, one corner-spacing marker beside the counter after three plans; whole-layout runs of both 1.3 changes failed goals (metal-only limits); x2 output pins one pitch west"
 050-eco1-1200-plan,2026-12-23,8b9847c,full sign-off of the 1.2 GHz metal-only change,14.1,0,5.0,,0,7386,"new plan: the new term ANDed in at pin C of the OA211 ahead of the counter (tap _040497_, the complement of pending_drop), since run 049's plans at the counter's AO32 left a corner-spacing marker that sign-off's routing check alone confirmed on the spliced DEF; three routing rounds, 10 changed and 5 new nets; DEF 33adb182; SIGNOFF PASS hoodoo_rmd_1200_eco1 31 passed with --record; new nets' setup +191.5 ps, counter's hold at FF +36.0 ps as before"
+051-release-1.8,2026-12-23,62e033b,release sign-off of eight layouts,14.1,0,3.5,,0,10187,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_eco2 31, hoodoo_rmd_x2 31, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_1200_eco2 31, hoodoo_rmd_compact 31 passed; project checks pass on all eight; every DEF equal to its recorded run (49 and 50); 86 min with two chains side by side"
 052-mutant-proofs,2026-12-23,34d1402,mutant proofs,,,,,,,"make mutant-proofs and mutant-proofs-other pass again on the mended RTL (slots_cfa, slots_chroma, white_window, white_slot; the white ones at both sizes): the RTL's clocked assertions left out of the proof model, the white harnesses on the lanes' new ports, every inside position compared with the centre's slot (white_slot failed with positions 0 and 2 alone)"

@@ -46,6 +46,8 @@ For the IR drop check the sign-off adds each SRAM's full-rate draw (3 mW at 1.12
 
 Every layout was built again from the mended RTL and signed off with the locked limits compared, and all eight end `SIGNOFF PASS` with their project checks passing (run 049, and run 050 for `hoodoo_rmd_1200_eco1`). The metal-only change of release 1.3 is made again on the mended tape-out layouts with new plans. On the 1.2 GHz grade the new term now enters the drop condition one gate ahead of the counter, since every plan that moved the counter's own pins left a corner-spacing marker beside it.
 
+Release 1.8 (commit `62e033b`) is this mended design. Its release run rebuilt all eight layouts from a clean clone with an empty build folder, and every one ended `SIGNOFF PASS` with the locked limits compared, its project checks passing and its final DEF equal to the recorded one (run 051). That is the sign-off run that the requirements ask for.
+
 Open:
 - The layouts of release 1.6 (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) are whole layout runs of the changed RTL, no longer all-layer changes of the 1.3 layouts, so the wiring requirement of releases 1.6 and 1.7 no longer applies to them. The ECO scripts of those releases stay in the tree, outside the build, and run at commit `f7102f5`.
 - The derivative's output pins moved one pitch (0.432 um) west, because its packer sits in the middle of the guided channel and the channel follows the units' synthesised area. A parent that placed release 1.4's derivative must move its wires to them.
@@ -58,7 +60,7 @@ Open:
 
 ## Releases
 
-A release is rebuilt in a clean clone beside the project with its commit checked out. The layouts of releases 1.0 to 1.7 can be rebuilt only at their own commits, since this checkout carries the latency mend. The release notes give each release's contents, figures, sign-off and known limitations.
+A release is rebuilt in a clean clone beside the project with its commit checked out. The layouts of releases 1.0 to 1.7 can be rebuilt only at their own commits, since release 1.8 carries the latency mend. The release notes give each release's contents, figures, sign-off and known limitations.
 
 | release | commit | release run | what it adds | how it is rebuilt |
 |---|---|---|---|---|
@@ -70,6 +72,7 @@ A release is rebuilt in a clean clone beside the project with its commit checked
 | 1.5 | `9ce2495` | 036 | the compact layout `hoodoo_rmd_compact`, layout settings per configuration, and the released DEFs compared by make | as 1.4, and with `GRADE=hoodoo_rmd_compact` |
 | 1.6 | `fc67d21` | 042 | register 5 and the stripe signature as an all-layer change on both grades' 1.3 layouts (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`), with the wiring requirement open | as 1.5, each grade's `make signoff` going on to its 1.3 and 1.6 changes, and `make views` with each `_eco2` grade |
 | 1.7 | `5e55e23` | 046 | the same change made again: the patch cut at equal nets, the CRC gate among its siblings, the clock nets' branches routed with the start held; the wiring requirement open, and the 1.2 GHz change not rebuilt the same in the release run | as 1.6 |
+| 1.8 | `62e033b` | 051 | the latency bound met whatever the source does: the output FIFO's backlog rule and the back end's own advance; every layout laid out again, the 1.3 changes metal-only with new plans, the 1.6 layouts whole, the derivative's output pins one pitch west | `make eco-source eco2-source`, then `make signoff` with each of the eight grades, each `_eco1` after its tape-out grade, and `make views` with each |
 
 ## Layouts
 
