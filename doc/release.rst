@@ -51,7 +51,6 @@ Known limitations
 - No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
 - Hold at FF is +3.5 ps in ``hoodoo_rmd_1200_eco2`` and +4.6 to +6.5 ps in the other layouts.
 - A chip whose base layers came from a layout of releases 1.2 to 1.7 cannot take this release's metal-only change of release 1.3. It takes that change from commit ``f7102f5``, without the latency mend.
-- ``make parent-timing`` was run on ``hoodoo_rmd``, ``hoodoo_rmd_x2`` and ``hoodoo_rmd_compact`` only (run 049).
 - The limitations of release 1.7 that the README lists as open still hold.
 
 Sign-off

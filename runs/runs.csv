@@ -52,3 +52,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 050-eco1-1200-plan,2026-12-23,8b9847c,full sign-off of the 1.2 GHz metal-only change,14.1,0,5.0,,0,7386,"new plan: the new term ANDed in at pin C of the OA211 ahead of the counter (tap _040497_, the complement of pending_drop), since run 049's plans at the counter's AO32 left a corner-spacing marker that sign-off's routing check alone confirmed on the spliced DEF; three routing rounds, 10 changed and 5 new nets; DEF 33adb182; SIGNOFF PASS hoodoo_rmd_1200_eco1 31 passed with --record; new nets' setup +191.5 ps, counter's hold at FF +36.0 ps as before"
 051-release-1.8,2026-12-23,62e033b,release sign-off of eight layouts,14.1,0,3.5,,0,10187,"clean clone, --release: SIGNOFF PASS hoodoo_rmd 31, hoodoo_rmd_eco1 32, hoodoo_rmd_eco2 31, hoodoo_rmd_x2 31, hoodoo_rmd_1200 31, hoodoo_rmd_1200_eco1 32, hoodoo_rmd_1200_eco2 31, hoodoo_rmd_compact 31 passed; project checks pass on all eight; every DEF equal to its recorded run (49 and 50); 86 min with two chains side by side"
 052-mutant-proofs,2026-12-23,34d1402,mutant proofs,,,,,,,"make mutant-proofs and mutant-proofs-other pass again on the mended RTL (slots_cfa, slots_chroma, white_window, white_slot; the white ones at both sizes): the RTL's clocked assertions left out of the proof model, the white harnesses on the lanes' new ports, every inside position compared with the centre's slot (white_slot failed with positions 0 and 2 alone)"
+053-parent-timing,2026-12-23,c5bcbfa,flat timing in a test parent,,,3.5,,,,"make parent-timing on hoodoo_rmd_1200, hoodoo_rmd_eco1, hoodoo_rmd_1200_eco1, hoodoo_rmd_eco2 and hoodoo_rmd_1200_eco2: every endpoint more than 1 ps from sign-off starts at a port; flat hold at FF +4.97, +6.08, +4.97, +4.63, +3.54 ps"

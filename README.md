@@ -28,7 +28,7 @@ The figures come from the sign-off runs of run 049 at commit `3080368` unless th
 | clock gating | throughout | 97.2% of flops behind 74 stage gates, each SRAM behind its own | the same | 97.9% of flops behind 74 stage gates, each SRAM behind its own | 97.2% of flops behind 74 stage gates, each SRAM behind its own | project checks |
 | SRAM clock pins | within the 60 ps clock slew limit | 32.6 to 33.3 ps at SS | 32.5 to 33.2 ps at SS | 32.5 to 33.0 ps at SS | 32.5 to 33.0 ps at SS | `make sram-report` |
 | sliced registers | within one site of their slot | 1,076 of 1,076 | 1,076 of 1,076 | 1,129 of 1,129 | 1,076 of 1,076 | project check |
-| timing in a parent (flat, port nets joined) | as at sign-off | every endpoint more than 1 ps from sign-off a port path, hold at FF +6.08 ps | not timed | the same, hold at FF +5.32 ps | the same, hold at FF +6.54 ps | `make parent-timing`, run 049 |
+| timing in a parent (flat, port nets joined) | as at sign-off | every endpoint more than 1 ps from sign-off a port path, hold at FF +6.08 ps | the same, hold at FF +4.97 ps (run 053) | the same, hold at FF +5.32 ps | the same, hold at FF +6.54 ps | `make parent-timing`, run 049 |
 | SS model `minimum_period` | at most the period | 853.6 ps | 819.1 ps | 865.8 ps | 868.3 ps | committed views |
 | size | 48,000 placed cells estimated | 42,729 synthesised, 47,188 placed, 315 spares | 43,737 synthesised, 48,401 placed, 315 spares | 63,045 synthesised, 70,092 placed, 441 spares (ceiling 146,000) | 42,854 synthesised, 47,262 placed, 315 spares | `size`, `placement` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 14 of 20 | 29 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 14 of 20 | `mutants` check |
