@@ -51,13 +51,12 @@ Known limitations
 - No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
 - Hold at FF is +3.5 ps in ``hoodoo_rmd_1200_eco2`` and +4.6 to +6.5 ps in the other layouts.
 - A chip whose base layers came from a layout of releases 1.2 to 1.7 cannot take this release's metal-only change of release 1.3. It takes that change from commit ``f7102f5``, without the latency mend.
-- The limitations of release 1.7 that the README lists as open still hold.
+- The README's open list gives the rest: gcell edges one track over adjusted capacity at global route on every layout, the signature queue's depth of six without a proof, and the open items of releases 1.3 to 1.6.
 
 Sign-off
 ~~~~~~~~
 
 Runs 049 and 050 signed off every layout with ``--record``. Release 1.8 is commit ``62e033b``. The release run (run 051) was made from a clean checkout of the release commit beside the project, with an empty build folder, so that the locked limits were compared: ``make signoff SIGNOFF_ARGS=--release`` for each of the eight layouts, each metal-only change after its tape-out grade, with no more than two side by side. All eight ended ``SIGNOFF PASS``, with ``rebuilt``, ``goals``, ``faults`` and ``record`` among the passes (run 051 gives the lines as printed), and the project checks passed on all eight. Every final DEF equals that of its recorded run, so the figures above hold for the release.
-
 
 Release 1.7
 -----------
