@@ -121,7 +121,7 @@ model-test:
 
 # CI
 # Every step runs, and the last line counts them.
-CI_STEPS = model-test function function-grades stall-sweep ci-flow early
+CI_STEPS = model-test function function-grades stall-sweep hold-monitor hold-monitor-fault ci-flow early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

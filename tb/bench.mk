@@ -79,3 +79,95 @@ stall-sweep: $(SWEEP_DIR)/runs.txt $(VERILATOR_BENCH) $(VERILATOR_OTHER_BENCH)
 	    echo "stall sweep $$(basename $$(dirname $$bench)): $$passed passed, $$failed failed, worst latency $$worst cycles"; \
 	    test $$failed -eq 0 || status=1; \
 	done; exit $$status
+
+# HOLD MONITOR
+# The bench at both sizes with tests/hold_monitor.sv bound into the read captures, on every bench run and every
+# stall sweep case. A run fails on its verdict, on a monitor error, or when a monitored capture printed no summary.
+# The final blocks print the summaries after BENCH PASS, so the verdict skips them as it skips the runtime's lines.
+MONITOR_FILES = tests/hold_monitor.sv
+MONITOR_CAPTURES = 2
+MONITOR_SAYS = hold monitor .*: (overwrite|underflow) at
+MONITOR_BENCH = $(BENCH_DIR)/verilator_monitor/V$(BENCH_TOP)
+MONITOR_OTHER_BENCH = $(BENCH_DIR)/verilator_monitor_other/V$(BENCH_TOP)
+
+$(MONITOR_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(MONITOR_FILES)
+	$(call verilator_build,$(MONITOR_FILES))
+
+$(MONITOR_OTHER_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(MONITOR_FILES)
+	$(call verilator_build,$(OTHER_DEFINES) $(MONITOR_FILES))
+
+# $(1) bench binary, whose folder takes the logs, $(2) bench runs, $(3) list of stall sweep runs or nothing.
+# The caller sets status, which a failed run sets to 1.
+define monitor_runs
+	bench=$(abspath $(1)); folder=$(abspath $(dir $(1))); runs=0; failed=0; errors=0; \
+	: > $$folder/summaries.txt; \
+	for run in $(2) $(if $(3),$$(sed 's/^/sweep:/' $(3))); do \
+	    case $$run in \
+	    sweep:*) run=$${run#sweep:}; log=$$folder/sweep_$${run#test=}.log; \
+	        (cd $(SWEEP_DIR) && $$bench $(VERILATOR_START) +$$run +period_ns=$(BENCH_PERIOD)) > $$log 2>&1;; \
+	    *) log=$$folder/$$run.log; \
+	        $$bench $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1;; \
+	    esac; \
+	    runs=$$((runs + 1)); \
+	    found=$$(grep -c -E '$(MONITOR_SAYS)' $$log); errors=$$((errors + found)); \
+	    grep '^hold monitor .* takes, ' $$log >> $$folder/summaries.txt; \
+	    summaries=$$(grep -c '^hold monitor .* takes, ' $$log); \
+	    if [ "$$(grep -v -e '^- ' -e '^hold monitor ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log \
+	        || [ $$found -ne 0 ] || [ $$summaries -ne $(MONITOR_CAPTURES) ]; then \
+	        failed=$$((failed + 1)); echo "$$run: FAIL, $$found monitor errors, $$summaries of $(MONITOR_CAPTURES) summaries"; \
+	        grep -m 1 -E '$(MONITOR_SAYS)' $$log || grep -m 1 -E "BENCH FAIL|%Error" $$log; \
+	    fi; \
+	done; \
+	awk -v name=$$(basename $$folder) -v runs=$$runs -v failed=$$failed -v errors=$$errors \
+	    '{ capture = $$3; sub(/:$$/, "", capture); sub(/.*\./, "", capture); \
+	       if (!(capture in takes)) captures = captures " " capture; \
+	       takes[capture] += $$4; loads[capture] += $$6; all_takes += $$4; all_loads += $$6 } \
+	     END { count = split(captures, order, " "); \
+	           for (i = 1; i <= count; i++) each = each sprintf("%s %s %d and %d", i > 1 ? "," : ", of which", \
+	               order[i], takes[order[i]], loads[order[i]]); \
+	           printf "hold monitor %s: %d runs, %d failed, %d monitor errors, %d takes and %d hold loads seen%s\n", \
+	               name, runs, failed, errors, all_takes, all_loads, each }' $$folder/summaries.txt; \
+	test $$failed -eq 0 || status=1
+endef
+
+.PHONY: hold-monitor
+hold-monitor: $(SWEEP_DIR)/runs.txt $(MONITOR_BENCH) $(MONITOR_OTHER_BENCH)
+	@status=0; \
+	$(call monitor_runs,$(MONITOR_BENCH),$(BENCH_RUNS),$(SWEEP_DIR)/runs.txt); \
+	$(call monitor_runs,$(MONITOR_OTHER_BENCH),$(BENCH_RUNS),$(SWEEP_DIR)/runs.txt); \
+	exit $$status
+
+# PLANTED FAULTS
+# Each patch breaks the hold register in a copy of the read capture, and the monitored bench on that copy must
+# fail with the monitor's message for the condition named. The copy replaces rtl/rmd_read_capture.sv in the build.
+HOLD_FAULTS = hold_overwrite hold_underflow
+HOLD_FAULT_RUNS = test=workload
+HOLD_FAULT_DIR = $(BENCH_DIR)/verilator_monitor_fault
+HOLD_FAULT_PATCHES = $(foreach fault,$(HOLD_FAULTS),tests/cases/$(fault)/$(fault).patch)
+hold_overwrite_SAYS = overwrite
+hold_underflow_SAYS = underflow
+
+$(HOLD_FAULT_DIR)/%/rtl/rmd_read_capture.sv: rtl/rmd_read_capture.sv $(HOLD_FAULT_PATCHES)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp rtl/rmd_read_capture.sv $@
+	patch -p1 --force --fuzz=0 --no-backup-if-mismatch --directory=$(HOLD_FAULT_DIR)/$* \
+	    --input=$(CURDIR)/tests/cases/$*/$*.patch > /dev/null || { rm -f $@; exit 1; }
+
+$(HOLD_FAULT_DIR)/%/V$(BENCH_TOP): BENCH_RTL = $(filter-out rtl/rmd_read_capture.sv,$(call design_list,files))
+$(HOLD_FAULT_DIR)/%/V$(BENCH_TOP): $(HOLD_FAULT_DIR)/%/rtl/rmd_read_capture.sv $(DESIGN_JSON) $(BENCH_RTL) \
+    $(BENCH_FILES) $(MONITOR_FILES)
+	$(call verilator_build,$(MONITOR_FILES) $<)
+
+.PRECIOUS: $(HOLD_FAULT_DIR)/%/rtl/rmd_read_capture.sv $(HOLD_FAULT_DIR)/%/V$(BENCH_TOP)
+
+# A fault is caught when its monitored runs fail and the monitor names its condition. Every fault runs.
+.PHONY: hold-monitor-fault
+hold-monitor-fault: $(foreach fault,$(HOLD_FAULTS),$(HOLD_FAULT_DIR)/$(fault)/V$(BENCH_TOP))
+	@missed=0; for entry in $(foreach fault,$(HOLD_FAULTS),$(fault):$($(fault)_SAYS)); do \
+	    fault=$${entry%%:*}; says=$${entry#*:}; status=0; \
+	    $(call monitor_runs,$(HOLD_FAULT_DIR)/$$fault/V$(BENCH_TOP),$(HOLD_FAULT_RUNS),); \
+	    if [ $$status -eq 0 ]; then missed=$$((missed + 1)); echo "hold fault $$fault: MISSED, the monitored bench passed"; \
+	    elif ! grep -q -E "hold monitor .*: $$says at" $(foreach run,$(HOLD_FAULT_RUNS),$(HOLD_FAULT_DIR)/$$fault/$(run).log); then \
+	        missed=$$((missed + 1)); echo "hold fault $$fault: MISSED, the monitor reported no $$says"; \
+	    else echo "hold fault $$fault: caught as $$says"; fi; \
+	done; test $$missed -eq 0
