@@ -325,5 +325,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - L4
      - low
      - With the NT0 word now taken on flow and read on the front, a hold register could be loaded while full or taken while empty. The read capture's assertion checks only the capture register's load cycle (the planted late capture), and nothing checks the hold registers.
-     - None in this change. The reviewer's monitors of both, in a scratch copy, never fired over the bench, the stall sweep and 150 random cases. Listed among the known weaknesses of the verification notes.
-     - Not covered by a committed test.
+     - No RTL change. The reviewer's monitors of both, in a scratch copy, never fired over the bench, the stall sweep and 150 random cases. A monitor of both conditions is now bound into every read capture in a bench build of its own (verification notes, "Hold registers of the noise tables").
+     - ``make hold-monitor`` in CI, on every bench run and stall sweep case at both sizes, and ``make hold-monitor-fault`` on two planted faults (run 054).

@@ -48,7 +48,7 @@ Known limitations
 ~~~~~~~~~~~~~~~~~
 
 - The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see.
-- No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4).
+- No assertion checks the noise tables' hold registers for a load while full or a take while empty (review row L4). A monitor of both was added to the bench after the release commit (run 054).
 - Hold at FF is +3.5 ps in ``hoodoo_rmd_1200_eco2`` and +4.6 to +6.5 ps in the other layouts.
 - A chip whose base layers came from a layout of releases 1.2 to 1.7 cannot take this release's metal-only change of release 1.3. It takes that change from commit ``f7102f5``, without the latency mend.
 - The README's open list gives the rest: gcell edges one track over adjusted capacity at global route on every layout, the signature queue's depth of six without a proof, and the open items of releases 1.3 to 1.6.
