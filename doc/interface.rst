@@ -169,5 +169,5 @@ the same where that raw word is the last of its row, at most                    
 - The row time holds for the rows of one stripe. A change to a stripe of the same or a larger width adds only the time to take the header and register words between the stripes, two cycles a word at one pixel a cycle and one at two. A 1,024-pixel row therefore takes at most 1,032 cycles at one pixel a cycle (992 pixels per thousand cycles) and 516 at two (1,984).
 - A row slot lasts as long as the widest row it serves. The three rows received after a wider row, whether of the same stripe or of the next, can each take as long as that row (*W* cycles for width *W* at one pixel a cycle, *W*/2 at two), and ``in_ready`` is low for the difference. After a stripe of one or two rows this reaches into the stripe after it.
 - Output row *y* of a stripe needs input rows up to *y* + 3. The last raw word that output pair *p* of row *y* needs is pair min(*p* + 2, *W*/2 - 1) of input row *y* + 3. For rows 0 to *H* - 4, with the source always valid and ``out_ready`` high, the output word of pair *p* can be taken within the edges of the table after the edge that takes that raw word. The testbench holds the block to these figures, and its workload measures 32 and 36 cycles at one pixel a cycle and 35 and 34 at two.
-- The latency bound of 40 holds for every pixel whenever ``out_ready`` stays high from the edge that takes the last raw word it needs until the pixel is taken, whatever the source does, at both values. A source pause holds only the decoder's side of the pipeline, and the pixels whose raw words have all arrived go on. After an output stall the pipeline holds its input until the words that the stall left in the output FIFO have gone, so a raw word taken once ``out_ready`` is high again waits at most a few cycles more than the table gives.
+- The latency bound of 40 holds for every pixel of rows 0 to *H* - 4 whenever ``out_ready`` stays high from the edge that takes the last raw word it needs until the pixel is taken, whatever the source does, at both values. A source pause holds only the decoder's side of the pipeline, and the pixels whose raw words have all arrived go on. After an output stall the pipeline holds its input until the words that the stall left in the output FIFO have gone, so a raw word taken once ``out_ready`` is high again waits at most a few cycles more than the table gives.
 - The last three rows of a stripe have no later input row in their stripe. They are finished during the next stripe's first three rows. If no pixel word of a next stripe arrives within 16 cycles of the end of a row slot, the block finishes them on its own, one row slot at a time.

@@ -224,7 +224,7 @@ The counts are the same at both values of ``PIXELS_PER_CYCLE``. Each row is the 
 Latency
 ~~~~~~~
 
-The bound of 40 cycles holds for a pixel whenever ``out_ready`` stays high from the edge that takes the last raw word it needs until the pixel is taken, whatever the source does. Budget at one pixel a cycle, from the last raw word that an output word needs to that output word, counted as in the interface note, Throughput and latency:
+The bound of 40 cycles holds for a pixel of rows 0 to *H* - 4 whenever ``out_ready`` stays high from the edge that takes the last raw word it needs until the pixel is taken, whatever the source does. Budget at one pixel a cycle, from the last raw word that an output word needs to that output word, counted as in the interface note, Throughput and latency:
 
 =============================================  ======
 part                                           cycles
