@@ -347,7 +347,7 @@ The release adds two layouts, ``hoodoo_rmd_eco1`` and ``hoodoo_rmd_1200_eco1``, 
 .. image:: hoodoo_rmd_1200_eco1_layout.png
    :alt: the 1.2 GHz change: changed and new nets highlighted between decoder group 0 and the counter
 
-Both pictures are made by ``make eco-picture GRADE=hoodoo_rmd_eco1`` and ``GRADE=hoodoo_rmd_1200_eco1`` (``flow/eco_snapshot.tcl``) from the final DEF of runs 021 and 022. They show the box of the changed wiring, about 40 x 61 um in the 1.125 GHz grade, where ``eco1_drop`` runs down to the counter at the lower right, and 48 x 10 um in the 1.2 GHz grade, where the counter lies to the right of the spare group.
+Both pictures are made by ``make eco-picture GRADE=hoodoo_rmd_eco1`` and ``GRADE=hoodoo_rmd_1200_eco1`` (``flow/eco_snapshot.tcl``) from the final DEFs of release 1.8 (runs 049 and 050, 9139c4ef and 33adb182), which carry the latency mend. They show the box of the changed wiring and 2 um around it, about 58 x 7 um in the 1.125 GHz grade and 37 x 7 um in the 1.2 GHz grade, where the new term enters the drop condition's OA211 to the right of the spare group.
 
 What changed
 ~~~~~~~~~~~~
