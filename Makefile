@@ -86,6 +86,7 @@ endif
 include tb/bench.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
+include tests/proofs/white_hold.mk
 include flow/checks.mk
 
 ifneq ($(ECO_BASE),)
@@ -121,7 +122,7 @@ model-test:
 
 # CI
 # Every step runs, and the last line counts them.
-CI_STEPS = model-test function function-grades stall-sweep hold-monitor hold-monitor-fault ci-flow early
+CI_STEPS = model-test function function-grades stall-sweep hold-monitor hold-monitor-fault white-hold-proof ci-flow early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
