@@ -122,7 +122,7 @@ model-test:
 
 # CI
 # Every step runs, and the last line counts them.
-CI_STEPS = model-test function function-grades stall-sweep hold-monitor hold-monitor-fault white-hold-proof ci-flow early
+CI_STEPS = model-test function function-grades stall-sweep hold-monitor hold-monitor-fault gate-monitor gate-monitor-fault white-hold-proof ci-flow early
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

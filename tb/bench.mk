@@ -171,3 +171,103 @@ hold-monitor-fault: $(foreach fault,$(HOLD_FAULTS),$(HOLD_FAULT_DIR)/$(fault)/V$
 	        missed=$$((missed + 1)); echo "hold fault $$fault: MISSED, the monitor reported no $$says"; \
 	    else echo "hold fault $$fault: caught as $$says"; fi; \
 	done; test $$missed -eq 0
+
+# GATE MONITOR
+# The bench at both sizes with tests/gate_monitor.sv bound into the white and guided lanes, on every bench run and
+# every stall sweep case. A run fails on its verdict, on a monitor error, or when a lane printed no summary.
+GATE_FILES = tests/gate_monitor.sv
+GATE_LANES = 2
+GATE_SAYS = gate monitor [^ ]*: (stage [0-9]+|output) [a-z]
+GATE_BENCH = $(BENCH_DIR)/verilator_gate/V$(BENCH_TOP)
+GATE_OTHER_BENCH = $(BENCH_DIR)/verilator_gate_other/V$(BENCH_TOP)
+
+$(GATE_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(GATE_FILES)
+	$(call verilator_build,$(GATE_FILES))
+
+$(GATE_OTHER_BENCH): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(GATE_FILES)
+	$(call verilator_build,$(OTHER_DEFINES) $(GATE_FILES))
+
+# $(1) bench binary, whose folder takes the logs, $(2) bench runs, $(3) list of stall sweep runs or nothing.
+# The caller sets status, which a failed run sets to 1. The totals add up each lane's summaries.
+define gate_runs
+	bench=$(abspath $(1)); folder=$(abspath $(dir $(1))); runs=0; failed=0; errors=0; \
+	: > $$folder/summaries.txt; \
+	for run in $(2) $(if $(3),$$(sed 's/^/sweep:/' $(3))); do \
+	    case $$run in \
+	    sweep:*) run=$${run#sweep:}; log=$$folder/sweep_$${run#test=}.log; \
+	        (cd $(SWEEP_DIR) && $$bench $(VERILATOR_START) +$$run +period_ns=$(BENCH_PERIOD)) > $$log 2>&1;; \
+	    *) log=$$folder/$$run.log; \
+	        $$bench $(VERILATOR_START) $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1;; \
+	    esac; \
+	    runs=$$((runs + 1)); \
+	    found=$$(grep -c -E '$(GATE_SAYS)' $$log); errors=$$((errors + found)); \
+	    grep '^gate monitor .* takes, ' $$log >> $$folder/summaries.txt; \
+	    summaries=$$(grep -c '^gate monitor .* takes, ' $$log); \
+	    if [ "$$(grep -v -e '^- ' -e '^gate monitor ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log \
+	        || [ $$found -ne 0 ] || [ $$summaries -ne $(GATE_LANES) ]; then \
+	        failed=$$((failed + 1)); echo "$$run: FAIL, $$found monitor errors, $$summaries of $(GATE_LANES) summaries"; \
+	        grep -m 1 -E '$(GATE_SAYS)' $$log || grep -m 1 -E "BENCH FAIL|%Error" $$log; \
+	    fi; \
+	done; \
+	echo "gate monitor $$(basename $$folder): $$runs runs, $$failed failed, $$errors monitor errors"; \
+	awk -v name=$$(basename $$folder) \
+	    '{ lane = $$3; sub(/:$$/, "", lane); sub(/.*\./, "", lane); \
+	       if (!(lane in takes)) lanes = lanes " " lane; \
+	       takes[lane] += $$4; items[lane] += $$6; exits[lane] += $$9; resets[lane] += $$12; dropped[lane] += $$14; \
+	       left[lane] += $$18; pulses[lane] += $$23; line = $$0; sub(/.*pulses \(/, "", line); sub(/\).*/, "", line); \
+	       stages[lane] = split(line, stage, " "); \
+	       for (s = 1; s <= stages[lane]; s++) by_stage[lane, s] += stage[s] } \
+	     END { count = split(lanes, order, " "); \
+	           for (i = 1; i <= count; i++) { lane = order[i]; each = ""; \
+	               for (s = 1; s <= stages[lane]; s++) each = each (s > 1 ? " " : "") by_stage[lane, s]; \
+	               printf "gate monitor %s %s: %d takes, %d items in, %d items out, %d resets, %d dropped at resets, %d left at the end, %d pulses (%s)\n", \
+	                   name, lane, takes[lane], items[lane], exits[lane], resets[lane], dropped[lane], left[lane], pulses[lane], each } }' \
+	    $$folder/summaries.txt; \
+	test $$failed -eq 0 || status=1
+endef
+
+.PHONY: gate-monitor
+gate-monitor: $(SWEEP_DIR)/runs.txt $(GATE_BENCH) $(GATE_OTHER_BENCH)
+	@status=0; \
+	$(call gate_runs,$(GATE_BENCH),$(BENCH_RUNS),$(SWEEP_DIR)/runs.txt); \
+	$(call gate_runs,$(GATE_OTHER_BENCH),$(BENCH_RUNS),$(SWEEP_DIR)/runs.txt); \
+	exit $$status
+
+# PLANTED GATE FAULTS
+# Each patch adds clock pulses to one stage gate in a copy of the lanes, as one survivor of the mutant check does,
+# and the monitored bench on that copy must fail with the monitor's message for that stage. The copies replace
+# both lanes in the build.
+GATE_FAULTS = gate_valid_stuck gate_reset_stuck gate_enable_stuck
+GATE_FAULT_RUNS = test=workload
+GATE_FAULT_DIR = $(BENCH_DIR)/verilator_gate_fault
+GATE_LANE_RTL = rtl/rmd_white_denoise.sv rtl/rmd_guided_recon.sv
+gate_valid_stuck_SAYS = u_guided: stage 1 pulse without an item
+gate_reset_stuck_SAYS = u_white: stage 7 pulse without an item
+gate_enable_stuck_SAYS = u_white: stage 2 pulse without an item
+
+$(GATE_FAULT_DIR)/%/rtl/patched: $(GATE_LANE_RTL) tests/cases/%.patch
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(GATE_LANE_RTL) $(@D)
+	patch -p1 --force --fuzz=0 --no-backup-if-mismatch --directory=$(GATE_FAULT_DIR)/$* \
+	    --input=$(CURDIR)/tests/cases/$*.patch > /dev/null
+	@touch $@
+
+$(GATE_FAULT_DIR)/%/V$(BENCH_TOP): BENCH_RTL = $(filter-out $(GATE_LANE_RTL),$(call design_list,files))
+$(GATE_FAULT_DIR)/%/V$(BENCH_TOP): $(GATE_FAULT_DIR)/%/rtl/patched $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) \
+    $(GATE_FILES)
+	$(call verilator_build,$(GATE_FILES) $(addprefix $(GATE_FAULT_DIR)/$*/,$(GATE_LANE_RTL)))
+
+.PRECIOUS: $(GATE_FAULT_DIR)/%/rtl/patched $(GATE_FAULT_DIR)/%/V$(BENCH_TOP)
+
+# A fault is caught when its monitored run fails and the monitor names the lane and stage. Every fault runs.
+.PHONY: gate-monitor-fault
+gate-monitor-fault: $(foreach fault,$(GATE_FAULTS),$(GATE_FAULT_DIR)/$(fault)/V$(BENCH_TOP))
+	@missed=0; \
+	$(foreach fault,$(GATE_FAULTS),status=0; \
+	    $(call gate_runs,$(GATE_FAULT_DIR)/$(fault)/V$(BENCH_TOP),$(GATE_FAULT_RUNS),); \
+	    if [ $$status -eq 0 ]; then missed=$$((missed + 1)); echo "gate fault $(fault): MISSED, the monitored bench passed"; \
+	    elif ! grep -q -E "gate monitor [^ ]*\.$($(fault)_SAYS)" \
+	        $(foreach run,$(GATE_FAULT_RUNS),$(GATE_FAULT_DIR)/$(fault)/$(run).log); then \
+	        missed=$$((missed + 1)); echo "gate fault $(fault): MISSED, the monitor did not report $($(fault)_SAYS)"; \
+	    else echo "gate fault $(fault): caught as $($(fault)_SAYS)"; fi;) \
+	test $$missed -eq 0

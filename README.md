@@ -51,7 +51,7 @@ Release 1.8 (commit `62e033b`) is this mended design. Its release run rebuilt al
 Open:
 - The layouts of release 1.6 (`hoodoo_rmd_eco2`, `hoodoo_rmd_1200_eco2`) are whole layout runs of the changed RTL, no longer all-layer changes of the 1.3 layouts, so the wiring requirement of releases 1.6 and 1.7 no longer applies to them. The ECO scripts of those releases stay in the tree, outside the build, and run at commit `f7102f5`.
 - The derivative's output pins moved one pitch (0.432 um) west, because its packer sits in the middle of the guided channel and the channel follows the units' synthesised area. A parent that placed release 1.4's derivative must move its wires to them.
-- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The new survivors only add clock pulses, which no port test can see. The mutant proofs of `tests/mutants/` pass again on the mended RTL (run 052), but they cover the survivors of earlier draws, not these.
+- The control mutants caught fall from 17 to 14 of 20 at one pixel a cycle, the least that the specification asks for. The three new survivors only add clock pulses, which no port test can see. The gate monitor bound into the lanes catches all three (`make gate-monitor-fault`, run 056), but the sign-off's locked bench does not, so its score stays at 14. The mutant proofs of `tests/mutants/` pass again on the mended RTL (run 052) and cover the other survivors.
 - The noise tables' hold registers are checked by a monitor bound into the bench (`make hold-monitor`, review row L4, run 054), not by an assertion in the RTL. At one pixel a cycle the white table's hold register is proved never to load (`make white-hold-proof`, run 055), so it is built there without a function, and its overwrite check runs only at two pixels a cycle.
 - Hold at FF is thin on every layout, +3.5 ps in `hoodoo_rmd_1200_eco2` and +4.6 to +6.5 ps on the others. The SRAM paths and power rest on a typical-only SRAM view.
 - Global routing leaves 11 to 38 gcell edges one track over adjusted capacity on every layout, all with free tracks. Detailed routing ended with 0 violations on all of them.
@@ -107,7 +107,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the layouts of releases 1.3 and 1.6, the derivative and the compact layout, the stall sweep, the hold monitor and its planted faults, the white hold register proof, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
+| `make ci` | the test command: model tests, the bench with coverage and mutants, the lock, design and bench checks of the 1.2 GHz grade, the layouts of releases 1.3 and 1.6, the derivative and the compact layout, the stall sweep, the hold monitor and its planted faults, the gate monitor and its planted faults, the white hold register proof, the flow to global placement with its checks and equivalence proof, and an early sign-off run |
 | `make synth`, `make floorplan`, `make place` | the flow stages to global placement, each saving a database under `build/flow/` |
 | `make signoff` | the flow from a clean checkout to GDS, the views, the sign-off run and the project's checks |
 | `make eco-source` | the changed copy of the RTL, model and case generator (`build/eco1_source/`), and the case `tests/cases/protocol_eco1` |
@@ -117,6 +117,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make eco-picture` (with an `_eco1` grade) | the picture of the metal-only change's wiring, `doc/<layout>_layout.png` |
 | `make stall-sweep` | the bench on 121 cases of periodic `out_ready` stalls at both sizes, each held to the latency bound of 40 cycles |
 | `make hold-monitor`, `make hold-monitor-fault` | the bench runs and stall sweep cases at both sizes with a monitor of the noise tables' hold registers bound in, and the same monitor on two planted faults, each of which it must report |
+| `make gate-monitor`, `make gate-monitor-fault` | the bench runs and stall sweep cases at both sizes with a monitor of the lanes' stage clock gates bound in, and the same monitor on the three clock-pulse survivors of the mutant check, each of which it must report |
 | `make white-hold-proof` | the proof that the white noise table's hold register never loads at one pixel a cycle, with the same harness failing at two and cover runs at both |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
