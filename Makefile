@@ -87,6 +87,7 @@ include tb/bench.mk
 include tools/sim.mk
 include tests/mutants/mutants.mk
 include tests/proofs/white_hold.mk
+include tests/proofs/proofs.mk
 include flow/checks.mk
 
 ifneq ($(ECO_BASE),)
