@@ -88,6 +88,7 @@ include tools/sim.mk
 include tests/mutants/mutants.mk
 include tests/proofs/white_hold.mk
 include tests/proofs/proofs.mk
+include tests/proofs/signature_induction.mk
 include flow/checks.mk
 
 ifneq ($(ECO_BASE),)

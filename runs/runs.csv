@@ -57,3 +57,4 @@ run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cel
 055-white-hold-proof,2026-12-23,573409e,white hold register proof,,,,,,,"make white-hold-proof: the white capture hold register never loads at one pixel a cycle (PDR, and k-induction at depth 2 with five asserted invariants, each under 1 s); the same harness fails at two pixels a cycle, covers reach a take at both sizes and a hold load at two; in CI, 15 s"
 056-gate-monitor,2026-12-23,ea14e01,bench with the gate monitor,,,,,,,"tests/gate_monitor.sv bound into the white and guided lanes: 0 errors over 133 runs a size; survivors 92, 98 and 103 of the release 1.8 mutant draw, as three patches, each caught by make gate-monitor-fault with its lane and stage; both targets in CI (about 60 s and 40 s)"
 057-signature-queue-proof,2026-12-23,846362b,signature queue proof,,,,,,,"make signature-proof (bound 6, one pixel a cycle): PDR undecided at frame 53 after 1 h; signature-proof-other (bound 8): undecided at frame 35 after 30 min; signature-cover reaches 6 at step 103; signature-bound-fault fails at step 103 with the bound at 5; the depth stays unproved"
+058-signature-queue-induction,2026-12-23,a4fa77e,signature queue induction,,,,,,,"make signature-induction: ghost descriptors, a count of stripe ends in flight and timing lemmas, all asserted; base case holds to depth 24, the induction step fails on the close rule (a cut closes a stripe without an advance); the depth stays unproved"

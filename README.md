@@ -55,7 +55,7 @@ Open:
 - The noise tables' hold registers are checked by a monitor bound into the bench (`make hold-monitor`, review row L4, run 054), not by an assertion in the RTL. At one pixel a cycle the white table's hold register is proved never to load (`make white-hold-proof`, run 055), so it is built there without a function, and its overwrite check runs only at two pixels a cycle.
 - Hold at FF is thin on every layout, +3.5 ps in `hoodoo_rmd_1200_eco2` and +4.6 to +6.5 ps on the others. The SRAM paths and power rest on a typical-only SRAM view.
 - Global routing leaves 11 to 38 gcell edges one track over adjusted capacity on every layout, all with free tracks. Detailed routing ended with 0 violations on all of them.
-- The signature queue's depth of six rests on reasoning and the bench, not on a proof. Its proof (`make signature-proof`) is undecided after an hour at one pixel a cycle and 30 min at two, and fails as a check. A cover reaches six, so no smaller queue would do (run 057). A reset can drop a signature word after its status word has left.
+- The signature queue's depth of six rests on reasoning and the bench, not on a proof. Its proof (`make signature-proof`) is undecided after an hour at one pixel a cycle and 30 min at two, and fails as a check. A cover reaches six, so no smaller queue would do (run 057). A k-induction harness with the needed lemmas (`make signature-induction`) holds its base case to depth 24, but its step fails on the rule that no stripe closes while the oldest still waits (run 058). A reset can drop a signature word after its status word has left.
 - The open items of releases 1.3 to 1.6 that the release notes list still hold: `rtl` compare points held to random cycles, the workload's narrow stripes, the parent timing's limits, the grades' different trees, the router's extraction in the routed stages, the tapped nets' proof with Yosys and review row F1.
 
 ## Releases
@@ -119,6 +119,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make hold-monitor`, `make hold-monitor-fault` | the bench runs and stall sweep cases at both sizes with a monitor of the noise tables' hold registers bound in, and the same monitor on two planted faults, each of which it must report |
 | `make gate-monitor`, `make gate-monitor-fault` | the bench runs and stall sweep cases at both sizes with a monitor of the lanes' stage clock gates bound in, and the same monitor on the three clock-pulse survivors of the mutant check, each of which it must report |
 | `make signature-proof`, `make signature-proof-other`, `make signature-cover`, `make signature-bound-fault` | the proof that the signature queue holds at both sizes (undecided, outside CI), a cover reaching six entries, and the claim failing with the bound lowered by one |
+| `make signature-induction` | the same bound by k-induction with asserted lemmas (fails in its induction step, outside CI) |
 | `make white-hold-proof` | the proof that the white noise table's hold register never loads at one pixel a cycle, with the same harness failing at two and cover runs at both |
 | `make views`, `make update-views` | the hand-off views under `build/flow/views/` (GDS, abstract LEF, SS, TT and FF models, netlist, SPEF, the port nets' SPEF, SDC of both modes), and the copy of the committed ones |
 | `make unit-area`, `make unit-fill` | cells, registers and area after scan of the synthesised netlist by unit with the outline at the configuration's planned utilisation, and each unit's home-region fill and median place in the placed DEF |
